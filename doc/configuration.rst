@@ -117,21 +117,19 @@ Updating the primary
 
 The host reaches the flash through a register window of the QSPI port (FLASH_ADDRESS,
 FLASH_COMMAND, FLASH_STATUS and FLASH_BUFFER, see the Policer interface, section Flash access).
-This window is not built yet, so this build cannot update the flash, and its flash pins stay
-idle.
-The port passes only read, status, write-enable, ID, page-program and erase opcodes, and it refuses
-any program or erase at an address from 0x800000 up, so the host cannot reach the golden image or
-the jump command even by mistake.
+The window runs one SPI command at a time and refuses every command that could change the golden
+image or the jump command, as section Protection describes.
 
 To update the primary, you:
 
 1. read the flash ID (0x9F) to confirm the part,
-2. erase the 64 KB blocks from 0x000000 that the new image covers (0xD8, 37 blocks for a full-size
-   image), polling FLASH_STATUS and the flash status register (0x05) until each erase ends,
-3. program the image, one 256-byte page at a time (0x06 then 0x02), starting with the pad page at
-   0x000000,
-4. read the whole region back (0x03) and compare it with the file,
-5. reload the device by pulsing PROGRAMN or cycling power, and read STATUS bit 2.
+2. read status registers 1 (0x05) and 2 (0x35), and check that FLASH_STATUS bit 2 is set,
+3. erase the 64 KB blocks from 0x000000 that the new image covers (0x06 then 0xD8, 37 blocks for a
+   full-size image), polling status register 1 until each erase ends,
+4. program the image, one 256-byte page at a time (0x06 then 0x02), starting with the pad page at
+   0x000000, and poll status register 1 after each page,
+5. read the whole region back (0x03) and compare it with the file,
+6. reload the device by pulsing PROGRAMN or cycling power, and read STATUS bit 2.
 
 Note that the register port has no reload command, so the board must give the host a way to pulse
 PROGRAMN. A power loss during programming leaves a primary that fails a CRC check, and the next
@@ -141,11 +139,17 @@ programmed leaves no preamble at address 0, and the fallback in that case is ass
 Protection
 ----------
 
-The golden image and the jump command both lie in the upper half of the flash, so one setting of
-the flash's block protection covers them. The settings below are for a typical 128 Mbit quad SPI
-NOR flash with BP2 to BP0, TB, SEC and CMP bits (for example the W25Q128JV family). They are
-assumed, because the board's flash part is not fixed. Check them against your part's protection
-table.
+The golden image and the jump command both lie in the upper half of the flash. Two mechanisms keep
+them. The flash's block protection is set when the board is made, and the host port's flash window
+refuses every command that could write there.
+
+Block protection
+~~~~~~~~~~~~~~~~
+
+One setting of the block protection covers the whole upper half. The settings below are for a
+typical 128 Mbit quad SPI NOR flash with BP2 to BP0, TB, SEC and CMP bits (for example the W25Q128JV
+family). They are assumed, because the board's flash part is not fixed. Check them against your
+part's protection table.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +174,84 @@ table.
      - 0, 0
      - status register writable by a programmer
 
-This gives status register 1 the value 0x18, written as non-volatile bits when the board is made.
-The host port refuses the write-status opcode (0x01), so only a board programmer can lift the
-protection. The status register is not locked by the WP# pin, because WP# shares a pin with IO2,
-and with quad mode enabled the pin is not a protect input.
+This gives status register 1 the value 0x18 with CMP clear in status register 2. You write both
+as non-volatile bits with a board programmer when the board is made. The status register is not
+locked by the WP# pin, because WP# shares a pin with IO2, and with quad mode enabled the pin is not
+a protect input.
+
+The image does not rely on that step alone. Its window refuses every program and erase until it
+has read both status registers since the last core reset and found SEC, TB and BP2 to BP0 at 0, 0
+and 110 and CMP at 0 (FLASH_STATUS bit 2). A board whose flash was left unprotected therefore
+cannot be updated. The update stops at its first erase with FLASH_STATUS bit 1 set, instead of
+running with the golden image open. Only the bits that place the protected area are checked, and
+SRP0 and SRP1 are not.
+
+Refusals of the window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Whatever the block protection, the window refuses these commands, and they never reach the pins:
+
+* every opcode outside its list (Policer interface, section Flash access), which leaves out every
+  write of a status register (0x01, 0x31, 0x11 and 0x50 among them), and every unlock, suspend,
+  chip erase and 4-byte address command,
+* any program or erase at an address from 0x800000 up,
+* any program or erase without its address.
+
+Because 0x800000 is a multiple of 64 KB, the 256-byte page, the 4 KB sector and the 64 KB block
+that hold an address below 0x800000 all end at or below 0x7FFFFF. A page program wraps inside its
+page, and the window sends at most 64 words (256 bytes). No accepted command can therefore change a
+byte from 0x800000 up, whatever its start address and length.
+
+Assumed flash part
+~~~~~~~~~~~~~~~~~~
+
+The window assumes a part with these properties:
+
+* 128 Mbit with 3-byte addresses, and SPI mode 0 at 22.5 MHz for every passed opcode, with no dummy
+  cycles for the read (0x03),
+* status register 1 on 0x05 and status register 2 on 0x35, with the bits of the table above,
+* WPS (status register 3, bit 2) at 0, so the BP bits and not the individual block locks set the
+  protection (the window does not read status register 3),
+* 256-byte pages that wrap inside the page, and 4 KB sectors and 64 KB blocks aligned to their size,
+* a command cut off in the middle of a byte is not executed,
+* the timing figures marked as assumed in the table below.
+
+Pin timing
+~~~~~~~~~~
+
+The window launches every pin change on a core clock edge, and the flash clock leaves through
+USRMCLK. The budget below takes the clock path through USRMCLK as 0 to 15 ns and the other pin
+paths as at most 10 ns out and 5 ns in. These figures are assumed, because nextpnr does not report
+the path through the configuration block and the constraint file gives the flash pins no timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Available
+     - Needed (assumed)
+   * - IO1 setup at the window
+     - 33.3 ns from the launch of the falling edge
+     - 15 clock path + 8 tCLQV + 5 in = 28 ns
+   * - IO1 hold at the window
+     - 11.1 ns before the next falling edge is launched
+     - 0 ns (tCLQX)
+   * - IO0 setup at the flash
+     - 22.2 ns less 10 out = 12.2 ns
+     - 3 ns (tDVCH)
+   * - IO0 hold at the flash
+     - 22.2 ns less 15 clock path = 7.2 ns
+     - 5 ns (tCHDX)
+   * - CS# low to the first rising edge
+     - 22.2 ns less 10 out = 12.2 ns
+     - 5 ns (tSLCH)
+   * - last rising edge to CS# high
+     - 44.4 ns less 15 clock path = 29.4 ns
+     - 5 ns (tCHSH)
+   * - CS# high between commands
+     - 100 ns
+     - 50 ns (tSHSL)
 
 What was verified
 -----------------
@@ -199,9 +277,26 @@ golden image at address 0 with no jump command, and requires each to fail with i
    * - bad inputs
      - 13 of 13 fail with the expected message
 
+``make flash-test`` runs the flash window alone against a SPI NOR model of its own, on seeds 1 and
+2 (working tree on 431843f). The clock path is 10 ns, the other pins 2 ns, and the model drives
+random bits on IO1 from 1 ns to 7 ns after each falling edge. The model checks mode 0 at both CS#
+edges, IO0 setup and hold of 5 ns, a clock period of at least 20 ns, CS# high for at least 50 ns,
+WP# and HOLD# high, and whole bytes in every command. The bench checks every byte on IO0 and the
+bit count of read, read ID, both status reads, write enable, page program and both erases, the
+busy time of each, the wrap of a page program inside its page, a read back of the last page below
+0x800000 after each of its two programs, and the protection check. It runs 266 refused commands
+and requires that none of them moves a pin. Among them are every program and erase into the golden
+image and the jump page, program and erase without their address, program and erase before the
+status reads, and all 248 opcodes outside the list. It also resets the window in the middle of a
+page program, offers writes during the reset and one in the first cycle after it, and checks that
+only the last one is taken. ``make flash-mutants`` builds 13 copies of the window, each with one
+planted fault, and the bench fails on every one.
+
 The following was not verified.
 
 * The fallback itself was never run, because it needs a board with the flash.
+* The window was never run against a real flash part, and its pin timing rests on the assumed
+  figures of section Pin timing.
 * The layout and the jump format follow the Project Trellis sources (ecpmulti and its jump
   generator) and the Lattice technical note on the dual boot and multiple boot features of
   LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G. The exact conditions that make the device fall back

@@ -17,7 +17,11 @@ MESSAGE_BREAKS := \
   9:all%operations%complete:WAYS=2,OPS=3 \
   10:one%write-back%copy%per%bucket \
   11:token%value \
-  12:current%copy
+  12:current%copy \
+  13:unexpected%fill%completion:EPOCHS=2,SPACED=1 \
+  14:token%value \
+  15:unexpected%fill%completion:EPOCHS=2,SPACED=1 \
+  16:unexpected%fill%completion:EPOCHS=2,SPACED=1
 
 PIPELINE_BREAKS := \
   1:all%operations%complete \
@@ -37,17 +41,25 @@ PIPELINE_BREAKS := \
   15:one%write-back%copy%per%bucket \
   16:all%operations%complete
 
-.PHONY: model-message model-message-2way model-pipeline model-pipeline-2way \
-        model-message-breaks model-pipeline-breaks
-MODEL_TARGETS += model-message model-message-2way model-pipeline model-pipeline-2way \
-                 model-message-breaks model-pipeline-breaks
+.PHONY: model-message model-message-5ops model-message-2way model-message-wrap \
+        model-pipeline model-pipeline-2way model-message-breaks model-pipeline-breaks
+MODEL_TARGETS += model-message model-message-5ops model-message-2way model-message-wrap \
+                 model-pipeline model-pipeline-2way model-message-breaks model-pipeline-breaks
 
 model-message:
 	$(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message
 
-# Two ways with five operations passes ten million states at the limit, so this run takes four.
+# Five operations with two resets take about 265 s, too close to the limit for every run.
+model-message-5ops:
+	TAG=5ops $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" OPS=5 RESETS=1
+
+# Two ways with two resets take about 220 s.
 model-message-2way:
-	TAG=2way $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" WAYS=2 OPS=4
+	TAG=2way $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" WAYS=2 RESETS=1
+
+# Run a one-bit epoch through three spaced resets, so that every old epoch number comes back.
+model-message-wrap:
+	TAG=wrap $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" EPOCHS=2 SPACED=1 RESETS=3
 
 model-pipeline:
 	$(MODEL_CHECK) $(MODEL_DIR)/pipeline.m $(MODEL_OUT)/pipeline

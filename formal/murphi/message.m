@@ -6,22 +6,26 @@ const
   MISS_ENTRIES : 2;
   WB_SLOTS     : 3;
   PARK_SLOTS   : 3;
-  OPS          : 5;
-  RESETS       : 1;
+  OPS          : 4;
+  RESETS       : 2;
+  EPOCHS       : 8;
   REQ_DEPTH    : 4;
   CPL_DEPTH    : 3;
   QUEUE_DEPTH  : 3;
+  -- 1 spaces the resets by a purge window
+  SPACED       : 0;
+  WINDOW       : 4;
   -- nonzero selects one deliberately broken rule
   BREAK        : 0;
 
 type
-  bucket_t : 0..BUCKETS-1;
+  bucket_t : scalarset(BUCKETS);
   way_t    : 0..WAYS-1;
   entry_t  : 0..MISS_ENTRIES-1;
   slot_t   : 0..WB_SLOTS-1;
   id_t     : 0..2;
   count_t  : 0..OPS;
-  epoch_t  : 0..3;
+  epoch_t  : 0..EPOCHS-1;
   kind_t   : enum { FILL, WRITE };
 
   request_t : record
@@ -49,7 +53,7 @@ type
 
   fill_state_t : enum { WAITING, FILLED };
 
-  -- pending: waiting to be sent, marked: sent again after a new epoch (broken variant only)
+  -- pending: waiting to be sent, marked: sent again after a new epoch (broken variants only)
   miss_t : record
     busy         : boolean;
     bucket       : bucket_t;
@@ -101,6 +105,8 @@ var
   queue_count : 0..QUEUE_DEPTH;
   ctrl_epoch  : epoch_t;
   in_reset    : boolean;
+  initialising : boolean;
+  window      : 0..WINDOW;
   resets      : 0..RESETS;
   mem         : array [bucket_t] of count_t;
 
@@ -182,9 +188,21 @@ end;
 function quiet() : boolean;
 begin
   return total = OPS & !head.valid & !stage.valid & req_count = 0 & cpl_count = 0
-       & queue_count = 0 & !in_reset & lane_epoch = ctrl_epoch
+       & queue_count = 0 & !in_reset & !initialising & lane_epoch = ctrl_epoch
        & (forall e : entry_t do !miss[e].busy endforall)
        & (forall s : slot_t do !wb[s].busy endforall);
+end;
+
+-- The controller drops a request of another epoch at the FIFO head, during initialisation too.
+function purge_ready() : boolean;
+begin
+  return !in_reset & req_count > 0 & req[0].epoch != ctrl_epoch & BREAK != 2
+       & (!initialising | BREAK != 13);
+end;
+
+function stale_completion() : boolean;
+begin
+  return exists i : 0..CPL_DEPTH-1 do i < cpl_count & cpl[i].epoch != ctrl_epoch endexists;
 end;
 
 -- Lane actions
@@ -285,7 +303,13 @@ begin
   queue_count := 0;
   ctrl_epoch := 0;
   in_reset := false;
+  initialising := false;
   resets := 0;
+  if SPACED = 1 then
+    window := WINDOW;
+  else
+    undefine window;
+  endif;
 end;
 
 -- Arrival at the lane
@@ -417,7 +441,7 @@ endruleset;
 ruleset e : entry_t do
   rule "stage fill"
     !stage.valid & miss[e].busy & miss[e].state = WAITING & miss[e].pending
-    & (!writeback_pending() | BREAK = 4)
+    & (!writeback_pending() | BREAK = 4 | (BREAK = 14 & miss[e].marked))
     & (BREAK != 9 | miss[e].marked | !marked_pending())
   ==>
   begin
@@ -493,7 +517,7 @@ begin
   for e : entry_t do
     if miss[e].busy & miss[e].state = WAITING & BREAK != 8 then
       miss[e].pending := true;
-      miss[e].marked := BREAK = 9;
+      miss[e].marked := BREAK = 9 | BREAK = 14;
     endif;
   endfor;
   for s : slot_t do
@@ -511,12 +535,15 @@ end;
 
 -- SDRAM controller
 
-rule "accept request"
-  !in_reset & req_count > 0 & queue_count < QUEUE_DEPTH
-==>
-var r : request_t;
+procedure count_window();
 begin
-  r := req[0];
+  if SPACED = 1 & resets < RESETS & lane_epoch = ctrl_epoch & window < WINDOW then
+    window := window + 1;
+  endif;
+end;
+
+procedure pop_request();
+begin
   for i := 0 to REQ_DEPTH - 2 do
     if i + 1 < req_count then
       req[i] := req[i + 1];
@@ -524,11 +551,36 @@ begin
   endfor;
   req_count := req_count - 1;
   undefine req[req_count];
+end;
 
-  if r.epoch = ctrl_epoch | BREAK = 2 then
-    queue[queue_count] := r;
-    queue_count := queue_count + 1;
-  endif;
+-- A request of the current epoch waits at the FIFO head until initialisation is done. The RTL
+-- holds it in the intake register instead, which a reset clears, and the purge after the release
+-- drops it here, so the model has every behaviour of the RTL and a few more.
+rule "accept request"
+  !in_reset & !initialising & req_count > 0 & queue_count < QUEUE_DEPTH
+  & (req[0].epoch = ctrl_epoch | BREAK = 2)
+==>
+begin
+  queue[queue_count] := req[0];
+  queue_count := queue_count + 1;
+  pop_request();
+end;
+
+rule "purge request"
+  purge_ready()
+==>
+begin
+  pop_request();
+  count_window();
+end;
+
+-- Count controller cycles with nothing to purge once the lane has seen the epoch.
+rule "controller cycle"
+  SPACED = 1 & !in_reset & resets < RESETS & lane_epoch = ctrl_epoch & window < WINDOW
+  & !purge_ready()
+==>
+begin
+  count_window();
 end;
 
 -- Requests to one entry execute in arrival order, and completions leave in execution order.
@@ -557,14 +609,18 @@ ruleset i : 0..QUEUE_DEPTH-1 do
   end;
 endruleset;
 
--- A reset is at least one synchroniser delay apart from the previous one, so the lane
--- has seen every epoch before the next begins.
+-- A spaced reset begins WINDOW controller cycles after the lane has seen the epoch, enough to
+-- purge a full request FIFO, and after the lane has taken every completion of the old epoch.
+-- Without SPACED a reset may begin at any time.
 rule "sdram reset"
-  !in_reset & resets < RESETS & lane_epoch = ctrl_epoch
+  !in_reset & resets < RESETS
+  & (SPACED = 0 | BREAK = 15 | (window = WINDOW & (!stale_completion() | BREAK = 16)))
 ==>
 begin
   in_reset := true;
+  initialising := false;
   resets := resets + 1;
+  undefine window;
   undefine queue;
   queue_count := 0;
 end;
@@ -574,7 +630,18 @@ rule "sdram reset release"
 ==>
 begin
   in_reset := false;
-  ctrl_epoch := (ctrl_epoch + 1) % 4;
+  initialising := true;
+  ctrl_epoch := (ctrl_epoch + 1) % EPOCHS;
+  if SPACED = 1 & resets < RESETS then
+    window := 0;
+  endif;
+end;
+
+rule "initialisation done"
+  initialising
+==>
+begin
+  initialising := false;
 end;
 
 rule "idle"

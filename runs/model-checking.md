@@ -221,6 +221,97 @@ RD, and removing the forwarding leaves the state count unchanged. The stall on t
 the specification's choice. The model has one set, so it cannot tell that stall from one on every
 table write, and it does not check how long a burst of table writes holds a lane.
 
+## Message model with the three-bit epoch
+
+The message model had a two-bit epoch, one sdram reset, a controller that was ready at once after
+the release, and a reset that waited until the lane had seen the previous epoch. It now follows
+the RTL. The epoch has `EPOCHS` values (8), the release starts initialisation, and the controller
+drops requests of another epoch at the head of the request FIFO from the release on, during
+initialisation too. A request of the current epoch waits at the head until initialisation is done.
+A reset can begin at any time, also during initialisation and before the lane has seen the last
+epoch. Buckets are a symmetric set (scalarset), as in the pipeline model.
+
+The first run with two resets and five operations was stopped by the limit after about 11 million
+states, before the change to a symmetric set. With it, the same size passed with 4,777,526 states
+in 265 s, still too close to the limit, so `make model-message` now runs four operations and two
+resets, and `make model-message-5ops` keeps five operations with one reset.
+
+No epoch number comes back in fewer than eight releases, and eight resets do not fit the limit.
+`make model-message-wrap` therefore narrows the epoch to one bit (`EPOCHS=2`) and runs three
+resets, so that every epoch number comes back. With resets at any time that fails at once
+(variant 15), because a request or completion of epoch 0 is still waiting at the second release.
+The run spaces the resets instead (`SPACED=1`). A reset begins only after `WINDOW` (4) controller
+cycles counted from the moment the lane saw the epoch, and the purge drops one stale request per
+cycle, enough to empty the request FIFO of 4.
+
+The first spaced run failed "unexpected fill completion" after 1,286 states.
+
+```
+Rule "execute request", i: 0 fired.
+Rule "sdram reset" fired.
+Rule "sdram reset release" fired.
+ctrl_epoch:1
+Rule "new epoch" fired.
+Rule "controller cycle" fired.
+Rule "controller cycle" fired.
+Rule "controller cycle" fired.
+Rule "controller cycle" fired.
+Rule "sdram reset" fired.
+Rule "sdram reset release" fired.
+ctrl_epoch:0
+Rule "new epoch" fired.
+Rule "completion", i: 0 fired.
+```
+
+The completion of the fill executed in epoch 0 waited in the completion FIFO through both
+releases, and the lane took it as current while the fill was pending again. The window now also
+waits until the lane has taken every completion of the old epoch (variant 16 drops that
+condition). The RTL needs no change, because the core pops the completion FIFO in every cycle.
+The trace is in `tests/cases/murphi/message_completion_wrap.txt`.
+
+Three new variants break the new rules. Variant 13 drops stale requests only after
+initialisation. A reset during initialisation then keeps an old fill until its epoch comes back
+(`message_no_purge_in_init.txt`). Variant 14 lets a fill that is sent again after an epoch change
+leave while write-backs are pending. It reads its bucket before the lost write-back is sent again
+(`message_reissued_fill_first.txt`). Variants 13, 15 and 16 run at the size of the wrap run with
+two resets, variant 14 at the size of `make model-message`.
+
+The message targets were run alone (`make model-message model-message-5ops model-message-2way
+model-message-wrap model-message-breaks` on the working tree of 431843f, 6 min 49 s in total, load
+average about 12 to 17 on 15 cores). All 20 checks passed. The "before" column comes from the
+committed model with buckets changed to a symmetric set, run just before on the same machine.
+
+| Model | Before (2-bit epoch, 1 reset after the lane saw the epoch) | After |
+|---|---|---|
+| 1 way, 4 operations, 2 resets at any time | not present | 719,038 states, 2,479,424 rules, 34 s, pass |
+| 1 way, 5 operations, 1 reset | 390,234 states, 1,311,471 rules, 16 s, pass | 520,676 states, 1,779,125 rules, 26 s, pass |
+| 2 ways, 4 operations, 1 reset | 322,671 states, 1,010,413 rules, 15 s, pass | 444,358 states, 1,448,875 rules, 26 s, pass |
+| 1-bit epoch, 3 spaced resets | not present | 885,284 states, 3,252,707 rules, 41 s, pass |
+| 1 way, 4 operations, 3 resets (separate run) | not present | 3,782,829 states, 13,845,693 rules, 214 s, pass |
+| 2 ways, 4 operations, 2 resets (separate run) | not present | 3,430,795 states, 12,284,996 rules, 220 s, pass |
+
+| Variant | Broken rule | Caught by | States |
+|---|---|---|---|
+| 1 | lane ignores the completion epoch | unexpected fill completion | 542 |
+| 2 | controller ignores the request epoch | unexpected fill completion | 219 |
+| 8 | open fills not reissued | all operations complete | 653,306 (47 s) |
+| 13 | no purge during initialisation (1-bit epoch, spaced) | unexpected fill completion | 1,083 |
+| 14 | a reissued fill leaves while write-backs are pending | token value | 35,428 |
+| 15 | resets at any time (1-bit epoch) | unexpected fill completion | 1,141 |
+| 16 | the reset window ignores the completion FIFO (1-bit epoch) | unexpected fill completion | 3,712 |
+
+Variants 3 to 7 and 9 to 12 failed on their properties as before, after 17 to 261,341 states.
+
+The spaced window is an assumption, not a rule of the RTL. The specification derives from the
+host port timing that a request survives at most three releases in the RTL against the eight
+that three bits allow, and that bound is not model-checked. The model has one lane, so a stale
+request waiting behind another lane's current request is not covered. It has no intake register
+and executes a write whole or not at all, so a write cut short by a reset is left to the SDRAM
+smoke bench. None of the three new counterexamples is a bench scenario or top-level test yet.
+
+This section replaces the first bullet under Decisions (a reset waits for the lane) and the
+single reset named in the first bullet under What the models leave out.
+
 ## Decisions
 
 The models need these rules, which the plan leaves open:

@@ -16,41 +16,42 @@ IOBUF PORT "irq_n" IO_TYPE=LVCMOS33;
 # receive link, bank 6, LVDS inputs
 # nextpnr places the N pin of a pair by itself. The note after each pair's LOCATE records that
 # pin, and the pin check compares it with the device database.
+# Every pair is terminated by the die's own 100 ohm resistor, so the board must fit none.
 LOCATE COMP "rx_clk_p" SITE "H3";  # N pin J3
-IOBUF PORT "rx_clk_p" IO_TYPE=LVDS;
+IOBUF PORT "rx_clk_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "rx_clk_p" 250 MHz;
 LOCATE COMP "rx_data_p[0]" SITE "H2";  # N pin H1
-IOBUF PORT "rx_data_p[0]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[1]" SITE "K2";  # N pin J1
-IOBUF PORT "rx_data_p[1]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[2]" SITE "K3";  # N pin L3
-IOBUF PORT "rx_data_p[2]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[3]" SITE "L2";  # N pin M1
-IOBUF PORT "rx_data_p[3]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[4]" SITE "K1";  # N pin L1
-IOBUF PORT "rx_data_p[4]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[5]" SITE "N1";  # N pin N2
-IOBUF PORT "rx_data_p[5]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[5]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[6]" SITE "N3";  # N pin M3
-IOBUF PORT "rx_data_p[6]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[6]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[7]" SITE "P4";  # N pin P5
-IOBUF PORT "rx_data_p[7]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[7]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[8]" SITE "P6";  # N pin N4
-IOBUF PORT "rx_data_p[8]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[8]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[9]" SITE "R4";  # N pin T5
-IOBUF PORT "rx_data_p[9]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[9]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[10]" SITE "R6";  # N pin T4
-IOBUF PORT "rx_data_p[10]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[10]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[11]" SITE "V4";  # N pin U5
-IOBUF PORT "rx_data_p[11]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[11]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[12]" SITE "U6";  # N pin U4
-IOBUF PORT "rx_data_p[12]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[12]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[13]" SITE "W4";  # N pin V6
-IOBUF PORT "rx_data_p[13]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[13]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[14]" SITE "W5";  # N pin W6
-IOBUF PORT "rx_data_p[14]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[14]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "rx_data_p[15]" SITE "T3";  # N pin U3
-IOBUF PORT "rx_data_p[15]" IO_TYPE=LVDS;
+IOBUF PORT "rx_data_p[15]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # result link, bank 3, LVDS outputs on A/B sites only
 LOCATE COMP "tx_clk_p" SITE "P23";  # N pin P22

@@ -41,8 +41,8 @@ tools place the N pin of the same pair.
      - 1
      - LVCMOS33
      - 4
-     - interrupt, driven low or released, needs a pull-up on the board (always released in this
-       build)
+     - interrupt, open drain, driven low while an enabled interrupt is pending and released
+       otherwise, needs a pull-up on the board
    * - rx_clk_p
      - in
      - 1
@@ -481,7 +481,8 @@ Result words
      - 0
      - ok
      -
-   * - command with a reserved opcode, or word 0 without word 1
+   * - command with a reserved opcode, word 0 without word 1, or a table write on an invalid
+       table
      - 1
      - red
      - table error
@@ -571,11 +572,20 @@ that carries its result at the transmit pins. An operation is a hit when its buc
 lane's cache and no fill of the bucket is outstanding. Every other operation is a miss, including
 one that parks behind the fill of an earlier operation on its bucket.
 
-At the rated load a hit takes at most 1 us and a miss at most 5 us, as long as the descriptors of
-each bucket arrive at up to 20 M/s and the DPU meets its credit rule and ack deadline. A lane
-executes the operations of one bucket at one per two core cycles (22.2 ns), so faster arrivals on
-a bucket queue. Sixteen descriptors for one bucket in one frame arrive at 111.1 M/s, and the last
-of them waits up to 15 x 22.2 ns = 333 ns longer, which can take a hit to about 1.17 us.
+At the rated load a hit takes at most 1 us and a miss at most 5 us, as long as the DPU meets its
+credit rule and ack deadline and the descriptors of each bucket keep to this arrival limit:
+
+* In any interval of length T, one bucket receives at most 5 + T x 20 M/s descriptors, a rate of
+  20 M/s with a burst of 5.
+
+A frame is released to the core as a whole, so for this limit every descriptor of a frame arrives
+with the frame's CRC word. A lane executes the operations of one bucket at one per two core cycles
+(22.2 ns, 45 M/s), so a burst of 5 makes its last descriptor wait 4 x 22.2 ns = 89 ns longer. The
+hit path of Policer specification, section Latency, takes 900 ns and leaves 100 ns of the bound,
+which a sixth descriptor (111 ns) would exceed. Because 20 M/s is below the 45 M/s at which the
+lane serves one bucket, the queue of a burst drains before the limit allows another. Sixteen
+descriptors for one bucket in one frame break the limit, and the last of them can take a hit to
+about 1.23 us.
 
 
 Host port
@@ -610,240 +620,410 @@ bit of each nibble. A transfer starts when CS# falls.
 
 CS# high ends the transfer, and a word cut short is discarded. Any other command byte is ignored
 until CS# rises, and the port keeps IO released. A read returns the value captured at the end of
-the address phase, and each further word is captured while the one before it is shifted out. A
-write takes effect in the core domain within 10 core cycles (111 ns) after the rising edge that
-completes its word. While the core is in reset, writes are dropped and a read returns the last
-value captured before the reset.
-Writes to read-only or unmapped addresses are ignored, and unmapped addresses read as zero.
+the address phase, and each further word is captured while the one before it is shifted out. The
+port therefore also captures the word after the last one that the host reads. A word counts as
+read only when its last nibble has been clocked out, so that extra capture restarts no peak
+register (section Counters). A write takes
+effect in the core domain within 10 core cycles (111 ns) after the rising edge that completes its
+word. While the core is in reset, writes are dropped and a read returns the last value captured
+before the reset. Writes to read-only or unmapped addresses are ignored, and unmapped addresses
+read as zero.
+
+The port ignores a transfer in which power-on reset is asserted at any rising SCLK edge, and it
+takes every transfer whose rising edges all come after power-on reset. A transfer that is already
+running when power-on reset ends is therefore ignored, and the next one is taken.
 
 Register map
 ------------
 
-The last column says whether the register exists in this build. A register that does not reads
-as zero.
+Power-on reset sets every register to its reset value. A core reset leaves the registers as they
+are, except those of the flash window (section Flash access). RW registers reset to zero except
+INIT_COUNT and FLASH_BUFFER, whose contents are undefined after power-on. Bits not listed read as
+zero.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 8 50 10
+   :widths: 16 18 8 58
 
    * - Address
      - Name
      - Access
      - Content
-     - This build
    * - 0x0000
      - ID
      - RO
      - 0x504F_4C43
-     - yes
    * - 0x0001
      - VERSION
      - RO
      - 0x0001_0000
-     - yes
    * - 0x0002
      - STATUS
      - RO
      - bits 1:0 link state, 2 golden image running, 3 both PLLs locked (the only sign of a later
-       loss of lock), 4 channel A initialised,
-       5 channel B initialised, 6 table valid, 7 bulk initialisation running, 8 core reset in
-       progress, 9 last core reset forced
-     - bits 5:0
+       loss of lock), 4 channel A initialised, 5 channel B initialised, 6 table valid, 7 bulk
+       initialisation running, 8 core reset in progress, 9 last core reset forced
    * - 0x0003
      - CONTROL
      - RW
      - bit 0 sdram reset (held while 1), 1 tx reset (held while 1), 2 retrain the receive link
-       (pulse, reads 0), 3 core reset request (pulse), 4 bulk initialisation start (pulse, ignored
-       while an initialisation runs)
-     - bits 2:0
+       (pulse), 3 core reset request (pulse), 4 bulk initialisation start (pulse), 5 mark the table
+       valid (pulse). Pulse bits act once per write in which they are 1 and read as 0.
    * - 0x0004
-     - TIME
+     - TIME_LOW
      - RO
-     - core cycle counter
-     - no
+     - bits 31:0 of the core cycle counter. The read also captures bits 63:32.
    * - 0x0005
+     - TIME_HIGH
+     - RO
+     - bits 63:32 of the core cycle counter (section Counters gives how a pair reads)
+   * - 0x0006
      - IRQ_STATUS
      - RW1C
      - bit 0 link state changed, 1 uncorrectable ECC error, 2 core reset forced, 3 bulk
        initialisation done, 4 SDRAM initialisation done
-     - no
-   * - 0x0006
+   * - 0x0007
      - IRQ_ENABLE
      - RW
-     - one enable per IRQ_STATUS bit. irq_n is driven low while any enabled bit is set.
-     - no
+     - bits 4:0, one enable per IRQ_STATUS bit
    * - 0x0008
      - INIT_COMMITTED
      - RW
      - bits 22:0 committed bytes for bulk initialisation
-     - no
    * - 0x0009
      - INIT_PEAK
      - RW
      - bits 22:0 peak bytes for bulk initialisation
-     - no
    * - 0x000A
      - INIT_PROFILE
      - RW
      - bits 9:0 profile index for bulk initialisation
-     - no
+   * - 0x000B
+     - INIT_FIRST
+     - RW
+     - bits 22:0 first bucket of a bulk initialisation
+   * - 0x000C
+     - INIT_COUNT
+     - RW
+     - bits 23:0 number of buckets of a bulk initialisation, reset value 0x0080_0000 (the whole
+       table)
    * - 0x0010
      - PROFILE_INDEX
      - RW
      - bits 9:0
-     - yes
    * - 0x0011
      - PROFILE_CIR
      - RW
      - CIR in bytes per core cycle, unsigned 16.16
-     - yes
    * - 0x0012
      - PROFILE_PIR
      - RW
      - PIR in bytes per core cycle, unsigned 16.16
-     - yes
    * - 0x0013
      - PROFILE_CBS
      - RW
      - bits 22:0 CBS in bytes, bits 25:24 mode
-     - yes
    * - 0x0014
      - PROFILE_PBS
      - RW
      - bits 22:0 PBS in bytes
-     - yes
    * - 0x0015
      - PROFILE_COMMIT
      - WO
      - any write stores the five fields above into profile PROFILE_INDEX
-     - yes
    * - 0x0020
      - FLASH_ADDRESS
      - RW
      - bits 23:0 flash byte address
-     - no
    * - 0x0021
      - FLASH_COMMAND
      - WO
      - bits 7:0 flash opcode, 8 send the address, 15:9 data words (0 to 64), 16 direction
-       (1 writes the buffer to the flash, 0 reads into it). A write starts the command.
-     - no
+       (1 writes the buffer to the flash, 0 reads into it). A write starts the command unless it
+       is refused (section Flash access). Reads as zero.
    * - 0x0022
      - FLASH_STATUS
      - RO
-     - bit 0 busy, 1 last command refused
-     - no
+     - bit 0 busy, 1 last command refused, 2 protection confirmed
    * - 0x0040 to 0x007F
      - FLASH_BUFFER
      - RW
      - 64 words (one 256-byte page), byte 0 in bits 7:0 of the first word
-     - no
-   * - 0x0100 to 0x012F
+   * - 0x0100 to 0x01FF
      - counters
      - RO
-     - see below
-     - no
+     - see section Counters
 
 The profile registers hold the window, not the table, and read back what was written to them.
 Every profile write takes effect for the operations that issue after it (Policer specification,
-section Profile writes). The host should not start a bulk initialisation or a core reset while
-the other is running, and a second request is ignored until the first has finished.
+section Profile writes).
+
+TIME is read as a low word followed by a high word, as the counters are (section Counters). The
+core cycle counter counts core_clk cycles from power-on
+reset and is cleared only by it. Its bits 31:0 are the timestamp that the lanes use.
+
+Table valid and bulk initialisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After power-on reset the table is invalid (STATUS bit 6 is 0). The core then still reads the
+receive FIFO, but it answers every operation with status table error (section Result words)
+without passing it to a lane, so neither SDRAM nor the cache is touched, table writes included.
+The sweep makes no visits while the table is invalid. The table becomes valid in one of two ways.
+
+A bulk initialisation writes a range of entries through the lanes. You write INIT_COMMITTED,
+INIT_PEAK, INIT_PROFILE, INIT_FIRST and INIT_COUNT and then set CONTROL bit 4. The range starts at
+bucket INIT_FIRST and holds INIT_COUNT buckets, wrapping from 0x7F_FFFF to 0. A count of 0x80_0000
+or more covers the whole table, and a count of 0 writes nothing. Every entry of the range gets the
+committed and peak tokens in whole bytes, the profile index, the timestamp of its write as last
+visit and no poison mark, exactly as a table write leaves it. The registers are taken at the
+start, so later writes to them do not change a run. Within 10 core cycles of the write, STATUS bit
+7 is set and intake closes, so descriptors wait in the receive FIFO and the credits hold the DPU
+back. The sweep pauses. When every lane has taken its last write, bit 7 clears, IRQ_STATUS bit 3
+is set and intake opens. A run over the whole table clears STATUS bit 6 at its start and sets it
+at its end, and it takes about 0.4 s. A run over a smaller range leaves bit 6 as it was.
+
+CONTROL bit 5 marks the table valid at once, without writing anything. Use it when the SDRAM
+already holds a table that you trust, or when you write every bucket that you will use by table
+writes before any descriptor or read on it, or after a range initialisation that covers every
+bucket you use. The testbench starts its tests this way from the all-zero table of its SDRAM
+model, because an all-zero entry is a valid codeword (zero tokens, profile 0, last visit 0).
+
+CONTROL bits 4 and 5 are ignored while an initialisation runs or a core reset is in progress,
+and bit 3 is ignored while an initialisation runs. Operations that entered a lane before an
+initialisation starts are answered normally, and their order against the initialisation's writes
+is free, so start an initialisation only after every earlier operation has been answered. Reads
+of SDRAM that has never been written count as corrected or uncorrectable errors and set
+IRQ_STATUS bit 1, so clear that bit and take the ECC counters as a baseline after the
+initialisation.
+
+Interrupt
+~~~~~~~~~
+
+An event sets its IRQ_STATUS bit whether or not the bit is enabled, and the bit stays set until
+the host writes 1 to it. irq_n is driven low while any bit is set in both IRQ_STATUS and
+IRQ_ENABLE, and released otherwise. It follows a change of either register within 2 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Bit
+     - Source
+     - Event that sets it
+   * - 0
+     - link state changed
+     - STATUS bits 1:0 change, as seen in the core domain
+   * - 1
+     - uncorrectable ECC error
+     - a lane reads an entry with an uncorrectable error (every event counted by
+       ECC_UNCORRECTABLE)
+   * - 2
+     - core reset forced
+     - the drain of a host core reset is forced after 1 ms (STATUS bit 9 rises)
+   * - 3
+     - bulk initialisation done
+     - STATUS bit 7 falls at the end of a bulk initialisation
+   * - 4
+     - SDRAM initialisation done
+     - STATUS bit 4 or bit 5 rises, after power-on or after an sdram reset
+
+Power-on reset leaves both registers at zero. The link leaves state down and both channels finish
+their initialisation after power-on, so bits 0 and 4 are set soon after it. Clear them before you
+enable them.
+
+Core reset request
+~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 3 requests a core reset, which closes intake, drains the lanes and then resets the
+core (Policer specification, section Resets). STATUS bit 8 is set within 10 core cycles of the
+write and intake closes at the same time. STATUS bit 8 clears when the core reset ends, and bit 9
+then tells whether the drain was forced. The specification's section Known deviations gives what
+this build does after the request.
 
 Flash access
 ~~~~~~~~~~~~
 
-The flash is driven in single-bit SPI mode at core_clk / 4 (22.5 MHz), with IO0 out, IO1 in and
-IO2 and IO3 held high. The port passes only these opcodes: 0x03 read, 0x05 read status, 0x06 write
-enable, 0x9F read ID, 0x02 page program, 0x20 4 KB erase and 0xD8 64 KB erase. Program and erase
-are refused unless FLASH_COMMAND bit 8 is set and the address is below 0x800000, and any other
-opcode is refused. A refused command sets FLASH_STATUS bit 1 and does not reach the flash.
+You reach the configuration flash through a page buffer of 64 words and a command register. Write
+the address to FLASH_ADDRESS and, for a program, the data to FLASH_BUFFER, then write FLASH_COMMAND.
+The window lowers CS#, sends the opcode, then FLASH_ADDRESS bits 23:0 if FLASH_COMMAND bit 8 is
+set, then 4n data bytes, where n is FLASH_COMMAND bits 15:9, and raises CS# again. Every byte goes
+most significant bit first, and the address goes most significant byte first. Data byte k is bits
+8(k mod 4) + 7 to 8(k mod 4) of buffer word k / 4, so byte 0 is bits 7:0 of the first word. When
+bit 16 is set, the data bytes come from the buffer. When it is clear, IO0 is held high and the
+bytes read on IO1 are written to buffer words 0 to n - 1, and the other words keep their values.
+
+The flash is driven in single-bit SPI mode 0 at core_clk / 4 (22.5 MHz). IO0 is an output, IO1 an
+input, and IO2 and IO3 (WP# and HOLD#) are driven high at all times. The clock leaves through
+USRMCLK on the CCLK pin. Between commands CS# and IO0 are high and the clock is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Time in core cycles
+   * - CS# falls
+     - at the edge that takes the FLASH_COMMAND write
+   * - one bit
+     - 4, the clock high in the last 2
+   * - IO0 changes
+     - with each falling clock edge, and at the fall of CS#
+   * - IO1 is sampled
+     - 3 after the start of its bit, 1 after the rising edge
+   * - CS# rises
+     - 2 after the last falling edge
+   * - FLASH_STATUS bit 0
+     - set for 4N + 10 from the edge that takes the write, with N = 8 + 24 (bit 8 set) + 32n bits
+   * - CS# high between commands
+     - at least 9
+
+A full page program (N = 2,080) therefore keeps the window busy for 8,330 cycles (92.6 us). Bit 0
+covers only the transfer. Poll the flash's own busy bit (bit 0 of status register 1, opcode 0x05)
+until a program or erase has finished.
+
+A write to FLASH_COMMAND is refused when any of these holds:
+
+* the opcode is not one of 0x03 read, 0x05 read status register 1, 0x35 read status register 2,
+  0x06 write enable, 0x9F read ID, 0x02 page program, 0x20 4 KB erase and 0xD8 64 KB erase,
+* n is above 64,
+* the opcode is 0x02, 0x20 or 0xD8 and bit 8 is clear, FLASH_ADDRESS is 0x800000 or above, or
+  FLASH_STATUS bit 2 is clear,
+* FLASH_STATUS bit 0 is set.
+
+A refused command never reaches the pins and leaves a running command alone. It sets FLASH_STATUS
+bit 1, and the next accepted command clears it. The opcode list also keeps the host from writing
+the flash's status registers, so the host port cannot lift the block protection.
+
+FLASH_STATUS bit 2 reports that the flash's block protection has been seen set, as the
+Configuration flash document, section Protection, describes. It is set when the latest 0x05
+command and the latest 0x35 command since the last core reset both found their register as
+required. Such a command counts only when bit 16 is clear and n is at least 1, and only its first
+data byte is checked. Status register 1 must have bits 6:2 equal to 00110 (SEC 0, TB 0, BP2 to BP0
+110), and status register 2 must have bit 6 (CMP) clear. A later read that fails clears bit 2.
+Before an update you must therefore read both status registers, and after a core reset you must
+read them again.
+
+While FLASH_STATUS bit 0 is set, writes to FLASH_ADDRESS and FLASH_BUFFER are ignored and
+FLASH_BUFFER reads as zero. A core reset stops a running command at once, possibly in the middle of
+a byte. CS# rises and the clock falls at the first core clock edge of the reset. FLASH_ADDRESS and
+FLASH_STATUS are cleared, and the buffer keeps its contents. A program or an erase that was cut off
+may or may not have been done by the flash, so you must repeat it.
 
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits wide, wraps around and is cleared only at power-on. A read returns a
-snapshot. The fastest counters wrap after 38 s at 111 M/s, so read them at least every 30 s and
-take differences modulo 2^32.
+The event counters are 64 bits wide, held as a low word at the even address and a high word at
+the odd one. They are cleared only by power-on reset and never by a read, so a read returns a
+snapshot and a lost or repeated read loses no count. At 64 bits no counter wraps in practice.
+Thirty-two bits would wrap within a minute on the fastest ones: the lanes can report up to eight
+hits in one core cycle (720 M/s, 6 s), the rated load gives two results per core cycle (180 M/s,
+24 s), and the link counts descriptors and result words at up to 111 M/s (39 s).
+
+A capture of a low word also captures the high word of the same snapshot, whether the host reads
+the low word or the port captures it after the last word of a burst. A read of a high word returns
+that captured value when the last low word captured was of the same counter, and the counter's
+present high word otherwise. A burst of two words from the low address, or two single reads in
+that order, therefore gives one coherent value. TIME_LOW and TIME_HIGH follow the same rule, and
+the two kinds share one capture.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 22 22 56
 
    * - Address
      - Name
      - Counts
-   * - 0x0100
+   * - 0x0100, 0x0101
      - RX_FRAMES
-     - accepted receive frames
-   * - 0x0101
+     - accepted receive frames, ack-only frames included
+   * - 0x0102, 0x0103
      - RX_DESCRIPTORS
-     - accepted descriptors
-   * - 0x0102
+     - descriptors in accepted frames
+   * - 0x0104, 0x0105
      - RX_COMMANDS
-     - accepted table commands
-   * - 0x0103
+     - table commands in accepted frames, two words each
+   * - 0x0106, 0x0107
      - RX_CRC_ERRORS
      - frames with a bad CRC
-   * - 0x0104
+   * - 0x0108, 0x0109
      - RX_FRAMING_ERRORS
-     - frames with a framing error
-   * - 0x0105
+     - framing errors (runs of words without the marker, bad headers, reserved types)
+   * - 0x010A, 0x010B
      - RX_NO_ROOM
-     - frames dropped for lack of FIFO or drop-report room
-   * - 0x0106
+     - good frames in sequence refused for lack of FIFO or drop-report room
+   * - 0x010C, 0x010D
      - RX_DUPLICATES
-     - duplicate frames discarded
-   * - 0x0107
+     - good frames behind the expected sequence number, discarded
+   * - 0x010E, 0x010F
      - RX_RETRAINS
-     - retrains started
-   * - 0x0108
+     - trainings started, the first after power-on included
+   * - 0x0110, 0x0111
+     - RX_CLOCK_LOSSES
+     - losses of the forwarded clock
+   * - 0x0112, 0x0113
+     - RX_ERROR_STORMS
+     - error storms
+   * - 0x0120, 0x0121
      - TX_RESULTS
-     - result words sent, resends not included
-   * - 0x0109
+     - result words handed to the result link, the data words of table reads included and
+       resends not included
+   * - 0x0122, 0x0123
      - TX_FRAMES
      - numbered frames sent for the first time
-   * - 0x010A
+   * - 0x0124, 0x0125
      - TX_DROP_RANGES
-     - ranges sent in drop reports
-   * - 0x010B
+     - ranges taken into drop reports
+   * - 0x0126, 0x0127
      - TX_RESENT_FRAMES
      - frames sent again
-   * - 0x010C
+   * - 0x0128, 0x0129
      - TX_ACK_TIMEOUTS
      - resends started by the ack timeout
-   * - 0x0110
+   * - 0x0140, 0x0141
      - HITS
      - operations that hit, all lanes
-   * - 0x0111
+   * - 0x0142, 0x0143
      - MISSES
      - operations that allocated a miss-table entry
-   * - 0x0112
+   * - 0x0144, 0x0145
      - PARKED
      - operations parked
-   * - 0x0113
+   * - 0x0146, 0x0147
      - ECC_CORRECTED
      - corrected reads
-   * - 0x0114
+   * - 0x0148, 0x0149
      - ECC_UNCORRECTABLE
      - uncorrectable reads
-   * - 0x0115
+   * - 0x014A, 0x014B
      - TABLE_ERRORS
-     - results with status table error
-   * - 0x0116
+     - results with status table error, counted once per result group
+   * - 0x014C, 0x014D
      - DROPPED
-     - results with status dropped
-   * - 0x0117
+     - results with status dropped, counted once per result group
+   * - 0x0150
      - SWEEP_PASSES
-     - completed sweep passes
-   * - 0x0118
+     - completed sweep passes, 32 bits
+   * - 0x0151
      - SWEEP_INDEX
-     - next bucket of the sweep (a position, not a count)
-   * - 0x0120 to 0x0127
+     - next bucket of the sweep, bits 22:0 (a position, not a count)
+   * - 0x0160 to 0x0167
      - PARK_PEAK
-     - highest park-list occupancy of lanes 0 to 7 since the last read of that register
-   * - 0x0128 to 0x012F
+     - highest park-list occupancy of lanes 0 to 7 since the last read of that register, bits
+       7:0
+   * - 0x0168 to 0x016F
      - MISS_PEAK
-     - highest miss-table occupancy of lanes 0 to 7 since the last read of that register
+     - highest miss-table occupancy of lanes 0 to 7 since the last read of that register, bits
+       4:0
+
+Addresses from 0x0100 to 0x01FF that are not listed read as zero. The link counts reach the
+registers within 20 core cycles of the event and the lane and result counts within 45, so every
+counter is exact once traffic has stopped for 1 us. The counters, the sweep position and the pass
+count survive a core reset. The answers for an invalid table are counted in TABLE_ERRORS.
+
+A peak register restarts from the present occupancy when the host has clocked out the last nibble
+of a word read from it, and a peak that occurs after the word was captured is kept for the next
+read. A word that is captured but not read to its end, because CS# rose or the port captured it
+after the last word of a burst, restarts nothing.
 
 
 Conflicts and ordering
@@ -922,7 +1102,22 @@ order of sequence numbers, then of words within a frame.
      - Intake stops at once, accepted words wait in the receive FIFO, and operations in the lanes
        finish and are answered normally unless the drain is forced.
    * - Bulk initialisation and traffic
-     - Intake stops until every entry has been written, then resumes in arrival order.
+     - Intake stops from the start until every lane has taken its last write, then resumes in
+       arrival order. The order of operations already in a lane against the writes is free.
+   * - Operations on an invalid table, then the table becoming valid
+     - Every operation taken from the receive FIFO before the table is valid is answered with
+       table error, and every later one goes to its lane. The order of the table-error answers
+       against the results of the later operations is free.
+   * - More than one of CONTROL bits 3, 4 and 5 in one write
+     - Only the lowest-numbered of them acts.
+   * - Counter read and counted events
+     - The snapshot is taken in one core cycle between the rising edge that requests the word and
+       10 core cycles after it. An event near that cycle is in this read or the next, never in
+       both and never in neither.
+   * - Peak register read and a new peak
+     - A peak that occurs after the word is captured is kept for the next read.
+   * - IRQ_STATUS write of 1 and a new event on that bit in the same cycle
+     - The event wins and the bit stays set.
    * - Command with a reserved opcode and operations on its bucket
      - Order of its answer against the results of that bucket is free. The table is unchanged.
    * - Table write on a poisoned entry, then descriptor

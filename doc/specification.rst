@@ -297,7 +297,7 @@ together. A domain reset stops its side of a crossing and never clears it.
      - qspi_clk
      - core_clk
      - holding registers with toggles, no acknowledge (a new word at most every 160 ns)
-     - register writes and read requests
+     - register writes, read requests and the end of each word read
    * - 22
      - core_clk
      - qspi_clk
@@ -308,6 +308,11 @@ together. A domain reset stops its side of a crossing and never clears it.
      - every domain, and the sweep engine's own copy
      - reset synchroniser
      - power-on reset
+   * - 24
+     - rx_clk, tx_clk
+     - core_clk
+     - mailbox, one per domain, sent again as soon as the last one is taken
+     - running counts of the statistics unit, four of 16 bits from each domain (section Statistics)
 
 A commit moves the committed write pointer of the receive FIFO by up to 16 words at once. It
 therefore never crosses as a Gray pointer, whose bits would change together. The commit record
@@ -528,7 +533,7 @@ Structure
    * - Input FIFO
      - 32 operations from the dispatcher
    * - Cache
-     - 256 sets x 4 ways of 128-bit entries, tags with valid bits and true LRU ranks per set
+     - 256 sets x 4 ways of 128-bit entries, tags with valid bits and a true LRU order per set
    * - Miss table
      - 16 entries, one per bucket with an outstanding or installed fill (bucket, set, way, fill
        state, park chain)
@@ -539,8 +544,10 @@ Structure
    * - Result FIFO
      - 256 words, and a side buffer of 16 records for the four data words of table reads
 
-Each lane also has 8 MULT18X18D, four per refill product. After a reset the lane clears its tags
-for 256 cycles, and its input is not ready until they are cleared.
+Each lane also has 8 MULT18X18D, four per refill product, and 16 EBR: 8 for the cache data, 2 for
+the tags, 4 for the parked operations, 1 for the park links and 1 for the result FIFO. Its other
+tables are in LUT RAM. After a reset the lane clears its tags for 256 cycles, and its input is not
+ready until they are cleared.
 
 Pipeline
 --------
@@ -580,6 +587,12 @@ A lane issues at most one operation per core cycle. It takes, in priority order,
 a replay from the park list, a sweep operation and the head of its input FIFO. An input operation
 is taken only when its result words can be reserved (one, or five for a table read), so a full
 result path stops intake but never stops the pipeline or the sweep.
+
+The head of the input FIFO moves into one of two staging registers as soon as one is free, and IS
+takes input operations from them. The FIFO's take then comes from a register, and the two
+registers keep one input operation per cycle flowing. A reject empties them together with IS, TG
+and FT, and the FIFO offers their operations again. No input operation is taken in the cycle
+after a reject, nor in the cycle after that when the FIFO refetches its head.
 
 A fill's miss-table entry becomes installed when the fill passes FT, and its replays issue after
 that. A replay frees its park slot when it passes FT.
@@ -632,8 +645,14 @@ Victim choice and write-back
 
 A way is legal as a victim when it has no miss-table entry and no operation in RD to WR. The
 victim is an invalid legal way if there is one, and otherwise the least recently used legal way.
-A hit moves its way to most recently used. A sweep miss installs its way as least recently used,
-and sweep hits and replays leave the ranks unchanged.
+A hit or a replay moves its way to most recently used, except that a sweep hit or sweep replay
+leaves the order unchanged. A sweep miss installs its way as least recently used.
+
+Each set keeps its order as one bit for each of its six pairs of ways, and every invalid way is
+kept ahead of every valid way. The victim is then the legal way that goes first, which TG finds
+without comparing ranks. FT forms the new tag set from its own registers and the fate only enables
+the write. A simulation assertion checks every written order for a total order with the invalid
+ways ahead.
 
 Every operation writes its corrected entry back to the cache at WR. There is no dirty bit, and
 every valid victim is written back to SDRAM. The victim leaves the cache as the raw codeword, so a
@@ -646,6 +665,13 @@ staged write-back always goes ahead of a staged fill. Every write-back created b
 therefore reaches the controller ahead of that miss's fill, and the controller's order per address
 returns the written data. Write-backs go out in any order among themselves. A slot is freed when
 its write completes in the current epoch.
+
+The lane loads a request only into an empty request register, and it registers the completions
+and the epoch where they enter. Every path between a lane and its SDRAM channel therefore ends in a
+flip-flop at the lane. A lane then sends at most one request per two core cycles (45 M/s),
+against about 3.9 M/s at the rated load (1.9 M fills, 1.9 M write-backs and the sweep's share). A
+staged fill or write-back reads its place and data from LUT RAM in the cycle after it is staged,
+and it is sent only after that read.
 
 The buffer never holds two copies of one bucket. A bucket that is evicted, missed and evicted again
 finds its first copy freed, because the controller reports the first copy's write completion before
@@ -696,7 +722,10 @@ against a half wrap of the timestamp of 2^31 cycles (23.9 s). Visits that fall d
 waits are counted, up to 16, and made up afterwards, so waits shorter than 16 intervals (34 us) do
 not lengthen the pass. A sweep visit refills the bucket and sets its last visit whatever the mode
 of its profile, and it produces no result. Sweep operations enter the lane ahead of the input FIFO
-and need no result slot, so a stopped result path cannot delay them. The sweep index, the pass
+and need no result slot, so a stopped result path cannot delay them. The sweep makes no visits while
+the table is invalid or a bulk initialisation runs, and visits that fall due then are not made
+up. An initialisation therefore lengthens the pass in progress by its own duration, at most 0.4 s
+against the 6.0 s left by the sweep period. The sweep index, the pass
 count and the core cycle counter are cleared only at power-on. A profile change applies from each
 bucket's next visit, sweep visits included.
 
@@ -716,16 +745,27 @@ arrives without its second, by itself. The answer is one word of kind table writ
 table error and color red, and it reaches the result path through a ninth input of the merge. The
 table is unchanged. A second command word without its first has no tag to answer and is dropped.
 
-After power-on the table is marked invalid, and every operation from the link is answered with
-status table error without touching SDRAM. You start a bulk initialisation from the host with the
-default committed and peak bytes and profile index. The dispatcher then stops reading the receive
-FIFO, the sweep pauses, and the engine writes every entry through the lanes, in the order that the
-sweep uses. The table is marked valid when every lane has taken its last write, and intake
-resumes. A start while the initialisation runs is ignored. Descriptors sent meanwhile wait in the
-receive FIFO and are held back by the credits. Every entry is filled and written back, which is
-268 MB of SDRAM traffic and about 0.4 s at 700 MB/s. Reads of uninitialised SDRAM are counted as
-corrected or uncorrectable errors, so take the ECC counters as a baseline after the
-initialisation.
+After power-on the table is marked invalid. While it is invalid, a small answer unit beside the
+dispatcher reads the receive FIFO in its place and answers every operation with status table
+error, so nothing reaches a lane or SDRAM. A table read gets its four zero data words, and a lone
+second command word is dropped as the dispatcher would drop it. The unit hands the FIFO back to
+the dispatcher only after its last answer has entered the result merge, so no word taken under an
+invalid table can reach a lane. The sweep makes no visits while the table is invalid.
+
+The table becomes valid through a bulk initialisation of the whole table, or at once through a
+host control bit when the SDRAM already holds a table that you trust (Policer interface, section
+Table valid and bulk initialisation). A bulk initialisation takes its default committed and peak
+bytes, its profile index and its range (first bucket and count) from the host registers. Intake
+then closes, the sweep pauses, and the engine writes every entry of the range through the lanes'
+sweep ports, in the order that the sweep uses. The walk keeps bucket x HASH_MULT beside the
+bucket, so a range that starts at bucket f first needs f x HASH_MULT. The engine forms it bit by
+bit in 23 cycles, because a multiplier for one product per run would be wasted.
+When every lane has taken its last write, intake reopens, and a run over the whole table marks the
+table valid. A start while the initialisation runs is ignored. Descriptors sent meanwhile wait in
+the receive FIFO and are held back by the credits. Every entry is filled and written back, which
+is 268 MB of SDRAM traffic for the whole table and about 0.4 s at 700 MB/s. Reads of
+uninitialised SDRAM are counted as corrected or uncorrectable errors, so take the ECC counters as
+a baseline after the initialisation.
 
 
 Profile writes
@@ -769,14 +809,20 @@ sequential, CAS latency 3).
      - 2
      - 9
 
-The four lanes of a channel share one request FIFO through a round-robin arbiter, whose pointer is
-registered and whose ready does not depend on a request being offered. The request and completion
-FIFOs are 16 deep. The controller sorts requests into a queue per bank, 16 deep, with the write
-data in 4 EBR. An entry index always maps to the same bank, and each bank queue is strictly first
-in, first out, so requests to one entry execute in arrival order. A read can pass a write only in
-another bank. The controller keeps one direction, reads or writes, and switches when no bank head
-matches it or after 8 ACTIVE commands while the other direction waits. It reserves room in the
-completion FIFO when it issues ACTIVE. Beat k of a burst carries bits 32k+31 to 32k of the entry.
+The four lanes of a channel share one request FIFO through a round-robin arbiter. Its pointer and
+the lanes' ready signals are registers, and a taken request waits one cycle in a register before it
+is written into the FIFO, so the paths from the lanes end in flip-flops. Ready is asserted in a
+cycle only if the FIFO level seen by the writer, the staged request, one more if ready was asserted
+in the cycle before, and one for the new request fit the 16 entries. Completions and the epoch leave
+the channel from registers. The request and completion FIFOs are 16 deep. The controller sorts
+requests into a queue per bank, 16 deep, with the write data in 4 EBR. The write data reaches the
+block RAM a cycle after its request enters the bank queue, from registers beside the RAM, and the
+earliest WRITE of that request is seven cycles after it entered, so the data is always in place. An
+entry index always maps to the same bank, and each bank queue is strictly first in, first out, so
+requests to one entry execute in arrival order. A read can pass a write only in another bank. The
+controller keeps one direction, reads or writes, and switches when no bank head matches it or after
+8 ACTIVE commands while the other direction waits. It reserves room in the completion FIFO when it
+issues ACTIVE. Beat k of a burst carries bits 32k+31 to 32k of the entry.
 
 The controller refreshes every 937 cycles, and a refresh waits until every bank is idle. After
 power-on it waits 200 us with CKE high, precharges all banks, gives eight auto refreshes and writes
@@ -804,6 +850,92 @@ the old epoch, and the controller then discards it and the lane sends it again.
 The pin timing of the interface is budgeted in the SDRAM interface timing document.
 
 
+Statistics
+==========
+
+The statistics unit keeps the counters and peak registers of the interface description's section
+Counters. Each counter is 64 bits wide and lives in block RAM, in two DP16KD of 512 x 36 of which
+22 words are used. Every event source counts first into a 16-bit running count in its own clock
+domain, and the core domain moves what each running count has gained into the 64-bit value with a
+read-modify-write of the RAM. You read a counter through the register port, which takes the whole
+64-bit value at the read of the low word.
+
+Counting
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Counters
+     - Counted at
+     - Clock and crossing
+   * - RX_FRAMES, RX_DESCRIPTORS, RX_COMMANDS
+     - acceptance of a frame in the receive framer, with its type and payload count
+     - rx_clk, the unit's mailbox
+   * - RX_RETRAINS
+     - each release of the receive reset
+     - rx_clk, the unit's mailbox
+   * - RX_CRC_ERRORS, RX_FRAMING_ERRORS, RX_NO_ROOM, RX_DUPLICATES, RX_ERROR_STORMS
+     - the receive framer's own 16-bit counts
+     - rx_clk, the receive link's mailbox (crossing 3)
+   * - RX_CLOCK_LOSSES
+     - the loss detector's 16-bit count
+     - core_clk
+   * - TX_FRAMES, TX_DROP_RANGES, TX_RESENT_FRAMES, TX_ACK_TIMEOUTS
+     - the result framer
+     - tx_clk, the unit's mailbox
+   * - TX_RESULTS, TABLE_ERRORS, DROPPED
+     - words taken by the result link from the core, up to two per cycle. The status is taken
+       from the first word of each group only, because the data words of a table read carry no
+       status.
+     - core_clk
+   * - HITS, MISSES, PARKED, ECC_CORRECTED, ECC_UNCORRECTABLE
+     - the event pulses of the eight lanes, up to eight per counter and cycle
+     - core_clk
+
+A flush takes one counter, adds the gain of its running count since the counter's last flush to
+the value read from the RAM, and writes the sum back three cycles after the read. A scan flushes
+the counters in turn in every cycle in which the host does not read one. A host read is itself a
+flush of that counter whose sum is also returned, three core cycles after the request. A read
+therefore includes every lane event and result taken at least three core cycles before it, and
+every link count that has reached the core.
+
+A flush issued one, two or three cycles after another flush of the same counter would read the
+RAM before the earlier sum is written. It takes that sum from the pipeline instead, from the stage
+that holds it (the write stage or one of the two registers after it). The scan alone never meets
+this case, but a host read just after the scan passed the same counter does, and so do two reads
+of one counter two cycles apart.
+
+Sizes
+-----
+
+The register port sends at most one read request every 14 core cycles, and two requests must
+never come in consecutive cycles. Each counter is therefore flushed at least every 44 cycles
+(22 counters, half the cycles taken by reads at worst). In that time a lane counter gains at most
+352 and a link count far less, well inside the 16 bits of a running count. The interface
+description derives the 64-bit width of the counters.
+
+Resets and special cases
+------------------------
+
+Power-on reset clears the running counts, the peaks and the record of what has been flushed. The
+RAM is not cleared. Instead, the first flush of each counter after power-on starts from zero and
+not from the RAM word. A core reset clears only the tracking of result groups, so the counters
+survive it. Because rx_clk stops when the forwarded clock is lost, the counts of the last few
+rx_clk cycles before the loss reach the registers only when the clock returns.
+
+In this build TX_FRAMES and TX_ACK_TIMEOUTS stay at zero, because the result framer does not yet
+give the unit its events for a first-time frame and for a resend started by the ack timeout.
+
+A peak register holds the highest occupancy since its last restart. A read returns it, and the
+unit starts a second maximum for that register from the occupancy at that moment. When the
+register port reports that the word has been sent in full, the peak is loaded from the second
+maximum, so an occupancy seen between the read and the end of the word is kept for the next read.
+A word that is fetched but never sent restarts nothing. Each register has its own second maximum,
+because the port can have two words of a burst in flight.
+
+
 Configuration and golden image
 ==============================
 
@@ -811,7 +943,9 @@ The configuration flash holds the primary image at address 0, the golden image a
 jump command to the golden image in the last page. The device loads the primary and falls back to
 the golden image when that load fails. The upper half of the flash is protected by the flash's
 block protection and by the host port, which refuses program and erase commands addressed there,
-commands sent without their address, and writes to the flash status register. The golden image is
+commands sent without their address, and writes to the flash status register. The host port also
+refuses every program and erase until it has read the flash's status registers since the last
+core reset and found the block protection set. The golden image is
 built with a parameter that sets the golden bit in STATUS, so you can see which image runs. The
 layout, the size of an image, the protection settings and the update steps are given in the
 Configuration flash document.
@@ -845,9 +979,10 @@ and a transfer offered in that first cycle must be taken.
        is lost and training until ready, and acks stop advancing.
      - Receive link, until the state is ready.
    * - tx
-     - Restarts the framer, CRC and serialisers. The resend buffer, the frame numbering, the ack
-       and a partly filled frame survive. Idle words go out during the reset, and the forwarded
-       clock keeps running. Host CONTROL bit 1 holds it.
+     - Restarts the framer, CRC and serialisers. The resend buffer, the frame numbering, the ack,
+       a partly filled frame and the two result words waiting in front of the framer survive. Idle
+       words go out during the reset, and the forwarded clock keeps running. Host CONTROL bit 1
+       holds it.
      - Nothing. The frame on the line is cut, so the DPU sees a bad CRC. After release the
        transmitter resends every unacknowledged frame from ack + 1.
      - The core-to-tx FIFO stops draining, the lane result FIFOs fill and intake stops, and the
@@ -872,6 +1007,9 @@ and a transfer offered in that first cycle must be taken.
        core is in reset, and a read then returns the last value captured.
    * - qspi
      - The shift logic is cleared while CS# is high, and its reset is released while CS# is high.
+       A transfer that meets power-on reset at any SCLK edge posts nothing, so a transfer already
+       running when power-on reset ends is ignored and the crossing's toggles leave their reset
+       with nothing to change.
      - A word cut short by CS# is discarded.
      - Nothing.
      - None. The first transfer after CS# rises is accepted.
@@ -990,6 +1128,23 @@ The dispatcher reads two words per core cycle (180 M words/s) against 111.1 M wo
 word per 90 MHz cycle would fall short of 100 M/s. It places at most one operation per lane per
 cycle and stops at the first word it cannot place, so a full lane input FIFO blocks every lane.
 
+The dispatcher is a short pipeline, so that no path runs from the receive FIFO through the hash
+multiplier into a lane. A pop takes up to two words into a register. The next cycle multiplies the
+low 18 bits of both buckets by HASH_MULT, and the cycle after adds the cross terms of the upper five
+bits, mixes the product and writes the pair into a queue of four pairs in distributed RAM. The head
+pair is issued, in order and at most one operation per lane, into one output register per lane and
+one for the error answers. The FIFO is popped only while the pairs already popped and not yet issued
+number fewer than four. That count is a register, so the lanes' ready signals never reach the pop. A
+pair is popped, hashed and issued in three consecutive cycles, so three pairs are in flight and four
+keep two words per cycle moving.
+
+An operation crosses from the dispatcher's output register straight into the write port of the
+lane input FIFO and its head register, and the FIFO's ready is a register. Ready is asserted in a
+cycle only if the entries held, one more if ready was asserted in the cycle before, and one for the
+new operation fit the 32 entries. Pops are seen a cycle late, and a stream of operations can still
+fill all 32 entries. The dispatcher's issue logic is the only logic behind the lanes' ready
+signals.
+
 The input FIFO absorbs bursts on one lane. A frame of 16 descriptors for one bucket arrives at one
 per cycle and is served at one per two cycles, which leaves 8 in the FIFO. Thirty-two entries hold
 the backlog of four such frames back to back. By Little's law a full FIFO at the hot lane's 30 M/s
@@ -1045,6 +1200,13 @@ A result slot is held from issue until the result leaves for the merge. The hot 
 rest covers table reads (five slots each) and the replay burst of a long park chain, which produces
 results at up to 45 M/s.
 
+A word leaves a lane through a two-word skid buffer and enters the merge through another, and both
+have a registered ready. The merge's ready therefore loads only the lane's output registers, and
+the merge picks among its own registers. A word's result slot is released when the word enters
+the lane's output buffer, whose two words are not among the 256. The merge takes the first word of
+a group a cycle after it picks the group, so a table read's words leave a cycle later than a single
+word would.
+
 The merge must move up to two words per core cycle into the transmitter's FIFO, either single
 words of two lanes or two words of one group, which is 180 M words/s. One word per 90 MHz cycle
 falls short of the 100 M results/s of the rated load with the write-done and read words on top.
@@ -1054,9 +1216,10 @@ the link carries.
 The transmitter keeps up to 128 numbered frames holding up to 512 payload words, which fit one
 EBR. The DPU must end the receive frame that acknowledges a result frame within 2 us of that
 frame's end (Policer interface, section Acknowledgement and resend). The ack then reaches the
-transmitter at most 2,166 ns after the result frame has left it (30 ns of serialisation, the 2 us,
-then 80, 16 and 40 ns to deserialise, check and cross). Counted from the start of the first frame,
-that is 2,198 ns for frames of one result (32 ns each) and 2,318 ns for full frames (152 ns each).
+transmitter at most 2,174 ns after the result frame has left it (30 ns of serialisation, the 2 us,
+then 80, 16 and 48 ns to deserialise, check, cross and register beside the framer). Counted from
+the start of the first frame, that is 2,206 ns for frames of one result (32 ns each) and 2,326 ns
+for full frames (152 ns each).
 At most 69 frames, or 256 payload words, are then outstanding, so the window never fills while the
 DPU meets its deadline. The window lasts shortest for frames of one result, 128 x 32 ns = 4.1 us,
 and 4.9 us for full frames. With the DPU silent, the 20 us ack timeout resends the window once per
@@ -1116,10 +1279,16 @@ Latency
      - 160
    * - Crossing to the core and dispatch
      - 70
+   * - Dispatch pipeline, 3 core cycles
+     - 33
    * - Lane pipeline, 12 stages at 90 MHz
      - 133
+   * - Skid buffers between the lane and the merge, 2 core cycles
+     - 22
    * - Result merge and crossing to tx
      - 60
+   * - Skid buffer in front of the framer, 1 tx cycle
+     - 8
    * - Wait for the current result frame to end
      - 152
    * - Own result frame up to its CRC word
@@ -1127,24 +1296,25 @@ Latency
    * - Serialisation and output
      - 30
    * - Total, against 1,000
-     - 837
+     - 900
 
 A frame becomes readable as a whole when its commit record has crossed, so its first descriptor
 waits longest, 160 ns from its arrival.
 
 A hit is an operation whose bucket is in the cache with no fill outstanding. An operation that
 parks behind a fill is a miss, even when the tag of its bucket is already in the cache. A miss adds
-its fill, for which 4 us of the 5 us miss budget are set aside, so a miss takes at most 4,837 ns.
+its fill, for which 4 us of the 5 us miss budget are set aside, so a miss takes at most 4,900 ns.
 An unloaded fill takes about 0.3 us (crossings, arbitration and 10 SDRAM cycles from ACT to the
 last data beat). Operations parked behind a fill replay at one per two cycles, so the first of them
 waits longest.
 
-The totals leave out queueing in the receive and lane input FIFOs, which should be a few cycles at
-the rated load while each bucket's descriptors arrive at up to 20 M/s. A lane executes one bucket's
-operations at one per two core cycles (22.2 ns). A frame of 16 descriptors for one bucket delivers
-them at 111.1 M/s, and the last of them waits up to 15 x 22.2 ns = 333 ns longer, 1,170 ns in all
-for a hit. The 1 us bound on a hit therefore holds only under the traffic condition given in Policer
-interface, section Latency. The full-length runs measure the whole latency.
+The totals leave out queueing behind other buckets in the receive and lane input FIFOs, which
+should be a few cycles at the rated load. A lane executes one bucket's operations at one per two
+core cycles (22.2 ns). Under the arrival limit of Policer interface, section Latency (20 M/s with a
+burst of 5), a bucket's own queue adds at most 4 x 22.2 ns = 89 ns, so a hit takes at most 989 ns
+and a miss 4,989 ns. A frame of 16 descriptors for one bucket breaks the limit, and its last
+descriptor waits up to 15 x 22.2 ns = 333 ns longer, 1,233 ns in all for a hit. The full-length
+runs measure the whole latency.
 
 Link recovery
 -------------
@@ -1205,8 +1375,235 @@ channel A takes the upper-left corner and channel B the upper-right corner. The 
 on opposite sides of the die, with the lanes and their multiplier rows between them. The control
 and address pins of each channel sit next to its clock pin (C2 in bank 7 for channel A, A24 in
 bank 1 for channel B). The flash pins are user I/O after configuration, with the master SPI port
-disabled and the configuration banks at 3.3 V. Every receive pair needs an external 100 ohm
-termination on the board. The pin table in Policer interface gives every pin.
+disabled and the configuration banks at 3.3 V. The pin table in Policer interface gives every pin.
+
+Every receive pair, the forwarded clock included, is terminated on the die by the 100 ohm
+differential resistor of its input buffer (``DIFFRESISTOR=100`` in the constraint file), and the
+board must fit no termination of its own on these 17 pairs. Two resistors in parallel would load
+the DPU's drivers with 50 ohm and halve the swing. The on-die resistor exists only in the left and
+right banks at VCCIO 2.5 V, which bank 6 meets. ``make test-pins`` fails on any receive pair
+without it and on any other port that carries it. The transmit pairs are terminated at the DPU.
+
+
+Floorplan
+=========
+
+Each unit is placed inside a rectangle of the die. The rectangles are listed in
+``flow/regions.txt``, and ``flow/preplace.py`` runs in nextpnr before placement, gives each logic,
+flip-flop, RAM and multiplier cell its region and prints the sites of every region against its
+cells. The I/O cells are left at their pins. ``make pnr``, ``make pnr-seeds`` and the
+placement-only targets ``make place`` and ``make place-seeds`` all use the regions, and each of them
+fails when a cell lies outside its region (see Region check below).
+
+Coordinates are nextpnr's, with X to the right and Y downwards. The logic grid covers columns 2 to
+124 and rows 2 to 93, 123 columns by 85 rows of 8 logic cells each (83,640). Rows 10, 34 and 58 hold
+the multipliers and rows 22, 46, 70 and 82 the block RAMs, 26 sites in each half row (columns 4 to
+64 and 69 to 120), and columns 65 to 68 have neither. The pins sit around the edge as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Place of the pins
+   * - SDRAM channel A
+     - top and left
+     - columns 0 to 60 of the top edge, rows 0 to 44 of the left edge
+   * - SDRAM channel B
+     - top and right
+     - columns 80 to 126 of the top edge, rows 0 to 44 of the right edge
+   * - Receive link
+     - left
+     - rows 47 to 83
+   * - Result link
+     - right
+     - rows 47 to 83
+   * - Host port and flash
+     - bottom
+     - columns 107 to 116 and 9 to 15
+
+Region sizes
+------------
+
+A lane needs about 8,250 logic sites, 15 EBR and 8 MULT18X18D. Its logic sites are its logic cells
+plus two for each distributed-RAM write port, because that port takes the logic positions of its
+slice. An eighth of the die has 10,455 logic sites, so a lane fills 79 % of it and cannot have 30 %
+to spare. The architecture's upper quarters hold 20,910 sites each against 33,000 for four lanes, so
+the lanes fill both halves from top to bottom instead. Lanes 0 to 3 take the left half beside
+channel A and the receiver, and lanes 4 to 7 the right half beside channel B and the transmitter.
+Each half holds the lanes in two columns of two, and the inner lanes meet the dispatcher and the
+result merge in the middle.
+
+The table gives each region, the sites inside it and the cells of the netlist of commit 431843f
+that it holds (``make synth``, logic sites as defined above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Units
+     - Logic sites
+     - Logic cells
+     - EBR
+     - MULT
+   * - lane_0
+     - 2 to 36
+     - 2 to 49
+     - lane 0
+     - 12,320
+     - 8,145 (66 %)
+     - 15 of 30
+     - 8 of 32
+   * - lane_1
+     - 30 to 66
+     - 2 to 49
+     - lane 1
+     - 13,024
+     - 8,231 (63 %)
+     - 15 of 32
+     - 8 of 32
+   * - lane_2
+     - 2 to 36
+     - 42 to 93
+     - lane 2
+     - 13,440
+     - 8,186 (61 %)
+     - 15 of 45
+     - 8 of 16
+   * - lane_3
+     - 30 to 66
+     - 42 to 93
+     - lane 3
+     - 14,208
+     - 8,295 (58 %)
+     - 15 of 48
+     - 8 of 16
+   * - lane_4
+     - 90 to 124
+     - 2 to 49
+     - lane 4
+     - 12,320
+     - 8,253 (67 %)
+     - 15 of 28
+     - 8 of 28
+   * - lane_5
+     - 60 to 96
+     - 2 to 49
+     - lane 5
+     - 13,024
+     - 8,277 (64 %)
+     - 15 of 32
+     - 8 of 30
+   * - lane_6
+     - 90 to 124
+     - 42 to 93
+     - lane 6
+     - 13,440
+     - 8,240 (61 %)
+     - 15 of 42
+     - 8 of 14
+   * - lane_7
+     - 60 to 96
+     - 42 to 93
+     - lane 7
+     - 14,208
+     - 8,229 (58 %)
+     - 15 of 48
+     - 8 of 15
+   * - sdram_a
+     - 2 to 34
+     - 2 to 22
+     - SDRAM channel A
+     - 5,016
+     - 2,103 (42 %)
+     - 4 of 14
+     - 0
+   * - sdram_b
+     - 92 to 124
+     - 2 to 22
+     - SDRAM channel B
+     - 5,016
+     - 2,105 (42 %)
+     - 4 of 13
+     - 0
+   * - receiver
+     - 2 to 34
+     - 62 to 93
+     - descriptor receiver
+     - 7,920
+     - 3,495 (44 %)
+     - 4 of 28
+     - 0
+   * - transmitter
+     - 92 to 124
+     - 62 to 93
+     - result transmitter
+     - 7,920
+     - 2,281 (29 %)
+     - 3 of 26
+     - 0
+   * - core
+     - 46 to 80
+     - 30 to 72
+     - dispatch, result merge, profile table, sweep, statistics
+     - 10,920
+     - 2,428 (22 %)
+     - 28 of 30
+     - 6 of 28
+   * - host
+     - 60 to 110
+     - 66 to 93
+     - QSPI port, flash window
+     - 10,608
+     - 344 (3 %)
+     - 0 of 44
+     - 0
+
+Every region has at least 30 % more logic sites than its own cells, and each lane about half
+again, so a lane that shrinks or grows by a fifth still fits without a new rectangle. The regions
+overlap because the whole image leaves no such margin. It needs about 78,600 of the 83,640 logic
+sites (94 %), and each half (columns 2 to 66 and 60 to 124) holds its four lanes, its SDRAM channel
+and its link in 85 to 87 % of its sites. The overlaps are these:
+
+- Neighbouring lanes share 7 columns (30 to 36, 60 to 66 and 90 to 96) and 8 rows (42 to 49), so
+  the placer can move the boundary between two lanes.
+- The SDRAM channels lie inside the upper outer lanes next to their pins, and the receiver and the
+  transmitter inside the lower outer lanes next to theirs.
+- The core region covers the inner corners of the four inner lanes, and the host region the lower
+  edge of lanes 3 and 7.
+
+Lanes 0, 1, 4 and 5 take their multipliers from rows 10 and 34. Lanes 2, 3, 6 and 7 reach only
+row 58, which has 14 to 16 sites in each of their rectangles for 8.
+The dispatcher's 6 multipliers sit in the core region on row 34 or 58, and the profile table's 28
+block RAMs on rows 46 and 70 of the core region.
+
+Cell groups
+-----------
+
+nextpnr places a carry chain, a flip-flop fed from the logic cell of its own slice, and a
+distributed RAM with its write port as one group, so a group must lie in one region. A logic cell
+is named after a net that it drives, and after flattening that net can belong to another unit (a
+lane's write-pointer adder is named after a dispatch signal, for example). The pre-place script
+therefore gives each group the region of its flip-flops, whose names are those of their registers,
+and otherwise of most of its named cells. Groups that the packer made by itself (carry feed-ins)
+follow most of their neighbours. About 1,750 of the 129,000 cells are placed in the region of their
+group rather than of their name. The region of each cell is kept in the placed netlist as the
+attribute ``PLACEMENT_REGION``.
+
+Region check
+------------
+
+``scripts/placement_report.py --regions flow/regions.txt`` reads the placed or routed netlist and
+fails when a cell lies outside the rectangle of its ``PLACEMENT_REGION``, when a cell whose name
+belongs to a region carries no region, when a unit of the placement report has no region, or when a
+region holds no cell. A placement of the flow without regions fails it on every region.
+
+You change the floorplan by editing ``flow/regions.txt``, and ``make place SEED=n`` then places the
+image without routing in about 30 minutes and runs the check. The pre-place script stops nextpnr
+when a region has fewer sites of any kind than its own cells. The placement-only and full runs are
+recorded in the run record Floorplan regions.
 
 
 Model-checked rules
@@ -1230,7 +1627,7 @@ under check are those of sections Fate at FT, Victim choice and write-back, Forw
 rules and Issue stalls, the issue priority of section Pipeline, and the epoch rule of section SDRAM
 channels.
 
-Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 12 broken
+Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 16 broken
 variants of the message model and 16 of the pipeline model and passes only if each fails on its
 named property. The models also check that the write-back buffer never holds two copies of one
 bucket.
@@ -1238,15 +1635,80 @@ bucket.
 Message model
 -------------
 
-The message model contains one lane with one cache set of one way, its miss table (2 entries),
-park list (3 slots) and write-back buffer (3 slots), the request and completion FIFOs, and the
-controller with a bank queue of 3 requests and the SDRAM contents. It runs 3 buckets, 5 operations
-and one sdram reset, and a second run has two ways and 4 operations. The FIFOs survive the reset, the reset clears the bank queue and advances the
-epoch, and the lane sees the new epoch some time later. A completion that the lane does not expect
-is an error. The model leaves out the other lanes of the channel, which use other addresses and
-meet the lane only through FIFO space, as well as two resets and two ways with five operations. It uses a two-bit epoch
-and starts a reset only after the lane has seen the previous epoch. The RTL does not wait for the
-lane and relies on three bits and on the discard at intake instead.
+The message model contains one lane with one cache set, its miss table (2 entries), park list
+(3 slots) and write-back buffer (3 slots), the request and completion FIFOs, and the controller
+with a bank queue of 3 requests and the SDRAM contents. Its epoch has three bits, as in the RTL.
+An sdram reset clears the bank queue, and its release advances the epoch and starts
+initialisation. From then on the controller drops every request of another epoch that reaches the
+head of the request FIFO, during initialisation too, and a request of the current epoch waits at
+the head until initialisation is done. The FIFOs survive the reset, and the lane sees the new epoch
+some time later. A completion that the lane does not expect is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Ways
+     - Operations
+     - Resets
+     - Epoch
+     - Reset timing
+   * - ``model-message``
+     - 1
+     - 4
+     - 2
+     - 3 bits
+     - any
+   * - ``model-message-5ops``
+     - 1
+     - 5
+     - 1
+     - 3 bits
+     - any
+   * - ``model-message-2way``
+     - 2
+     - 4
+     - 1
+     - 3 bits
+     - any
+   * - ``model-message-wrap``
+     - 1
+     - 4
+     - 3
+     - 1 bit
+     - spaced
+
+In the first three runs a reset can begin at any time, before the lane has seen the previous epoch
+or during initialisation. No epoch number comes back in them, because that takes eight releases.
+The wrap run narrows the epoch to one bit, so that every number comes back after two releases, and
+spaces the resets instead. A spaced reset begins only after four controller cycles counted from
+the moment the lane saw the epoch, in which the purge empties the model's request FIFO, and after
+the lane has taken every completion of the old epoch. Without the spacing, a request or a
+completion of the old epoch survives two releases and is taken as current.
+
+The RTL needs a similar spacing, and its three bits leave a wide margin. Two host writes of
+CONTROL bit 0 take effect at least about 170 ns (20 sdram cycles) apart, because each transfer
+takes 14 SCLK cycles (280 ns) and a write takes effect within 10 core cycles. From the second
+cycle after a release the purge drops one request every two cycles, at least 8 in such a window,
+so a request at the back of the 16-entry request FIFO is dropped within two windows. The core pops
+the completion FIFO in every cycle. A stale request of another lane can also reach the FIFO behind
+a current request, which the intake register holds during initialisation, and it then survives
+one more release. A request therefore survives at most three releases, against the eight that
+bring its epoch back. This bound is derived here and is not model-checked.
+
+The model leaves out the following:
+
+- The other lanes of the channel. They use other addresses and meet the lane only through FIFO
+  space, and the stale request held behind another lane's current one is not modelled.
+- The intake register. A current request waits at the FIFO head instead, where a reset does not
+  clear it, so the model allows more than the RTL.
+- A write cut short by a reset, which leaves a mixed entry in SDRAM. The model executes a write
+  whole or not at all.
+- Three resets at three bits (3,782,829 states in 214 s), two ways with two resets (3,430,795
+  states in 220 s) and five operations with two resets (4,777,526 states in 265 s). These runs
+  of ``formal/murphi/check.sh`` with size overrides, on the working tree of 431843f, come too
+  close to the five-minute limit.
+- Power-on reset, which clears the epoch and every FIFO.
 
 Pipeline model
 --------------
@@ -1268,8 +1730,10 @@ the controller queue. All its buckets share one set, so the set compare of the t
 always matches. The two-way run in ``make model`` has no sweep
 operation. With one it passes in about four minutes (``make model-pipeline-2way-sweep``), too close
 to the five-minute limit to run every time. Four input operations were not run. The model empties
-IS to FT in the step of the reject, while the RTL does so from a register in the next cycle, and
-the run record lists the registered form as not checked. The table-write stall was not shown to
+IS to FT in the step of the reject, and it offers no input operation in the next step, nor in
+the step after that unless the environment ends the refetch. This covers the RTL's registered
+squash, which empties the stages a cycle later but lets nothing from them act, and the input
+staging registers. The table-write stall was not shown to
 be needed, because the model also passes without it as long as RD takes the profile of a table
 write in flight, so it stays as a design choice.
 
@@ -1313,10 +1777,35 @@ bucket left two copies of the bucket in the buffer ("one write-back copy per buc
 A TG lookup without the same-cycle update from FT fails "single owner" in a variant of the aligned
 model.
 
+An old completion after a wrap. With a one-bit epoch and resets spaced only by the purge of the
+request FIFO, a fill completion waited in the completion FIFO through two releases and was taken
+as current while its fill was pending again ("unexpected fill completion"). A spaced reset now also
+waits until the lane has taken every completion of the old epoch. The RTL needs no change, because
+the core pops the completion FIFO in every cycle. The trace is ``message_completion_wrap``. The
+reset storm of the SDRAM smoke bench (``make sdram-smoke``) and the top-level test
+sdram_reset_burst run nine short sdram resets in a row, so that the epoch passes its starting
+value again. The bench checks that no completion of an old epoch is taken, and the test checks
+every result and the final table against the reference model.
+
+Stale requests during initialisation. When the controller dropped requests of another epoch only
+after initialisation, a reset during initialisation kept an old fill in the request FIFO until its
+epoch came back, and it executed next to its reissue ("unexpected fill completion"). The purge runs
+from the second cycle after the release, as the RTL does. The trace is
+``message_no_purge_in_init``, and the reset storm of the SDRAM smoke bench is its test. On a copy
+of the controller that drops stale requests only after initialisation, a request queued in the
+first window meets its epoch again after the ninth release and completes twice
+(``make sdram-smoke-bad``).
+
+A reissued fill ahead of the write-backs. A fill sent again after an epoch change while write-backs
+were pending read its bucket from SDRAM before the lost write-back of that bucket was sent again
+("token value"). A fill waits for every pending write-back after an epoch change as well.
+
 The traces of these runs are kept as test cases under ``tests/cases/murphi``, and each of them is
 one of the broken variants that ``make model`` requires to fail. The lane development bench
 (``make lane-ctl-test``) replays the reissue, forwarding-distance, missing-victim and pinned-victim
 cases as scenarios against the lane RTL and checks every result against the reference model.
+
+The reissued fill ahead of the write-backs is not yet a test (section Known deviations).
 
 
 Differences from the architecture
@@ -1346,8 +1835,9 @@ The design departs from the plan in Policing coprocessor architecture in these p
 9. Table writes give the tokens in whole bytes, and a table read returns four extra words.
 10. The Hsiao code uses all 56 weight-3, all 56 weight-5 and the 8 weight-7 columns for the
     data bits, because only 56 weight-5 columns exist. Every odd syndrome is then correctable.
-11. A hit takes up to 837 ns rather than 680 ns, because a result waits both for the frame in
-    progress and for its own frame's CRC word, and a result frame is 19 words long.
+11. A hit takes up to 900 ns rather than 680 ns, because a result waits both for the frame in
+    progress and for its own frame's CRC word, a result frame is 19 words long, and registers
+    separate the lanes from the dispatcher and the merge and the result FIFO from the framer.
 12. The result merge and the result FIFO into the tx domain take two words per core cycle. One word
     per 90 MHz cycle is 90 M words/s, less than the 100 M results/s of the rated load.
 13. The write-back buffer has 16 entries. At the rated load a lane holds 7.7 write-backs on
@@ -1374,6 +1864,12 @@ The design departs from the plan in Policing coprocessor architecture in these p
     bucket and keep their writes in creation order, and with that logic each lane took about
     10,400 logic cells and the image did not fit the device. A bucket missed again soon after its
     eviction now costs one more SDRAM read.
+20. The receive pairs are terminated on the die, not on the board. The die's resistor sits at the
+    input buffer with no stub behind it, it needs no board part on 17 pairs, and only one of the
+    two may be fitted.
+21. The lanes fill both halves of the die from top to bottom, not only the upper quarters, and the
+    lower lanes use the multipliers of row 58. Each lane takes about twice its estimated logic,
+    so eight lanes need three quarters of the die (section Floorplan).
 
 
 Known deviations
@@ -1388,31 +1884,24 @@ This build does not yet do the following, although the documents require it:
    * - Requirement
      - State of this build
    * - Host core reset (CONTROL bit 3, STATUS bits 8 and 9, status dropped)
-     - Not built. The core is reset only by power-on reset, and the test core_reset_mid_traffic is
-       a listed miss.
-   * - Statistics counters (0x0100 to 0x012F) and TIME
-     - Not built, because the counter block has not been written. The lanes and links already
-       produce the events. The test statistics_counters is a listed miss.
-   * - Interrupt (IRQ_STATUS, IRQ_ENABLE, irq_n)
-     - Not built, because no interrupt source is wired yet. irq_n is always released.
-   * - Flash window (FLASH_ADDRESS to FLASH_BUFFER)
-     - Not built, so the primary image cannot yet be updated through the host port. The flash pins
-       are idle, with flash_cs_n high.
-   * - Sweep and bulk-initialisation registers (INIT_COMMITTED, INIT_PROFILE, INIT_PEAK, CONTROL
-       bit 4, STATUS bits 6 and 7, SWEEP_PASSES, SWEEP_INDEX)
-     - Not wired to the host port. The sweep runs from power-on without them.
-   * - Bulk initialisation
-     - Not enabled, because its host registers are not wired. The engine and the lanes support it,
-       and nothing offered on a lane's sweep port is answered, table writes included.
-   * - Table-valid state
-     - Not enforced. The table is treated as valid from power-on, and an operation never gets
-       table error for an invalid table.
+     - The drain is not built. A write of CONTROL bit 3 sets STATUS bit 8 and closes intake, so
+       the core stops reading the receive FIFO. Nothing else happens. The lanes finish and answer
+       the operations that they hold, the sweep goes on, nothing is written back and the core is
+       not reset. STATUS bit 8 and the closed intake stay until power-on reset, STATUS bit 9 and
+       IRQ_STATUS bit 2 stay 0, and status dropped is never produced. The test
+       core_reset_mid_traffic is a listed miss.
    * - LUT budget, routing and timing closure
      - The whole design packs into 73,580 of the device's 83,640 logic cells, against the
        customer's figure of about 47,900 LUTs (run record "First whole-design synthesis and
        packing"). Its first place and route routed two seeds of four, on which the core clock
        reaches 71.36 and 69.35 MHz against 90 and sdram_clk and tx_clk miss 125 MHz (run record
        "First full place and route").
+   * - A test for every counterexample of the models
+     - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not
+       yet a test. It needs a lane development bench scenario with an sdram reset between a
+       write-back and the fill of its bucket.
 
-The testbench's SDRAM starts as all-zero entries, which are valid codewords, because the table is
-not initialised.
+The top-level tests do not run a bulk initialisation, which would take 0.4 s of simulated time.
+They mark the table valid through the host port over the all-zero entries of the testbench's
+SDRAM, which are valid codewords. Whole-table and range initialisations run in the sweep
+engine's own bench at an index width of 10 bits.

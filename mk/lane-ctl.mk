@@ -78,8 +78,8 @@ lane-ctl-blocks: $(LANE_CTL_BUILD)/meter_lane.blocks.stat
 # the cell limits are checked after place and route so that a size miss still reports its timing
 lane-ctl-synth: $(LANE_CTL_BUILD)/meter_lane.json $(LANE_CTL_BUILD)/meter_lane.hier.stat \
   $(LANE_CTL_BUILD)/meter_lane.pack.log
-	python3 $(LANE_CTL_DEV)/check_lane.py packed $(LANE_CTL_BUILD)/meter_lane.pack.log
-	python3 $(LANE_CTL_DEV)/check_lane.py cells $(LANE_CTL_BUILD)/meter_lane.stat
+	python3 $(LANE_CTL_DEV)/check_lane.py packed $(LANE_CTL_BUILD)/meter_lane.pack.log; \
+	  packed=$$?; python3 $(LANE_CTL_DEV)/check_lane.py cells $(LANE_CTL_BUILD)/meter_lane.stat && exit $$packed
 
 # out-of-context place and route, one seed per job; run with -j2 for two side by side
 $(LANE_CTL_BUILD)/meter_lane.seed%.log: $(LANE_CTL_BUILD)/meter_lane.json

@@ -59,6 +59,36 @@ test-link: $(LINK_DIR)/sim_rx/tb_rx_link $(LINK_DIR)/sim_tx/tb_tx_link
 	done
 	@echo "test-link: both benches pass"
 
+# The dispatcher alone, against a per-lane reference, with the lanes and the error answer stalling
+# at random. It sits here because it shares the link benches' way of building.
+DISPATCH_DIR := $(BUILD)/dispatch
+
+$(DISPATCH_DIR)/dispatch_tb: rtl/pkg/policer_pkg.sv rtl/core/dispatch.sv tb/bench/dispatch_tb.sv
+	@mkdir -p $(@D)
+	@echo "test-dispatch: building dispatch_tb"
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module dispatch_tb \
+		-Mdir $(@D) -o dispatch_tb $^ > $(@D)/build.log
+
+.PHONY: test-dispatch
+TEST_TARGETS += test-dispatch
+
+test-dispatch: $(DISPATCH_DIR)/dispatch_tb
+	@set -o pipefail; for run in "+seed=1 +stall=10" "+seed=2 +stall=60" "+seed=3 +stall=0"; do \
+		echo "test-dispatch: running $$run"; \
+		timeout 300 $< $$run | tee $(DISPATCH_DIR)/run.log || { echo "test-dispatch: did not finish"; exit 1; }; \
+		grep -q "^PASS dispatch_tb" $(DISPATCH_DIR)/run.log || { echo "test-dispatch: failed"; exit 1; }; \
+		! grep -q "%Error" $(DISPATCH_DIR)/run.log || { echo "test-dispatch: assertion failed"; exit 1; }; \
+	done
+	@echo "test-dispatch: three runs pass"
+
+# the outputs of dispatch, the merge, the lane result FIFO and the SDRAM channel core that reach
+# another unit must come straight from flip-flops
+.PHONY: check-registered
+TEST_TARGETS += check-registered
+
+check-registered:
+	python3 tb/bench/registered_ports.py . $(BUILD)/registered
+
 # each link alone, out of context, with stand-ins for the I/O cells
 $(LINK_DIR)/ooc/%.json: $(LINK_RTL) tb/link/ooc_phy.sv
 	@mkdir -p $(@D)

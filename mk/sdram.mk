@@ -23,9 +23,20 @@ $(SDRAM_OUT)/smoke.vvp: $(SDRAM_RTL) $(SDRAM_MODELS) tb/sdram_smoke/sdram_smoke_
 	  $(filter-out rtl/pkg/policer_pkg.sv,$(SDRAM_RTL)) $(SDRAM_MODELS) 2>&1 | grep -v "sorry: constant selects" || true
 	test -s $@
 
-sdram-smoke: $(SDRAM_OUT)/smoke.vvp
-	vvp -n $< | tee $(SDRAM_OUT)/smoke.log
+# Nine short resets in a row bring the three-bit epoch round to its starting value.
+SDRAM_STORM := -Psdram_smoke_tb.RESETS=9 -Psdram_smoke_tb.OPERATIONS=1500 -Psdram_smoke_tb.RESET_AT=700
+
+$(SDRAM_OUT)/storm.vvp: $(SDRAM_RTL) $(SDRAM_MODELS) tb/sdram_smoke/sdram_smoke_tb.sv
+	mkdir -p $(SDRAM_OUT)
+	iverilog -g2012 -o $@ -s sdram_smoke_tb $(SDRAM_STORM) rtl/pkg/policer_pkg.sv tb/sdram_smoke/sdram_smoke_tb.sv \
+	  $(filter-out rtl/pkg/policer_pkg.sv,$(SDRAM_RTL)) $(SDRAM_MODELS) 2>&1 | grep -v "sorry: constant selects" || true
+	test -s $@
+
+sdram-smoke: $(SDRAM_OUT)/smoke.vvp $(SDRAM_OUT)/storm.vvp
+	vvp -n $(SDRAM_OUT)/smoke.vvp | tee $(SDRAM_OUT)/smoke.log
 	grep -q "^sdram_smoke: PASS" $(SDRAM_OUT)/smoke.log
+	vvp -n $(SDRAM_OUT)/storm.vvp | tee $(SDRAM_OUT)/storm.log
+	grep -q "^sdram_smoke: PASS" $(SDRAM_OUT)/storm.log
 
 # Every broken setting and controller fault must fail, and for its own reason.
 sdram-smoke-bad:

@@ -17,7 +17,7 @@ TB_SIM_LIB  := $(sort $(wildcard tb/sim_models/*.v tb/sim_models/*.sv))
 TB_SIM_LIB  += $(if $(wildcard tb/sim_models/ODDRX1F.v),,tb/sdram_smoke/ecp5_io_models.sv)
 TB_SIM_LIB  += $(if $(wildcard tb/sim_models/EHXPLLL.v),,tb/bench/ecp5_pll_standin.sv)
 TB_SIM_LIB  += $(if $(wildcard tb/sim_models/USRMCLK.v),,tb/bench/ecp5_usrmclk_standin.sv)
-TB_MODELS   := tb/dpu_model.sv tb/sdram_model.sv tb/host_model.sv
+TB_MODELS   := tb/dpu_model.sv tb/sdram_model.sv tb/host_model.sv tb/flash_model.sv
 TB_TESTS    := $(sort $(wildcard tb/tests/*.svh))
 
 .PHONY: tb-selftest-build tb-selftest tb-build test-tb tb-build-standin test-tb-standin tb-coverage
@@ -35,7 +35,7 @@ $(TB_BUILD)/sdram_bench/sdram_bench: $(TB_COMMON) tb/sdram_model.sv tb/bench/sdr
 	verilator $(TB_VFLAGS) -j 2 --top-module sdram_model_tb -Mdir $(@D) -o sdram_bench \
 	  $(filter %.sv,$^) $(TB_CHECKER) -CFLAGS "$(TB_CFLAGS)"
 
-$(TB_BUILD)/host_bench/host_bench: $(TB_COMMON) rtl/common/sync_bits.sv rtl/host/qspi_port.sv \
+$(TB_BUILD)/host_bench/host_bench: $(TB_COMMON) rtl/common/reset_sync.sv rtl/common/sync_bits.sv rtl/host/qspi_port.sv \
   tb/host_model.sv tb/bench/host_model_tb.sv $(TB_CHECKER) $(TB_MODEL)
 	@mkdir -p $(@D)
 	verilator $(TB_VFLAGS) -j 2 --top-module host_model_tb -Mdir $(@D) -o host_bench \

@@ -12,7 +12,7 @@ TOP_PKGS := rtl/pkg/policer_pkg.sv $(sort $(filter-out rtl/pkg/policer_pkg.sv,$(
 TOP_SRCS := $(TOP_PKGS) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))) $(EXTRA_RTL)
 TOP_VLT  := flow/lint.vlt $(sort $(wildcard rtl/*/*.vlt tb/*/lint.vlt))
 
-.PHONY: lint-top synth synth-units pack-check pnr pnr-seeds pack ooc-top top-inputs
+.PHONY: lint-top synth synth-units pack-check pnr pnr-seeds place place-seeds pack ooc-top top-inputs
 LINT_TARGETS += lint-top
 FULL_TARGETS += pnr-seeds synth-units
 
@@ -94,11 +94,15 @@ pack-check: synth $(TOP_DIR)/pack.log
 # interrupted run starts over. The placement picture leaves out the empty sites, draws the used
 # ones solid and has 16 colours, because nextpnr's own drawing of a device nine-tenths full comes
 # to about 340 kB at this width. A missing picture fails the report, not the run.
-PNR_FLAGS = --lpf $(TOP_LPF) --placer static --seed $(SEED)
+# The pre-place script puts each unit in its region and prints the sites against the cells of
+# every region, which is kept as regions_<seed>.txt.
+TOP_REGIONS := flow/regions.txt
+TOP_PREPLACE := flow/preplace.py
+PNR_FLAGS = --lpf $(TOP_LPF) --placer static --seed $(SEED) --pre-place $(TOP_PREPLACE)
 
 $(TOP_DIR)/pnr_$(SEED).stamp: $(TOP_DIR)/synth.stamp top-inputs
 	@$(CONTENT_STAMP) $@ --text="$(NEXTPNR_ECP5) $(PNR_FLAGS)" --command "nextpnr-ecp5 --version" \
-		$(TOP_DIR)/synth.stamp $(TOP_LPF)
+		$(TOP_DIR)/synth.stamp $(TOP_LPF) $(TOP_PREPLACE) $(TOP_REGIONS)
 
 $(TOP_DIR)/pnr_$(SEED).log: $(TOP_DIR)/pnr_$(SEED).stamp $(TOP_DIR)/policer_top.json
 	@echo "pnr: nextpnr-ecp5 seed $(SEED), log in $@"
@@ -106,7 +110,7 @@ $(TOP_DIR)/pnr_$(SEED).log: $(TOP_DIR)/pnr_$(SEED).stamp $(TOP_DIR)/policer_top.
 		$(TOP_DIR)/placed_$(SEED).png $(TOP_DIR)/routed_$(SEED).json
 	$(NEXTPNR_ECP5) $(PNR_FLAGS) --json $(TOP_DIR)/policer_top.json --textcfg $(TOP_DIR)/policer_top_$(SEED).config \
 		--placed-svg $(TOP_DIR)/placed_$(SEED).svg --report $(TOP_DIR)/pnr_$(SEED).json \
-		--write $(TOP_DIR)/routed_$(SEED).json --log $@.part > /dev/null \
+		--write $(TOP_DIR)/routed_$(SEED).json --log $@.part > $(TOP_DIR)/regions_$(SEED).txt \
 		|| echo "pnr: nextpnr-ecp5 stopped with an error"
 	mv $@.part $@
 
@@ -120,7 +124,7 @@ pnr: synth $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/placed_$(SEED).png
 	@status=0; python3 scripts/pnr_report.py $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/pnr_$(SEED).json \
 		--picture $(TOP_DIR)/placed_$(SEED).png || status=1; \
 	python3 scripts/placement_report.py $(TOP_DIR)/routed_$(SEED).json $(TOP_DIR)/placement_$(SEED).txt \
-		|| status=1; exit $$status
+		--regions $(TOP_REGIONS) || status=1; exit $$status
 
 # the committed seed and three others, two at a time
 pnr-seeds: synth
@@ -131,6 +135,38 @@ pnr-seeds: synth
 		echo "pnr-seeds: seed $$seed"; \
 		python3 scripts/pnr_report.py $(TOP_DIR)/pnr_$$seed.log $(TOP_DIR)/pnr_$$seed.json \
 			--picture $(TOP_DIR)/placed_$$seed.png || status=1; \
+		python3 scripts/placement_report.py $(TOP_DIR)/routed_$$seed.json $(TOP_DIR)/placement_$$seed.txt \
+			--regions $(TOP_REGIONS) || status=1; \
+	done; exit $$status
+
+# placement alone on one seed, with nextpnr's estimate and the region check
+$(TOP_DIR)/place_$(SEED).stamp: $(TOP_DIR)/synth.stamp top-inputs
+	@$(CONTENT_STAMP) $@ --text="$(NEXTPNR_ECP5) $(PNR_FLAGS) --no-route" --command "nextpnr-ecp5 --version" \
+		$(TOP_DIR)/synth.stamp $(TOP_LPF) $(TOP_PREPLACE) $(TOP_REGIONS)
+
+$(TOP_DIR)/place_$(SEED).log: $(TOP_DIR)/place_$(SEED).stamp $(TOP_DIR)/policer_top.json
+	@echo "place: nextpnr-ecp5 --no-route seed $(SEED), log in $@"
+	rm -f $(TOP_DIR)/placed_$(SEED).json
+	$(NEXTPNR_ECP5) $(PNR_FLAGS) --no-route --json $(TOP_DIR)/policer_top.json \
+		--write $(TOP_DIR)/placed_$(SEED).json --log $@.part > $(TOP_DIR)/place_regions_$(SEED).txt \
+		|| echo "place: nextpnr-ecp5 stopped with an error"
+	mv $@.part $@
+
+place: synth $(TOP_DIR)/place_$(SEED).log
+	@cat $(TOP_DIR)/place_regions_$(SEED).txt
+	@status=0; python3 scripts/pnr_report.py --placed $(TOP_DIR)/place_$(SEED).log || status=1; \
+	python3 scripts/placement_report.py $(TOP_DIR)/placed_$(SEED).json $(TOP_DIR)/place_placement_$(SEED).txt \
+		--regions $(TOP_REGIONS) || status=1; exit $$status
+
+place-seeds: synth
+	@echo "place-seeds: seeds $(SEEDS), two at a time"
+	@printf '%s\n' $(SEEDS) | xargs -P 2 -I{} sh -c '$(MAKE) --no-print-directory SEED={} $(TOP_DIR)/place_{}.log \
+		> $(TOP_DIR)/place_{}.make.log 2>&1; echo "place-seeds: seed {} finished"'
+	@status=0; for seed in $(SEEDS); do \
+		echo "place-seeds: seed $$seed"; \
+		python3 scripts/pnr_report.py --placed $(TOP_DIR)/place_$$seed.log || status=1; \
+		python3 scripts/placement_report.py $(TOP_DIR)/placed_$$seed.json $(TOP_DIR)/place_placement_$$seed.txt \
+			--regions $(TOP_REGIONS) || status=1; \
 	done; exit $$status
 
 # bitstream of one routed seed

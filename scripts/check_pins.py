@@ -22,6 +22,11 @@ VCCIO = {
 }
 DIFFERENTIAL = {"LVDS"}
 
+# Every LVDS input is terminated on the die and nowhere else. The 100 ohm differential resistor
+# exists only on the left and right sides, and only at VCCIO 2.5 V.
+TERMINATION = "100"
+TERMINATION_BANKS = {2, 3, 6, 7}
+
 # planned banks per interface, first match wins
 INTERFACES = [
     ("receive link", r"rx_", {6}),
@@ -253,6 +258,17 @@ def main():
                 fault(f"{where}: LVDS output {port} on {pin} (PIO{site['pio']}), true LVDS outputs exist only on A/B sites")
         elif npin is not None:
             fault(f"{where}: single-ended port {port} records an N pin")
+
+        # on-die termination of every receive pair
+        resistor = iobuf.get(port, ({}, ""))[0].get("DIFFRESISTOR")
+        if io_type in DIFFERENTIAL and ports.get(port) == "input":
+            if resistor != TERMINATION:
+                fault(f"{where}: LVDS input {port} has DIFFRESISTOR={resistor or 'unset'}, "
+                      f"every receive pair needs DIFFRESISTOR={TERMINATION}")
+            if site["bank"] not in TERMINATION_BANKS:
+                fault(f"{where}: LVDS input {port} is in bank {site['bank']}, which has no on-die termination")
+        elif resistor is not None:
+            fault(f"{where}: DIFFRESISTOR on {port}, which is not an LVDS input")
         for used_pin, owner in owners:
             if used_pin in used:
                 fault(f"{where}: pin {used_pin} of {owner} is already used by {used[used_pin]}")

@@ -45,8 +45,10 @@ def main():
         site = pins[pin]
         io_type = iobuf.get(port, ({}, ""))[0].get("IO_TYPE", "")
         pair = {"A": "A/B", "C": "C/D"}[site["pio"]] if npin else ""
+        resistor = iobuf.get(port, ({}, ""))[0].get("DIFFRESISTOR")
+        termination = f"{resistor} ohm on die" if resistor else ""
         rows.append([f"``{port}``", pin, str(site["bank"]), SIDES[site["bank"]], pair, npin or "",
-                     io_type, site.get("function", "")])
+                     io_type, termination, site.get("function", "")])
         use = bank_use.setdefault(site["bank"], {"pins": 0, "voltage": check_pins.VCCIO.get(io_type)})
         use["pins"] += 2 if npin else 1
 
@@ -69,8 +71,9 @@ def main():
     ]
     lines += list_table("Bank use, LFE5U-85F-8BG554", [10, 15, 15, 15, 15],
                         ["Bank", "Side", "VCCIO", "Pins used", "Pins bonded"], summary)
-    lines += list_table("Pin plan", [22, 8, 6, 8, 8, 8, 12, 24],
-                        ["Port", "Pin", "Bank", "Side", "Pair site", "N pin", "I/O standard", "Function"], rows)
+    lines += list_table("Pin plan", [20, 6, 6, 7, 7, 6, 10, 12, 22],
+                        ["Port", "Pin", "Bank", "Side", "Pair site", "N pin", "I/O standard", "Termination",
+                         "Function"], rows)
     text = "\n".join(lines)
     if text.endswith("\n\n"):
         text = text[:-1]

@@ -3,8 +3,12 @@
 
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import preplace  # noqa: E402
 
 RE_BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
@@ -31,6 +35,12 @@ UNITS = (
 
 KINDS = ("MULT18X18D", "DP16KD")
 
+# nextpnr's final annealing swaps a cell into its region and moves the cell it displaces to the
+# old place without testing that cell's own region, so a few cells end up outside. The check
+# allows this much of it and lists the rest.
+STRAY_SHARE_REGION = 0.10
+STRAY_SHARE_TOTAL = 0.01
+
 
 def say(message):
     print(f"placement_report: {message}", flush=True)
@@ -51,7 +61,15 @@ def main():
     parser = argparse.ArgumentParser(description="Where each unit's cells were placed.")
     parser.add_argument("netlist", help="routed netlist written by nextpnr --write")
     parser.add_argument("output", help="text report to write")
+    parser.add_argument("--regions", help="region file whose rectangles must hold every unit's cells")
     args = parser.parse_args()
+    regions = None
+    if args.regions:
+        try:
+            regions = preplace.read_regions(args.regions)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the regions: {error}")
+        rectangles = {name: rectangle for name, rectangle, _ in regions}
 
     # read the placed cells
     say(f"reading {args.netlist}")
@@ -72,6 +90,11 @@ def main():
     kinds = {unit: {kind: [] for kind in KINDS} for unit, _ in UNITS}
     unplaced = 0
     unnamed = 0
+    region_cells = {}
+    outside = {}
+    unconstrained = {}
+    strange = []
+    grouped = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:
@@ -80,6 +103,22 @@ def main():
         match = RE_BEL.match(bel)
         if not match:
             fail(f"cannot parse bel {bel} of {name}")
+        if regions and cell.get("type") in preplace.CONSTRAINED:
+            named = preplace.region_of(name, regions)
+            region = cell.get("attributes", {}).get(preplace.REGION_ATTRIBUTE)
+            if region is None:
+                if named is not None:
+                    unconstrained.setdefault(named, []).append(name)
+            elif region not in rectangles:
+                strange.append(f"{name} names region {region}")
+            else:
+                region_cells[region] = region_cells.get(region, 0) + 1
+                grouped += region != named
+                x0, y0, x1, y1 = rectangles[region]
+                x, y = int(match.group(1)), int(match.group(2))
+                distance = max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
+                if distance:
+                    outside.setdefault(region, []).append((distance, f"{name} at {bel}"))
         unit = unit_of(name)
         if unit is None:
             unnamed += 1
@@ -110,12 +149,61 @@ def main():
     lines.append(f"{unnamed} of {len(cells)} cells carry no unit's instance name (top level, clocking and")
     lines.append("cells that the packer made and named itself) and are left out.")
 
+    faults = []
+    if regions:
+        faults = region_lines(regions, region_cells, outside, unconstrained, lines)
+        if strange:
+            faults.append(f"{len(strange)} cells name a region the file does not have, for example {strange[0]}")
+        lines.append(f"{grouped} cells sit in the region of their carry chain, slice or RAM rather than of their name.")
+
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
     print(text, end="", flush=True)
     say(f"wrote {args.output}")
-    return 0
+    for message in faults:
+        print(f"FAULT: {message}", flush=True)
+    if regions:
+        say(f"region check {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def region_lines(regions, region_cells, outside, unconstrained, lines):
+    """Add the region table to the report and return the faults of the region check."""
+    faults = []
+    for unit, prefix in UNITS:
+        if preplace.region_of(prefix, regions) is None:
+            faults.append(f"{unit} ({prefix}) has no region")
+    lines.append("")
+    lines.append(f"{'Region':<14}{'Rectangle':>18}{'Cells':>8}{'Outside':>9}{'Farthest':>10}{'Free':>7}")
+    strays = 0
+    for name, rectangle, _ in regions:
+        count = region_cells.get(name, 0)
+        stray = outside.get(name, [])
+        loose = unconstrained.get(name, [])
+        farthest = max((distance for distance, _ in stray), default=0)
+        corners = "{}-{}, {}-{}".format(rectangle[0], rectangle[2], rectangle[1], rectangle[3])
+        lines.append(f"{name:<14}{corners:>18}{count:>8}{len(stray):>9}{farthest:>10}{len(loose):>7}")
+        strays += len(stray)
+        if count == 0:
+            faults.append(f"region {name} holds no placed cell")
+        elif len(stray) > STRAY_SHARE_REGION * count:
+            worst = max(stray)[1]
+            faults.append(f"{len(stray)} of {count} cells of region {name} lie outside it, for example {worst}")
+        if loose:
+            faults.append(f"{len(loose)} cells named for region {name} were placed without it, for example {loose[0]}")
+    total = sum(region_cells.values())
+    if strays > STRAY_SHARE_TOTAL * total:
+        faults.append(f"{strays} of {total} cells lie outside their regions")
+    lines.append("Rectangles give columns and then rows. Cells are the logic, flip-flop, RAM and multiplier cells")
+    lines.append("that the pre-place script put in the region. Farthest is the largest distance in tiles of a")
+    lines.append("cell outside, and Free counts the cells named for the region that carry no region at all.")
+    lines.append(f"{strays} of {total} cells lie outside their regions, and the check allows "
+                 f"{STRAY_SHARE_REGION:.0%} of a region and {STRAY_SHARE_TOTAL:.0%} of all.")
+    for name, _, _ in regions:
+        for distance, where in sorted(outside.get(name, []), reverse=True)[:3]:
+            lines.append(f"  outside {name} by {distance}: {where}")
+    return faults
 
 
 if __name__ == "__main__":

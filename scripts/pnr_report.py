@@ -160,7 +160,7 @@ def packed(log_path):
     return conclude(faults)
 
 
-def routed(log_path, report_path, picture_path):
+def routed(log_path, report_path, picture_path, estimate=False):
     text, faults = read_log(log_path)
     check_constraints(text, faults)
 
@@ -184,15 +184,18 @@ def routed(log_path, report_path, picture_path):
             faults.append(f"clock {net} is unconstrained (timed at the default {target} MHz)")
         elif not near(target, CLOCKS[name][0]):
             faults.append(f"clock {net} is timed at {target} MHz, the RTL runs it at {CLOCKS[name][0]} MHz")
-        if verdict != "PASS":
+        if verdict != "PASS" and not estimate:
             faults.append(f"clock {net} reaches {fmax} MHz against {target} MHz")
     for name, (_, fabric) in sorted(CLOCKS.items()):
         if fabric and name not in seen:
             reason = "has no interior paths" if name in empty else "has no frequency line"
             faults.append(f"clock {name} {reason}")
 
-    lines.append("")
-    lines += utilisation_lines(report_path, faults)
+    if estimate:
+        lines.append("These are nextpnr's estimates after placement, and a clock below its target is not judged.")
+    else:
+        lines.append("")
+        lines += utilisation_lines(report_path, faults)
     print("\n".join(lines), flush=True)
     if picture_path:
         check_picture(picture_path, faults)
@@ -202,12 +205,15 @@ def routed(log_path, report_path, picture_path):
 def main():
     parser = argparse.ArgumentParser(description="Judge a nextpnr-ecp5 log and report.")
     parser.add_argument("--packed", action="store_true", help="judge a --pack-only log")
+    parser.add_argument("--placed", action="store_true", help="judge a --no-route log and show its estimates")
     parser.add_argument("--picture", help="placement picture that must exist as a PNG of at most 300 kB")
     parser.add_argument("log")
     parser.add_argument("report", nargs="?")
     args = parser.parse_args()
     if args.packed:
         return packed(args.log)
+    if args.placed:
+        return routed(args.log, None, None, estimate=True)
     if not args.report:
         parser.error("a routed run needs the nextpnr report json")
     return routed(args.log, args.report, args.picture)

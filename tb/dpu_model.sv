@@ -14,6 +14,8 @@ module dpu_model #(
 
   import tb_pkg::*;
 
+  import "DPI-C" function void tbc_latency(input int tag, input real latency_ns, input real now_ns);
+
   // forwarded clock settings, changed by the test
   real drift_center_ppm = 0.0;
   real drift_swing_ppm  = 0.0;
@@ -29,6 +31,7 @@ module dpu_model #(
   link_op_t    pending [$];
   link_op_t    sent_log [$];
   logic [63:0] frame_out [$];
+  int          frame_out_tag [$];
   logic [15:0] frame_seq        = 16'd0;
   logic [23:0] next_tag         = 24'd1;
   logic [15:0] sent_live_words  = 16'd0;
@@ -61,7 +64,7 @@ module dpu_model #(
   int          results_to_corrupt = 0;
   realtime     rx_stall_until  = 0;
 
-  // latency from frame build to result, by tag
+  // latency from the descriptor word at the pins to the CRC word of its result frame, by tag
   realtime     send_time [bit [23:0]];
   realtime     latency_max = 0;
   realtime     latency_sum = 0;
@@ -74,6 +77,7 @@ module dpu_model #(
   int drop_reports, results_seen, relocks, garbage_words, max_outstanding, frames_ignored;
   int results_table_error, descriptors_dropped, commands_dropped;
   int result_frames_skipped;
+  longint result_payload_words, result_line_words, line_words_sent;
   logic [15:0] newest_result_seq = FIRST_RESULT_SEQ - 16'd1;
 
   // progress print
@@ -160,6 +164,7 @@ module dpu_model #(
     note($sformatf("restart after power-on, %0d open operations dropped, %0d queued again",
                    tbc_power_on(), requeued));
     frame_out.delete();
+    frame_out_tag.delete();
     sent_log.delete();
     frame_known.delete();
     frame_dropped.delete();
@@ -241,6 +246,85 @@ module dpu_model #(
   endfunction
 
   // ------------------------------------------------------------------
+  // Paced descriptor stream
+
+  // Every 1 / stream_frames_per_us microseconds the stream queues stream_per_frame descriptors at
+  // once, so that they leave as one frame when the credit allows. The hot bucket takes hot_burst of
+  // them every hot_period_ns, and the rivals of the hot bucket are queued together every
+  // rival_period_ns. The other descriptors pick a bucket of stream_buckets at random.
+  bit      stream_on            = 1'b0;
+  int      stream_per_frame     = 16;
+  real     stream_frames_per_us = 6.25;
+  int      stream_queue_limit   = 2048;
+  int      stream_buckets [$];
+  int      hot_bucket           = -1;
+  int      hot_burst            = 1;
+  real     hot_period_ns        = 50.0;
+  int      hot_rivals [$];
+  real     rival_period_ns      = 0.0;
+
+  longint  stream_frames, stream_descriptors, stream_hot, stream_rival_runs, stream_held;
+
+  function automatic int stream_length();
+    int draw;
+    draw = $urandom_range(99, 0);
+    return (draw < 45) ? $urandom_range(128, 64) : (draw < 95) ? $urandom_range(1518, 129)
+                                                               : $urandom_range(9000, 1519);
+  endfunction
+
+  function automatic int stream_precolor();
+    int draw;
+    draw = $urandom_range(99, 0);
+    return (draw < 70) ? 0 : (draw < 88) ? 1 : (draw < 98) ? 2 : 3;
+  endfunction
+
+  function automatic void queue_stream_frame(inout realtime next_hot, inout realtime next_rival);
+    int buckets [$];
+    int others;
+
+    // hot bucket first, then the random ones, then a run of rivals when due
+    while (hot_bucket >= 0 && next_hot <= $realtime) begin
+      repeat (hot_burst) buckets.push_back(hot_bucket);
+      stream_hot += hot_burst;
+      next_hot += hot_period_ns * 1000.0;
+    end
+    others = stream_per_frame - buckets.size();
+    if (rival_period_ns > 0.0 && next_rival <= $realtime) others -= hot_rivals.size();
+    for (int i = 0; i < others && stream_buckets.size() != 0; i++)
+      buckets.push_back(stream_buckets[$urandom_range(stream_buckets.size() - 1, 0)]);
+    if (rival_period_ns > 0.0 && next_rival <= $realtime) begin
+      foreach (hot_rivals[i]) buckets.push_back(hot_rivals[i]);
+      stream_rival_runs++;
+      next_rival += rival_period_ns * 1000.0;
+    end
+
+    foreach (buckets[i]) push_descriptor(buckets[i], stream_length(), stream_precolor());
+    stream_descriptors += buckets.size();
+    stream_frames++;
+  endfunction
+
+  initial begin
+    realtime next_frame, next_hot, next_rival;
+    forever begin
+      wait (stream_on);
+      next_frame = $realtime;
+      next_hot = $realtime;
+      next_rival = $realtime + rival_period_ns * 1000.0;
+      note($sformatf("stream of %0d descriptors per frame at %0.3f frames/us (%0.1f M/s) starts",
+                     stream_per_frame, stream_frames_per_us, stream_per_frame * stream_frames_per_us));
+      while (stream_on) begin
+        // hold back while the DPU's own queue is full
+        if (pending.size() > stream_queue_limit) stream_held++;
+        else queue_stream_frame(next_hot, next_rival);
+        next_frame += 1.0e6 / stream_frames_per_us;
+        #(next_frame - $realtime);
+      end
+      note($sformatf("stream stops after %0d frames, %0d descriptors, %0d held back",
+                     stream_frames, stream_descriptors, stream_held));
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Forwarded clock and serialiser
 
   logic [15:0] launch_bits;
@@ -274,6 +358,7 @@ module dpu_model #(
         if (frame_out.size() != 0) begin
           note("frame in flight cut by the clock stop");
           frame_out.delete();
+          frame_out_tag.delete();
         end
         wait (clock_running);
         next_edge = $realtime;
@@ -311,7 +396,7 @@ module dpu_model #(
 
   function automatic logic [63:0] next_word();
     if (!enabled) return RX_IDLE;
-    if (frame_out.size() != 0) return frame_out.pop_front();
+    if (frame_out.size() != 0) return launch_word();
 
     if (stall_words > 0) begin
       stall_words--;
@@ -331,10 +416,19 @@ module dpu_model #(
     if (idle_words >= frame_gap_words) build_frame();
     if (frame_out.size() != 0) begin
       idle_words = 0;
-      return frame_out.pop_front();
+      return launch_word();
     end
     idle_words++;
     return RX_IDLE;
+  endfunction
+
+  // take the next frame word and note when an operation's first word reaches the pins
+  function automatic logic [63:0] launch_word();
+    int tag;
+    tag = frame_out_tag.pop_front();
+    if (tag >= 0) send_time[tag[23:0]] = $realtime;
+    line_words_sent++;
+    return frame_out.pop_front();
   endfunction
 
   function automatic int op_words(input link_op_t op);
@@ -349,6 +443,7 @@ module dpu_model #(
     logic [63:0] header;
     logic [31:0] crc;
     logic [63:0] payload [$];
+    int          payload_tag [$];
     logic [63:0] crc_word;
 
     // gather operations of one class within the credit
@@ -379,12 +474,14 @@ module dpu_model #(
 
     // payload words
     foreach (ops[i]) begin
+      payload_tag.push_back(int'(ops[i].tag));
       if (ops[i].kind == OP_DESC) begin
         payload.push_back(descriptor_word(ops[i]));
         descriptors_sent++;
       end else begin
         payload.push_back(command_word0(ops[i]));
         payload.push_back(command_word1(ops[i]));
+        payload_tag.push_back(-1);
         commands_sent += 2;
       end
     end
@@ -396,6 +493,7 @@ module dpu_model #(
       next_frame_fault = "";
     end else if (next_frame_fault == "odd_commands" && frame_type == 3'd1) begin
       void'(payload.pop_back());
+      void'(payload_tag.pop_back());
       words--;
       note($sformatf("frame %0d goes out with %0d command words", frame_seq, words));
       next_frame_fault = "";
@@ -423,7 +521,6 @@ module dpu_model #(
     frame_ops[frame_seq]     = ops.size();
     frame_words[frame_seq]   = words;
     foreach (ops[i]) begin
-      send_time[ops[i].tag] = $realtime;
       sent_log.push_back(ops[i]);
       tbc_sent(ops[i].kind, int'(ops[i].bucket), int'(ops[i].length), int'(ops[i].precolor),
                int'(ops[i].tag), int'(ops[i].write_committed), int'(ops[i].write_peak),
@@ -442,8 +539,13 @@ module dpu_model #(
       return;
     end
     frame_out.push_back(header);
-    foreach (payload[i]) frame_out.push_back(payload[i]);
+    frame_out_tag.push_back(-1);
+    foreach (payload[i]) begin
+      frame_out.push_back(payload[i]);
+      frame_out_tag.push_back(payload_tag[i]);
+    end
     frame_out.push_back(crc_word);
+    frame_out_tag.push_back(-1);
 
     // send the same frame again, which the receiver must discard as a duplicate
     if (frames_to_repeat > 0) begin
@@ -451,6 +553,7 @@ module dpu_model #(
       frame_out.push_back(header);
       foreach (payload[i]) frame_out.push_back(payload[i]);
       frame_out.push_back(crc_word);
+      while (frame_out_tag.size() < frame_out.size()) frame_out_tag.push_back(-1);
       note($sformatf("frame %0d sent twice", frame_seq - 16'd1));
     end
   endfunction
@@ -556,6 +659,7 @@ module dpu_model #(
         end else begin
           if (rx_corrupted) fail("a corrupted result frame passed the CRC check");
           result_frames_good++;
+          result_line_words += 3 + rx_payload.size();
           frame_good();
         end
       end
@@ -628,6 +732,7 @@ module dpu_model #(
   function automatic void take_results();
     int i;
     i = 0;
+    result_payload_words += rx_payload.size();
     while (i < rx_payload.size()) begin
       logic [31:0] word;
       word = rx_payload[i];
@@ -640,6 +745,7 @@ module dpu_model #(
         latency_sum += latency;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
+        tbc_latency(int'(word[23:0]), latency / 1000.0, $realtime / 1000.0);
       end
       if (word[31:28] == 4'd2) begin
         if (i + 4 >= rx_payload.size()) begin

@@ -19,6 +19,12 @@ module host_model #(
   bit         io_drive = 1'b0;
   bit         busy = 1'b0;
 
+  // pin timing, changed by the tests
+  int         half_period_ps = HALF_PERIOD_PS;
+  int         first_edge_ps = HALF_PERIOD_PS;
+  int         cs_high_ps = 4 * HALF_PERIOD_PS;
+  int         transfers = 0;
+
   assign qspi_io = io_drive ? io_out : 4'bz;
 
   initial begin
@@ -30,8 +36,10 @@ module host_model #(
   // out of every caller, which Verilator would otherwise inline at each call site.
   typedef struct {
     bit          write;
+    logic [7:0]  command;
     logic [15:0] address;
     int          count;
+    int          cut_nibbles;
     logic [31:0] words [$];
   } request_t;
 
@@ -40,37 +48,46 @@ module host_model #(
   int          issued = 0;
   int          completed = 0;
 
-  task automatic clock_out(input logic [3:0] nibble);
+  // The first rising edge of a transfer comes first_edge_ps after CS# falls, and every other
+  // edge half a period after the one before.
+  int nibbles_left;
+
+  task automatic clock_out(input logic [3:0] nibble, input bit first = 1'b0);
+    if (nibbles_left == 0) return;
+    nibbles_left--;
     io_out = nibble;
     io_drive = 1'b1;
-    #(HALF_PERIOD_PS);
+    #(first ? first_edge_ps : half_period_ps);
     qspi_sclk = 1'b1;
-    #(HALF_PERIOD_PS);
+    #(half_period_ps);
     qspi_sclk = 1'b0;
   endtask
 
   task automatic clock_in(output logic [3:0] nibble);
+    nibble = 4'd0;
+    if (nibbles_left == 0) return;
+    nibbles_left--;
     io_drive = 1'b0;
-    #(HALF_PERIOD_PS);
+    #(half_period_ps);
     qspi_sclk = 1'b1;
     nibble = qspi_io;
-    #(HALF_PERIOD_PS);
+    #(half_period_ps);
     qspi_sclk = 1'b0;
   endtask
 
   always begin
     request_t   request;
     logic [3:0] nibble;
-    logic [7:0] command;
 
     wait (requests.size() != 0);
     request = requests[0];
-    command = request.write ? CMD_WRITE : CMD_READ;
+    nibbles_left = (request.cut_nibbles >= 0) ? request.cut_nibbles : 1 << 30;
 
     // command and address
     qspi_cs_n = 1'b0;
-    clock_out(command[7:4]);
-    clock_out(command[3:0]);
+    transfers++;
+    clock_out(request.command[7:4], 1'b1);
+    clock_out(request.command[3:0]);
     for (int i = 3; i >= 0; i--) clock_out(request.address[4 * i +: 4]);
 
     // data words, after four turnaround clocks for a read
@@ -92,9 +109,9 @@ module host_model #(
 
     // release
     io_drive = 1'b0;
-    #(HALF_PERIOD_PS);
+    #(half_period_ps);
     qspi_cs_n = 1'b1;
-    #(4 * HALF_PERIOD_PS);
+    #(cs_high_ps);
     void'(requests.pop_front());
     completed++;
   end
@@ -115,6 +132,8 @@ module host_model #(
     request_t    request;
     logic [31:0] unused [$];
     request.write = 1'b1;
+    request.command = CMD_WRITE;
+    request.cut_nibbles = -1;
     request.address = address;
     request.count = words.size();
     request.words = words;
@@ -130,6 +149,8 @@ module host_model #(
   task automatic read_words(input logic [15:0] address, input int count, output logic [31:0] words [$]);
     request_t request;
     request.write = 1'b0;
+    request.command = CMD_READ;
+    request.cut_nibbles = -1;
     request.address = address;
     request.count = count;
     transfer(request, words);
@@ -139,6 +160,45 @@ module host_model #(
     logic [31:0] words [$];
     read_words(address, 1, words);
     value = words[0];
+  endtask
+
+  // A write that stops after the given number of clocks, the command and address included.
+  task automatic write_cut(input logic [15:0] address, input logic [31:0] value, input int nibbles);
+    request_t    request;
+    logic [31:0] unused [$];
+    request.write = 1'b1;
+    request.command = CMD_WRITE;
+    request.cut_nibbles = nibbles;
+    request.address = address;
+    request.count = 1;
+    request.words.push_back(value);
+    transfer(request, unused);
+  endtask
+
+  // A transfer with any command byte, sent as a write of the given words
+  task automatic send_command(input logic [7:0] command, input logic [15:0] address,
+                              input logic [31:0] words [$]);
+    request_t    request;
+    logic [31:0] unused [$];
+    request.write = 1'b1;
+    request.command = command;
+    request.cut_nibbles = -1;
+    request.address = address;
+    request.count = words.size();
+    request.words = words;
+    transfer(request, unused);
+  endtask
+
+  // A read with any command byte, to see whether the port drives IO
+  task automatic read_with_command(input logic [7:0] command, input logic [15:0] address, input int count,
+                                   output logic [31:0] words [$]);
+    request_t request;
+    request.write = 1'b0;
+    request.command = command;
+    request.cut_nibbles = -1;
+    request.address = address;
+    request.count = count;
+    transfer(request, words);
   endtask
 
   // store one profile and tell the checker

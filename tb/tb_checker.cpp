@@ -1,6 +1,8 @@
 // Result checker
 
+#include <algorithm>
 #include <array>
+#include <chrono>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -35,6 +37,8 @@ struct Record {
   uint32_t expected_word;
   bool expected_data;
   std::array<uint32_t, 4> expected_read;
+  int fate;
+  double entry_ns;
 };
 
 constexpr int kMaxPrinted = 25;
@@ -50,6 +54,41 @@ long colors[3] = {0, 0, 0}, table_errors = 0;
 
 // last answer per bucket and kind: the result word and four data words
 std::unordered_map<uint64_t, std::array<uint32_t, 5>> last_answer;
+
+// operations sent and not yet answered or dropped
+long open_count = 0;
+
+// answers given without a lane while the table is invalid
+bool table_invalid = false;
+
+// Latency in 10 ns bins up to 20 us, by fate class (hit, miss, unknown), over the whole test and
+// over the current progress window.
+constexpr int kFateHit = 0, kFateMiss = 1, kFatePark = 2;
+constexpr int kClasses = 3;
+constexpr int kBins = 2000;
+constexpr double kBinNs = 10.0;
+
+struct LatencyStats {
+  std::vector<long> bins = std::vector<long>(kBins + 1, 0);
+  long count = 0;
+  double sum = 0.0, max = 0.0;
+  // split at lane entry: pins to lane entry, lane entry to result
+  double front_sum = 0.0, back_sum = 0.0, front_max = 0.0, back_max = 0.0;
+  double worst_front = 0.0, worst_back = 0.0;
+  std::array<double, 8> lane_max = {0, 0, 0, 0, 0, 0, 0, 0};
+  std::array<long, 8> lane_over = {0, 0, 0, 0, 0, 0, 0, 0};
+  long window_count = 0;
+  double window_sum = 0.0, window_max = 0.0;
+};
+
+std::array<LatencyStats, kClasses> latency;
+std::array<long, 3> fate_counts = {0, 0, 0};
+long watched_bucket = -1;
+long watched_answers = 0;
+std::array<long, 3> watched_fates = {0, 0, 0};
+const auto wall_start = std::chrono::steady_clock::now();
+
+int latency_class(int fate) { return fate == kFateHit ? 0 : (fate == kFateMiss || fate == kFatePark) ? 1 : 2; }
 
 #ifdef TB_WITH_MODEL
 policer::Model model;
@@ -94,6 +133,13 @@ void tbc_begin(const char* name) {
   touched.clear();
   last_answer.clear();
   last_stamp.fill(-1);
+  open_count = 0;
+  table_invalid = false;
+  for (auto& stats : latency) stats = LatencyStats();
+  fate_counts.fill(0);
+  watched_bucket = -1;
+  watched_answers = 0;
+  watched_fates.fill(0);
 #ifdef TB_WITH_MODEL
   model.reset();
 #endif
@@ -119,6 +165,7 @@ void tbc_sent(int kind, int bucket, int length, int precolor, int tag, int write
   record.write_peak = static_cast<uint32_t>(write_peak);
   record.write_profile = static_cast<uint32_t>(write_profile);
   record.state = State::Sent;
+  record.fate = -1;
 
   // a reserved opcode is answered by the dispatcher, as table write done with a table error
   if (kind == kKindReserved) {
@@ -130,6 +177,7 @@ void tbc_sent(int kind, int bucket, int length, int precolor, int tag, int write
   records[key] = record;
   touched.insert(record.bucket);
   sent++;
+  open_count++;
 }
 
 void tbc_dropped(int tag) {
@@ -146,6 +194,7 @@ void tbc_dropped(int tag) {
   }
   found->second.state = State::Dropped;
   dropped++;
+  open_count--;
 }
 
 void tbc_lane_entry(int lane, int kind, int bucket, int set, int cache_tag, int length, int precolor, int tag,
@@ -187,8 +236,13 @@ void tbc_lane_entry(int lane, int kind, int bucket, int set, int cache_tag, int 
   if (kind == kKindSweep) {
     sweeps++;
 #ifdef TB_WITH_MODEL
-    model.apply(op);
+    if (!table_invalid) model.apply(op);
 #endif
+    return;
+  }
+  if (table_invalid) {
+    error("tag %06x bucket %06x kind %d entered lane %d while the table is invalid",
+          static_cast<uint32_t>(tag) & 0xFFFFFF, bucket, kind, lane);
     return;
   }
 
@@ -243,6 +297,26 @@ void tbc_result(int word, int has_data, int data0, int data1, int data2, int dat
   if (status == 2 && record.state == State::Sent) {
     record.state = State::Dropped;
     dropped_status++;
+    open_count--;
+    return;
+  }
+
+  // While the table is invalid the core answers without a lane, with a fixed word per kind.
+  if (table_invalid && record.state == State::Sent) {
+    uint32_t expected = record.kind == kKindWrite  ? 0x16000000u
+                        : record.kind == kKindRead ? 0x24000000u
+                                                   : 0x06000000u;
+    expected |= key;
+    bool want_data = record.kind == kKindRead;
+    if (value != expected)
+      error("tag %06x bucket %06x kind %d: result %08x while the table is invalid, expected %08x", key,
+            record.bucket, record.kind, value, expected);
+    if (static_cast<bool>(has_data) != want_data || (has_data && (data0 | data1 | data2 | data3) != 0))
+      error("tag %06x: read data %s %08x %08x %08x %08x while the table is invalid", key,
+            has_data ? "present" : "absent", data3, data2, data1, data0);
+    record.state = State::Answered;
+    answered++;
+    open_count--;
     return;
   }
   if (record.state != State::Entered) {
@@ -251,6 +325,8 @@ void tbc_result(int word, int has_data, int data0, int data1, int data2, int dat
   }
   record.state = State::Answered;
   answered++;
+  open_count--;
+  if (static_cast<long>(record.bucket) == watched_bucket && record.kind == kKindDescriptor) watched_answers++;
   last_answer[(uint64_t{record.bucket} << 3) | static_cast<uint64_t>(record.kind)] = {
       value, static_cast<uint32_t>(data0), static_cast<uint32_t>(data1), static_cast<uint32_t>(data2),
       static_cast<uint32_t>(data3)};
@@ -278,12 +354,7 @@ void tbc_result(int word, int has_data, int data0, int data1, int data2, int dat
   }
 }
 
-int tbc_open() {
-  int count = 0;
-  for (const auto& item : records)
-    if (item.second.state == State::Sent || item.second.state == State::Entered) count++;
-  return count;
-}
+int tbc_open() { return static_cast<int>(open_count); }
 
 int tbc_report() {
   int shown = 0;
@@ -335,6 +406,7 @@ int tbc_power_on() {
     }
   }
   dropped += count;
+  open_count = 0;
   last_stamp.fill(-1);
   return count;
 }
@@ -346,6 +418,141 @@ int tbc_is_open(int tag) {
 }
 
 int tbc_sweeps() { return static_cast<int>(sweeps); }
+
+void tbc_table_invalid(int on) { table_invalid = on != 0; }
+
+double tbc_wall_seconds() {
+  return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+}
+
+// fate of a new operation at FT: 0 hit, 1 miss, 2 park
+void tbc_fate(int tag, int fate, double now_ns) {
+  auto found = records.find(static_cast<uint32_t>(tag) & 0xFFFFFF);
+  if (found == records.end() || fate < 0 || fate > 2) {
+    error("fate %d for unknown tag %06x", fate, static_cast<uint32_t>(tag) & 0xFFFFFF);
+    return;
+  }
+  found->second.fate = fate;
+  found->second.entry_ns = now_ns;
+  fate_counts[fate]++;
+  if (static_cast<long>(found->second.bucket) == watched_bucket) watched_fates[fate]++;
+}
+
+int tbc_fate_count(int fate) { return (fate >= 0 && fate < 3) ? static_cast<int>(fate_counts[fate]) : 0; }
+
+// Record the latency of a descriptor, from its word at the receive pins to the CRC word of its
+// result frame. Commands are not counted.
+void tbc_latency(int tag, double latency_ns, double now_ns) {
+  auto found = records.find(static_cast<uint32_t>(tag) & 0xFFFFFF);
+  if (found == records.end() || found->second.kind != kKindDescriptor) return;
+  LatencyStats& stats = latency[latency_class(found->second.fate)];
+  if (found->second.fate >= 0) {
+    double front = found->second.entry_ns - (now_ns - latency_ns);
+    double back = now_ns - found->second.entry_ns;
+    stats.front_sum += front;
+    stats.back_sum += back;
+    stats.front_max = std::max(stats.front_max, front);
+    stats.back_max = std::max(stats.back_max, back);
+    if (latency_ns > stats.max) {
+      stats.worst_front = front;
+      stats.worst_back = back;
+    }
+  }
+#ifdef TB_WITH_MODEL
+  {
+    uint32_t lane = policer::place(found->second.bucket).lane & 7;
+    stats.lane_max[lane] = std::max(stats.lane_max[lane], latency_ns);
+    if (latency_ns > (latency_class(found->second.fate) == 0 ? 1000.0 : 5000.0)) stats.lane_over[lane]++;
+  }
+#endif
+  int bin = static_cast<int>(latency_ns / kBinNs);
+  stats.bins[std::min(std::max(bin, 0), kBins)]++;
+  stats.count++;
+  stats.sum += latency_ns;
+  stats.max = std::max(stats.max, latency_ns);
+  stats.window_count++;
+  stats.window_sum += latency_ns;
+  stats.window_max = std::max(stats.window_max, latency_ns);
+}
+
+int tbc_latency_count(int cls) { return (cls >= 0 && cls < kClasses) ? static_cast<int>(latency[cls].count) : 0; }
+
+double tbc_latency_max(int cls) { return (cls >= 0 && cls < kClasses) ? latency[cls].max : 0.0; }
+
+double tbc_latency_mean(int cls) {
+  if (cls < 0 || cls >= kClasses || latency[cls].count == 0) return 0.0;
+  return latency[cls].sum / latency[cls].count;
+}
+
+// upper edge of the bin that holds the given fraction of results
+double tbc_latency_quantile(int cls, double fraction) {
+  if (cls < 0 || cls >= kClasses || latency[cls].count == 0) return 0.0;
+  long wanted = static_cast<long>(fraction * latency[cls].count + 0.999999);
+  long seen = 0;
+  for (int bin = 0; bin <= kBins; bin++) {
+    seen += latency[cls].bins[bin];
+    if (seen >= wanted) return bin == kBins ? latency[cls].max : (bin + 1) * kBinNs;
+  }
+  return latency[cls].max;
+}
+
+int tbc_window_count(int cls) { return (cls >= 0 && cls < kClasses) ? static_cast<int>(latency[cls].window_count) : 0; }
+
+double tbc_window_max(int cls) { return (cls >= 0 && cls < kClasses) ? latency[cls].window_max : 0.0; }
+
+double tbc_window_mean(int cls) {
+  if (cls < 0 || cls >= kClasses || latency[cls].window_count == 0) return 0.0;
+  return latency[cls].window_sum / latency[cls].window_count;
+}
+
+// start the latency figures afresh, at the end of settling
+void tbc_latency_clear() {
+  for (auto& stats : latency) stats = LatencyStats();
+}
+
+void tbc_window_clear() {
+  for (auto& stats : latency) {
+    stats.window_count = 0;
+    stats.window_sum = 0.0;
+    stats.window_max = 0.0;
+  }
+}
+
+// print the distribution of each class in 100 ns steps, empty steps left out
+void tbc_latency_report() {
+  const char* names[kClasses] = {"hit", "miss", "unclassified"};
+  for (int cls = 0; cls < kClasses; cls++) {
+    const LatencyStats& stats = latency[cls];
+    if (stats.count == 0) continue;
+    std::printf("latency %s: %ld results, mean %.0f ns, p50 %.0f, p90 %.0f, p99 %.0f, p99.9 %.0f, p99.99 %.0f, max %.0f ns\n",
+                names[cls], stats.count, stats.sum / stats.count, tbc_latency_quantile(cls, 0.5),
+                tbc_latency_quantile(cls, 0.9), tbc_latency_quantile(cls, 0.99), tbc_latency_quantile(cls, 0.999),
+                tbc_latency_quantile(cls, 0.9999), stats.max);
+    if (cls < 2)
+      std::printf("latency %s: pins to lane entry mean %.0f max %.0f ns, lane entry to result mean %.0f max %.0f ns, slowest result %.0f + %.0f ns\n",
+                  names[cls], stats.front_sum / stats.count, stats.front_max, stats.back_sum / stats.count,
+                  stats.back_max, stats.worst_front, stats.worst_back);
+    if (cls < 2) {
+      std::printf("latency %s: by lane, max and count above %s:", names[cls], cls == 0 ? "1 us" : "5 us");
+      for (int lane = 0; lane < 8; lane++) std::printf(" %d: %.0f ns %ld", lane, stats.lane_max[lane], stats.lane_over[lane]);
+      std::printf("\n");
+    }
+    for (int step = 0; step < kBins / 10; step++) {
+      long count = 0;
+      for (int bin = step * 10; bin < step * 10 + 10; bin++) count += stats.bins[bin];
+      if (count) std::printf("latency %s: %5d to %5d ns %10ld\n", names[cls], step * 100, step * 100 + 100, count);
+    }
+    if (stats.bins[kBins]) std::printf("latency %s: above %d ns %10ld\n", names[cls], kBins * 10, stats.bins[kBins]);
+  }
+  std::fflush(stdout);
+}
+
+// answers and fates of one bucket
+void tbc_watch_bucket(int bucket) { watched_bucket = bucket; }
+
+int tbc_watched_answers() { return static_cast<int>(watched_answers); }
+
+int tbc_watched_fate_count(int fate) { return (fate >= 0 && fate < 3) ? static_cast<int>(watched_fates[fate]) : 0; }
 
 int tbc_entered() { return static_cast<int>(entered); }
 

@@ -99,15 +99,59 @@ module tb_top;
     .qspi_io  (qspi_io)
   );
 
+  // board pull-ups
+  pullup (irq_n);
+  pullup p_qspi_io [3:0] (qspi_io);
+
+  // The flash clock leaves through USRMCLK and has no port, so the model takes it from the
+  // input of that cell.
+  wire flash_sclk = dut.u_flash_clock.USRMCLKI & !dut.u_flash_clock.USRMCLKTS;
+
+  flash_model u_flash (
+    .sclk(flash_sclk),
+    .cs_n(flash_cs_n),
+    .io  (flash_io)
+  );
+
   // lane entries from each lane's trace port
+  int          init_writes = 0;
+  longint      lane_entries = 0;
+  int unsigned lane_stamp [8];
+  realtime     lane_stamp_time [8];
+  int          park_max [8];
+  int          miss_max [8];
+  longint      double_results = 0;
+
+  // highest occupancies since the test last cleared them, and core cycles that hand two results
+  // to the transmitter
+  always @(posedge dut.u_core.g_lane[0].u_lane.clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (int'(dut.u_core.park_level[i]) > park_max[i]) park_max[i] = int'(dut.u_core.park_level[i]);
+      if (int'(dut.u_core.miss_level[i]) > miss_max[i]) miss_max[i] = int'(dut.u_core.miss_level[i]);
+    end
+    if (dut.res_valid == 2'b11 && dut.res_ready) double_results++;
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_trace
     always @(posedge dut.u_core.g_lane[i].u_lane.clk) begin
       if (dut.u_core.g_lane[i].u_lane.trace_valid) begin
         policer_pkg::lane_op_t op;
         op = dut.u_core.g_lane[i].u_lane.trace_op;
-        tbc_lane_entry(i, int'(op.kind), int'(op.bucket), int'(op.set), int'(op.tag), int'(op.length),
-                       int'(op.precolor), int'(op.result_tag), int'(op.write_committed),
-                       int'(op.write_peak), int'(op.write_profile), int'(op.timestamp));
+        lane_stamp[i] = op.timestamp;
+        lane_stamp_time[i] = $realtime;
+        lane_entries++;
+
+        // A bulk initialisation writes through the sweep port with tag 0, which the DPU model
+        // never uses. The write sets the entry as a table write does and gives no result.
+        if (op.kind == policer_pkg::OP_WRITE && op.result_tag == 24'd0) begin
+          init_writes++;
+          tbc_preload(int'(op.bucket), longint'(op.write_committed) << 16, longint'(op.write_peak) << 16,
+                      int'(op.timestamp), int'(op.write_profile));
+        end else begin
+          tbc_lane_entry(i, int'(op.kind), int'(op.bucket), int'(op.set), int'(op.tag), int'(op.length),
+                         int'(op.precolor), int'(op.result_tag), int'(op.write_committed),
+                         int'(op.write_peak), int'(op.write_profile), int'(op.timestamp));
+        end
       end
     end
   end
@@ -117,6 +161,12 @@ module tb_top;
   `include "error_tests.svh"
   `include "reset_tests.svh"
   `include "table_tests.svh"
+  `include "full_tests.svh"
+  `include "port_reset_tests.svh"
+  `include "flash_tests.svh"
+  `include "host_tests.svh"
+  `include "statistics_tests.svh"
+  `include "epoch_tests.svh"
 
   // Seven buckets of lane 6 set 45 take turns, so with four ways nearly every visit evicts one
   // bucket and refills another. Background traffic keeps both channels busy, and an sdram reset
@@ -240,9 +290,23 @@ module tb_top;
       "poison_plus_single_error":    test_poison_plus_single_error();
       "statistics_counters":         test_statistics_counters();
       "evict_refill_under_reset":    test_evict_refill_under_reset();
+      "qspi_reset_edges":            test_qspi_reset_edges();
+      "rx_reset_refuses_frames":     test_rx_reset_refuses_frames();
+      "tx_reset_port_closed":        test_tx_reset_port_closed();
+      "sdram_reset_port_closed":     test_sdram_reset_port_closed();
+      "sdram_reset_burst":           test_sdram_reset_burst();
+      "flash_update":                test_flash_update();
+      "register_map":                test_register_map();
+      "interrupt_sources":           test_interrupt_sources();
+      "table_invalid_until_marked":  test_table_invalid_until_marked();
+      "bulk_init_range":             test_bulk_init_range();
       default: begin
-        $display("FAIL %s (no such test)", name);
-        $finish;
+        bit found;
+        run_full_test(name, found);
+        if (!found) begin
+          $display("FAIL %s (no such test)", name);
+          $finish;
+        end
       end
     endcase
     finish_test();

@@ -26,176 +26,269 @@ module dispatch
   localparam logic [3:0] TO_ERROR   = 4'd8;
   localparam logic [3:0] TO_DISCARD = 4'd9;
 
-  typedef struct packed {
-    logic [3:0] target;
-    lane_op_t   op;
-  } slot_t;
+  // pairs held between the FIFO and the lanes
+  localparam int PAIRS     = 4;
+  localparam int PAIR_BITS = $clog2(PAIRS);
 
-  function automatic slot_t decode(input logic [63:0] first, input logic [63:0] second,
-                                   input logic is_command, input logic malformed);
+  // One pop takes up to two operations from the FIFO head, a command (two words) or up to two
+  // descriptors. The pair keeps both words whole, because a command's second word is word 1.
+  typedef struct packed {
+    logic [1:0]  valid;
+    logic        command;
+    logic        malformed;
+    logic        discard;
+    logic [62:0] first;
+    logic [62:0] second;
+  } raw_pair_t;
+
+  typedef struct packed {
+    raw_pair_t     raw;
+    bucket_place_t place0;
+    bucket_place_t place1;
+    logic [3:0]    target0;
+    logic [3:0]    target1;
+  } pair_t;
+
+  // find the offers at the FIFO head
+  rx_fifo_word_t word0, word1;
+  logic          offer0_valid, offer1_valid, offer0_pair;
+
+  assign word0 = rd_word[0];
+  assign word1 = rd_word[1];
+
+  always_comb begin
+    offer0_valid = rd_valid[0];
+    offer0_pair  = 1'b0;
+    if (word0.cmd_first && !word0.cmd_second) begin
+      offer0_valid = rd_valid[0] && rd_valid[1];
+      offer0_pair  = word1.cmd_second;
+    end
+    offer1_valid = offer0_valid && !offer0_pair && rd_valid[1] && !word1.cmd_first && !word1.cmd_second;
+  end
+
+  // Pop only while the pair queue has room for everything already popped. The count is a
+  // register, so the pop never waits on the lanes' ready signals.
+  logic [PAIR_BITS:0] pairs_held;
+  logic               pop, pair_done;
+
+  assign pop       = !rst && offer0_valid && pairs_held < (PAIR_BITS+1)'(PAIRS);
+  assign rd_pop[0] = pop;
+  assign rd_pop[1] = pop && (offer0_pair || offer1_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) pairs_held <= '0;
+    else     pairs_held <= pairs_held + (PAIR_BITS+1)'(pop) - (PAIR_BITS+1)'(pair_done);
+  end
+
+  // stage the popped words
+  raw_pair_t popped;
+
+  always_ff @(posedge clk) begin
+    if (rst) popped.valid <= '0;
+    else     popped.valid <= {pop && offer1_valid, pop};
+    popped.command   <= word0.cmd_first && !word0.cmd_second;
+    popped.malformed <= !word1.cmd_second;
+    popped.discard   <= word0.cmd_second;
+    popped.first     <= word0.word[62:0];
+    popped.second    <= word1.word[62:0];
+  end
+
+  // The hash multiplier takes a cycle of its own. Bits 22:0 of bucket x HASH_MULT are the low
+  // 18 x 18 product plus the low five bits of the two cross terms shifted by 18, so only the
+  // 18 x 18 product needs a multiplier, and the sum is formed after its register.
+  localparam logic [17:0] MULT_LOW  = HASH_MULT[17:0];
+  localparam logic [4:0]  MULT_HIGH = HASH_MULT[22:18];
+
+  function automatic logic [4:0] cross_terms(input logic [4:0] high, input logic [4:0] low);
+    return 5'(high * MULT_LOW[4:0]) + 5'(low * MULT_HIGH);
+  endfunction
+
+  function automatic bucket_place_t mix(input logic [22:0] low, input logic [4:0] terms);
+    logic [22:0] product;
+    product = low + {terms, 18'd0};
+    return bucket_place_t'(product ^ (product >> 11));
+  endfunction
+
+  raw_pair_t   hashed;
+  logic [22:0] product0, product1;
+  logic [22:0] low0, low1;
+  logic [4:0]  cross0, cross1;
+
+  assign product0 = popped.first[17:0] * MULT_LOW;
+  assign product1 = popped.second[17:0] * MULT_LOW;
+
+  always_ff @(posedge clk) begin
+    if (rst) hashed.valid <= '0;
+    else     hashed.valid <= popped.valid;
+    hashed.command   <= popped.command;
+    hashed.malformed <= popped.malformed;
+    hashed.discard   <= popped.discard;
+    hashed.first     <= popped.first;
+    hashed.second    <= popped.second;
+    low0   <= product0;
+    low1   <= product1;
+    cross0 <= cross_terms(popped.first[22:18], popped.first[4:0]);
+    cross1 <= cross_terms(popped.second[22:18], popped.second[4:0]);
+  end
+
+  // choose the targets
+  function automatic logic [3:0] target_of(input logic discard, input logic command,
+                                           input logic malformed, input logic [1:0] opcode,
+                                           input logic [2:0] lane);
+    if (discard) return TO_DISCARD;
+    if (command && (malformed || opcode > CMD_READ)) return TO_ERROR;
+    return {1'b0, lane};
+  endfunction
+
+  pair_t incoming;
+
+  always_comb begin
+    incoming.raw     = hashed;
+    incoming.place0  = mix(low0, cross0);
+    incoming.place1  = mix(low1, cross1);
+    incoming.target0 = target_of(hashed.discard, hashed.command, hashed.malformed,
+                                 hashed.first[38:37], incoming.place0.lane);
+    incoming.target1 = {1'b0, incoming.place1.lane};
+  end
+
+  // hold the pairs in distributed RAM
+  pair_t                pair_mem [PAIRS];
+  pair_t                head;
+  logic [PAIR_BITS-1:0] write_ptr, read_ptr;
+  logic                 head_valid;
+
+  always_ff @(posedge clk) begin
+    if (hashed.valid[0]) pair_mem[write_ptr] <= incoming;
+  end
+
+  assign head       = pair_mem[read_ptr];
+  assign head_valid = pairs_held > (PAIR_BITS+1)'(popped.valid[0]) + (PAIR_BITS+1)'(hashed.valid[0]);
+
+  // decode the head pair
+  function automatic lane_op_t decode(input logic [62:0] first, input logic [62:0] second,
+                                      input logic is_command, input logic [7:0] set,
+                                      input logic [11:0] tag);
     // reserved fields are ignored
     /* verilator lint_off UNUSEDSIGNAL */
     descriptor_t   desc;
     command_t      cmd;
     command_data_t data;
     /* verilator lint_on UNUSEDSIGNAL */
-    bucket_place_t place;
-    slot_t         slot;
+    lane_op_t      op;
 
-    desc  = descriptor_t'(first);
-    cmd   = command_t'(first);
-    data  = command_data_t'(second);
-    place = bucket_hash(desc.bucket);
+    desc = descriptor_t'({1'b0, first});
+    cmd  = command_t'({1'b0, first});
+    data = command_data_t'({1'b0, second});
 
-    slot           = '0;
-    slot.target    = {1'b0, place.lane};
-    slot.op.bucket = desc.bucket;
-    slot.op.set    = place.set;
-    slot.op.tag    = place.tag;
+    op        = '0;
+    op.bucket = desc.bucket;
+    op.set    = set;
+    op.tag    = tag;
 
     if (!is_command) begin
-      slot.op.kind       = OP_DESC;
-      slot.op.length     = desc.length;
-      slot.op.precolor   = desc.precolor;
-      slot.op.result_tag = desc.tag;
+      op.kind       = OP_DESC;
+      op.length     = desc.length;
+      op.precolor   = desc.precolor;
+      op.result_tag = desc.tag;
     end else begin
-      slot.op.result_tag = cmd.tag;
-      if (malformed || cmd.opcode > CMD_READ) begin
-        slot.target = TO_ERROR;
-      end else if (cmd.opcode == CMD_WRITE) begin
-        slot.op.kind            = OP_WRITE;
-        slot.op.write_committed = data.committed_bytes;
-        slot.op.write_peak      = data.peak_bytes;
-        slot.op.write_profile   = data.profile;
+      op.result_tag = cmd.tag;
+      if (cmd.opcode == CMD_WRITE) begin
+        op.kind            = OP_WRITE;
+        op.write_committed = data.committed_bytes;
+        op.write_peak      = data.peak_bytes;
+        op.write_profile   = data.profile;
       end else begin
-        slot.op.kind = OP_READ;
+        op.kind = OP_READ;
       end
     end
-    return slot;
+    return op;
   endfunction
 
-  // operations offered by the FIFO head
-  rx_fifo_word_t word0, word1;
-  slot_t         offer0, offer1;
-  logic          offer0_valid, offer1_valid;
-  logic          offer0_pair;
+  lane_op_t op0, op1;
 
-  assign word0 = rd_word[0];
-  assign word1 = rd_word[1];
+  assign op0 = decode(head.raw.first, head.raw.second, head.raw.command, head.place0.set, head.place0.tag);
+  assign op1 = decode(head.raw.second, head.raw.second, 1'b0, head.place1.set, head.place1.tag);
 
-  always_comb begin
-    offer0       = decode(word0.word, word1.word, word0.cmd_first, !word1.cmd_second);
-    offer0_valid = rd_valid[0];
-    offer0_pair  = 1'b0;
+  // issue the head pair in order, at most one operation per target and cycle
+  logic       sent0;
+  logic       wait0, wait1;
+  logic       go0, go1;
+  logic [3:0] target0, target1;
 
-    // A lone second command word has no tag to answer, so it is dropped.
-    if (word0.cmd_second) begin
-      offer0.target = TO_DISCARD;
-    end else if (word0.cmd_first) begin
-      offer0_valid = rd_valid[0] && rd_valid[1];
-      offer0_pair  = word1.cmd_second;
-    end
-
-    offer1       = decode(word1.word, word1.word, 1'b0, 1'b0);
-    offer1_valid = offer0_valid && !offer0_pair && rd_valid[1] && !word1.cmd_first && !word1.cmd_second;
-  end
-
-  // two-slot window, slot 0 is the older
-  slot_t slot [2];
-  logic  slot_valid [2];
-
-  function automatic logic target_ready(input logic [3:0] target, input logic [LANES-1:0] ready,
-                                        input logic error_busy);
-    if (target < 4'(LANES)) return ready[target[2:0]];
-    if (target == TO_ERROR) return !error_busy;
+  function automatic logic target_free(input logic [3:0] target, input logic [LANES-1:0] valid,
+                                       input logic [LANES-1:0] ready, input logic error_busy,
+                                       input logic error_ready);
+    if (target < 4'(LANES)) return !valid[target[2:0]] || ready[target[2:0]];
+    if (target == TO_ERROR) return !error_busy || error_ready;
     return 1'b1;
   endfunction
 
-  // issue in order, at most one operation per target
-  logic go0, go1;
+  assign target0 = head.target0;
+  assign target1 = head.target1;
+  assign wait0   = head_valid && head.raw.valid[0] && !sent0;
+  assign wait1   = head_valid && head.raw.valid[1];
 
-  assign go0 = slot_valid[0] && target_ready(slot[0].target, lane_ready, err_valid);
-  assign go1 = slot_valid[1] && go0 && slot[1].target != slot[0].target
-               && target_ready(slot[1].target, lane_ready, err_valid);
+  assign go0 = wait0 && target_free(target0, lane_valid, lane_ready, err_valid, err_ready);
+  assign go1 = wait1 && (!wait0 || (go0 && target1 != target0))
+               && target_free(target1, lane_valid, lane_ready, err_valid, err_ready);
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_valid[k] = (slot_valid[0] && slot[0].target == 4'(k))
-                   || (slot_valid[1] && go0 && slot[1].target == 4'(k) && slot[0].target != 4'(k));
-      lane_op[k]    = slot[0].target == 4'(k) ? slot[0].op : slot[1].op;
-    end
-  end
-
-  // Error answers wait in their own register. This keeps the merge's ready out of the issue
-  // decision, which would otherwise close a combinational loop through the arbiter.
-  logic error_go;
-
-  assign error_go = (go0 && slot[0].target == TO_ERROR) || (go1 && slot[1].target == TO_ERROR);
-
-  always_ff @(posedge clk) begin
-    if (rst)            err_valid <= 1'b0;
-    else if (error_go)  err_valid <= 1'b1;
-    else if (err_ready) err_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (error_go) begin
-      err_word <= '{last: 1'b1,
-                    data: result_t'{kind: KIND_WRITE_DONE, status: ST_TABLE, color: RED,
-                                    tag: slot[0].target == TO_ERROR ? slot[0].op.result_tag
-                                                                    : slot[1].op.result_tag}};
-    end
-  end
-
-  // refill the window behind what stays
-  logic [1:0] remaining;
-  logic       take0, take1;
-  slot_t      keep;
-
-  always_comb begin
-    if (go1 || !slot_valid[0])  remaining = 2'd0;
-    else if (go0)               remaining = {1'b0, slot_valid[1]};
-    else                        remaining = slot_valid[1] ? 2'd2 : 2'd1;
-
-    keep  = go0 ? slot[1] : slot[0];
-    take0 = !rst && offer0_valid && remaining < 2'd2;
-    take1 = !rst && offer1_valid && remaining == 2'd0;
-
-    rd_pop[0] = take0;
-    rd_pop[1] = (take0 && offer0_pair) || take1;
-  end
-
-  always_ff @(posedge clk) begin
-    case (remaining)
-      2'd0: begin
-        slot[0] <= offer0;
-        slot[1] <= offer1;
-      end
-      2'd1: begin
-        slot[0] <= keep;
-        slot[1] <= offer0;
-      end
-      default: ;
-    endcase
-  end
+  assign pair_done = head_valid && (!wait0 || go0) && (!wait1 || go1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid[0] <= 1'b0;
-      slot_valid[1] <= 1'b0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      sent0     <= 1'b0;
     end else begin
-      case (remaining)
-        2'd0: begin
-          slot_valid[0] <= take0;
-          slot_valid[1] <= take1;
-        end
-        2'd1: begin
-          slot_valid[0] <= 1'b1;
-          slot_valid[1] <= take0;
-        end
-        default: ;
-      endcase
+      if (hashed.valid[0]) write_ptr <= write_ptr + 1'b1;
+      if (pair_done) begin
+        read_ptr <= read_ptr + 1'b1;
+        sent0    <= 1'b0;
+      end else if (go0) begin
+        sent0    <= 1'b1;
+      end
     end
   end
+
+  // load the lane output registers
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (rst) begin
+        lane_valid[k] <= 1'b0;
+      end else if ((go0 && target0 == 4'(k)) || (go1 && target1 == 4'(k))) begin
+        lane_valid[k] <= 1'b1;
+      end else if (lane_ready[k]) begin
+        lane_valid[k] <= 1'b0;
+      end
+
+      if (!lane_valid[k] || lane_ready[k]) lane_op[k] <= wait0 && target0 == 4'(k) ? op0 : op1;
+    end
+  end
+
+  // Error answers wait in their own register, which the merge takes like a lane's result word.
+  always_ff @(posedge clk) begin
+    if (rst)                               err_valid <= 1'b0;
+    else if (go0 && target0 == TO_ERROR)   err_valid <= 1'b1;
+    else if (err_ready)                    err_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!err_valid || err_ready) begin
+      err_word <= '{last: 1'b1,
+                    data: result_t'{kind: KIND_WRITE_DONE, status: ST_TABLE, color: RED,
+                                    tag: op0.result_tag}};
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && pop && pairs_held == (PAIR_BITS+1)'(PAIRS)) $error("dispatch pair queue overflow");
+    if (!rst && go1 && target1 == TO_ERROR) $error("second operation of a pair sent to the error answer");
+    if (!rst && hashed.valid[0] && incoming.place0 != bucket_hash(hashed.first[22:0]))
+      $error("split hash differs from bucket_hash for bucket %h", hashed.first[22:0]);
+    if (!rst && hashed.valid[1] && incoming.place1 != bucket_hash(hashed.second[22:0]))
+      $error("split hash differs from bucket_hash for bucket %h", hashed.second[22:0]);
+  end
+`endif
 
 endmodule

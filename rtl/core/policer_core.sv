@@ -32,7 +32,30 @@ module policer_core
   // host profile writes
   input  logic                    prof_wr_en,
   input  logic [PROFILE_BITS-1:0] prof_wr_addr,
-  input  profile_t                prof_wr_data
+  input  profile_t                prof_wr_data,
+
+  // host control and state
+  input  logic                    core_reset_request,
+  input  logic                    init_start,
+  input  logic                    mark_valid,
+  input  logic [22:0]             init_committed,
+  input  logic [22:0]             init_peak,
+  input  logic [PROFILE_BITS-1:0] init_profile,
+  input  logic [22:0]             init_first,
+  input  logic [23:0]             init_count,
+  output logic [63:0]             cycle_count,
+  output logic                    table_valid,
+  output logic                    init_busy,
+  output logic                    core_reset_busy,
+  output logic                    core_reset_forced,
+  output logic                    ecc_uncorrectable,
+  output logic [22:0]             sweep_index,
+  output logic [31:0]             sweep_passes,
+
+  // lane events for the statistics
+  output logic [4:0]              stat_pulses [LANES],
+  output logic [7:0]              park_level [LANES],
+  output logic [4:0]              miss_level [LANES]
 );
 
   // core cycle counter
@@ -43,8 +66,98 @@ module policer_core
   reset_sync u_por_sync (.clk(clk), .rst_in(por), .rst_out(core_por));
 
   always_ff @(posedge clk) begin
-    if (core_por) now <= '0;
-    else          now <= now + 1'b1;
+    if (core_por) cycle_count <= '0;
+    else          cycle_count <= cycle_count + 1'b1;
+  end
+
+  assign now = cycle_count[31:0];
+
+  // host core reset
+  // Only the request is built. It closes intake until power-on reset, and nothing is drained.
+  always_ff @(posedge clk) begin
+    if (core_por)                core_reset_busy <= 1'b0;
+    else if (core_reset_request) core_reset_busy <= 1'b1;
+  end
+
+  assign core_reset_forced = 1'b0;
+
+  // intake
+  // Words wait in the receive FIFO while intake is closed, so the credits hold the DPU back.
+  logic          intake_open;
+  logic          answering;
+  logic [1:0]    dispatch_valid, dispatch_pop, answer_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) intake_open <= 1'b0;
+    else     intake_open <= !init_busy && !core_reset_busy;
+  end
+
+  assign dispatch_valid = intake_open && !answering ? rd_valid : 2'b00;
+  assign rd_pop         = answering ? answer_pop : dispatch_pop;
+
+  // answer every operation while the table is invalid
+  // The dispatcher gets the receive FIFO back only once the last answer has left, so no word taken
+  // under an invalid table reaches a lane.
+  localparam logic [31:0] ANSWER_DESCRIPTOR = {KIND_RESULT, ST_TABLE, RED, 24'd0};
+  localparam logic [31:0] ANSWER_COMMAND    = {KIND_WRITE_DONE, ST_TABLE, RED, 24'd0};
+  localparam logic [31:0] ANSWER_READ       = {KIND_READ_DATA, ST_TABLE, GREEN, 24'd0};
+
+  logic          answer_valid;
+  logic          answer_ready;
+  result_word_t  answer_word;
+  logic [2:0]    answer_zeros;
+  logic          answer_take;
+  rx_fifo_word_t answer_first;
+  logic          answer_pair;
+  logic [31:0]   answer_tag;
+
+  // descriptors and commands carry their tag in the same bits
+  assign answer_first = rd_word[0];
+  assign answer_pair  = rd_word[1].cmd_second;
+  assign answer_tag   = 32'(answer_first.word[62:39]);
+
+  always_ff @(posedge clk) begin
+    if (rst)                                  answering <= 1'b0;
+    else if (!answer_valid && !(|answer_pop)) answering <= !table_valid;
+  end
+
+  always_comb begin
+    answer_take = 1'b0;
+    answer_pop  = 2'b00;
+    if (answering && intake_open && rd_valid[0] && !answer_valid) begin
+      if (answer_first.cmd_second) begin
+        answer_pop = 2'b01;
+      end else if (!answer_first.cmd_first) begin
+        answer_pop  = 2'b01;
+        answer_take = 1'b1;
+      end else if (rd_valid[1]) begin
+        answer_pop  = answer_pair ? 2'b11 : 2'b01;
+        answer_take = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+      answer_zeros <= '0;
+    end else if (answer_take) begin
+      answer_valid <= 1'b1;
+      if (!answer_first.cmd_first) begin
+        answer_word  <= '{last: 1'b1, data: ANSWER_DESCRIPTOR | answer_tag};
+        answer_zeros <= '0;
+      end else if (answer_pair && answer_first.word[38:37] == CMD_READ) begin
+        answer_word  <= '{last: 1'b0, data: ANSWER_READ | answer_tag};
+        answer_zeros <= 3'd4;
+      end else begin
+        answer_word  <= '{last: 1'b1, data: ANSWER_COMMAND | answer_tag};
+        answer_zeros <= '0;
+      end
+    end else if (answer_valid && answer_ready) begin
+      answer_valid <= answer_zeros != '0;
+      answer_word  <= '{last: answer_zeros == 3'd1, data: '0};
+      if (answer_zeros != '0) answer_zeros <= answer_zeros - 1'b1;
+    end
   end
 
   // dispatch
@@ -58,9 +171,9 @@ module policer_core
   dispatch u_dispatch (
     .clk        (clk),
     .rst        (rst),
-    .rd_valid   (rd_valid),
+    .rd_valid   (dispatch_valid),
     .rd_word    (rd_word),
-    .rd_pop     (rd_pop),
+    .rd_pop     (dispatch_pop),
     .lane_valid (lane_valid),
     .lane_ready (lane_ready),
     .lane_op    (lane_op),
@@ -74,11 +187,9 @@ module policer_core
   logic [LANES-1:0] sweep_ready;
   lane_op_t         sweep_op [LANES];
 
-  // host registers for these are not built yet
+  // The host reads the end of an initialisation from init_busy.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic             init_busy, init_done, table_valid;
-  logic [22:0]      sweep_index;
-  logic [31:0]      sweep_passes;
+  logic             init_done;
   /* verilator lint_on UNUSEDSIGNAL */
 
   sweep_engine u_sweep (
@@ -86,10 +197,13 @@ module policer_core
     .rst              (rst),
     .por              (por),
     .pause            (1'b0),
-    .init_start       (1'b0),
-    .init_committed   ('0),
-    .init_peak        ('0),
-    .init_profile     ('0),
+    .init_start       (init_start),
+    .init_committed   (init_committed),
+    .init_peak        (init_peak),
+    .init_profile     (init_profile),
+    .init_first       (init_first),
+    .init_count       (init_count),
+    .mark_valid       (mark_valid),
     .table_invalidate (1'b0),
     .init_busy        (init_busy),
     .init_done        (init_done),
@@ -118,18 +232,14 @@ module policer_core
   );
 
   // lanes
-  logic [LANES:0] merge_valid;
-  logic [LANES:0] merge_ready;
-  result_word_t   merge_word [LANES+1];
+  logic [LANES+1:0] merge_valid;
+  logic [LANES+1:0] merge_ready;
+  result_word_t     merge_word [LANES+2];
 
-  // The statistics unit is not built yet, and the testbench reads the trace ports through the
-  // hierarchy, so these outputs end here.
+  // The testbench reads the trace ports through the hierarchy, so these outputs end here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0] trace_valid;
   lane_op_t         trace_op [LANES];
-  logic [4:0]       stat_pulses [LANES];
-  logic [7:0]       park_level [LANES];
-  logic [4:0]       miss_level [LANES];
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -167,12 +277,20 @@ module policer_core
     );
   end
 
-  // results, the dispatcher's error answers as the last source
-  assign merge_valid[LANES] = err_valid;
-  assign merge_word[LANES]  = err_word;
-  assign err_ready          = merge_ready[LANES];
+  always_comb begin
+    ecc_uncorrectable = 1'b0;
+    for (int k = 0; k < LANES; k++) ecc_uncorrectable |= stat_pulses[k][4];
+  end
 
-  result_merge #(.SOURCES(LANES + 1)) u_merge (
+  // results, then the dispatcher's error answers and the invalid-table answers
+  assign merge_valid[LANES]   = err_valid;
+  assign merge_word[LANES]    = err_word;
+  assign err_ready            = merge_ready[LANES];
+  assign merge_valid[LANES+1] = answer_valid;
+  assign merge_word[LANES+1]  = answer_word;
+  assign answer_ready         = merge_ready[LANES+1];
+
+  result_merge #(.SOURCES(LANES + 2)) u_merge (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (merge_valid),

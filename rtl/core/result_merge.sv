@@ -47,6 +47,36 @@ module result_merge
     return picked;
   endfunction
 
+  // Every source enters through a two-word skid buffer with a registered ready, so that the pick
+  // below sees only local registers and the sources see only a flip-flop.
+  logic [SOURCES-1:0] src_valid, src_pop, spare_valid;
+  result_word_t       src_word [SOURCES];
+  result_word_t       spare_word [SOURCES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SOURCES; i++) begin
+      if (rst) begin
+        src_valid[i]   <= 1'b0;
+        spare_valid[i] <= 1'b0;
+        in_ready[i]    <= 1'b0;
+      end else begin
+        if (!src_valid[i] || src_pop[i]) begin
+          src_valid[i]   <= spare_valid[i] || (in_valid[i] && in_ready[i]);
+          spare_valid[i] <= 1'b0;
+          in_ready[i]    <= 1'b1;
+        end else if (in_valid[i] && in_ready[i]) begin
+          spare_valid[i] <= 1'b1;
+          in_ready[i]    <= 1'b0;
+        end else begin
+          in_ready[i]    <= !spare_valid[i];
+        end
+      end
+
+      if (!src_valid[i] || src_pop[i]) src_word[i] <= spare_valid[i] ? spare_word[i] : in_word[i];
+      if (in_valid[i] && in_ready[i]) spare_word[i] <= in_word[i];
+    end
+  end
+
   // A group is gathered whole in its own buffer while single words of the other sources pass, and
   // it then leaves two words per cycle. Words of a group are never interleaved with other words.
   typedef enum logic [1:0] {
@@ -67,22 +97,22 @@ module result_merge
   logic [SOURCES-1:0] single, group_first;
 
   // a source not owned by the gatherer always shows the first word of a group or a single word
-  assign starts = in_valid & ~group_owner;
+  assign starts = src_valid & ~group_owner;
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      single[i]      = starts[i] && in_word[i].last;
-      group_first[i] = starts[i] && !in_word[i].last;
+      single[i]      = starts[i] && src_word[i].last;
+      group_first[i] = starts[i] && !src_word[i].last;
     end
   end
 
-  // pick a group to gather, round robin
+  // Pick a group to gather, round robin. Its first word is taken in the next cycle, once the owner
+  // is a register, so the pick never drives the gather multiplexer.
   always_comb begin
     group_pick = (|(group_first & group_above)) ? lowest(group_first & group_above) : lowest(group_first);
     group_take = !rst && group_state == GROUP_IDLE && |group_first;
     group_pop  = '0;
-    if (group_take)                                       group_pop = group_pick;
-    else if (!rst && group_state == GROUP_GATHER)         group_pop = group_owner & in_valid;
+    if (!rst && group_state == GROUP_GATHER) group_pop = group_owner & src_valid;
   end
 
   // Gather through a register, because the pick and its multiplexer leave no time for the write.
@@ -91,7 +121,7 @@ module result_merge
   logic          gather_write;
   logic [IW-1:0] gather_index;
 
-  assign group_in = select(group_pop, in_word);
+  assign group_in = select(group_pop, src_word);
 
   always_ff @(posedge clk) begin
     gather_word  <= group_in;
@@ -127,7 +157,7 @@ module result_merge
     end
   end
 
-  assign in_ready = first_pick | second_pick | group_pop;
+  assign src_pop = first_pick | second_pick | group_pop;
 
   // group bookkeeping
   logic [IW-1:0] group_left, group_next;
@@ -153,7 +183,7 @@ module result_merge
             group_state <= GROUP_GATHER;
             group_owner <= group_pick;
             group_above <= above(group_pick);
-            group_count <= IW'(1);
+            group_count <= '0;
           end
         end
 
@@ -197,8 +227,8 @@ module result_merge
         res_word[0] <= group_words[group_sent];
         res_word[1] <= group_words[group_next];
       end else begin
-        res_word[0] <= select(first_pick, in_word);
-        res_word[1] <= select(second_pick, in_word);
+        res_word[0] <= select(first_pick, src_word);
+        res_word[1] <= select(second_pick, src_word);
       end
     end
   end

@@ -19,6 +19,9 @@ module sweep_engine
   input  logic [22:0]             init_committed,
   input  logic [22:0]             init_peak,
   input  logic [PROFILE_BITS-1:0] init_profile,
+  input  logic [INDEX_BITS-1:0]   init_first,
+  input  logic [INDEX_BITS:0]     init_count,
+  input  logic                    mark_valid,
   input  logic                    table_invalidate,
   output logic                    init_busy,
   output logic                    init_done,
@@ -59,14 +62,19 @@ module sweep_engine
   // Count visits that are due but not yet placed, up to BACKLOG. Waits at a busy lane are made up
   // afterwards, so they do not stretch the pass. A stall longer than BACKLOG intervals lengthens
   // the pass by the excess, and the catch-up burst stays at BACKLOG visits.
-  // Bulk initialisation rewrites every last visit, so no visits fall due while it runs.
+  // No visits fall due while the table is invalid or being initialised, so a bulk initialisation
+  // lengthens the pass by its own duration.
   logic [OWED_BITS-1:0] owed;
   logic                 place_sweep, place_write;
+  logic                 sweeping;
+  logic                 running, start_request;
+
+  assign sweeping = table_valid && !init_busy;
 
   always_ff @(posedge clk) begin
     if (por_sync) owed <= '0;
     else begin
-      case ({tick && !init_busy && owed != OWED_BITS'(BACKLOG), place_sweep})
+      case ({tick && sweeping && owed != OWED_BITS'(BACKLOG), place_sweep})
         2'b10:   owed <= owed + 1'b1;
         2'b01:   owed <= owed - 1'b1;
         default: ;
@@ -99,8 +107,8 @@ module sweep_engine
   logic [BUCKET_BITS-1:0] bucket, product;
   bucket_place_t          place;
 
-  assign bucket  = BUCKET_BITS'(init_busy ? write_cursor : sweep_cursor);
-  assign product = init_busy ? write_product : sweep_product;
+  assign bucket  = BUCKET_BITS'(running ? write_cursor : sweep_cursor);
+  assign product = running ? write_product : sweep_product;
   assign place   = bucket_place_t'(product ^ (product >> 11));
 
   // Hold one visit or write per lane until the lane takes it. A bucket whose lane is still busy
@@ -112,12 +120,13 @@ module sweep_engine
   logic [TAG_BITS-1:0]    slot_tag [LANES];
   logic [LANES-1:0]       taken;
   logic                   writes_left;
+  logic                   preparing;
   logic                   open;
 
   assign taken = sweep_valid & sweep_ready;
   assign open  = !rst && !pause && !slot_valid[place.lane];
 
-  assign place_sweep = open && !init_busy && owed != '0;
+  assign place_sweep = open && sweeping && owed != '0;
   assign place_write = open && writes_left;
 
   for (genvar k = 0; k < LANES; k++) begin : g_slot
@@ -133,8 +142,8 @@ module sweep_engine
 
     always_ff @(posedge clk) begin
       if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin
-        slot_write[k]  <= init_busy;
-        slot_last[k]   <= !init_busy && sweep_last;
+        slot_write[k]  <= running;
+        slot_last[k]   <= !running && sweep_last;
         slot_bucket[k] <= bucket;
         slot_set[k]    <= place.set;
         slot_tag[k]    <= place.tag;
@@ -155,11 +164,22 @@ module sweep_engine
   // bulk initialisation
   logic [22:0]             default_committed, default_peak;
   logic [PROFILE_BITS-1:0] default_profile;
+  logic                    whole_table;
   logic                    start;
 
-  // A start is ignored while writes of an aborted run still wait at the lanes, because their
-  // fields come from the defaults latched here.
-  assign start = init_start && !init_busy && !rst && !(|(slot_valid & slot_write));
+  // Hold a start until every lane has taken its offer, because the offered fields come from the
+  // defaults latched here. The request already counts as busy, which closes intake and stops new
+  // sweep visits.
+  logic request;
+
+  assign request   = init_start && !init_busy && !rst;
+  assign start     = start_request && !rst && !(|slot_valid);
+  assign init_busy = running || start_request;
+
+  always_ff @(posedge clk) begin
+    if (por_sync || table_invalidate || start) start_request <= 1'b0;
+    else if (request)                          start_request <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -170,40 +190,73 @@ module sweep_engine
   end
 
   always_ff @(posedge clk) begin
-    if (por_sync || start) begin
-      write_cursor  <= '0;
+    if (request) whole_table <= init_count[INDEX_BITS];
+  end
+
+  // Form first * HASH_MULT one bit per cycle, most significant bit first, before the first write.
+  // The range may start anywhere, and a multiplier for this one product would be wasted.
+  localparam int STEP_BITS = $clog2(INDEX_BITS + 1);
+
+  logic [INDEX_BITS-1:0] first_bits;
+  logic [STEP_BITS-1:0]  prepare_steps;
+  logic [INDEX_BITS:0]   writes_remaining;
+
+  assign preparing   = prepare_steps != '0;
+  assign writes_left = running && !preparing && writes_remaining != '0;
+
+  // one adder for the product and the walk
+  logic [BUCKET_BITS-1:0] product_base, product_step;
+
+  assign product_base = preparing ? write_product << 1 : write_product;
+  assign product_step = (preparing ? first_bits[INDEX_BITS-1] : 1'b1) ? HASH_MULT : '0;
+
+  always_ff @(posedge clk) begin
+    if (por_sync) begin
+      prepare_steps <= '0;
+    end else if (start) begin
+      first_bits    <= init_first;
+      prepare_steps <= STEP_BITS'(INDEX_BITS);
+      write_cursor  <= init_first;
       write_product <= '0;
-    end else if (place_write) begin
-      write_cursor  <= write_cursor + 1'b1;
-      write_product <= write_product + HASH_MULT;
+    end else if (preparing || place_write) begin
+      first_bits    <= first_bits << 1;
+      prepare_steps <= prepare_steps - STEP_BITS'(preparing);
+      write_cursor  <= write_cursor + INDEX_BITS'(!preparing);
+      write_product <= !preparing && write_last ? '0 : product_base + product_step;
     end
   end
 
-  // Mark the table valid once every lane has taken its last write. Each lane keeps entry order
-  // per bucket, so a later operation can only meet the written entry.
+  // count the writes of the range
+  always_ff @(posedge clk) begin
+    if (start)            writes_remaining <= init_count[INDEX_BITS] ? {1'b1, INDEX_BITS'(0)} : init_count;
+    else if (place_write) writes_remaining <= writes_remaining - 1'b1;
+  end
+
+  // Mark the table valid once every lane has taken its last write of a whole-table run. Each lane
+  // keeps entry order per bucket, so a later operation can only meet the written entry. A run over
+  // part of the table leaves the valid mark as it was.
   always_ff @(posedge clk) begin
     if (por_sync) begin
-      init_busy   <= 1'b0;
-      writes_left <= 1'b0;
+      running     <= 1'b0;
       init_done   <= 1'b0;
       table_valid <= 1'b0;
     end else if (table_invalidate) begin
-      init_busy   <= 1'b0;
-      writes_left <= 1'b0;
+      running     <= 1'b0;
       init_done   <= 1'b0;
       table_valid <= 1'b0;
+    end else if (request) begin
+      init_done   <= 1'b0;
+      if (init_count[INDEX_BITS]) table_valid <= 1'b0;
     end else if (start) begin
-      init_busy   <= 1'b1;
-      writes_left <= 1'b1;
-      init_done   <= 1'b0;
-      table_valid <= 1'b0;
-    end else if (init_busy) begin
-      if (place_write && write_last) writes_left <= 1'b0;
-      if (!writes_left && !(|(slot_valid & slot_write))) begin
-        init_busy   <= 1'b0;
+      running     <= 1'b1;
+    end else if (running) begin
+      if (!preparing && !writes_left && !(|(slot_valid & slot_write))) begin
+        running     <= 1'b0;
         init_done   <= 1'b1;
-        table_valid <= 1'b1;
+        if (whole_table) table_valid <= 1'b1;
       end
+    end else if (mark_valid && !init_busy) begin
+      table_valid <= 1'b1;
     end
   end
 

@@ -40,13 +40,25 @@ module lane_input
   logic [BITS:0] write_ptr, pop_ptr, take_ptr;
   logic          push, back;
 
+  // Keep in_ready in a register of its own, so that the dispatcher's valid and operation land only
+  // in the FIFO's write port and the head register. The flag assumes a push in every cycle that it
+  // was offered, and it sees pops a cycle late, so the FIFO can never overflow.
+  logic          ready_q;
+  logic [BITS:0] stored;
+
+  assign in_ready = open && ready_q;
+  assign push     = in_valid && in_ready;
+  assign stored   = write_ptr - pop_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst) ready_q <= 1'b0;
+    else     ready_q <= open && 32'(stored) + 32'(ready_q) + 1 <= LANE_IN_DEPTH;
+  end
+
   assign incoming = '{kind: in_op.kind, bucket: in_op.bucket, set: in_op.set, tag: in_op.tag,
                       length: in_op.length, precolor: in_op.precolor, result_tag: in_op.result_tag,
                       write_committed: in_op.write_committed, write_peak: in_op.write_peak,
                       write_profile: in_op.write_profile};
-
-  assign in_ready = open && (write_ptr - pop_ptr) != (BITS+1)'(LANE_IN_DEPTH);
-  assign push     = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (push) mem[write_ptr[BITS-1:0]] <= incoming;
@@ -104,6 +116,7 @@ module lane_input
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (!rst && push && stored == (BITS+1)'(LANE_IN_DEPTH)) $error("input FIFO overflow");
     if (!rst && take && back) $error("input taken while rewinding");
     if (!rst && take && empty_hold) $error("empty head taken");
   end

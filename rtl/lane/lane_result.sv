@@ -58,17 +58,43 @@ module lane_result
     if (fetch) result_fetched <= result_mem[result_get];
   end
 
+  // form the next word for the output stage
+  logic         next_valid;
+  result_word_t next_word;
+
   always_comb begin
-    res_valid = skid_count != '0;
+    next_valid = skid_count != '0;
     if (words_left == 3'd0) begin
-      res_word = '{last: skid[0][32], data: skid[0][31:0]};
+      next_word = '{last: skid[0][32], data: skid[0][31:0]};
     end else begin
-      res_word.last = words_left == 3'd1;
-      res_word.data = read_words[32*(4-int'(words_left)) +: 32];
+      next_word.last = words_left == 3'd1;
+      next_word.data = read_words[32*(4-int'(words_left)) +: 32];
     end
   end
 
-  assign word_taken = res_valid && res_ready;
+  // The port is a two-word skid buffer, so res_ready from the merge only loads these registers and
+  // never reaches the reservation counters. A word is released from its reservation as it enters.
+  logic         spare_valid;
+  result_word_t spare_word;
+
+  assign word_taken = next_valid && !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!res_valid || res_ready) begin
+      res_valid   <= spare_valid || word_taken;
+      spare_valid <= 1'b0;
+    end else if (word_taken) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!res_valid || res_ready) res_word <= spare_valid ? spare_word : next_word;
+    if (word_taken) spare_word <= next_word;
+  end
   assign head_taken = word_taken && (words_left == 3'd1 || (words_left == 3'd0 && !skid[0][33]));
 
   always_ff @(posedge clk) begin

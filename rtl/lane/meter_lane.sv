@@ -92,13 +92,11 @@ module meter_lane
   typedef struct packed {
     logic            entry_match;
     logic [3:0]      match_entry;
-    logic            hit;
-    logic [1:0]      hit_way;
+    logic [WAYS-1:0] way_match;
     logic [WAYS-1:0] victim;
     logic [1:0]      victim_way;
     logic            victim_found;
     logic            victim_used;
-    logic [11:0]     victim_tag;
   } lookup_t;
 
   // RD to WR
@@ -119,25 +117,52 @@ module meter_lane
     logic [9:0]  write_profile;
   } stage_t;
 
+  // The LRU order is kept as one bit per pair of ways, set when the lower way goes first as a
+  // victim. Invalid ways always stay ahead of valid ones, so a victim needs no separate search
+  // for an empty way, and neither the pick nor the update compares ranks.
   typedef struct packed {
     logic [WAYS-1:0]       valid;
     logic [WAYS-1:0][11:0] tag;
-    logic [WAYS-1:0][1:0]  rank;
+    logic [5:0]            first;
   } tag_set_t;
 
-  // Rank 0 is the most recently used way and rank 3 the least.
+  localparam logic [5:0] ORDER_RESET = '1;
+
+  // ahead[a][b] is set when way a goes before way b
+  function automatic logic [WAYS-1:0][WAYS-1:0] order_of(input logic [5:0] first);
+    logic [WAYS-1:0][WAYS-1:0] ahead;
+
+    ahead       = '0;
+    ahead[0][1] = first[0];
+    ahead[0][2] = first[1];
+    ahead[0][3] = first[2];
+    ahead[1][2] = first[3];
+    ahead[1][3] = first[4];
+    ahead[2][3] = first[5];
+    ahead[1][0] = !first[0];
+    ahead[2][0] = !first[1];
+    ahead[3][0] = !first[2];
+    ahead[2][1] = !first[3];
+    ahead[3][1] = !first[4];
+    ahead[3][2] = !first[5];
+    return ahead;
+  endfunction
+
+  // Move a way behind every other way, or for a sweep install behind the invalid ways only.
   function automatic tag_set_t touch(input tag_set_t set_in, input logic [1:0] way,
                                      input logic least);
-    tag_set_t result;
-    logic [1:0] old_rank;
+    tag_set_t                  result;
+    logic [WAYS-1:0][WAYS-1:0] ahead;
 
-    result   = set_in;
-    old_rank = set_in.rank[way];
+    ahead = order_of(set_in.first);
     for (int w = 0; w < WAYS; w++) begin
-      if (least && set_in.rank[w] > old_rank) result.rank[w] = set_in.rank[w] - 2'd1;
-      if (!least && set_in.rank[w] < old_rank) result.rank[w] = set_in.rank[w] + 2'd1;
+      if (2'(w) != way) begin
+        ahead[way][w] = least && set_in.valid[w];
+        ahead[w][way] = !(least && set_in.valid[w]);
+      end
     end
-    result.rank[way] = least ? 2'd3 : 2'd0;
+    result       = set_in;
+    result.first = {ahead[2][3], ahead[1][3], ahead[1][2], ahead[0][3], ahead[0][2], ahead[0][1]};
     return result;
   endfunction
 
@@ -148,6 +173,20 @@ module meter_lane
   // Isolate the lowest set bit with the carry chain, which is shorter than a priority loop.
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
     return bits & (~bits + 16'd1);
+  endfunction
+
+  // Find the lowest set bit in groups of four, which keeps the issue choice off the carry chain.
+  function automatic logic [15:0] first_of(input logic [15:0] bits);
+    logic [3:0]  group_any;
+    logic [15:0] first;
+
+    for (int g = 0; g < 4; g++) group_any[g] = |bits[4*g +: 4];
+    for (int g = 0; g < 4; g++) begin
+      first[4*g +: 4] = bits[4*g +: 4] & ~(bits[4*g +: 4] - 4'd1);
+      for (int h = 0; h < g; h++)
+        if (group_any[h]) first[4*g +: 4] = '0;
+    end
+    return first;
   endfunction
 
   function automatic logic [3:0] index_of(input logic [15:0] one_hot);
@@ -209,6 +248,7 @@ module meter_lane
   logic [127:0] fill_mem [MISS_ENTRIES];
 
   payload_t   park_mem  [PARK_ENTRIES];
+  (* ram_style = "block", no_rw_check *)
   logic [6:0] park_next [PARK_ENTRIES];
   logic [6:0] park_free [PARK_ENTRIES];
   logic [7:0] park_fresh;
@@ -222,6 +262,8 @@ module meter_lane
 
   logic     head_valid, select_input, pop_input;
   lane_op_t head;
+  logic     fifo_head_valid, fifo_take;
+  lane_op_t fifo_head;
 
   lane_input u_input (
     .clk        (clk),
@@ -230,12 +272,44 @@ module meter_lane
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_op      (in_op),
-    .take       (select_input),
+    .take       (fifo_take),
     .pop        (pop_input),
     .rewind     (squash),
-    .head_valid (head_valid),
-    .head       (head)
+    .head_valid (fifo_head_valid),
+    .head       (fifo_head)
   );
+
+  // The FIFO head moves into two staging registers as soon as one is free, so the FIFO's take
+  // comes from a register and the issue choice reaches only the staging pointers. A squash
+  // empties them, because the rewind offers their operations again.
+  lane_op_t   staged_first, staged_second;
+  logic [1:0] staged_count;
+  logic       staged_read, staged_write;
+
+  assign fifo_take  = fifo_head_valid && staged_count != 2'd2;
+  assign head_valid = staged_count != 2'd0 && !squash;
+  assign head       = staged_read ? staged_second : staged_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_count <= '0;
+      staged_read  <= 1'b0;
+      staged_write <= 1'b0;
+    end else if (squash) begin
+      staged_count <= 2'(fifo_take);
+      staged_read  <= 1'b0;
+      staged_write <= fifo_take;
+    end else begin
+      staged_count <= staged_count + 2'(fifo_take) - 2'(select_input);
+      staged_read  <= staged_read ^ select_input;
+      staged_write <= staged_write ^ fifo_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_take && (squash || !staged_write)) staged_first <= fifo_head;
+    if (fifo_take && !squash && staged_write)   staged_second <= fifo_head;
+  end
 
   // ------------------------------------------------------------------
   // IS: select and stall
@@ -256,6 +330,13 @@ module meter_lane
   assign is_spacing = tg_live && stall_spacing;
   assign is_advance = is_live && !stall_write && !is_spacing && !prof_hold;
   assign is_load    = !init_busy && (!is_live || is_advance);
+
+  function automatic logic [MISS_ENTRIES-1:0] state_is(input logic [MISS_ENTRIES-1:0][1:0] states,
+                                                        input logic [1:0] state);
+    logic [MISS_ENTRIES-1:0] match;
+    for (int e = 0; e < MISS_ENTRIES; e++) match[e] = states[e] == state;
+    return match;
+  endfunction
 
   // Replays selected and not yet past FT, one bit per miss-table entry. A fill in IS to FT is
   // marked in its entry's state instead.
@@ -279,9 +360,16 @@ module meter_lane
                       && (miss_state[e] == FILL_READY || (squash && miss_state[e] == FILL_ISSUED));
   end
 
-  assign fill_ready_first = lowest_one(fill_ready);
-  assign fill_pick        = index_of(fill_ready_first);
-  assign fill_found       = |fill_ready;
+  // Form both found flags with and without a squash and choose late, so the squash register
+  // reaches the input FIFO's take through one level only.
+  (* keep *) logic fill_found_plain, fill_found_squashed;
+
+  assign fill_found_plain    = |(miss_busy & state_is(miss_state, FILL_READY));
+  assign fill_found_squashed = |(miss_busy & (state_is(miss_state, FILL_READY)
+                                             | state_is(miss_state, FILL_ISSUED)));
+  assign fill_ready_first    = first_of(fill_ready);
+  assign fill_pick           = index_of(fill_ready_first);
+  assign fill_found          = squash ? fill_found_squashed : fill_found_plain;
 
   // Replays, lowest entry first. An entry with a replay in IS waits, which costs nothing because
   // the spacing stall would hold its next replay for that cycle anyway. With one replay in TG
@@ -296,16 +384,25 @@ module meter_lane
                         && (!replay_ahead[e] || miss_several[e]);
   end
 
-  assign replay_first = lowest_one(replay_ready);
-  assign replay_pick  = index_of(replay_first);
-  assign replay_found = |replay_ready;
+  (* keep *) logic replay_found_plain, replay_found_squashed;
+
+  always_comb begin
+    replay_found_plain = 1'b0;
+    for (int e = 0; e < MISS_ENTRIES; e++)
+      if (miss_busy[e] && miss_state[e] == FILL_INSTALLED && !is_replays[e]
+          && (!(tg_replays[e] || ft_replays[e]) || miss_several[e]))
+        replay_found_plain = 1'b1;
+  end
+
+  assign replay_found_squashed = |(miss_busy & state_is(miss_state, FILL_INSTALLED));
+  assign replay_first          = first_of(replay_ready);
+  assign replay_pick           = index_of(replay_first);
+  assign replay_found          = squash ? replay_found_squashed : replay_found_plain;
 
   logic [6:0] next_after_tg, next_after_ft, replay_slot;
   logic       ft_is_replay;
 
   assign ft_is_replay  = ft_live && !ft_q.fill && ft_q.source == SRC_REPLAY;
-  assign next_after_tg = park_next[tg_q.park_slot];
-  assign next_after_ft = park_next[ft_q.park_slot];
 
   always_comb begin
     if (|(tg_replays & replay_first) && !squash)      replay_slot = next_after_tg;
@@ -330,8 +427,18 @@ module meter_lane
     select_input  = is_load && !fill_found && !replay_found && !sweep_ready_to_take && input_ready;
   end
 
+  logic [MISS_ENTRIES-1:0] pick_first;
+
   assign pick_entry = fill_found ? fill_pick : replay_pick;
-  assign pick_info  = miss_info[pick_entry];
+  assign pick_first = fill_found ? fill_ready_first : replay_first;
+
+  // Read the place of both candidates and choose late, so the choice between a fill and a replay
+  // is not in front of the LUT RAM address.
+  entry_info_t fill_info, replay_info;
+
+  assign fill_info   = miss_info[fill_pick];
+  assign replay_info = miss_info[replay_pick];
+  assign pick_info   = fill_found ? fill_info : replay_info;
   assign new_op     = sweep_ready_to_take ? sweep_op : head;
 
   // Only the valid bit depends on the choice being taken. The other fields are loaded whatever
@@ -401,7 +508,15 @@ module meter_lane
   end
 
   // read the parked fields while the replay waits in IS
-  always_ff @(posedge clk) park_read <= park_mem[is_q.park_slot];
+  // Keep whether a parked operation is a table write in LUT RAM as well, because the stall
+  // register needs it early in TG and the block RAM output arrives late.
+  logic park_write_mem [PARK_ENTRIES];
+  logic park_read_write;
+
+  always_ff @(posedge clk) begin
+    park_read       <= park_mem[is_q.park_slot];
+    park_read_write <= park_write_mem[is_q.park_slot];
+  end
 
   // ------------------------------------------------------------------
   // TG: tag compare, miss-table search, victim choice
@@ -420,30 +535,47 @@ module meter_lane
 
   // the way that the operation in FT takes or keeps in this set this cycle
   logic            ft_same_set, ft_set_match, ft_would_miss;
+  logic            ft_hit_any;
+  logic [1:0]      ft_hit_way;
+
+  // TG registers the matching ways and FT reduces them, which keeps one level off the path from
+  // the tag RAM
+  assign ft_hit_any = |ft_look.way_match;
+  assign ft_hit_way = way_index(ft_look.way_match);
   logic [WAYS-1:0] ft_way_mask, ft_retag_mask;
   logic [1:0]      ft_way;
 
   assign ft_same_set   = ft_live && ft_set_match;
-  assign ft_would_miss = !ft_q.fill && ft_q.source != SRC_REPLAY && !ft_look.entry_match && !ft_look.hit;
+  assign ft_would_miss = !ft_q.fill && ft_q.source != SRC_REPLAY && !ft_look.entry_match && !ft_hit_any;
 
   always_comb begin
     if (ft_q.fill || ft_q.source == SRC_REPLAY) ft_way = ft_q.way;
-    else if (ft_look.hit)                       ft_way = ft_look.hit_way;
+    else if (ft_hit_any)                        ft_way = ft_hit_way;
     else                                        ft_way = ft_look.victim_way;
     ft_way_mask   = ft_same_set ? WAYS'(1) << ft_way : '0;
     ft_retag_mask = (ft_same_set && ft_would_miss) ? ft_look.victim : '0;
   end
 
-  // hit
-  logic [WAYS-1:0] way_match;
-  logic [1:0]      tg_hit_way;
+  // Compare the tag with the RAM output and with the forwarded set side by side, and choose the
+  // result late, to keep the forwarding multiplexer off the path from the block RAM.
+  logic [WAYS-1:0] way_match, match_read, match_forward;
+
+  // Build the compare from the RAM as a tree of two-bit compares, kept as nets, because the
+  // mapper otherwise chains them and takes the late RAM bits through six levels.
+  (* keep *) logic [WAYS-1:0][5:0] pair_equal;
+  (* keep *) logic [WAYS-1:0][1:0] half_equal;
 
   always_comb begin
-    tg_hit_way = '0;
     for (int w = 0; w < WAYS; w++) begin
-      way_match[w] = tg_view.valid[w] && tg_view.tag[w] == tg_q.tag && !ft_retag_mask[w];
-      if (way_match[w]) tg_hit_way = 2'(w);
+      for (int k = 0; k < 6; k++)
+        pair_equal[w][k] = tag_read.tag[w][2*k +: 2] == tg_q.tag[2*k +: 2];
+      half_equal[w][0] = &pair_equal[w][3:0];
+      half_equal[w][1] = &pair_equal[w][5:4] && tag_read.valid[w] && !ft_retag_mask[w];
+      match_read[w]    = &half_equal[w];
+      match_forward[w] = tag_forward_data.valid[w] && tag_forward_data.tag[w] == tg_q.tag
+                         && !ft_retag_mask[w];
     end
+    way_match = tag_forward ? match_forward : match_read;
   end
 
   // Reserved and pinned ways are found for the operation in IS a cycle early, with that cycle's
@@ -459,37 +591,33 @@ module meter_lane
 
   assign way_pinned = ft_way_mask | tg_pinned;
 
-  // Pick the victim as one-hot: a free legal way first, else the least recently used legal way.
-  // The FT operation's own way is excluded and its rank update keeps the order of the others.
-  logic [WAYS-1:0] way_legal, way_empty, victim_pick;
+  // Pick the victim as one-hot, the legal way that goes first in the order. The FT operation's
+  // own way is excluded, and its order update keeps the order of the others.
+  function automatic logic [WAYS-1:0] first_legal(input logic [5:0] first,
+                                                   input logic [WAYS-1:0] legal);
+    logic [WAYS-1:0][WAYS-1:0] ahead;
+    logic [WAYS-1:0]           pick;
 
-  always_comb begin
-    way_legal = ~way_reserved & ~way_pinned;
-    way_empty = way_legal & ~tg_view.valid;
-    victim_pick = '0;
-    if (|way_empty) begin
-      victim_pick = way_empty & ~(way_empty - 1'b1);
-    end else begin
-      for (int w = 0; w < WAYS; w++) begin
-        victim_pick[w] = way_legal[w];
-        for (int u = 0; u < WAYS; u++)
-          if (u != w && way_legal[u] && tg_view.rank[u] > tg_view.rank[w]) victim_pick[w] = 1'b0;
-      end
-    end
-  end
-
-  logic [11:0] victim_tag;
-  logic        victim_used;
-
-  always_comb begin
-    victim_tag  = '0;
-    victim_used = 1'b0;
+    ahead = order_of(first);
     for (int w = 0; w < WAYS; w++) begin
-      if (victim_pick[w]) begin
-        victim_tag  = victim_tag | tg_view.tag[w];
-        victim_used = victim_used | tg_view.valid[w];
-      end
+      pick[w] = legal[w];
+      for (int u = 0; u < WAYS; u++)
+        if (u != w && legal[u] && !ahead[w][u]) pick[w] = 1'b0;
     end
+    return pick;
+  endfunction
+
+  logic [WAYS-1:0] way_legal, victim_pick, pick_read, pick_forward;
+  logic            victim_used, used_read, used_forward;
+
+  always_comb begin
+    way_legal    = ~way_reserved & ~way_pinned;
+    pick_read    = first_legal(tag_read.first, way_legal);
+    pick_forward = first_legal(tag_forward_data.first, way_legal);
+    used_read    = |(pick_read & tag_read.valid);
+    used_forward = |(pick_forward & tag_forward_data.valid);
+    victim_pick  = tag_forward ? pick_forward : pick_read;
+    victim_used  = tag_forward ? used_forward : used_read;
   end
 
   // ------------------------------------------------------------------
@@ -516,13 +644,18 @@ module meter_lane
   logic park_room;
   assign park_room = !park_used[7];
 
+  // FT's own view still holds the victim's tag, because the write forwarded into it touched
+  // only the way of the operation ahead, which TG kept out of the victim choice
+  logic [11:0] ft_victim_tag;
+  assign ft_victim_tag = ft_view.tag[ft_look.victim_way];
+
   logic ft_pass_fill, ft_pass_replay, ft_park, ft_hit, ft_miss, ft_passes;
 
   assign ft_pass_fill   = ft_live && ft_q.fill;
   assign ft_pass_replay = ft_is_replay;
   assign ft_park        = ft_new && ft_look.entry_match && park_room;
-  assign ft_hit         = ft_new && !ft_look.entry_match && ft_look.hit;
-  assign ft_miss        = ft_new && !ft_look.entry_match && !ft_look.hit && entry_free && park_room
+  assign ft_hit         = ft_new && !ft_look.entry_match && ft_hit_any;
+  assign ft_miss        = ft_new && !ft_look.entry_match && !ft_hit_any && entry_free && park_room
                           && ft_look.victim_found && (!ft_look.victim_used || slot_free);
   assign ft_reject      = ft_new && !ft_park && !ft_hit && !ft_miss;
   assign ft_passes      = ft_pass_fill || ft_pass_replay || ft_park || ft_hit || ft_miss;
@@ -533,11 +666,11 @@ module meter_lane
   end
 
   // the entry an FT operation parks on or replays from
-  logic [3:0] ft_entry;
+  logic [3:0] ft_entry, ft_count_entry;
   logic [7:0] ft_count;
   logic       replay_frees;
 
-  assign ft_entry     = ft_new ? ft_look.match_entry : ft_q.entry;
+  assign ft_entry     = ft_count_entry;
   assign ft_count     = miss_count[ft_entry];
   assign replay_frees = ft_pass_replay && !miss_several[ft_q.entry];
 
@@ -552,32 +685,35 @@ module meter_lane
     ft_parked.timestamp = now;
   end
 
-  // update the tag set
-  logic     tag_write;
-  tag_set_t tag_write_data;
+  // Form the new tag set from the FT registers alone, and let the fate decide only the write
+  // enable. The forwarding copies take the set whenever a write would follow from the lookup,
+  // because after a reject the squash empties every stage that could use them.
+  logic     tag_write, tag_would_write;
+  tag_set_t tag_write_data, tag_installed;
+
+  assign tag_would_write = ft_live && !ft_q.fill
+                           && (ft_q.source == SRC_REPLAY ? ft_q.payload.kind != OP_SWEEP
+                                                         : !ft_look.entry_match
+                                                           && (!ft_hit_any || ft_q.payload.kind != OP_SWEEP));
+  assign tag_write       = ft_miss || ((ft_hit || ft_pass_replay) && ft_q.payload.kind != OP_SWEEP);
 
   always_comb begin
-    tag_write      = 1'b0;
-    tag_write_data = ft_view;
-    if (ft_miss) begin
-      tag_write = 1'b1;
-      tag_write_data.valid[ft_look.victim_way] = 1'b1;
-      tag_write_data.tag[ft_look.victim_way]   = ft_q.tag;
-      tag_write_data = touch(tag_write_data, ft_look.victim_way, ft_q.payload.kind == OP_SWEEP);
-    end else if ((ft_hit || ft_pass_replay) && ft_q.payload.kind != OP_SWEEP) begin
-      tag_write      = 1'b1;
-      tag_write_data = touch(ft_view, ft_hit ? ft_look.hit_way : ft_q.way, 1'b0);
+    tag_installed = ft_view;
+    if (ft_would_miss) begin
+      tag_installed.valid[ft_way] = 1'b1;
+      tag_installed.tag[ft_way]   = ft_q.tag;
     end
+    tag_write_data = touch(tag_installed, ft_way, ft_would_miss && ft_q.payload.kind == OP_SWEEP);
   end
 
   always_ff @(posedge clk) begin
-    if (init_busy) tag_mem[init_set] <= '{valid: '0, tag: '0, rank: {2'd3, 2'd2, 2'd1, 2'd0}};
+    if (init_busy) tag_mem[init_set] <= '{valid: '0, tag: '0, first: ORDER_RESET};
     else if (tag_write) tag_mem[ft_q.set] <= tag_write_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) tag_forward <= 1'b0;
-    else     tag_forward <= tag_write && !init_busy && ft_q.set == is_q.set;
+    else     tag_forward <= tag_would_write && !init_busy && ft_q.set == is_q.set;
     tag_forward_data <= tag_write_data;
   end
 
@@ -599,16 +735,15 @@ module meter_lane
     end
 
     ft_look.entry_match  <= |tg_search;
+    ft_count_entry       <= (tg_q.fill || tg_q.source == SRC_REPLAY) ? tg_q.entry : tg_match_entry;
     ft_look.match_entry  <= tg_match_entry;
-    ft_look.hit          <= |way_match;
-    ft_look.hit_way      <= tg_hit_way;
+    ft_look.way_match    <= way_match;
     ft_look.victim       <= victim_pick;
     ft_look.victim_way   <= way_index(victim_pick);
-    ft_look.victim_found <= |victim_pick;
+    ft_look.victim_found <= |way_legal;
     ft_look.victim_used  <= victim_used;
-    ft_look.victim_tag   <= victim_tag;
 
-    ft_view <= (tag_write && ft_q.set == tg_q.set) ? tag_write_data : tg_view;
+    ft_view <= (tag_would_write && ft_set_match) ? tag_write_data : tg_view;
   end
 
   // queues pop when their operation passes FT
@@ -633,7 +768,7 @@ module meter_lane
   logic [1:0] ft_read_way;
   stage_t     rd_next;
 
-  assign ft_read_way = ft_new ? (ft_look.hit ? ft_look.hit_way : ft_look.victim_way) : ft_q.way;
+  assign ft_read_way = ft_new ? (ft_hit_any ? ft_hit_way : ft_look.victim_way) : ft_q.way;
 
   always_comb begin
     rd_next                 = '0;
@@ -687,7 +822,8 @@ module meter_lane
   // find the table writes that will be in FT to DC next cycle on a set
   logic tg_write, ft_write;
 
-  assign tg_write = tg_live && !tg_q.fill && tg_payload.kind == OP_WRITE;
+  assign tg_write = tg_live && !tg_q.fill
+                    && (tg_q.source == SRC_REPLAY ? park_read_write : tg_q.payload.kind == OP_WRITE);
   assign ft_write = (ft_pass_replay || ft_hit) && ft_q.payload.kind == OP_WRITE;
 
   logic any_write_ahead;
@@ -704,13 +840,19 @@ module meter_lane
            || (stage_write(ad_q) && ad_q.set == set);
   endfunction
 
-  // search the miss table for the operation in IS, with this cycle's FT update
-  logic [MISS_ENTRIES-1:0] is_search;
+  // Search the miss table for the operation in IS, and apply this cycle's FT update last. The set
+  // compare is shared with the reserved ways.
+  (* keep *) logic [MISS_ENTRIES-1:0] is_search_held;
+  logic [MISS_ENTRIES-1:0]            is_search, is_set_held, is_freeing;
 
   always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      is_set_held[e]    = miss_busy[e] && miss_set[e] == is_q.set;
+      is_search_held[e] = is_set_held[e] && miss_tag[e] == is_q.tag;
+      is_freeing[e]     = replay_frees && ft_q.entry == 4'(e);
+    end
     for (int e = 0; e < MISS_ENTRIES; e++)
-      is_search[e] = miss_busy[e] && same_bucket(miss_set[e], miss_tag[e], is_q.set, is_q.tag)
-                     && !(replay_frees && ft_q.entry == 4'(e));
+      is_search[e] = is_search_held[e] && !is_freeing[e];
     if (ft_miss && same_bucket(ft_q.set, ft_q.tag, is_q.set, is_q.tag)) is_search = is_search | free_entries;
   end
 
@@ -724,8 +866,7 @@ module meter_lane
   always_comb begin
     is_reserved = '0;
     for (int e = 0; e < MISS_ENTRIES; e++)
-      if (miss_busy[e] && miss_set[e] == is_q.set && !(replay_frees && ft_q.entry == 4'(e)))
-        is_reserved[miss_way[e]] = 1'b1;
+      if (is_set_held[e] && !is_freeing[e]) is_reserved[miss_way[e]] = 1'b1;
     if (ft_miss && ft_q.set == is_q.set) is_reserved[ft_look.victim_way] = 1'b1;
 
     is_pinned = pin(ec_q, is_q.set) | pin(pf_q, is_q.set) | pin(m1_q, is_q.set) | pin(m2_q, is_q.set)
@@ -744,7 +885,9 @@ module meter_lane
   // register the stalls for the operation that IS holds or loads
   logic offered_spacing, offered_write, held_write;
 
-  assign offered_spacing = use_entry ? is_search[pick_entry]
+  // The entry picked for IS is never the one that FT frees or allocates in this cycle, so the
+  // spacing stall can use the search without FT's update.
+  assign offered_spacing = use_entry ? |(is_search_held & pick_first)
                                      : same_bucket(is_q.set, is_q.tag, new_op.set, new_op.tag);
   assign offered_write   = use_entry ? any_write_ahead : write_ahead(new_op.set);
   assign held_write      = (is_q.source == SRC_FILL || is_q.source == SRC_REPLAY) ? any_write_ahead
@@ -769,8 +912,30 @@ module meter_lane
   end
 
   always_ff @(posedge clk) begin
-    if (ft_park) park_next[miss_tail[ft_look.match_entry]] <= park_alloc;
+    if (park_take) park_write_mem[park_alloc] <= ft_parked.kind == OP_WRITE;
   end
+
+  // The link behind a replay is read from block RAM as the replay leaves IS. A link that FT
+  // writes after that read is forwarded into the copies for TG and FT.
+  logic [6:0] next_read, next_written, next_write_slot;
+  logic       next_write, next_forward;
+
+  assign next_write      = ft_park;
+  assign next_write_slot = miss_tail[ft_look.match_entry];
+
+  always_ff @(posedge clk) begin
+    if (next_write) park_next[next_write_slot] <= park_alloc;
+  end
+
+  always_ff @(posedge clk) next_read <= park_next[is_q.park_slot];
+
+  always_ff @(posedge clk) begin
+    next_forward  <= next_write && next_write_slot == is_q.park_slot;
+    next_written  <= park_alloc;
+    next_after_ft <= (next_write && next_write_slot == tg_q.park_slot) ? park_alloc : next_after_tg;
+  end
+
+  assign next_after_tg = next_forward ? next_written : next_read;
 
   always_ff @(posedge clk) begin
     if (park_give) park_free[park_free_write] <= ft_q.park_slot;
@@ -931,9 +1096,14 @@ module meter_lane
 
   assign m1_reserved = prof_data.mode != 2'd0;
 
-  logic [31:0] m1_prev, elapsed;
-  assign m1_prev = m1_reserved ? m1_reserved_prev : m1_metered;
-  assign elapsed = m1_q.timestamp - m1_prev;
+  // Form both elapsed times and let the profile's mode choose, because the profile arrives late
+  // in the cycle from the profile table's block RAM.
+  logic [31:0] m1_prev, elapsed, elapsed_metered, elapsed_reserved;
+
+  assign m1_prev          = m1_reserved ? m1_reserved_prev : m1_metered;
+  assign elapsed_metered  = m1_q.timestamp - m1_metered;
+  assign elapsed_reserved = m1_q.timestamp - m1_reserved_prev;
+  assign elapsed          = m1_reserved ? elapsed_reserved : elapsed_metered;
 
   logic [TOKEN_BITS-1:0] refill_committed, refill_peak;
 
@@ -1185,9 +1355,21 @@ module meter_lane
   // Miss table and write-back buffer
   // ------------------------------------------------------------------
 
+  // register the completions and the epoch where they enter the lane
+  logic                  cpl_in_valid;
+  sdram_cpl_t            cpl_in;
+  logic [EPOCH_BITS-1:0] epoch_in;
+
+  always_ff @(posedge clk) begin
+    if (rst) cpl_in_valid <= 1'b0;
+    else     cpl_in_valid <= cpl_valid;
+    cpl_in   <= cpl;
+    epoch_in <= epoch;
+  end
+
   logic [EPOCH_BITS-1:0] seen_epoch;
   logic                  epoch_change;
-  assign epoch_change = epoch != seen_epoch;
+  assign epoch_change = epoch_in != seen_epoch;
 
   // Choose the next fill and write-back a cycle ahead of the request register. A staged choice
   // stays sendable while it waits, because only its own send clears its pending bit. A new epoch
@@ -1202,19 +1384,21 @@ module meter_lane
   logic [3:0]   staged_fill, staged_slot;
   logic [19:0]  staged_fill_place, staged_slot_place;
   logic [127:0] staged_data;
-  logic         staged_stale;
+  logic         staged_stale, staged_fill_ready, staged_slot_ready;
 
   // A fill leaves only while no write-back is pending, so every write-back made before its miss
   // reaches the controller ahead of it. A staged write-back is always pending, so it goes first.
+  // A request is loaded only into an empty request register, which keeps req_ready off every
+  // other path and allows one request per two cycles, far above the lane's share of SDRAM.
   logic wb_waiting;
 
-  assign send_load    = (!req_valid || req_ready) && !staged_stale
-                        && (staged_slot_valid || (staged_fill_valid && !wb_waiting));
+  assign send_load    = !req_valid && !staged_stale
+                        && (staged_slot_valid ? staged_slot_ready
+                                              : staged_fill_valid && staged_fill_ready && !wb_waiting);
   assign send_is_fill = !staged_slot_valid;
 
   logic [MISS_ENTRIES-1:0] fill_first;
   logic [WB_ENTRIES-1:0]   slot_first;
-  logic [19:0]             send_fill_place, send_slot_place;
 
   always_comb begin
     for (int e = 0; e < MISS_ENTRIES; e++)
@@ -1232,10 +1416,6 @@ module meter_lane
     send_slot_found = |wb_send;
   end
 
-  // read the places from distributed RAM copies rather than from the searched registers
-  assign send_fill_place = {miss_info[send_fill].set, miss_info[send_fill].tag};
-  assign send_slot_place = wb_place_mem[send_slot];
-
   // Stage a new choice when the staged one leaves or is dropped, and hold it otherwise.
   logic restage_fill, restage_slot;
 
@@ -1246,21 +1426,27 @@ module meter_lane
     if (rst) begin
       staged_fill_valid <= 1'b0;
       staged_slot_valid <= 1'b0;
+      staged_fill_ready <= 1'b0;
+      staged_slot_ready <= 1'b0;
       staged_stale      <= 1'b0;
     end else begin
       if (restage_fill) staged_fill_valid <= send_fill_found;
       if (restage_slot) staged_slot_valid <= send_slot_found;
-      staged_stale <= epoch_change;
+      staged_fill_ready <= staged_fill_valid && !restage_fill;
+      staged_slot_ready <= staged_slot_valid && !restage_slot;
+      staged_stale      <= epoch_change;
     end
-    if (restage_fill) begin
-      staged_fill       <= send_fill;
-      staged_fill_place <= send_fill_place;
-    end
-    if (restage_slot) begin
-      staged_slot       <= send_slot;
-      staged_slot_place <= send_slot_place;
-      staged_data       <= wb_mem[send_slot];
-    end
+    if (restage_fill) staged_fill <= send_fill;
+    if (restage_slot) staged_slot <= send_slot;
+  end
+
+  // Read the place and data of a staged choice in the cycle after it is staged, from the
+  // distributed RAM copies, so the choice and the RAM read are in separate cycles. A choice is
+  // sent only once its reads are in.
+  always_ff @(posedge clk) begin
+    staged_fill_place <= {miss_info[staged_fill].set, miss_info[staged_fill].tag};
+    staged_slot_place <= wb_place_mem[staged_slot];
+    staged_data       <= wb_mem[staged_slot];
   end
 
   // load the request
@@ -1281,11 +1467,11 @@ module meter_lane
 
   // completions
   logic cpl_fill, cpl_write;
-  assign cpl_fill  = cpl_valid && cpl.epoch == seen_epoch && !cpl.write;
-  assign cpl_write = cpl_valid && cpl.epoch == seen_epoch && cpl.write;
+  assign cpl_fill  = cpl_in_valid && cpl_in.epoch == seen_epoch && !cpl_in.write;
+  assign cpl_write = cpl_in_valid && cpl_in.epoch == seen_epoch && cpl_in.write;
 
   always_ff @(posedge clk) begin
-    if (cpl_fill) fill_mem[cpl.id] <= cpl.data;
+    if (cpl_fill) fill_mem[cpl_in.id] <= cpl_in.data;
   end
 
   // victim data from RD
@@ -1301,13 +1487,13 @@ module meter_lane
   logic                  slot_taken;
 
   always_comb begin
-    wb_release = cpl_write ? WB_ENTRIES'(1) << cpl.id : '0;
+    wb_release = cpl_write ? WB_ENTRIES'(1) << cpl_in.id : '0;
     slot_sent  = (send_load && !send_is_fill) ? WB_ENTRIES'(1) << staged_slot : '0;
     slot_taken = ft_miss && ft_look.victim_used;
   end
 
   always_ff @(posedge clk) begin
-    if (slot_taken) wb_place_mem[free_slot] <= {ft_q.set, ft_look.victim_tag};
+    if (slot_taken) wb_place_mem[free_slot] <= {ft_q.set, ft_victim_tag};
   end
 
   // register whether any slot will be pending next cycle
@@ -1333,6 +1519,10 @@ module meter_lane
   always_ff @(posedge clk) begin
     if (miss_write) miss_count[miss_write_entry] <= miss_write_count;
   end
+
+  // more than one parked after the write, found without the adder
+  logic several_next;
+  assign several_next = ft_park ? ft_count != 8'd0 : !ft_miss && ft_count > 8'd2;
 
   always_ff @(posedge clk) begin
     if (ft_miss)             miss_head[free_entry] <= park_alloc;
@@ -1362,7 +1552,7 @@ module meter_lane
       if (send_load && !send_is_fill) wb_pending[staged_slot] <= 1'b0;
 
       // fill completion
-      if (cpl_fill) miss_state[cpl.id] <= FILL_READY;
+      if (cpl_fill) miss_state[cpl_in.id] <= FILL_READY;
 
       // write completion, victim loaded
       wb_busy <= wb_busy & ~wb_release;
@@ -1377,7 +1567,7 @@ module meter_lane
 
       // replay, and the count of parked operations
       if (replay_frees) miss_busy[ft_q.entry] <= 1'b0;
-      if (miss_write) miss_several[miss_write_entry] <= miss_write_count > 8'd1;
+      if (miss_write) miss_several[miss_write_entry] <= several_next;
 
       // miss, with the entry and slot chosen as one-hot
       if (ft_miss) begin
@@ -1407,9 +1597,9 @@ module meter_lane
       // A new epoch sends every open request again. Old and new requests need no order between
       // them, because the write-backs before any fill already give each bucket its order.
       if (epoch_change) begin
-        seen_epoch <= epoch;
+        seen_epoch <= epoch_in;
         for (int e = 0; e < MISS_ENTRIES; e++)
-          if (miss_busy[e] && miss_state[e] == FILL_WAITING && !(cpl_fill && cpl.id == 4'(e)))
+          if (miss_busy[e] && miss_state[e] == FILL_WAITING && !(cpl_fill && cpl_in.id == 4'(e)))
             miss_pending[e] <= 1'b1;
         for (int s = 0; s < WB_ENTRIES; s++)
           if (wb_busy[s] && !wb_release[s]) wb_pending[s] <= 1'b1;
@@ -1443,11 +1633,11 @@ module meter_lane
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && cpl_fill)
-      assert (miss_busy[cpl.id] && miss_state[cpl.id] == FILL_WAITING && !miss_pending[cpl.id])
-        else $error("fill completion %0d without an entry waiting for SDRAM", cpl.id);
+      assert (miss_busy[cpl_in.id] && miss_state[cpl_in.id] == FILL_WAITING && !miss_pending[cpl_in.id])
+        else $error("fill completion %0d without an entry waiting for SDRAM", cpl_in.id);
     if (!rst && cpl_write)
-      assert (wb_busy[cpl.id] && !wb_pending[cpl.id])
-        else $error("write completion %0d without a busy write-back slot", cpl.id);
+      assert (wb_busy[cpl_in.id] && !wb_pending[cpl_in.id])
+        else $error("write completion %0d without a busy write-back slot", cpl_in.id);
     if (!rst && rd_q.valid && !rd_carrier && same_way(rd_q, ec_q))
       $error("two operations on a bucket one stage apart");
     if (!rst && rd_q.valid && rd_q.fill && rd_older)
@@ -1505,6 +1695,68 @@ module meter_lane
       $error("registered set match differs from direct");
   end
 
+  // check the forwarded tag views against the RAM, and that each written order stays total with
+  // the invalid ways ahead
+  logic [WAYS-1:0][WAYS-1:0] written_order;
+  assign written_order = order_of(tag_write_data.first);
+
+  always_ff @(posedge clk) begin
+    if (!rst && !init_busy && tg_live && tg_view != tag_mem[tg_q.set])
+      $error("forwarded tag view of TG differs from set %0d", tg_q.set);
+    if (!rst && !init_busy && ft_live && ft_view != tag_mem[ft_q.set])
+      $error("forwarded tag view of FT differs from set %0d", ft_q.set);
+    if (!rst && !init_busy && tag_write) begin
+      for (int a = 0; a < WAYS; a++)
+        for (int b = 0; b < WAYS; b++) begin
+          if (a != b && !tag_write_data.valid[a] && tag_write_data.valid[b] && !written_order[a][b])
+            $error("valid way %0d ahead of invalid way %0d in set %0d", b, a, ft_q.set);
+          for (int c = 0; c < WAYS; c++)
+            if (a != b && b != c && a != c && written_order[a][b] && written_order[b][c]
+                && !written_order[a][c])
+              $error("way order of set %0d is not total", ft_q.set);
+        end
+    end
+  end
+
+  // check the input staging registers
+  always_ff @(posedge clk) begin
+    if (!rst && (staged_count == 2'd3 || (select_input && staged_count == 2'd0)))
+      $error("input staging count %0d out of range", staged_count);
+  end
+
+  // check the early and late-chosen forms of the issue and FT signals against the direct logic
+  always_ff @(posedge clk) begin
+    if (!rst && (fill_found != |fill_ready || replay_found != |replay_ready))
+      $error("found flags differ from the ready entries");
+    if (!rst && ft_live && ft_count_entry != (ft_new ? ft_look.match_entry : ft_q.entry))
+      $error("registered FT entry %0d differs from direct", ft_count_entry);
+    if (!rst && use_entry && |((is_search ^ is_search_held) & pick_first))
+      $error("entry picked for IS is freed or allocated by FT in the same cycle");
+    if (!rst && miss_write && several_next != (miss_write_count > 8'd1))
+      $error("several flag differs from the new count %0d", miss_write_count);
+  end
+
+  // check the place and data read after staging against the RAM when the request is loaded
+  always_ff @(posedge clk) begin
+    if (!rst && send_load && !send_is_fill
+        && (staged_data != wb_mem[staged_slot] || staged_slot_place != wb_place_mem[staged_slot]))
+      $error("staged write-back %0d sent with stale data or place", staged_slot);
+    if (!rst && send_load && send_is_fill
+        && staged_fill_place != {miss_info[staged_fill].set, miss_info[staged_fill].tag})
+      $error("staged fill %0d sent with a stale place", staged_fill);
+  end
+
+  // check the forwarded park links against the RAM
+  always_ff @(posedge clk) begin
+    if (!rst && next_after_tg != park_next[tg_q.park_slot])
+      $error("forwarded link of TG differs from slot %0d", tg_q.park_slot);
+    if (!rst && next_after_ft != park_next[ft_q.park_slot])
+      $error("forwarded link of FT differs from slot %0d", ft_q.park_slot);
+    if (!rst && tg_live && !tg_q.fill && tg_q.source == SRC_REPLAY
+        && park_read_write != (park_read.kind == OP_WRITE))
+      $error("parked write flag of slot %0d differs from its kind", tg_q.park_slot);
+  end
+
   // The buffer never holds two copies of one bucket, because a bucket's earlier copy completes
   // before the fill of its next miss. No logic enforces this, so it is checked at allocation.
   always_ff @(posedge clk) begin
@@ -1516,9 +1768,9 @@ module meter_lane
       $error("staged write-back slot %0d is not pending", staged_slot);
     if (!rst && slot_taken) begin
       for (int s = 0; s < WB_ENTRIES; s++)
-        if (wb_busy[s] && wb_place_mem[s] == {ft_q.set, ft_look.victim_tag})
+        if (wb_busy[s] && wb_place_mem[s] == {ft_q.set, ft_victim_tag})
           $error("second write-back copy of set %0d tag %0h, first in slot %0d", ft_q.set,
-                 ft_look.victim_tag, s);
+                 ft_victim_tag, s);
     end
   end
 `endif

@@ -38,7 +38,14 @@ module rx_link
   output logic [15:0]   dropped_frames,
   output logic [15:0]   duplicate_frames,
   output logic [15:0]   error_storms,
-  output logic [15:0]   clock_losses
+  output logic [15:0]   clock_losses,
+
+  // events for the statistics, rx_clk domain
+  output logic          stat_clk,
+  output logic          stat_training,
+  output logic          stat_accepted,
+  output logic [2:0]    stat_type,
+  output logic [4:0]    stat_count
 );
 
   logic        rx_clk;
@@ -208,8 +215,14 @@ module rx_link
     .dropped_frames  (rx_dropped_frames),
     .duplicate_frames(rx_duplicate_frames),
     .error_storms    (rx_error_storms),
-    .storm           (storm)
+    .storm           (storm),
+    .accepted        (stat_accepted),
+    .accepted_type   (stat_type),
+    .accepted_count  (stat_count)
   );
+
+  assign stat_clk      = rx_clk;
+  assign stat_training = rx_rst;
 
   rx_link_fifo u_fifo (
     .por            (por),

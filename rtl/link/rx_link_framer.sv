@@ -36,7 +36,12 @@ module rx_link_framer
   output logic [15:0]   dropped_frames,
   output logic [15:0]   duplicate_frames,
   output logic [15:0]   error_storms,
-  output logic          storm
+  output logic          storm,
+
+  // accepted frames, for the statistics
+  output logic          accepted,
+  output logic [2:0]    accepted_type,
+  output logic [4:0]    accepted_count
 );
 
   typedef enum logic [1:0] {
@@ -214,6 +219,10 @@ module rx_link_framer
                  && (commit_room || decide_count == 0)
                  && (drop_room || !seq_ahead);
   assign accept   = decide && crc_ok && in_order && room && decide_type <= 3'(RXF_ACK);
+
+  assign accepted       = accept && !rst;
+  assign accepted_type  = decide_type;
+  assign accepted_count = decide_count;
 
   // pushes leave a cycle after the decision, the next decision is at least two cycles later
   always_ff @(posedge clk) begin

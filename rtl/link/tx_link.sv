@@ -32,7 +32,9 @@ module tx_link
 
   // statistics, tx_clk domain
   output logic [15:0]  resent_frames,
-  output logic [7:0]   outstanding_frames
+  output logic [7:0]   outstanding_frames,
+  output logic         frame_first_sent,
+  output logic         ack_timeout_resend
 );
 
   logic        eclk_stop, divider_reset, clock_started;
@@ -77,6 +79,9 @@ module tx_link
     for (int w = 0; w < 2; w++) marked[w] = {res_word[w].data[31:28] == KIND_READ_DATA, res_word[w]};
   end
 
+  logic         fifo_valid, fifo_pop, fifo_group_five;
+  result_word_t fifo_head;
+
   link_ebr_fifo #(.WIDTH($bits(result_word_t) + 1), .DEPTH_LOG2(9)) u_results (
     .por     (por),
     .wr_clk  (core_clk),
@@ -85,12 +90,69 @@ module tx_link
     .wr_full (result_full),
     .rd_clk  (tx_clk),
     .rd_rst  (rst),
-    .rd_pop  (result_pop),
-    .rd_valid(result_valid),
-    .rd_data ({result_group_five, result_head})
+    .rd_pop  (fifo_pop),
+    .rd_valid(fifo_valid),
+    .rd_data ({fifo_group_five, fifo_head})
   );
 
   assign res_ready = !result_full;
+
+  // The framer takes words from a two-word skid buffer, so its pop loads only these registers and
+  // never reaches the read-ahead of the FIFO. The buffer is cleared only by por, because the words
+  // in it have left the FIFO and a tx reset must not lose them. It takes nothing during a tx reset.
+  logic [1:0]   skid_valid;
+  logic [33:0]  skid_word [2];
+  logic         skid_room;
+
+  assign fifo_pop          = skid_room && !rst;
+  assign result_valid      = skid_valid[0];
+  assign result_head       = skid_word[0][32:0];
+  assign result_group_five = skid_word[0][33];
+
+  always_ff @(posedge tx_clk or posedge por) begin
+    if (por) begin
+      skid_valid <= '0;
+      skid_room  <= 1'b0;
+    end else begin
+      logic fill;
+      fill = fifo_pop && fifo_valid;
+      if (!skid_valid[0] || result_pop) begin
+        skid_valid <= {1'b0, skid_valid[1] || fill};
+        skid_room  <= 1'b1;
+      end else if (fill) begin
+        skid_valid <= 2'b11;
+        skid_room  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!skid_valid[0] || result_pop) skid_word[0] <= skid_valid[1] ? skid_word[1] : {fifo_group_five, fifo_head};
+    if (fifo_pop && fifo_valid) skid_word[1] <= {fifo_group_five, fifo_head};
+  end
+
+  // register the receive link's header fields beside the framer
+  logic [15:0] taken_q, accepted_seq_q, result_ack_q;
+  logic        result_gap_q, ack_update_q;
+  logic [1:0]  link_state_q;
+
+  always_ff @(posedge tx_clk or posedge por) begin
+    if (por) begin
+      taken_q        <= '0;
+      accepted_seq_q <= 16'hFFFF;
+      result_ack_q   <= 16'hFFFF;
+      result_gap_q   <= 1'b0;
+      ack_update_q   <= 1'b0;
+      link_state_q   <= LINK_DOWN;
+    end else begin
+      taken_q        <= tx_taken;
+      accepted_seq_q <= tx_rx_accepted_seq;
+      result_ack_q   <= tx_result_ack;
+      result_gap_q   <= tx_result_gap;
+      ack_update_q   <= tx_ack_update;
+      link_state_q   <= tx_link_state;
+    end
+  end
 
   tx_link_framer u_framer (
     .clk          (tx_clk),
@@ -104,15 +166,17 @@ module tx_link
     .drop_first   (tx_drop_first),
     .drop_last    (tx_drop_last),
     .drop_pop     (tx_drop_ready),
-    .taken        (tx_taken),
-    .accepted_seq (tx_rx_accepted_seq),
-    .result_ack   (tx_result_ack),
-    .result_gap   (tx_result_gap),
-    .ack_update   (tx_ack_update),
-    .link_state   (tx_link_state),
+    .taken        (taken_q),
+    .accepted_seq (accepted_seq_q),
+    .result_ack   (result_ack_q),
+    .result_gap   (result_gap_q),
+    .ack_update   (ack_update_q),
+    .link_state   (link_state_q),
     .line_word    (line_word),
     .resent_frames(resent_frames),
-    .outstanding  (outstanding_frames)
+    .outstanding  (outstanding_frames),
+    .frame_first_sent  (frame_first_sent),
+    .ack_timeout_resend(ack_timeout_resend)
   );
 
 endmodule

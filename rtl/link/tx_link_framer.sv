@@ -30,7 +30,11 @@ module tx_link_framer
 
   output logic [31:0]  line_word,
   output logic [15:0]  resent_frames,
-  output logic [7:0]   outstanding
+  output logic [7:0]   outstanding,
+
+  // statistics events, one cycle each
+  output logic         frame_first_sent,
+  output logic         ack_timeout_resend
 );
 
   // Frames are kept for resending, their payload words one after another in a ring of 512 words in
@@ -455,6 +459,17 @@ module tx_link_framer
   always_ff @(posedge clk or posedge por) begin
     if (por)               resent_frames <= '0;
     else if (resend_frame && !rst) resent_frames <= resent_frames + 1'b1;
+  end
+
+  // count a numbered frame when it first starts, and a resend that the ack timeout started
+  always_ff @(posedge clk or posedge por) begin
+    if (por) begin
+      frame_first_sent   <= 1'b0;
+      ack_timeout_resend <= 1'b0;
+    end else begin
+      frame_first_sent   <= take;
+      ack_timeout_resend <= resend_start && timeout_start && !gap_start && !rst;
+    end
   end
 
 endmodule

@@ -46,9 +46,11 @@ module sdram_core
 
   logic [1:0]  grant;
   logic [1:0]  grant_next;
-  logic        req_full;
-  logic        req_write;
+  logic        req_take;
+  logic        req_staged;
+  logic        req_room;
   sdram_req_t  req_chosen;
+  logic [DEPTH_LOG2:0] req_level;
 
   // The grant is a register, so the request mux has a settled select and req_ready does not
   // depend on any req_valid. When the granted lane is idle, the grant moves to the next valid
@@ -60,26 +62,42 @@ module sdram_core
     end
   end
 
+  assign req_take = req_valid[grant] && req_ready[grant];
+
+  // Stage a taken request in a register before the FIFO, and keep req_ready in registers, so the
+  // paths from the lanes end here in flip-flops. The room check counts the staged request and
+  // assumes a transfer in every cycle that was ready, and it sees the read side late, so the FIFO
+  // never fills under a write.
+  assign req_room = 32'(req_level) + 32'(req_staged) + 32'(|req_ready) + 1 <= (1 << DEPTH_LOG2);
+
   always_ff @(posedge clk) begin
-    if (rst)                                grant <= '0;
-    else if (!req_valid[grant] || req_write) grant <= grant_next;
+    if (rst) begin
+      grant      <= '0;
+      req_ready  <= '0;
+      req_staged <= 1'b0;
+    end else begin
+      req_staged <= req_take;
+      req_ready  <= '0;
+      if (!req_valid[grant] || req_take) begin
+        grant <= grant_next;
+        req_ready[grant_next] <= req_room;
+      end else begin
+        req_ready[grant] <= req_room;
+      end
+    end
   end
 
-  always_comb begin
-    req_chosen      = req[grant];
-    req_chosen.lane = grant;
-  end
-
-  assign req_write = req_valid[grant] && !req_full && !rst;
-
-  always_comb begin
-    req_ready = '0;
-    req_ready[grant] = !req_full && !rst;
+  always_ff @(posedge clk) begin
+    if (req_take) begin
+      req_chosen      <= req[grant];
+      req_chosen.lane <= grant;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
   // cross the clock domains
 
+  logic              req_full;
   logic              req_empty;
   logic              req_pop;
   logic [REQ_BITS-1:0] req_head;
@@ -95,10 +113,10 @@ module sdram_core
   async_fifo #(.WIDTH(REQ_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_req_fifo (
     .por      (por),
     .wr_clk   (clk),
-    .wr_en    (req_write),
+    .wr_en    (req_staged),
     .wr_data  (req_chosen),
     .wr_full  (req_full),
-    .wr_level (),
+    .wr_level (req_level),
     .rd_clk   (sdram_clk),
     .rd_en    (req_pop),
     .rd_data  (req_head),
@@ -119,6 +137,12 @@ module sdram_core
     .rd_empty (cpl_empty),
     .rd_level ()
   );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (req_staged && req_full) $error("request staged into a full FIFO");
+  end
+`endif
 
   // ---------------------------------------------------------------------------------------
   // route completions to the lanes

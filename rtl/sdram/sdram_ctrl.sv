@@ -154,11 +154,14 @@ module sdram_ctrl
   // Stale requests are taken and dropped during initialisation too, so that a run of resets
   // cannot bring the epoch round to a request still waiting in the FIFO. The first cycle after
   // reset is skipped because the epoch steps in that cycle.
+  // The intake is opened by a register of its own, so the state decode stays off the push.
+  logic intake_open;
+
   assign req_pop   = state != ST_START && !req_empty && !in_valid;
   assign in_bank   = in_req.index[1:0];
-  assign push_bank = {BANKS{in_valid && !in_stale && running}} & in_select & bank_room;
+  assign push_bank = {BANKS{in_valid && !in_stale && intake_open}} & in_select & bank_room;
   assign in_push   = |push_bank;
-  assign in_accept = in_valid && (in_stale || (running && |(in_select & bank_room)));
+  assign in_accept = in_valid && (in_stale || (intake_open && |(in_select & bank_room)));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)            in_valid <= 1'b0;
@@ -259,10 +262,21 @@ module sdram_ctrl
   logic [1:0]   front;
   logic [QUEUE_LOG2-1:0] front_slot;
 
-  // The slot of the front bank is read on every edge. It is stable for at least two cycles
-  // before that bank's WRITE, so front_data already holds the burst when the WRITE issues.
+  // The write data reaches the block RAM a cycle after its push, through registers beside the RAM,
+  // so the push never has to travel to the RAM's row. The slot of the front bank is read on every
+  // edge. It is stable for at least two cycles before that bank's WRITE, and a request issues its
+  // WRITE no sooner than seven cycles after its push, so front_data holds the burst by then.
+  logic                        store;
+  logic [1:0]                  store_bank;
+  logic [QUEUE_LOG2-1:0]       store_slot;
+  logic [127:0]                store_data;
+
   always_ff @(posedge clk) begin
-    if (in_push) data_mem[{in_bank, wr_ptr[in_bank]}] <= in_req.data;
+    store      <= in_push;
+    store_bank <= in_bank;
+    store_slot <= wr_ptr[in_bank];
+    store_data <= in_req.data;
+    if (store) data_mem[{store_bank, store_slot}] <= store_data;
     data_read  <= data_mem[{front, front_slot}];
     front_data <= data_read;
   end
@@ -407,6 +421,30 @@ module sdram_ctrl
     assign done_bank[b] = issue_rw && front == b;
   end
 
+`ifndef SYNTHESIS
+  // check that the data of every WRITE was stored at least two edges earlier
+  logic                        store_before;
+  logic [1:0]                  store_before_bank;
+  logic [QUEUE_LOG2-1:0]       store_before_slot;
+  logic [BANKS*QUEUE-1:0]      awaiting_store;
+
+  always_ff @(posedge clk) begin
+    store_before      <= store;
+    store_before_bank <= store_bank;
+    store_before_slot <= store_slot;
+    if (rst) begin
+      awaiting_store <= '0;
+    end else begin
+      if (store) awaiting_store[{store_bank, store_slot}] <= 1'b0;
+      if (in_push) awaiting_store[{in_bank, wr_ptr[in_bank]}] <= 1'b1;
+    end
+    if (!rst && issue_rw && rw_write
+        && (awaiting_store[{front, front_slot}]
+            || (store_before && {store_before_bank, store_before_slot} == {front, front_slot})))
+      $error("WRITE issued before its data reached the block RAM");
+  end
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int b = 0; b < BANKS; b++) open_order[b] <= '0;
@@ -536,6 +574,19 @@ module sdram_ctrl
       endcase
     end
   end
+
+  // Open the intake on the edge that enters ST_RUN, which the controller leaves only through reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) intake_open <= 1'b0;
+    else     intake_open <= running || (state == ST_MODE && init_zero);
+  end
+
+  // check that the intake register follows the state
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && intake_open != running) $error("intake register differs from ST_RUN");
+  end
+`endif
 
   // ---------------------------------------------------------------------------------------
   // register commands for the pins

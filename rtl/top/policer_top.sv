@@ -87,10 +87,17 @@ module policer_top
   logic          retrain;
   logic [1:0]    link_state;
 
-  // Link and transmitter counters wait for the statistics unit.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]   crc_errors, framing_errors, dropped_frames, duplicate_frames;
   logic [15:0]   error_storms, clock_losses, resent_frames;
+  // The receive clock keeps the name rx_clk here, because the packing and timing reports find
+  // clock nets by name.
+  logic          rx_clk, rx_stat_training, rx_stat_accepted;
+  logic          tx_frame_sent, tx_ack_timeout;
+  logic [2:0]    rx_stat_type;
+  logic [4:0]    rx_stat_count;
+
+  // No counter of the interface needs the resend window's fill.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]    outstanding_frames;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -121,7 +128,12 @@ module policer_top
     .dropped_frames     (dropped_frames),
     .duplicate_frames   (duplicate_frames),
     .error_storms       (error_storms),
-    .clock_losses       (clock_losses)
+    .clock_losses       (clock_losses),
+    .stat_clk           (rx_clk),
+    .stat_training      (rx_stat_training),
+    .stat_accepted      (rx_stat_accepted),
+    .stat_type          (rx_stat_type),
+    .stat_count         (rx_stat_count)
   );
 
   // result link
@@ -151,7 +163,9 @@ module policer_top
     .tx_drop_first      (tx_drop_first),
     .tx_drop_last       (tx_drop_last),
     .resent_frames      (resent_frames),
-    .outstanding_frames (outstanding_frames)
+    .outstanding_frames (outstanding_frames),
+    .frame_first_sent   (tx_frame_sent),
+    .ack_timeout_resend (tx_ack_timeout)
   );
 
   // meter core
@@ -162,6 +176,18 @@ module policer_top
   logic                    prof_wr_en;
   logic [PROFILE_BITS-1:0] prof_wr_addr;
   profile_t                prof_wr_data;
+  logic                    core_reset_request, init_start, mark_valid;
+  logic [22:0]             init_committed, init_peak, init_first;
+  logic [PROFILE_BITS-1:0] init_profile;
+  logic [23:0]             init_count;
+  logic [63:0]             cycle_count;
+  logic                    table_valid, init_busy, core_reset_busy, core_reset_forced;
+  logic                    ecc_uncorrectable;
+  logic [22:0]             sweep_index;
+  logic [31:0]             sweep_passes;
+  logic [4:0]              stat_pulses [LANES];
+  logic [7:0]              park_level [LANES];
+  logic [4:0]              miss_level [LANES];
 
   policer_core u_core (
     .clk          (core_clk),
@@ -181,9 +207,28 @@ module policer_top
     .cpl_b        (cpl_b),
     .epoch_a      (epoch_a),
     .epoch_b      (epoch_b),
-    .prof_wr_en   (prof_wr_en),
-    .prof_wr_addr (prof_wr_addr),
-    .prof_wr_data (prof_wr_data)
+    .prof_wr_en         (prof_wr_en),
+    .prof_wr_addr       (prof_wr_addr),
+    .prof_wr_data       (prof_wr_data),
+    .core_reset_request (core_reset_request),
+    .init_start         (init_start),
+    .mark_valid         (mark_valid),
+    .init_committed     (init_committed),
+    .init_peak          (init_peak),
+    .init_profile       (init_profile),
+    .init_first         (init_first),
+    .init_count         (init_count),
+    .cycle_count        (cycle_count),
+    .table_valid        (table_valid),
+    .init_busy          (init_busy),
+    .core_reset_busy    (core_reset_busy),
+    .core_reset_forced  (core_reset_forced),
+    .ecc_uncorrectable  (ecc_uncorrectable),
+    .sweep_index        (sweep_index),
+    .sweep_passes       (sweep_passes),
+    .stat_pulses        (stat_pulses),
+    .park_level         (park_level),
+    .miss_level         (miss_level)
   );
 
   // SDRAM channels
@@ -241,37 +286,139 @@ module policer_top
     .init_done         (sdram_b_init_done)
   );
 
-  // host port
-  qspi_port #(.GOLDEN(GOLDEN)) u_qspi (
-    .por                 (por),
-    .qspi_sclk           (qspi_sclk),
-    .qspi_cs_n           (qspi_cs_n),
-    .qspi_io             (qspi_io),
+  // statistics
+  logic        stat_rd_en, stat_rd_done, stat_rd_valid;
+  logic [7:0]  stat_rd_address, stat_rd_done_address;
+  logic [63:0] stat_rd_data;
+
+  statistics u_statistics (
     .clk                 (core_clk),
     .rst                 (core_rst),
-    .link_state          (link_state),
-    .plls_locked         (plls_locked),
-    .sdram_a_init_done   (sdram_a_init_done),
-    .sdram_b_init_done   (sdram_b_init_done),
-    .sdram_reset_request (sdram_reset_request),
-    .tx_reset_request    (tx_reset_request),
-    .retrain             (retrain),
-    .prof_wr_en          (prof_wr_en),
-    .prof_wr_addr        (prof_wr_addr),
-    .prof_wr_data        (prof_wr_data)
+    .por                 (por),
+    .lane_events         (stat_pulses),
+    .park_level          (park_level),
+    .miss_level          (miss_level),
+    .res_valid           (res_valid),
+    .res_ready           (res_ready),
+    .res_word            (res_word),
+    .rx_crc_errors       (crc_errors),
+    .rx_framing_errors   (framing_errors),
+    .rx_dropped_frames   (dropped_frames),
+    .rx_duplicate_frames (duplicate_frames),
+    .rx_error_storms     (error_storms),
+    .rx_clock_losses     (clock_losses),
+    .rx_clk              (rx_clk),
+    .rx_training         (rx_stat_training),
+    .rx_accepted         (rx_stat_accepted),
+    .rx_accepted_type    (rx_stat_type),
+    .rx_accepted_count   (rx_stat_count),
+    .tx_clk              (tx_clk),
+    .tx_resent_frames    (resent_frames),
+    .tx_drop_taken       (tx_drop_valid && tx_drop_ready),
+    .tx_frame_sent       (tx_frame_sent),
+    .tx_ack_timeout      (tx_ack_timeout),
+    .rd_en               (stat_rd_en),
+    .rd_address          (stat_rd_address),
+    .rd_done             (stat_rd_done),
+    .rd_done_address     (stat_rd_done_address),
+    .rd_valid            (stat_rd_valid),
+    .rd_data             (stat_rd_data)
   );
 
-  // no interrupt source yet, the line stays released
-  assign irq_n = 1'bz;
+  // flash window
+  logic        flash_write_en, flash_read_en;
+  logic [15:0] flash_write_address, flash_read_address;
+  logic [31:0] flash_write_data, flash_read_data;
+  logic        flash_clock, flash_select_n;
+  logic [3:0]  flash_io_out, flash_io_oe;
 
-  // configuration flash, idle until the update path exists
+  // FLASH_STATUS carries these, so they are not needed here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        flash_busy, flash_refused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  flash_window u_flash (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .write_en      (flash_write_en),
+    .write_address (flash_write_address),
+    .write_data    (flash_write_data),
+    .read_en       (flash_read_en),
+    .read_address  (flash_read_address),
+    .read_data     (flash_read_data),
+    .busy          (flash_busy),
+    .refused       (flash_refused),
+    .flash_clock   (flash_clock),
+    .flash_cs_n    (flash_select_n),
+    .flash_io_out  (flash_io_out),
+    .flash_io_oe   (flash_io_oe),
+    .flash_io_in   (flash_io)
+  );
+
   // After configuration the flash clock pin is reachable only through USRMCLK.
   USRMCLK u_flash_clock (
-    .USRMCLKI  (1'b0),
-    .USRMCLKTS (1'b1)
+    .USRMCLKI  (flash_clock),
+    .USRMCLKTS (1'b0)
   );
 
-  assign flash_cs_n = 1'b1;
-  assign flash_io   = 4'bz;
+  assign flash_cs_n = flash_select_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_flash_io
+    assign flash_io[k] = flash_io_oe[k] ? flash_io_out[k] : 1'bz;
+  end
+
+  // host port
+  logic irq;
+
+  qspi_port #(.GOLDEN(GOLDEN)) u_qspi (
+    .por                  (por),
+    .qspi_sclk            (qspi_sclk),
+    .qspi_cs_n            (qspi_cs_n),
+    .qspi_io              (qspi_io),
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .link_state           (link_state),
+    .plls_locked          (plls_locked),
+    .sdram_a_init_done    (sdram_a_init_done),
+    .sdram_b_init_done    (sdram_b_init_done),
+    .cycle_count          (cycle_count),
+    .table_valid          (table_valid),
+    .init_busy            (init_busy),
+    .core_reset_busy      (core_reset_busy),
+    .core_reset_forced    (core_reset_forced),
+    .ecc_uncorrectable    (ecc_uncorrectable),
+    .sweep_index          (sweep_index),
+    .sweep_passes         (sweep_passes),
+    .sdram_reset_request  (sdram_reset_request),
+    .tx_reset_request     (tx_reset_request),
+    .retrain              (retrain),
+    .core_reset_request   (core_reset_request),
+    .init_start           (init_start),
+    .mark_valid           (mark_valid),
+    .init_committed       (init_committed),
+    .init_peak            (init_peak),
+    .init_profile         (init_profile),
+    .init_first           (init_first),
+    .init_count           (init_count),
+    .irq                  (irq),
+    .prof_wr_en           (prof_wr_en),
+    .prof_wr_addr         (prof_wr_addr),
+    .prof_wr_data         (prof_wr_data),
+    .stat_rd_en           (stat_rd_en),
+    .stat_rd_address      (stat_rd_address),
+    .stat_rd_done         (stat_rd_done),
+    .stat_rd_done_address (stat_rd_done_address),
+    .stat_rd_valid        (stat_rd_valid),
+    .stat_rd_data         (stat_rd_data),
+    .flash_write_en       (flash_write_en),
+    .flash_write_address  (flash_write_address),
+    .flash_write_data     (flash_write_data),
+    .flash_read_en        (flash_read_en),
+    .flash_read_address   (flash_read_address),
+    .flash_read_data      (flash_read_data)
+  );
+
+  // open-drain interrupt
+  assign irq_n = irq ? 1'b0 : 1'bz;
 
 endmodule

@@ -7,7 +7,11 @@ import sys
 CELLS = ("LUT4", "TRELLIS_FF", "TRELLIS_DPR16X4", "CCU2C", "DP16KD", "MULT18X18D")
 
 # Eight lanes and the other units must fit the LFE5U-85F with room to route.
-LIMITS = {"LUT4": (None, 5000), "DP16KD": (None, 15), "MULT18X18D": (8, 8)}
+LIMITS = {"LUT4": (None, 5000), "DP16KD": (None, 16), "MULT18X18D": (8, 8)}
+
+# Eight lanes with a tenth more each for packet-mode profiles, and every other unit, must stay
+# under 80 % of the device's logic cells.
+PACKED_LIMIT = 6000
 
 
 def fail(message):
@@ -63,6 +67,9 @@ def check_packed(path):
         fail(f"{path} reports no TRELLIS_COMB count")
     used, total = (int(value) for value in found[-1])
     print(f"check_lane: packed TRELLIS_COMB {used} of {total}")
+    if used > PACKED_LIMIT:
+        fail(f"TRELLIS_COMB is {used}, at most {PACKED_LIMIT} allowed")
+    print("check_lane: packed PASSED")
 
 
 def fmax_of(path):

@@ -26,6 +26,11 @@ module tb_rx_link;
   logic [15:0]   clock_losses;
   logic          core_rst = 1'b0;
 
+  // statistics events, not checked here
+  logic          stat_clk, stat_training, stat_accepted;
+  logic [2:0]    stat_type;
+  logic [4:0]    stat_count;
+
   rx_link dut (.*);
 
   // DPU transmitter: one bit per pair on every edge of the forwarded clock

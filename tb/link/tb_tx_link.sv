@@ -27,10 +27,19 @@ module tb_tx_link;
   logic [15:0]  tx_drop_first, tx_drop_last;
   logic [15:0]  resent_frames;
   logic [7:0]   outstanding_frames;
+  logic         frame_first_sent, ack_timeout_resend;
 
   tx_link dut (.*);
 
   int errors;
+
+  // count the statistics pulses
+  int first_sent_pulses, timeout_pulses;
+
+  always @(posedge tx_clk) begin
+    if (frame_first_sent)   first_sent_pulses++;
+    if (ack_timeout_resend) timeout_pulses++;
+  end
 
   // results from the lanes and the dispatcher, merged up to two words per core cycle
   typedef enum {RANDOM, FULL_RATE, PACED, BURST} pace_e;
@@ -460,6 +469,10 @@ module tb_tx_link;
     end
 
     // no acknowledgements at all, then the timeout resends
+    if (timeout_pulses != 0) begin
+      $display("ERROR: %0d ack timeout pulses before the timeout test", timeout_pulses);
+      errors++;
+    end
     acks_on         = 1'b0;
     resends_before  = resends_seen;
     lose_frame      = dpu_ack + 2;
@@ -476,6 +489,10 @@ module tb_tx_link;
     end
     acks_on = 1'b1;
     wait_delivered("ack timeout");
+    if (timeout_pulses == 0) begin
+      $display("ERROR: no ack timeout pulse for the timeout resend");
+      errors++;
+    end
 
     // full rate, 100 M results/s for 22.5 us, acks 2 us late
     $display("%t full rate: 100 M results/s, acks 2 us late", $time);
@@ -623,8 +640,15 @@ module tb_tx_link;
                sent_words.size());
       errors++;
     end
+    if (first_sent_pulses != frame_store.num()) begin
+      $display("ERROR: %0d first-sent pulses for %0d numbered frames", first_sent_pulses,
+               frame_store.num());
+      errors++;
+    end
     $display("frames %0d, status %0d, drop frames %0d, resent %0d, most outstanding %0d",
              frames_seen, status_frames, drop_frames, resends_seen, highest_outstanding);
+    $display("statistics pulses: %0d frames first sent, %0d resends on the ack timeout",
+             first_sent_pulses, timeout_pulses);
     if (errors == 0) $display("PASS tb_tx_link");
     else             $display("FAIL tb_tx_link (%0d errors)", errors);
     $finish;

@@ -28,9 +28,10 @@ run_case() {
   fi
 }
 
-# mutate NAME EXPECTED-TEXT FILE SED-EXPRESSION
+# mutate NAME EXPECTED-TEXT FILE SED-EXPRESSION IVERILOG-OPTIONS...
 mutate() {
   name=$1; expect=$2; file=$3; expression=$4
+  shift 4
   mkdir -p "$out/mutant_$name"
   copy="$out/mutant_$name/$(basename "$file")"
   sed "$expression" "$file" > "$copy"
@@ -40,7 +41,7 @@ mutate() {
     return
   fi
   files=$(echo "$rtl" | tr ' ' '\n' | sed "s#^$file\$#$copy#" | tr '\n' ' ')
-  run_case "$name" "$expect" "$files" -s sdram_smoke_tb
+  run_case "$name" "$expect" "$files" -s sdram_smoke_tb "$@"
 }
 
 # bench settings
@@ -56,6 +57,20 @@ mutate cke_follows_reset "CKE dropped during an sdram reset" rtl/sdram/sdram_ctr
   "s/cke_q  <= 1'b1;/cke_q  <= running;/"
 mutate short_turnaround "driven from both ends" rtl/sdram/sdram_ctrl.sv \
   's/READ_TO_WRITE  = CAS_LATENCY + BURST + 1;/READ_TO_WRITE  = CAS_LATENCY + BURST;/'
+
+# Without the purge during initialisation, a request queued in the first short window meets its
+# epoch again after the ninth release of the storm.
+mutate no_purge_in_init "unexpected completion" rtl/sdram/sdram_ctrl.sv \
+  's/assign in_accept = in_valid \&\& (in_stale || (intake_open \&\& |(in_select \& bank_room)));/assign in_accept = in_valid \&\& intake_open \&\& (in_stale || |(in_select \& bank_room));/' \
+  -Psdram_smoke_tb.RESETS=9
+mutate init_skipped "before the last release" rtl/sdram/sdram_ctrl.sv \
+  's/if (init_zero) state <= ST_WAIT;/if (init_zero) state <= ST_RUN;/' -Psdram_smoke_tb.RESETS=9
+mutate epoch_stuck "did not step" rtl/sdram/sdram_core.sv \
+  's/sd_epoch <= sd_epoch + 1.b1;/sd_epoch <= sd_epoch;/' -Psdram_smoke_tb.RESETS=9
+mutate first_beat_inverted "device entry" rtl/sdram/sdram_ctrl.sv \
+  's/io_dq_out  <= front_data\[31:0\];/io_dq_out  <= ~front_data[31:0];/'
+run_case storm_past_init "after initialisation" "$rtl" -s sdram_smoke_tb -Psdram_smoke_tb.RESETS=2 \
+  -Psdram_smoke_tb.WINDOW=27000
 
 if [ $status -eq 0 ]; then echo "run_bad: PASS"; else echo "run_bad: FAIL"; fi
 exit $status

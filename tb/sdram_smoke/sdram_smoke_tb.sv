@@ -11,6 +11,8 @@ module sdram_smoke_tb;
   parameter real IN_DELAY_NS  = 1.45;
   parameter int  OPERATIONS   = 3000;
   parameter int  RESET_AT     = 1500;
+  parameter int  RESETS       = 1;
+  parameter int  WINDOW       = 35;
   parameter int  SEED         = 1;
 
   localparam int LANES_PER_CHANNEL = 4;
@@ -18,6 +20,7 @@ module sdram_smoke_tb;
   localparam int ENTRIES           = 100;
   localparam int HOT               = 4;
   localparam int BURST_CYCLES      = 4;
+  localparam int FIFO_BITS         = 4;
 
   // ---------------------------------------------------------------------------------------
   // generate clocks and resets
@@ -224,10 +227,16 @@ module sdram_smoke_tb;
   int           present_id [LANES_PER_CHANNEL];
   logic [EPOCH_BITS-1:0] lane_epoch;
 
+  // requests open when the lanes first see a new epoch, and the epoch they must complete in
+  bit           caught     [LANES_PER_CHANNEL][IDS];
+  int           caught_count, caught_done;
+  bit           new_epoch_seen, storm_over;
+  logic [EPOCH_BITS-1:0] final_epoch;
+
   int     issued, completed, resent, stale, readback_issued;
   longint order_counter, core_cycle, latency_sum;
   int     latency_max;
-  bit     readback, reset_done;
+  bit     readback, reset_done, reset_started;
 
   initial begin
     for (int l = 0; l < LANES_PER_CHANNEL; l++) begin
@@ -248,8 +257,10 @@ module sdram_smoke_tb;
     end
     issued = 0; completed = 0; resent = 0; stale = 0; readback_issued = 0;
     order_counter = 0; core_cycle = 0; latency_sum = 0; latency_max = 0;
-    readback = 0; reset_done = 0;
+    readback = 0; reset_done = 0; reset_started = 0;
     lane_epoch = '0;
+    caught_count = 0; caught_done = 0;
+    new_epoch_seen = 0; storm_over = 0;
   end
 
   // present the chosen requests after this edge
@@ -353,6 +364,15 @@ module sdram_smoke_tb;
           end else if (open_write[l][id] != cpl.write) begin
             fail($sformatf("completion kind mismatch lane %0d id %0d", l, id));
           end else begin
+            // Nothing executes from the lanes' first sight of a new epoch until the last
+            // initialisation ends, so every completion taken meanwhile came from an old epoch.
+            if (new_epoch_seen && (!storm_over || cpl.epoch != final_epoch))
+              fail($sformatf("completion lane %0d id %0d taken in epoch %0d before the last release",
+                             l, id, cpl.epoch));
+            if (caught[l][id]) begin
+              caught[l][id] = 0;
+              caught_done++;
+            end
             if (!cpl.write && cpl.data !== open_data[l][id])
               fail($sformatf("read data lane %0d entry %h: got %h expected %h", l,
                              pool[l][open_entry[l][id]], cpl.data, open_data[l][id]));
@@ -372,6 +392,14 @@ module sdram_smoke_tb;
       if (epoch != lane_epoch) begin
         $display("%t sdram_smoke: epoch %0d -> %0d, reissuing open requests", $realtime, lane_epoch, epoch);
         lane_epoch = epoch;
+        if (!new_epoch_seen && reset_started) begin
+          new_epoch_seen = 1;
+          for (int l = 0; l < LANES_PER_CHANNEL; l++)
+            for (int i = 0; i < IDS; i++) begin
+              caught[l][i] = open_valid[l][i];
+              if (open_valid[l][i]) caught_count++;
+            end
+        end
         for (int l = 0; l < LANES_PER_CHANNEL; l++) begin
           for (int i = 0; i < IDS; i++) if (open_valid[l][i]) open_resend[l][i] = 1;
           presenting[l] = 0;
@@ -403,6 +431,97 @@ module sdram_smoke_tb;
     return device.commands[2] + device.commands[3];
   endfunction
 
+  // count the requests waiting in the request FIFO and the intake register
+  task automatic count_waiting(output int waiting, output int older);
+    logic [FIFO_BITS:0] slot;
+    sdram_req_t          request;
+
+    waiting = 0;
+    older   = 0;
+    for (slot = dut.u_core.u_req_fifo.rd_bin; slot != dut.u_core.u_req_fifo.wr_bin; slot++) begin
+      request = dut.u_core.u_req_fifo.mem[slot[FIFO_BITS-1:0]];
+      waiting++;
+      if (request.epoch != dut.u_core.sd_epoch) older++;
+    end
+    if (dut.u_core.u_ctrl.in_valid) begin
+      waiting++;
+      if (dut.u_core.u_ctrl.in_req.epoch != dut.u_core.sd_epoch) older++;
+    end
+  endtask
+
+  // count issued READ and WRITE commands not yet completed, and completions not yet taken
+  function automatic int completions_in_flight();
+    logic [7:0] stage;
+    int         count;
+
+    count = int'(dut.u_core.cpl_level);
+    for (int i = 0; i < dut.u_core.u_ctrl.PIPE; i++) begin
+      stage = dut.u_core.u_ctrl.pipe[i];
+      if (stage[7] && i < (stage[6] ? dut.u_core.u_ctrl.WRITE_DONE : dut.u_core.u_ctrl.READ_DONE)) count++;
+    end
+    return count;
+  endfunction
+
+  // Assert each reset just after an sdram_clk edge, as the host's registered request does. The
+  // first one meets requests and completions in flight, and the others fall in initialisation.
+  task automatic reset_storm();
+    int waiting, older;
+    logic [EPOCH_BITS-1:0] last_epoch;
+
+    do begin
+      @(posedge sdram_clk);
+      count_waiting(waiting, older);
+    end while (waiting < 4 || completions_in_flight() == 0);
+
+    for (int k = 1; k <= RESETS; k++) begin
+      count_waiting(waiting, older);
+      $display("%t sdram_smoke: reset %0d of %0d asserted in epoch %0d, %0d requests waiting (%0d of an older epoch), %0d completions in flight",
+               $realtime, k, RESETS, dut.u_core.sd_epoch, waiting, older, completions_in_flight());
+      if (k > 1 && init_done) fail($sformatf("reset %0d asserted after initialisation", k));
+      #1;
+      reset_started = 1;
+      sdram_rst = 1'b1;
+      repeat (WINDOW) @(posedge sdram_clk);
+      #1;
+      sdram_rst = 1'b0;
+      last_epoch = dut.u_core.sd_epoch;
+
+      // wait out the window, with the epoch step inside it
+      for (int cycle = 0; cycle < WINDOW; cycle++) begin
+        @(posedge sdram_clk);
+        if (dut.u_core.sd_epoch != last_epoch) begin
+          $display("%t sdram_smoke: reset %0d of %0d released, epoch %0d", $realtime, k, RESETS,
+                   dut.u_core.sd_epoch);
+          last_epoch = dut.u_core.sd_epoch;
+          final_epoch = dut.u_core.sd_epoch;
+        end
+      end
+      if (final_epoch != dut.u_core.sd_epoch) fail($sformatf("the epoch did not step after reset %0d", k));
+    end
+    storm_over = 1;
+  endtask
+
+  // compare every entry in the device with its last write
+  task automatic check_device_contents();
+    int mismatches = 0;
+    for (int l = 0; l < LANES_PER_CHANNEL; l++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic [21:0]  index;
+        logic [23:0]  address;
+        logic [127:0] stored;
+        index   = pool[l][e];
+        address = {index[1:0], index[21:9], index[8:2], 2'b00};
+        for (int beat = 0; beat < 4; beat++) stored[32 * beat +: 32] = device.read_word(address + 24'(beat));
+        if (stored !== expected[l][e]) begin
+          mismatches++;
+          fail($sformatf("device entry %h holds %h, last write %h", index, stored, expected[l][e]));
+        end
+      end
+    end
+    $display("sdram_smoke: %0d entries in the device checked against their last write, %0d differ",
+             LANES_PER_CHANNEL * ENTRIES, mismatches);
+  endtask
+
   initial begin
     $display("sdram_smoke: READ_CAPTURE %0d, clock lag %0.2f ns, pad delays %0.2f/%0.2f ns, seed %0d",
              READ_CAPTURE, PHASE_NS, OUT_DELAY_NS, IN_DELAY_NS, SEED);
@@ -421,15 +540,22 @@ module sdram_smoke_tb;
 
     // reset the sdram domain in mid-traffic, in the second beat of a write burst
     wait (issued >= RESET_AT);
-    @(posedge fpga_drive);
-    #9.3;
-    if (fpga_drive !== 1'b1) fail("the sdram reset missed the write burst");
-    $display("%t sdram_smoke: sdram reset asserted inside a write burst, %0d issued, %0d completed",
-             $realtime, issued, completed);
-    sdram_rst = 1'b1;
-    #2000;
-    sdram_rst = 1'b0;
-    $display("%t sdram_smoke: sdram reset released", $realtime);
+    if (RESETS > 1) begin
+      reset_storm();
+    end else begin
+      @(posedge fpga_drive);
+      #9.3;
+      if (fpga_drive !== 1'b1) fail("the sdram reset missed the write burst");
+      $display("%t sdram_smoke: sdram reset asserted inside a write burst, %0d issued, %0d completed",
+               $realtime, issued, completed);
+      reset_started = 1;
+      sdram_rst = 1'b1;
+      #2000;
+      sdram_rst = 1'b0;
+      $display("%t sdram_smoke: sdram reset released", $realtime);
+      final_epoch = EPOCH_BITS'(dut.u_core.sd_epoch + 1'b1);
+      storm_over = 1;
+    end
     wait (init_done === 1'b0);
     wait (init_done === 1'b1);
     $display("%t sdram_smoke: initialisation done again", $realtime);
@@ -441,6 +567,10 @@ module sdram_smoke_tb;
     readback = 1;
     wait (readback_issued >= LANES_PER_CHANNEL * ENTRIES && all_closed);
 
+    // let any stray completion show up as unexpected
+    #2000;
+    check_device_contents();
+
     $display("sdram_smoke: %0d completions, %0d resent, %0d stale completions discarded", completed, resent, stale);
     $display("sdram_smoke: mean latency %0.1f core cycles, worst %0d", real'(latency_sum) / completed, latency_max);
     $display("sdram_smoke: device commands ACT %0d READ %0d WRITE %0d PRE %0d REF %0d MRS %0d, longest refresh gap %0.1f ns",
@@ -450,6 +580,8 @@ module sdram_smoke_tb;
     if (!reset_done) fail("the sdram reset did not happen");
     if (resent == 0) fail("no request was reissued after the sdram reset");
     if (first_takes != 2) fail($sformatf("%0d of 2 initialisations began with a waiting request", first_takes));
+    $display("sdram_smoke: %0d of %0d requests open at the first new epoch completed in epoch %0d",
+             caught_done, caught_count, final_epoch);
 
     if (errors == 0 && device.errors == 0) $display("sdram_smoke: PASS");
     else $display("sdram_smoke: FAIL (%0d bench errors, %0d device errors)", errors, device.errors);

@@ -18,6 +18,9 @@ module sweep_bench;
   logic [22:0] init_committed = '0;
   logic [22:0] init_peak = '0;
   logic [PROFILE_BITS-1:0] init_profile = '0;
+  logic [INDEX_BITS-1:0] init_first = '0;
+  logic [INDEX_BITS:0] init_count = {1'b1, INDEX_BITS'(0)};
+  logic mark_valid = 1'b0;
 
   logic                  init_busy, init_done, table_valid;
   logic [INDEX_BITS-1:0] sweep_index;
@@ -73,6 +76,8 @@ module sweep_bench;
   int       cycle = 0;
   int       sweep_next = 0;
   int       write_next = 0;
+  int       write_first = 0;
+  int       writes_seen = 0;
   int       passes = 0;
   int       sweep_offers = 0;
   int       ticks = 0;
@@ -87,7 +92,7 @@ module sweep_bench;
   int       last_write [LANES];
   int       sweep_taken [BUCKETS];
   int       write_taken [BUCKETS];
-  bit       was_rst = 1, was_pause = 0, was_busy = 0, was_done = 0;
+  bit       was_rst = 1, was_pause = 0, was_busy = 0, was_done = 0, was_valid = 0;
   logic [22:0] expect_committed, expect_peak;
   logic [9:0]  expect_profile;
 
@@ -108,6 +113,11 @@ module sweep_bench;
     return 0;
   endfunction
 
+  // position of a bucket in the range of the running initialisation
+  function automatic int offset(input int bucket);
+    return (bucket - write_first + BUCKETS) % BUCKETS;
+  endfunction
+
   function automatic void check_place(input int k, input lane_op_t op);
     bucket_place_t place;
     place = bucket_hash(op.bucket);
@@ -124,6 +134,7 @@ module sweep_bench;
     if (op.kind == OP_SWEEP) begin
       if (was_busy) fail($sformatf("sweep visit to bucket %0d offered during bulk initialisation", op.bucket));
       if (was_pause) fail($sformatf("sweep visit to bucket %0d offered while paused", op.bucket));
+      if (!was_valid) fail($sformatf("sweep visit to bucket %0d offered while the table is invalid", op.bucket));
       if (int'(op.bucket) != sweep_next) fail($sformatf("sweep offered bucket %0d, expected %0d", op.bucket, sweep_next));
       sweep_next = (int'(op.bucket) + 1) % BUCKETS;
       sweep_offers++;
@@ -138,11 +149,13 @@ module sweep_bench;
       if (!was_busy) fail($sformatf("write to bucket %0d offered outside bulk initialisation", op.bucket));
       if (was_pause) fail($sformatf("write to bucket %0d offered while paused", op.bucket));
       if (int'(op.bucket) != write_next) fail($sformatf("bulk write offered bucket %0d, expected %0d", op.bucket, write_next));
-      if (int'(op.bucket) <= last_write[k]) fail($sformatf("lane %0d wrote bucket %0d after %0d", k, op.bucket, last_write[k]));
+      if (offset(int'(op.bucket)) <= last_write[k])
+        fail($sformatf("lane %0d wrote bucket %0d out of range order", k, op.bucket));
       if (op.write_committed != expect_committed || op.write_peak != expect_peak || op.write_profile != expect_profile)
         fail($sformatf("bulk write to bucket %0d carries the wrong default entry", op.bucket));
-      write_next++;
-      last_write[k] = int'(op.bucket);
+      write_next = (write_next + 1) % BUCKETS;
+      writes_seen++;
+      last_write[k] = offset(int'(op.bucket));
     end else begin
       fail($sformatf("lane %0d offered kind %0d", k, op.kind));
     end
@@ -208,6 +221,7 @@ module sweep_bench;
     was_pause = pause;
     was_busy  = init_busy;
     was_done  = init_done;
+    was_valid = table_valid;
   end
 
   // Test steps act on the falling edge, clear of the monitor and the engine.
@@ -243,23 +257,49 @@ module sweep_bench;
     end
   endtask
 
-  task automatic start_init(input logic [22:0] committed, input logic [22:0] peak, input logic [9:0] profile);
+  task automatic make_valid();
+    mark_valid <= 1'b1;
+    @(negedge clk);
+    mark_valid <= 1'b0;
+    @(negedge clk);
+    if (!table_valid && !init_busy) fail("table not valid after the mark");
+  endtask
+
+  // A range of count buckets from first, or the whole table when count is BUCKETS or more.
+  int expect_writes = BUCKETS;
+
+  task automatic start_range(input logic [22:0] committed, input logic [22:0] peak, input logic [9:0] profile,
+                             input int first, input int count);
+    bit valid_before;
+    valid_before     = table_valid;
+    init_first       <= INDEX_BITS'(first);
+    init_count       <= count >= BUCKETS ? {1'b1, INDEX_BITS'(0)} : (INDEX_BITS + 1)'(count);
     init_committed   <= committed;
     init_peak        <= peak;
     init_profile     <= profile;
     expect_committed = committed;
     expect_peak      = peak;
     expect_profile   = profile;
-    write_next       = 0;
+    write_first      = first;
+    write_next       = first;
+    writes_seen      = 0;
+    expect_writes    = count >= BUCKETS ? BUCKETS : count;
     for (int k = 0; k < LANES; k++) last_write[k] = -1;
     for (int b = 0; b < BUCKETS; b++) write_taken[b] = 0;
+    @(negedge clk);
     init_start <= 1'b1;
     @(negedge clk);
     init_start <= 1'b0;
-    if (table_valid || init_done || !init_busy) fail("bulk initialisation did not start, or left the table valid");
+    if (init_done || !init_busy) fail("bulk initialisation did not start");
+    if (count >= BUCKETS && table_valid) fail("whole-table initialisation left the table valid at its start");
+    if (count < BUCKETS && table_valid != valid_before) fail("range initialisation changed the valid mark at its start");
   endtask
 
-  task automatic wait_done(input int limit);
+  task automatic start_init(input logic [22:0] committed, input logic [22:0] peak, input logic [9:0] profile);
+    start_range(committed, peak, profile, 0, BUCKETS);
+  endtask
+
+  task automatic wait_done(input int limit, input bit expect_valid = 1'b1);
     int guard = 0;
     while (!init_done) begin
       @(negedge clk);
@@ -270,12 +310,17 @@ module sweep_bench;
       end
     end
     write_runs++;
-    if (write_next != BUCKETS) fail($sformatf("bulk initialisation done after %0d of %0d writes", write_next, BUCKETS));
+    if (writes_seen != expect_writes)
+      fail($sformatf("bulk initialisation done after %0d of %0d writes", writes_seen, expect_writes));
     for (int k = 0; k < LANES; k++)
       if (outstanding[k] && held[k].kind == OP_WRITE) fail($sformatf("done with a write still waiting on lane %0d", k));
-    for (int b = 0; b < BUCKETS; b++)
-      if (write_taken[b] != 1) fail($sformatf("bucket %0d written %0d times by the bulk initialisation", b, write_taken[b]));
-    if (!table_valid) fail("table not valid after bulk initialisation");
+    for (int b = 0; b < BUCKETS; b++) begin
+      int expected;
+      expected = int'(offset(b) < expect_writes);
+      if (write_taken[b] != expected)
+        fail($sformatf("bucket %0d written %0d times by the bulk initialisation, expected %0d", b, write_taken[b], expected));
+    end
+    if (table_valid != expect_valid) fail($sformatf("table valid is %0d after bulk initialisation", table_valid));
     $display("sweep_bench: bulk initialisation %0d done after %0d cycles", write_runs, guard);
   endtask
 
@@ -298,6 +343,9 @@ module sweep_bench;
 
     power_on();
     if (table_valid || init_done || init_busy) fail("table state not cleared at power-on");
+    run(4 * INTERVAL);
+    if (sweep_offers != 0) fail("sweep visits offered before the table was marked valid");
+    make_valid();
 
     $display("sweep_bench: spacing with lanes that take at once");
     max_wait = 0;
@@ -396,6 +444,21 @@ module sweep_bench;
     wait_done(400_000);
     if (write_runs != 3) fail($sformatf("%0d bulk initialisations completed, expected 3", write_runs));
 
+    $display("sweep_bench: ranges, wrapping past the last bucket, on a valid and an invalid table");
+    max_wait = 10;
+    start_range(23'h000321, 23'h000654, 10'h0C3, BUCKETS - 37, 300);
+    wait_done(100_000, 1'b1);
+    start_range(23'h000001, 23'h000002, 10'h003, 5, 0);
+    wait_done(1_000, 1'b1);
+    table_invalidate <= 1'b1;
+    @(negedge clk);
+    table_invalidate <= 1'b0;
+    wait_quiet();
+    start_range(23'h0000AA, 23'h0000BB, 10'h0CC, 77, BUCKETS - 1);
+    wait_done(400_000, 1'b0);
+    run(4 * INTERVAL);
+    make_valid();
+
     $display("sweep_bench: sweep resumes after bulk initialisation");
     max_wait = 20;
     run(BUCKETS * INTERVAL + 40 * INTERVAL);
@@ -406,6 +469,7 @@ module sweep_bench;
     run(2);
     if (sweep_index != 0 || sweep_passes != 0 || table_valid || init_done)
       fail("power-on reset left the sweep or table state");
+    make_valid();
     max_wait = 0;
     run(5 * INTERVAL);
     check_coverage("after power-on reset");

@@ -3,13 +3,70 @@
 string test_name;
 int    failures = 0;
 
-localparam logic [15:0] REG_ID      = 16'h0000;
-localparam logic [15:0] REG_STATUS  = 16'h0002;
-localparam logic [15:0] REG_CONTROL = 16'h0003;
-localparam logic [15:0] REG_COUNTERS = 16'h0100;
+// register map
+localparam logic [15:0] REG_ID             = 16'h0000;
+localparam logic [15:0] REG_VERSION        = 16'h0001;
+localparam logic [15:0] REG_STATUS         = 16'h0002;
+localparam logic [15:0] REG_CONTROL        = 16'h0003;
+localparam logic [15:0] REG_TIME_LOW       = 16'h0004;
+localparam logic [15:0] REG_TIME_HIGH      = 16'h0005;
+localparam logic [15:0] REG_IRQ_STATUS     = 16'h0006;
+localparam logic [15:0] REG_IRQ_ENABLE     = 16'h0007;
+localparam logic [15:0] REG_INIT_COMMITTED = 16'h0008;
+localparam logic [15:0] REG_INIT_PEAK      = 16'h0009;
+localparam logic [15:0] REG_INIT_PROFILE   = 16'h000A;
+localparam logic [15:0] REG_INIT_FIRST     = 16'h000B;
+localparam logic [15:0] REG_INIT_COUNT     = 16'h000C;
+localparam logic [15:0] REG_PROFILE_INDEX  = 16'h0010;
+localparam logic [15:0] REG_PROFILE_CIR    = 16'h0011;
+localparam logic [15:0] REG_PROFILE_PIR    = 16'h0012;
+localparam logic [15:0] REG_PROFILE_CBS    = 16'h0013;
+localparam logic [15:0] REG_PROFILE_PBS    = 16'h0014;
+localparam logic [15:0] REG_PROFILE_COMMIT = 16'h0015;
+localparam logic [15:0] REG_FLASH_ADDRESS  = 16'h0020;
+localparam logic [15:0] REG_FLASH_COMMAND  = 16'h0021;
+localparam logic [15:0] REG_FLASH_STATUS   = 16'h0022;
+localparam logic [15:0] REG_FLASH_BUFFER   = 16'h0040;
+localparam logic [15:0] REG_COUNTERS       = 16'h0100;
+localparam logic [15:0] REG_SWEEP_PASSES   = 16'h0150;
+localparam logic [15:0] REG_SWEEP_INDEX    = 16'h0151;
+localparam logic [15:0] REG_PARK_PEAK      = 16'h0160;
+localparam logic [15:0] REG_MISS_PEAK      = 16'h0168;
+
+localparam logic [31:0] CONTROL_SDRAM_RESET = 32'h01;
+localparam logic [31:0] CONTROL_TX_RESET    = 32'h02;
+localparam logic [31:0] CONTROL_RETRAIN     = 32'h04;
+localparam logic [31:0] CONTROL_CORE_RESET  = 32'h08;
+localparam logic [31:0] CONTROL_INIT_START  = 32'h10;
+localparam logic [31:0] CONTROL_MARK_VALID  = 32'h20;
+
+// 64-bit counters, low word at the address given
+localparam logic [15:0] RX_FRAMES          = 16'h0100;
+localparam logic [15:0] RX_DESCRIPTORS     = 16'h0102;
+localparam logic [15:0] RX_COMMANDS        = 16'h0104;
+localparam logic [15:0] RX_CRC_ERRORS      = 16'h0106;
+localparam logic [15:0] RX_FRAMING_ERRORS  = 16'h0108;
+localparam logic [15:0] RX_NO_ROOM         = 16'h010A;
+localparam logic [15:0] RX_DUPLICATES      = 16'h010C;
+localparam logic [15:0] RX_RETRAINS        = 16'h010E;
+localparam logic [15:0] RX_CLOCK_LOSSES    = 16'h0110;
+localparam logic [15:0] RX_ERROR_STORMS    = 16'h0112;
+localparam logic [15:0] TX_RESULTS         = 16'h0120;
+localparam logic [15:0] TX_FRAMES          = 16'h0122;
+localparam logic [15:0] TX_DROP_RANGES     = 16'h0124;
+localparam logic [15:0] TX_RESENT_FRAMES   = 16'h0126;
+localparam logic [15:0] TX_ACK_TIMEOUTS    = 16'h0128;
+localparam logic [15:0] HITS               = 16'h0140;
+localparam logic [15:0] MISSES             = 16'h0142;
+localparam logic [15:0] PARKED             = 16'h0144;
+localparam logic [15:0] ECC_CORRECTED      = 16'h0146;
+localparam logic [15:0] ECC_UNCORRECTABLE  = 16'h0148;
+localparam logic [15:0] TABLE_ERRORS       = 16'h014A;
+localparam logic [15:0] DROPPED            = 16'h014C;
 
 // checker calls for single tests
 import "DPI-C" function int tbc_entered();
+import "DPI-C" function void tbc_table_invalid(input int on);
 import "DPI-C" function int tbc_last_answer(input int bucket, input int kind, output int word, output int data0,
                                             output int data1, output int data2, output int data3);
 
@@ -170,13 +227,20 @@ task automatic bring_up();
   power_up();
 endtask
 
-// Release the reset pin, then read registers from the first transfer on until the ID appears,
-// wait for the link and both channels, and store the profiles.
+// Release the reset pin, wait for the link and both channels, store the profiles and mark the
+// table valid.
 task automatic power_up();
+  release_reset_pin();
+  start_from_zero_table();
+endtask
+
+// Release the reset pin, then read registers from the first transfer on until the ID appears.
+// The table is invalid from here until it is marked valid.
+task automatic release_reset_pin();
   logic [31:0] value;
-  bit          ok;
 
   rst_n = 1'b1;
+  tbc_table_invalid(1);
   progress("reset pin released");
   for (int attempt = 1; attempt <= 200; attempt++) begin
     u_host.read(REG_ID, value);
@@ -187,6 +251,12 @@ task automatic power_up();
     if (value != 32'd0) check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
   end
   check(value == 32'h504F_4C43, $sformatf("ID register still reads %08h", value));
+endtask
+
+// Every test starts from the SDRAM models' all-zero table, in which each entry is a valid
+// codeword, so the table is marked valid without a bulk initialisation.
+task automatic start_from_zero_table();
+  bit ok;
 
   // link training and SDRAM initialisation
   u_dpu.wait_ready(500us, ok);
@@ -199,6 +269,20 @@ task automatic power_up();
   u_host.set_profile(1, 32'h0002_0000, 32'h0004_0000, 10000, 20000, 0);
   u_host.set_profile(2, 32'h0000_0100, 32'h0000_1000, 1500, 3000, 0);
   u_host.set_profile(3, 32'h0001_0000, 32'h0001_0000, 4000, 4000, 1);
+
+  mark_table_valid();
+endtask
+
+task automatic mark_table_valid();
+  logic [31:0] status;
+  realtime     start;
+
+  write_control(CONTROL_MARK_VALID);
+  start = $realtime;
+  do u_host.read(REG_STATUS, status);
+  while (!status[6] && $realtime - start < 10us);
+  check(status[6], $sformatf("STATUS %08h, the table is not valid 10 us after it was marked", status));
+  tbc_table_invalid(0);
 endtask
 
 task automatic wait_sdram_ready(input realtime limit);
@@ -214,6 +298,18 @@ task automatic wait_sdram_ready(input realtime limit);
     #(2us);
   end
   check(1'b0, "SDRAM channels not initialised");
+endtask
+
+// Wait for the link to leave state ready and come back, as the DPU model sees it in the result
+// frame headers.
+task automatic wait_retrained(input string step);
+  realtime start;
+  bit      ok;
+  start = $realtime;
+  while (u_dpu.link_state == 2'd1 && $realtime - start < 5us) #(100ns);
+  check(u_dpu.link_state != 2'd1, $sformatf("%s: the link stayed ready", step));
+  u_dpu.wait_ready(1ms, ok);
+  check(ok, $sformatf("%s: the link was not ready again within 1 ms", step));
 endtask
 
 // An sdram reset stops refresh for the reset and the 200 us initialisation. The specification
@@ -233,7 +329,7 @@ task automatic finish_test();
   count = tbc_touched_count();
   progress($sformatf("reading back %0d touched buckets", count));
   for (int i = 0; i < count; i++) u_dpu.push_read(tbc_touched_bucket(i));
-  wait_drained("final reads");
+  wait_drained("final reads", 300us + count * 100ns);
   #(3us);
 
   u_dpu.print_statistics();

@@ -1,0 +1,524 @@
+// Full-length rate tests
+
+import "DPI-C" function real tbc_wall_seconds();
+import "DPI-C" function void tbc_fate(input int tag, input int fate, input real now_ns);
+import "DPI-C" function int  tbc_fate_count(input int fate);
+import "DPI-C" function int  tbc_latency_count(input int cls);
+import "DPI-C" function real tbc_latency_max(input int cls);
+import "DPI-C" function real tbc_latency_mean(input int cls);
+import "DPI-C" function real tbc_latency_quantile(input int cls, input real fraction);
+import "DPI-C" function int  tbc_window_count(input int cls);
+import "DPI-C" function real tbc_window_max(input int cls);
+import "DPI-C" function real tbc_window_mean(input int cls);
+import "DPI-C" function void tbc_window_clear();
+import "DPI-C" function void tbc_latency_clear();
+import "DPI-C" function void tbc_latency_report();
+import "DPI-C" function void tbc_watch_bucket(input int bucket);
+import "DPI-C" function int  tbc_watched_answers();
+import "DPI-C" function int  tbc_watched_fate_count(input int fate);
+
+localparam int  FATE_HIT  = 0;
+localparam int  FATE_MISS = 1;
+localparam int  FATE_PARK = 2;
+localparam real CORE_MHZ  = 90.0;
+localparam real SWEEP_INTERVAL_NS = 192.0 * 1000.0 / CORE_MHZ;
+
+// The hot bucket takes a fifth of the load and nearly always hits, so the rest of the stream misses
+// 0.15 / 0.8 of the time to keep the whole at the rated 15 %.
+localparam real HOT_SET_MISS_RATIO = 0.15 / 0.8;
+
+// ------------------------------------------------------------------
+// Lane probes
+
+bit full_sampling = 1'b0;
+int park_peak [8];
+int miss_peak [8];
+int writeback_peak [8];
+int park_top, miss_top, writeback_top, credit_top, credit_peak;
+
+for (genvar lane = 0; lane < 8; lane++) begin : g_full_probe
+  always @(posedge dut.u_core.g_lane[lane].u_lane.clk) begin
+    if (full_sampling) begin
+      // fate of each new operation at FT
+      if (dut.u_core.g_lane[lane].u_lane.trace_valid &&
+          int'(dut.u_core.g_lane[lane].u_lane.trace_op.kind) != OP_SWEEP) begin
+        int tag;
+        tag = int'(dut.u_core.g_lane[lane].u_lane.trace_op.result_tag);
+        if (dut.u_core.g_lane[lane].u_lane.stat_hit) tbc_fate(tag, FATE_HIT, $realtime / 1000.0);
+        else if (dut.u_core.g_lane[lane].u_lane.stat_miss) tbc_fate(tag, FATE_MISS, $realtime / 1000.0);
+        else if (dut.u_core.g_lane[lane].u_lane.stat_park) tbc_fate(tag, FATE_PARK, $realtime / 1000.0);
+        else check(1'b0, $sformatf("lane %0d took tag %06h with no fate", lane, tag));
+      end
+
+      // table levels
+      if (int'(dut.u_core.g_lane[lane].u_lane.park_level) > park_peak[lane])
+        park_peak[lane] = int'(dut.u_core.g_lane[lane].u_lane.park_level);
+      if (int'(dut.u_core.g_lane[lane].u_lane.miss_level) > miss_peak[lane])
+        miss_peak[lane] = int'(dut.u_core.g_lane[lane].u_lane.miss_level);
+      if ($countones(dut.u_core.g_lane[lane].u_lane.wb_busy) > writeback_peak[lane])
+        writeback_peak[lane] = $countones(dut.u_core.g_lane[lane].u_lane.wb_busy);
+    end
+  end
+end
+
+// credit in use, seen from the DPU
+always #(40ns) begin
+  if (full_sampling && u_dpu.outstanding_words() > credit_peak) credit_peak = u_dpu.outstanding_words();
+end
+
+// ------------------------------------------------------------------
+// Counters and windows
+
+typedef struct {
+  realtime time_ps;
+  real     wall;
+  longint  offered, sent, results, payload_words, line_words, result_line_words;
+  longint  hits, misses, parks, sweeps, hot_answers, held, dropped_frames;
+  longint  reads_a, writes_a, cycles_a, reads_b, writes_b, cycles_b;
+} full_count_t;
+
+function automatic full_count_t full_snapshot();
+  full_count_t count;
+  count.time_ps = $realtime;
+  count.wall = tbc_wall_seconds();
+  count.offered = u_dpu.stream_descriptors;
+  count.sent = u_dpu.descriptors_sent;
+  count.results = u_dpu.results_seen;
+  count.payload_words = u_dpu.result_payload_words;
+  count.line_words = u_dpu.line_words_sent;
+  count.result_line_words = u_dpu.result_line_words;
+  count.hits = tbc_fate_count(FATE_HIT);
+  count.misses = tbc_fate_count(FATE_MISS);
+  count.parks = tbc_fate_count(FATE_PARK);
+  count.sweeps = tbc_sweeps();
+  count.hot_answers = tbc_watched_answers();
+  count.held = u_dpu.stream_held;
+  count.dropped_frames = u_dpu.frames_reported_dropped;
+  count.reads_a = u_sdram_a.reads;
+  count.writes_a = u_sdram_a.writes;
+  count.cycles_a = u_sdram_a.cycle;
+  count.reads_b = u_sdram_b.reads;
+  count.writes_b = u_sdram_b.writes;
+  count.cycles_b = u_sdram_b.cycle;
+  return count;
+endfunction
+
+// rate in M/s between two snapshots
+function automatic real full_rate(input longint delta, input full_count_t first, input full_count_t last);
+  return real'(delta) * 1.0e6 / (last.time_ps - first.time_ps);
+endfunction
+
+function automatic real full_percent(input longint part, input longint whole);
+  return (whole == 0) ? 0.0 : 100.0 * real'(part) / real'(whole);
+endfunction
+
+// data bus share of a channel: every access holds it for four cycles
+function automatic real full_bus_share(input longint reads, input longint writes, input longint cycles);
+  return (cycles == 0) ? 0.0 : 100.0 * 4.0 * real'(reads + writes) / real'(cycles);
+endfunction
+
+function automatic void full_clear_peaks();
+  foreach (park_peak[i]) begin
+    park_peak[i] = 0;
+    miss_peak[i] = 0;
+    writeback_peak[i] = 0;
+  end
+  credit_peak = 0;
+  tbc_window_clear();
+endfunction
+
+function automatic int full_max(input int values [8]);
+  int top;
+  top = 0;
+  foreach (values[i]) if (values[i] > top) top = values[i];
+  return top;
+endfunction
+
+// Print one window and fold its peaks into the run's.
+function automatic void full_window_line(input int index, input full_count_t first, input full_count_t last);
+  longint decided;
+  real    wall, speed;
+
+  decided = (last.hits - first.hits) + (last.misses - first.misses) + (last.parks - first.parks);
+  wall = last.wall - first.wall;
+  speed = (wall > 0.0) ? (last.time_ps - first.time_ps) * 1.0e-12 * CORE_MHZ * 1.0e6 / wall : 0.0;
+  progress($sformatf("window %0d: offered %0.2f, sent %0.2f, results %0.2f M/s, rx line %0.2f M words/s, result payload %0.3f Gb/s, fills %0.2f %%, parks %0.2f %%, hit mean %0.0f max %0.0f ns, miss mean %0.0f max %0.0f ns, park peak %0d, miss table peak %0d, write-back peak %0d, credit peak %0d, SDRAM A %0.1f %% B %0.1f %%, sweeps %0d, queue %0d, held %0d, wall %0.1f s, %0.0f core cycles/s",
+                     index, full_rate(last.offered - first.offered, first, last),
+                     full_rate(last.sent - first.sent, first, last),
+                     full_rate(last.results - first.results, first, last),
+                     full_rate(last.line_words - first.line_words, first, last),
+                     full_rate(last.payload_words - first.payload_words, first, last) * 32.0 / 1000.0,
+                     full_percent(last.misses - first.misses, decided), full_percent(last.parks - first.parks, decided),
+                     tbc_window_mean(FATE_HIT), tbc_window_max(FATE_HIT), tbc_window_mean(FATE_MISS),
+                     tbc_window_max(FATE_MISS), full_max(park_peak), full_max(miss_peak), full_max(writeback_peak),
+                     credit_peak,
+                     full_bus_share(last.reads_a - first.reads_a, last.writes_a - first.writes_a, last.cycles_a - first.cycles_a),
+                     full_bus_share(last.reads_b - first.reads_b, last.writes_b - first.writes_b, last.cycles_b - first.cycles_b),
+                     last.sweeps - first.sweeps, u_dpu.pending.size(), last.held - first.held, wall, speed));
+  if (full_max(park_peak) > park_top) park_top = full_max(park_peak);
+  if (full_max(miss_peak) > miss_top) miss_top = full_max(miss_peak);
+  if (full_max(writeback_peak) > writeback_top) writeback_top = full_max(writeback_peak);
+  if (credit_peak > credit_top) credit_top = credit_peak;
+  full_clear_peaks();
+endfunction
+
+// Run for a number of windows, printing each, and return the counts at both ends.
+task automatic full_windows(input string phase, input int windows, input realtime window, output full_count_t first,
+                            output full_count_t last);
+  full_count_t previous, current;
+
+  progress($sformatf("%s: %0d windows of %0.0f us", phase, windows, window / 1.0e6));
+  full_clear_peaks();
+  park_top = 0;
+  miss_top = 0;
+  writeback_top = 0;
+  credit_top = 0;
+  first = full_snapshot();
+  previous = first;
+  for (int i = 1; i <= windows; i++) begin
+    #(window);
+    current = full_snapshot();
+    full_window_line(i, previous, current);
+    previous = current;
+  end
+  last = current;
+endtask
+
+// ------------------------------------------------------------------
+// Traffic set-up
+
+// The working set fills each cache set with 4 buckets, or with `larger` buckets in a share of the
+// sets. Uniform random choice among k buckets in a 4-way set then misses with probability 1 - 4/k,
+// whatever the replacement order, so the miss ratio is set by the share.
+function automatic void full_working_set(inout int buckets [$], input real miss_ratio, input int tag_base);
+  int  larger, index, count;
+  real share;
+
+  larger = (miss_ratio <= 0.2) ? 5 : (miss_ratio <= 1.0 / 3.0) ? 6 : 8;
+  share = 4.0 * miss_ratio / ((larger - 4) * (1.0 - miss_ratio));
+  index = 0;
+  for (int lane = 0; lane < 8; lane++) begin
+    for (int set = 0; set < 256; set++) begin
+      count = ($floor((index + 1) * share) > $floor(index * share)) ? larger : 4;
+      for (int k = 0; k < count; k++) buckets.push_back(bucket_at(lane, set, tag_base + k));
+      index++;
+    end
+  end
+endfunction
+
+// Write every bucket of the set once, with the profiles 0 to 2 in turn, and wait until the writes
+// are answered. This also fills the caches.
+task automatic full_warm_up(input int buckets [$]);
+  realtime start;
+  start = $realtime;
+  progress($sformatf("writing %0d buckets over both channels", buckets.size()));
+  foreach (buckets[i]) u_dpu.push_write(buckets[i], $urandom_range(20000, 0), $urandom_range(40000, 0), i % 3);
+  wait_drained("table writes", 5ms);
+  progress($sformatf("table written in %0.1f us", ($realtime - start) / 1.0e6));
+endtask
+
+// the stream's working set, with the hot bucket and its rivals in lane 5 set 200
+task automatic full_prepare(input real miss_ratio, input bit hot);
+  int buckets [$], rivals [$];
+
+  void'($value$plusargs("frames_per_us=%f", u_dpu.stream_frames_per_us));
+  full_working_set(buckets, miss_ratio, 16);
+  if (hot) begin
+    u_dpu.hot_bucket = bucket_at(5, 200, 12'hF00);
+    for (int k = 1; k <= 4; k++) rivals.push_back(bucket_at(5, 200, 12'hF00 + k));
+    u_dpu.hot_rivals = rivals;
+    tbc_watch_bucket(u_dpu.hot_bucket);
+    buckets.push_back(u_dpu.hot_bucket);
+    foreach (rivals[i]) buckets.push_back(rivals[i]);
+  end
+  full_warm_up(buckets);
+  if (hot) repeat (4) void'(buckets.pop_back());
+  if (hot) void'(buckets.pop_back());
+  u_dpu.stream_buckets = buckets;
+  progress($sformatf("working set of %0d buckets for a %0.1f %% miss ratio against 8,192 cache entries",
+                     buckets.size(), 100.0 * miss_ratio));
+endtask
+
+function automatic realtime full_plusarg_us(input string name, input real value_us);
+  real value;
+  value = value_us;
+  void'($value$plusargs({name, "=%f"}, value));
+  return value * 1.0e6;
+endfunction
+
+function automatic realtime full_window();
+  return full_plusarg_us("window_us", 100.0);
+endfunction
+
+// ------------------------------------------------------------------
+// Results
+
+function automatic void full_latency_summary();
+  tbc_latency_report();
+  progress($sformatf("peaks over the measurement: park list %0d of 128, miss table %0d of 16, write-back buffer %0d of 16, credit %0d of 512 words",
+                     park_top, miss_top, writeback_top, credit_top));
+endfunction
+
+function automatic void full_check_latency();
+  check(tbc_latency_max(FATE_HIT) <= 1000.0,
+        $sformatf("hit latency reached %0.0f ns against 1,000", tbc_latency_max(FATE_HIT)));
+  check(tbc_latency_max(FATE_MISS) <= 5000.0,
+        $sformatf("miss latency reached %0.0f ns against 5,000", tbc_latency_max(FATE_MISS)));
+  check(tbc_latency_count(2) == 0, $sformatf("%0d results without a fate", tbc_latency_count(2)));
+endfunction
+
+// rates, fill ratio, result link and sweep over the measured windows
+function automatic void full_check_rated(input full_count_t first, input full_count_t last, input real rate,
+                                         input real miss_floor);
+  longint decided;
+  real    results, payload_gbps, fills;
+  longint visits, due;
+
+  decided = (last.hits - first.hits) + (last.misses - first.misses) + (last.parks - first.parks);
+  results = full_rate(last.results - first.results, first, last);
+  payload_gbps = full_rate(last.payload_words - first.payload_words, first, last) * 32.0 / 1000.0;
+  fills = full_percent(last.misses - first.misses, decided);
+  visits = last.sweeps - first.sweeps;
+  due = longint'((last.time_ps - first.time_ps) / 1000.0 / SWEEP_INTERVAL_NS);
+  progress($sformatf("over %0.0f us: %0d results, %0.3f M/s, result payload %0.4f Gb/s, fills %0.2f %%, parks %0.2f %%, sweep visits %0d of %0d due, frames held back %0d",
+                     (last.time_ps - first.time_ps) / 1.0e6, last.results - first.results, results, payload_gbps,
+                     fills, full_percent(last.parks - first.parks, decided), visits, due, last.held - first.held));
+  check(results >= 0.999 * rate, $sformatf("results reached %0.3f M/s against %0.1f", results, rate));
+  check(payload_gbps >= 0.999 * rate * 32.0 / 1000.0,
+        $sformatf("the result link carried %0.4f Gb/s of results against %0.2f", payload_gbps, rate * 32.0 / 1000.0));
+  check(last.held == first.held, $sformatf("the DPU held back %0d frames", last.held - first.held));
+  check(fills >= miss_floor, $sformatf("fills were %0.2f %% of operations, below %0.1f %%", fills, miss_floor));
+  check(visits >= due - 2, $sformatf("%0d sweep visits, %0d due", visits, due));
+  check(last.dropped_frames == first.dropped_frames,
+        $sformatf("%0d receive frames dropped", last.dropped_frames - first.dropped_frames));
+endfunction
+
+task automatic full_stop_stream();
+  u_dpu.stream_on = 1'b0;
+  #(1us);
+  wait_drained("stream", 2ms);
+  full_sampling = 1'b0;
+endtask
+
+// ------------------------------------------------------------------
+// Tests
+
+// 100 M/s at 15 % misses, then frames back to back for the raw rate of the pins
+task automatic test_full_rate();
+  full_count_t first, last, burst_first, burst_last;
+  realtime     window;
+
+  window = full_window();
+  full_prepare(0.15, 1'b0);
+  full_sampling = 1'b1;
+  u_dpu.stream_on = 1'b1;
+  full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
+  tbc_latency_clear();
+  full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
+  full_check_rated(first, last, 100.0, 15.0);
+  full_check_latency();
+  full_latency_summary();
+
+  // offer more than the link carries, so frames follow each other without idle words
+  u_dpu.stream_frames_per_us = 7.5;
+  void'($value$plusargs("frame_gap_words=%d", u_dpu.frame_gap_words));
+  full_windows("frames offered back to back", 1, 10us, burst_first, burst_last);
+  full_windows("frames back to back", 2, 20us, burst_first, burst_last);
+  progress($sformatf("back to back: %0.2f M words/s on the receive pins, %0.2f M descriptors/s, %0.2f M results/s",
+                     full_rate(burst_last.line_words - burst_first.line_words, burst_first, burst_last),
+                     full_rate(burst_last.sent - burst_first.sent, burst_first, burst_last),
+                     full_rate(burst_last.results - burst_first.results, burst_first, burst_last)));
+  check(full_rate(burst_last.line_words - burst_first.line_words, burst_first, burst_last) >= 124.9,
+        $sformatf("the receive pins carried %0.2f M words/s against 125",
+                  full_rate(burst_last.line_words - burst_first.line_words, burst_first, burst_last)));
+  u_dpu.stream_frames_per_us = 6.25;
+  u_dpu.frame_gap_words = 0;
+  full_stop_stream();
+endtask
+
+// one bucket at 20 M/s inside 100 M/s, its rivals in its set every 10 us
+task automatic test_full_hot_bucket();
+  full_count_t first, last;
+  realtime     window;
+  real         hot_rate;
+
+  window = full_window();
+  full_prepare(HOT_SET_MISS_RATIO, 1'b1);
+  u_dpu.hot_burst = 1;
+  u_dpu.hot_period_ns = 50.0;
+  void'($value$plusargs("hot_period_ns=%f", u_dpu.hot_period_ns));
+  u_dpu.rival_period_ns = 10000.0;
+  void'($value$plusargs("rival_period_ns=%f", u_dpu.rival_period_ns));
+  full_sampling = 1'b1;
+  u_dpu.stream_on = 1'b1;
+  full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
+  tbc_latency_clear();
+  full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
+  hot_rate = full_rate(last.hot_answers - first.hot_answers, first, last);
+  progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
+                     u_dpu.hot_bucket, hot_rate, tbc_watched_fate_count(FATE_HIT), tbc_watched_fate_count(FATE_MISS),
+                     tbc_watched_fate_count(FATE_PARK)));
+  check(hot_rate >= 0.999 * 20.0, $sformatf("the hot bucket was answered at %0.3f M/s against 20", hot_rate));
+  full_check_rated(first, last, 100.0, 15.0);
+  full_check_latency();
+  full_latency_summary();
+  full_stop_stream();
+endtask
+
+// 30 % misses offered at 100 M/s, beyond what SDRAM can serve
+task automatic test_full_miss30();
+  full_count_t first, last;
+  realtime     window;
+  longint      decided;
+  real         miss_percent;
+
+  window = full_window();
+  miss_percent = 30.0;
+  void'($value$plusargs("miss_percent=%f", miss_percent));
+  full_prepare(miss_percent / 100.0, 1'b0);
+  full_sampling = 1'b1;
+  u_dpu.stream_on = 1'b1;
+  full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
+  tbc_latency_clear();
+  full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
+  decided = (last.hits - first.hits) + (last.misses - first.misses) + (last.parks - first.parks);
+  progress($sformatf("over %0.0f us: offered %0.2f M/s, accepted %0.2f M/s, results %0.2f M/s, fills %0.2f %%, frames held back %0d, credit peak %0d",
+                     (last.time_ps - first.time_ps) / 1.0e6, full_rate(last.offered - first.offered, first, last),
+                     full_rate(last.sent - first.sent, first, last), full_rate(last.results - first.results, first, last),
+                     full_percent(last.misses - first.misses, decided), last.held - first.held, credit_top));
+  check(credit_top >= CREDIT_WORDS - 16,
+        $sformatf("credit in use peaked at %0d words, so the device never held the DPU back", credit_top));
+  check(last.dropped_frames == first.dropped_frames,
+        $sformatf("%0d receive frames dropped", last.dropped_frames - first.dropped_frames));
+  full_latency_summary();
+  full_stop_stream();
+endtask
+
+// The one-bucket limit of the interface, a burst of 5 and 20 M/s, driven as 5 descriptors at once
+// every 250 ns, with the bucket's rivals every 10 us so that it misses and parks.
+task automatic test_full_latency();
+  full_count_t first, last;
+  realtime     window;
+
+  window = full_window();
+  full_prepare(HOT_SET_MISS_RATIO, 1'b1);
+  u_dpu.hot_burst = 5;
+  void'($value$plusargs("hot_burst=%d", u_dpu.hot_burst));
+  u_dpu.hot_period_ns = 50.0 * u_dpu.hot_burst;
+  u_dpu.rival_period_ns = 10000.0;
+  void'($value$plusargs("rival_period_ns=%f", u_dpu.rival_period_ns));
+  progress($sformatf("hot bucket %0d gets %0d descriptors at once every %0.0f ns", u_dpu.hot_bucket, u_dpu.hot_burst,
+                     u_dpu.hot_period_ns));
+  full_sampling = 1'b1;
+  u_dpu.stream_on = 1'b1;
+  full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
+  tbc_latency_clear();
+  full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
+  progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
+                     u_dpu.hot_bucket, full_rate(last.hot_answers - first.hot_answers, first, last),
+                     tbc_watched_fate_count(FATE_HIT), tbc_watched_fate_count(FATE_MISS),
+                     tbc_watched_fate_count(FATE_PARK)));
+  full_check_rated(first, last, 100.0, 15.0);
+  full_check_latency();
+  full_latency_summary();
+  full_stop_stream();
+endtask
+
+// a lost forwarded clock and then a CRC storm, both at full load
+task automatic test_full_link_recovery();
+  full_count_t first, last;
+  realtime     window, lost, start;
+  bit          ok;
+
+  window = full_window();
+  full_prepare(0.15, 1'b0);
+  allow_refresh_pause();
+  full_sampling = 1'b1;
+  u_dpu.stream_on = 1'b1;
+  full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
+
+  // stop the forwarded clock
+  lost = full_plusarg_us("clock_loss_us", 5.0);
+  start = $realtime;
+  u_dpu.stop_clock(lost);
+  u_dpu.wait_ready(1ms, ok);
+  progress($sformatf("link ready %0.1f us after the clock returned", ($realtime - start - lost) / 1.0e6));
+  check(ok && $realtime - start - lost <= 1ms, "link did not recover within 1 ms of the clock returning");
+  full_windows("after the clock loss", int'(full_plusarg_us("between_us", 300.0) / window), window, first, last);
+
+  // Corrupt 24 frames in a row. The retrain starts after the 17th, and the DPU sends the rest
+  // once the link is ready again.
+  start = $realtime;
+  u_dpu.crc_errors_to_send = 24;
+  for (int i = 0; i < 1000 && u_dpu.link_state == 2'd1; i++) #(100ns);
+  check(u_dpu.link_state != 2'd1, "24 frames with a bad CRC did not force a retrain within 100 us");
+  u_dpu.wait_ready(1ms, ok);
+  progress($sformatf("link ready %0.1f us after the storm began", ($realtime - start) / 1.0e6));
+  check(ok && $realtime - start <= 1ms, "link did not recover within 1 ms of the storm");
+  full_windows("after the storm", int'(full_plusarg_us("between_us", 300.0) / window), window, first, last);
+  check(full_rate(last.results - first.results, first, last) >= 99.9,
+        $sformatf("results at %0.3f M/s after the storm", full_rate(last.results - first.results, first, last)));
+  progress($sformatf("%0d frames reported dropped, %0d operations sent again", u_dpu.frames_reported_dropped,
+                     u_dpu.ops_resent));
+  full_latency_summary();
+  full_stop_stream();
+endtask
+
+// Bulk initialisation of init_count buckets from bucket 0 (the whole table by default), timed in
+// simulated and wall time, then descriptors and reads on a sample of the range.
+task automatic test_full_bulk_init();
+  int          count, writes_start, sample [$];
+  logic [31:0] status, defaults [$];
+  realtime     start, next_note;
+  real         wall_start, wall;
+
+  count = 1 << 23;
+  void'($value$plusargs("init_count=%d", count));
+  defaults = '{32'd1000, 32'd3000, 32'd2, 32'd0, 32'(count)};
+  u_host.write_words(REG_INIT_COMMITTED, defaults);
+  writes_start = init_writes;
+  write_control(CONTROL_INIT_START);
+  start = $realtime;
+  wall_start = tbc_wall_seconds();
+  next_note = start + 1ms;
+
+  // report progress every simulated millisecond
+  do begin
+    #(10us);
+    u_host.read(REG_STATUS, status);
+    if ($realtime >= next_note) begin
+      progress($sformatf("%0d of %0d buckets written after %0.1f ms, %0.0f s of wall time", init_writes - writes_start,
+                         count, ($realtime - start) / 1.0e9, tbc_wall_seconds() - wall_start));
+      next_note += 1ms;
+    end
+  end while (status[7]);
+  wall = tbc_wall_seconds() - wall_start;
+
+  progress($sformatf("%0d buckets initialised in %0.3f ms of simulated time and %0.1f s of wall time, %0.2f M buckets/s",
+                     init_writes - writes_start, ($realtime - start) / 1.0e9, wall,
+                     (init_writes - writes_start) * 1.0e6 / ($realtime - start)));
+  progress($sformatf("at this pace the 8,388,608 buckets take %0.1f ms simulated and %0.0f s of wall time",
+                     ($realtime - start) / 1.0e9 * 8388608.0 / count, wall * 8388608.0 / count));
+  check(init_writes - writes_start == count, $sformatf("%0d initialisation writes for %0d buckets",
+                                                      init_writes - writes_start, count));
+  u_host.read(REG_STATUS, status);
+  check(status[6], $sformatf("STATUS %08h after the initialisation", status));
+
+  // descriptors and reads spread over the range
+  for (int i = 0; i < 64; i++) sample.push_back(int'((longint'(i) * count) / 64));
+  foreach (sample[i]) u_dpu.push_descriptor(sample[i], 500, 0);
+  foreach (sample[i]) u_dpu.push_read(sample[i]);
+endtask
+
+task automatic run_full_test(input string name, output bit found);
+  found = 1'b1;
+  case (name)
+    "full_rate":          test_full_rate();
+    "full_hot_bucket":    test_full_hot_bucket();
+    "full_miss30":        test_full_miss30();
+    "full_latency":       test_full_latency();
+    "full_link_recovery": test_full_link_recovery();
+    "full_bulk_init":     test_full_bulk_init();
+    default:              found = 1'b0;
+  endcase
+endtask

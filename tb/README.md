@@ -2,7 +2,8 @@
 
 The testbench runs `policer_top` with its real pins in Verilator (`--timing`). A DPU model drives
 the sixteen receive pairs bit by bit and reads the eight result pairs, two SDRAM models sit on the
-channel pins, and a QSPI host model reaches the register port. Every result the DPU model receives
+channel pins, a QSPI host model reaches the register port, and a SPI NOR model sits on the
+configuration flash pins. Every result the DPU model receives
 is checked against the C++ reference model, which is fed the operations in the order in which they
 enter the lanes. At the end of each test every touched bucket is read back through the link and
 compared with the model's table, and the DPU's credit must be back at 512 words.
@@ -35,6 +36,8 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+board_ps=` | 4650 | SDRAM read round trip from the FPGA's clock edge back to its pins |
 | `+limit_us=` | 3000 | simulated-time watchdog |
 | `+lose_writeback=` | 0 | undo the n-th write-back of channel B in the SDRAM model (test evict_refill_under_reset only), to show that the test sees a lost write |
+| `+window_us=` | 100 | progress window of the full-length tests (make full) |
+| `+offer_early=` | 0 | count that many frames sent before the reset as offered during it (test rx_reset_refuses_frames only), to show that the test sees an accepted frame |
 
 ## Models
 
@@ -75,7 +78,30 @@ burst holds entry bits 32i+31 to 32i. The tests that reset the SDRAM domain rais
 limit to the 2.56 ms that the specification allows for the reset and the initialisation together.
 
 The host model (`host_model.sv`) runs QSPI mode 0 at 25 MHz with every phase on four lines. It
-tells the reference model about every profile it writes.
+tells the reference model about every profile it writes. A test can raise the clock to 50 MHz,
+shorten the time from CS# falling to the first edge and the time CS# stays high, cut a transfer
+after any clock, and send any command byte. The board's pull-ups sit on the four IO lines and on
+irq_n, so a released line reads as one.
+
+The flash model (`flash_model.sv`) is a 128 Mbit SPI NOR part with the command set common to such
+parts (read, fast read, status registers 1 and 2, write enable and disable, page program, 4, 32
+and 64 KB erase, chip erase and status write). It honours the block protection bits, with status
+register 1 at 0x18 as the board is made, so the upper half is protected. A page program wraps
+inside its page. Busy times are scaled down to 3 us for a program, 6 us for a 4 KB erase and
+12 us for larger erases. It keeps a log of every command that reached its pins. Its flash clock is
+taken from the input of the USRMCLK cell, because the clock has no port. It fails the test on any
+of these:
+
+| Check | Rule |
+|---|---|
+| mode | SCLK high when CS# falls |
+| CS# high | less than 10 ns after a read or 50 ns after a program, erase or status write |
+| WP#, HOLD# | either low during a command |
+| read clock | a period below 20 ns during a 0x03 read |
+| busy | any opcode other than a status read while a program or erase runs |
+
+These limits are those of common 128 Mbit parts and are assumed, because the board's part is not
+fixed.
 
 ## Checking
 
@@ -91,7 +117,22 @@ model, which gives its expected result. The rules are:
 * a command with a reserved opcode never enters a lane and is answered as table write done with
   status table error and color red.
 
-Sweep visits from the trace ports are applied to the model without a result.
+Sweep visits from the trace ports are applied to the model without a result. A bulk
+initialisation writes through the sweep port, and its writes show on the trace port as table
+writes with tag 0, which the DPU model never uses. The testbench gives each of them to the model as
+the entry it writes, without a result.
+
+## Start-up
+
+Every test pulls the reset pin for 1 us and releases it, reads the ID register from the first
+transfer on, and waits for the link to be ready and both SDRAM channels to be initialised. It then
+stores four profiles and marks the table valid with CONTROL bit 5, and waits for STATUS bit 6. The
+SDRAM models start all zero, and an all-zero entry is a valid codeword with zero tokens, profile 0
+and last visit 0, which is also the reference model's default entry. No test runs a bulk
+initialisation of the whole table (0.4 s of simulated time), and no test forces a register or
+any other state of the design. Until the table is marked valid, the checker expects every
+operation to be answered with table error without entering a lane. A test that pulls the reset pin
+again goes through the same steps.
 
 ## Tests
 
@@ -117,9 +158,21 @@ Sweep visits from the trace ports are applied to the model without a result.
 | lane_alias | buckets that differ only in their lane, evicted by rivals and read back |
 | reserved_commands | commands with a reserved opcode among writes, reads and descriptors |
 | evict_refill_under_reset | seven buckets of one set evicted and refilled across an sdram reset, then read back from SDRAM |
-| sweep_coverage | sweep visits reach the lanes (known miss, the sweep engine issues nothing) |
-| core_reset_mid_traffic | a host core reset request in traffic (known miss, not built) |
-| statistics_counters | link and lane counters against the DPU model's own counts (known miss, not built) |
+| sweep_coverage | sweep visits reach the lanes |
+| long_outage_sweep | sweep visits keep their rate while the result path is stopped for 400 us |
+| poison_plus_single_error | a poisoned entry written back as the mark, then one more bit error in SDRAM |
+| result_rate_full_load | 100 M descriptors/s on cached buckets, with the result rate and the hit bound |
+| qspi_reset_edges | register transfers at 50 MHz with CS# high for 20 ns, cut after every clock, other command bytes, and the first edge 2 ns after CS# falls |
+| rx_reset_refuses_frames | frames offered while the receiver retrains and after the forwarded clock returns are reported dropped |
+| tx_reset_port_closed | only idle words and the forwarded clock leave during a tx reset, and results leave right after it |
+| sdram_reset_port_closed | no SDRAM command during an sdram reset, no read or write until the mode register is set again, and hits meanwhile |
+| register_map | reset values after the reset pin, RW, RO, WO and pulse bits, unmapped addresses, bursts, and the core cycle counter against time and the lane timestamps |
+| interrupt_sources | each interrupt source, IRQ_ENABLE and irq_n, and clearing by writing ones |
+| table_invalid_until_marked | a whole-table initialisation clearing the valid bit, then operations on an invalid table answered with table error without SDRAM traffic |
+| bulk_init_range | an initialisation of 4,096 buckets wrapping past the last bucket, intake held during it, defaults read back and neighbours unchanged |
+| statistics_counters | every counter against the DPU model's and the lanes' own counts, phase by phase, the peaks and the sweep position (known miss, TX_FRAMES and TX_ACK_TIMEOUTS are not counted yet) |
+| flash_update | erase, program and read back of the primary image, refused writes into the golden image and jump page, refused opcodes and an unprotected flash |
+| core_reset_mid_traffic | a host core reset request in traffic (known miss, the drain is not built) |
 
 ## Model benches
 
@@ -148,4 +201,12 @@ without following the oscillator, and LOCK rises after 5 us.
   the host write ends.
 * The reset tests see reset release only from the outside, so "first cycle after reset" means
   that work is already waiting at the port when the reset ends.
-* The configuration flash, the golden image and the interrupt pin are not modelled.
+* The golden image's boot and the fallback to it are not modelled. The flash tests check the
+  host port's window and the flash pins only.
+* irq_n is read through a pull-up, so a pin driven high would look the same as a released one.
+* The core cycle counter never reaches the carry out of its low word in a test (47.7 s), so the
+  coherence of TIME and of the 64-bit counters across that carry is not exercised. Their high
+  words read zero throughout.
+* Statistics snapshots are taken with the DPU model stopped, but sweep visits go on, so the hit,
+  miss and park counts and the SDRAM reads are compared within the visits made while the
+  counters were being read.

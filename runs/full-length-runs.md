@@ -1,0 +1,177 @@
+# Full-length rate runs
+
+These runs put the whole image under the stated rates in Verilator, with every result checked
+against the reference model, both SDRAM models at their own timing and the traffic spread over all
+eight lanes and both channels. You start them with `make full`, whose `full-runs` target runs
+`tb/tests/full.txt` three at a time, each on one core, or one of them with
+`make full-runs TEST=full_rate`. Each run prints a line per window of simulated time and ends with
+the checker's report and a `PASS` or `FAIL` line, and the runner ends with `N passed, N failed`.
+To rerun on a changed lane, run the same target on the new tree.
+
+## How the runs drive the design
+
+The DPU model queues 16 descriptors every 160 ns (6.25 frames/us, 100 M/s), so each frame leaves
+as 18 words at the full word rate of the pins. Where the credit runs out, the queued descriptors
+wait in the DPU model, and the stream holds back once 2,048 are waiting. The miss ratio is set by
+the working set. Each of the 2,048 cache sets gets 4 buckets, or 5 in a share of the sets, and the
+stream picks among them uniformly, so a set of k buckets misses 1 - 4/k of the time whatever the
+replacement order. The 15 % runs use 9,637 buckets. With a hot bucket, which takes a fifth of the
+load and nearly always hits, the rest of the stream misses 18.75 % of the time (10,082 buckets) to
+keep the whole at 15 %. Before the stream starts, every bucket of the set is written once with
+profiles 0 to 2 in turn, which also fills the caches. At the end every touched bucket is read back
+and compared with the model's table.
+
+Latency runs from the first bit of the descriptor word at the receive pins to the CRC word of its
+result frame at the DPU, as Policer interface, section Latency, defines it. Each descriptor's fate
+(hit, miss or park) is taken from its lane's event outputs as it passes FT, so hits and misses are
+counted apart, and the time of that lane entry splits each latency in two. The window lines give
+the rates, the fill ratio (misses at FT over all new operations), latency, the peaks of the park
+list, miss table, write-back buffer and credit, the share of each SDRAM data bus (four cycles per
+access) and the sweep visits.
+
+## Simulation speed and run length
+
+tb_top simulated 27 us per wall second under full load in a 200 us trial on a lightly loaded
+machine (2,500 core cycles per wall second). With the machine shared, the runs below made 12 to
+16 us per second (1,080 to 1,440 core cycles per wall second), so a run of 2 ms settling and 20 ms
+measured covers 2.2 M descriptors in 30 to 40 minutes.
+
+Steady state is reached well inside the settling time. At 15 % misses the lanes fill 15 M entries
+per second, so the 8,192 cache entries turn over every 0.55 ms, while a miss takes about 1.4 us
+from pin to pin. From the second window on, every window of 500 us shows the same fill ratio,
+latency and peaks. These lines come from `full_rate` of round 2 (rates, link and sweep columns
+left out):
+
+```
+2069320 window 1: results 99.83 M/s, fills 15.81 %, parks 0.09 %, hit mean 881 max 1654 ns, miss mean 1497 max 8206 ns, park peak 17, miss table peak 16, write-back peak 13, credit peak 80, SDRAM A 53.1 % B 51.0 %
+4069320 window 1: results 100.02 M/s, fills 15.53 %, parks 0.07 %, hit mean 881 max 1046 ns, miss mean 1438 max 3454 ns, park peak 9, miss table peak 9, write-back peak 9, credit peak 80, SDRAM A 50.6 % B 51.7 %
+14069320 window 21: results 100.00 M/s, fills 15.10 %, parks 0.10 %, hit mean 881 max 1068 ns, miss mean 1421 max 3372 ns, park peak 9, miss table peak 8, write-back peak 7, credit peak 78, SDRAM A 50.2 % B 49.4 %
+23569320 window 40: results 100.01 M/s, fills 15.15 %, parks 0.10 %, hit mean 881 max 1052 ns, miss mean 1422 max 2757 ns, park peak 7, miss table peak 7, write-back peak 7, credit peak 78, SDRAM A 49.5 % B 50.4 %
+```
+
+The first line is the first 500 us of the stream, right after the burst of table writes. It is the
+only window in which a miss table filled and a miss took more than 5 us, and the same seed gives
+the same window in `full_link_recovery`. Its cause was not found.
+
+## Runs
+
+Round 1 ran on the working tree of commit 431843f before the table valid bit was driven, so the
+sweep made no visits (tree id 1908257959a27d3c). Round 2 ran on the same commit with the host
+registers in, the table marked valid by the common start-up and the sweep running (tree id
+d062813dfd8402fe). Round 3 ran on commit 7517d38 with the reworked meter lane (tree ids
+ef2072a1e58fbc9a and 1d8e9d2a9d2b03f2). The tree id is the first 16 hex digits of the SHA-256 of
+the sorted list of source hashes. Every run used seed 1, 800 ps of pair skew, 200 ppm of clock
+drift and the 4,650 ps SDRAM round trip. The arguments are those of `tb/tests/full.txt`.
+
+| Round | Test | Simulated | Descriptors | Wall | Result |
+|---|---|---|---|---|---|
+| 1 | full_rate | 25.0 ms, 20 ms measured | 2,206,000 | 1,844 s | FAIL: hit latency, no sweep visits |
+| 1 | full_hot_bucket | 24.5 ms, 20 ms measured | 2,200,000 | 1,819 s | FAIL: hit latency, no sweep visits, fills 12.43 % |
+| 2 | full_rate | 24.7 ms, 20 ms measured | 2,206,000 | 2,363 s | FAIL: hit and miss latency |
+| 2 | full_latency | 24.9 ms, 20 ms measured | 2,200,000 | 2,365 s | FAIL: hit latency |
+| 2 | full_hot_bucket | 24.9 ms, 20 ms measured | 2,200,000 | 2,362 s | FAIL: hit latency |
+| 2 | full_miss30 | 14.3 ms, 10 ms measured | 792,048 | 1,578 s | PASS |
+| 2 | full_link_recovery | 4.8 ms | about 480,000 | about 600 s | stopped by hand, see Link recovery |
+ROUND3_ROWS
+
+The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
+hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
+whole came to 15.65 %.
+
+## Figures against the targets
+
+The figures are from round 2 and cover the measured 20 ms unless a row says otherwise.
+
+| Target | Figure | Run | Met |
+|---|---|---|---|
+| 100 M descriptors/s sustained at 15 % misses | 2,000,010 results in 20 ms, 100.001 M/s, fills 15.31 %, parks 0.08 %, no frame held back | full_rate | yes |
+| Receive pins at their raw rate | 125.00 M words/s with frames back to back, 111.20 M descriptors/s accepted, 105.20 M results/s | full_rate | yes |
+| One bucket at 20 M/s inside the full load | hot bucket answered at 20.000 M/s, 100.001 M/s in all, fills 15.65 % | full_hot_bucket | yes |
+| Hit latency at most 1 us at full load | 1,084 ns, 2,336 of 1,861,109 hits at 1 us or more | full_rate | no |
+| The same with one bucket at the arrival limit | 2,326 ns, 390,250 of 1,725,872 hits (22.6 %) at 1 us or more | full_latency | no |
+| Miss latency at most 5 us at full load | 3,717 ns, and 4,869 ns at the arrival limit | full_rate, full_latency | yes |
+| The same in the first 500 us after the table writes | 8,206 ns, 18 misses above 5 us | full_rate | no |
+| Result link at 3.2 Gb/s | 3.2000 Gb/s of result words (100.0 M/s x 32 bits) | full_rate | yes |
+| Sweep, one visit per 192 core cycles | 9,375 visits in 20 ms, 9,375 due | full_rate | yes |
+| 30 % misses back-pressured, every descriptor answered or dropped, none mis-colored | credit 512 of 512 words in use, 71.86 M/s accepted, 815,452 operations answered, none dropped, no checker error | full_miss30 | yes |
+| Link recovery within 1 ms of a lost clock and of a CRC storm | RECOVERY_FIGURE | full_link_recovery | RECOVERY_MET |
+
+| Peak at full load | full_rate | full_hot_bucket | full_latency | full_miss30 |
+|---|---|---|---|---|
+| Park list, of 128 | 11 | 63 | 72 | 21 |
+| Miss table, of 16 | 11 | 10 | 12 | 16 |
+| Write-back buffer, of 16 | 9 | 10 | 10 | 16 |
+| Credit in use, of 512 words | 80 | 80 | 80 | 512 |
+| SDRAM data bus, per window, channel A and B | 49 to 53 % | 50 to 53 % | 50 to 52 % | 70 to 72 % |
+
+The data bus share counts four cycles per access. At 15 % misses it matches the 49.5 % that the
+specification derives, and at 30 % misses the channels level off at 71 %, the 70 % efficiency of the
+requirements, which limits the accepted rate to 71.9 M/s.
+
+## Latency distribution
+
+The histograms of round 2 include the 2 ms of settling. Counts are results per band in ns.
+
+| Band | full_rate hits | full_rate misses | full_latency hits | full_latency misses |
+|---|---|---|---|---|
+| below 800 | 75,252 | 0 | 44,517 | 0 |
+| 800 to 1,000 | 1,783,521 | 297 | 1,291,105 | 123 |
+| 1,000 to 1,200 | 2,313 | 4,040 | 331,095 | 4,622 |
+| 1,200 to 1,500 | 16 | 259,084 | 51,779 | 231,610 |
+| 1,500 to 2,000 | 7 | 68,286 | 7,348 | 179,962 |
+| 2,000 to 3,000 | 0 | 6,876 | 28 | 55,687 |
+| 3,000 to 5,000 | 0 | 200 | 0 | 2,031 |
+| 5,000 and more | 0 | 18 | 0 | 0 |
+| mean, p99, p99.99 | 881, 990, 1,030 | 1,423, 2,190, 4,530 | 948, 1,400, 1,870 | 1,604, 2,780, 4,050 |
+
+In `full_rate` a hit takes 345 ns on average from the pins to its lane entry and 535 ns from there
+to its result (at most 737 ns). The specification's rows from RD to the serialiser add up to
+524 ns, so the result half alone exceeds its derivation by up to 213 ns. The hit path is 900 ns
+by the specification's table, and the runs measure 881 ns on average, so its total is met on
+average and missed at the tail.
+
+## Hit latency above 1 us
+
+With uniform traffic the tail passes 1 us in every window, by up to 84 ns in steady state. The
+arrival limit of Policer interface, section Latency (20 M/s with a burst of 5) adds up to 89 ns for
+the hot bucket itself, but the runs with a hot bucket show far more. Over a fifth of all hits,
+most of them on other buckets, take 1 us or more, and the slowest take 2.3 us. The hot bucket
+misses once per rival run (every 10 us), and 127,375 of its descriptors parked in 22 ms. The slowest
+hits spend 1.2 to 1.5 us before their lane entry and up to 1.0 us after it. A likely cause is that
+replays have priority over the input FIFO and issue one per two cycles, so a chain of up to 72
+parked operations holds the lane's intake for up to 1.6 us while the input FIFO and, once it is
+full, the dispatcher wait. This was not confirmed against the lane's waveforms.
+
+HOT_NO_RIVALS
+
+## Sweep
+
+Under full load the sweep entered the lanes 9,375 times in 20 ms against 9,375 due (one per
+192 core cycles, 468,750 per second), and 234 or 235 times in every window of 500 us. At that pace a
+pass over 8,388,608 buckets takes 8,388,608 x 192 / 90 MHz = 17.9 s, 75 % of the half wrap of
+2^31 / 90 MHz = 23.9 s. The run covers 0.11 % of a pass, so it shows the visit rate, not the pass.
+In round 1 the table valid bit was not driven and the sweep made no visit.
+
+## Link recovery
+
+RECOVERY_BODY
+
+## Checks seen to fail
+
+Each check was seen to fail on a bad input, in short runs of 100 us settling and 200 us measured
+on the round 3 tree, or in the runs above.
+
+| Check | Bad input | Message |
+|---|---|---|
+| Sustained rate | `+frames_per_us=5.5` (88 M/s offered) | `results reached 88.020 M/s against 100.0` |
+| Result link rate | the same | `the result link carried 2.8166 Gb/s of results against 3.20` |
+| Raw rate of the pins | `+frame_gap_words=1` (one idle word after each frame) | `the receive pins carried 118.42 M words/s against 125` |
+| Hit latency | round 1 and 2 runs at full load | `hit latency reached 1084 ns against 1,000` and others |
+| Miss latency | first window of round 2 | `miss latency reached 8206 ns against 5,000` |
+| Fill ratio | round 1 hot bucket run, working set not corrected | `fills were 12.43 % of operations, below 15.0 %` |
+| Sweep visits | round 1, table valid not driven | `0 sweep visits, 9375 due` |
+DEMO_ROWS
+
+## Not run or not reached
+
+NOT_RUN_BODY

@@ -170,7 +170,7 @@ again goes through the same steps.
 | interrupt_sources | each interrupt source, IRQ_ENABLE and irq_n, and clearing by writing ones |
 | table_invalid_until_marked | a whole-table initialisation clearing the valid bit, then operations on an invalid table answered with table error without SDRAM traffic |
 | bulk_init_range | an initialisation of 4,096 buckets wrapping past the last bucket, intake held during it, defaults read back and neighbours unchanged |
-| statistics_counters | every counter against the DPU model's and the lanes' own counts, phase by phase, the peaks and the sweep position (known miss, TX_FRAMES and TX_ACK_TIMEOUTS are not counted yet) |
+| statistics_counters | every counter against the DPU model's and the lanes' own counts, phase by phase, the peaks and the sweep position, with two results in one core cycle |
 | flash_update | erase, program and read back of the primary image, refused writes into the golden image and jump page, refused opcodes and an unprotected flash |
 | core_reset_mid_traffic | a host core reset request in traffic (known miss, the drain is not built) |
 

@@ -63,14 +63,14 @@ mutate short_turnaround "driven from both ends" rtl/sdram/sdram_ctrl.sv \
 mutate no_purge_in_init "unexpected completion" rtl/sdram/sdram_ctrl.sv \
   's/assign in_accept = in_valid \&\& (in_stale || (intake_open \&\& |(in_select \& bank_room)));/assign in_accept = in_valid \&\& intake_open \&\& (in_stale || |(in_select \& bank_room));/' \
   -Psdram_smoke_tb.RESETS=9
-mutate init_skipped "before the last release" rtl/sdram/sdram_ctrl.sv \
+mutate init_skipped "asserted after initialisation" rtl/sdram/sdram_ctrl.sv \
   's/if (init_zero) state <= ST_WAIT;/if (init_zero) state <= ST_RUN;/' -Psdram_smoke_tb.RESETS=9
 mutate epoch_stuck "did not step" rtl/sdram/sdram_core.sv \
   's/sd_epoch <= sd_epoch + 1.b1;/sd_epoch <= sd_epoch;/' -Psdram_smoke_tb.RESETS=9
-mutate first_beat_inverted "device entry" rtl/sdram/sdram_ctrl.sv \
+mutate first_beat_inverted "checked against their last write, [1-9]" rtl/sdram/sdram_ctrl.sv \
   's/io_dq_out  <= front_data\[31:0\];/io_dq_out  <= ~front_data[31:0];/'
-run_case storm_past_init "after initialisation" "$rtl" -s sdram_smoke_tb -Psdram_smoke_tb.RESETS=2 \
-  -Psdram_smoke_tb.WINDOW=27000
+run_case window_past_init "before the last release" "$rtl" -s sdram_smoke_tb -Psdram_smoke_tb.RESETS=2 \
+  -Psdram_smoke_tb.WINDOW=26000
 
 if [ $status -eq 0 ]; then echo "run_bad: PASS"; else echo "run_bad: FAIL"; fi
 exit $status

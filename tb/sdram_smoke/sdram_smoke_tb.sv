@@ -466,6 +466,7 @@ module sdram_smoke_tb;
   // first one meets requests and completions in flight, and the others fall in initialisation.
   task automatic reset_storm();
     int waiting, older;
+    bit stepped;
     logic [EPOCH_BITS-1:0] last_epoch;
 
     do begin
@@ -487,16 +488,18 @@ module sdram_smoke_tb;
       last_epoch = dut.u_core.sd_epoch;
 
       // wait out the window, with the epoch step inside it
+      stepped = 0;
       for (int cycle = 0; cycle < WINDOW; cycle++) begin
         @(posedge sdram_clk);
         if (dut.u_core.sd_epoch != last_epoch) begin
           $display("%t sdram_smoke: reset %0d of %0d released, epoch %0d", $realtime, k, RESETS,
                    dut.u_core.sd_epoch);
-          last_epoch = dut.u_core.sd_epoch;
+          last_epoch  = dut.u_core.sd_epoch;
           final_epoch = dut.u_core.sd_epoch;
+          stepped     = 1;
         end
       end
-      if (final_epoch != dut.u_core.sd_epoch) fail($sformatf("the epoch did not step after reset %0d", k));
+      if (!stepped) fail($sformatf("the epoch did not step after reset %0d", k));
     end
     storm_over = 1;
   endtask

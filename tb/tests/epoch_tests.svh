@@ -57,8 +57,9 @@ task automatic test_sdram_reset_burst();
   every = {thrash, background};
   allow_refresh_pause();
 
-  // fill the sets and start the traffic
-  send_writes(thrash);
+  // fill the sets with profiles 0 to 2 and start the traffic
+  foreach (thrash[i])
+    u_dpu.push_write(thrash[i], $urandom_range(20000, 0), $urandom_range(40000, 0), $urandom_range(2, 0));
   for (int round = 0; round < 16; round++) begin
     foreach (thrash[i]) u_dpu.push_descriptor(thrash[i], random_length(), random_precolor());
     send_random(24, background);

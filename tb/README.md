@@ -38,6 +38,7 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+lose_writeback=` | 0 | undo the n-th write-back of channel B in the SDRAM model (test evict_refill_under_reset only), to show that the test sees a lost write |
 | `+window_us=` | 100 | progress window of the full-length tests (make full) |
 | `+offer_early=` | 0 | count that many frames sent before the reset as offered during it (test rx_reset_refuses_frames only), to show that the test sees an accepted frame |
+| `+burst_releases=` | 9 | sdram resets in the burst of test sdram_reset_burst (0 shows that the test sees a burst that did not happen) |
 
 ## Models
 
@@ -147,6 +148,7 @@ again goes through the same steps.
 | lost_forwarded_clock | the clock stops for 5 us with accepted descriptors queued |
 | malformed_frames | a reserved frame type, an odd command word count and repeated frames |
 | sdram_reset_mid_traffic | an sdram reset with fills and write-backs in flight |
+| sdram_reset_burst | nine sdram resets in a row as fast as the host port allows, with misses and write-backs in flight, so that the three-bit epoch wraps |
 | tx_reset_mid_traffic | a tx reset with results in flight |
 | first_cycle_after_reset | work waiting at the port when each of the rx, sdram and tx resets ends |
 | power_on_reset_mid_traffic | the reset pin in traffic, open operations dropped and resent, the model reloaded from SDRAM |

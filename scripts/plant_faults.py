@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import fnmatch
+import glob
 import json
 import os
 import random
@@ -17,12 +19,24 @@ REASONS = ["does not build", "line gone"]
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 # Source files that faults are drawn from, the command that shows a mutant builds, and the
-# check that must catch it. RTL files join this list together with the testbench that covers them.
+# check that must catch it. A file name may be a glob. An RTL fault builds its own tb_top and runs
+# the listed top-level tests one at a time, in order, until one fails.
+TB_BUILD = ["make", "tb-build"]
 SOURCES = [
     {"file": "model/policer_model.cpp", "group": "model", "build": ["make", "model-build"], "check": "test-model"},
     {"file": "constraints/policer.lpf", "group": "constraints", "build": None, "check": "test-pins"},
     {"file": "scripts/check_pins.py", "group": "pin check",
      "build": ["python3", "-m", "py_compile", "scripts/check_pins.py"], "check": "test-pins"},
+    {"file": "rtl/lane/meter_lane.sv", "group": "meter lane", "build": TB_BUILD,
+     "check": "test-tb TEST=smoke,set_thrash_parked,hot_bucket_miss,ecc_single_double,table_write_then_descriptor"},
+    {"file": "rtl/core/dispatch.sv", "group": "dispatch", "build": TB_BUILD,
+     "check": "test-tb TEST=smoke,lane_alias,reserved_commands,commands_under_backpressure"},
+    {"file": "rtl/link/rx_link*.sv", "group": "receiver", "build": TB_BUILD,
+     "check": "test-tb TEST=smoke,crc_errors,lost_forwarded_clock,malformed_frames,rx_reset_refuses_frames"},
+    {"file": "rtl/link/tx_link*.sv", "group": "transmitter", "build": TB_BUILD,
+     "check": "test-tb TEST=smoke,stalls,result_frame_corruption,tx_reset_port_closed"},
+    {"file": "rtl/sdram/sdram_ctrl.sv", "group": "sdram", "build": TB_BUILD,
+     "check": "test-tb TEST=smoke,sdram_reset_mid_traffic,evict_refill_under_reset,sdram_reset_port_closed"},
 ]
 
 OPERATORS = [
@@ -54,6 +68,17 @@ KINDS = {".cpp": "c++", ".h": "c++", ".py": "python", ".sv": "systemverilog", ".
 DECLARATION = re.compile(r"^(?!(?:return|throw|delete|goto|else)\b)(?:static\s+|const\s+)*[A-Za-z_][\w:]*(?:<.*>)?"
                          r"[\s&*]+[A-Za-z_]\w*\s*(?:=(?!=)|\{|;|\[)")
 
+# SystemVerilog lines that declare, open or close something. None of them is mutated, because a
+# change there rarely builds or only resizes a signal.
+SV_STRUCTURE = re.compile(r"^(?:module|endmodule|package|endpackage|import|input|output|inout|parameter|typedef|"
+                          r"function|endfunction|task|endtask|generate|endgenerate|genvar|begin|end|endcase|"
+                          r"always|always_ff|always_comb|always_latch|initial|case|unique|priority|struct|enum|"
+                          r"else\s*$|else\s+begin|`|\$)\b")
+SV_DECLARATION = re.compile(r"^(?!(?:assign|return|if|else|for|while|case|unique|priority|begin|end|default|"
+                            r"localparam)\b)[A-Za-z_]\w*(?:::\w+)?(?:\s*\[[^\]]*\])*\s+[A-Za-z_]\w*")
+SV_SIZED = re.compile(r"(\d+)?'([sS]?)([bBoOdDhH])([0-9a-fA-F_]+)\b")
+SV_BASES = {"b": 2, "o": 8, "d": 10, "h": 16}
+
 COMPARISONS = {"<": ">=", ">": "<=", "<=": ">", ">=": "<", "==": "!=", "!=": "=="}
 IO_TYPES = {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}
 
@@ -69,7 +94,7 @@ def code_part(line, kind):
     position = 0
     while position < len(line):
         char = line[position]
-        if char in "\"'" and not (kind == "c++" and char == "'"):
+        if char in "\"'" and not (kind in ("c++", "systemverilog") and char == "'"):
             end = position + 1
             while end < len(line) and line[end] != char:
                 end += 2 if line[end] == "\\" else 1
@@ -105,14 +130,47 @@ def operand_end(code, start, separator):
     return None if separator else len(code)
 
 
-def candidates(line, kind, operator, pins):
-    """Every mutated line that one operator can make of this line."""
+def paren_depth(code, position):
+    return code.count("(", 0, position) - code.count(")", 0, position)
+
+
+def balanced(code):
+    return all(code.count(left) == code.count(right) for left, right in ("()", "[]", "{}"))
+
+
+def sv_deletable(stripped, neighbours):
+    """A whole SystemVerilog statement whose removal leaves the code around it legal."""
+    before, after = (code_part(line, "systemverilog")[0].strip() for line in neighbours)
+    if not stripped.endswith(";") or not balanced(stripped) or stripped.startswith(("end", "localparam")):
+        return False
+
+    # the line must start a statement, not continue one
+    if before and not (before.endswith((";", ":")) or re.search(r"\b(?:begin(?:\s*:\s*\w+)?|end\w*)$", before)):
+        return False
+    if re.match(r"^(?:end\s+)?(?:else\s+)?(?:if|for|while)\b.*\)$", before) or before in ("else", "end else"):
+        return False
+    return not (re.match(r"^(?:else\s+)?if\b", stripped) and after.startswith("else"))
+
+
+def candidates(line, kind, operator, pins, neighbours=("", "")):
+    """Every mutated line that one operator can make of this line. For SystemVerilog, neighbours
+    holds the code lines before and after it."""
     code, strings = code_part(line, kind)
     stripped = code.strip()
     if not stripped or stripped in ("{", "}", "};", "});", ")", "]", "else", "else:", "try:", "pass"):
         return []
     if stripped.startswith(("#include", "#pragma", "import ", "from ", "namespace", "using ", "def ", "class ")):
         return []
+    if kind == "systemverilog":
+        body = re.sub(r"^(?:end\s+)?(?:else\s+)?", "", stripped)
+        if "/*" in code or "*/" in code or stripped.endswith((",", "(", "{")):
+            return []
+
+        # simulation checks are no part of the design
+        if re.search(r"\$(?:error|fatal|warning|info|display)\b|\bassert\b", code):
+            return []
+        if SV_STRUCTURE.match(body) or SV_DECLARATION.match(body):
+            return []
     tail = line[len(code):]
     results = []
 
@@ -121,6 +179,9 @@ def candidates(line, kind, operator, pins):
 
     if operator == "invert a comparison" and kind != "constraints":
         for match in re.finditer(r"(?<=\s)(<=|>=|==|!=|<|>)(?=\s)", code):
+            # outside brackets, <= is a nonblocking assignment
+            if kind == "systemverilog" and match.group(1) == "<=" and paren_depth(code, match.start()) == 0:
+                continue
             if outside(strings, match.start(), match.end()):
                 replace(match.start(), match.end(), COMPARISONS[match.group(1)])
         if kind == "python":
@@ -133,6 +194,24 @@ def candidates(line, kind, operator, pins):
             if outside(strings, match.start(), match.end()):
                 swapped = {"+=": "-=", "-=": "+=", "+": "-", "-": "+"}[match.group(1)]
                 replace(match.start(), match.end(), swapped)
+
+    elif operator == "change a constant by one" and kind == "systemverilog":
+        # change the value of a sized literal, never its width
+        for match in SV_SIZED.finditer(code):
+            size, _, base, digits = match.groups()
+            value = int(digits.replace("_", ""), SV_BASES[base.lower()])
+            for delta in (1, -1):
+                new = value + delta
+                if new < 0 or (size and new >= 1 << int(size)):
+                    continue
+                text = format(new, {"b": "b", "o": "o", "d": "d", "h": "x"}[base.lower()])
+                text = text.upper() if digits.isupper() else text
+                replace(match.start(4), match.end(4), text.zfill(len(digits.replace("_", ""))))
+        for match in re.finditer(r"(?<![\w.'$])(\d[\d_]*)(?![\w.'])", code):
+            value = int(match.group(1).replace("_", ""))
+            for delta in (1, -1):
+                if value + delta >= 0:
+                    replace(match.start(), match.end(), str(value + delta))
 
     elif operator == "change a constant by one" and kind != "constraints":
         for match in re.finditer(r"(?<![\w.])(0[xX][0-9A-Fa-f]+|\d+)(?![\w.])", code):
@@ -172,6 +251,8 @@ def candidates(line, kind, operator, pins):
         if kind == "c++" and DECLARATION.match(stripped):
             return []
         if kind == "python" and stripped.endswith((":", ",", "(", "[", "{")):
+            return []
+        if kind == "systemverilog" and not sv_deletable(stripped, neighbours):
             return []
         results.append("")
 
@@ -258,6 +339,43 @@ def package_pins():
         sys.exit(f"plant_faults: error: cannot read the pin list from {IODB}: {error}")
 
 
+def block_comments(lines):
+    """Indices of the lines that lie inside a block comment."""
+    inside, hidden = False, set()
+    for index, line in enumerate(lines):
+        code = code_part(line, "systemverilog")[0]
+        if inside or "/*" in code:
+            hidden.add(index)
+        if "/*" in code:
+            inside = "*/" not in code[code.index("/*"):]
+        elif inside and "*/" in line:
+            inside = False
+    return hidden
+
+
+def code_neighbours(lines, index, hidden):
+    """The nearest lines before and after this one that hold code."""
+    def nearest(indices):
+        for other in indices:
+            if other not in hidden and code_part(lines[other], "systemverilog")[0].strip():
+                return lines[other]
+        return ""
+    return nearest(range(index - 1, -1, -1)), nearest(range(index + 1, len(lines)))
+
+
+def expand_sources():
+    """One entry per existing file, with each glob expanded."""
+    return [dict(source, file=path) for source in SOURCES for path in sorted(glob.glob(source["file"]))]
+
+
+def source_of(path):
+    """The source entry whose file name or glob matches this path."""
+    for source in SOURCES:
+        if fnmatch.fnmatchcase(path, source["file"]):
+            return dict(source, file=path)
+    return None
+
+
 def draw(number, sources, pins, taken):
     """Draw fault number `number` from the sources, repeatably."""
     for attempt in range(1000):
@@ -265,18 +383,24 @@ def draw(number, sources, pins, taken):
         source = rng.choice(sources)
         kind = kind_of(source["file"])
         lines = open(source["file"]).read().splitlines()
+        hidden = block_comments(lines) if kind == "systemverilog" else set()
 
         # draw a line that some operator applies to, then one of those operators
         options = {}
         for index, line in enumerate(lines):
-            usable = [operator for operator in KIND_OPERATORS[kind] if candidates(line, kind, operator, pins)]
+            if index in hidden:
+                continue
+            neighbours = code_neighbours(lines, index, hidden) if kind == "systemverilog" else ("", "")
+            usable = [operator for operator in KIND_OPERATORS[kind]
+                      if candidates(line, kind, operator, pins, neighbours)]
             if usable:
-                options[index] = usable
+                options[index] = (usable, neighbours)
         if not options:
             continue
         index = rng.choice(sorted(options))
-        operator = rng.choice(options[index])
-        mutated = rng.choice(candidates(lines[index], kind, operator, pins))
+        usable, neighbours = options[index]
+        operator = rng.choice(usable)
+        mutated = rng.choice(candidates(lines[index], kind, operator, pins, neighbours))
         key = (source["file"], lines[index], mutated)
         if key in taken:
             continue
@@ -302,7 +426,7 @@ def main():
         return 0
 
     # keep the sources that exist, and the asked-for group
-    sources = [source for source in SOURCES if os.path.exists(source["file"])]
+    sources = expand_sources()
     if args.group:
         sources = [source for source in sources if source["group"] == args.group]
     if not sources:

@@ -1,11 +1,10 @@
 # Floorplan regions
 
 import collections
-import sys
 
 REGIONS_FILE = "flow/regions.txt"
 
-# cell types that the regions hold, with the sites each one takes
+# cell types that the regions hold
 CONSTRAINED = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 
 # A carry chain, a flip-flop fed from its own slice and a distributed RAM with its write port are
@@ -26,9 +25,6 @@ NEIGHBOUR_PASSES = 3
 
 # The region of each constrained cell is kept in the placed netlist for the region check.
 REGION_ATTRIBUTE = "PLACEMENT_REGION"
-
-# A tile has as many flip-flops as logic positions. The logic positions that a distributed RAM's
-# write port takes are already counted, because the packer fills them with blocking logic cells.
 
 
 def read_regions(path=REGIONS_FILE):
@@ -258,6 +254,10 @@ def apply(ctx, path=REGIONS_FILE):
     overfull = []
     for name, _, _ in regions:
         have, need = sites[name], needs[name]
+
+        # A tile has as many flip-flops as logic positions, and the positions that a distributed
+        # RAM's write port takes are already counted, because the packer fills them with blocking
+        # logic cells.
         logic = max(need["TRELLIS_COMB"], need["TRELLIS_FF"])
         use = logic / max(have["TRELLIS_COMB"], 1)
         print(f"preplace: {name:<14}{logic:>7}/{have['TRELLIS_COMB']:<6}{use:>6.0%}"

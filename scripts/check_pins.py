@@ -22,8 +22,8 @@ VCCIO = {
 }
 DIFFERENTIAL = {"LVDS"}
 
-# Every LVDS input is terminated on the die and nowhere else. The 100 ohm differential resistor
-# exists only on the left and right sides, and only at VCCIO 2.5 V.
+# Every LVDS input is terminated on the die and nowhere else. The device database has the 100 ohm
+# differential resistor only in the banks of the left and right sides.
 TERMINATION = "100"
 TERMINATION_BANKS = {2, 3, 6, 7}
 

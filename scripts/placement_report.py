@@ -37,8 +37,9 @@ KINDS = ("MULT18X18D", "DP16KD")
 
 # nextpnr's final annealing swaps a cell into its region and moves the cell it displaces to the
 # old place without testing that cell's own region, so a few cells end up outside. The check
-# allows this much of it and lists the rest.
+# allows a tenth of a region, or a few cells of a small one, and a hundredth of all cells.
 STRAY_SHARE_REGION = 0.10
+STRAY_FLOOR_REGION = 5
 STRAY_SHARE_TOTAL = 0.01
 
 
@@ -154,7 +155,7 @@ def main():
         faults = region_lines(regions, region_cells, outside, unconstrained, lines)
         if strange:
             faults.append(f"{len(strange)} cells name a region the file does not have, for example {strange[0]}")
-        lines.append(f"{grouped} cells sit in the region of their carry chain, slice or RAM rather than of their name.")
+        lines.append(f"{grouped} cells were given another region than their name alone gives (group, clock or load).")
 
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
@@ -187,7 +188,7 @@ def region_lines(regions, region_cells, outside, unconstrained, lines):
         strays += len(stray)
         if count == 0:
             faults.append(f"region {name} holds no placed cell")
-        elif len(stray) > STRAY_SHARE_REGION * count:
+        elif len(stray) > max(STRAY_SHARE_REGION * count, STRAY_FLOOR_REGION):
             worst = max(stray)[1]
             faults.append(f"{len(stray)} of {count} cells of region {name} lie outside it, for example {worst}")
         if loose:
@@ -199,7 +200,8 @@ def region_lines(regions, region_cells, outside, unconstrained, lines):
     lines.append("that the pre-place script put in the region. Farthest is the largest distance in tiles of a")
     lines.append("cell outside, and Free counts the cells named for the region that carry no region at all.")
     lines.append(f"{strays} of {total} cells lie outside their regions, and the check allows "
-                 f"{STRAY_SHARE_REGION:.0%} of a region and {STRAY_SHARE_TOTAL:.0%} of all.")
+                 f"{STRAY_SHARE_REGION:.0%} of a region (at least {STRAY_FLOOR_REGION} cells) "
+                 f"and {STRAY_SHARE_TOTAL:.0%} of all.")
     for name, _, _ in regions:
         for distance, where in sorted(outside.get(name, []), reverse=True)[:3]:
             lines.append(f"  outside {name} by {distance}: {where}")

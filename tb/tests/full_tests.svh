@@ -134,7 +134,7 @@ function automatic int full_max(input int values [8]);
   return top;
 endfunction
 
-// Print one window and fold its peaks into the run's.
+// print one window, keep the run's peaks
 function automatic void full_window_line(input int index, input full_count_t first, input full_count_t last);
   longint decided;
   real    wall, speed;
@@ -162,7 +162,7 @@ function automatic void full_window_line(input int index, input full_count_t fir
   full_clear_peaks();
 endfunction
 
-// Run for a number of windows, printing each, and return the counts at both ends.
+// run and print a number of windows
 task automatic full_windows(input string phase, input int windows, input realtime window, output full_count_t first,
                             output full_count_t last);
   full_count_t previous, current;
@@ -206,8 +206,7 @@ function automatic void full_working_set(inout int buckets [$], input real miss_
   end
 endfunction
 
-// Write every bucket of the set once, with the profiles 0 to 2 in turn, and wait until the writes
-// are answered. This also fills the caches.
+// write every bucket once, profiles 0 to 2 in turn
 task automatic full_warm_up(input int buckets [$]);
   realtime start;
   start = $realtime;
@@ -464,8 +463,7 @@ task automatic test_full_link_recovery();
   full_stop_stream();
 endtask
 
-// Bulk initialisation of init_count buckets from bucket 0 (the whole table by default), timed in
-// simulated and wall time, then descriptors and reads on a sample of the range.
+// time a bulk initialisation of init_count buckets from bucket 0
 task automatic test_full_bulk_init();
   int          count, writes_start, sample [$];
   logic [31:0] status, defaults [$];

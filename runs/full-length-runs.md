@@ -3,10 +3,12 @@
 These runs put the whole image under the stated rates in Verilator, with every result checked
 against the reference model, both SDRAM models at their own timing and the traffic spread over all
 eight lanes and both channels. You start them with `make full`, whose `full-runs` target runs
-`tb/tests/full.txt` three at a time, each on one core, or one of them with
-`make full-runs TEST=full_rate`. Each run prints a line per window of simulated time and ends with
-the checker's report and a `PASS` or `FAIL` line, and the runner ends with `N passed, N failed`.
-To rerun on a changed lane, run the same target on the new tree.
+`tb/tests/full.txt` three at a time, each on one core. To run one of them, call
+`build/full/sim/tb_top` with its arguments from that file as plusargs, because `TEST=` cannot
+select an entry with several plusargs.
+Each run prints a line per window of simulated time and ends with the checker's report and a
+`PASS` or `FAIL` line, and the runner ends with `N passed, N failed`. To rerun on a changed lane,
+run the same target on the new tree.
 
 ## How the runs drive the design
 
@@ -50,8 +52,8 @@ left out):
 ```
 
 The first line is the first 500 us of the stream, right after the burst of table writes. It is the
-only window in which a miss table filled and a miss took more than 5 us, and the same seed gives
-the same window in `full_link_recovery`. Its cause was not found.
+only window in which a miss table filled and a miss took more than 5 us, and the same seed gave
+the same window in the `full_link_recovery` run of round 2. Its cause was not found.
 
 ## Runs
 
@@ -72,11 +74,36 @@ drift and the 4,650 ps SDRAM round trip. The arguments are those of `tb/tests/fu
 | 2 | full_hot_bucket | 24.9 ms, 20 ms measured | 2,200,000 | 2,362 s | FAIL: hit latency |
 | 2 | full_miss30 | 14.3 ms, 10 ms measured | 792,048 | 1,578 s | PASS |
 | 2 | full_link_recovery | 4.8 ms | about 480,000 | about 600 s | stopped by hand, see Link recovery |
-ROUND3_ROWS
+| 3 | full_rate | 24.8 ms, 20 ms measured | 2,206,000 | 1,940 s | FAIL: hit latency |
+| 3 | full_link_recovery | 7.9 ms | 504,336 | 665 s | PASS |
+| 3 | full_latency | 25.0 ms, 20 ms measured | 2,200,000 | 2,119 s | FAIL: hit latency |
+| 3 | full_hot_bucket | 25.0 ms, 20 ms measured | 2,200,000 | 2,123 s | FAIL: hit latency |
+| 3 | full_hot_bucket, no rivals | 9.0 ms, 5 ms measured | 600,000 | 739 s | FAIL: hit latency |
+| 3 | full_bulk_init, 65,536 buckets | 2.8 ms | 64 | 246 s | PASS |
 
 The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
 hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
 whole came to 15.65 %.
+
+## Reworked lane
+
+Round 3 reran `full_rate` with the reworked meter lane, with the same stream and seed.
+
+| full_rate | Round 2 | Round 3 |
+|---|---|---|
+| Results over the 20 ms measured | 100.001 M/s | 100.000 M/s |
+| Fills, parks | 15.31 %, 0.08 % | 15.31 %, 0.09 % |
+| Hit mean, max in the measured windows | 881 ns, 1,084 ns | 870 ns, 1,070 ns |
+| Hits at 1 us or more, settling included | 2,336 (0.126 %) | 870 (0.047 %) |
+| Miss max in the measured windows, first window | 3,717 ns, 8,206 ns | 3,692 ns, 4,260 ns |
+| Peaks: park list, miss table, write-back buffer | 11, 11, 9 | 12, 11, 9 |
+| Pins to lane entry, lane entry to result (hit mean) | 345 ns, 535 ns | 334 ns, 536 ns |
+
+`full_latency` on the reworked lane, with the histogram now limited to the measured 20 ms, gave a
+hit maximum of 2,078 ns (p90 1,090, p99 1,470 ns) and 386,402 of 1,568,723 hits (24.6 %) at 1 us
+or more. Misses peaked at 4,412 ns and the park list at 63. `full_hot_bucket` on the reworked lane
+answered the hot bucket at 20.000 M/s and the whole at 100.000 M/s, with hits up to 2,158 ns,
+misses up to 4,494 ns and the park list at 66.
 
 ## Figures against the targets
 
@@ -90,11 +117,11 @@ The figures are from round 2 and cover the measured 20 ms unless a row says othe
 | Hit latency at most 1 us at full load | 1,084 ns, 2,336 of 1,861,109 hits at 1 us or more | full_rate | no |
 | The same with one bucket at the arrival limit | 2,326 ns, 390,250 of 1,725,872 hits (22.6 %) at 1 us or more | full_latency | no |
 | Miss latency at most 5 us at full load | 3,717 ns, and 4,869 ns at the arrival limit | full_rate, full_latency | yes |
-| The same in the first 500 us after the table writes | 8,206 ns, 18 misses above 5 us | full_rate | no |
+| The same in the settling time after the table writes | 8,206 ns, 18 misses above 5 us | full_rate | no |
 | Result link at 3.2 Gb/s | 3.2000 Gb/s of result words (100.0 M/s x 32 bits) | full_rate | yes |
 | Sweep, one visit per 192 core cycles | 9,375 visits in 20 ms, 9,375 due | full_rate | yes |
 | 30 % misses back-pressured, every descriptor answered or dropped, none mis-colored | credit 512 of 512 words in use, 71.86 M/s accepted, 815,452 operations answered, none dropped, no checker error | full_miss30 | yes |
-| Link recovery within 1 ms of a lost clock and of a CRC storm | RECOVERY_FIGURE | full_link_recovery | RECOVERY_MET |
+| Link recovery within 1 ms of a lost clock and of a CRC storm | ready 110.5 us after the clock returned and 111.6 us after the storm began, 523,370 operations answered and 240 reported dropped, every touched bucket read back equal to the model | full_link_recovery, round 3 | yes |
 
 | Peak at full load | full_rate | full_hot_bucket | full_latency | full_miss30 |
 |---|---|---|---|---|
@@ -104,9 +131,11 @@ The figures are from round 2 and cover the measured 20 ms unless a row says othe
 | Credit in use, of 512 words | 80 | 80 | 80 | 512 |
 | SDRAM data bus, per window, channel A and B | 49 to 53 % | 50 to 53 % | 50 to 52 % | 70 to 72 % |
 
-The data bus share counts four cycles per access. At 15 % misses it matches the 49.5 % that the
-specification derives, and at 30 % misses the channels level off at 71 %, the 70 % efficiency of the
-requirements, which limits the accepted rate to 71.9 M/s.
+The receive link carries one 64-bit word per 125 MHz cycle, so its raw 125 M/s is a word rate, of
+which frames of 16 descriptors carry 111.1 M descriptors/s. The data bus share counts four cycles
+per access. At 15 % misses it is close to the 49.5 % that the specification derives. At 30 % misses
+the channels level off at 71 %, the 70 % efficiency of the requirements, and the accepted rate at
+71.9 M/s (71.9 M/s x 30 % x 32 bytes = 690 MB/s).
 
 ## Latency distribution
 
@@ -126,7 +155,8 @@ The histograms of round 2 include the 2 ms of settling. Counts are results per b
 
 In `full_rate` a hit takes 345 ns on average from the pins to its lane entry and 535 ns from there
 to its result (at most 737 ns). The specification's rows from RD to the serialiser add up to
-524 ns, so the result half alone exceeds its derivation by up to 213 ns. The hit path is 900 ns
+524 ns, so the result half alone exceeds its derivation by up to 213 ns, of which at most 8 ns is
+the DPU model taking the CRC word at its last bit rather than its first. The hit path is 900 ns
 by the specification's table, and the runs measure 881 ns on average, so its total is met on
 average and missed at the tail.
 
@@ -140,9 +170,14 @@ misses once per rival run (every 10 us), and 127,375 of its descriptors parked i
 hits spend 1.2 to 1.5 us before their lane entry and up to 1.0 us after it. A likely cause is that
 replays have priority over the input FIFO and issue one per two cycles, so a chain of up to 72
 parked operations holds the lane's intake for up to 1.6 us while the input FIFO and, once it is
-full, the dispatcher wait. This was not confirmed against the lane's waveforms.
+full, the dispatcher wait. The hit latency by lane in round 3 fits this. The hot bucket's lane had
+190,803 hits at 1 us or more, up to 2,078 ns, and every other lane about 28,000, up to 1,356 ns,
+which only a blocked dispatcher explains. This was not confirmed against the lane's waveforms.
 
-HOT_NO_RIVALS
+A run with the hot bucket at 20 M/s and no rivals, so that it never misses after its first fill,
+supports this. Its hits peaked at 1,061 to 1,076 ns per window over 5 ms, close to the runs
+without a hot bucket (round 3, `+rival_period_ns=0 +settle_us=1000 +measure_us=5000`). Even so, the
+hot bucket's lane had 5,939 hits at 1 us or more against 206 to 299 in each other lane.
 
 ## Sweep
 
@@ -154,7 +189,29 @@ In round 1 the table valid bit was not driven and the sweep made no visit.
 
 ## Link recovery
 
-RECOVERY_BODY
+In `full_link_recovery` the forwarded clock stops for 5 us at full load, and 2 ms later 24 frames
+in a row carry a bad CRC. The DPU model's view:
+
+```
+[2600920 ns] dpu: forwarded clock stops for 5000 ns
+[2602071 ns] dpu: link state 1 -> 2
+[2605920 ns] dpu: forwarded clock runs again
+[2716391 ns] dpu: link state 0 -> 1
+[2716703 ns] dpu: drop report for receive frames 20518 to 20519
+[4718039 ns] dpu: link state 1 -> 0
+[4827935 ns] dpu: link state 0 -> 1
+[4828823 ns] dpu: drop report for receive frames 44402 to 44425
+```
+
+The 26 frames in the two drop reports held 240 descriptors, which the DPU model sent again under
+new tags. After each outage the backlog of the DPU's queue went out at 104 M/s for one window,
+with latencies up to 18 us while it drained, and the next window was back at 100.00 M/s.
+
+In round 2 the test waited for all 24 bad frames to be sent before it looked for the retrain. The
+retrain starts after the 17th, and the last seven went out once the link was ready again, so the
+test waited forever and was stopped. Its log shows the same recovery (ready 111.1 us after the
+clock returned, 112.1 us after the storm began). The test now waits up to 100 us for the retrain
+and fails if it does not come.
 
 ## Checks seen to fail
 
@@ -166,12 +223,43 @@ on the round 3 tree, or in the runs above.
 | Sustained rate | `+frames_per_us=5.5` (88 M/s offered) | `results reached 88.020 M/s against 100.0` |
 | Result link rate | the same | `the result link carried 2.8166 Gb/s of results against 3.20` |
 | Raw rate of the pins | `+frame_gap_words=1` (one idle word after each frame) | `the receive pins carried 118.42 M words/s against 125` |
-| Hit latency | round 1 and 2 runs at full load | `hit latency reached 1084 ns against 1,000` and others |
+| Hit latency | every run at full load | `hit latency reached 1052 ns against 1,000` (round 1) and others |
 | Miss latency | first window of round 2 | `miss latency reached 8206 ns against 5,000` |
 | Fill ratio | round 1 hot bucket run, working set not corrected | `fills were 12.43 % of operations, below 15.0 %` |
 | Sweep visits | round 1, table valid not driven | `0 sweep visits, 9375 due` |
-DEMO_ROWS
+| One bucket's rate | `+hot_period_ns=60` (16.7 M/s) | `the hot bucket was answered at 16.670 M/s against 20` |
+| Back-pressure at 30 % misses | `+miss_percent=15` | `credit in use peaked at 80 words, so the device never held the DPU back` |
+
+The checks on frames held back, receive frames dropped, a missing fate, the link recovery, the
+retrain after the storm and the count of initialisation writes were not seen to fail.
 
 ## Not run or not reached
 
-NOT_RUN_BODY
+* The hit latency target is not met at full load, by 70 to 84 ns with uniform traffic and by up to
+  1.3 us beside a bucket at the one-bucket limit. The runs that show it are listed as misses in
+  `tb/tests/full.txt`.
+* A whole-table bulk initialisation was not run. The range of 65,536 buckets took 2.521 ms of
+  simulated time and 220 s of wall time (26.0 M buckets/s), so the 8,388,608 buckets would take
+  323 ms simulated and about 7.8 hours, and the SDRAM models would hold 33.5 M words. Note that
+  each initialisation write also reads its entry (32,805 reads and 28,709 writes on channel A).
+* A full sweep pass (17.9 s) is far beyond reach, so the runs show the visit rate only.
+* The cause of the transient in the first window of round 2 was not found. It did not recur with
+  the reworked lane of round 3.
+* At 30 % misses some misses waited up to 154 us (p99 above 20 us), while the channels were 71 %
+  busy. The requirements set no latency beyond the rated misses, so this is not a missed target.
+  A likely cause is that a lane sends a fill only while none of its write-backs waits, which at
+  saturation starves fills. It was not confirmed.
+* Every run used seed 1 with the default skew, drift and board delay. No other corner ran at full
+  length.
+* The runs were started by calling the binary with the arguments of `tb/tests/full.txt`, one
+  process each, so that their progress could be watched. `make full` itself was not run end to
+  end. The binaries were built with the command of `full-tb-build` at `-j 1`, and the runner was
+  run on the `full_bulk_init` line alone with the round 3 binary (`1 passed, 0 failed`).
+* Round 1 ran on a copy of the tree in which two lines of the testbench, later made in the tree
+  itself, were added by hand: the hook that calls the full tests from tb_top and a final read-back
+  limit that grows with the number of buckets.
+* The latency histograms of rounds 1 and 2 include the settling time. From round 3 they cover the
+  measured windows only, but the round 3 runs listed above were built before that change except
+  `full_link_recovery` and the run without rivals.
+* The DPU model fills the idle words between frames with ack-only frames, so the receive pins
+  carry 124.9 M words/s even at 100 M/s.

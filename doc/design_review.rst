@@ -7,7 +7,8 @@ its budgets. Rows A1 to A13 are the findings on the architecture, and rows R2-1 
 second review of the revised plan. Rows R3-1 to R3-11 come from a review of the changed plan by a
 reviewer who had only the requirements and that plan. Rows R4-1 to R4-4 come from a review of a later change to
 the write-back buffer and the table-write stall, worked from the requirements, the plan and the
-change alone, and row R4-5 from the model check of that change. Every fix is in the Policer specification,
+change alone, and row R4-5 from the model check of that change. Row R5-1 comes from the model
+check of the three-bit epoch and several sdram resets. Every fix is in the Policer specification,
 and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
@@ -72,7 +73,10 @@ section Known deviations.
      - major
      - 128 park slots. The rated case needs 86, and a 20 M/s bucket can wait 6.1 us for its
        fill.
-     - test ``hot_bucket_miss``, full-length run at the rated load (planned)
+     - test ``hot_bucket_miss``, and the full-length run ``full_hot_bucket`` of ``make full``
+       (one bucket at 20 M/s inside 100 M/s, park list peak 63 to 72 of 128, run record
+       Full-length rate runs). Hits on the other buckets still exceed 1 us in that run, a listed
+       miss.
    * - A7
      - A double-bit error in SDRAM. The sweep reads the entry, updates it and writes it back with a
        fresh valid code, so the next descriptor gets status ok with garbage tokens or another
@@ -110,7 +114,9 @@ section Known deviations.
        which carry the whole command byte in quad mode.
      - major
      - The shift logic is cleared, and its reset released, while CS# is high.
-     - every top-level test, whose first register transfer after power-on must take effect
+     - test ``qspi_reset_edges`` (a register access in the first transfer after the QSPI reset,
+       with the first SCLK edge close to CS#), and every top-level test, whose first register
+       transfer after power-on must take effect
    * - A12
      - With the first pin plan lanes 4 to 7 needed 32 multipliers beside channel B in the lower
        right, where there were 24 sites.
@@ -183,8 +189,8 @@ section Known deviations.
      - critical
      - The merge moves up to two words per core cycle, from two lanes or two words of one group,
        into a FIFO of two banks of 256 words (180 M words/s, one more EBR). Not built yet.
-     - test ``result_rate_full_load`` (90.1 M result words/s on the committed design, a listed
-       miss until the two-word path lands)
+     - test ``result_rate_full_load``, and the full-length run ``full_rate`` of ``make full``
+       (100.001 M results/s and 3.2000 Gb/s of result words over 20 ms)
    * - R3-2
      - At the rated load each lane evicts 1.93 M entries/s (1.875 M misses and 0.06 M sweep
        misses), and a write-back is held until its write completes, up to the 4 us fill budget. By
@@ -222,7 +228,9 @@ section Known deviations.
      - A parked operation is a miss (5 us bound). The 1 us bound holds while each bucket's
        descriptors arrive at up to 20 M/s, and the interface states this condition and the burst
        case.
-     - test ``smoke`` (hit and miss bounds). A latency test of a one-bucket burst is planned.
+     - test ``smoke`` (hit and miss bounds), and the full-length run ``full_latency`` of
+       ``make full`` at the interface's one-bucket limit, which misses the 1 us bound (2,078 ns at
+       7517d38, run record Full-length rate runs) and is a listed miss
    * - R3-6
      - Results leave at 30 M/s, so each result frame carries one result and lasts 32 ns. An ack
        takes about 1.5 us to return, in which 45 frames go out, but the transmitter kept only 32.
@@ -252,8 +260,9 @@ section Known deviations.
      - minor
      - Three-bit epoch, old-epoch requests discarded at the head of the FIFO as soon as the reset is
        released (during initialisation as well), and a write completes after its last data beat.
-     - test ``sdram_reset_mid_traffic``, ``make model`` (message, one reset), ``make sdram-smoke``.
-       A test of four resets within initialisation is planned.
+     - tests ``sdram_reset_mid_traffic`` and ``sdram_reset_burst`` (nine resets in a row, so the
+       epoch wraps), ``make model-message-wrap`` and broken variant 13, and the storm case of
+       ``make sdram-smoke``
    * - R3-9
      - The specification gave CIR and PIR as 16.16 bytes per core cycle and the interface as 16.16
        token units per core cycle. A token unit is 2^-16 byte, so the readings differ by 65,536.
@@ -276,7 +285,9 @@ section Known deviations.
        0x80, 0x00, 0x00 programs the golden image at 0x800000 behind only the block protection.
      - minor
      - Program and erase are refused unless bit 8 is set and the address is below 0x800000.
-     - Document fix only. A test is planned with the flash window, which is not built.
+     - test ``flash_update`` (program and erase into the golden region and its jump page refused,
+       nothing on the pins), ``make flash-test`` and ``make flash-mutants`` (program or erase without
+       the address among the planted faults)
    * - R4-1
      - If the victim way were reserved at TG and its write-back slot taken at FT, a miss on the
        evicted bucket one cycle behind could stage its fill before the slot existed. The fill would
@@ -303,8 +314,10 @@ section Known deviations.
      - major
      - The measured headroom is recorded with the first full place and route. Packet mode must be
        measured on a copy of the lane before it is built.
-     - run record "First full place and route" (about 10,000 cells free at 88.0 % of the logic
-       cells). Packet mode is not measured yet.
+     - run records "First full place and route" (about 10,000 cells free at 88.0 % of the logic
+       cells) and "Second full place and route" (about 4,900 free at 94.1 %, with the host port,
+       statistics and flash window in). Packet mode is not measured yet, and the headroom is now
+       below a tenth of the lanes.
    * - R4-4
      - With a stall on any table write in FT to DC, eight writes of one command frame that hash to
        one lane hold it for up to 64 cycles, and a hit queued behind them exceeds the 1 us budget.
@@ -322,3 +335,13 @@ section Known deviations.
      - Marked requests have no priority. Every pending write-back still goes ahead of every fill.
      - ``make model`` (message, two ways, variant 9), ``make lane-ctl-test`` scenario
        ``refill_reset``
+   * - R5-1
+     - With a one-bit epoch and resets spaced only by the initialisation, a fill completion waits in
+       the completion FIFO through two releases. The epoch is then back at the completion's value,
+       and the lane takes it as current and installs stale data.
+     - minor
+     - Resets must be spaced so that old completions have drained as well as old requests. The core
+       pops the completion FIFO every cycle, so the RTL needs no change, and the three-bit epoch
+       leaves eight releases against the three that a stale request can survive.
+     - ``make model-message-wrap`` and broken variant 16, test ``sdram_reset_burst``, the storm
+       case of ``make sdram-smoke``

@@ -96,9 +96,17 @@ pack-check: synth $(TOP_DIR)/pack.log
 # to about 340 kB at this width. A missing picture fails the report, not the run.
 # The pre-place script puts each unit in its region and prints the sites against the cells of
 # every region, which is kept as regions_<seed>.txt.
-TOP_REGIONS := flow/regions.txt
+# A run without the regions (REGIONS=0) skips the pre-place script and the region check. The image
+# of commit bee8e3f, 94 % full, did not legalise with the regions on either placer and was placed
+# with PLACER=heap REGIONS=0 (run record Second full place and route).
+TOP_REGIONS  := flow/regions.txt
 TOP_PREPLACE := flow/preplace.py
-PNR_FLAGS = --lpf $(TOP_LPF) --placer static --seed $(SEED) --pre-place $(TOP_PREPLACE)
+PLACER       ?= static
+REGIONS      ?= 1
+PNR_JOBS     ?= 2
+REGION_FLAGS  = $(if $(filter 1,$(REGIONS)),--pre-place $(TOP_PREPLACE))
+REGION_CHECK  = $(if $(filter 1,$(REGIONS)),--regions $(TOP_REGIONS))
+PNR_FLAGS = --lpf $(TOP_LPF) --placer $(PLACER) --seed $(SEED) $(REGION_FLAGS)
 
 $(TOP_DIR)/pnr_$(SEED).stamp: $(TOP_DIR)/synth.stamp top-inputs
 	@$(CONTENT_STAMP) $@ --text="$(NEXTPNR_ECP5) $(PNR_FLAGS)" --command "nextpnr-ecp5 --version" \
@@ -124,19 +132,19 @@ pnr: synth $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/placed_$(SEED).png
 	@status=0; python3 scripts/pnr_report.py $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/pnr_$(SEED).json \
 		--picture $(TOP_DIR)/placed_$(SEED).png || status=1; \
 	python3 scripts/placement_report.py $(TOP_DIR)/routed_$(SEED).json $(TOP_DIR)/placement_$(SEED).txt \
-		--regions $(TOP_REGIONS) || status=1; exit $$status
+		$(REGION_CHECK) || status=1; exit $$status
 
-# the committed seed and three others, two at a time
+# the committed seed and three others, PNR_JOBS at a time
 pnr-seeds: synth
-	@echo "pnr-seeds: seeds $(SEEDS), two at a time"
-	@printf '%s\n' $(SEEDS) | xargs -P 2 -I{} sh -c '$(MAKE) --no-print-directory SEED={} $(TOP_DIR)/pnr_{}.log \
+	@echo "pnr-seeds: seeds $(SEEDS), $(PNR_JOBS) at a time"
+	@printf '%s\n' $(SEEDS) | xargs -P $(PNR_JOBS) -I{} sh -c '$(MAKE) --no-print-directory SEED={} $(TOP_DIR)/pnr_{}.log \
 		$(TOP_DIR)/placed_{}.png > $(TOP_DIR)/pnr_{}.make.log 2>&1; echo "pnr-seeds: seed {} finished"'
 	@status=0; for seed in $(SEEDS); do \
 		echo "pnr-seeds: seed $$seed"; \
 		python3 scripts/pnr_report.py $(TOP_DIR)/pnr_$$seed.log $(TOP_DIR)/pnr_$$seed.json \
 			--picture $(TOP_DIR)/placed_$$seed.png || status=1; \
 		python3 scripts/placement_report.py $(TOP_DIR)/routed_$$seed.json $(TOP_DIR)/placement_$$seed.txt \
-			--regions $(TOP_REGIONS) || status=1; \
+			$(REGION_CHECK) || status=1; \
 	done; exit $$status
 
 # placement alone on one seed, with nextpnr's estimate and the region check
@@ -156,7 +164,7 @@ place: synth $(TOP_DIR)/place_$(SEED).log
 	@cat $(TOP_DIR)/place_regions_$(SEED).txt
 	@status=0; python3 scripts/pnr_report.py --placed $(TOP_DIR)/place_$(SEED).log || status=1; \
 	python3 scripts/placement_report.py $(TOP_DIR)/placed_$(SEED).json $(TOP_DIR)/place_placement_$(SEED).txt \
-		--regions $(TOP_REGIONS) || status=1; exit $$status
+		$(REGION_CHECK) || status=1; exit $$status
 
 place-seeds: synth
 	@echo "place-seeds: seeds $(SEEDS), two at a time"
@@ -166,7 +174,7 @@ place-seeds: synth
 		echo "place-seeds: seed $$seed"; \
 		python3 scripts/pnr_report.py --placed $(TOP_DIR)/place_$$seed.log || status=1; \
 		python3 scripts/placement_report.py $(TOP_DIR)/placed_$$seed.json $(TOP_DIR)/place_placement_$$seed.txt \
-			--regions $(TOP_REGIONS) || status=1; \
+			$(REGION_CHECK) || status=1; \
 	done; exit $$status
 
 # bitstream of one routed seed

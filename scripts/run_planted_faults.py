@@ -19,6 +19,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import plant_faults  # noqa: E402
 
 TIMEOUT = 600
+BUILD_TIMEOUT = 2400
 TB_LIST = "tb/tests/tests.txt"
 RUNNING = set()
 
@@ -191,7 +192,7 @@ def run_fault(row, root, files, work, cache):
     # build the mutant
     source = plant_faults.source_of(row["file"])
     if source["build"]:
-        code = run_logged(source["build"], tree, build, log, cache)
+        code = run_logged(source["build"], tree, build, log, cache, BUILD_TIMEOUT)
         if code != 0:
             result["outcome"] = "does not build" if code is not None else "build time-out"
             return row, result
@@ -238,7 +239,8 @@ def clean_checks(rows, root, files, work, cache, jobs):
     # so that it fills the object cache once.
     if tests:
         say("clean tree: make tb-build")
-        code = run_logged(["make", "tb-build"], tree, build, os.path.join(clean, "tb-build.log"), cache)
+        code = run_logged(["make", "tb-build"], tree, build, os.path.join(clean, "tb-build.log"), cache,
+                          BUILD_TIMEOUT)
         if code != 0:
             sys.stdout.write(tail(os.path.join(clean, "tb-build.log")))
             say("FAIL: tb_top does not build on the clean tree")

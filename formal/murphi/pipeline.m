@@ -118,9 +118,8 @@ var
   sweep_issued : boolean;
   sweep_bucket : bucket_t;
   sweeps       : 0..SWEEPS;
-  -- cycles left in which the input is not offered after a reject: one for the squash, and one
-  -- more while the FIFO refetches its head into the staging registers
-  rewinding    : 0..2;
+  -- the input is not offered in the cycle after a reject, while the squash empties the stages
+  rewinding    : boolean;
   mem          : array [bucket_t] of data_t;
 
   -- sequential reference
@@ -417,7 +416,7 @@ begin
     done := true;
   endif;
 
-  if !done & rewinding = 0 & fifo_count > in_issued then
+  if !done & !rewinding & fifo_count > in_issued then
     op.valid := true;
     op.kind := fifo[in_issued].kind;
     op.source := FROM_INPUT;
@@ -495,9 +494,7 @@ begin
   if !cur[IS].valid | go then
     select(next_is);
   endif;
-  if rewinding > 0 then
-    rewinding := rewinding - 1;
-  endif;
+  rewinding := false;
 
   -- read at RD, before this cycle's write
   if cur[RD].valid & cur[RD].kind = FILL then
@@ -656,7 +653,7 @@ begin
     endif;
     lookup(pipe[FT]);
   elsif reject then
-    rewinding := 2;
+    rewinding := true;
     unclaim(next_is);
     give_back();
     clear_op(pipe[FT]);
@@ -707,7 +704,7 @@ begin
   sweep_issued := false;
   undefine sweep_bucket;
   sweeps := 0;
-  rewinding := 0;
+  rewinding := false;
   for b : bucket_t do
     mem[b].value := 0;
     mem[b].last := 0;
@@ -743,14 +740,6 @@ ruleset b : bucket_t; k : kind_t do
     fifo_count := fifo_count + 1;
   end;
 endruleset;
-
--- the input head is offered again after one cycle when no input operation had been taken
-rule "refetched"
-  rewinding = 1
-==>
-begin
-  rewinding := 0;
-end;
 
 ruleset b : bucket_t do
   rule "sweep"

@@ -279,36 +279,26 @@ module meter_lane
     .head       (fifo_head)
   );
 
-  // The FIFO head moves into two staging registers as soon as one is free, so the FIFO's take
-  // comes from a register and the issue choice reaches only the staging pointers. A squash
-  // empties them, because the rewind offers their operations again.
-  lane_op_t   staged_first, staged_second;
-  logic [1:0] staged_count;
-  logic       staged_read, staged_write;
+  // The FIFO head is taken whenever the staging register is empty, so the FIFO's take comes from
+  // registers. IS takes the staged operation, or the FIFO head directly while nothing is staged,
+  // so staging adds no latency. A head taken and issued in the same cycle is written to the
+  // staging register anyway and left invalid, which keeps the issue choice off its enable. A
+  // squash empties it, because the rewind offers its operation again.
+  lane_op_t staged_op;
+  logic     staged_valid;
 
-  assign fifo_take  = fifo_head_valid && staged_count != 2'd2;
-  assign head_valid = staged_count != 2'd0 && !squash;
-  assign head       = staged_read ? staged_second : staged_first;
+  assign fifo_take  = fifo_head_valid && !staged_valid;
+  assign head_valid = (staged_valid || fifo_head_valid) && !squash;
+  assign head       = staged_valid ? staged_op : fifo_head;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_count <= '0;
-      staged_read  <= 1'b0;
-      staged_write <= 1'b0;
-    end else if (squash) begin
-      staged_count <= 2'(fifo_take);
-      staged_read  <= 1'b0;
-      staged_write <= fifo_take;
-    end else begin
-      staged_count <= staged_count + 2'(fifo_take) - 2'(select_input);
-      staged_read  <= staged_read ^ select_input;
-      staged_write <= staged_write ^ fifo_take;
-    end
+    if (rst)         staged_valid <= 1'b0;
+    else if (squash) staged_valid <= fifo_take;
+    else             staged_valid <= (staged_valid || fifo_take) && !select_input;
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_take && (squash || !staged_write)) staged_first <= fifo_head;
-    if (fifo_take && !squash && staged_write)   staged_second <= fifo_head;
+    if (fifo_take) staged_op <= fifo_head;
   end
 
   // ------------------------------------------------------------------
@@ -361,7 +351,7 @@ module meter_lane
   end
 
   // Form both found flags with and without a squash and choose late, so the squash register
-  // reaches the input FIFO's take through one level only.
+  // reaches the input choice and the result reservation through one level only.
   (* keep *) logic fill_found_plain, fill_found_squashed;
 
   assign fill_found_plain    = |(miss_busy & state_is(miss_state, FILL_READY));
@@ -539,7 +529,7 @@ module meter_lane
   logic [1:0]      ft_hit_way;
 
   // TG registers the matching ways and FT reduces them, which keeps one level off the path from
-  // the tag RAM
+  // the tag RAM.
   assign ft_hit_any = |ft_look.way_match;
   assign ft_hit_way = way_index(ft_look.way_match);
   logic [WAYS-1:0] ft_way_mask, ft_retag_mask;
@@ -645,7 +635,7 @@ module meter_lane
   assign park_room = !park_used[7];
 
   // FT's own view still holds the victim's tag, because the write forwarded into it touched
-  // only the way of the operation ahead, which TG kept out of the victim choice
+  // only the way of the operation ahead, which TG kept out of the victim choice.
   logic [11:0] ft_victim_tag;
   assign ft_victim_tag = ft_view.tag[ft_look.victim_way];
 
@@ -1718,10 +1708,10 @@ module meter_lane
     end
   end
 
-  // check the input staging registers
+  // check the input staging register
   always_ff @(posedge clk) begin
-    if (!rst && (staged_count == 2'd3 || (select_input && staged_count == 2'd0)))
-      $error("input staging count %0d out of range", staged_count);
+    if (!rst && select_input && !staged_valid && !fifo_take)
+      $error("input issued with nothing staged and no FIFO head taken");
   end
 
   // check the early and late-chosen forms of the issue and FT signals against the direct logic

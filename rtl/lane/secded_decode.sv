@@ -23,10 +23,8 @@ module secded_decode
   assign raw = code[DATA_BITS-1:0];
 
   // form the syndrome
-  // Every column has odd weight, so the parity of the syndrome is the parity of the whole code
-  // word, which is one level shallower.
   assign syndrome = check_bits(raw) ^ code[CODE_BITS-1:DATA_BITS];
-  assign odd      = ^code;
+  assign odd      = ^syndrome;
   assign clean    = syndrome == '0;
 
   // locate the failing data bit
@@ -34,24 +32,20 @@ module secded_decode
     for (int i = 0; i < DATA_BITS; i++) flip[i] = syndrome == COLUMNS[i];
   end
 
-  // Register the corrected word, and mark the tokens of an uncorrectable word behind the register,
-  // which keeps the wide poison select off the syndrome path.
-  logic [DATA_BITS-1:0] fixed_q;
-
-  assign fixed = raw ^ flip;
-
-  always_ff @(posedge clk) begin
-    fixed_q       <= fixed;
-    corrected     <= odd;
-    uncorrectable <= !clean && !odd;
+  // correct, or mark the tokens of an uncorrectable word with poison
+  always_comb begin
+    fixed = raw ^ flip;
+    if (!clean && !odd) begin
+      fixed[TOKEN_BITS-1:0]            = POISON_TOKENS;
+      fixed[2*TOKEN_BITS-1:TOKEN_BITS] = POISON_TOKENS;
+    end
   end
 
-  always_comb begin
-    data = fixed_q;
-    if (uncorrectable) begin
-      data[TOKEN_BITS-1:0]            = POISON_TOKENS;
-      data[2*TOKEN_BITS-1:TOKEN_BITS] = POISON_TOKENS;
-    end
+  // register the decoded entry
+  always_ff @(posedge clk) begin
+    data          <= fixed;
+    corrected     <= odd;
+    uncorrectable <= !clean && !odd;
   end
 
 endmodule

@@ -118,3 +118,134 @@ ft_q -> hit or miss decision -> LRU rank update -> tag RAM write data
 
 The lane still misses its 120 MHz aim. Not run: the lane blocks report (`make lane-ctl-blocks`),
 which still synthesizes the lane alone with its trace logic.
+
+## Shorter front-end paths and registered SDRAM ports
+
+Every change in this round keeps the rules of the specification, so none needed review. Most
+rows come from `make lane-ctl-synth` and `nextpnr-ecp5 ... --out-of-context --freq 120` on seeds
+1 and 2 in a working copy. The rows with all four seeds were run on the whole lane as it stood in
+the tree: `make lane-ctl-ooc` for bee8e3f and for the staging row, and for the last row the same
+synthesis, packing and nextpnr commands on a copy whose lane files matched the tree byte for
+byte. `make lane-ctl-test` and `make lane-ctl-lint` passed after every kept step. The input FIFO
+and the result FIFO, which another change was registering at the same time, changed in the tree
+during the round. With their newest versions the unchanged lane packs to 7,788 cells (5,410 LUT4,
+5,625 FF, 274 DPR16X4), against 7,867 with the older ones used by the upper rows.
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | EBR | Fmax seed 1 / 2 / 3 / 4 (MHz) |
+|---|---|---|---|---|---|---|---|
+| baseline, 431843f, run again | 5,501 | 290 | 274 | 5,556 | 7,867 | 15 | 89.14 / 89.16 / - / - |
+| LRU as pair order bits, tag write data from FT registers | 5,258 | 294 | 274 | 5,731 | 7,636 | 15 | 93.67 / 92.16 / - / - |
+| park links in block RAM, parked write flag in LUT RAM | 5,291 | 294 | 250 | 5,733 | 7,525 | 16 | 94.42 / 95.89 / - / - |
+| completions and epoch registered, request into an empty register | 5,312 | 294 | 250 | 5,873 | 7,546 | 16 | 94.92 / - / - / - |
+| staged request reads a cycle later, grouped pick, both elapsed times | 5,394 | 294 | 250 | 5,875 | 7,624 | 16 | 90.20 / 95.35 / - / - |
+| tag compare as a kept tree of two-bit compares | 5,447 | 294 | 250 | 5,875 | 7,677 | 16 | 101.95 / 100.43 / - / - |
+| found flags chosen late, FT entry registered in TG | 5,493 | 297 | 250 | 5,879 | 7,733 | 16 | 99.94 / 93.27 / - / - |
+| two input staging registers | 5,615 | 297 | 250 | 6,119 | 7,855 | 16 | 101.67 / 96.06 / - / - |
+| matching ways registered, spacing without FT's update | 5,610 | 297 | 250 | 6,120 | 7,850 | 16 | 109.16 / 105.66 / - / - |
+| decoder poison behind its register, newest FIFOs (bee8e3f) | 5,601 | 297 | 250 | 5,998 | 7,841 | 16 | 106.44 / 104.80 / 111.27 / 109.42 |
+| registered entry state flags (not kept) | 5,758 | 297 | 250 | 6,062 | 7,998 | 16 | 99.17 / 105.01 / - / - |
+| two staging registers with a bypass (not kept) | 5,781 | 294 | 250 | 5,998 | 8,011 | 16 | 102.69 / 98.80 / - / - |
+| one staging register with a bypass (tree) | 5,667 | 294 | 250 | 5,877 | 7,897 | 16 | 105.06 / 102.50 / 95.34 / 101.61 |
+| decoder as in 431843f again (tree) | 5,562 | 297 | 250 | 5,877 | 7,802 | 16 | 96.67 / 99.56 / 102.04 / 103.02 |
+
+The worst path of the baseline ran from the tag RAM through the victim choice (5.70 ns logic,
+5.51 ns routing), and on other seeds from FT's decision through the rank update into the tag RAM
+write data.
+
+```
+tag_mem DOB2 (4.26 ns) -> tag_read -> victim_pick (six levels) -> victim_tag -> ft_look    11.22 ns
+```
+
+The LRU ranks became one bit per pair of ways with the invalid ways kept ahead, so the victim is
+the first legal way, two levels after the RAM, and an update sets three pair bits without
+comparing ranks. FT forms the new tag set from its own registers and the fate only enables the
+write. The forwarding copies take the set whenever the lookup implies a write, because after a
+reject the squash empties every stage that could use them. TG compares against the RAM output and
+the forwarded set side by side and registers the matching ways. Left to itself, the mapper chained
+the twelve-bit compare through six levels. A tree of two-bit compares kept as nets (5 to 12 MHz on
+the two seeds) and the registered matching ways bring the RAM output to a flip-flop in three
+levels.
+
+The 274 DPR16X4 of the baseline were the input FIFO (62), fill data (32), park links (32),
+write-back data (32), the result side buffer (30), the previous-visit history (27), the token
+history (20), the park free list (16), the miss-table places (12, two read ports) and the
+write-back places (5). The park links moved into one EBR, read as a replay leaves IS, with a link
+that FT writes after the read forwarded into the copies for TG and FT. The write flag of a parked
+operation is also kept in LUT RAM, because the table-write stall needs it early in TG. Fill and
+write-back data stay in LUT RAM. Each would take 4 EBR per lane, 32 of the image's 45 spare.
+
+The issue paths were shortened in several places. The staged fill and write-back read their
+place and data in the cycle after they are staged. The pick finds the lowest entry in groups of
+four, and the places of the fill and replay candidates are read side by side. The squash enters
+the found flags at the last level. FT's count entry is registered in TG, and the flag for more
+than one parked operation is found without the adder. The spacing stall uses the miss-table search
+without FT's same-cycle update, because the entry picked for IS is never the one FT frees or
+allocates. Both elapsed times are formed and the profile's mode chooses, which only the whole image
+can show. A decoder that took the syndrome's parity from the whole code word and marked poison
+behind its register took its own path (9.16 ns on one seed) off the list, but it cost 74 LUT4.
+That path is shorter than the remaining ones, so the decoder is back in its earlier form.
+
+The input FIFO's take ran through the whole issue choice into the FIFO's head register across the
+lane (1.3 to 1.9 ns of routing each way). The FIFO head is now taken into a staging register
+whenever that is empty, and IS takes the staged operation or, with nothing staged, the head
+itself. Two staging
+registers without the bypass were faster (the bee8e3f row) but added a cycle to every hit, which
+would have left the hit budget with no margin, so the tree keeps the bypass.
+
+The completions and the epoch are registered where they enter the lane, and a request is loaded
+only into an empty request register, so req_ready reaches nothing else. A lane then sends at most
+one request per two cycles (45 M/s) against about 3.9 M/s at the rated load.
+
+Each registered, delayed or late-chosen form has a simulation assertion that compares it every
+cycle with the direct logic. Each was seen to fail on a mutated copy of the lane built with `make
+lane-ctl-test`'s bench and run as `lane_tb random 1 3000`:
+
+| Mutation | Assertion that fired |
+|---|---|
+| no forwarding into the TG tag view | forwarded tag view of TG differs |
+| no forwarding into the FT tag view | forwarded tag view of FT differs |
+| a hit moves its way ahead of the invalid ways | valid way ahead of invalid way |
+| one pair bit read with the wrong sense | way order is not total |
+| no forwarding into the TG or FT park link (two runs) | forwarded link of TG / FT differs |
+| parked write flag always clear | parked write flag differs from its kind |
+| staged write-back data or fill place read at the next candidate (two runs) | sent with stale data / place |
+| fill found flag from issued entries | found flags differ from the ready entries |
+| FT count entry from the TG entry alone | registered FT entry differs from direct |
+| several flag from a count above one | several flag differs from the new count |
+| FIFO take held back by the issue choice | input issued with nothing staged and no FIFO head taken |
+
+The pipeline model now offers no input operation in the step after a reject, as the RTL's
+registered squash and staging register do. On the tree it passes (`make model-pipeline
+model-pipeline-2way`, 234,942 states in 21 s, and 89,635 with two ways in 6 s), and each of its 16
+broken variants fails on its property (`make model-pipeline-breaks`). The two-way run with a sweep
+and the message model were not run again.
+
+```
+worst path, seed 1, staging with bypass: 9.52 ns (2.38 ns logic, 7.14 ns routing)
+miss_busy -> replay readiness -> grouped pick -> pick_entry -> miss_info (LUT RAM) -> IS register
+worst path, seed 3, staging with bypass: 10.49 ns (2.37 ns logic, 8.11 ns routing)
+ft_look -> read way -> tag write data -> tag_mem DIA (1.38 ns of routing to the RAM row)
+worst path, seed 1, tree: 10.34 ns (2.38 ns logic, 7.97 ns routing)
+miss_state -> fill and replay readiness -> pick -> miss_info (LUT RAM) -> IS register
+```
+
+An issue interval of two cycles was not taken. A lane would then execute 45 M operations/s, and
+when a hot bucket's fill returns, its parked operations replay while its new arrivals (20 M/s)
+keep parking. With replays ahead of the input, the other buckets of the lane would wait for the
+whole backlog, 86 / (45 - 20) M/s = 3.4 us, against the 1 us hit bound. Alternating replays with
+the input leaves the backlog 22.5 - 20 = 2.5 M/s, so it drains in 34 us and fills the park list.
+
+The lane misses 120 MHz on every seed and the size target of about 6,000 cells. It is 14 cells
+larger than the unchanged lane with the same FIFOs (7,788): 152 more LUT4, 3 more CCU2C and 252
+more FF (staging, compare tree, late-chosen flags, registered ports) against 24 fewer DPR16X4, so
+the speed work ate the gains of the pair order and the park links. The remaining paths at 95 to
+105 MHz run through the issue choice into IS, from FT into the tag RAM's write port, and from the
+tag RAM's output (4.1 ns clock to output with no output register, and up to 1.9 ns of routing to
+the logic). A tag RAM read a cycle earlier, or a stage between IS and TG, would remove the last of
+these, but it changes the squash and the stall windows and needs review first. Seeds vary by up
+to 10 MHz for one netlist, so differences of a few MHz on one or two seeds were not taken as
+evidence.
+
+Not run: the lane inside the whole image, seeds 3 and 4 for the intermediate rows, the two-way
+pipeline model with a sweep, the message model, and the mutations on the last tree other than the
+staging one. The other mutations ran on bee8e3f, and the code they touch is unchanged since.

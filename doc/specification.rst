@@ -123,9 +123,11 @@ needs one more for its result FIFO, the transmitter needs one more for the secon
 result FIFO, and the sweep uses none of its 16 multipliers. The totals are therefore 149 EBR and 70
 multipliers.
 
-The measured figures are in the run record First whole-design synthesis and packing. That run
-found each lane at more than twice its LUT estimate, and the design did not fit the device (see
-section Known deviations).
+The measured figures are in the run records First whole-design synthesis and packing and Second
+full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 16
+EBR rather than 11, because more of its tables sit in block RAM (section Meter lanes), and the
+image of commit bee8e3f uses 174 EBR and 78,705 of 83,640 logic cells (see section Known
+deviations).
 
 
 Clocks
@@ -588,11 +590,11 @@ a replay from the park list, a sweep operation and the head of its input FIFO. A
 is taken only when its result words can be reserved (one, or five for a table read), so a full
 result path stops intake but never stops the pipeline or the sweep.
 
-The head of the input FIFO moves into one of two staging registers as soon as one is free, and IS
-takes input operations from them. The FIFO's take then comes from a register, and the two
-registers keep one input operation per cycle flowing. A reject empties them together with IS, TG
-and FT, and the FIFO offers their operations again. No input operation is taken in the cycle
-after a reject, nor in the cycle after that when the FIFO refetches its head.
+The head of the input FIFO is taken into a staging register whenever that register is empty, so
+the FIFO's take comes from registers. IS takes the staged operation, or the FIFO head directly
+while nothing is staged, so staging adds no latency. A reject empties the staging register
+together with IS, TG and FT, and the FIFO offers its operation again. No input operation is taken
+in the cycle after a reject.
 
 A fill's miss-table entry becomes installed when the fill passes FT, and its replays issue after
 that. A replay frees its park slot when it passes FT.
@@ -1380,9 +1382,10 @@ disabled and the configuration banks at 3.3 V. The pin table in Policer interfac
 Every receive pair, the forwarded clock included, is terminated on the die by the 100 ohm
 differential resistor of its input buffer (``DIFFRESISTOR=100`` in the constraint file), and the
 board must fit no termination of its own on these 17 pairs. Two resistors in parallel would load
-the DPU's drivers with 50 ohm and halve the swing. The on-die resistor exists only in the left and
-right banks at VCCIO 2.5 V, which bank 6 meets. ``make test-pins`` fails on any receive pair
-without it and on any other port that carries it. The transmit pairs are terminated at the DPU.
+the DPU's drivers with 50 ohm and halve the swing. The device database has the resistor only in the
+left and right banks, and bank 6 runs it at VCCIO 2.5 V. ``make test-pins`` fails on any receive
+pair without it and on any other port that carries it. The transmit pairs must be terminated at
+the DPU.
 
 
 Floorplan
@@ -1393,7 +1396,8 @@ Each unit is placed inside a rectangle of the die. The rectangles are listed in
 flip-flop, RAM and multiplier cell its region and prints the sites of every region against its
 cells. The I/O cells are left at their pins. ``make pnr``, ``make pnr-seeds`` and the
 placement-only targets ``make place`` and ``make place-seeds`` all use the regions, and each of them
-fails when a cell lies outside its region (see Region check below).
+runs the region check below. The flow keeps nextpnr's static placer, which honours the regions as
+far as the HeAP placer does and placed the image in 39 to 42 minutes against 52 to 67.
 
 Coordinates are nextpnr's, with X to the right and Y downwards. The logic grid covers columns 2 to
 124 and rows 2 to 93, 123 columns by 85 rows of 8 logic cells each (83,640). Rows 10, 34 and 58 hold
@@ -1425,17 +1429,16 @@ the multipliers and rows 22, 46, 70 and 82 the block RAMs, 26 sites in each half
 Region sizes
 ------------
 
-A lane needs about 8,250 logic sites, 15 EBR and 8 MULT18X18D. Its logic sites are its logic cells
-plus two for each distributed-RAM write port, because that port takes the logic positions of its
-slice. An eighth of the die has 10,455 logic sites, so a lane fills 79 % of it and cannot have 30 %
-to spare. The architecture's upper quarters hold 20,910 sites each against 33,000 for four lanes, so
-the lanes fill both halves from top to bottom instead. Lanes 0 to 3 take the left half beside
-channel A and the receiver, and lanes 4 to 7 the right half beside channel B and the transmitter.
-Each half holds the lanes in two columns of two, and the inner lanes meet the dispatcher and the
-result merge in the middle.
+A lane needs about 7,700 logic cells, 15 EBR and 8 MULT18X18D. An eighth of the die has 10,455 logic
+sites, so a lane fills 74 % of it and cannot have 30 % to spare. The architecture's upper quarters
+hold 20,910 sites each against about 30,800 for four lanes, so the lanes fill both halves from top
+to bottom instead. Lanes 0 to 3 take the left half beside channel A and the receiver, and lanes 4
+to 7 the right half beside channel B and the transmitter. Each half holds the lanes in two columns
+of two, and the inner lanes meet the dispatcher and the result merge in the middle.
 
 The table gives each region, the sites inside it and the cells of the netlist of commit 431843f
-that it holds (``make synth``, logic sites as defined above).
+that it holds (``make synth``). Logic counts the larger of the logic cells and the flip-flops,
+and the logic cells include those that a distributed RAM's write port blocks.
 
 .. list-table::
    :header-rows: 1
@@ -1453,7 +1456,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 49
      - lane 0
      - 12,320
-     - 8,145 (66 %)
+     - 7,614 (62 %)
      - 15 of 30
      - 8 of 32
    * - lane_1
@@ -1461,7 +1464,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 49
      - lane 1
      - 13,024
-     - 8,231 (63 %)
+     - 7,672 (59 %)
      - 15 of 32
      - 8 of 32
    * - lane_2
@@ -1469,7 +1472,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 42 to 93
      - lane 2
      - 13,440
-     - 8,186 (61 %)
+     - 7,638 (57 %)
      - 15 of 45
      - 8 of 16
    * - lane_3
@@ -1477,7 +1480,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 42 to 93
      - lane 3
      - 14,208
-     - 8,295 (58 %)
+     - 7,728 (54 %)
      - 15 of 48
      - 8 of 16
    * - lane_4
@@ -1485,7 +1488,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 49
      - lane 4
      - 12,320
-     - 8,253 (67 %)
+     - 7,658 (62 %)
      - 15 of 28
      - 8 of 28
    * - lane_5
@@ -1493,7 +1496,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 49
      - lane 5
      - 13,024
-     - 8,277 (64 %)
+     - 7,750 (60 %)
      - 15 of 32
      - 8 of 30
    * - lane_6
@@ -1501,7 +1504,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 42 to 93
      - lane 6
      - 13,440
-     - 8,240 (61 %)
+     - 7,696 (57 %)
      - 15 of 42
      - 8 of 14
    * - lane_7
@@ -1509,7 +1512,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 42 to 93
      - lane 7
      - 14,208
-     - 8,229 (58 %)
+     - 7,642 (54 %)
      - 15 of 48
      - 8 of 15
    * - sdram_a
@@ -1517,7 +1520,7 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 22
      - SDRAM channel A
      - 5,016
-     - 2,103 (42 %)
+     - 1,905 (38 %)
      - 4 of 14
      - 0
    * - sdram_b
@@ -1525,47 +1528,55 @@ that it holds (``make synth``, logic sites as defined above).
      - 2 to 22
      - SDRAM channel B
      - 5,016
-     - 2,105 (42 %)
+     - 1,907 (38 %)
      - 4 of 13
      - 0
    * - receiver
      - 2 to 34
      - 62 to 93
-     - descriptor receiver
+     - descriptor receiver (rx_clk logic)
      - 7,920
-     - 3,495 (44 %)
-     - 4 of 28
+     - 2,389 (30 %)
+     - 0 of 28
      - 0
    * - transmitter
      - 92 to 124
      - 62 to 93
-     - result transmitter
+     - result transmitter, receiver's tx_clk logic
      - 7,920
-     - 2,281 (29 %)
+     - 2,190 (28 %)
      - 3 of 26
      - 0
    * - core
      - 46 to 80
      - 30 to 72
-     - dispatch, result merge, profile table, sweep, statistics
+     - dispatch, result merge, sweep, statistics, core_clk logic of both links
      - 10,920
-     - 2,428 (22 %)
-     - 28 of 30
+     - 3,408 (31 %)
+     - 4 of 30
      - 6 of 28
    * - host
      - 60 to 110
      - 66 to 93
      - QSPI port, flash window
      - 10,608
-     - 344 (3 %)
+     - 335 (3 %)
      - 0 of 44
      - 0
+   * - profiles_0 to profiles_3
+     - 24 to 44 and 84 to 102
+     - 16 to 28 and 64 to 76
+     - one profile copy each
+     - 1,824 to 2,016
+     - 10
+     - 7 of 9 or 10
+     - 0
 
-Every region has at least 30 % more logic sites than its own cells, and each lane about half
-again, so a lane that shrinks or grows by a fifth still fits without a new rectangle. The regions
-overlap because the whole image leaves no such margin. It needs about 78,600 of the 83,640 logic
-sites (94 %), and each half (columns 2 to 66 and 60 to 124) holds its four lanes, its SDRAM channel
-and its link in 85 to 87 % of its sites. The overlaps are these:
+Every region has at least 30 % more logic sites than its own cells, and each lane about 60 % more,
+so a lane that shrinks or grows by a fifth still fits without a new rectangle. The regions overlap
+because the whole image leaves no such margin. It needs 73,556 of the 83,640 logic sites (88 %),
+and each half (columns 2 to 66 and 60 to 124) holds its four lanes, its SDRAM channel and its link
+in about 80 % of its sites. The overlaps are these:
 
 - Neighbouring lanes share 7 columns (30 to 36, 60 to 66 and 90 to 96) and 8 rows (42 to 49), so
   the placer can move the boundary between two lanes.
@@ -1573,11 +1584,17 @@ and its link in 85 to 87 % of its sites. The overlaps are these:
   transmitter inside the lower outer lanes next to theirs.
 - The core region covers the inner corners of the four inner lanes, and the host region the lower
   edge of lanes 3 and 7.
+- Each profile copy sits on the block RAM row between the two lanes that read it (copy 0 for lanes
+  0 and 1, row 22, and so on), inside both lane regions.
+
+A prefix that ends in ``@clock`` in the region file takes only the cells of that clock domain.
+The receiver's logic in the tx_clk domain (header mailbox, taken-count synchroniser, drop reports)
+therefore sits with the transmitter, and its core_clk logic (the read side of the receive FIFO and
+its 4 EBR) with the dispatcher. The transmitter's core_clk logic sits in the core region too.
 
 Lanes 0, 1, 4 and 5 take their multipliers from rows 10 and 34. Lanes 2, 3, 6 and 7 reach only
-row 58, which has 14 to 16 sites in each of their rectangles for 8.
-The dispatcher's 6 multipliers sit in the core region on row 34 or 58, and the profile table's 28
-block RAMs on rows 46 and 70 of the core region.
+row 58, which has 14 to 16 sites in each of their rectangles for 8. The dispatcher's 6 multipliers
+sit in the core region on row 34 or 58.
 
 Cell groups
 -----------
@@ -1586,24 +1603,34 @@ nextpnr places a carry chain, a flip-flop fed from the logic cell of its own sli
 distributed RAM with its write port as one group, so a group must lie in one region. A logic cell
 is named after a net that it drives, and after flattening that net can belong to another unit (a
 lane's write-pointer adder is named after a dispatch signal, for example). The pre-place script
-therefore gives each group the region of its flip-flops, whose names are those of their registers,
-and otherwise of most of its named cells. Groups that the packer made by itself (carry feed-ins)
-follow most of their neighbours. About 1,750 of the 129,000 cells are placed in the region of their
-group rather than of their name. The region of each cell is kept in the placed netlist as the
-attribute ``PLACEMENT_REGION``.
+therefore gives a group the region of its flip-flops, RAMs or multipliers, whose names are those of
+their registers and memories. A group of logic alone goes with the registers that it feeds, within
+three logic levels, and otherwise with its name. Groups that the packer made by itself (carry
+feed-ins) follow most of their neighbours. In the netlist of commit 431843f, 3,893 of about 127,000
+placed cells go to another region than their name alone gives, the clock-domain prefixes
+included. The region of each cell is kept in the placed netlist as the attribute
+``PLACEMENT_REGION``.
 
 Region check
 ------------
 
 ``scripts/placement_report.py --regions flow/regions.txt`` reads the placed or routed netlist and
-fails when a cell lies outside the rectangle of its ``PLACEMENT_REGION``, when a cell whose name
-belongs to a region carries no region, when a unit of the placement report has no region, or when a
-region holds no cell. A placement of the flow without regions fails it on every region.
+lists, for each region, its cells, the cells outside it and the farthest of them. It fails when a
+unit of the placement report has no region, when a region holds no cell, when a cell whose name
+belongs to a region carries no region, or when too many cells lie outside their regions (more than
+10 % of a region and more than 5 cells, or 1 % of all). A placement of the flow without regions
+fails it on every region.
+
+The allowance is needed because nextpnr 0.11 does not keep every cell in its region. Its final
+annealing pass, which both the static and the HeAP placer run, moves a cell into its own region and
+puts the cell it displaces on the old place without testing that cell's region. About 0.3 % of the
+cells end outside, most within a few tiles of their region and a few more than 30 tiles away. The
+report lists the farthest three of each region.
 
 You change the floorplan by editing ``flow/regions.txt``, and ``make place SEED=n`` then places the
-image without routing in about 30 minutes and runs the check. The pre-place script stops nextpnr
-when a region has fewer sites of any kind than its own cells. The placement-only and full runs are
-recorded in the run record Floorplan regions.
+image without routing in about 45 minutes and runs the check. The pre-place script stops nextpnr
+when a region has fewer sites of any kind than its own cells. The placement-only runs are recorded
+in the run record Floorplan regions.
 
 
 Model-checked rules
@@ -1730,10 +1757,9 @@ the controller queue. All its buckets share one set, so the set compare of the t
 always matches. The two-way run in ``make model`` has no sweep
 operation. With one it passes in about four minutes (``make model-pipeline-2way-sweep``), too close
 to the five-minute limit to run every time. Four input operations were not run. The model empties
-IS to FT in the step of the reject, and it offers no input operation in the next step, nor in
-the step after that unless the environment ends the refetch. This covers the RTL's registered
-squash, which empties the stages a cycle later but lets nothing from them act, and the input
-staging registers. The table-write stall was not shown to
+IS to FT in the step of the reject and offers no input operation in the next step. This matches
+the RTL's registered squash, which empties the stages a cycle later but lets nothing in them act,
+and its input staging register. The table-write stall was not shown to
 be needed, because the model also passes without it as long as RD takes the profile of a table
 write in flight, so it stays as a design choice.
 
@@ -1891,17 +1917,24 @@ This build does not yet do the following, although the documents require it:
        IRQ_STATUS bit 2 stay 0, and status dropped is never produced. The test
        core_reset_mid_traffic is a listed miss.
    * - LUT budget, routing and timing closure
-     - The whole design packs into 73,580 of the device's 83,640 logic cells, against the
-       customer's figure of about 47,900 LUTs (run record "First whole-design synthesis and
-       packing"). Its first place and route routed two seeds of four, on which the core clock
-       reaches 71.36 and 69.35 MHz against 90 and sdram_clk and tx_clk miss 125 MHz (run record
-       "First full place and route").
+     - The whole design packs into 78,705 of the device's 83,640 logic cells (94.1 %, commit
+       bee8e3f), against the customer's figure of about 47,900 LUTs. Its first place and route
+       (88 %) routed two seeds of four, on which the core clock reaches 71.36 and 69.35 MHz against
+       90 and sdram_clk and tx_clk miss 125 MHz (run record "First full place and route"). At 94 %
+       the image does not place with the regions of section Floorplan, and without them nextpnr
+       estimates the core clock at 53.41 and 51.43 MHz after placement (run record "Second full
+       place and route").
+   * - Hit latency of 1 us at full load
+     - The full-length runs measure hits up to 1,070 ns under uniform traffic at 100 M/s and up to
+       2,078 ns with one bucket at the arrival limit of the interface (run record "Full-length rate
+       runs").
    * - A test for every counterexample of the models
      - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not
        yet a test. It needs a lane development bench scenario with an sdram reset between a
        write-back and the fill of its bucket.
 
-The top-level tests do not run a bulk initialisation, which would take 0.4 s of simulated time.
-They mark the table valid through the host port over the all-zero entries of the testbench's
-SDRAM, which are valid codewords. Whole-table and range initialisations run in the sweep
+The top-level tests do not run a whole-table bulk initialisation, which would take about 0.32 s
+of simulated time. They mark the table valid through the host port over the all-zero entries of
+the testbench's SDRAM, which are valid codewords. Test bulk_init_range initialises 4,096 buckets
+and the full-length run full_bulk_init 65,536, and whole-table initialisations run in the sweep
 engine's own bench at an index width of 10 bits.

@@ -363,6 +363,8 @@ def main():
     parser.add_argument("--work", default=os.path.join(os.environ.get("BUILD", "build"), "faults"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--only", default="", help="comma-separated fault ids to run")
+    parser.add_argument("--rtl", choices=["all", "only", "none"], default="all",
+                        help="run every row, only the rows of the RTL groups, or none of them")
     args = parser.parse_args()
 
     signal.signal(signal.SIGTERM, stop)
@@ -383,6 +385,13 @@ def main():
         return 1
     active = [row for row in rows if row["equivalent"] == "no"]
     say(f"{len(rows)} faults in {args.table}, {len(rows) - len(active)} marked equivalent")
+    # The RTL rows each build a testbench, so CI runs the others and make full runs these.
+    if args.rtl != "all":
+        active = [row for row in active
+                  if (plant_faults.source_of(row["file"])["build"] == plant_faults.TB_BUILD) == (args.rtl == "only")]
+        say(f"running the {len(active)} rows {'of' if args.rtl == 'only' else 'outside'} the RTL groups")
+        if not active:
+            sys.exit("run_planted_faults: error: no row left to run")
     if args.only:
         wanted = args.only.split(",")
         unknown = [name for name in wanted if name not in {row["id"] for row in active}]

@@ -193,6 +193,54 @@ stand-in instead: the I/O cells of the SDRAM channel's own bench, and `ecp5_pll_
 `ecp5_usrmclk_standin.sv` here. The PLL stand-in derives its outputs from a 25 MHz reference
 without following the oscillator, and LOCK rises after 5 us.
 
+## Release runs
+
+Three more runs check the design for a release. They are part of `make full` and are defined in
+`mk/release.mk`.
+
+| Target | What it does |
+|---|---|
+| `make netlist-smoke` | synthesizes the whole image with `flow/synth.ys` and runs test smoke on the flattened netlist in Verilator |
+| `make fourstate` | runs the design from power-on in Icarus and fails on any X or Z on an output port or a control signal after reset |
+| `make fourstate-mutant` | runs the four-state bench on a copy whose result-merge output valid has lost its reset, and passes only if that run fails with an output port unknown |
+
+The netlist run uses the same `tb_top.sv` and tests as the RTL run. Synthesis flattens the design,
+so the signals that the testbench reads through the hierarchy (trace ports, occupancy levels, hit,
+miss and park strobes, write-back slots, SDRAM epochs and the merge handshake) get the Yosys `keep`
+attribute. `tb/netlist/make_shim.py` then wraps the netlist in a `policer_top` that offers them,
+and the USRMCLK input, under their RTL names. LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
+the Yosys ECP5 library where it is installed. DP16KD, MULT18X18D, TRELLIS_IO and the Yosys
+tristate gate come from `tb/netlist/`, because the library has no behavioural DP16KD or MULT18X18D
+and its TRELLIS_IO does not compile in Verilator. The I/O cells and the PLL use the testbench's
+models, as in the RTL run.
+
+The netlist run does not check:
+
+* timing, because the simulation has zero delay,
+* the netlist of `make synth`, because the kept signals keep trace logic that the image drops and
+  can change how the rest is optimised,
+* any test other than smoke,
+* registers without a reset, because Verilator has two states and the Yosys flip-flop model starts
+  at its reset value,
+* the DP16KD and MULT18X18D models themselves, which cover only what Yosys maps to (18, 9 and
+  36 bits without output registers, products without registers).
+
+The four-state run reads the RTL through Yosys (`read_slang` and `proc`, no optimisation) and
+writes it as plain Verilog, because Icarus cannot read the design's SystemVerilog. Every register
+without a reset starts at X. The bench pulls the reset pin for 1 us, raises CS# from X at 100 ns,
+starts the forwarded clock with the training pattern at 3 us and reads register 0 over QSPI at
+20 us. Once the core, sdram and tx resets are all released, it samples every output port and every
+control signal outside the receive link every 5 ns, and the receive link's own signals once the rx
+reset is released. `tb/fourstate/prepare.py` lists the control signals from the elaborated design
+as the nets whose names end in valid, ready, state, rst, reset, busy, pending, locked, started,
+training, full, empty, stop, done or a one-bit first. A bidirectional pin may float but must never
+be X.
+
+The four-state run does not check other signals, an X shorter than 5 ns, a domain reset after
+power-on, or any traffic beyond link training and one register read. A mux whose select is X gives
+X in the elaborated design where the RTL's `if` would take one branch, so the run is more
+pessimistic than an RTL simulation.
+
 ## Limits
 
 * Per-bucket order and timestamps are checked against the lane entry that the trace port reports,

@@ -15,23 +15,22 @@ module lane_input
   input  logic     pop,
   input  logic     rewind,
   output logic     head_valid,
-  output lane_op_t head
+  output lane_op_t head,
+
+  // slots of the head and of the operation written this cycle
+  output logic [$clog2(LANE_IN_DEPTH)-1:0] head_slot,
+  output logic [$clog2(LANE_IN_DEPTH)-1:0] write_slot
 );
 
   localparam int BITS = $clog2(LANE_IN_DEPTH);
 
-  // the timestamp is taken at lane entry, so it is not stored
+  // Only the fields that steer issue are kept here. The lane keeps the others by slot, and the
+  // timestamp is taken at lane entry.
   typedef struct packed {
     logic [1:0]  kind;
     logic [22:0] bucket;
     logic [7:0]  set;
     logic [11:0] tag;
-    logic [13:0] length;
-    logic [1:0]  precolor;
-    logic [23:0] result_tag;
-    logic [22:0] write_committed;
-    logic [22:0] write_peak;
-    logic [9:0]  write_profile;
   } stored_t;
 
   stored_t       mem [LANE_IN_DEPTH];
@@ -55,10 +54,8 @@ module lane_input
     else     ready_q <= open && 32'(stored) + 32'(ready_q) + 1 <= LANE_IN_DEPTH;
   end
 
-  assign incoming = '{kind: in_op.kind, bucket: in_op.bucket, set: in_op.set, tag: in_op.tag,
-                      length: in_op.length, precolor: in_op.precolor, result_tag: in_op.result_tag,
-                      write_committed: in_op.write_committed, write_peak: in_op.write_peak,
-                      write_profile: in_op.write_profile};
+  assign incoming   = '{kind: in_op.kind, bucket: in_op.bucket, set: in_op.set, tag: in_op.tag};
+  assign write_slot = write_ptr[BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (push) mem[write_ptr[BITS-1:0]] <= incoming;
@@ -122,18 +119,15 @@ module lane_input
   end
 `endif
 
+  // the head always holds the operation at the take pointer
+  assign head_slot = take_ptr[BITS-1:0];
+
   always_comb begin
-    head = '0;
-    head.kind            = head_q.kind;
-    head.bucket          = head_q.bucket;
-    head.set             = head_q.set;
-    head.tag             = head_q.tag;
-    head.length          = head_q.length;
-    head.precolor        = head_q.precolor;
-    head.result_tag      = head_q.result_tag;
-    head.write_committed = head_q.write_committed;
-    head.write_peak      = head_q.write_peak;
-    head.write_profile   = head_q.write_profile;
+    head        = '0;
+    head.kind   = head_q.kind;
+    head.bucket = head_q.bucket;
+    head.set    = head_q.set;
+    head.tag    = head_q.tag;
   end
 
 endmodule

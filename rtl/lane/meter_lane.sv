@@ -61,31 +61,46 @@ module meter_lane
     FILL_ISSUED    = 2'd3
   } fill_state_e;
 
-  // fields an operation keeps while it is parked
+  // fields that issue never looks at, read by slot in TG
   typedef struct packed {
-    logic        from_sweep;
-    logic [1:0]  kind;
     logic [13:0] length;
     logic [1:0]  precolor;
     logic [23:0] result_tag;
     logic [22:0] write_committed;
     logic [22:0] write_peak;
     logic [9:0]  write_profile;
+  } fields_t;
+
+  function automatic fields_t fields_of(input lane_op_t op);
+    return '{length: op.length, precolor: op.precolor, result_tag: op.result_tag,
+             write_committed: op.write_committed, write_peak: op.write_peak,
+             write_profile: op.write_profile};
+  endfunction
+
+  // fields an operation keeps while it is parked
+  typedef struct packed {
+    logic        from_sweep;
+    logic [1:0]  kind;
+    fields_t     fields;
     logic [31:0] timestamp;
   } payload_t;
 
+  localparam int SLOT_BITS = $clog2(LANE_IN_DEPTH);
+
   // IS, TG and FT
   typedef struct packed {
-    logic        valid;
-    logic [1:0]  source;
-    logic        fill;
-    logic [22:0] bucket;
-    logic [7:0]  set;
-    logic [11:0] tag;
-    logic [1:0]  way;
-    logic [3:0]  entry;
-    logic [6:0]  park_slot;
-    payload_t    payload;
+    logic                 valid;
+    logic [1:0]           source;
+    logic                 fill;
+    logic [22:0]          bucket;
+    logic [7:0]           set;
+    logic [11:0]          tag;
+    logic [1:0]           way;
+    logic [3:0]           entry;
+    logic [6:0]           park_slot;
+    logic [SLOT_BITS-1:0] input_slot;
+    logic                 from_sweep;
+    logic [1:0]           kind;
   } front_t;
 
   // TG lookups, registered for FT
@@ -247,6 +262,7 @@ module meter_lane
   logic [19:0]  wb_place_mem [WB_ENTRIES];
   logic [127:0] fill_mem [MISS_ENTRIES];
 
+  (* no_rw_check *)
   payload_t   park_mem  [PARK_ENTRIES];
   (* ram_style = "block", no_rw_check *)
   logic [6:0] park_next [PARK_ENTRIES];
@@ -260,10 +276,12 @@ module meter_lane
   // Input FIFO
   // ------------------------------------------------------------------
 
-  logic     head_valid, select_input, pop_input;
-  lane_op_t head;
-  logic     fifo_head_valid, fifo_take;
-  lane_op_t fifo_head;
+  logic                 head_valid, select_input, pop_input;
+  lane_op_t             head;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic                 fifo_head_valid, fifo_take;
+  lane_op_t             fifo_head;
+  logic [SLOT_BITS-1:0] fifo_head_slot, input_write_slot;
 
   lane_input u_input (
     .clk        (clk),
@@ -276,20 +294,35 @@ module meter_lane
     .pop        (pop_input),
     .rewind     (squash),
     .head_valid (fifo_head_valid),
-    .head       (fifo_head)
+    .head       (fifo_head),
+    .head_slot  (fifo_head_slot),
+    .write_slot (input_write_slot)
   );
+
+  // Keep the fields that issue never looks at in block RAM by input slot, and read them as the
+  // operation leaves TG. A slot is rewritten only after its operation pops at FT. Each source's
+  // read register is cleared when the operation in TG comes from another source, so FT merges
+  // the sources with an OR.
+  (* ram_style = "block", no_rw_check *)
+  fields_t input_fields_mem [LANE_IN_DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) input_fields_mem[input_write_slot] <= fields_of(in_op);
+  end
 
   // The FIFO head is taken whenever the staging register is empty, so the FIFO's take comes from
   // registers. IS takes the staged operation, or the FIFO head directly while nothing is staged,
   // so staging adds no latency. A head taken and issued in the same cycle is written to the
   // staging register anyway and left invalid, which keeps the issue choice off its enable. A
   // squash empties it, because the rewind offers its operation again.
-  lane_op_t staged_op;
-  logic     staged_valid;
+  lane_op_t             staged_op;
+  logic [SLOT_BITS-1:0] staged_input_slot;
+  logic                 staged_valid;
 
   assign fifo_take  = fifo_head_valid && !staged_valid;
   assign head_valid = (staged_valid || fifo_head_valid) && !squash;
   assign head       = staged_valid ? staged_op : fifo_head;
+  assign head_slot  = staged_valid ? staged_input_slot : fifo_head_slot;
 
   always_ff @(posedge clk) begin
     if (rst)         staged_valid <= 1'b0;
@@ -298,7 +331,10 @@ module meter_lane
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_take) staged_op <= fifo_head;
+    if (fifo_take) begin
+      staged_op         <= fifo_head;
+      staged_input_slot <= fifo_head_slot;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -449,15 +485,16 @@ module meter_lane
     is_next.bucket                  = new_op.bucket;
     is_next.set                     = use_entry ? pick_info.set : new_op.set;
     is_next.tag                     = use_entry ? pick_info.tag : new_op.tag;
-    is_next.payload.from_sweep      = !use_entry && sweep_ready_to_take;
-    is_next.payload.kind            = new_op.kind;
-    is_next.payload.length          = new_op.length;
-    is_next.payload.precolor        = new_op.precolor;
-    is_next.payload.result_tag      = new_op.result_tag;
-    is_next.payload.write_committed = new_op.write_committed;
-    is_next.payload.write_peak      = new_op.write_peak;
-    is_next.payload.write_profile   = new_op.write_profile;
-    is_next.payload.timestamp       = '0;
+    is_next.input_slot              = head_slot;
+    is_next.from_sweep              = !use_entry && sweep_ready_to_take;
+    is_next.kind                    = new_op.kind;
+  end
+
+  // Only one sweep operation is in IS to FT at a time, so its fields wait in one register.
+  fields_t sweep_fields;
+
+  always_ff @(posedge clk) begin
+    if (select_sweep) sweep_fields <= fields_of(sweep_op);
   end
 
   front_t is_held;
@@ -493,20 +530,52 @@ module meter_lane
     tg_q.tag       <= is_q.tag;
     tg_q.way       <= is_q.way;
     tg_q.entry     <= is_q.entry;
-    tg_q.park_slot <= is_q.park_slot;
-    tg_q.payload   <= is_q.payload;
+    tg_q.park_slot  <= is_q.park_slot;
+    tg_q.input_slot <= is_q.input_slot;
+    tg_q.from_sweep <= is_q.from_sweep;
+    tg_q.kind       <= is_q.kind;
   end
 
-  // read the parked fields while the replay waits in IS
-  // Keep whether a parked operation is a table write in LUT RAM as well, because the stall
-  // register needs it early in TG and the block RAM output arrives late.
-  logic park_write_mem [PARK_ENTRIES];
-  logic park_read_write;
+  // Keep the kind of a parked operation in LUT RAM as well and read it while the replay waits
+  // in IS, because the stall register needs it early in TG and the block RAM output arrives late.
+  typedef struct packed {
+    logic       from_sweep;
+    logic [1:0] kind;
+  } parked_kind_t;
+
+  parked_kind_t park_kind_mem [PARK_ENTRIES];
+  parked_kind_t park_kind_read;
+  logic         park_read_write;
+
+  always_ff @(posedge clk) park_kind_read <= park_kind_mem[is_q.park_slot];
+
+  assign park_read_write = park_kind_read.kind == OP_WRITE;
+
+  // read the fields of each source as the operation leaves TG
+  logic tg_from_input, tg_from_replay, tg_from_sweep;
+
+  assign tg_from_input  = tg_q.source == SRC_INPUT;
+  assign tg_from_replay = tg_q.source == SRC_REPLAY && !tg_q.fill;
+  assign tg_from_sweep  = tg_q.source == SRC_SWEEP;
+
+  fields_t input_read, sweep_read, ft_fields;
 
   always_ff @(posedge clk) begin
-    park_read       <= park_mem[is_q.park_slot];
-    park_read_write <= park_write_mem[is_q.park_slot];
+    if (!tg_from_input) input_read <= '0;
+    else                input_read <= input_fields_mem[tg_q.input_slot];
   end
+
+  always_ff @(posedge clk) begin
+    if (!tg_from_replay) park_read <= '0;
+    else                 park_read <= park_mem[tg_q.park_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tg_from_sweep) sweep_read <= '0;
+    else                sweep_read <= sweep_fields;
+  end
+
+  assign ft_fields = input_read | park_read.fields | sweep_read;
 
   // ------------------------------------------------------------------
   // TG: tag compare, miss-table search, victim choice
@@ -670,10 +739,7 @@ module meter_lane
 
   payload_t ft_parked;
 
-  always_comb begin
-    ft_parked           = ft_q.payload;
-    ft_parked.timestamp = now;
-  end
+  assign ft_parked = '{from_sweep: ft_q.from_sweep, kind: ft_q.kind, fields: ft_fields, timestamp: now};
 
   // Form the new tag set from the FT registers alone, and let the fate decide only the write
   // enable. The forwarding copies take the set whenever a write would follow from the lookup,
@@ -682,10 +748,10 @@ module meter_lane
   tag_set_t tag_write_data, tag_installed;
 
   assign tag_would_write = ft_live && !ft_q.fill
-                           && (ft_q.source == SRC_REPLAY ? ft_q.payload.kind != OP_SWEEP
+                           && (ft_q.source == SRC_REPLAY ? ft_q.kind != OP_SWEEP
                                                          : !ft_look.entry_match
-                                                           && (!ft_hit_any || ft_q.payload.kind != OP_SWEEP));
-  assign tag_write       = ft_miss || ((ft_hit || ft_pass_replay) && ft_q.payload.kind != OP_SWEEP);
+                                                           && (!ft_hit_any || ft_q.kind != OP_SWEEP));
+  assign tag_write       = ft_miss || ((ft_hit || ft_pass_replay) && ft_q.kind != OP_SWEEP);
 
   always_comb begin
     tag_installed = ft_view;
@@ -693,7 +759,7 @@ module meter_lane
       tag_installed.valid[ft_way] = 1'b1;
       tag_installed.tag[ft_way]   = ft_q.tag;
     end
-    tag_write_data = touch(tag_installed, ft_way, ft_would_miss && ft_q.payload.kind == OP_SWEEP);
+    tag_write_data = touch(tag_installed, ft_way, ft_would_miss && ft_q.kind == OP_SWEEP);
   end
 
   always_ff @(posedge clk) begin
@@ -708,20 +774,13 @@ module meter_lane
   end
 
   // move TG to FT with this cycle's FT update
-  payload_t tg_payload;
-
-  always_comb begin
-    tg_payload = tg_q.payload;
-    if (tg_q.source == SRC_REPLAY && !tg_q.fill) tg_payload = park_read;
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       ft_q.valid <= 1'b0;
     end else begin
-      ft_q         <= tg_q;
-      ft_q.valid   <= tg_live;
-      ft_q.payload <= tg_payload;
+      ft_q       <= tg_q;
+      ft_q.valid <= tg_live;
+      if (tg_from_replay) {ft_q.from_sweep, ft_q.kind} <= park_kind_read;
     end
 
     ft_look.entry_match  <= |tg_search;
@@ -743,10 +802,10 @@ module meter_lane
   // lane entry
   always_comb begin
     trace_valid = ft_passes && ft_new;
-    trace_op = '{kind: ft_q.payload.kind, bucket: ft_q.bucket, set: ft_q.set, tag: ft_q.tag,
-                 length: ft_q.payload.length, precolor: ft_q.payload.precolor,
-                 result_tag: ft_q.payload.result_tag, write_committed: ft_q.payload.write_committed,
-                 write_peak: ft_q.payload.write_peak, write_profile: ft_q.payload.write_profile,
+    trace_op = '{kind: ft_q.kind, bucket: ft_q.bucket, set: ft_q.set, tag: ft_q.tag,
+                 length: ft_fields.length, precolor: ft_fields.precolor,
+                 result_tag: ft_fields.result_tag, write_committed: ft_fields.write_committed,
+                 write_peak: ft_fields.write_peak, write_profile: ft_fields.write_profile,
                  timestamp: now};
   end
 
@@ -764,18 +823,18 @@ module meter_lane
     rd_next                 = '0;
     rd_next.valid           = ft_pass_fill || ft_pass_replay || ft_hit || ft_miss;
     rd_next.fill            = ft_q.fill;
-    rd_next.from_sweep      = ft_q.payload.from_sweep;
-    rd_next.kind            = ft_q.payload.kind;
+    rd_next.from_sweep      = ft_q.from_sweep;
+    rd_next.kind            = ft_q.kind;
     rd_next.set             = ft_q.set;
     rd_next.way             = ft_read_way;
     rd_next.tag             = ft_q.tag;
-    rd_next.timestamp       = ft_new ? now : ft_q.payload.timestamp;
-    rd_next.length          = ft_q.payload.length;
-    rd_next.precolor        = ft_q.payload.precolor;
-    rd_next.result_tag      = ft_q.payload.result_tag;
-    rd_next.write_committed = ft_q.payload.write_committed;
-    rd_next.write_peak      = ft_q.payload.write_peak;
-    rd_next.write_profile   = ft_q.payload.write_profile;
+    rd_next.timestamp       = ft_new ? now : park_read.timestamp;
+    rd_next.length          = ft_fields.length;
+    rd_next.precolor        = ft_fields.precolor;
+    rd_next.result_tag      = ft_fields.result_tag;
+    rd_next.write_committed = ft_fields.write_committed;
+    rd_next.write_peak      = ft_fields.write_peak;
+    rd_next.write_profile   = ft_fields.write_profile;
   end
 
   (* no_rw_check *)
@@ -813,8 +872,8 @@ module meter_lane
   logic tg_write, ft_write;
 
   assign tg_write = tg_live && !tg_q.fill
-                    && (tg_q.source == SRC_REPLAY ? park_read_write : tg_q.payload.kind == OP_WRITE);
-  assign ft_write = (ft_pass_replay || ft_hit) && ft_q.payload.kind == OP_WRITE;
+                    && (tg_q.source == SRC_REPLAY ? park_read_write : tg_q.kind == OP_WRITE);
+  assign ft_write = (ft_pass_replay || ft_hit) && ft_q.kind == OP_WRITE;
 
   logic any_write_ahead;
 
@@ -902,7 +961,7 @@ module meter_lane
   end
 
   always_ff @(posedge clk) begin
-    if (park_take) park_write_mem[park_alloc] <= ft_parked.kind == OP_WRITE;
+    if (park_take) park_kind_mem[park_alloc] <= '{from_sweep: ft_q.from_sweep, kind: ft_q.kind};
   end
 
   // The link behind a replay is read from block RAM as the replay leaves IS. A link that FT
@@ -1315,9 +1374,9 @@ module meter_lane
 
   always_ff @(posedge clk) need_rejected <= ft_reject ? need_ft : 3'd0;
 
-  assign need_ft       = words_of(ft_q, ft_q.payload.kind);
-  assign need_tg       = words_of(tg_q, tg_q.payload.kind);
-  assign need_is       = words_of(is_q, is_q.payload.kind);
+  assign need_ft       = words_of(ft_q, ft_q.kind);
+  assign need_tg       = words_of(tg_q, tg_q.kind);
+  assign need_is       = words_of(is_q, is_q.kind);
   assign reserve_words = select_input ? (head.kind == OP_READ ? 3'd5 : 3'd1) : 3'd0;
   assign return_words  = squash ? 5'(need_rejected) + 5'(need_ft) + 5'(need_tg) + 5'(need_is) : 5'd0;
   assign return_reads  = squash ? 3'(need_rejected == 3'd5) + 3'(need_ft == 3'd5) + 3'(need_tg == 3'd5)
@@ -1653,7 +1712,7 @@ module meter_lane
   endfunction
 
   always_comb begin
-    direct_write_ahead = (ft_live && !ft_q.fill && ft_q.payload.kind == OP_WRITE
+    direct_write_ahead = (ft_live && !ft_q.fill && ft_q.kind == OP_WRITE
                           && (ft_q.set == is_q.set || is_q.source == SRC_FILL || is_q.source == SRC_REPLAY))
                          || write_on(ec_q) || write_on(pf_q) || write_on(m1_q) || write_on(m2_q)
                          || write_on(m3_q) || write_on(ad_q) || write_on(dc_q)
@@ -1736,15 +1795,36 @@ module meter_lane
       $error("staged fill %0d sent with a stale place", staged_fill);
   end
 
+  // Check the fields read by slot against the operations in arrival order, the sweep port and
+  // the parked copy, each taken directly.
+  fields_t arrived [$];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived.delete();
+    end else begin
+      if (in_valid && in_ready) arrived.push_back(fields_of(in_op));
+      if (pop_input) begin
+        if (arrived.size() == 0 || ft_fields != arrived[0])
+          $error("fields of the input operation popped at FT differ from its arrival");
+        if (arrived.size() != 0) arrived.pop_front();
+      end
+    end
+    if (!rst && sweep_ready && ft_fields != fields_of(sweep_op))
+      $error("fields of the sweep operation at FT differ from the sweep port");
+    if (!rst && ft_pass_replay && park_read != park_mem[ft_q.park_slot])
+      $error("parked fields of slot %0d differ from the RAM", ft_q.park_slot);
+  end
+
   // check the forwarded park links against the RAM
   always_ff @(posedge clk) begin
     if (!rst && next_after_tg != park_next[tg_q.park_slot])
       $error("forwarded link of TG differs from slot %0d", tg_q.park_slot);
     if (!rst && next_after_ft != park_next[ft_q.park_slot])
       $error("forwarded link of FT differs from slot %0d", ft_q.park_slot);
-    if (!rst && tg_live && !tg_q.fill && tg_q.source == SRC_REPLAY
-        && park_read_write != (park_read.kind == OP_WRITE))
-      $error("parked write flag of slot %0d differs from its kind", tg_q.park_slot);
+    if (!rst && ft_live && !ft_q.fill && ft_q.source == SRC_REPLAY
+        && {ft_q.from_sweep, ft_q.kind} != {park_read.from_sweep, park_read.kind})
+      $error("parked kind of slot %0d differs from its block RAM copy", ft_q.park_slot);
   end
 
   // The buffer never holds two copies of one bucket, because a bucket's earlier copy completes

@@ -258,7 +258,11 @@ module meter_lane
   logic [WB_ENTRIES-1:0] wb_loaded;
   logic [WB_ENTRIES-1:0] wb_pending;
 
-  logic [127:0] wb_mem   [WB_ENTRIES];
+  // Keep one block RAM width of each write-back word in the lane's spare block RAM, and the rest
+  // in LUT RAM. Both are read into the same staging register.
+  (* ram_style = "block", no_rw_check *)
+  logic [35:0]  wb_low_mem [WB_ENTRIES];
+  logic [91:0]  wb_high_mem [WB_ENTRIES];
   logic [19:0]  wb_place_mem [WB_ENTRIES];
   logic [127:0] fill_mem [MISS_ENTRIES];
 
@@ -837,21 +841,37 @@ module meter_lane
     rd_next.write_profile   = ft_fields.write_profile;
   end
 
+  // RD takes the code word from the data RAM, from the write in WR that the RAM read misses,
+  // or for a fill from the fill data. Each read register is cleared unless it is the one taken,
+  // so RD merges them with an OR.
+  logic ft_meets_write, take_ram, take_written;
+
+  assign ft_meets_write = wr_q.valid && wr_q.set == ft_q.set && wr_q.way == ft_read_way;
+  assign take_ram       = !ft_q.fill && !ft_meets_write;
+  assign take_written   = !ft_q.fill && ft_meets_write;
+
   (* no_rw_check *)
   logic [127:0] data_mem [SETS * WAYS];
-  logic [127:0] data_read;
+  logic [127:0] data_read, fill_read;
 
-  always_ff @(posedge clk) data_read <= data_mem[{ft_q.set, ft_read_way}];
+  always_ff @(posedge clk) begin
+    if (!take_ram) data_read <= '0;
+    else           data_read <= data_mem[{ft_q.set, ft_read_way}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ft_q.fill) fill_read <= '0;
+    else            fill_read <= fill_mem[ft_q.entry];
+  end
 
   logic       rd_victim_used;
-  logic [3:0] rd_entry, rd_wb_slot;
+  logic [3:0] rd_wb_slot;
 
   always_ff @(posedge clk) begin
     if (rst) rd_q.valid <= 1'b0;
     else     rd_q <= rd_next;
     rd_carrier     <= ft_miss;
     rd_victim_used <= ft_look.victim_used;
-    rd_entry       <= ft_q.entry;
     rd_wb_slot     <= free_slot;
   end
 
@@ -1036,16 +1056,9 @@ module meter_lane
     for (int s = 6; s >= 0; s--) if (older_hit[s]) rd_older_age = 3'(s);
   end
 
-  logic         last_write_valid;
-  logic [9:0]   last_write_address;
-  logic [127:0] last_write_data;
-  logic [127:0] rd_ram, rd_code;
+  logic [127:0] written_read, rd_code;
 
-  // take the write of the cycle before, which the RAM read missed
-  assign rd_ram = (last_write_valid && last_write_address == {rd_q.set, rd_q.way}) ? last_write_data
-                                                                                   : data_read;
-
-  assign rd_code = rd_q.fill ? fill_mem[rd_entry] : rd_ram;
+  assign rd_code = data_read | written_read | fill_read;
 
   // ------------------------------------------------------------------
   // EC, PF: correct the entry, resolve the previous visit, read the profile
@@ -1217,27 +1230,27 @@ module meter_lane
   // Tokens of the older operation
   // ------------------------------------------------------------------
 
-  // The older operation found at RD leaves WR while this one is in M3 (age 1), in AD (age 0,
-  // the loop bypass in the meter step), or earlier (age 2 and up), when its tokens were kept in
-  // a small RAM under its id.
+  // The older operation found at RD is in AD while this one is in M3 (age 0, the loop bypass in
+  // the meter step), or later. Its tokens are kept under its id as DC forms them, so the RAM
+  // holds them by the time this one reads in M3.
   logic                  out_valid;
   logic [1:0]            out_kind;
   logic [TOKEN_BITS-1:0] out_committed, out_peak;
   logic                  out_poisoned;
   logic [1:0]            out_color, out_status;
   logic                  out_update;
+  logic [TOKEN_BITS-1:0] next_committed, next_peak;
 
   logic [2*TOKEN_BITS-1:0] token_mem [16];
   logic [TOKEN_BITS-1:0]   ad_committed, ad_peak;
 
   always_ff @(posedge clk) begin
-    if (wr_q.valid) token_mem[op_id - 4'd6] <= {out_peak, out_committed};
+    if (dc_q.valid) token_mem[op_id - 4'd5] <= {next_peak, next_committed};
   end
 
   always_ff @(posedge clk) begin
-    if (m3_older && m3_older_age == 3'd1)  {ad_peak, ad_committed} <= {out_peak, out_committed};
-    else if (m3_older && m3_older_age > 3'd1) {ad_peak, ad_committed} <= token_mem[m3_older_id];
-    else                                   {ad_peak, ad_committed} <= {m3_peak, m3_committed};
+    if (m3_older && m3_older_age != 3'd0) {ad_peak, ad_committed} <= token_mem[m3_older_id];
+    else                                  {ad_peak, ad_committed} <= {m3_peak, m3_committed};
   end
 
   // ------------------------------------------------------------------
@@ -1295,7 +1308,9 @@ module meter_lane
     .out_poisoned        (out_poisoned),
     .out_color           (out_color),
     .out_status          (out_status),
-    .out_update          (out_update)
+    .out_update          (out_update),
+    .next_committed      (next_committed),
+    .next_peak           (next_peak)
   );
 
   // ------------------------------------------------------------------
@@ -1325,10 +1340,8 @@ module meter_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst) last_write_valid <= 1'b0;
-    else     last_write_valid <= wr_q.valid;
-    last_write_address <= {wr_q.set, wr_q.way};
-    last_write_data    <= wr_code;
+    if (!take_written) written_read <= '0;
+    else               written_read <= wr_code;
   end
 
   // result word
@@ -1495,7 +1508,7 @@ module meter_lane
   always_ff @(posedge clk) begin
     staged_fill_place <= {miss_info[staged_fill].set, miss_info[staged_fill].tag};
     staged_slot_place <= wb_place_mem[staged_slot];
-    staged_data       <= wb_mem[staged_slot];
+    staged_data       <= {wb_high_mem[staged_slot], wb_low_mem[staged_slot]};
   end
 
   // load the request
@@ -1528,7 +1541,10 @@ module meter_lane
   assign carrier_load = rd_q.valid && rd_carrier && rd_victim_used;
 
   always_ff @(posedge clk) begin
-    if (carrier_load) wb_mem[rd_wb_slot] <= rd_ram;
+    if (carrier_load) begin
+      wb_high_mem[rd_wb_slot] <= rd_code[127:36];
+      wb_low_mem[rd_wb_slot]  <= rd_code[35:0];
+    end
   end
 
   // free a slot on its write completion, and take one for a valid victim
@@ -1788,11 +1804,46 @@ module meter_lane
   // check the place and data read after staging against the RAM when the request is loaded
   always_ff @(posedge clk) begin
     if (!rst && send_load && !send_is_fill
-        && (staged_data != wb_mem[staged_slot] || staged_slot_place != wb_place_mem[staged_slot]))
+        && (staged_data != {wb_high_mem[staged_slot], wb_low_mem[staged_slot]}
+            || staged_slot_place != wb_place_mem[staged_slot]))
       $error("staged write-back %0d sent with stale data or place", staged_slot);
     if (!rst && send_load && send_is_fill
         && staged_fill_place != {miss_info[staged_fill].set, miss_info[staged_fill].tag})
       $error("staged fill %0d sent with a stale place", staged_fill);
+  end
+
+  // check the merged code word of RD against the RAM read, the write forwarded from WR and the
+  // fill data, chosen directly
+  logic [127:0] direct_read, direct_code;
+  logic         direct_written;
+  logic [9:0]   direct_address;
+  logic [127:0] direct_data;
+  logic [3:0]   direct_entry;
+
+  always_ff @(posedge clk) begin
+    direct_read    <= data_mem[{ft_q.set, ft_read_way}];
+    direct_written <= wr_q.valid;
+    direct_address <= {wr_q.set, wr_q.way};
+    direct_data    <= wr_code;
+    direct_entry   <= ft_q.entry;
+  end
+
+  always_comb begin
+    if (rd_q.fill)                                                       direct_code = fill_mem[direct_entry];
+    else if (direct_written && direct_address == {rd_q.set, rd_q.way}) direct_code = direct_data;
+    else                                                                 direct_code = direct_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && rd_q.valid && rd_code != direct_code)
+      $error("merged code word of RD differs from the direct choice at set %0d way %0d", rd_q.set, rd_q.way);
+  end
+
+  // check the token history, written at DC, against the older operation's output in WR
+  always_ff @(posedge clk) begin
+    if (!rst && m3_q.valid && m3_older && m3_older_age == 3'd1
+        && token_mem[m3_older_id] != {out_peak, out_committed})
+      $error("token history of the older operation in WR differs from its output");
   end
 
   // Check the fields read by slot against the operations in arrival order, the sweep port and

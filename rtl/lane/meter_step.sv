@@ -28,7 +28,11 @@ module meter_step
   output logic                  out_poisoned,
   output logic [1:0]            out_color,
   output logic [1:0]            out_status,
-  output logic                  out_update
+  output logic                  out_update,
+
+  // the tokens that DC registers, a cycle ahead of out_committed and out_peak
+  output logic [TOKEN_BITS-1:0] next_committed,
+  output logic [TOKEN_BITS-1:0] next_peak
 );
 
   localparam logic [FRAC_BITS-1:0] NO_FRACTION = '0;
@@ -179,6 +183,9 @@ module meter_step
       default: ;
     endcase
   end
+
+  assign next_committed = new_committed;
+  assign next_peak      = new_peak;
 
   // DC: register the result, which is also the bypass source
   always_ff @(posedge clk) begin

@@ -6,8 +6,9 @@ import sys
 
 CELLS = ("LUT4", "TRELLIS_FF", "TRELLIS_DPR16X4", "CCU2C", "DP16KD", "MULT18X18D")
 
-# Eight lanes and the other units must fit the LFE5U-85F with room to route.
-LIMITS = {"LUT4": (None, 5000), "DP16KD": (None, 16), "MULT18X18D": (8, 8)}
+# Eight lanes and the other units must fit the LFE5U-85F with room to route. The image used 174 of
+# the 208 EBR with 16 in each lane, so a lane may take at most 4 more.
+LIMITS = {"LUT4": (None, 5000), "DP16KD": (None, 20), "MULT18X18D": (8, 8)}
 
 # Eight lanes with a tenth more each for packet-mode profiles, and every other unit, must stay
 # under 80 % of the device's logic cells.

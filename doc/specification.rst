@@ -124,10 +124,10 @@ result FIFO, and the sweep uses none of its 16 multipliers. The totals are there
 multipliers.
 
 The measured figures are in the run records First whole-design synthesis and packing and Second
-full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 16
-EBR rather than 11, because more of its tables sit in block RAM (section Meter lanes), and the
-image of commit bee8e3f uses 174 EBR and 78,705 of 83,640 logic cells (see section Known
-deviations).
+full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 20
+EBR rather than 11, because more of its tables sit in block RAM (section Meter lanes). The image
+of commit bee8e3f uses 174 EBR and 78,705 of 83,640 logic cells with 16 EBR in each lane (see
+section Known deviations), so the lanes of commit 10f33e3 bring it to 206 EBR.
 
 
 Clocks
@@ -546,9 +546,10 @@ Structure
    * - Result FIFO
      - 256 words, and a side buffer of 16 records for the four data words of table reads
 
-Each lane also has 8 MULT18X18D, four per refill product, and 16 EBR: 8 for the cache data, 2 for
-the tags, 4 for the parked operations, 1 for the park links and 1 for the result FIFO. Its other
-tables are in LUT RAM. After a reset the lane clears its tags for 256 cycles, and its input is not
+Each lane also has 8 MULT18X18D, four per refill product, and 20 EBR: 8 for the cache data, 2 for
+the tags, 4 for the parked operations, 3 for the fields of queued input operations, 1 for the park
+links, 1 for 36 bits of the write-back data and 1 for the result FIFO. Its other tables are in LUT
+RAM. After a reset the lane clears its tags for 256 cycles, and its input is not
 ready until they are cleared.
 
 Pipeline
@@ -595,6 +596,12 @@ the FIFO's take comes from registers. IS takes the staged operation, or the FIFO
 while nothing is staged, so staging adds no latency. A reject empties the staging register
 together with IS, TG and FT, and the FIFO offers its operation again. No input operation is taken
 in the cycle after a reject.
+
+Issue looks only at the kind, set and tag of an operation, so the input FIFO holds only those and
+the bucket. The length, pre-color, result tag and table-write values are written to block RAM by
+FIFO slot as the operation arrives, and TG reads them there. TG reads a replay's fields from the
+parked copy and a sweep operation's from a register loaded as it issues. A slot is written again
+only after its operation has popped at FT, so the read never meets a write.
 
 A fill's miss-table entry becomes installed when the fill passes FT, and its replays issue after
 that. A replay frees its park slot when it passes FT.
@@ -672,8 +679,8 @@ The lane loads a request only into an empty request register, and it registers t
 and the epoch where they enter. Every path between a lane and its SDRAM channel therefore ends in a
 flip-flop at the lane. A lane then sends at most one request per two core cycles (45 M/s),
 against about 3.9 M/s at the rated load (1.9 M fills, 1.9 M write-backs and the sweep's share). A
-staged fill or write-back reads its place and data from LUT RAM in the cycle after it is staged,
-and it is sent only after that read.
+staged fill or write-back reads its place and data from LUT RAM and block RAM in the cycle after it
+is staged, and it is sent only after that read.
 
 The buffer never holds two copies of one bucket. A bucket that is evicted, missed and evicted again
 finds its first copy freed, because the controller reports the first copy's write completion before
@@ -1429,12 +1436,13 @@ the multipliers and rows 22, 46, 70 and 82 the block RAMs, 26 sites in each half
 Region sizes
 ------------
 
-A lane needs about 7,700 logic cells, 15 EBR and 8 MULT18X18D. An eighth of the die has 10,455 logic
-sites, so a lane fills 74 % of it and cannot have 30 % to spare. The architecture's upper quarters
-hold 20,910 sites each against about 30,800 for four lanes, so the lanes fill both halves from top
-to bottom instead. Lanes 0 to 3 take the left half beside channel A and the receiver, and lanes 4
-to 7 the right half beside channel B and the transmitter. Each half holds the lanes in two columns
-of two, and the inner lanes meet the dispatcher and the result merge in the middle.
+A lane needs about 6,740 logic cells, 20 EBR and 8 MULT18X18D (commit 10f33e3, ``make
+lane-ctl-synth``). An eighth of the die has 10,455 logic sites, so a lane fills 64 % of it. The
+architecture's upper quarters hold 20,910 sites each against about 27,000 for four lanes, so the
+lanes fill both halves from top to bottom instead. Lanes 0 to 3 take the left half beside channel
+A and the receiver, and lanes 4 to 7 the right half beside channel B and the transmitter. Each
+half holds the lanes in two columns of two, and the inner lanes meet the dispatcher and the
+result merge in the middle.
 
 The table gives each region, the sites inside it and the cells of the netlist of commit 431843f
 that it holds (``make synth``). Logic counts the larger of the logic cells and the flip-flops,

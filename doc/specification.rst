@@ -124,10 +124,10 @@ result FIFO, and the sweep uses none of its 16 multipliers. The totals are there
 multipliers.
 
 The measured figures are in the run records First whole-design synthesis and packing and Second
-full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 20
+full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 19
 EBR rather than 11, because more of its tables sit in block RAM (section Meter lanes). The image
 of commit bee8e3f uses 174 EBR and 78,705 of 83,640 logic cells with 16 EBR in each lane (see
-section Known deviations), so the lanes of commit 10f33e3 bring it to 206 EBR.
+section Known deviations), and lanes of 19 EBR bring it to 198 EBR.
 
 
 Clocks
@@ -546,11 +546,10 @@ Structure
    * - Result FIFO
      - 256 words, and a side buffer of 16 records for the four data words of table reads
 
-Each lane also has 8 MULT18X18D, four per refill product, and 20 EBR: 8 for the cache data, 2 for
+Each lane also has 8 MULT18X18D, four per refill product, and 19 EBR: 8 for the cache data, 2 for
 the tags, 4 for the parked operations, 3 for the fields of queued input operations, 1 for the park
-links, 1 for 36 bits of the write-back data and 1 for the result FIFO. Its other tables are in LUT
-RAM. After a reset the lane clears its tags for 256 cycles, and its input is not
-ready until they are cleared.
+links and 1 for the result FIFO. Its other tables are in LUT RAM. After a reset the lane clears
+its tags for 256 cycles, and its input is not ready until they are cleared.
 
 Pipeline
 --------
@@ -679,8 +678,8 @@ The lane loads a request only into an empty request register, and it registers t
 and the epoch where they enter. Every path between a lane and its SDRAM channel therefore ends in a
 flip-flop at the lane. A lane then sends at most one request per two core cycles (45 M/s),
 against about 3.9 M/s at the rated load (1.9 M fills, 1.9 M write-backs and the sweep's share). A
-staged fill or write-back reads its place and data from LUT RAM and block RAM in the cycle after it
-is staged, and it is sent only after that read.
+staged fill or write-back reads its place and data from LUT RAM in the cycle after it is staged,
+and it is sent only after that read.
 
 The buffer never holds two copies of one bucket. A bucket that is evicted, missed and evicted again
 finds its first copy freed, because the controller reports the first copy's write completion before
@@ -1436,10 +1435,11 @@ the multipliers and rows 22, 46, 70 and 82 the block RAMs, 26 sites in each half
 Region sizes
 ------------
 
-A lane needs about 6,740 logic cells, 20 EBR and 8 MULT18X18D (commit 10f33e3, ``make
-lane-ctl-synth``). An eighth of the die has 10,455 logic sites, so a lane fills 64 % of it. The
-architecture's upper quarters hold 20,910 sites each against about 27,000 for four lanes, so the
-lanes fill both halves from top to bottom instead. Lanes 0 to 3 take the left half beside channel
+A lane needs about 6,890 logic cells, 19 EBR and 8 MULT18X18D (run record "Meter lane timing and
+size, out of context", section Fields by slot and merged read registers). An eighth of the die has
+10,455 logic sites, so a lane fills 66 % of it. The architecture's upper quarters hold 20,910
+sites each against about 27,500 for four lanes, so the lanes fill both halves from top to bottom
+instead. Lanes 0 to 3 take the left half beside channel
 A and the receiver, and lanes 4 to 7 the right half beside channel B and the transmitter. Each
 half holds the lanes in two columns of two, and the inner lanes meet the dispatcher and the
 result merge in the middle.

@@ -258,11 +258,7 @@ module meter_lane
   logic [WB_ENTRIES-1:0] wb_loaded;
   logic [WB_ENTRIES-1:0] wb_pending;
 
-  // Keep one block RAM width of each write-back word in the lane's spare block RAM, and the rest
-  // in LUT RAM. Both are read into the same staging register.
-  (* ram_style = "block", no_rw_check *)
-  logic [35:0]  wb_low_mem [WB_ENTRIES];
-  logic [91:0]  wb_high_mem [WB_ENTRIES];
+  logic [127:0] wb_mem   [WB_ENTRIES];
   logic [19:0]  wb_place_mem [WB_ENTRIES];
   logic [127:0] fill_mem [MISS_ENTRIES];
 
@@ -527,13 +523,13 @@ module meter_lane
 
     if (is_load) is_held <= is_next;
 
-    tg_q.fill      <= is_q.fill;
-    tg_q.source    <= is_q.source;
-    tg_q.bucket    <= is_q.bucket;
-    tg_q.set       <= is_q.set;
-    tg_q.tag       <= is_q.tag;
-    tg_q.way       <= is_q.way;
-    tg_q.entry     <= is_q.entry;
+    tg_q.fill       <= is_q.fill;
+    tg_q.source     <= is_q.source;
+    tg_q.bucket     <= is_q.bucket;
+    tg_q.set        <= is_q.set;
+    tg_q.tag        <= is_q.tag;
+    tg_q.way        <= is_q.way;
+    tg_q.entry      <= is_q.entry;
     tg_q.park_slot  <= is_q.park_slot;
     tg_q.input_slot <= is_q.input_slot;
     tg_q.from_sweep <= is_q.from_sweep;
@@ -1508,7 +1504,7 @@ module meter_lane
   always_ff @(posedge clk) begin
     staged_fill_place <= {miss_info[staged_fill].set, miss_info[staged_fill].tag};
     staged_slot_place <= wb_place_mem[staged_slot];
-    staged_data       <= {wb_high_mem[staged_slot], wb_low_mem[staged_slot]};
+    staged_data       <= wb_mem[staged_slot];
   end
 
   // load the request
@@ -1541,10 +1537,7 @@ module meter_lane
   assign carrier_load = rd_q.valid && rd_carrier && rd_victim_used;
 
   always_ff @(posedge clk) begin
-    if (carrier_load) begin
-      wb_high_mem[rd_wb_slot] <= rd_code[127:36];
-      wb_low_mem[rd_wb_slot]  <= rd_code[35:0];
-    end
+    if (carrier_load) wb_mem[rd_wb_slot] <= rd_code;
   end
 
   // free a slot on its write completion, and take one for a valid victim
@@ -1804,8 +1797,7 @@ module meter_lane
   // check the place and data read after staging against the RAM when the request is loaded
   always_ff @(posedge clk) begin
     if (!rst && send_load && !send_is_fill
-        && (staged_data != {wb_high_mem[staged_slot], wb_low_mem[staged_slot]}
-            || staged_slot_place != wb_place_mem[staged_slot]))
+        && (staged_data != wb_mem[staged_slot] || staged_slot_place != wb_place_mem[staged_slot]))
       $error("staged write-back %0d sent with stale data or place", staged_slot);
     if (!rst && send_load && send_is_fill
         && staged_fill_place != {miss_info[staged_fill].set, miss_info[staged_fill].tag})

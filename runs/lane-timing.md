@@ -13,7 +13,7 @@ model) passed after every step.
 | 5b8def4, staged request choice, registered stalls | 8,847 | 6,481 | 307 | 15 | 8 | 89.6 / 87.4 / 89.7 / 86.8 |
 | f88ea6e, load enables, request addresses from LUT RAM | 7,626 | 6,352 | 318 | 15 | 8 | 88.4 / 93.9 / 88.8 / 86.3 |
 | 8dad93f, fills from SDRAM only, set-wide write stall (through the wrapper) | 5,501 | 5,556 | 274 | 15 | 8 | 89.1 / 89.2 / 87.7 / 90.8 |
-| 10f33e3, fields by slot, merged RD sources (through the wrapper) | 4,838 | 5,387 | 193 | 20 | 8 | 98.3 / 104.6 / 107.4 / 102.3 |
+| 7018e72, fields by slot, merged RD sources (through the wrapper) | 4,935 | 5,423 | 202 | 19 | 8 | 100.4 / 103.2 / 102.9 / 104.3 |
 
 ## First lane
 
@@ -255,11 +255,12 @@ staging one. The other mutations ran on bee8e3f, and the code they touch is unch
 
 The whole image packed to 78,705 of 83,640 logic cells, and each lane took 7,802 of them against
 the 6,000 that leave the image at about 80 %. This round cut the lane without a change to its
-rules. Counting the packed netlist of the baseline by the registers that each LUT feeds put the
-largest shares on the input FIFO (62 DPR16X4 and about 350 LUT4 of head, staging and sweep
-multiplexers for 118 bits), on the multiplexer that chose the parked fields in TG (131 bits), on
-the LUT RAMs of the fill data, the write-back data and the two histories, and on the two 128-bit
-multiplexers in front of EC.
+rules. The per-module count and `make lane-ctl-blocks` of the baseline put the largest shares on
+the input FIFO (466 LUT4 and 72 DPR16X4 with the trace kept) and on the multiplexers that carried
+its 118 bits through staging, the sweep choice and the replay choice in TG. Next came the LUT RAMs
+of the fill data, the write-back data and the two histories, and the two 128-bit multiplexers in
+front of EC. For the later steps, the LUTs of each synthesized netlist were shared out among the
+registers and RAM ports that they feed, with a script kept outside the repository.
 
 Issue looks only at the kind, set and tag of an operation. The input FIFO now holds those and the
 bucket, and the other 96 bits (length, pre-color, result tag and table-write values) go to 3 EBR
@@ -273,46 +274,53 @@ RAM, as the write flag did, because the write stall needs it early in TG.
 RD merges its sources in the same way. FT finds the write in WR that its RAM read misses and the
 fill data is read in FT, so RD ORs three cleared registers. The token history is written as DC
 forms the tokens, so an older operation that is in WR when the younger one is in M3 is read from
-the history, and the token choice in front of AD has two inputs instead of three. 36 bits of each
-write-back word moved into the lane's last spare EBR. The lane check now allows 20 EBR, because
-the image used 174 of 208 with 16 in each lane.
+the history, and the token choice in front of AD has two inputs instead of three. The lane check
+now allows 20 EBR, because the image used 174 of 208 with 16 in each lane.
+
+Commit 10f33e3 also kept 36 bits of each write-back word in a twentieth EBR, which saved 151
+cells. The split changed the write-back buffer's push, which the drain of the host core reset is
+to hook into, so 7018e72 keeps the whole word in LUT RAM again. It can return once the drain is
+in.
 
 | Commit | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | EBR | MULT18 | Fmax seed 1 / 2 / 3 / 4 (MHz) |
 |---|---|---|---|---|---|---|---|---|
 | c9a4b64, baseline | 5,562 | 297 | 250 | 5,877 | 7,802 | 16 | 8 | 96.67 / 99.56 / 102.04 / 103.02 |
 | c816798, fields by slot | 5,177 | 297 | 202 | 5,310 | 7,129 | 19 | 8 | 102.77 / 106.59 / - / - |
-| 10f33e3, merged RD sources, token history from DC | 4,838 | 297 | 193 | 5,387 | 6,736 | 20 | 8 | 98.27 / 104.61 / 107.39 / 102.27 |
-| request pick as a priority encoder (not kept) | 4,898 | 281 | 193 | 5,387 | 6,756 | 20 | 8 | - |
-| PF previous visit as an OR with a cleared code word (not kept) | 4,947 | 297 | 193 | 5,387 | 6,845 | 20 | 8 | - |
-| TG tag view as an OR with a cleared RAM read (not kept) | 4,869 | 297 | 193 | 5,387 | 6,767 | 20 | 8 | - |
+| 10f33e3, merged RD sources, token history from DC, write-back split | 4,838 | 297 | 193 | 5,387 | 6,736 | 20 | 8 | 98.27 / 104.61 / 107.39 / 102.27 |
+| 7018e72, write-back data in LUT RAM again | 4,935 | 297 | 202 | 5,423 | 6,887 | 19 | 8 | 100.37 / 103.18 / 102.93 / 104.33 |
+| request pick as a priority encoder (on 10f33e3, not kept) | 4,898 | 281 | 193 | 5,387 | 6,756 | 20 | 8 | - |
+| PF previous visit as an OR with a cleared code word (on 10f33e3, not kept) | 4,947 | 297 | 193 | 5,387 | 6,845 | 20 | 8 | - |
+| TG tag view as an OR with a cleared RAM read (on 10f33e3, not kept) | 4,869 | 297 | 193 | 5,387 | 6,767 | 20 | 8 | - |
+| 36 bits of the fill data in a twentieth EBR (on 7018e72, not kept) | 4,943 | 297 | 193 | 5,387 | 6,841 | 20 | 8 | - |
 
 The baseline's Fmax is the last row of the previous round, whose lane files are those of c9a4b64.
-The cell counts come from `make lane-ctl-synth`, and the Fmax figures from the nextpnr command of
-`make lane-ctl-ooc` on the same netlist (the JSON of 10f33e3 is byte for byte the one that was
-placed). The three rejected forms each grew the lane, so the OR merge only pays where it replaces
-a multiplexer of three or more sources.
+The cell counts come from `make lane-ctl-synth`. The Fmax figures of 7018e72 come from `make
+lane-ctl-ooc`, and those of the earlier commits from its nextpnr command on the netlist of each
+commit. The three rejected OR forms each grew the lane, so the OR merge only pays where it
+replaces a multiplexer of three or more sources. The fill data split saves 46 cells for the last
+EBR that the image can spare, and was left out to keep 10 EBR free in the image.
 
 ```
-check_lane: packed TRELLIS_COMB 6736 of 83640
-check_lane: LUT4 4838, TRELLIS_FF 5387, TRELLIS_DPR16X4 193, CCU2C 297, DP16KD 20, MULT18X18D 8
-worst path, seed 1: 10.17 ns (2.19 ns logic, 7.98 ns routing)
-ft_q -> read way -> tag write data -> tag_mem DIA
-worst path, seed 2: 9.56 ns (2.01 ns logic, 7.55 ns routing)
-out_poisoned -> entry -> SECDED encoder -> data_mem DIA
-worst path, seeds 3 and 4: 9.31 and 9.77 ns
+check_lane: packed TRELLIS_COMB 6887 of 83640
+check_lane: LUT4 4935, TRELLIS_FF 5423, TRELLIS_DPR16X4 202, CCU2C 297, DP16KD 19, MULT18X18D 8
+worst path, seed 1: 9.96 ns (2.19 ns logic, 7.77 ns routing)
 miss_state -> fill and replay readiness -> pick -> is_held
+worst path, seeds 2 to 4: 9.69, 9.71 and 9.58 ns
+ft_look -> read way -> tag write data -> tag_mem DIA
 ```
 
-The lane is 1,066 cells smaller. With every lane at 6,736, the image would pack to about
-70,177 cells (83.9 %) and take 206 of the 208 EBR. It still misses the 6,000-cell target and the
-120 MHz aim, and seed 4 is 0.75 MHz below the baseline while the other three are faster.
+The lane is 915 cells smaller. With every lane at 6,887 cells, the image would pack to about
+71,385 cells (85.3 %) and take 198 of the 208 EBR. It still misses the 6,000-cell target and the
+120 MHz aim. All four seeds are faster than the baseline, by 0.9 to 3.6 MHz, which is within the spread
+of seeds for one netlist.
 
-`make lane-ctl-test` (nine scenarios on four seeds) passed at both commits. The baseline and
-10f33e3 benches were also run with `LANE_TB_DEBUG=1` on every scenario for seeds 1 and 2 at 3,000
-operations, and their logs, which list every SDRAM request with its cycle, are identical. A
-mutant lane gives a different log on the first of them. Each new simulation check was seen to
-fail on a mutated copy built with the bench's sources and run as `lane_tb random 1 3000`
-(`sweep_write` for the sweep fields):
+`make lane-ctl-test` (nine scenarios on four seeds) passed at every commit of the table, and
+seeds 5 to 8 of random, reissue, no_victim and refill_reset passed on 10f33e3. The baseline, 10f33e3 and 7018e72 benches were also run with `LANE_TB_DEBUG=1` on every
+scenario for seeds 1 and 2 at 3,000 operations, and their logs, which list every SDRAM request
+with its cycle, are identical. A mutant lane gives a different log on the first of them. Each new
+simulation check was seen to fail on a mutated copy of 10f33e3 built with the bench's sources and
+run as
+`lane_tb random 1 3000` (`sweep_write` for the sweep fields):
 
 | Mutation | Check that fired |
 |---|---|
@@ -322,10 +330,14 @@ fail on a mutated copy built with the bench's sources and run as `lane_tb random
 | park RAM read at the slot in IS | parked kind of slot differs from its block RAM copy |
 | token history written under the wrong id | token history of the older operation in WR differs |
 | write from WR taken without the way compare | merged code word of RD differs from the direct choice |
-| low write-back bits read at the next candidate | staged write-back sent with stale data or place |
 
 The DP16KD limit of the lane check was seen to fail on a report with 21.
 
+`make test-tb` at 7018e72 (tb_top built with `-j 2` instead of `-j 4`, same flags otherwise)
+gave 43 passes and the 3 expected failures (the listed miss core_reset_mid_traffic and the two
+runs that must fail), with no unexpected result. A first run at 166cf8c was stopped after 16
+passes when the write-back split was withdrawn.
+
 Not run: the lane inside the whole image, seeds 3 and 4 for c816798, OOC timing of the rejected
 forms, the pipeline and message models (the rules they check did not change), and the bench
-scenarios beyond four seeds.
+scenarios beyond the seeds above.

@@ -309,8 +309,16 @@ worst path, seeds 2 to 4: 9.69, 9.71 and 9.58 ns
 ft_look -> read way -> tag write data -> tag_mem DIA
 ```
 
-The lane is 915 cells smaller. With every lane at 6,887 cells, the image would pack to about
-71,385 cells (85.3 %) and take 198 of the 208 EBR. It still misses the 6,000-cell target and the
+The lane is 915 cells smaller out of context. The whole image was synthesized and packed
+(`make synth pack-check`) at c9a4b64 and at cbc872e, and it shrinks by 7,827 cells, about 978 per
+lane.
+
+| Image | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| c9a4b64 | 78,887 of 83,640 (94.3 %) | 57,960 | 174 | 70 |
+| cbc872e | 71,060 of 83,640 (85.0 %) | 54,136 | 198 | 70 |
+
+The lane still misses the 6,000-cell target, so the image stays above 80 %, and it misses the
 120 MHz aim. All four seeds are faster than the baseline, by 0.9 to 3.6 MHz, which is within the spread
 of seeds for one netlist.
 
@@ -338,6 +346,6 @@ gave 43 passes and the 3 expected failures (the listed miss core_reset_mid_traff
 runs that must fail), with no unexpected result. A first run at 166cf8c was stopped after 16
 passes when the write-back split was withdrawn.
 
-Not run: the lane inside the whole image, seeds 3 and 4 for c816798, OOC timing of the rejected
+Not run: place and route of the whole image, seeds 3 and 4 for c816798, OOC timing of the rejected
 forms, the pipeline and message models (the rules they check did not change), and the bench
 scenarios beyond the seeds above.

@@ -319,7 +319,20 @@ lane.
 | cbc872e | 71,060 of 83,640 (85.0 %) | 54,136 | 198 | 70 |
 
 The lane still misses the 6,000-cell target, so the image stays above 80 %, and it misses the
-120 MHz aim. All four seeds are faster than the baseline, by 0.9 to 3.6 MHz, which is within the spread
+120 MHz aim.
+
+At 85.0 % the image now places with the regions of the committed flow. `make pnr` on seed 1
+(static placer, region set C) legalised all cells, where the 94 % image of bee8e3f did not, and
+each lane region holds its lane at 48 to 56 % of its logic sites with 19 EBR. The estimate after
+placement is far from closure, and the run was stopped at the start of routing.
+
+```
+preplace: lane_0           6824/12320    55%   19/30      8/32
+Info: Strict legalising 83956 cells...
+Info: Max frequency for clock                '$glbnet$core_clk': 47.37 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock               '$glbnet$sdram_clk': 86.26 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                  '$glbnet$rx_clk': 112.88 MHz (FAIL at 125.00 MHz)
+``` All four seeds are faster than the baseline, by 0.9 to 3.6 MHz, which is within the spread
 of seeds for one netlist.
 
 `make lane-ctl-test` (nine scenarios on four seeds) passed at every commit of the table, and
@@ -346,6 +359,6 @@ gave 43 passes and the 3 expected failures (the listed miss core_reset_mid_traff
 runs that must fail), with no unexpected result. A first run at 166cf8c was stopped after 16
 passes when the write-back split was withdrawn.
 
-Not run: place and route of the whole image, seeds 3 and 4 for c816798, OOC timing of the rejected
+Not run: routing of the whole image and its other seeds, seeds 3 and 4 for c816798, OOC timing of the rejected
 forms, the pipeline and message models (the rules they check did not change), and the bench
 scenarios beyond the seeds above.

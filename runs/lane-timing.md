@@ -319,7 +319,8 @@ lane.
 | cbc872e | 71,060 of 83,640 (85.0 %) | 54,136 | 198 | 70 |
 
 The lane still misses the 6,000-cell target, so the image stays above 80 %, and it misses the
-120 MHz aim.
+120 MHz aim. All four seeds are faster than the baseline, by 0.9 to 3.7 MHz, which is within the
+spread of seeds for one netlist.
 
 At 85.0 % the image now places with the regions of the committed flow. `make pnr` on seed 1
 (static placer, region set C) legalised all cells, where the 94 % image of bee8e3f did not, and
@@ -332,16 +333,15 @@ Info: Strict legalising 83956 cells...
 Info: Max frequency for clock                '$glbnet$core_clk': 47.37 MHz (FAIL at 90.00 MHz)
 Info: Max frequency for clock               '$glbnet$sdram_clk': 86.26 MHz (FAIL at 125.00 MHz)
 Info: Max frequency for clock                  '$glbnet$rx_clk': 112.88 MHz (FAIL at 125.00 MHz)
-``` All four seeds are faster than the baseline, by 0.9 to 3.6 MHz, which is within the spread
-of seeds for one netlist.
+```
 
 `make lane-ctl-test` (nine scenarios on four seeds) passed at every commit of the table, and
-seeds 5 to 8 of random, reissue, no_victim and refill_reset passed on 10f33e3. The baseline, 10f33e3 and 7018e72 benches were also run with `LANE_TB_DEBUG=1` on every
-scenario for seeds 1 and 2 at 3,000 operations, and their logs, which list every SDRAM request
-with its cycle, are identical. A mutant lane gives a different log on the first of them. Each new
-simulation check was seen to fail on a mutated copy of 10f33e3 built with the bench's sources and
-run as
-`lane_tb random 1 3000` (`sweep_write` for the sweep fields):
+seeds 5 to 8 of random, reissue, no_victim and refill_reset passed on 10f33e3. The benches of
+the baseline, 10f33e3 and 7018e72 were also run with `LANE_TB_DEBUG=1` on every scenario for
+seeds 1 and 2 at 3,000 operations, and their logs, which list every SDRAM request with its
+cycle, are identical. A mutant lane gives a different log on the first of them. Each new
+simulation check was seen to fail on a mutated copy of 10f33e3 built with the bench's sources
+and run as `lane_tb random 1 3000` (`sweep_write` for the sweep fields):
 
 | Mutation | Check that fired |
 |---|---|
@@ -359,6 +359,6 @@ gave 43 passes and the 3 expected failures (the listed miss core_reset_mid_traff
 runs that must fail), with no unexpected result. A first run at 166cf8c was stopped after 16
 passes when the write-back split was withdrawn.
 
-Not run: routing of the whole image and its other seeds, seeds 3 and 4 for c816798, OOC timing of the rejected
-forms, the pipeline and message models (the rules they check did not change), and the bench
-scenarios beyond the seeds above.
+Not run: routing of the whole image and its other seeds, seeds 3 and 4 for c816798, OOC timing
+of the rejected forms, the pipeline and message models (the rules they check did not change),
+and the bench scenarios beyond the seeds above.

@@ -835,10 +835,16 @@ Core reset request
 ~~~~~~~~~~~~~~~~~~
 
 CONTROL bit 3 requests a core reset, which closes intake, drains the lanes and then resets the
-core (Policer specification, section Resets). STATUS bit 8 is set within 10 core cycles of the
-write and intake closes at the same time. STATUS bit 8 clears when the core reset ends, and bit 9
-then tells whether the drain was forced. The specification's section Known deviations gives what
-this build does after the request.
+core for 16 core cycles (Policer specification, section Host core reset). STATUS bit 8 is set
+within 10 core cycles of the write and intake closes at the same time. STATUS bit 8 clears when the
+core reset ends, and bit 9 then tells whether the drain was forced. Bit 9 is set when the drain is
+forced, 1 ms after the request, and cleared by the next request. A request while the drain runs
+is ignored.
+
+A drain that completes answers every operation normally and leaves the table valid. The results
+of a drain leave on the result link, and the core reset waits for them, so a stopped result link
+delays the end of the reset. The specification's section Known deviations gives what this build
+does when the drain takes longer than 1 ms.
 
 Flash access
 ~~~~~~~~~~~~

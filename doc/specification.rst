@@ -680,6 +680,27 @@ finds its first copy freed, because the controller reports the first copy's writ
 the completion of the fill that brought the bucket back. The lane checks this with an assertion in
 simulation, and the message model checks it as an invariant.
 
+Cache write-back before a core reset
+------------------------------------
+
+A lane keeps no dirty bit, so before a host core reset it writes every valid way of its cache back
+to SDRAM. The core asks every lane to drain once the dispatcher and the sweep port are empty. A
+lane starts its walk only when it holds no operation (input FIFO, staging register, IS to WR, miss
+table and park list all empty) and its tags are initialised. No operation can then change an entry
+after the walk has read it.
+
+The walk takes over the read ports of the tag RAM and the data RAM, which the idle pipeline does
+not use. For each of the 256 sets it reads the tags, then reads the data of one valid way per cycle
+and puts the entry with its set and tag into a free write-back slot, as an eviction at FT does. The
+entry leaves as the codeword held in the cache, so a poisoned entry keeps its mark in SDRAM. The
+walk waits while all 16 slots are taken. The slots are sent, completed and sent again after an
+sdram reset by the rules of section Victim choice and write-back, and no fill is sent during the
+walk. A lane reports its drain done when the walk has passed the last set, every slot has been
+completed and its result FIFO has handed its last word to the merge.
+
+The walk costs at most 2 + 4 cycles per set, 1,536 core cycles (17.1 us) for the whole cache when
+slots are free. The channel is the limit on the time (section Core reset drain).
+
 Forwarding
 ----------
 
@@ -1044,6 +1065,34 @@ Keep the sdram reset shorter than the limit given in the SDRAM interface timing 
 Refresh and reset. A longer reset can corrupt the table without any error being reported, and you
 must then run the bulk initialisation.
 
+Host core reset
+---------------
+
+A write of CONTROL bit 3 starts the drain, and STATUS bit 8 stays set from the next core cycle
+until the core reset ends. The drain runs in these steps:
+
+1. Intake closes within two core cycles of the request and the sweep pauses. Accepted words wait in
+   the receive FIFO, and the sweep counts the visits that fall due (up to 16) to make up later.
+2. When the dispatcher has handed its last operation to a lane and no sweep offer waits, every
+   lane is asked to drain. It finishes and answers every operation that it holds, then writes back
+   its cache (section Cache write-back before a core reset).
+3. When every lane reports done, and the result merge, the dispatcher's error answers and the
+   invalid-table answers are empty, the core is reset for 16 core cycles.
+4. STATUS bit 8 clears as the reset ends. Intake opens and the sweep resumes, and the lanes take
+   operations again after clearing their tags for 256 cycles.
+
+The reset is asserted from a core_clk register through the core reset synchroniser, so it starts
+just after a clock edge. It clears the dispatcher, the lanes, the result merge, the read side of
+the receive FIFO (which fetches again from its taken pointer), the core side of both SDRAM
+channels and the flash window. The drain control, the cycle counter, the sweep engine's index,
+pass count and waiting offers, the profile table with a commit in flight, the statistics and the
+host registers are cleared only at power-on, so they survive it. The pause lengthens the sweep
+pass by the drain's duration less 16 visit intervals, at most 1 ms against the 6.0 s margin of
+section Sweep period.
+
+In this build a drain that has not completed within 1 ms is not forced (section Known
+deviations).
+
 
 Sizes and margins
 =================
@@ -1258,6 +1307,33 @@ more than one bank has work, so the 70 % of the requirements holds. With every m
 write-back buffer of a channel full, 64 fills and 64 write-backs are queued, and the last waits 512
 bus cycles (4.1 us) at full efficiency or 5.9 us at 70 %. That is beyond the rated load, at which
 about 30 fills and 31 write-backs are outstanding per channel.
+
+Core reset drain
+----------------
+
+The drain of a host core reset must end within 1 ms, or it is forced. Its longest part is the
+write-back of the caches, which the two channels carry side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step, per channel
+     - Time
+   * - Operations held at the request finish, within the miss budget
+     - 5 us
+   * - 4 lanes x 1,024 entries x 16 bytes = 64 KiB at 350 MB/s (700 MB/s over two channels)
+     - 187 us
+   * - The same at full bus efficiency, 4,096 bursts x 4 cycles x 8 ns
+     - 131 us
+   * - One lane's requests, 1,024 at one per two core cycles
+     - 22.8 us
+   * - One lane's walk with free slots, 256 sets x 6 cycles
+     - 17.1 us
+
+The lanes' own limits overlap with the channel's, so a full drain takes about 0.2 ms, a fifth of
+the limit. An sdram reset during the drain adds its initialisation of about 0.2 ms and still ends
+inside the limit.
 
 Sweep period
 ------------
@@ -1909,13 +1985,10 @@ This build does not yet do the following, although the documents require it:
 
    * - Requirement
      - State of this build
-   * - Host core reset (CONTROL bit 3, STATUS bits 8 and 9, status dropped)
-     - The drain is not built. A write of CONTROL bit 3 sets STATUS bit 8 and closes intake, so
-       the core stops reading the receive FIFO. Nothing else happens. The lanes finish and answer
-       the operations that they hold, the sweep goes on, nothing is written back and the core is
-       not reset. STATUS bit 8 and the closed intake stay until power-on reset, STATUS bit 9 and
-       IRQ_STATUS bit 2 stay 0, and status dropped is never produced. The test
-       core_reset_mid_traffic is a listed miss.
+   * - Forced drain of a host core reset (STATUS bit 9, IRQ_STATUS bit 2, status dropped)
+     - A drain that has not completed within 1 ms is not forced. It goes on until it completes,
+       which never happens while an SDRAM channel is held in reset. STATUS bit 9 and IRQ_STATUS
+       bit 2 stay 0, status dropped is never produced and the table stays valid.
    * - LUT budget, routing and timing closure
      - The whole design packs into 78,705 of the device's 83,640 logic cells (94.1 %, commit
        bee8e3f), against the customer's figure of about 47,900 LUTs. Its first place and route

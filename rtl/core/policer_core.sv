@@ -48,6 +48,7 @@ module policer_core
   output logic                    init_busy,
   output logic                    core_reset_busy,
   output logic                    core_reset_forced,
+  output logic                    core_reset_hold,
   output logic                    ecc_uncorrectable,
   output logic [22:0]             sweep_index,
   output logic [31:0]             sweep_passes,
@@ -71,15 +72,6 @@ module policer_core
   end
 
   assign now = cycle_count[31:0];
-
-  // host core reset
-  // Only the request is built. It closes intake until power-on reset, and nothing is drained.
-  always_ff @(posedge clk) begin
-    if (core_por)                core_reset_busy <= 1'b0;
-    else if (core_reset_request) core_reset_busy <= 1'b1;
-  end
-
-  assign core_reset_forced = 1'b0;
 
   // intake
   // Words wait in the receive FIFO while intake is closed, so the credits hold the DPU back.
@@ -196,7 +188,7 @@ module policer_core
     .clk              (clk),
     .rst              (rst),
     .por              (por),
-    .pause            (1'b0),
+    .pause            (core_reset_busy),
     .init_start       (init_start),
     .init_committed   (init_committed),
     .init_peak        (init_peak),
@@ -220,9 +212,10 @@ module policer_core
   profile_t                prof_data [LANES];
   logic                    prof_hold;
 
+  // A profile commit just before a core reset still reaches the RAM, because the table survives it.
   profile_table #(.HOLD_LEAD(PROFILE_HOLD_LEAD)) u_profiles (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (core_por),
     .wr_en   (prof_wr_en),
     .wr_addr (prof_wr_addr),
     .wr_data (prof_wr_data),
@@ -235,6 +228,9 @@ module policer_core
   logic [LANES+1:0] merge_valid;
   logic [LANES+1:0] merge_ready;
   result_word_t     merge_word [LANES+2];
+
+  logic [LANES-1:0] flush_done;
+  logic             lanes_flush;
 
   // The testbench reads the trace ports through the hierarchy, so these outputs end here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -273,7 +269,9 @@ module policer_core
       .stat_ecc_fixed (stat_pulses[i][3]),
       .stat_ecc_bad   (stat_pulses[i][4]),
       .park_level     (park_level[i]),
-      .miss_level     (miss_level[i])
+      .miss_level     (miss_level[i]),
+      .flush          (lanes_flush),
+      .flush_done     (flush_done[i])
     );
   end
 
@@ -300,5 +298,111 @@ module policer_core
     .res_ready (res_ready),
     .res_word  (res_word)
   );
+
+  // count the words inside the merge, so the core reset waits until the last one has left
+  logic [3:0] words_in, words_out;
+  logic [5:0] merge_words;
+
+  always_comb begin
+    words_in = '0;
+    for (int k = 0; k < LANES + 2; k++) words_in += 4'(merge_valid[k] && merge_ready[k]);
+    words_out = res_ready ? 4'(res_valid[0]) + 4'(res_valid[1]) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) merge_words <= '0;
+    else     merge_words <= merge_words + 6'(words_in) - 6'(words_out);
+  end
+
+  // host core reset
+  // The drain runs on the power-on reset alone, because the core reset that it asks for would
+  // clear it.
+  localparam int RESET_CYCLES = 16;
+  localparam int SYNC_STAGES  = 3;
+  localparam int HOLD_CYCLES  = RESET_CYCLES - SYNC_STAGES;
+
+  typedef enum logic [2:0] {
+    DRAIN_IDLE,
+    DRAIN_SETTLE,
+    DRAIN_FLUSH,
+    DRAIN_RESET,
+    DRAIN_RELEASE
+  } drain_e;
+
+  drain_e           drain_state;
+  logic [2:0]       settle_count;
+  logic [3:0]       hold_count;
+  logic             dispatch_empty, drained;
+
+  // Intake is closed while the drain runs, so the dispatcher only empties. Four cycles after its
+  // last pop every operation it took has reached its output registers, and it is empty once those
+  // are.
+  always_ff @(posedge clk) begin
+    if (drain_state != DRAIN_SETTLE || |dispatch_pop) settle_count <= '0;
+    else if (settle_count != 3'd4)                    settle_count <= settle_count + 1'b1;
+  end
+
+  assign dispatch_empty = settle_count == 3'd4 && !(|lane_valid) && !err_valid;
+  assign drained        = &flush_done && merge_words == '0 && !answer_valid && !err_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_por) begin
+      drain_state     <= DRAIN_IDLE;
+      lanes_flush     <= 1'b0;
+      core_reset_hold <= 1'b0;
+      hold_count      <= '0;
+    end else begin
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (core_reset_request) drain_state <= DRAIN_SETTLE;
+        end
+        DRAIN_SETTLE: begin
+          if (dispatch_empty && !(|sweep_valid)) begin
+            drain_state <= DRAIN_FLUSH;
+            lanes_flush <= 1'b1;
+          end
+        end
+        DRAIN_FLUSH: begin
+          if (drained) begin
+            drain_state     <= DRAIN_RESET;
+            core_reset_hold <= 1'b1;
+            hold_count      <= 4'(HOLD_CYCLES - 1);
+          end
+        end
+        DRAIN_RESET: begin
+          hold_count <= hold_count - 1'b1;
+          if (hold_count == '0) begin
+            drain_state     <= DRAIN_RELEASE;
+            core_reset_hold <= 1'b0;
+            lanes_flush     <= 1'b0;
+          end
+        end
+        default: begin
+          if (!rst) drain_state <= DRAIN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign core_reset_busy   = drain_state != DRAIN_IDLE;
+  assign core_reset_forced = 1'b0;
+
+`ifndef SYNTHESIS
+  // check the drain's view of the dispatcher and the merge, and the length of the reset
+  int reset_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst && drain_state == DRAIN_SETTLE && dispatch_empty && u_dispatch.pairs_held != '0)
+      $error("drain found the dispatcher empty with %0d pairs held", u_dispatch.pairs_held);
+    if (!rst && merge_words == '0 && |res_valid)
+      $error("merge word count is zero with a word at the output");
+    if (drain_state == DRAIN_RESET || drain_state == DRAIN_RELEASE) begin
+      if (rst) reset_length <= reset_length + 1;
+      else if (reset_length != RESET_CYCLES) $error("host core reset lasted %0d cycles", reset_length);
+    end else begin
+      reset_length <= 0;
+    end
+  end
+`endif
 
 endmodule

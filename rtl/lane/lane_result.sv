@@ -20,7 +20,8 @@ module lane_result
 
   output logic         res_valid,
   input  logic         res_ready,
-  output result_word_t res_word
+  output result_word_t res_word,
+  output logic         empty
 );
 
   localparam int READ_RECORDS = 16;
@@ -145,6 +146,7 @@ module lane_result
   logic [4:0] reads_reserved;
 
   assign room_word = words_reserved <= 9'(RESULT_DEPTH - 1);
+  assign empty     = words_reserved == '0 && !res_valid && !spare_valid;
   assign room_read = words_reserved <= 9'(RESULT_DEPTH - 5) && reads_reserved < 5'(READ_RECORDS);
 
   always_ff @(posedge clk) begin

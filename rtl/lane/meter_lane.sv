@@ -42,7 +42,11 @@ module meter_lane
   output logic                    stat_ecc_fixed,
   output logic                    stat_ecc_bad,
   output logic [7:0]              park_level,
-  output logic [4:0]              miss_level
+  output logic [4:0]              miss_level,
+
+  // host core reset drain
+  input  logic                    flush,
+  output logic                    flush_done
 );
 
   localparam int SETS = 1 << SET_BITS;
@@ -518,7 +522,11 @@ module meter_lane
   logic       tag_forward;
   tag_set_t   tag_forward_data;
 
-  always_ff @(posedge clk) tag_read <= tag_mem[is_q.set];
+  // drain walk hook
+  logic                flush_reading;
+  logic [SET_BITS-1:0] flush_set;
+
+  always_ff @(posedge clk) tag_read <= tag_mem[flush_reading ? flush_set : is_q.set];
 
   // take the write of the cycle before, which the RAM read missed
   assign tg_view = tag_forward ? tag_forward_data : tag_read;
@@ -782,7 +790,10 @@ module meter_lane
   logic [127:0] data_mem [SETS * WAYS];
   logic [127:0] data_read;
 
-  always_ff @(posedge clk) data_read <= data_mem[{ft_q.set, ft_read_way}];
+  // drain walk hook
+  logic [SET_BITS+1:0] flush_address;
+
+  always_ff @(posedge clk) data_read <= data_mem[flush_reading ? flush_address : {ft_q.set, ft_read_way}];
 
   logic       rd_victim_used;
   logic [3:0] rd_entry, rd_wb_slot;
@@ -1323,6 +1334,8 @@ module meter_lane
   assign return_reads  = squash ? 3'(need_rejected == 3'd5) + 3'(need_ft == 3'd5) + 3'(need_tg == 3'd5)
                                   + 3'(need_is == 3'd5) : 3'd0;
 
+  logic results_empty;
+
   lane_result u_result (
     .clk           (clk),
     .rst           (rst),
@@ -1338,7 +1351,8 @@ module meter_lane
     .room_read     (room_read),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
-    .res_word      (res_word)
+    .res_word      (res_word),
+    .empty         (results_empty)
   );
 
   // ------------------------------------------------------------------
@@ -1464,9 +1478,9 @@ module meter_lane
     if (cpl_fill) fill_mem[cpl_in.id] <= cpl_in.data;
   end
 
-  // victim data from RD
-  logic carrier_load;
-  assign carrier_load = rd_q.valid && rd_carrier && rd_victim_used;
+  // victim data from RD, or a cached entry read by the drain walk
+  logic carrier_load, flush_load;
+  assign carrier_load = (rd_q.valid && rd_carrier && rd_victim_used) || flush_load;
 
   always_ff @(posedge clk) begin
     if (carrier_load) wb_mem[rd_wb_slot] <= rd_ram;
@@ -1474,16 +1488,18 @@ module meter_lane
 
   // free a slot on its write completion, and take one for a valid victim
   logic [WB_ENTRIES-1:0] wb_release, slot_sent;
-  logic                  slot_taken;
+  logic                  slot_taken, flush_take;
+  logic [19:0]           slot_place, flush_place;
 
   always_comb begin
     wb_release = cpl_write ? WB_ENTRIES'(1) << cpl_in.id : '0;
     slot_sent  = (send_load && !send_is_fill) ? WB_ENTRIES'(1) << staged_slot : '0;
-    slot_taken = ft_miss && ft_look.victim_used;
+    slot_taken = (ft_miss && ft_look.victim_used) || flush_take;
+    slot_place = flush_take ? flush_place : {ft_q.set, ft_victim_tag};
   end
 
   always_ff @(posedge clk) begin
-    if (slot_taken) wb_place_mem[free_slot] <= {ft_q.set, ft_victim_tag};
+    if (slot_taken) wb_place_mem[free_slot] <= slot_place;
   end
 
   // register whether any slot will be pending next cycle
@@ -1601,6 +1617,38 @@ module meter_lane
     miss_level = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) miss_level = miss_level + 5'(miss_busy[e]);
   end
+
+  // ------------------------------------------------------------------
+  // Drain before a host core reset
+  // ------------------------------------------------------------------
+
+  // The walk starts only once nothing is queued, parked or in the pipeline, so no operation can
+  // change a cached entry after it has been read.
+  logic flush_idle;
+
+  assign flush_idle = !init_busy && !fifo_head_valid && !staged_valid && !squash && !is_valid
+                      && !tg_q.valid && !ft_q.valid && !rd_q.valid && !ec_q.valid && !pf_q.valid
+                      && !m1_q.valid && !m2_q.valid && !m3_q.valid && !ad_q.valid && !dc_q.valid
+                      && !wr_q.valid && !(|miss_busy) && park_used == '0;
+
+  lane_flush u_flush (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (flush),
+    .idle         (flush_idle),
+    .reading      (flush_reading),
+    .tag_set      (flush_set),
+    .tag_valid    (tag_read.valid),
+    .tag_value    (tag_read.tag),
+    .read_address (flush_address),
+    .slot_free    (slot_free),
+    .take         (flush_take),
+    .take_place   (flush_place),
+    .load         (flush_load),
+    .writes_open  (|wb_busy),
+    .results_open (!results_empty),
+    .done         (flush_done)
+  );
 
   // ------------------------------------------------------------------
   // Tag initialisation after reset
@@ -1758,9 +1806,9 @@ module meter_lane
       $error("staged write-back slot %0d is not pending", staged_slot);
     if (!rst && slot_taken) begin
       for (int s = 0; s < WB_ENTRIES; s++)
-        if (wb_busy[s] && wb_place_mem[s] == {ft_q.set, ft_victim_tag})
-          $error("second write-back copy of set %0d tag %0h, first in slot %0d", ft_q.set,
-                 ft_victim_tag, s);
+        if (wb_busy[s] && wb_place_mem[s] == slot_place)
+          $error("second write-back copy of set %0d tag %0h, first in slot %0d", slot_place[19:12],
+                 slot_place[11:0], s);
     end
   end
 `endif

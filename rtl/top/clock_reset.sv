@@ -12,6 +12,7 @@ module clock_reset #(
   // host requests, core_clk registers
   input  logic sdram_reset_request,
   input  logic tx_reset_request,
+  input  logic core_reset_hold,
 
   // tx_clk comes back from the result link divider
   input  logic tx_clk,
@@ -204,7 +205,9 @@ module clock_reset #(
   sync_bits u_sdram_request_sync (.clk(sdram_clk), .d(sdram_reset_request), .q(sdram_request_clocked));
 
   // domain resets
-  reset_sync u_core_reset  (.clk(core_clk),  .rst_in(por),                         .rst_out(core_rst));
+  // The host's core reset comes from a core_clk register, so it asserts just after an edge like a
+  // synchronous reset and is released by the synchroniser three edges after the hold drops.
+  reset_sync u_core_reset  (.clk(core_clk),  .rst_in(por | core_reset_hold),       .rst_out(core_rst));
   reset_sync u_sdram_reset (.clk(sdram_clk), .rst_in(por | sdram_request_clocked), .rst_out(sdram_rst));
   reset_sync u_tx_reset    (.clk(tx_clk),    .rst_in(por | tx_reset_request),    .rst_out(tx_rst));
 

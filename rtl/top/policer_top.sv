@@ -56,13 +56,14 @@ module policer_top
   logic core_clk, sdram_clk, sdram_clk_shifted, tx_eclk, tx_clk;
   logic por, core_rst, sdram_rst, tx_rst;
   logic plls_locked;
-  logic sdram_reset_request, tx_reset_request;
+  logic sdram_reset_request, tx_reset_request, core_reset_hold;
 
   clock_reset u_clock_reset (
     .osc_25m             (osc_25m),
     .rst_n               (rst_n),
     .sdram_reset_request (sdram_reset_request),
     .tx_reset_request    (tx_reset_request),
+    .core_reset_hold     (core_reset_hold),
     .tx_clk              (tx_clk),
     .core_clk            (core_clk),
     .sdram_clk           (sdram_clk),
@@ -223,6 +224,7 @@ module policer_top
     .init_busy          (init_busy),
     .core_reset_busy    (core_reset_busy),
     .core_reset_forced  (core_reset_forced),
+    .core_reset_hold    (core_reset_hold),
     .ecc_uncorrectable  (ecc_uncorrectable),
     .sweep_index        (sweep_index),
     .sweep_passes       (sweep_passes),

@@ -103,6 +103,7 @@ struct Scenario {
   int refuse_min, refuse_max;
   bool timed;          // results must keep coming within the progress window
   bool queue_behind_writes;  // operations on other buckets must queue behind table writes
+  bool flush;          // drain and write back the cache, reset the lane, then read back from SDRAM
 };
 
 // The counterexample traces of the lane models are in tests/cases/murphi. Most scenarios below
@@ -125,6 +126,10 @@ static const Scenario kScenarios[] = {
   {"refill_reset", 2, 6, 20, 20, 100, 4000, 2, 3, 3, 1, 0, 120, 240, 3, 100, 300, true, false},
   // table writes on many buckets, with operations on other buckets queued behind each one
   {"write_stall", 12, 5, 10, 10, 150, 0, 2, 20, 5, 0, 0, 60, 200, 0, 0, 0, true, true},
+  // a drain that starts with misses and parked operations open, over most of the cache
+  {"flush", 96, 5, 5, 20, 300, 0, 3, 4, 4, 1, 0, 0, 0, 0, 0, 0, false, false, true},
+  // the same with sdram resets, so write-backs of the walk are sent again in a new epoch
+  {"flush_reset", 96, 5, 5, 20, 300, 3000, 3, 4, 4, 1, 0, 0, 0, 0, 0, 0, false, false, true},
 };
 
 // A result is due within the 5 us miss budget (450 core cycles), which covers sending the fill,
@@ -207,6 +212,7 @@ int main(int argc, char** argv) {
   {
     std::map<uint32_t, int> taken;
     uint32_t first_set = uint32_t(rng() % 200);
+    if (first_set + uint32_t(scenario->sets) > 256) first_set = 256 - uint32_t(scenario->sets);
     for (uint32_t bucket = uint32_t(rng() % 1000); pool.size() < size_t(scenario->sets * scenario->per_set);
          bucket++) {
       policer::Place place = policer::place(bucket);
@@ -248,6 +254,7 @@ int main(int argc, char** argv) {
   lane.cpl_valid = 0;
   lane.epoch = 0;
   lane.res_ready = 0;
+  lane.flush = 0;
   for (int i = 0; i < 4; i++) tick();
   lane.rst = 0;
 
@@ -281,6 +288,13 @@ int main(int argc, char** argv) {
   int gap = 0;
   bool final_reads = false;
   size_t final_index = 0;
+
+  // drain phases: 0 not started, 1 walking, 2 lane in reset, 3 done
+  int flush_phase = 0;
+  bool flush_walk = false;  // drain requested and every operation answered
+  uint64_t flush_start = 0, flush_cycles = 0;
+  long flush_writes = 0, flush_epochs = 0;
+  int reset_left = 0;
 
   auto fail = [&](const char* what, uint32_t tag) {
     failures++;
@@ -512,6 +526,8 @@ int main(int argc, char** argv) {
         }
       sdram.push_back(item);
       arrivals[item.index].push_back(item.serial);
+      if (flush_walk && item.write) flush_writes++;
+      if (flush_walk && !item.write) fail("fill sent after the lane went idle in the drain", 0);
       if (watch_index == item.index || std::getenv("LANE_TB_DEBUG"))
         std::printf("lane_tb: cycle %llu request write %d id %d epoch %d\n",
                     static_cast<unsigned long long>(cycle), item.write, item.id, item.epoch);
@@ -575,13 +591,46 @@ int main(int argc, char** argv) {
       reset_until = cycle + 60;
       sdram_epoch = (sdram_epoch + 1) & 7;
       resets++;
+      if (flush_phase == 1) flush_epochs++;
     }
 
     // finish
     bool idle = !has_input && !has_sweep && awaited == 0 && outstanding.empty() && group.empty()
                 && lane.miss_level == 0 && lane.park_level == 0;
     if (idle) apply_until(~0u);
-    if (issued >= operations && !final_reads && idle) {
+    if (!lane.flush && lane.flush_done) fail("drain done without a request", 0);
+
+    // Start the drain as soon as nothing more is offered, with operations still open, and read back
+    // only after the lane has been reset, so every value read comes from SDRAM.
+    if (scenario->flush && flush_phase == 0 && issued >= operations && !has_input && !has_sweep) {
+      std::printf("lane_tb: drain started at cycle %llu with %zu operations open, miss level %d\n",
+                  static_cast<unsigned long long>(cycle), outstanding.size(), lane.miss_level);
+      lane.flush = 1;
+      flush_phase = 1;
+      flush_start = cycle;
+    } else if (flush_phase == 1 && !flush_walk && idle) {
+      flush_walk = true;
+      std::printf("lane_tb: every operation answered at cycle %llu, %llu cycles into the drain\n",
+                  static_cast<unsigned long long>(cycle), static_cast<unsigned long long>(cycle - flush_start));
+    } else if (flush_phase == 1 && lane.flush_done) {
+      if (!idle) fail("drain done with operations open", 0);
+      flush_cycles = cycle - flush_start;
+      flush_walk = false;
+      std::printf("lane_tb: drain done after %llu cycles, %ld write-backs sent after the last answer, "
+                  "%ld sdram resets during the drain\n",
+                  static_cast<unsigned long long>(flush_cycles), flush_writes, flush_epochs);
+      if (!sdram.empty()) fail("drain done with SDRAM requests open", 0);
+      lane.flush = 0;
+      lane.rst = 1;
+      reset_left = 16;
+      flush_phase = 2;
+    } else if (flush_phase == 2 && --reset_left == 0) {
+      lane.rst = 0;
+      flush_phase = 3;
+    }
+    bool drained = !scenario->flush || flush_phase == 3;
+
+    if (issued >= operations && !final_reads && idle && drained) {
       std::printf("lane_tb: %ld operations done at cycle %llu, reading back %zu buckets\n", issued,
                   static_cast<unsigned long long>(cycle), pool.size());
       final_reads = true;
@@ -633,6 +682,8 @@ int main(int argc, char** argv) {
   if (stat_misses == 0) fail("no miss exercised", 0);
   if (scenario->sweep_write_percent && sweep_writes == 0) fail("no table write offered on the sweep port", 0);
   if (sweep_writes) std::printf("lane_tb: %ld table writes taken from the sweep port\n", sweep_writes);
+  if (scenario->flush && flush_phase != 3) fail("drain never finished", 0);
+  if (scenario->flush && flush_writes == 0) fail("drain wrote nothing back", 0);
   for (const auto& lost : outstanding) {
     fail("operation never answered", lost.first);
     if (failures <= 20) std::printf("lane_tb:   kind %d\n", int(lost.second));

@@ -32,7 +32,10 @@ module meter_lane_synth
 
   output logic [4:0]              stat_pulses,
   output logic [7:0]              park_level,
-  output logic [4:0]              miss_level
+  output logic [4:0]              miss_level,
+
+  input  logic                    flush,
+  output logic                    flush_done
 );
 
   // The core leaves the trace port open, so synthesis drops the logic that only feeds it.
@@ -69,7 +72,9 @@ module meter_lane_synth
     .stat_ecc_fixed (stat_pulses[3]),
     .stat_ecc_bad   (stat_pulses[4]),
     .park_level     (park_level),
-    .miss_level     (miss_level)
+    .miss_level     (miss_level),
+    .flush          (flush),
+    .flush_done     (flush_done)
   );
 
 endmodule

@@ -841,10 +841,11 @@ core reset ends, and bit 9 then tells whether the drain was forced. Bit 9 is set
 forced, 1 ms after the request, and cleared by the next request. A request while the drain runs
 is ignored.
 
-A drain that completes answers every operation normally and leaves the table valid. The results
-of a drain leave on the result link, and the core reset waits for them, so a stopped result link
-delays the end of the reset. The specification's section Known deviations gives what this build
-does when the drain takes longer than 1 ms.
+A drain that completes answers every operation normally and leaves the table valid. A forced
+drain answers what the lanes hold with status dropped and clears STATUS bit 6, so you must
+initialise the table again (section Table valid and bulk initialisation). The results of a drain
+leave on the result link, and the core reset waits for them, so a stopped result link delays the
+end of the reset.
 
 Flash access
 ~~~~~~~~~~~~

@@ -1090,8 +1090,16 @@ host registers are cleared only at power-on, so they survive it. The pause lengt
 pass by the drain's duration less 16 visit intervals, at most 1 ms against the 6.0 s margin of
 section Sweep period.
 
-In this build a drain that has not completed within 1 ms is not forced (section Known
-deviations).
+If the lanes have not all reported done 90,000 core cycles (1 ms) after the request, the drain is
+forced. STATUS bit 9 is set, which sets IRQ_STATUS bit 2. Every lane then stops sending requests to
+SDRAM, gives up its fills that are still waiting, so that their parked operations replay, and
+answers every operation that reaches its write stage as dropped (color red, a table read with four
+zero data words). An operation that reaches the write stage in the first two cycles after the
+forcing is answered normally. Operations answered as dropped still count as hits, misses and parks,
+and victims of misses in this state are discarded. The core still waits until the dispatcher is
+empty, every lane holds nothing and every word has left the merge, and then applies the reset and
+clears STATUS bit 6. The results therefore need the result link. If the link is stopped, the reset
+waits until it runs again. STATUS bit 9 clears at the next request.
 
 
 Sizes and margins
@@ -1985,10 +1993,14 @@ This build does not yet do the following, although the documents require it:
 
    * - Requirement
      - State of this build
-   * - Forced drain of a host core reset (STATUS bit 9, IRQ_STATUS bit 2, status dropped)
-     - A drain that has not completed within 1 ms is not forced. It goes on until it completes,
-       which never happens while an SDRAM channel is held in reset. STATUS bit 9 and IRQ_STATUS
-       bit 2 stay 0, status dropped is never produced and the table stays valid.
+   * - Forced drain of a host core reset (STATUS bit 9, status dropped)
+     - The forced drain is checked in the lane development bench (scenario flush_drop) and by no
+       top-level test yet. A request that a lane sent before the forcing and that its channel
+       completes after the core reset reaches a lane that no longer waits for it. If the lane has
+       already given the same miss-table entry to a new miss, that fill installs another
+       bucket's entry. It needs a channel that executes again within microseconds of the reset,
+       for example one whose sdram reset ended just before the 1 ms limit, and a table marked
+       valid at once.
    * - LUT budget, routing and timing closure
      - The whole design packs into 78,705 of the device's 83,640 logic cells (94.1 %, commit
        bee8e3f), against the customer's figure of about 47,900 LUTs. Its first place and route

@@ -31,7 +31,7 @@ $(LANE_CTL_BENCH): $(LANE_CTL_SRC) $(LANE_CTL_DEV)/lane_tb.cpp model/policer_mod
 
 # one run per scenario and seed
 LANE_CTL_SCENARIOS := random reissue forward no_victim pinned sweep_write refill_pending refill_reset \
-                      write_stall flush flush_reset
+                      write_stall flush flush_reset flush_drop
 
 lane-ctl-test: $(LANE_CTL_BENCH)
 	@for scenario in $(LANE_CTL_SCENARIOS); do \

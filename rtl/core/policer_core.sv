@@ -178,6 +178,7 @@ module policer_core
   logic [LANES-1:0] sweep_valid;
   logic [LANES-1:0] sweep_ready;
   lane_op_t         sweep_op [LANES];
+  logic             table_invalidate;
 
   // The host reads the end of an initialisation from init_busy.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -196,7 +197,7 @@ module policer_core
     .init_first       (init_first),
     .init_count       (init_count),
     .mark_valid       (mark_valid),
-    .table_invalidate (1'b0),
+    .table_invalidate (table_invalidate),
     .init_busy        (init_busy),
     .init_done        (init_done),
     .table_valid      (table_valid),
@@ -230,7 +231,7 @@ module policer_core
   result_word_t     merge_word [LANES+2];
 
   logic [LANES-1:0] flush_done;
-  logic             lanes_flush;
+  logic             lanes_flush, lanes_drop;
 
   // The testbench reads the trace ports through the hierarchy, so these outputs end here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -271,6 +272,7 @@ module policer_core
       .park_level     (park_level[i]),
       .miss_level     (miss_level[i]),
       .flush          (lanes_flush),
+      .flush_drop     (lanes_drop),
       .flush_done     (flush_done[i])
     );
   end
@@ -320,6 +322,7 @@ module policer_core
   localparam int RESET_CYCLES = 16;
   localparam int SYNC_STAGES  = 3;
   localparam int HOLD_CYCLES  = RESET_CYCLES - SYNC_STAGES;
+  localparam int FORCE_CYCLES = CORE_HZ / 1000;
 
   typedef enum logic [2:0] {
     DRAIN_IDLE,
@@ -332,7 +335,8 @@ module policer_core
   drain_e           drain_state;
   logic [2:0]       settle_count;
   logic [3:0]       hold_count;
-  logic             dispatch_empty, drained;
+  logic [16:0]      drain_cycles;
+  logic             dispatch_empty, drained, timed_out;
 
   // Intake is closed while the drain runs, so the dispatcher only empties. Four cycles after its
   // last pop every operation it took has reached its output registers, and it is empty once those
@@ -345,16 +349,38 @@ module policer_core
   assign dispatch_empty = settle_count == 3'd4 && !(|lane_valid) && !err_valid;
   assign drained        = &flush_done && merge_words == '0 && !answer_valid && !err_valid;
 
+  // Force the drain when it has not finished 1 ms after the request. The lanes then answer what
+  // they hold as dropped and give up the cached entries, so the table is marked invalid at the
+  // reset.
+  always_ff @(posedge clk) begin
+    if (drain_state == DRAIN_IDLE) drain_cycles <= '0;
+    else if (drain_cycles != '1)   drain_cycles <= drain_cycles + 1'b1;
+  end
+
+  assign timed_out = drain_cycles == 17'(FORCE_CYCLES - 1) && !lanes_drop
+                     && (drain_state == DRAIN_SETTLE || (drain_state == DRAIN_FLUSH && !drained));
+
   always_ff @(posedge clk) begin
     if (core_por) begin
-      drain_state     <= DRAIN_IDLE;
-      lanes_flush     <= 1'b0;
-      core_reset_hold <= 1'b0;
-      hold_count      <= '0;
+      drain_state       <= DRAIN_IDLE;
+      lanes_flush       <= 1'b0;
+      lanes_drop        <= 1'b0;
+      core_reset_hold   <= 1'b0;
+      core_reset_forced <= 1'b0;
+      hold_count        <= '0;
     end else begin
+      if (timed_out) begin
+        lanes_flush       <= 1'b1;
+        lanes_drop        <= 1'b1;
+        core_reset_forced <= 1'b1;
+      end
+
       case (drain_state)
         DRAIN_IDLE: begin
-          if (core_reset_request) drain_state <= DRAIN_SETTLE;
+          if (core_reset_request) begin
+            drain_state       <= DRAIN_SETTLE;
+            core_reset_forced <= 1'b0;
+          end
         end
         DRAIN_SETTLE: begin
           if (dispatch_empty && !(|sweep_valid)) begin
@@ -375,6 +401,7 @@ module policer_core
             drain_state     <= DRAIN_RELEASE;
             core_reset_hold <= 1'b0;
             lanes_flush     <= 1'b0;
+            lanes_drop      <= 1'b0;
           end
         end
         default: begin
@@ -384,8 +411,8 @@ module policer_core
     end
   end
 
-  assign core_reset_busy   = drain_state != DRAIN_IDLE;
-  assign core_reset_forced = 1'b0;
+  assign core_reset_busy  = drain_state != DRAIN_IDLE;
+  assign table_invalidate = drain_state == DRAIN_RESET && lanes_drop;
 
 `ifndef SYNTHESIS
   // check the drain's view of the dispatcher and the merge, and the length of the reset

@@ -7,7 +7,9 @@ module lane_flush
   input  logic                           rst,
 
   input  logic                           start,
+  input  logic                           drop,
   input  logic                           idle,
+  output logic                           dropping,
 
   // tag and data RAM read ports, taken over while reading is set
   output logic                           reading,
@@ -33,7 +35,8 @@ module lane_flush
     WALK_LATCH,
     WALK_WAYS,
     WALK_FINISH,
-    WALK_DONE
+    WALK_DONE,
+    WALK_DROP
   } walk_e;
 
   walk_e                         state;
@@ -51,22 +54,27 @@ module lane_flush
   assign read_address = {set, way};
   assign take         = state == WALK_WAYS && ways_left != '0 && slot_free;
   assign take_place   = {set, tags[way]};
-  assign done         = state == WALK_DONE;
+  assign done         = state == WALK_DONE || (state == WALK_DROP && idle && !results_open);
 
   always_ff @(posedge clk) begin
     if (rst) load <= 1'b0;
     else     load <= take;
   end
 
-  // walk every set once, then wait for the writes and results to leave
-  // The RAM read addresses are switched by a register of their own, which keeps the state decode
-  // off the address paths.
+  // Walk every set once, then wait for the writes and results to leave. A forced drain abandons
+  // the walk and waits only until the lane has answered everything that it holds. The RAM read
+  // addresses are switched by a register of their own, to keep the state decode off their paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       state     <= WALK_WAIT;
       set       <= '0;
       ways_left <= '0;
       reading   <= 1'b0;
+      dropping  <= 1'b0;
+    end else if (drop) begin
+      state     <= WALK_DROP;
+      reading   <= 1'b0;
+      dropping  <= 1'b1;
     end else begin
       case (state)
         WALK_WAIT: begin
@@ -98,7 +106,7 @@ module lane_flush
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && state != WALK_WAIT && !start) $error("cache walk running without a drain");
-    if (!rst && state != WALK_WAIT && !idle) $error("cache walk running while the lane holds work");
+    if (!rst && reading && !idle) $error("cache walk running while the lane holds work");
   end
 `endif
 

@@ -10,6 +10,7 @@ module lane_result
   input  logic         write_read,
   input  result_t      write_result,
   input  logic [119:0] write_entry,
+  input  logic         write_blank,
 
   input  logic [2:0]   reserve_words,
   input  logic         reserve_read,
@@ -34,6 +35,7 @@ module lane_result
   logic         fetching;
 
   logic [119:0] read_mem [READ_RECORDS];
+  logic         blank_mem [READ_RECORDS];
   logic [3:0]   read_put, read_get;
 
   always_ff @(posedge clk) begin
@@ -42,6 +44,11 @@ module lane_result
 
   always_ff @(posedge clk) begin
     if (write && write_read) read_mem[read_put] <= write_entry;
+  end
+
+  // a read answered as dropped carries zero data words
+  always_ff @(posedge clk) begin
+    if (write && write_read) blank_mem[read_put] <= write_blank;
   end
 
   // keep up to three words ahead of the port
@@ -69,7 +76,7 @@ module lane_result
       next_word = '{last: skid[0][32], data: skid[0][31:0]};
     end else begin
       next_word.last = words_left == 3'd1;
-      next_word.data = read_words[32*(4-int'(words_left)) +: 32];
+      next_word.data = blank_mem[read_get] ? '0 : read_words[32*(4-int'(words_left)) +: 32];
     end
   end
 

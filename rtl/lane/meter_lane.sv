@@ -46,6 +46,7 @@ module meter_lane
 
   // host core reset drain
   input  logic                    flush,
+  input  logic                    flush_drop,
   output logic                    flush_done
 );
 
@@ -523,7 +524,7 @@ module meter_lane
   tag_set_t   tag_forward_data;
 
   // drain walk hook
-  logic                flush_reading;
+  logic                flush_reading, flush_dropping;
   logic [SET_BITS-1:0] flush_set;
 
   always_ff @(posedge clk) tag_read <= tag_mem[flush_reading ? flush_set : is_q.set];
@@ -654,7 +655,7 @@ module meter_lane
   assign ft_park        = ft_new && ft_look.entry_match && park_room;
   assign ft_hit         = ft_new && !ft_look.entry_match && ft_hit_any;
   assign ft_miss        = ft_new && !ft_look.entry_match && !ft_hit_any && entry_free && park_room
-                          && ft_look.victim_found && (!ft_look.victim_used || slot_free);
+                          && ft_look.victim_found && (!ft_look.victim_used || slot_free || flush_dropping);
   assign ft_reject      = ft_new && !ft_park && !ft_hit && !ft_miss;
   assign ft_passes      = ft_pass_fill || ft_pass_replay || ft_park || ft_hit || ft_miss;
 
@@ -802,7 +803,7 @@ module meter_lane
     if (rst) rd_q.valid <= 1'b0;
     else     rd_q <= rd_next;
     rd_carrier     <= ft_miss;
-    rd_victim_used <= ft_look.victim_used;
+    rd_victim_used <= ft_look.victim_used && !flush_dropping;
     rd_entry       <= ft_q.entry;
     rd_wb_slot     <= free_slot;
   end
@@ -1309,6 +1310,12 @@ module meter_lane
         result.color = out_color;
       end
     endcase
+
+    // drain forced, answer as dropped
+    if (flush_dropping) begin
+      result.status = ST_DROPPED;
+      result.color  = RED;
+    end
   end
 
   // Reserve result words as an input operation is taken into IS. The squash after a reject gives
@@ -1343,6 +1350,7 @@ module meter_lane
     .write_read    (result_read),
     .write_result  (result),
     .write_entry   (wr_entry[119:0]),
+    .write_blank   (flush_dropping),
     .reserve_words (reserve_words),
     .reserve_read  (select_input && head.kind == OP_READ),
     .return_words  (return_words),
@@ -1396,7 +1404,7 @@ module meter_lane
   // other path and allows one request per two cycles, far above the lane's share of SDRAM.
   logic wb_waiting;
 
-  assign send_load    = !req_valid && !staged_stale
+  assign send_load    = !req_valid && !staged_stale && !flush_dropping
                         && (staged_slot_valid ? staged_slot_ready
                                               : staged_fill_valid && staged_fill_ready && !wb_waiting);
   assign send_is_fill = !staged_slot_valid;
@@ -1471,7 +1479,7 @@ module meter_lane
 
   // completions
   logic cpl_fill, cpl_write;
-  assign cpl_fill  = cpl_in_valid && cpl_in.epoch == seen_epoch && !cpl_in.write;
+  assign cpl_fill  = cpl_in_valid && cpl_in.epoch == seen_epoch && !cpl_in.write && !flush_dropping;
   assign cpl_write = cpl_in_valid && cpl_in.epoch == seen_epoch && cpl_in.write;
 
   always_ff @(posedge clk) begin
@@ -1494,7 +1502,7 @@ module meter_lane
   always_comb begin
     wb_release = cpl_write ? WB_ENTRIES'(1) << cpl_in.id : '0;
     slot_sent  = (send_load && !send_is_fill) ? WB_ENTRIES'(1) << staged_slot : '0;
-    slot_taken = (ft_miss && ft_look.victim_used) || flush_take;
+    slot_taken = (ft_miss && ft_look.victim_used && !flush_dropping) || flush_take;
     slot_place = flush_take ? flush_place : {ft_q.set, ft_victim_tag};
   end
 
@@ -1571,6 +1579,11 @@ module meter_lane
       end
       if (ft_pass_fill) miss_state[ft_q.entry] <= FILL_INSTALLED;
 
+      // A forced drain gives up every fill still waiting, so that its parked operations replay and
+      // are answered as dropped.
+      for (int e = 0; e < MISS_ENTRIES; e++)
+        if (flush_dropping && miss_state[e] == FILL_WAITING) miss_state[e] <= FILL_INSTALLED;
+
       // replay, and the count of parked operations
       if (replay_frees) miss_busy[ft_q.entry] <= 1'b0;
       if (miss_write) miss_several[miss_write_entry] <= several_next;
@@ -1635,7 +1648,9 @@ module meter_lane
     .clk          (clk),
     .rst          (rst),
     .start        (flush),
+    .drop         (flush_drop),
     .idle         (flush_idle),
+    .dropping     (flush_dropping),
     .reading      (flush_reading),
     .tag_set      (flush_set),
     .tag_valid    (tag_read.valid),

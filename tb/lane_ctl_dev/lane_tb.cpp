@@ -104,6 +104,7 @@ struct Scenario {
   bool timed;          // results must keep coming within the progress window
   bool queue_behind_writes;  // operations on other buckets must queue behind table writes
   bool flush;          // drain and write back the cache, reset the lane, then read back from SDRAM
+  bool drop;           // SDRAM stops before the drain, which is then forced
 };
 
 // The counterexample traces of the lane models are in tests/cases/murphi. Most scenarios below
@@ -130,6 +131,8 @@ static const Scenario kScenarios[] = {
   {"flush", 96, 5, 5, 20, 300, 0, 3, 4, 4, 1, 0, 0, 0, 0, 0, 0, false, false, true},
   // the same with sdram resets, so write-backs of the walk are sent again in a new epoch
   {"flush_reset", 96, 5, 5, 20, 300, 3000, 3, 4, 4, 1, 0, 0, 0, 0, 0, 0, false, false, true},
+  // SDRAM stops executing, so fills and write-backs hang and the drain must be forced
+  {"flush_drop", 24, 5, 30, 20, 300, 0, 3, 4, 4, 0, 0, 0, 0, 0, 0, 0, false, false, true, true},
 };
 
 // A result is due within the 5 us miss budget (450 core cycles), which covers sending the fill,
@@ -255,6 +258,7 @@ int main(int argc, char** argv) {
   lane.epoch = 0;
   lane.res_ready = 0;
   lane.flush = 0;
+  lane.flush_drop = 0;
   for (int i = 0; i < 4; i++) tick();
   lane.rst = 0;
 
@@ -295,6 +299,9 @@ int main(int argc, char** argv) {
   uint64_t flush_start = 0, flush_cycles = 0;
   long flush_writes = 0, flush_epochs = 0;
   int reset_left = 0;
+  bool stuck = false;  // SDRAM takes requests but executes none
+  uint64_t stuck_cycle = 0;
+  long dropped = 0, dropped_reads = 0, answered_in_drop = 0;
 
   auto fail = [&](const char* what, uint32_t tag) {
     failures++;
@@ -349,7 +356,7 @@ int main(int argc, char** argv) {
   while (true) {
     // offer operations
     if (!has_input && gap == 0) {
-      if (!final_reads && issued < operations) {
+      if (!final_reads && issued < operations && flush_phase == 0) {
         pending_input = make_op(pick_bucket(), true);
         has_input = true;
         issued++;
@@ -361,7 +368,7 @@ int main(int argc, char** argv) {
     } else if (gap > 0) {
       gap--;
     }
-    if (!has_sweep && issued < operations && chance(scenario->sweep_percent)) {
+    if (!has_sweep && issued < operations && flush_phase == 0 && chance(scenario->sweep_percent)) {
       pending_sweep = make_op(pick_bucket(), false);
       pending_sweep.kind = chance(scenario->sweep_write_percent) ? OpKind::TableWrite : OpKind::Sweep;
       has_sweep = true;
@@ -390,7 +397,7 @@ int main(int argc, char** argv) {
 
     // execute one request per cycle and complete it at once, in arrival order per index
     lane.cpl_valid = 0;
-    if (cycle >= reset_until) {
+    if (cycle >= reset_until && !stuck) {
       for (size_t i = 0; i < sdram.size(); i++) {
         Pending& item = sdram[i];
         bool blocked = false;
@@ -538,7 +545,24 @@ int main(int argc, char** argv) {
       group.push_back(uint32_t(word));
       if ((word >> 32) & 1) {
         uint32_t tag = group[0] & 0xFFFFFF;
-        if (sweep_tags.count(tag) && !expected.count(tag)) {
+        uint32_t status = (group[0] >> 26) & 3, kind = group[0] >> 28;
+        if (lane.flush_drop) answered_in_drop++;
+        if (status == 2) {
+          // Dropped: tag, kind, color red, and a read's four data words zero. The model is not used
+          // again for these buckets.
+          dropped++;
+          auto open = outstanding.find(tag);
+          uint32_t want_kind = 0;
+          if (open != outstanding.end() && open->second == OpKind::TableWrite) want_kind = 1;
+          if (open != outstanding.end() && open->second == OpKind::TableRead) want_kind = 2;
+          if (!lane.flush_drop) fail("dropped result outside a forced drain", tag);
+          if (kind != want_kind || ((group[0] >> 24) & 3) != 2) fail("dropped result word", tag);
+          if (group.size() != (want_kind == 2 ? 5u : 1u)) fail("dropped group length", tag);
+          if (want_kind == 2) dropped_reads++;
+          for (size_t i = 1; i < group.size(); i++)
+            if (group[i] != 0) fail("dropped read with data", tag);
+          expected.erase(tag);
+        } else if (sweep_tags.count(tag) && !expected.count(tag)) {
           fail("result for a sweep-port operation", tag);
         } else if (!expected.count(tag) && !apply_until(tag)) {
           fail("result without a lane entry", tag);
@@ -600,19 +624,55 @@ int main(int argc, char** argv) {
     if (idle) apply_until(~0u);
     if (!lane.flush && lane.flush_done) fail("drain done without a request", 0);
 
+    // SDRAM stops, the drain starts 2,000 cycles later and is forced after 5,000 more. The lane is
+    // reset once everything has been answered, and the test ends there, because the cache is lost.
+    if (scenario->drop && !stuck && issued + 400 >= operations) {
+      stuck = true;
+      stuck_cycle = cycle;
+      std::printf("lane_tb: SDRAM stops executing at cycle %llu\n", static_cast<unsigned long long>(cycle));
+    }
+    if (scenario->drop && flush_phase == 0 && stuck && cycle >= stuck_cycle + 2000) {
+      std::printf("lane_tb: drain started at cycle %llu with %zu operations open, miss level %d, park level %d\n",
+                  static_cast<unsigned long long>(cycle), outstanding.size(), lane.miss_level, lane.park_level);
+      lane.flush = 1;
+      flush_phase = 1;
+      flush_start = cycle;
+    } else if (scenario->drop && flush_phase == 1 && !lane.flush_drop && cycle >= flush_start + 5000) {
+      if (lane.flush_done) fail("drain done while SDRAM executes nothing", 0);
+      std::printf("lane_tb: drain forced at cycle %llu with %zu operations open, miss level %d, park level %d\n",
+                  static_cast<unsigned long long>(cycle), outstanding.size(), lane.miss_level, lane.park_level);
+      lane.flush_drop = 1;
+    } else if (scenario->drop && flush_phase == 1 && lane.flush_drop && lane.flush_done && outstanding.empty()
+               && group.empty() && !has_input) {
+      std::printf("lane_tb: forced drain done after %llu cycles, %ld results after forcing, %ld dropped "
+                  "(%ld table reads)\n",
+                  static_cast<unsigned long long>(cycle - flush_start), answered_in_drop, dropped, dropped_reads);
+      if (lane.miss_level != 0 || lane.park_level != 0) fail("forced drain done with parked operations", 0);
+      lane.flush = 0;
+      lane.flush_drop = 0;
+      lane.rst = 1;
+      reset_left = 16;
+      flush_phase = 2;
+    } else if (scenario->drop && flush_phase == 2 && --reset_left == 0) {
+      lane.rst = 0;
+      flush_phase = 3;
+      break;
+    }
+
     // Start the drain as soon as nothing more is offered, with operations still open, and read back
     // only after the lane has been reset, so every value read comes from SDRAM.
-    if (scenario->flush && flush_phase == 0 && issued >= operations && !has_input && !has_sweep) {
+    if (scenario->flush && !scenario->drop && flush_phase == 0 && issued >= operations && !has_input
+        && !has_sweep) {
       std::printf("lane_tb: drain started at cycle %llu with %zu operations open, miss level %d\n",
                   static_cast<unsigned long long>(cycle), outstanding.size(), lane.miss_level);
       lane.flush = 1;
       flush_phase = 1;
       flush_start = cycle;
-    } else if (flush_phase == 1 && !flush_walk && idle) {
+    } else if (!scenario->drop && flush_phase == 1 && !flush_walk && idle) {
       flush_walk = true;
       std::printf("lane_tb: every operation answered at cycle %llu, %llu cycles into the drain\n",
                   static_cast<unsigned long long>(cycle), static_cast<unsigned long long>(cycle - flush_start));
-    } else if (flush_phase == 1 && lane.flush_done) {
+    } else if (!scenario->drop && flush_phase == 1 && lane.flush_done) {
       if (!idle) fail("drain done with operations open", 0);
       flush_cycles = cycle - flush_start;
       flush_walk = false;
@@ -624,7 +684,7 @@ int main(int argc, char** argv) {
       lane.rst = 1;
       reset_left = 16;
       flush_phase = 2;
-    } else if (flush_phase == 2 && --reset_left == 0) {
+    } else if (!scenario->drop && flush_phase == 2 && --reset_left == 0) {
       lane.rst = 0;
       flush_phase = 3;
     }
@@ -683,7 +743,8 @@ int main(int argc, char** argv) {
   if (scenario->sweep_write_percent && sweep_writes == 0) fail("no table write offered on the sweep port", 0);
   if (sweep_writes) std::printf("lane_tb: %ld table writes taken from the sweep port\n", sweep_writes);
   if (scenario->flush && flush_phase != 3) fail("drain never finished", 0);
-  if (scenario->flush && flush_writes == 0) fail("drain wrote nothing back", 0);
+  if (scenario->flush && !scenario->drop && flush_writes == 0) fail("drain wrote nothing back", 0);
+  if (scenario->drop && dropped == 0) fail("forced drain dropped nothing", 0);
   for (const auto& lost : outstanding) {
     fail("operation never answered", lost.first);
     if (failures <= 20) std::printf("lane_tb:   kind %d\n", int(lost.second));

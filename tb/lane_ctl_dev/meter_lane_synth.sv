@@ -35,6 +35,7 @@ module meter_lane_synth
   output logic [4:0]              miss_level,
 
   input  logic                    flush,
+  input  logic                    flush_drop,
   output logic                    flush_done
 );
 
@@ -74,6 +75,7 @@ module meter_lane_synth
     .park_level     (park_level),
     .miss_level     (miss_level),
     .flush          (flush),
+    .flush_drop     (flush_drop),
     .flush_done     (flush_done)
   );
 

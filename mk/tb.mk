@@ -9,6 +9,9 @@ TB_MODEL   := $(CURDIR)/model/policer_model.cpp
 TB_CHECKER := $(CURDIR)/tb/tb_checker.cpp
 TB_COMMON  := rtl/pkg/policer_pkg.sv tb/tb_pkg.sv
 
+# Verilator threads and C++ compile jobs for each build of tb_top
+TB_JOBS    ?= 4
+
 # Design sources, packages first. Primitive models come from tb/sim_models, and the testbench's own
 # stand-ins fill in for any that are not there yet.
 TB_RTL_PKG  := rtl/pkg/policer_pkg.sv $(filter-out rtl/pkg/policer_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
@@ -61,7 +64,7 @@ tb-selftest: tb-selftest-build
 # full top
 $(TB_BUILD)/top/tb_top: $(TB_RTL) $(TB_SIM_LIB) $(TB_COMMON) $(TB_MODELS) tb/tb_top.sv $(TB_TESTS) $(TB_CHECKER) $(TB_MODEL) model/policer_model.h
 	@mkdir -p $(@D)
-	verilator $(TB_VFLAGS) -j 4 --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
+	verilator $(TB_VFLAGS) -j $(TB_JOBS) --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
 	  $(TB_SIM_LIB) $(TB_RTL) tb/tb_pkg.sv $(TB_MODELS) tb/tb_top.sv \
 	  $(TB_CHECKER) $(TB_MODEL) -CFLAGS "$(TB_CFLAGS) -DTB_WITH_MODEL -I$(CURDIR)/model"
 
@@ -77,7 +80,7 @@ TB_RTL_STANDIN := $(filter-out rtl/lane/meter_lane.sv,$(TB_RTL)) tb/bench/lane_s
 
 $(TB_BUILD)/standin/tb_top: $(TB_RTL_STANDIN) $(TB_SIM_LIB) $(TB_COMMON) $(TB_MODELS) tb/tb_top.sv $(TB_TESTS) $(TB_CHECKER) $(TB_MODEL) model/policer_model.h
 	@mkdir -p $(@D)
-	verilator $(TB_VFLAGS) -j 4 --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
+	verilator $(TB_VFLAGS) -j $(TB_JOBS) --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
 	  $(TB_SIM_LIB) $(TB_RTL_STANDIN) tb/tb_pkg.sv $(TB_MODELS) tb/tb_top.sv \
 	  $(TB_CHECKER) $(TB_MODEL) -CFLAGS "$(TB_CFLAGS) -DTB_WITH_MODEL -I$(CURDIR)/model"
 
@@ -91,7 +94,7 @@ test-tb-standin: tb-build-standin
 # Known misses still count, since their lines ran.
 $(TB_BUILD)/cover/tb_top: $(TB_RTL) $(TB_SIM_LIB) $(TB_COMMON) $(TB_MODELS) tb/tb_top.sv $(TB_TESTS) $(TB_CHECKER) $(TB_MODEL) model/policer_model.h
 	@mkdir -p $(@D)
-	verilator $(TB_VFLAGS) --coverage-line -j 4 --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
+	verilator $(TB_VFLAGS) --coverage-line -j $(TB_JOBS) --top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests \
 	  $(TB_SIM_LIB) $(TB_RTL) tb/tb_pkg.sv $(TB_MODELS) tb/tb_top.sv \
 	  $(TB_CHECKER) $(TB_MODEL) -CFLAGS "$(TB_CFLAGS) -DTB_WITH_MODEL -I$(CURDIR)/model"
 

@@ -256,6 +256,62 @@ module tb_top;
   endtask
 
   // test selection
+  // Each test runs in an initial block of its own. Verilator turns each block into its own
+  // coroutine, which the output split can place in its own file, while one case statement over
+  // every test became a single function of 7 MB that one compiler job had to take whole.
+  event start_test;
+  bit   test_found = 1'b0;
+  bit   test_done = 1'b0;
+
+`define TB_TEST(name) \
+  initial begin \
+    @(start_test); \
+    if (test_name == `"name`") begin \
+      test_found = 1'b1; \
+      test_``name(); \
+      test_done = 1'b1; \
+    end \
+  end
+
+  `TB_TEST(smoke)
+  `TB_TEST(short_frames)
+  `TB_TEST(stalls)
+  `TB_TEST(crc_errors)
+  `TB_TEST(crc_storm)
+  `TB_TEST(result_frame_corruption)
+  `TB_TEST(lost_forwarded_clock)
+  `TB_TEST(malformed_frames)
+  `TB_TEST(sdram_reset_mid_traffic)
+  `TB_TEST(tx_reset_mid_traffic)
+  `TB_TEST(first_cycle_after_reset)
+  `TB_TEST(power_on_reset_mid_traffic)
+  `TB_TEST(core_reset_mid_traffic)
+  `TB_TEST(set_thrash_parked)
+  `TB_TEST(hot_bucket_miss)
+  `TB_TEST(commands_under_backpressure)
+  `TB_TEST(table_write_then_descriptor)
+  `TB_TEST(ecc_single_double)
+  `TB_TEST(lane_alias)
+  `TB_TEST(reserved_commands)
+  `TB_TEST(sweep_coverage)
+  `TB_TEST(long_outage_sweep)
+  `TB_TEST(result_rate_full_load)
+  `TB_TEST(poison_plus_single_error)
+  `TB_TEST(statistics_counters)
+  `TB_TEST(evict_refill_under_reset)
+  `TB_TEST(qspi_reset_edges)
+  `TB_TEST(rx_reset_refuses_frames)
+  `TB_TEST(tx_reset_port_closed)
+  `TB_TEST(sdram_reset_port_closed)
+  `TB_TEST(sdram_reset_burst)
+  `TB_TEST(flash_update)
+  `TB_TEST(register_map)
+  `TB_TEST(interrupt_sources)
+  `TB_TEST(table_invalid_until_marked)
+  `TB_TEST(bulk_init_range)
+
+`undef TB_TEST
+
   initial begin
     string name;
     if (!$value$plusargs("test=%s", name)) name = "smoke";
@@ -263,52 +319,17 @@ module tb_top;
     tbc_begin(name);
     $display("tb_top: test %s", name);
     bring_up();
-    case (name)
-      "smoke":                       test_smoke();
-      "short_frames":                test_short_frames();
-      "stalls":                      test_stalls();
-      "crc_errors":                  test_crc_errors();
-      "crc_storm":                   test_crc_storm();
-      "result_frame_corruption":     test_result_frame_corruption();
-      "lost_forwarded_clock":        test_lost_forwarded_clock();
-      "malformed_frames":            test_malformed_frames();
-      "sdram_reset_mid_traffic":     test_sdram_reset_mid_traffic();
-      "tx_reset_mid_traffic":        test_tx_reset_mid_traffic();
-      "first_cycle_after_reset":     test_first_cycle_after_reset();
-      "power_on_reset_mid_traffic":  test_power_on_reset_mid_traffic();
-      "core_reset_mid_traffic":      test_core_reset_mid_traffic();
-      "set_thrash_parked":           test_set_thrash_parked();
-      "hot_bucket_miss":             test_hot_bucket_miss();
-      "commands_under_backpressure": test_commands_under_backpressure();
-      "table_write_then_descriptor": test_table_write_then_descriptor();
-      "ecc_single_double":           test_ecc_single_double();
-      "lane_alias":                  test_lane_alias();
-      "reserved_commands":           test_reserved_commands();
-      "sweep_coverage":              test_sweep_coverage();
-      "long_outage_sweep":           test_long_outage_sweep();
-      "result_rate_full_load":       test_result_rate_full_load();
-      "poison_plus_single_error":    test_poison_plus_single_error();
-      "statistics_counters":         test_statistics_counters();
-      "evict_refill_under_reset":    test_evict_refill_under_reset();
-      "qspi_reset_edges":            test_qspi_reset_edges();
-      "rx_reset_refuses_frames":     test_rx_reset_refuses_frames();
-      "tx_reset_port_closed":        test_tx_reset_port_closed();
-      "sdram_reset_port_closed":     test_sdram_reset_port_closed();
-      "sdram_reset_burst":           test_sdram_reset_burst();
-      "flash_update":                test_flash_update();
-      "register_map":                test_register_map();
-      "interrupt_sources":           test_interrupt_sources();
-      "table_invalid_until_marked":  test_table_invalid_until_marked();
-      "bulk_init_range":             test_bulk_init_range();
-      default: begin
-        bit found;
-        run_full_test(name, found);
-        if (!found) begin
-          $display("FAIL %s (no such test)", name);
-          $finish;
-        end
+    -> start_test;
+    #(1ps);
+    if (test_found) begin
+      wait (test_done);
+    end else begin
+      run_full_test(name, test_found);
+      if (!test_found) begin
+        $display("FAIL %s (no such test)", name);
+        $finish;
       end
-    endcase
+    end
     finish_test();
   end
 

@@ -48,7 +48,7 @@ NETLIST_TB     := $(wildcard tb/*.sv tb/*.cpp tb/tests/*.svh tb/sim_models/*.v t
 $(NETLIST_DIR)/sim/tb_top: $(NETLIST_DIR)/policer_netlist.v $(NETLIST_DIR)/policer_top_shim.sv $(NETLIST_MODELS) $(NETLIST_TB)
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: verilating the netlist, log in $(NETLIST_DIR)/verilator.log"
-	@start=$$(date +%s); verilator $(TB_VFLAGS) -Wno-MODDUP -j 3 --top-module tb_top -Mdir $(@D) -o tb_top \
+	@start=$$(date +%s); verilator $(TB_VFLAGS) -Wno-MODDUP +define+TB_NETLIST -j 3 --top-module tb_top -Mdir $(@D) -o tb_top \
 		-Itb -Itb/tests -I$(RELEASE_CELLS) $(NETLIST_MODELS) $(TB_SIM_LIB) -v $(RELEASE_CELLS)/cells_sim.v \
 		rtl/pkg/policer_pkg.sv $(NETLIST_DIR)/policer_fitted.v $(NETLIST_DIR)/policer_top_shim.sv \
 		tb/tb_pkg.sv $(TB_MODELS) tb/tb_top.sv $(TB_CHECKER) $(TB_MODEL) \

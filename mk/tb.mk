@@ -9,8 +9,9 @@ TB_MODEL   := $(CURDIR)/model/policer_model.cpp
 TB_CHECKER := $(CURDIR)/tb/tb_checker.cpp
 TB_COMMON  := rtl/pkg/policer_pkg.sv tb/tb_pkg.sv
 
-# Verilator threads and C++ compile jobs for each build of tb_top
-TB_JOBS    ?= 4
+# Verilator threads and C++ compile jobs for each build of tb_top, and test runs side by side
+TB_JOBS      ?= 4
+TB_TEST_JOBS ?= 2
 
 # Design sources, packages first. Primitive models come from tb/sim_models, and the testbench's own
 # stand-ins fill in for any that are not there yet.
@@ -71,7 +72,7 @@ $(TB_BUILD)/top/tb_top: $(TB_RTL) $(TB_SIM_LIB) $(TB_COMMON) $(TB_MODELS) tb/tb_
 tb-build: $(TB_BUILD)/top/tb_top
 
 test-tb: tb-build
-	$(TB_RUNNER) tb/tests/tests.txt --logs $(TB_LOGS)/top --timeout 1200 --binary top=$(TB_BUILD)/top/tb_top \
+	$(TB_RUNNER) tb/tests/tests.txt --logs $(TB_LOGS)/top --timeout 1200 --jobs $(TB_TEST_JOBS) --binary top=$(TB_BUILD)/top/tb_top \
 	  $(if $(TEST),--only $(TEST))
 
 # The same tests with the lane stand-in, which answers from the reference model and never uses

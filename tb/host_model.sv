@@ -25,6 +25,12 @@ module host_model #(
   int         cs_high_ps = 4 * HALF_PERIOD_PS;
   int         transfers = 0;
 
+  // A test can stop SCLK low before rising edge held_edge of the next transfer (1 is the first),
+  // and the edge comes when the test sets held_edge back to 0.
+  int         held_edge = 0;
+  bit         holding = 1'b0;
+  int         edges = 0;
+
   assign qspi_io = io_drive ? io_out : 4'bz;
 
   initial begin
@@ -52,12 +58,21 @@ module host_model #(
   // edge half a period after the one before.
   int nibbles_left;
 
+  task automatic hold_edge();
+    edges++;
+    if (held_edge == 0 || edges != held_edge) return;
+    holding = 1'b1;
+    wait (held_edge == 0);
+    holding = 1'b0;
+  endtask
+
   task automatic clock_out(input logic [3:0] nibble, input bit first = 1'b0);
     if (nibbles_left == 0) return;
     nibbles_left--;
     io_out = nibble;
     io_drive = 1'b1;
     #(first ? first_edge_ps : half_period_ps);
+    hold_edge();
     qspi_sclk = 1'b1;
     #(half_period_ps);
     qspi_sclk = 1'b0;
@@ -69,6 +84,7 @@ module host_model #(
     nibbles_left--;
     io_drive = 1'b0;
     #(half_period_ps);
+    hold_edge();
     qspi_sclk = 1'b1;
     nibble = qspi_io;
     #(half_period_ps);
@@ -86,6 +102,7 @@ module host_model #(
     // command and address
     qspi_cs_n = 1'b0;
     transfers++;
+    edges = 0;
     clock_out(request.command[7:4], 1'b1);
     clock_out(request.command[3:0]);
     for (int i = 3; i >= 0; i--) clock_out(request.address[4 * i +: 4]);

@@ -61,6 +61,12 @@ long open_count = 0;
 // answers given without a lane while the table is invalid
 bool table_invalid = false;
 
+// A forced end of a core reset answers the operations that the lanes hold with status dropped,
+// and the words left in the receive FIFO then meet an invalid table.
+bool forced_drain = false;
+std::array<long, 3> dropped_by_kind = {0, 0, 0};
+long dropped_unforced = 0;
+
 // Latency in 10 ns bins up to 20 us, by fate class (hit, miss, unknown), over the whole test and
 // over the current progress window.
 constexpr int kFateHit = 0, kFateMiss = 1, kFatePark = 2;
@@ -135,6 +141,9 @@ void tbc_begin(const char* name) {
   last_stamp.fill(-1);
   open_count = 0;
   table_invalid = false;
+  forced_drain = false;
+  dropped_by_kind.fill(0);
+  dropped_unforced = 0;
   for (auto& stats : latency) stats = LatencyStats();
   fate_counts.fill(0);
   watched_bucket = -1;
@@ -293,8 +302,27 @@ void tbc_result(int word, int has_data, int data0, int data1, int data2, int dat
   }
   Record& record = found->second;
 
+  // check the exact word of a drop by a forced core reset
+  if (forced_drain && status == 2 && record.kind != kKindReserved &&
+      (record.state == State::Sent || record.state == State::Entered)) {
+    uint32_t expected = (static_cast<uint32_t>(record.kind) << 28) | (2u << 26) | (2u << 24) | key;
+    bool want_data = record.kind == kKindRead;
+    if (value != expected)
+      error("tag %06x bucket %06x kind %d: dropped as %08x, expected %08x", key, record.bucket, record.kind,
+            value, expected);
+    if (static_cast<bool>(has_data) != want_data || (has_data && (data0 | data1 | data2 | data3) != 0))
+      error("tag %06x: dropped with read data %s %08x %08x %08x %08x", key, has_data ? "present" : "absent",
+            data3, data2, data1, data0);
+    record.state = State::Dropped;
+    dropped_status++;
+    dropped_by_kind[record.kind]++;
+    open_count--;
+    return;
+  }
+
   // a dropped status is an answer only for an operation that never entered a lane
   if (status == 2 && record.state == State::Sent) {
+    dropped_unforced++;
     record.state = State::Dropped;
     dropped_status++;
     open_count--;
@@ -302,7 +330,7 @@ void tbc_result(int word, int has_data, int data0, int data1, int data2, int dat
   }
 
   // While the table is invalid the core answers without a lane, with a fixed word per kind.
-  if (table_invalid && record.state == State::Sent) {
+  if ((table_invalid || forced_drain) && record.state == State::Sent) {
     uint32_t expected = record.kind == kKindWrite  ? 0x16000000u
                         : record.kind == kKindRead ? 0x24000000u
                                                    : 0x06000000u;
@@ -371,6 +399,10 @@ int tbc_report() {
     errors += open;
     std::printf("ERROR checker: %ld operations neither answered nor reported dropped\n", open);
   }
+  if (dropped_unforced) {
+    errors += dropped_unforced;
+    std::printf("ERROR checker: %ld results with status dropped outside a forced core reset\n", dropped_unforced);
+  }
   std::printf("checker: %s sent %ld, entered %ld, answered %ld, dropped %ld (%ld by status), sweeps %ld\n",
               test_name.c_str(), sent, entered, answered, dropped + dropped_status, dropped_status,
               sweeps);
@@ -420,6 +452,14 @@ int tbc_is_open(int tag) {
 int tbc_sweeps() { return static_cast<int>(sweeps); }
 
 void tbc_table_invalid(int on) { table_invalid = on != 0; }
+
+void tbc_forced_drain(int on) { forced_drain = on != 0; }
+
+// results with status dropped by a forced core reset, of one kind or of all (-1)
+int tbc_dropped_by_status(int kind) {
+  if (kind >= 0 && kind < 3) return static_cast<int>(dropped_by_kind[kind]);
+  return static_cast<int>(dropped_by_kind[0] + dropped_by_kind[1] + dropped_by_kind[2] + dropped_unforced);
+}
 
 double tbc_wall_seconds() {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();

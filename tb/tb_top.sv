@@ -157,6 +157,7 @@ module tb_top;
   end
 
   `include "common.svh"
+  `include "core_reset_tests.svh"
   `include "basic_tests.svh"
   `include "error_tests.svh"
   `include "reset_tests.svh"
@@ -286,6 +287,10 @@ module tb_top;
   `TB_TEST(first_cycle_after_reset)
   `TB_TEST(power_on_reset_mid_traffic)
   `TB_TEST(core_reset_mid_traffic)
+  `TB_TEST(core_reset_forced_drain)
+  `TB_TEST(core_reset_emptied_buckets)
+  `TB_TEST(core_reset_sweep_coverage)
+  `TB_TEST(core_reset_first_cycle)
   `TB_TEST(set_thrash_parked)
   `TB_TEST(hot_bucket_miss)
   `TB_TEST(commands_under_backpressure)

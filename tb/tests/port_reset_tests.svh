@@ -183,7 +183,7 @@ task automatic test_sdram_reset_port_closed();
   int          cached [$], fresh [$];
   longint      reads_a, writes_a, activates_a, refreshes_a, mrs_a;
   longint      reads_b, writes_b, activates_b, refreshes_b, mrs_b;
-  int          results;
+  int          results, waiting_a, waiting_b;
   logic [31:0] status;
   bit          masked;
   realtime     released;
@@ -229,6 +229,13 @@ task automatic test_sdram_reset_port_closed();
         u_sdram_b.refreshes == refreshes_b, "channel B took a command during the sdram reset");
 
   // no read or write until each channel has set its mode register again
+  waiting_a = 0;
+  waiting_b = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    waiting_a += int'(dut.u_core.miss_level[lane]);
+    waiting_b += int'(dut.u_core.miss_level[lane + 4]);
+  end
+  progress($sformatf("misses waiting at the release: %0d on channel A, %0d on channel B", waiting_a, waiting_b));
   write_control(32'h0);
   released = $realtime;
   fork
@@ -237,14 +244,42 @@ task automatic test_sdram_reset_port_closed();
       check(u_sdram_a.last_mrs != mrs_a, "channel A did not set its mode register within 400 us");
       check(u_sdram_a.reads == reads_a && u_sdram_a.writes == writes_a,
             "channel A read or wrote before its initialisation ended");
+      first_access_after_init("A", waiting_a, activates_a);
     end
     begin
       wait (u_sdram_b.last_mrs != mrs_b || $realtime - released > 400us);
       check(u_sdram_b.last_mrs != mrs_b, "channel B did not set its mode register within 400 us");
       check(u_sdram_b.reads == reads_b && u_sdram_b.writes == writes_b,
             "channel B read or wrote before its initialisation ended");
+      first_access_after_init("B", waiting_b, activates_b);
     end
   join
   wait_sdram_ready(50us);
   send_random(100, fresh);
+endtask
+
+// Misses that wait through an sdram reset are sent again at its release, so the channel must
+// open a row soon after its mode register set. The bound of 1 us covers a refresh that falls due
+// first. The plusarg first_access_ns lowers it, to show that the check sees a late access.
+task automatic first_access_after_init(input string channel, input int waiting, input longint activates_before);
+  realtime set, limit;
+  int      limit_ns;
+  longint  activates;
+
+  if (waiting == 0) begin
+    check(1'b0, $sformatf("channel %s had no miss waiting when the sdram reset ended", channel));
+    return;
+  end
+  limit_ns = 1000;
+  void'($value$plusargs("first_access_ns=%d", limit_ns));
+  limit = limit_ns * 1ns;
+  set = $realtime;
+  do begin
+    #(1ns);
+    activates = (channel == "A") ? u_sdram_a.activates : u_sdram_b.activates;
+  end while (activates == activates_before && $realtime - set < limit);
+  progress($sformatf("channel %s opened its first row %0.0f ns after its mode register set", channel,
+                     ($realtime - set) / 1000.0));
+  check(activates != activates_before, $sformatf("channel %s made no access within %0d ns of its initialisation",
+                                                 channel, limit_ns));
 endtask

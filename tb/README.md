@@ -39,6 +39,28 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+window_us=` | 100 | progress window of the full-length tests (make full) |
 | `+offer_early=` | 0 | count that many frames sent before the reset as offered during it (test rx_reset_refuses_frames only), to show that the test sees an accepted frame |
 | `+burst_releases=` | 9 | sdram resets in the burst of test sdram_reset_burst (0 shows that the test sees a burst that did not happen) |
+| `+first_frame_early=` | 0 | check the frame that many before the first one sent after the retrain in test first_cycle_after_reset, to show that the test sees a refused frame |
+| `+first_access_ns=` | 1000 | time within which each channel must open a row after its mode register set in test sdram_reset_port_closed |
+
+## Build time
+
+Each test runs in an initial block of its own in `tb_top.sv`. Verilator makes a coroutine of each
+block, and its output split spreads them over several C++ files that compile side by side. A
+single case statement over all tests used to make one coroutine into which every test task was
+inlined, and the 7.1 MB file that held it took one compiler job most of the build. `TB_JOBS`
+(default 4) sets the Verilator threads and compile jobs of the `tb_top` builds.
+
+Both builds below ran `make tb-build`'s Verilator command with `-j 2` on the shared 15-core
+machine, one right after the other. The first is commit c9a4b64 and the second the same sources
+with only the initial blocks added (commit ac1d468).
+
+| Build | Wall time | CPU time | Largest C++ file | Load average (1 min), mean and peak |
+|---|---|---|---|---|
+| one case statement (c9a4b64) | 14 min 13 s | 900 s | 7.1 MB | 18.7 and 38.7 |
+| initial block per test (ac1d468) | 5 min 7 s | 365 s | 2.2 MB | 18.9 and 25.1 |
+
+The largest file now holds the longest tests, so more than two jobs shorten the build only a
+little.
 
 ## Models
 
@@ -114,7 +136,10 @@ model, which gives its expected result. The rules are:
 * a result is compared as a whole word, and a table read's four data words as well,
 * an operation enters the lane that the bucket hash names, with the fields it was sent with,
 * each lane's timestamps rise,
-* status dropped is accepted only for an operation that never entered a lane,
+* status dropped fails the test, except while a test expects a forced core reset. Every
+  operation that a lane holds may then be answered with its tag, its kind, color red, status
+  dropped and, for a read, four zero words. Words that wait in the receive FIFO meet the table
+  marked invalid after it and are answered with table error,
 * a command with a reserved opcode never enters a lane and is answered as table write done with
   status table error and color red.
 
@@ -150,7 +175,7 @@ again goes through the same steps.
 | sdram_reset_mid_traffic | an sdram reset with fills and write-backs in flight |
 | sdram_reset_burst | nine sdram resets in a row as fast as the host port allows, with misses and write-backs in flight, so that the three-bit epoch wraps |
 | tx_reset_mid_traffic | a tx reset with results in flight |
-| first_cycle_after_reset | work waiting at the port when each of the rx, sdram and tx resets ends |
+| first_cycle_after_reset | work waiting at the port when each of the rx, sdram and tx resets ends, and the first frame sent after the retrain taken |
 | power_on_reset_mid_traffic | the reset pin in traffic, open operations dropped and resent, the model reloaded from SDRAM |
 | set_thrash_parked | eight buckets in one four-way set, with parked operations |
 | hot_bucket_miss | a hot bucket that keeps losing its way to six rivals |
@@ -167,14 +192,38 @@ again goes through the same steps.
 | qspi_reset_edges | register transfers at 50 MHz with CS# high for 20 ns, cut after every clock, other command bytes, and the first edge 2 ns after CS# falls |
 | rx_reset_refuses_frames | frames offered while the receiver retrains and after the forwarded clock returns are reported dropped |
 | tx_reset_port_closed | only idle words and the forwarded clock leave during a tx reset, and results leave right after it |
-| sdram_reset_port_closed | no SDRAM command during an sdram reset, no read or write until the mode register is set again, and hits meanwhile |
+| sdram_reset_port_closed | no SDRAM command during an sdram reset, no read or write until the mode register is set again, hits meanwhile, and a row opened within 1 us of each mode register set for the misses that waited |
 | register_map | reset values after the reset pin, RW, RO, WO and pulse bits, unmapped addresses, bursts, and the core cycle counter against time and the lane timestamps |
 | interrupt_sources | each interrupt source, IRQ_ENABLE and irq_n, and clearing by writing ones |
 | table_invalid_until_marked | a whole-table initialisation clearing the valid bit, then operations on an invalid table answered with table error without SDRAM traffic |
 | bulk_init_range | an initialisation of 4,096 buckets wrapping past the last bucket, intake held during it, defaults read back and neighbours unchanged |
 | statistics_counters | every counter against the DPU model's and the lanes' own counts, phase by phase, the peaks and the sweep position, with two results in one core cycle |
 | flash_update | erase, program and read back of the primary image, refused writes into the golden image and jump page, refused opcodes and an unprotected flash |
-| core_reset_mid_traffic | a host core reset request in traffic (known miss, the drain is not built) |
+| core_reset_mid_traffic | a host core reset in traffic: STATUS bit 8 in the next read, intake closed, every touched entry in SDRAM when core_rst rises, no drop, bit 9 and IRQ bit 2 clear, TIME running on, traffic after it (known miss) |
+| core_reset_forced_drain | a core reset with the sdram reset held and misses open: nothing dropped for 0.9 ms, then drops in the exact form, STATUS bit 9, IRQ bit 2 and irq_n, the table invalid, the model reloaded from SDRAM (known miss) |
+| core_reset_emptied_buckets | buckets emptied just before a core reset and metered right after it must answer red, with TIME and each lane's timestamp keeping pace with time (known miss) |
+| core_reset_sweep_coverage | SWEEP_INDEX goes on from where it was, every bucket between two reads of it is visited, and the longest pause fits in the half wrap beside a pass (known miss) |
+| core_reset_first_cycle | no word taken from the receive FIFO while the lanes drain, the first word offered after the reset taken, a register read and write during the reset and a write in its first cycle (known miss) |
+
+## Reset coverage
+
+Each clock domain must be reset alone in traffic, must take an access in the first cycle after its
+reset ends, and must refuse a transfer while the logic behind its port is in reset. These tests
+cover the three checks:
+
+| Domain | Reset alone in traffic | Access in the first cycle after | Transfer refused in reset |
+|---|---|---|---|
+| rx | rx_reset_refuses_frames (retrain request and lost clock), crc_storm, lost_forwarded_clock | first_cycle_after_reset (the first frame sent after the retrain is taken) | rx_reset_refuses_frames |
+| tx | tx_reset_mid_traffic | tx_reset_port_closed (results within 5 us of the release), first_cycle_after_reset | tx_reset_port_closed |
+| sdram | sdram_reset_mid_traffic, evict_refill_under_reset, sdram_reset_burst | sdram_reset_port_closed (a row opened within 1 us of each mode register set) | sdram_reset_port_closed |
+| core | core_reset_mid_traffic, core_reset_forced_drain | core_reset_first_cycle | core_reset_first_cycle |
+| qspi | qspi_reset_edges (transfers cut after every clock) | qspi_reset_edges (the transfer right after CS# rises, 20 ns later) | qspi_reset_edges (a cut word is discarded, and no port closes) |
+
+The qspi domain's reset is CS# high, so its traffic is the register transfers themselves and
+nothing can be offered to it while it is in reset. The core reset tests are known misses until the
+drain is built. Each was seen to fail for the expected reason on the present design, and the
+checks that they reach only after a completed reset have not yet run against a design that
+completes one.
 
 ## Model benches
 
@@ -249,8 +298,11 @@ pessimistic than an RTL simulation.
   tolerated by the model.
 * Profile changes during traffic are not checked, because the model takes a profile at the moment
   the host write ends.
-* The reset tests see reset release only from the outside, so "first cycle after reset" means
-  that work is already waiting at the port when the reset ends.
+* The rx, tx and sdram reset tests see reset release only from the outside, so "first cycle after
+  reset" means that work is already waiting at the port when the reset ends. The core reset tests
+  watch `core_rst`, `rd_valid` and `rd_pop` at the top of the design instead. The netlist run keeps
+  none of them, so it builds with `TB_NETLIST` defined, leaves those probes out, and the core reset
+  tests fail there.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the
   host port's window and the flash pins only.
 * irq_n is read through a pull-up, so a pin driven high would look the same as a released one.

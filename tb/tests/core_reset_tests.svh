@@ -446,8 +446,8 @@ task automatic test_core_reset_first_cycle();
   if (!ok) return;
   check(pops_at_reset == pops, $sformatf("%0d words taken from the receive FIFO while the lanes drained",
                                          pops_at_reset - pops));
-  progress($sformatf("first word offered %0d core cycles after the reset, %s", first_offer,
-                     first_offer_taken ? "taken" : "not taken"));
+  progress($sformatf("first word offered %0d core cycles after the reset, taken %0d", first_offer,
+                     first_offer_taken));
   check(first_offer > 0 && first_offer <= 16, "the receive FIFO offered no word within 16 core cycles of the reset");
   check(first_offer_taken, "the first word offered after the core reset was not taken");
   wait_drained("traffic after the first reset");

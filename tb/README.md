@@ -62,6 +62,13 @@ with only the initial blocks added (commit ac1d468).
 The largest file now holds the longest tests, so more than two jobs shorten the build only a
 little.
 
+The whole list then ran on the new structure at commit 2777ee2 (`make test-tb TB_JOBS=2`). Every
+run gave its listed result, 43 passes and 9 expected failures, in 31.5 minutes with two runs side
+by side. The test runs are now the larger part of CI, so CI stays above 20 minutes while it runs
+two at a time. `TB_TEST_JOBS` (default 2) sets how many run side by side, and a higher value only
+helps on a machine whose load leaves that many cores free, which the shared machine (load average
+near 19 on 15 cores) did not.
+
 ## Models
 
 The DPU model (`dpu_model.sv`) trains the receive link until the result headers report ready,
@@ -221,9 +228,8 @@ cover the three checks:
 
 The qspi domain's reset is CS# high, so its traffic is the register transfers themselves and
 nothing can be offered to it while it is in reset. The core reset tests are known misses until the
-drain is built. Each was seen to fail for the expected reason on the present design, and the
-checks that they reach only after a completed reset have not yet run against a design that
-completes one.
+drain is built. On this design each of them fails because STATUS bit 8 never clears or core_rst
+never rises, so the checks that follow a completed reset have not run against the drain.
 
 ## Model benches
 

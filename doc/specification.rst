@@ -1993,14 +1993,14 @@ This build does not yet do the following, although the documents require it:
 
    * - Requirement
      - State of this build
-   * - Forced drain of a host core reset (STATUS bit 9, status dropped)
-     - The forced drain is checked in the lane development bench (scenario flush_drop) and by no
-       top-level test yet. A request that a lane sent before the forcing and that its channel
-       completes after the core reset reaches a lane that no longer waits for it. If the lane has
-       already given the same miss-table entry to a new miss, that fill installs another
-       bucket's entry. It needs a channel that executes again within microseconds of the reset,
-       for example one whose sdram reset ended just before the 1 ms limit, and a table marked
-       valid at once.
+   * - Forced drain of a host core reset after a late SDRAM completion
+     - A request that a lane sent before the forcing and that its channel completes after the core
+       reset reaches a lane that no longer waits for it. If the lane has already given the same
+       miss-table entry to a new miss, that fill installs another bucket's entry. It needs a
+       channel that executes again within microseconds of the reset, for example one whose sdram
+       reset ended just before the 1 ms limit, and a table marked valid at once. Test
+       core_reset_forced_drain keeps the channel in reset through the core reset, so it does not
+       meet this case.
    * - LUT budget, routing and timing closure
      - The whole design packs into 78,705 of the device's 83,640 logic cells (94.1 %, commit
        bee8e3f), against the customer's figure of about 47,900 LUTs. Its first place and route

@@ -42,7 +42,12 @@ module meter_lane
   output logic                    stat_ecc_fixed,
   output logic                    stat_ecc_bad,
   output logic [7:0]              park_level,
-  output logic [4:0]              miss_level
+  output logic [4:0]              miss_level,
+
+  // host core reset drain
+  input  logic                    flush,
+  input  logic                    flush_drop,
+  output logic                    flush_done
 );
 
   localparam int SETS = 1 << SET_BITS;
@@ -587,7 +592,11 @@ module meter_lane
   logic       tag_forward;
   tag_set_t   tag_forward_data;
 
-  always_ff @(posedge clk) tag_read <= tag_mem[is_q.set];
+  // drain walk hook
+  logic                flush_reading, flush_dropping;
+  logic [SET_BITS-1:0] flush_set;
+
+  always_ff @(posedge clk) tag_read <= tag_mem[flush_reading ? flush_set : is_q.set];
 
   // take the write of the cycle before, which the RAM read missed
   assign tg_view = tag_forward ? tag_forward_data : tag_read;
@@ -715,7 +724,7 @@ module meter_lane
   assign ft_park        = ft_new && ft_look.entry_match && park_room;
   assign ft_hit         = ft_new && !ft_look.entry_match && ft_hit_any;
   assign ft_miss        = ft_new && !ft_look.entry_match && !ft_hit_any && entry_free && park_room
-                          && ft_look.victim_found && (!ft_look.victim_used || slot_free);
+                          && ft_look.victim_found && (!ft_look.victim_used || slot_free || flush_dropping);
   assign ft_reject      = ft_new && !ft_park && !ft_hit && !ft_miss;
   assign ft_passes      = ft_pass_fill || ft_pass_replay || ft_park || ft_hit || ft_miss;
 
@@ -850,14 +859,20 @@ module meter_lane
   logic [127:0] data_mem [SETS * WAYS];
   logic [127:0] data_read, fill_read;
 
+  // drain walk hook
+  // The walk reads while the lane holds nothing, so the other two read registers are cleared
+  // then and RD's OR passes the walk's entry alone.
+  logic [SET_BITS+1:0] flush_address;
+
   always_ff @(posedge clk) begin
-    if (!take_ram) data_read <= '0;
-    else           data_read <= data_mem[{ft_q.set, ft_read_way}];
+    if (flush_reading)  data_read <= data_mem[flush_address];
+    else if (!take_ram) data_read <= '0;
+    else                data_read <= data_mem[{ft_q.set, ft_read_way}];
   end
 
   always_ff @(posedge clk) begin
-    if (!ft_q.fill) fill_read <= '0;
-    else            fill_read <= fill_mem[ft_q.entry];
+    if (!ft_q.fill || flush_reading) fill_read <= '0;
+    else                             fill_read <= fill_mem[ft_q.entry];
   end
 
   logic       rd_victim_used;
@@ -867,7 +882,7 @@ module meter_lane
     if (rst) rd_q.valid <= 1'b0;
     else     rd_q <= rd_next;
     rd_carrier     <= ft_miss;
-    rd_victim_used <= ft_look.victim_used;
+    rd_victim_used <= ft_look.victim_used && !flush_dropping;
     rd_wb_slot     <= free_slot;
   end
 
@@ -1336,7 +1351,7 @@ module meter_lane
   end
 
   always_ff @(posedge clk) begin
-    if (!take_written) written_read <= '0;
+    if (!take_written || flush_reading) written_read <= '0;
     else               written_read <= wr_code;
   end
 
@@ -1366,6 +1381,12 @@ module meter_lane
         result.color = out_color;
       end
     endcase
+
+    // drain forced, answer as dropped
+    if (flush_dropping) begin
+      result.status = ST_DROPPED;
+      result.color  = RED;
+    end
   end
 
   // Reserve result words as an input operation is taken into IS. The squash after a reject gives
@@ -1391,6 +1412,8 @@ module meter_lane
   assign return_reads  = squash ? 3'(need_rejected == 3'd5) + 3'(need_ft == 3'd5) + 3'(need_tg == 3'd5)
                                   + 3'(need_is == 3'd5) : 3'd0;
 
+  logic results_empty;
+
   lane_result u_result (
     .clk           (clk),
     .rst           (rst),
@@ -1398,6 +1421,7 @@ module meter_lane
     .write_read    (result_read),
     .write_result  (result),
     .write_entry   (wr_entry[119:0]),
+    .write_blank   (flush_dropping),
     .reserve_words (reserve_words),
     .reserve_read  (select_input && head.kind == OP_READ),
     .return_words  (return_words),
@@ -1406,7 +1430,8 @@ module meter_lane
     .room_read     (room_read),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
-    .res_word      (res_word)
+    .res_word      (res_word),
+    .empty         (results_empty)
   );
 
   // ------------------------------------------------------------------
@@ -1450,7 +1475,7 @@ module meter_lane
   // other path and allows one request per two cycles, far above the lane's share of SDRAM.
   logic wb_waiting;
 
-  assign send_load    = !req_valid && !staged_stale
+  assign send_load    = !req_valid && !staged_stale && !flush_dropping
                         && (staged_slot_valid ? staged_slot_ready
                                               : staged_fill_valid && staged_fill_ready && !wb_waiting);
   assign send_is_fill = !staged_slot_valid;
@@ -1525,16 +1550,16 @@ module meter_lane
 
   // completions
   logic cpl_fill, cpl_write;
-  assign cpl_fill  = cpl_in_valid && cpl_in.epoch == seen_epoch && !cpl_in.write;
+  assign cpl_fill  = cpl_in_valid && cpl_in.epoch == seen_epoch && !cpl_in.write && !flush_dropping;
   assign cpl_write = cpl_in_valid && cpl_in.epoch == seen_epoch && cpl_in.write;
 
   always_ff @(posedge clk) begin
     if (cpl_fill) fill_mem[cpl_in.id] <= cpl_in.data;
   end
 
-  // victim data from RD
-  logic carrier_load;
-  assign carrier_load = rd_q.valid && rd_carrier && rd_victim_used;
+  // victim data from RD, or a cached entry read by the drain walk
+  logic carrier_load, flush_load;
+  assign carrier_load = (rd_q.valid && rd_carrier && rd_victim_used) || flush_load;
 
   always_ff @(posedge clk) begin
     if (carrier_load) wb_mem[rd_wb_slot] <= rd_code;
@@ -1542,16 +1567,18 @@ module meter_lane
 
   // free a slot on its write completion, and take one for a valid victim
   logic [WB_ENTRIES-1:0] wb_release, slot_sent;
-  logic                  slot_taken;
+  logic                  slot_taken, flush_take;
+  logic [19:0]           slot_place, flush_place;
 
   always_comb begin
     wb_release = cpl_write ? WB_ENTRIES'(1) << cpl_in.id : '0;
     slot_sent  = (send_load && !send_is_fill) ? WB_ENTRIES'(1) << staged_slot : '0;
-    slot_taken = ft_miss && ft_look.victim_used;
+    slot_taken = (ft_miss && ft_look.victim_used && !flush_dropping) || flush_take;
+    slot_place = flush_take ? flush_place : {ft_q.set, ft_victim_tag};
   end
 
   always_ff @(posedge clk) begin
-    if (slot_taken) wb_place_mem[free_slot] <= {ft_q.set, ft_victim_tag};
+    if (slot_taken) wb_place_mem[free_slot] <= slot_place;
   end
 
   // register whether any slot will be pending next cycle
@@ -1623,6 +1650,11 @@ module meter_lane
       end
       if (ft_pass_fill) miss_state[ft_q.entry] <= FILL_INSTALLED;
 
+      // A forced drain gives up every fill still waiting, so that its parked operations replay and
+      // are answered as dropped.
+      for (int e = 0; e < MISS_ENTRIES; e++)
+        if (flush_dropping && miss_state[e] == FILL_WAITING) miss_state[e] <= FILL_INSTALLED;
+
       // replay, and the count of parked operations
       if (replay_frees) miss_busy[ft_q.entry] <= 1'b0;
       if (miss_write) miss_several[miss_write_entry] <= several_next;
@@ -1669,6 +1701,40 @@ module meter_lane
     miss_level = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) miss_level = miss_level + 5'(miss_busy[e]);
   end
+
+  // ------------------------------------------------------------------
+  // Drain before a host core reset
+  // ------------------------------------------------------------------
+
+  // The walk starts only once nothing is queued, parked or in the pipeline, so no operation can
+  // change a cached entry after it has been read.
+  logic flush_idle;
+
+  assign flush_idle = !init_busy && !fifo_head_valid && !staged_valid && !squash && !is_valid
+                      && !tg_q.valid && !ft_q.valid && !rd_q.valid && !ec_q.valid && !pf_q.valid
+                      && !m1_q.valid && !m2_q.valid && !m3_q.valid && !ad_q.valid && !dc_q.valid
+                      && !wr_q.valid && !(|miss_busy) && park_used == '0;
+
+  lane_flush u_flush (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (flush),
+    .drop         (flush_drop),
+    .idle         (flush_idle),
+    .dropping     (flush_dropping),
+    .reading      (flush_reading),
+    .tag_set      (flush_set),
+    .tag_valid    (tag_read.valid),
+    .tag_value    (tag_read.tag),
+    .read_address (flush_address),
+    .slot_free    (slot_free),
+    .take         (flush_take),
+    .take_place   (flush_place),
+    .load         (flush_load),
+    .writes_open  (|wb_busy),
+    .results_open (!results_empty),
+    .done         (flush_done)
+  );
 
   // ------------------------------------------------------------------
   // Tag initialisation after reset
@@ -1881,9 +1947,9 @@ module meter_lane
       $error("staged write-back slot %0d is not pending", staged_slot);
     if (!rst && slot_taken) begin
       for (int s = 0; s < WB_ENTRIES; s++)
-        if (wb_busy[s] && wb_place_mem[s] == {ft_q.set, ft_victim_tag})
-          $error("second write-back copy of set %0d tag %0h, first in slot %0d", ft_q.set,
-                 ft_victim_tag, s);
+        if (wb_busy[s] && wb_place_mem[s] == slot_place)
+          $error("second write-back copy of set %0d tag %0h, first in slot %0d", slot_place[19:12],
+                 slot_place[11:0], s);
     end
   end
 `endif

@@ -11,11 +11,10 @@ import "DPI-C" function int tbc_dropped_by_status(input int kind);
 // build keeps none of these signals, so it leaves the probes out and these tests fail there.
 int      core_resets = 0;
 int      core_reset_cycles = 0;
-realtime core_reset_rise = 0;
-realtime core_reset_fall = 0;
 bit      core_rst_seen = 1'b0;
 longint  fifo_pops = 0;
 longint  pops_at_reset = 0;
+longint  pops_at_request = 0;
 int      cycles_out = -1;
 int      first_offer = -1;
 bit      first_offer_taken = 1'b0;
@@ -33,7 +32,6 @@ always @(posedge dut.core_clk) begin
   if (dut.core_rst) begin
     if (!core_rst_seen) begin
       core_resets++;
-      core_reset_rise = $realtime;
       core_reset_cycles = 0;
       pops_at_reset = fifo_pops;
       if (compare_at_reset) begin
@@ -46,7 +44,6 @@ always @(posedge dut.core_clk) begin
     cycles_out = 0;
     first_offer = -1;
   end else if (cycles_out >= 0 && cycles_out < 1000) begin
-    if (cycles_out == 0) core_reset_fall = $realtime;
     cycles_out++;
     if (first_offer < 0 && dut.rd_valid[0]) begin
       first_offer = cycles_out;
@@ -113,11 +110,14 @@ function automatic void model_from_sdram();
   end
 endfunction
 
-// Write CONTROL bit 3 with the held bits given. The next read captures STATUS more than 10 core
-// cycles after the write's last edge, so bit 8 must already be set.
+// Write CONTROL bit 3 with the held bits given. Intake is closed 150 ns after the write's last
+// edge, when the count of words taken from the receive FIFO is noted. The next read captures
+// STATUS later still, so bit 8 must already be set.
 task automatic request_core_reset(input logic [31:0] held = 32'h0);
   logic [31:0] status;
   write_control(held | CONTROL_CORE_RESET);
+  #(30ns);
+  pops_at_request = fifo_pops;
   u_host.read(REG_STATUS, status);
   progress($sformatf("STATUS %08h after the core reset request", status));
   check(status[8], $sformatf("STATUS %08h, bit 8 not set in the first read after the core reset request", status));
@@ -170,7 +170,7 @@ endtask
 task automatic test_core_reset_mid_traffic();
   int          buckets [$];
   logic [31:0] status;
-  longint      time_before, pops;
+  longint      time_before;
   realtime     read_before;
   int          resets;
   bit          ok;
@@ -187,7 +187,6 @@ task automatic test_core_reset_mid_traffic();
   compare_at_reset = 1'b1;
   sdram_compared = 1'b0;
   request_core_reset();
-  pops = fifo_pops;
   progress($sformatf("%0d operations open, %0d words outstanding at the DPU", tbc_open(), u_dpu.outstanding_words()));
 
   // the drain ends without force
@@ -195,8 +194,8 @@ task automatic test_core_reset_mid_traffic();
   if (!ok) return;
   check(!status[9], $sformatf("STATUS %08h, the drain was forced with SDRAM running", status));
   check(core_resets == resets + 1, $sformatf("core_rst rose %0d times for one request", core_resets - resets));
-  check(pops_at_reset == pops, $sformatf("%0d words taken from the receive FIFO after intake closed",
-                                         pops_at_reset - pops));
+  check(pops_at_reset == pops_at_request, $sformatf("%0d words taken from the receive FIFO after intake closed",
+                                                    pops_at_reset - pops_at_request));
   check(sdram_compared && sdram_wrong == 0, "SDRAM did not hold every touched entry when the core reset began");
   check(tbc_dropped_by_status(-1) == 0, $sformatf("%0d results with status dropped", tbc_dropped_by_status(-1)));
   u_host.read(REG_IRQ_STATUS, status);

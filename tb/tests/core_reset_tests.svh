@@ -161,6 +161,18 @@ task automatic check_time_runs_on(input longint earlier, input realtime read_ear
         $sformatf("TIME went from %0d to %0d across the core reset, %0.0f cycles expected", earlier, later, expected));
 endtask
 
+// A core reset that never ends leaves intake closed, so the drain and read-back at the end of
+// the test could only time out. Report and stop at once instead.
+task automatic stop_after_failed_reset();
+  failures += tbc_report();
+  $display("FAIL %s (%0d errors, %0t ns, the core reset did not complete)", test_name, failures,
+           $realtime / 1000.0);
+  $finish;
+
+  // Hold the test here, because $finish ends the run only once this process waits.
+  forever #(1us);
+endtask
+
 // ------------------------------------------------------------------
 // Tests
 
@@ -191,7 +203,7 @@ task automatic test_core_reset_mid_traffic();
 
   // the drain ends without force
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check(!status[9], $sformatf("STATUS %08h, the drain was forced with SDRAM running", status));
   check(core_resets == resets + 1, $sformatf("core_rst rose %0d times for one request", core_resets - resets));
   check(pops_at_reset == pops_at_request, $sformatf("%0d words taken from the receive FIFO after intake closed",
@@ -272,7 +284,7 @@ task automatic test_core_reset_forced_drain();
   // release SDRAM and answer what waited in the receive FIFO
   write_control(32'h0);
   wait_sdram_ready(400us);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   tbc_table_invalid(1);
   wait_drained("after the forced drain");
 
@@ -318,7 +330,7 @@ task automatic test_core_reset_emptied_buckets();
   read_counter(REG_TIME_LOW, time_before);
   request_core_reset();
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check_time_runs_on(time_before, read_before);
 
   // meter the emptied buckets again
@@ -368,7 +380,7 @@ task automatic test_core_reset_sweep_coverage();
   wait_core_reset_end(1100us, ok, status);
   if (!ok) begin
     sweep_logging = 1'b0;
-    return;
+    stop_after_failed_reset();
   end
   #(60us);
   u_host.read_words(REG_SWEEP_PASSES, 2, words);
@@ -434,7 +446,7 @@ task automatic test_core_reset_first_cycle();
   check(rose, "core_rst did not rise within 1.1 ms of the request");
   u_host.held_edge = 0;
   wait (!u_host.busy);
-  if (!rose) return;
+  if (!rose) stop_after_failed_reset();
   held_value = held_word;
   progress($sformatf("a read whose address phase ended in the reset returned %08h", held_value));
   check(held_value == 32'h0001_0000,
@@ -442,7 +454,7 @@ task automatic test_core_reset_first_cycle();
 
   // the receive FIFO's read side
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check(pops_at_reset == pops, $sformatf("%0d words taken from the receive FIFO while the lanes drained",
                                          pops_at_reset - pops));
   progress($sformatf("first word offered %0d core cycles after the reset, taken %0d", first_offer,

@@ -59,12 +59,12 @@ with only the initial blocks added (commit ac1d468).
 | one case statement (c9a4b64) | 14 min 13 s | 900 s | 7.1 MB | 18.7 and 38.7 |
 | initial block per test (ac1d468) | 5 min 7 s | 365 s | 2.2 MB | 18.9 and 25.1 |
 
-The largest file now holds the longest tests, so more than two jobs shorten the build only a
-little.
+The second build kept 1.2 cores busy on average (CPU time over wall time), so more jobs would
+shorten it less than in proportion.
 
-The whole list then ran on the new structure at commit 2777ee2 (`make test-tb TB_JOBS=2`). Every
-run gave its listed result, 43 passes and 9 expected failures, in 31.5 minutes with two runs side
-by side. The test runs are now the larger part of CI, so CI stays above 20 minutes while it runs
+The whole list then ran on the new structure at commit f86b253 (`make test-tb TB_JOBS=2`). Every
+run gave its listed result, 43 passes and 9 expected failures, in 24 minutes with two runs side
+by side (48 minutes of runs). The test runs are now the larger part of CI, so CI stays above 20 minutes while it runs
 two at a time. `TB_TEST_JOBS` (default 2) sets how many run side by side, and a higher value only
 helps on a machine whose load leaves that many cores free, which the shared machine (load average
 near 19 on 15 cores) did not.

@@ -11,11 +11,10 @@ import "DPI-C" function int tbc_dropped_by_status(input int kind);
 // build keeps none of these signals, so it leaves the probes out and these tests fail there.
 int      core_resets = 0;
 int      core_reset_cycles = 0;
-realtime core_reset_rise = 0;
-realtime core_reset_fall = 0;
 bit      core_rst_seen = 1'b0;
 longint  fifo_pops = 0;
 longint  pops_at_reset = 0;
+longint  pops_at_request = 0;
 int      cycles_out = -1;
 int      first_offer = -1;
 bit      first_offer_taken = 1'b0;
@@ -33,7 +32,6 @@ always @(posedge dut.core_clk) begin
   if (dut.core_rst) begin
     if (!core_rst_seen) begin
       core_resets++;
-      core_reset_rise = $realtime;
       core_reset_cycles = 0;
       pops_at_reset = fifo_pops;
       if (compare_at_reset) begin
@@ -46,7 +44,6 @@ always @(posedge dut.core_clk) begin
     cycles_out = 0;
     first_offer = -1;
   end else if (cycles_out >= 0 && cycles_out < 1000) begin
-    if (cycles_out == 0) core_reset_fall = $realtime;
     cycles_out++;
     if (first_offer < 0 && dut.rd_valid[0]) begin
       first_offer = cycles_out;
@@ -113,11 +110,14 @@ function automatic void model_from_sdram();
   end
 endfunction
 
-// Write CONTROL bit 3 with the held bits given. The next read captures STATUS more than 10 core
-// cycles after the write's last edge, so bit 8 must already be set.
+// Write CONTROL bit 3 with the held bits given. Intake is closed 150 ns after the write's last
+// edge, when the count of words taken from the receive FIFO is noted. The next read captures
+// STATUS later still, so bit 8 must already be set.
 task automatic request_core_reset(input logic [31:0] held = 32'h0);
   logic [31:0] status;
   write_control(held | CONTROL_CORE_RESET);
+  #(30ns);
+  pops_at_request = fifo_pops;
   u_host.read(REG_STATUS, status);
   progress($sformatf("STATUS %08h after the core reset request", status));
   check(status[8], $sformatf("STATUS %08h, bit 8 not set in the first read after the core reset request", status));
@@ -161,6 +161,18 @@ task automatic check_time_runs_on(input longint earlier, input realtime read_ear
         $sformatf("TIME went from %0d to %0d across the core reset, %0.0f cycles expected", earlier, later, expected));
 endtask
 
+// A core reset that never ends leaves intake closed, so the drain and read-back at the end of
+// the test could only time out. Report and stop at once instead.
+task automatic stop_after_failed_reset();
+  failures += tbc_report();
+  $display("FAIL %s (%0d errors, %0t ns, the core reset did not complete)", test_name, failures,
+           $realtime / 1000.0);
+  $finish;
+
+  // Hold the test here, because $finish ends the run only once this process waits.
+  forever #(1us);
+endtask
+
 // ------------------------------------------------------------------
 // Tests
 
@@ -170,7 +182,7 @@ endtask
 task automatic test_core_reset_mid_traffic();
   int          buckets [$];
   logic [31:0] status;
-  longint      time_before, pops;
+  longint      time_before;
   realtime     read_before;
   int          resets;
   bit          ok;
@@ -187,16 +199,15 @@ task automatic test_core_reset_mid_traffic();
   compare_at_reset = 1'b1;
   sdram_compared = 1'b0;
   request_core_reset();
-  pops = fifo_pops;
   progress($sformatf("%0d operations open, %0d words outstanding at the DPU", tbc_open(), u_dpu.outstanding_words()));
 
   // the drain ends without force
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check(!status[9], $sformatf("STATUS %08h, the drain was forced with SDRAM running", status));
   check(core_resets == resets + 1, $sformatf("core_rst rose %0d times for one request", core_resets - resets));
-  check(pops_at_reset == pops, $sformatf("%0d words taken from the receive FIFO after intake closed",
-                                         pops_at_reset - pops));
+  check(pops_at_reset == pops_at_request, $sformatf("%0d words taken from the receive FIFO after intake closed",
+                                                    pops_at_reset - pops_at_request));
   check(sdram_compared && sdram_wrong == 0, "SDRAM did not hold every touched entry when the core reset began");
   check(tbc_dropped_by_status(-1) == 0, $sformatf("%0d results with status dropped", tbc_dropped_by_status(-1)));
   u_host.read(REG_IRQ_STATUS, status);
@@ -273,7 +284,7 @@ task automatic test_core_reset_forced_drain();
   // release SDRAM and answer what waited in the receive FIFO
   write_control(32'h0);
   wait_sdram_ready(400us);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   tbc_table_invalid(1);
   wait_drained("after the forced drain");
 
@@ -319,7 +330,7 @@ task automatic test_core_reset_emptied_buckets();
   read_counter(REG_TIME_LOW, time_before);
   request_core_reset();
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check_time_runs_on(time_before, read_before);
 
   // meter the emptied buckets again
@@ -369,7 +380,7 @@ task automatic test_core_reset_sweep_coverage();
   wait_core_reset_end(1100us, ok, status);
   if (!ok) begin
     sweep_logging = 1'b0;
-    return;
+    stop_after_failed_reset();
   end
   #(60us);
   u_host.read_words(REG_SWEEP_PASSES, 2, words);
@@ -435,7 +446,7 @@ task automatic test_core_reset_first_cycle();
   check(rose, "core_rst did not rise within 1.1 ms of the request");
   u_host.held_edge = 0;
   wait (!u_host.busy);
-  if (!rose) return;
+  if (!rose) stop_after_failed_reset();
   held_value = held_word;
   progress($sformatf("a read whose address phase ended in the reset returned %08h", held_value));
   check(held_value == 32'h0001_0000,
@@ -443,7 +454,7 @@ task automatic test_core_reset_first_cycle();
 
   // the receive FIFO's read side
   wait_core_reset_end(1100us, ok, status);
-  if (!ok) return;
+  if (!ok) stop_after_failed_reset();
   check(pops_at_reset == pops, $sformatf("%0d words taken from the receive FIFO while the lanes drained",
                                          pops_at_reset - pops));
   progress($sformatf("first word offered %0d core cycles after the reset, taken %0d", first_offer,

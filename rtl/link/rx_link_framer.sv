@@ -116,9 +116,10 @@ module rx_link_framer
     framing_error <= 1'b0;
 
     if (rst || !ready) begin
-      state         <= HUNT;
-      garbage       <= 1'b0;
-      next_address  <= committed;
+      state           <= HUNT;
+      garbage         <= 1'b0;
+      next_address    <= committed;
+      request_address <= committed;
     end else begin
       case (state)
         HUNT: begin

@@ -711,7 +711,7 @@ module sdram_ctrl
     if (rst) begin
       for (int i = 0; i < PIPE; i++) pipe[i] <= '0;
     end else begin
-      pipe[0] <= {issue_rw, rw_write, front_entry.lane, front_entry.id};
+      pipe[0] <= issue_rw ? {1'b1, rw_write, front_entry.lane, front_entry.id} : '0;
       for (int i = 1; i < PIPE; i++) pipe[i] <= pipe[i - 1];
     end
   end

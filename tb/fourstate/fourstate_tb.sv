@@ -162,7 +162,9 @@ module fourstate_tb;
   integer index;
   initial for (index = 0; index < SIGNALS + 16; index = index + 1) seen[index] = 1'b0;
 
-  task unknown(input integer index, input [8 * 64 - 1:0] name);
+  // Every check calls this on the same sample edge. A static task would let the last caller's
+  // arguments overwrite the others, so each edge reported one signal at most.
+  task automatic unknown(input integer index, input [8 * 64 - 1:0] name);
     if (!seen[index]) begin
       seen[index] = 1'b1;
       failures = failures + 1;

@@ -32,24 +32,41 @@ $(NETLIST_DIR)/policer_netlist.v: $(RELEASE_SRCS) flow/synth.ys | $(BUILD)/top/e
 
 netlist-synth: $(NETLIST_DIR)/policer_netlist.v
 
-# Fit the vendor cells to the testbench's models, and wrap the netlist in the hierarchy that the
-# testbench reads.
-$(NETLIST_DIR)/policer_top_shim.sv: $(NETLIST_DIR)/policer_netlist.v tb/netlist/make_shim.py tb/fourstate/prepare.py
+# Inline the logic cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4) from the Yosys models, so that
+# Verilator reads assignments and always blocks rather than about 122,000 cell instances.
+# DP16KD, MULT18X18D, TRELLIS_IO and the clock and I/O primitives stay cells for the testbench's
+# models. The kept signals are marked again, because the netlist file has lost its attributes.
+NETLIST_FLATTEN = read_verilog -lib $(RELEASE_CELLS)/cells_bb.v; read_verilog -overwrite $(RELEASE_CELLS)/cells_sim.v; \
+	blackbox TRELLIS_IO; read_verilog $<; hierarchy -top policer_netlist; proc; flatten -noscopeinfo; \
+	setattr -set keep 1 $(NETLIST_KEEP); opt_expr -keepdc; opt_clean -purge; hierarchy -top policer_netlist; \
+	tee -o $(NETLIST_DIR)/flat_cells.txt stat; write_verilog -noattr $@.tmp
+
+$(NETLIST_DIR)/policer_flat.v: $(NETLIST_DIR)/policer_netlist.v
+	@echo "netlist-flatten: yosys inlines the logic cells, log in $(NETLIST_DIR)/flatten.log"
+	@start=$$(date +%s); yosys -q -l $(NETLIST_DIR)/flatten.log -p "$(NETLIST_FLATTEN)" > /dev/null; \
+		echo "netlist-flatten: $$(( $$(date +%s) - start )) s, $$(wc -l < $@.tmp) lines"
+	mv $@.tmp $@
+
+# Fit the remaining vendor cells to the testbench's models, and wrap the netlist in the hierarchy
+# that the testbench reads.
+$(NETLIST_DIR)/policer_top_shim.sv: $(NETLIST_DIR)/policer_flat.v tb/netlist/make_shim.py tb/fourstate/prepare.py
 	python3 tb/fourstate/prepare.py $< --top policer_netlist --models $(FOURSTATE_MODELS) \
 		--output $(NETLIST_DIR)/policer_fitted.v
 	python3 tb/netlist/make_shim.py $(NETLIST_DIR)/policer_fitted.v --output $@
 
-# The testbench as tb-build makes it, on the netlist with the Yosys cell models where they lie. The
-# testbench's own I/O and PLL models come first, so the duplicates in the Yosys library are skipped.
+# The testbench as tb-build makes it, on the netlist, with the testbench's own I/O and PLL models.
+# Keep --output-groups 0. Without it Verilator joins its C++ into one file per build job, and the
+# netlist then compiles as a few units of about 70 MB each, which the compile jobs cannot share.
+NETLIST_JOBS   ?= 3
 NETLIST_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/io_cells.v
 NETLIST_TB     := $(wildcard tb/*.sv tb/*.cpp tb/tests/*.svh tb/sim_models/*.v tb/bench/*standin.sv) \
 	tb/sdram_smoke/ecp5_io_models.sv model/policer_model.cpp model/policer_model.h
 
-$(NETLIST_DIR)/sim/tb_top: $(NETLIST_DIR)/policer_netlist.v $(NETLIST_DIR)/policer_top_shim.sv $(NETLIST_MODELS) $(NETLIST_TB)
+$(NETLIST_DIR)/sim/tb_top: $(NETLIST_DIR)/policer_top_shim.sv $(NETLIST_MODELS) $(NETLIST_TB)
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: verilating the netlist, log in $(NETLIST_DIR)/verilator.log"
-	@start=$$(date +%s); verilator $(TB_VFLAGS) -Wno-MODDUP -j 3 --top-module tb_top -Mdir $(@D) -o tb_top \
-		-Itb -Itb/tests -I$(RELEASE_CELLS) $(NETLIST_MODELS) $(TB_SIM_LIB) -v $(RELEASE_CELLS)/cells_sim.v \
+	@start=$$(date +%s); verilator $(TB_VFLAGS) -Wno-MODDUP -j $(NETLIST_JOBS) --output-groups 0 \
+		--top-module tb_top -Mdir $(@D) -o tb_top -Itb -Itb/tests $(NETLIST_MODELS) $(TB_SIM_LIB) \
 		rtl/pkg/policer_pkg.sv $(NETLIST_DIR)/policer_fitted.v $(NETLIST_DIR)/policer_top_shim.sv \
 		tb/tb_pkg.sv $(TB_MODELS) tb/tb_top.sv $(TB_CHECKER) $(TB_MODEL) \
 		-CFLAGS "$(TB_CFLAGS) -DTB_WITH_MODEL -I$(CURDIR)/model" > $(NETLIST_DIR)/verilator.log 2>&1 \

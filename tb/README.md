@@ -208,11 +208,12 @@ The netlist run uses the same `tb_top.sv` and tests as the RTL run. Synthesis fl
 so the signals that the testbench reads through the hierarchy (trace ports, occupancy levels, hit,
 miss and park strobes, write-back slots, SDRAM epochs and the merge handshake) get the Yosys `keep`
 attribute. `tb/netlist/make_shim.py` then wraps the netlist in a `policer_top` that offers them,
-and the USRMCLK input, under their RTL names. LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 come from
-the Yosys ECP5 library where it is installed. DP16KD, MULT18X18D, TRELLIS_IO and the Yosys
-tristate gate come from `tb/netlist/`, because the library has no behavioural DP16KD or MULT18X18D
-and its TRELLIS_IO does not compile in Verilator. The I/O cells and the PLL use the testbench's
-models, as in the RTL run.
+and the USRMCLK input, under their RTL names. Before Verilator reads the netlist, Yosys inlines
+LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 from its own ECP5 models, so that Verilator sees
+assignments and always blocks rather than one instance per cell. DP16KD, MULT18X18D, TRELLIS_IO
+and the Yosys tristate gate come from `tb/netlist/`, because the library has no behavioural DP16KD
+or MULT18X18D and its TRELLIS_IO does not compile in Verilator. The I/O cells and the PLL use the
+testbench's models, as in the RTL run.
 
 The netlist run does not check:
 

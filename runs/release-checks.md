@@ -1,9 +1,11 @@
-# Release checks: coverage, netlist smoke test and four-state run
+# Release checks: coverage, netlist smoke test, four-state run and planted fault F020
 
-The runs were made on commit b5129dd, checked out into a separate worktree, with `mk/release.mk`,
-`tb/fourstate/` and `tb/netlist/` of this change added to it. The machine was shared with other
-long runs, and every command was limited to three cores, so the times below are wall-clock times
-under load.
+The first round of runs was made on commit b5129dd, checked out into a separate worktree, with the
+release targets and benches (`mk/release.mk`, `tb/fourstate/`, `tb/netlist/`) added to it. The
+second round was made on this branch at commit c45f524 and the commit that adds this part of the
+record. The machine was shared with other long runs and every command was limited to three cores,
+so the times below are wall-clock times under load. From the second netlist build onwards the
+commands were pinned to three processors (`taskset -c 12-14`), which other jobs also used.
 
 ## Line coverage
 
@@ -33,6 +35,8 @@ conditions are not part of the figure.
 
 ## Netlist smoke test
 
+### First round
+
 `make netlist-smoke` synthesizes the image with `flow/synth.ys`, with the signals that the
 testbench reads through the hierarchy kept, and writes the flattened netlist. Synthesis took
 1,785 s (13 min of processor time) and gave the cells below. These counts include the kept trace
@@ -61,10 +65,59 @@ stopped on errors, each fixed before the next:
 The third attempt started at 05:08 UTC. Verilator took 42 min to write 269 C++ files (792 MB), and
 the C++ compiler, at three jobs with the testbench's `-O1`, had built 8 of them after another
 11 min. At that rate the build needs several hours, so it was stopped and the smoke test has not
-run on the netlist. The release item stays open. The next attempt should compile the netlist's C++
-without optimisation and be given a whole night.
+run on the netlist.
+
+### Second round
+
+`make netlist-synth` synthesized the RTL of c45f524 in 884 s. The kept signals add logic that the
+image drops, so these are not the image's figures.
+
+| Cell | Count |
+|---|---|
+| LUT4 | 56,748 |
+| TRELLIS_FF | 59,444 |
+| CCU2C | 3,389 |
+| TRELLIS_DPR16X4 | 2,453 |
+| DP16KD | 174 |
+| MULT18X18D | 70 |
+| TRELLIS_IO | 64 |
+
+Two changes let the build finish. Yosys now inlines LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4
+from its own ECP5 models (`flatten`, then `opt_expr -keepdc` and `opt_clean -purge` with the kept
+signals marked again) before Verilator reads the netlist. In 219 s the 62 MB netlist became
+834,072 lines of assignments, always blocks and 2,453 small memories, with 57,148 `$dff` and
+2,296 `$adff`, which together match the TRELLIS_FF count. The second change concerns Verilator
+5.046, which joins its C++ files into one compile unit per build job when it builds. The first
+build of this round, at `-j 2`, compiled two fast and two slow units of about 70 MB each, and it
+was stopped when that was seen. `--output-groups 0` now keeps the files apart.
+
+| Build | Netlist read by Verilator | Verilation | C++ | C++ compile | Smoke |
+|---|---|---|---|---|---|
+| first round, attempt 3 | cell instances, 1.48 M lines | 42 min | 269 files, 792 MB | 8 files in 11 min, stopped | not run |
+| second round, first build | inlined, 834 k lines | about 10 min | 4 joined units | stopped | not run |
+| second round, second build | inlined, 834 k lines | 9.2 min | 283 files, 328 MB | 45 min at 3 jobs | PASS, 122 s |
+
+The second build took 3,328 s in all (`Walltime 3326.213 s (elab=38.241, cvt=514.451,
+bld=2707.899)`). Its folder holds 975 MB, of which the two precompiled headers take 620 MB, so the
+first round's 792 MB may have counted them as well. The test passed with the same counts and the
+same end time as the RTL testbench on the same commit, which took 27 s.
+
+```
+checker: smoke sent 356, entered 356, answered 356, dropped 0 (0 by status), sweeps 21
+checker: colors green 148, yellow 86, red 53, table errors 29, errors 0
+PASS smoke (0 errors, 262120 ns)
+- Verilator: $finish at 262us; walltime 121.904 s; speed 2.187 us/s
+```
+
+Not measured: the cell-instance netlist with the files kept apart, so the share of each change in
+the saving is not known, and the C++ at `-O0`, `-fno-inline` and the `--x-assign` and
+`--x-initial` options. One trial compile at `-O0` stopped at once, because the precompiled header
+is built at `-O1`, and it was not retried since `-O1` took 16 s for a 1.1 MB file. No equivalence
+check was run between the netlist and its inlined form.
 
 ## Four-state run
+
+### First round
 
 `make fourstate` elaborates the RTL with Yosys (`read_slang`, `proc`, `bwmuxmap`) into plain
 Verilog, lists the control signals and compiles the bench with `iverilog -g2012`. Compilation took
@@ -102,23 +155,75 @@ FAIL fourstate: 2 failures at 130.0 us
 ```
 
 Every domain reset was released, the link trained and the register read returned the ID, with no
-unknown on any port. The two failures are not resolved:
+unknown on any port. The two failures were not traced in the first round.
 
-* `write_done` of channel B's controller is a completion tracker (valid, write, lane, id) that is
-  reset, but its lane and id fields are loaded from the front entry on every cycle. The unknown is
-  probably in those fields while the valid bit is clear, which would make it a data signal that the
-  name rule took for a control signal. Channel A's tracker was not reported, and the first run did
-  not report either, so the difference may come from the QSPI port seeing CS# at X before 100 ns.
-  This was not traced.
-* The framer's `full` is compared from the request address and the taken count that crosses from
-  the core clock through `sync_bits`, which has no reset. It was unknown at the first sample after
-  the rx reset was released. The bench reports each signal once, so it is not known how long it
-  stayed unknown. This was not traced either.
+### Second round
 
-The release item is therefore not met. Either the two signals are shown to be data and left out
-of the list with that reason, or the design is changed so that they are known after reset.
+Both unknowns were traced in a copy of the design at c9a4b64, with a probe module added to the
+bench that printed the registers behind them on every sample from 5.70 us. The probe is not kept.
+
+```
+probe 5.704  rx: rx_rst=1 framer_rst=1 ready=0 even_at_rx=0000 odd_at_rx=0000 taken_at_rx=000 request_address=xxx committed=000 full=x
+probe 5.859  A: rst=0 run=0 iss=0 rw_write=x front=00 front_entry=xxxxxxx pipe=XxXxXxXxXxXxXxXxXxXxXx
+probe2 5.864 armed=1 A.wd=0xxxxxxx redA=x B.wd=0xxxxxxx redB=x seenA=0 seenB=1
+```
+
+The count that crosses through `sync_bits` was known before and after the rx reset, because its
+source is cleared by power-on and rx_clk runs from 3 us, long before the reset ends. The unknown
+came from `request_address`, which the parser loaded only with a payload word. The parser's reset
+now loads it with the committed address, as it already did `next_address`. `sync_bits.sv` is
+unchanged.
+
+`write_done` was unknown in both channels. The completion tracker took the write, lane and id
+fields of the front bank's open entry on every cycle, and that entry is unknown until the bank's
+first ACTIVE. Its valid bit was known, so no completion went wrong. The tracker is now loaded
+with zero on a cycle without READ or WRITE. Neither fix relies on the power-up state of the
+device.
+
+The probe also showed why channel A's tracker had never been reported. The bench's reporting task
+was static, and every check that saw an unknown called it on the same sample edge, so the last
+caller's arguments replaced the others and each edge reported one new signal at most. The task is
+now automatic. With it the fixed design reports 11 unknowns that the static task had hidden, and
+still none on a port.
+
+```
+fourstate: core, sdram and tx resets released at 5.86 us
+fourstate: X or Z on u_qspi.stat_rd_done_address at 5.859 us
+fourstate: X or Z on u_statistics.rd_done_address at 5.859 us
+fourstate: X or Z on u_core.g_lane[7].u_lane.miss_state at 5.859 us
+  (and the same for lanes 6 to 0)
+fourstate: X or Z on stat_rd_done_address at 5.859 us
+fourstate: rx reset released at 6.17 us
+fourstate: register 0x0000 reads 0x504f4c43
+fourstate: receive link ready at 116.88 us
+FAIL fourstate: 11 failures at 130.0 us
+```
+
+| Run | Design | Reporting task | Signals | Unknowns reported | Compile | Simulate |
+|---|---|---|---|---|---|---|
+| first round, second run | b5129dd | static | 779 | 2 | 1,560 s | about 9 min |
+| probe copy, to 8 us | c9a4b64 | static | 787 | 2 (as above) | 427 s | 28 s |
+| fixes only | c9a4b64 and the two RTL changes of c45f524 | static | 787 | 2 (`u_qspi.stat_rd_done_address`, lane 7 `miss_state`) | 355 s | 386 s |
+| fixes and bench | c45f524 | automatic | 787 | 11 | 353 s | 302 s |
+
+The 11 unknowns come from two registers, both outside the files of this change:
+
+* `stat_rd_done_address` in `qspi_port.sv` (also seen as the statistics unit's `rd_done_address`)
+  holds the address of the statistics word whose read has ended. It has no reset and is loaded
+  from `previous_address`, which changes only on a register read, so it stays unknown until the
+  second read. The bench makes one. Every use is qualified by `stat_rd_done`, which is known. It
+  is an address that the name rule takes for a control signal because "done" is inside the name.
+* `miss_state` in `meter_lane.sv` is the 2-bit state of each miss-table entry and has no reset.
+  Every read is qualified by the entry's `miss_busy`, which is reset, and an entry's state is
+  written when the entry is allocated.
+
+The release item is still not met. It can be closed by a reset of both registers in their own
+files, or by a name rule that leaves out a multi-bit name in which a data word follows the control
+word, as it already leaves out a multi-bit `first`. Neither was done here.
 
 ## Bad input
+
+### First round
 
 `make fourstate-mutant` copies `rtl/` and replaces the reset of the result merge's output valid
 (`res_valid <= '0`) with a hold, so the register powers up unknown. The copy failed the run with
@@ -140,13 +245,63 @@ therefore asks for a failed run with an unknown output port, not for the name of
 register. The same test applied to the log of the unmutated design, which fails without any port
 unknown, reports no catch, so the target tells the two apart.
 
+In the second round the mutant ran at c45f524 with the automatic reporting task. It failed with
+46 unknown signals, among them the transmit pins, against 12 in the first round, and the target
+passed (358 s to compile, 6 min 48 s in all).
+
+```
+fourstate: X or Z on u_tx_link.u_framer.resend_full_five at 5.964 us
+fourstate: X or Z on port tx_clk_p or tx_data_p at 5.989 us
+fourstate: X or Z on u_rx_link.tx_drop_ready at 6.174 us
+FAIL fourstate: 46 failures at 15.0 us
+fourstate-mutant: caught as intended
+```
+
+## Planted fault F020
+
+Row F020 of `tests/cases/planted_faults.csv` deletes `assign park_give = ft_pass_replay;` at line
+898 of `meter_lane.sv`, so a replay never gives its park-list slot back. It was run alone with the
+script's own row filter, and the table was not changed.
+
+```
+python3 scripts/run_planted_faults.py --table tests/cases/planted_faults.csv --work build/faults-rtl --rtl only --only F020 --jobs 1
+```
+
+The clean tree (the RTL of c45f524) built the testbench and passed all five tests of the row in
+919 s. The mutant built in 899 s (29 objects compiled, none reused). Test smoke passed with the
+fault planted, and set_thrash_parked caught it.
+
+```
+run_planted_faults: F020 rtl/lane/meter_lane.sv:898 (delete a line): caught by test-tb TEST=set_thrash_parked (build 899 s, check 103 s, objects 0 reused, 29 compiled)
+run_planted_faults:   FAIL top +test=set_thrash_parked                 77.9 s  UNEXPECTED: FAIL set_thrash_parked (324 errors, 822120 ns)
+ERROR set_thrash_parked at 518320 ns: traffic: traffic did not settle (313 operations open, 0 queued)
+ERROR set_thrash_parked at 822120 ns: credit is 288 words short of 512 at the end
+run_planted_faults: 1 passed, 0 failed
+```
+
+The run took 1,921 s. The other four RTL rows were not run again.
+
+## Unit benches of the changed files
+
+| Target | Result | Time |
+|---|---|---|
+| `make lint` | clean, all eight lint targets | 19 s |
+| `make sdram-smoke` | smoke and the reset storm pass | 73 s with `sdram-lint` |
+| `make sdram-smoke-bad` | all 12 broken settings and controller faults fail for their own reason | 26 min |
+| `make test-link` | tb_rx_link and tb_tx_link pass | 103 s |
+
+The five top-level tests of row F020 also passed on the changed RTL, as the clean tree of that run.
+
 ## Not run or not checked
 
-* The smoke test on the netlist did not run (see above).
-* No test other than smoke is set up for the netlist, and the netlist run has zero delay.
+* The four-state item is not met. Its 11 unknowns come from two registers outside this change.
+* The timing of the two RTL changes was not run (`sdram-ooc`, `time-link`, place and route). The
+  tracker gains a gate on its input bits, and `request_address` gains a load in reset.
+* The full top-level test list was not run on the changed RTL, only the five tests of row F020
+  and the netlist smoke test. `mutants-link` was not run.
+* The netlist run covers test smoke only, at zero delay. No equivalence check was run between the
+  synthesized netlist and its inlined form. The DP16KD and MULT18X18D models in `tb/netlist/`
+  have now run in a passing test but were not checked against the vendor's models.
 * The four-state run checks only named control signals and the ports, samples every 5 ns, and
   does not apply a domain reset after power-on.
-* The DP16KD and MULT18X18D models in `tb/netlist/` were not checked against the vendor's models,
-  and no netlist has yet run on them.
-* The coverage figure comes from the commit named above. The working tree of other changes in
-  progress was not measured.
+* The coverage figure comes from b5129dd and was not measured again.

@@ -217,9 +217,23 @@ The 11 unknowns come from two registers, both outside the files of this change:
   Every read is qualified by the entry's `miss_busy`, which is reset, and an entry's state is
   written when the entry is allocated.
 
-The release item is still not met. It can be closed by a reset of both registers in their own
-files, or by a name rule that leaves out a multi-bit name in which a data word follows the control
-word, as it already leaves out a multi-bit `first`. Neither was done here.
+To see whether anything else hides behind them, a copy of c45f524 was run with `miss_state`
+added to the lane's reset and with `request_address` and `previous_address` of the QSPI port
+cleared by the port's `core_por`. It passed, in 13 min 53 s in all. An earlier try that gave
+`previous_address` an initial value instead still showed the three names of
+`stat_rd_done_address`, and why the initial value had no effect was not traced.
+
+```
+fourstate: register 0x0000 reads 0x504f4c43
+fourstate: receive link ready at 116.88 us
+PASS fourstate at 130.0 us
+```
+
+The release item is still not met, because neither change is on this branch. It can be closed by
+those two resets in their own files, or by a name rule that leaves out a multi-bit name in which a
+data word follows the control word, as it already leaves out a multi-bit `first`. Note that
+59,244 of the 59,444 TRELLIS_FF in the synthesized netlist carry `GSR("DISABLED")`, so a power-up
+value should not be assumed for them without checking.
 
 ## Bad input
 

@@ -109,6 +109,19 @@ PASS smoke (0 errors, 262120 ns)
 - Verilator: $finish at 262us; walltime 121.904 s; speed 2.187 us/s
 ```
 
+The target was seen to fail on a bad netlist. A copy of the synthesized netlist had the INIT of
+one LUT4 complemented (16'hc800 to 16'h37ff), the cell that drives bit 0 of lane 2's color
+register (`u_core.g_lane[2].u_lane.u_step.out_color_TRELLIS_FF_Q_1_DI_LUT4_Z`), and
+`make netlist-smoke NETLIST_DIR=<copy folder>` ran on it. The build took 2,537 s and the test
+126 s, and the target failed.
+
+```
+ERROR checker: tag 000015 bucket 000401 kind 0: result 03000015, model 02000015
+checker: colors green 135, yellow 99, red 47, table errors 29, errors 39
+FAIL smoke (39 errors, 262120 ns)
+make: *** [mk/release.mk:78: netlist-smoke] Error 1
+```
+
 Not measured: the cell-instance netlist with the files kept apart, so the share of each change in
 the saving is not known, and the C++ at `-O0`, `-fno-inline` and the `--x-assign` and
 `--x-initial` options. One trial compile at `-O0` stopped at once, because the precompiled header

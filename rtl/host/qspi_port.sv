@@ -356,7 +356,10 @@ module qspi_port
   assign stat_rd_address = read_address[7:0];
 
   always_ff @(posedge clk) begin
-    if (read_event) begin
+    if (core_por) begin
+      previous_address <= '0;
+      request_address  <= '0;
+    end else if (read_event) begin
       previous_address <= request_address;
       request_address  <= read_address;
     end

@@ -1627,6 +1627,7 @@ module meter_lane
     if (rst) begin
       seen_epoch   <= '0;
       miss_busy    <= '0;
+      miss_state   <= '0;
       miss_pending <= '0;
       wb_busy      <= '0;
       wb_pending   <= '0;

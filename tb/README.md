@@ -206,11 +206,11 @@ again goes through the same steps.
 | bulk_init_range | an initialisation of 4,096 buckets wrapping past the last bucket, intake held during it, defaults read back and neighbours unchanged |
 | statistics_counters | every counter against the DPU model's and the lanes' own counts, phase by phase, the peaks and the sweep position, with two results in one core cycle |
 | flash_update | erase, program and read back of the primary image, refused writes into the golden image and jump page, refused opcodes and an unprotected flash |
-| core_reset_mid_traffic | a host core reset in traffic: STATUS bit 8 in the next read, intake closed, every touched entry in SDRAM when core_rst rises, no drop, bit 9 and IRQ bit 2 clear, TIME running on, traffic after it (known miss) |
-| core_reset_forced_drain | a core reset with the sdram reset held and misses open: nothing dropped for 0.9 ms, then drops in the exact form, STATUS bit 9, IRQ bit 2 and irq_n, the table invalid, the model reloaded from SDRAM (known miss) |
-| core_reset_emptied_buckets | buckets emptied just before a core reset and metered right after it must answer red, with TIME and each lane's timestamp keeping pace with time (known miss) |
-| core_reset_sweep_coverage | SWEEP_INDEX goes on from where it was, every bucket between two reads of it is visited, and the longest pause fits in the half wrap beside a pass (known miss) |
-| core_reset_first_cycle | no word taken from the receive FIFO while the lanes drain, the first word offered after the reset taken, a register read and write during the reset and a write in its first cycle (known miss) |
+| core_reset_mid_traffic | a host core reset in traffic: STATUS bit 8 in the next read, intake closed, every touched entry in SDRAM when core_rst rises, no drop, bit 9 and IRQ bit 2 clear, TIME running on, traffic after it |
+| core_reset_forced_drain | a core reset with the sdram reset held and misses open: nothing dropped for 0.9 ms, then drops in the exact form, STATUS bit 9, IRQ bit 2 and irq_n, the table invalid, the model reloaded from SDRAM |
+| core_reset_emptied_buckets | buckets emptied just before a core reset and metered right after it must answer red, with TIME and each lane's timestamp keeping pace with time |
+| core_reset_sweep_coverage | SWEEP_INDEX goes on from where it was, every bucket between two reads of it is visited, and the longest pause fits in the half wrap beside a pass |
+| core_reset_first_cycle | no word taken from the receive FIFO while the lanes drain, the first word offered after the reset taken, a register read and write during the reset and a write in its first cycle |
 
 ## Reset coverage
 
@@ -227,9 +227,7 @@ cover the three checks:
 | qspi | qspi_reset_edges (transfers cut after every clock) | qspi_reset_edges (the transfer right after CS# rises, 20 ns later) | qspi_reset_edges (a cut word is discarded, and no port closes) |
 
 The qspi domain's reset is CS# high, so its traffic is the register transfers themselves and
-nothing can be offered to it while it is in reset. The core reset tests are known misses until the
-drain is built. On this design each of them fails because STATUS bit 8 never clears or core_rst
-never rises, so the checks that follow a completed reset have not run against the drain.
+nothing can be offered to it while it is in reset.
 
 ## Model benches
 

@@ -36,6 +36,275 @@ int miss_peak [8];
 int writeback_peak [8];
 int park_top, miss_top, writeback_top, credit_top, credit_peak;
 
+// ------------------------------------------------------------------
+// Result path probes
+
+// A hit's result is timed by its tag at FT, the result FIFO write, the lane port, the merge
+// output, the framer's fill, the start of its frame and the CRC word on the line.
+localparam int PATH_STAGES = 6;
+
+realtime hit_at_ft [int];
+realtime hit_at_write [int];
+realtime hit_at_port [int];
+realtime hit_at_merge [int];
+realtime hit_at_fill [int];
+realtime hit_at_frame [int];
+int      hit_lane [int];
+real     lane_front_max [8];
+real     lane_path_max [8];
+int      fill_hits [$];
+int      frame_hits [$];
+int      frame_hit_counts [$];
+real     path_sum [PATH_STAGES];
+real     path_max [PATH_STAGES];
+real     path_slowest [PATH_STAGES];
+real     path_slowest_total;
+longint  path_count, path_lost;
+longint  frames_by_size [17];
+longint  line_cycles, line_busy, line_idle_waiting;
+
+function automatic void full_path_clear();
+  foreach (path_sum[i]) begin
+    path_sum[i] = 0.0;
+    path_max[i] = 0.0;
+    path_slowest[i] = 0.0;
+  end
+  foreach (frames_by_size[i]) frames_by_size[i] = 0;
+  foreach (lane_front_max[i]) begin
+    lane_front_max[i] = 0.0;
+    lane_path_max[i] = 0.0;
+  end
+  path_slowest_total = 0.0;
+  path_count = 0;
+  path_lost = 0;
+  line_cycles = 0;
+  line_busy = 0;
+  line_idle_waiting = 0;
+endfunction
+
+// take one hit out of the tables once its CRC word is on the line
+function automatic void full_path_done(input int tag, input realtime crc_at);
+  real stage [PATH_STAGES];
+  real total;
+
+  if (!(hit_at_ft.exists(tag) && hit_at_write.exists(tag) && hit_at_port.exists(tag) && hit_at_merge.exists(tag)
+        && hit_at_fill.exists(tag) && hit_at_frame.exists(tag))) begin
+    path_lost++;
+  end else begin
+    stage[0] = (hit_at_write[tag] - hit_at_ft[tag]) / 1000.0;
+    stage[1] = (hit_at_port[tag] - hit_at_write[tag]) / 1000.0;
+    stage[2] = (hit_at_merge[tag] - hit_at_port[tag]) / 1000.0;
+    stage[3] = (hit_at_fill[tag] - hit_at_merge[tag]) / 1000.0;
+    stage[4] = (hit_at_frame[tag] - hit_at_fill[tag]) / 1000.0;
+    stage[5] = (crc_at - hit_at_frame[tag]) / 1000.0;
+    total = (crc_at - hit_at_ft[tag]) / 1000.0;
+    foreach (stage[i]) begin
+      path_sum[i] += stage[i];
+      if (stage[i] > path_max[i]) path_max[i] = stage[i];
+    end
+    if (total > lane_path_max[hit_lane[tag]]) lane_path_max[hit_lane[tag]] = total;
+    if (total > path_slowest_total) begin
+      path_slowest_total = total;
+      path_slowest = stage;
+    end
+    path_count++;
+  end
+  hit_at_ft.delete(tag);
+  hit_at_write.delete(tag);
+  hit_at_port.delete(tag);
+  hit_at_merge.delete(tag);
+  hit_at_fill.delete(tag);
+  hit_at_frame.delete(tag);
+  hit_lane.delete(tag);
+endfunction
+
+// a hit's descriptor result that has passed the stage before, not a data word of a table read
+function automatic bit full_hit_word(input logic [31:0] data, input int stage);
+  int tag;
+  tag = int'(data[23:0]);
+  if (data[31:28] != 4'd0) return 1'b0;
+  case (stage)
+    1: return hit_at_write.exists(tag);
+    2: return hit_at_port.exists(tag);
+    default: return hit_at_merge.exists(tag);
+  endcase
+endfunction
+
+for (genvar lane = 0; lane < 8; lane++) begin : g_path_probe
+  always @(posedge dut.u_core.g_lane[lane].u_lane.clk) begin
+    if (full_sampling) begin
+      // record the FIFO write and the lane port
+      if (dut.u_core.g_lane[lane].u_lane.u_result.write && !dut.u_core.g_lane[lane].u_lane.u_result.write_read
+          && hit_at_ft.exists(int'(dut.u_core.g_lane[lane].u_lane.u_result.write_result.tag)))
+        hit_at_write[int'(dut.u_core.g_lane[lane].u_lane.u_result.write_result.tag)] = $realtime;
+      if (dut.u_core.merge_valid[lane] && dut.u_core.merge_ready[lane]
+          && full_hit_word(dut.u_core.merge_word[lane].data, 1))
+        hit_at_port[int'(dut.u_core.merge_word[lane].data[23:0])] = $realtime;
+    end
+  end
+end
+
+always @(posedge dut.u_core.clk) begin
+  if (full_sampling && dut.res_ready) begin
+    for (int w = 0; w < 2; w++)
+      if (dut.res_valid[w] && full_hit_word(dut.res_word[w].data, 2))
+        hit_at_merge[int'(dut.res_word[w].data[23:0])] = $realtime;
+  end
+end
+
+// Frames leave in the order they start, so each CRC word closes the oldest frame started.
+always @(posedge dut.u_tx_link.u_framer.clk) begin
+  if (full_sampling && !dut.u_tx_link.u_framer.rst) begin
+    line_cycles++;
+    if (dut.u_tx_link.u_framer.move_result && full_hit_word(dut.u_tx_link.u_framer.res_word.data, 3)) begin
+      hit_at_fill[int'(dut.u_tx_link.u_framer.res_word.data[23:0])] = $realtime;
+      fill_hits.push_back(int'(dut.u_tx_link.u_framer.res_word.data[23:0]));
+    end
+
+    if (int'(dut.u_tx_link.u_framer.state) == 0) begin
+      if (dut.u_tx_link.u_framer.take) begin
+        frames_by_size[dut.u_tx_link.u_framer.fill_count]++;
+        frame_hit_counts.push_back(fill_hits.size());
+        foreach (fill_hits[i]) begin
+          hit_at_frame[fill_hits[i]] = $realtime;
+          frame_hits.push_back(fill_hits[i]);
+        end
+        fill_hits.delete();
+      end else if (dut.u_tx_link.u_framer.resend_frame || dut.u_tx_link.u_framer.status_frame) begin
+        frame_hit_counts.push_back(0);
+      end else if (!dut.u_tx_link.u_framer.fill_empty) begin
+        line_idle_waiting++;
+      end
+    end else begin
+      line_busy++;
+    end
+
+    if (int'(dut.u_tx_link.u_framer.second_kind) == 4 && frame_hit_counts.size() > 0) begin
+      repeat (frame_hit_counts.pop_front()) full_path_done(frame_hits.pop_front(), $realtime);
+    end
+  end
+end
+
+function automatic void full_path_report();
+  string names [PATH_STAGES] = '{"FT to result FIFO write", "result FIFO to lane port", "lane port to merge output",
+                                 "merge output to framer fill", "fill to frame start", "frame start to CRC word"};
+  real   mean_total;
+
+  mean_total = 0.0;
+  foreach (path_sum[i]) mean_total += (path_count == 0) ? 0.0 : path_sum[i] / path_count;
+  progress($sformatf("result path of %0d hits (%0d not traced): FT to CRC word on the line mean %0.0f ns, slowest %0.0f ns",
+                     path_count, path_lost, mean_total, path_slowest_total));
+  foreach (path_sum[i])
+    progress($sformatf("result path: %s mean %0.1f max %0.1f ns, %0.1f ns in the slowest", names[i],
+                       (path_count == 0) ? 0.0 : path_sum[i] / path_count, path_max[i], path_slowest[i]));
+  foreach (lane_path_max[i])
+    progress($sformatf("lane %0d hits: pins to FT at most %0.0f ns, FT to CRC word at most %0.0f ns", i,
+                       lane_front_max[i], lane_path_max[i]));
+  progress($sformatf("result line: %0.1f %% of tx cycles in a frame, %0.2f %% idle while a fill waited",
+                     full_percent(line_busy, line_cycles), full_percent(line_idle_waiting, line_cycles)));
+  for (int n = 1; n <= 16; n++)
+    if (frames_by_size[n] != 0) progress($sformatf("result frames of %0d words: %0d", n, frames_by_size[n]));
+endfunction
+
+// ------------------------------------------------------------------
+// Hot lane trace
+
+// With +trace_us, print one line per +trace_step_ns from +trace_from_us on: the lane's input FIFO
+// level, its park list and longest chain, how its issue cycles were spent and how long the
+// dispatcher was blocked, and by which lane.
+int     trace_lane = 5;
+longint trace_cycles, trace_fill, trace_replay, trace_sweep, trace_input_hot, trace_input_other;
+longint trace_spacing, trace_rejects, trace_blocked, trace_blocked_by [9];
+int     trace_level_max, trace_level_now, trace_chain_max, trace_park_max;
+
+for (genvar lane = 0; lane < 8; lane++) begin : g_trace_probe
+  always @(posedge dut.u_core.clk) begin
+    if (full_sampling && lane == trace_lane) begin
+      int chain;
+      trace_cycles++;
+      if (dut.u_core.g_lane[lane].u_lane.select_fill) trace_fill++;
+      if (dut.u_core.g_lane[lane].u_lane.select_replay) trace_replay++;
+      if (dut.u_core.g_lane[lane].u_lane.select_sweep) trace_sweep++;
+      if (dut.u_core.g_lane[lane].u_lane.select_input) begin
+        if (int'(dut.u_core.g_lane[lane].u_lane.head.bucket) == u_dpu.hot_bucket) trace_input_hot++;
+        else trace_input_other++;
+      end
+      if (dut.u_core.g_lane[lane].u_lane.is_live && dut.u_core.g_lane[lane].u_lane.is_spacing) trace_spacing++;
+      if (dut.u_core.g_lane[lane].u_lane.ft_reject) trace_rejects++;
+      trace_level_now = int'(dut.u_core.g_lane[lane].u_lane.u_input.stored);
+      if (trace_level_now > trace_level_max)
+        trace_level_max = int'(dut.u_core.g_lane[lane].u_lane.u_input.stored);
+      if (int'(dut.u_core.g_lane[lane].u_lane.park_level) > trace_park_max)
+        trace_park_max = int'(dut.u_core.g_lane[lane].u_lane.park_level);
+      for (int e = 0; e < 16; e++) begin
+        chain = dut.u_core.g_lane[lane].u_lane.miss_busy[e] ? int'(dut.u_core.g_lane[lane].u_lane.miss_count[e]) : 0;
+        if (chain > trace_chain_max) trace_chain_max = chain;
+      end
+    end
+  end
+end
+
+always @(posedge dut.u_core.clk) begin
+  if (full_sampling && dut.u_core.u_dispatch.head_valid && !dut.u_core.u_dispatch.pair_done) begin
+    trace_blocked++;
+    if (dut.u_core.u_dispatch.wait0 && !dut.u_core.u_dispatch.go0)
+      trace_blocked_by[int'(dut.u_core.u_dispatch.target0) > 8 ? 8 : int'(dut.u_core.u_dispatch.target0)]++;
+    else
+      trace_blocked_by[int'(dut.u_core.u_dispatch.target1) > 8 ? 8 : int'(dut.u_core.u_dispatch.target1)]++;
+  end
+end
+
+function automatic void full_trace_clear();
+  trace_cycles = 0;
+  trace_fill = 0;
+  trace_replay = 0;
+  trace_sweep = 0;
+  trace_input_hot = 0;
+  trace_input_other = 0;
+  trace_spacing = 0;
+  trace_rejects = 0;
+  trace_blocked = 0;
+  foreach (trace_blocked_by[i]) trace_blocked_by[i] = 0;
+  trace_level_max = 0;
+  trace_chain_max = 0;
+  trace_park_max = 0;
+endfunction
+
+function automatic string full_trace_line();
+  string blockers;
+  blockers = "";
+  foreach (trace_blocked_by[i])
+    if (trace_blocked_by[i] != 0)
+      blockers = {blockers, i == 8 ? $sformatf(" error answer %0d", trace_blocked_by[i])
+                                   : $sformatf(" lane %0d for %0d", i, trace_blocked_by[i])};
+  return $sformatf("trace lane %0d: input level peak %0d of 32, now %0d, park peak %0d, chain peak %0d, issue %0d cycles: fill %0d replay %0d sweep %0d input hot %0d other %0d, spacing stalls %0d, rejects %0d, dispatcher blocked %0d cycles,%s",
+                   trace_lane, trace_level_max, trace_level_now,
+                   trace_park_max, trace_chain_max, trace_cycles, trace_fill, trace_replay, trace_sweep,
+                   trace_input_hot, trace_input_other, trace_spacing, trace_rejects, trace_blocked, blockers);
+endfunction
+
+// print the trace lines of the window given by the plusargs
+initial begin
+  realtime from, length, step;
+  if ($test$plusargs("trace_us")) begin
+    void'($value$plusargs("trace_lane=%d", trace_lane));
+    from = full_plusarg_us("trace_from_us", 0.0);
+    length = full_plusarg_us("trace_us", 10.0);
+    step = full_plusarg_us("trace_step_ns", 100.0) / 1000.0;
+    wait (full_sampling);
+    #(from);
+    full_trace_clear();
+    for (realtime t = 0; t < length; t += step) begin
+      #(step);
+      progress(full_trace_line());
+      full_trace_clear();
+    end
+  end
+end
+
+// ------------------------------------------------------------------
+// Lane levels and fates
+
 for (genvar lane = 0; lane < 8; lane++) begin : g_full_probe
   always @(posedge dut.u_core.g_lane[lane].u_lane.clk) begin
     if (full_sampling) begin
@@ -44,7 +313,14 @@ for (genvar lane = 0; lane < 8; lane++) begin : g_full_probe
           int'(dut.u_core.g_lane[lane].u_lane.trace_op.kind) != OP_SWEEP) begin
         int tag;
         tag = int'(dut.u_core.g_lane[lane].u_lane.trace_op.result_tag);
-        if (dut.u_core.g_lane[lane].u_lane.stat_hit) tbc_fate(tag, FATE_HIT, $realtime / 1000.0);
+        if (dut.u_core.g_lane[lane].u_lane.stat_hit) begin
+          tbc_fate(tag, FATE_HIT, $realtime / 1000.0);
+          hit_at_ft[tag] = $realtime;
+          hit_lane[tag] = lane;
+          if (u_dpu.send_time.exists(tag[23:0])
+              && ($realtime - u_dpu.send_time[tag[23:0]]) / 1000.0 > lane_front_max[lane])
+            lane_front_max[lane] = ($realtime - u_dpu.send_time[tag[23:0]]) / 1000.0;
+        end
         else if (dut.u_core.g_lane[lane].u_lane.stat_miss) tbc_fate(tag, FATE_MISS, $realtime / 1000.0);
         else if (dut.u_core.g_lane[lane].u_lane.stat_park) tbc_fate(tag, FATE_PARK, $realtime / 1000.0);
         else check(1'b0, $sformatf("lane %0d took tag %06h with no fate", lane, tag));
@@ -254,6 +530,7 @@ endfunction
 
 function automatic void full_latency_summary();
   tbc_latency_report();
+  full_path_report();
   progress($sformatf("peaks over the measurement: park list %0d of 128, miss table %0d of 16, write-back buffer %0d of 16, credit %0d of 512 words",
                      park_top, miss_top, writeback_top, credit_top));
 endfunction
@@ -313,6 +590,7 @@ task automatic test_full_rate();
   u_dpu.stream_on = 1'b1;
   full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
   tbc_latency_clear();
+  full_path_clear();
   full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
   full_check_rated(first, last, 100.0, 15.0);
   full_check_latency();
@@ -352,6 +630,7 @@ task automatic test_full_hot_bucket();
   u_dpu.stream_on = 1'b1;
   full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
   tbc_latency_clear();
+  full_path_clear();
   full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
   hot_rate = full_rate(last.hot_answers - first.hot_answers, first, last);
   progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
@@ -379,6 +658,7 @@ task automatic test_full_miss30();
   u_dpu.stream_on = 1'b1;
   full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
   tbc_latency_clear();
+  full_path_clear();
   full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
   decided = (last.hits - first.hits) + (last.misses - first.misses) + (last.parks - first.parks);
   progress($sformatf("over %0.0f us: offered %0.2f M/s, accepted %0.2f M/s, results %0.2f M/s, fills %0.2f %%, frames held back %0d, credit peak %0d",
@@ -412,6 +692,7 @@ task automatic test_full_latency();
   u_dpu.stream_on = 1'b1;
   full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
   tbc_latency_clear();
+  full_path_clear();
   full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
   progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
                      u_dpu.hot_bucket, full_rate(last.hot_answers - first.hot_answers, first, last),

@@ -434,9 +434,10 @@ power-on in state training, before any numbered frame, is 0xA780_FFFF, 0xFFFF_00
 0x21C6_112B.
 
 A results frame starts as soon as the link is free and a result word waits. It carries the words
-waiting at its start, up to 16, and never splits a table-read group of five words. A frame is
-closed when it is full or no more words are ready, so frames grow with the backlog. Drop-report
-frames go out as soon as a range waits and carry up to 16 ranges. Status frames are sent when no
+waiting when it starts, up to 16, and never splits a table-read group of five words. Words that
+arrive while a frame is on the line wait for the next frame, so frames grow with the backlog and a
+frame never waits for more words. Drop-report frames go out as soon as a range waits and carry up
+to 16 ranges. Status frames are sent when no
 frame has started for 64 word cycles (512 ns) and at once after a change of the link state.
 
 Result words
@@ -581,11 +582,11 @@ credit rule and ack deadline and the descriptors of each bucket keep to this arr
 A frame is released to the core as a whole, so for this limit every descriptor of a frame arrives
 with the frame's CRC word. A lane executes the operations of one bucket at one per two core cycles
 (22.2 ns, 45 M/s), so a burst of 5 makes its last descriptor wait 4 x 22.2 ns = 89 ns longer. The
-hit path of Policer specification, section Latency, takes 900 ns and leaves 100 ns of the bound,
+hit path of Policer specification, section Latency, takes 907 ns and leaves 93 ns of the bound,
 which a sixth descriptor (111 ns) would exceed. Because 20 M/s is below the 45 M/s at which the
 lane serves one bucket, the queue of a burst drains before the limit allows another. Sixteen
 descriptors for one bucket in one frame break the limit, and the last of them can take a hit to
-about 1.23 us.
+about 1.24 us.
 
 
 Host port

@@ -1285,27 +1285,40 @@ Latency
      - 33
    * - Lane pipeline, 12 stages at 90 MHz
      - 133
-   * - Skid buffers between the lane and the merge, 2 core cycles
+   * - Lane output register, 1 core cycle
+     - 11
+   * - Merge input buffer and pick, 2 core cycles
      - 22
-   * - Result merge and crossing to tx
-     - 60
-   * - Skid buffer in front of the framer, 1 tx cycle
-     - 8
-   * - Wait for the current result frame to end
-     - 152
-   * - Own result frame up to its CRC word
-     - 152
+   * - Crossing to tx and the skid buffer in front of the framer, up to 8 tx cycles
+     - 64
+   * - Wait for the frame on the line to end, 18 tx cycles
+     - 144
+   * - Own result frame up to its CRC word in the line register, 20 tx cycles
+     - 160
    * - Serialisation and output
      - 30
    * - Total, against 1,000
-     - 900
+     - 907
 
 A frame becomes readable as a whole when its commit record has crossed, so its first descriptor
 waits longest, 160 ns from its arrival.
 
+A result word that finds its lane's result FIFO empty skips the FIFO's block RAM, and a single word
+goes straight into the lane's output register. The crossing to tx takes two synchroniser stages,
+a pointer register and three block RAM and read-ahead registers, and the read-ahead offers a word
+as soon as it arrives. A result frame starts in the tx cycle after its first word reaches the
+framer when the line is free, and otherwise right after the frame on the line. It takes the words
+that have reached the framer by then, so a word waits at most for the frame on the line and its own
+frame. The payload words are read from the resend buffer a cycle ahead of their place in the frame,
+so header and payload words pass the same two registers before the line.
+
+At the rated load the result line is busy about 95 % of the time (section Link rates and frame
+efficiency). A word can then also wait in the transmitter's FIFO while the next frame is already
+full, and this wait is not in the table. The run record Full-length rate runs measures it.
+
 A hit is an operation whose bucket is in the cache with no fill outstanding. An operation that
 parks behind a fill is a miss, even when the tag of its bucket is already in the cache. A miss adds
-its fill, for which 4 us of the 5 us miss budget are set aside, so a miss takes at most 4,900 ns.
+its fill, for which 4 us of the 5 us miss budget are set aside, so a miss takes at most 4,907 ns.
 An unloaded fill takes about 0.3 us (crossings, arbitration and 10 SDRAM cycles from ACT to the
 last data beat). Operations parked behind a fill replay at one per two cycles, so the first of them
 waits longest.
@@ -1313,9 +1326,9 @@ waits longest.
 The totals leave out queueing behind other buckets in the receive and lane input FIFOs, which
 should be a few cycles at the rated load. A lane executes one bucket's operations at one per two
 core cycles (22.2 ns). Under the arrival limit of Policer interface, section Latency (20 M/s with a
-burst of 5), a bucket's own queue adds at most 4 x 22.2 ns = 89 ns, so a hit takes at most 989 ns
-and a miss 4,989 ns. A frame of 16 descriptors for one bucket breaks the limit, and its last
-descriptor waits up to 15 x 22.2 ns = 333 ns longer, 1,233 ns in all for a hit. The full-length
+burst of 5), a bucket's own queue adds at most 4 x 22.2 ns = 89 ns, so a hit takes at most 996 ns
+and a miss 4,996 ns. A frame of 16 descriptors for one bucket breaks the limit, and its last
+descriptor waits up to 15 x 22.2 ns = 333 ns longer, 1,240 ns in all for a hit. The full-length
 runs measure the whole latency.
 
 Link recovery
@@ -1861,7 +1874,7 @@ The design departs from the plan in Policing coprocessor architecture in these p
 9. Table writes give the tokens in whole bytes, and a table read returns four extra words.
 10. The Hsiao code uses all 56 weight-3, all 56 weight-5 and the 8 weight-7 columns for the
     data bits, because only 56 weight-5 columns exist. Every odd syndrome is then correctable.
-11. A hit takes up to 900 ns rather than 680 ns, because a result waits both for the frame in
+11. A hit takes up to 907 ns rather than 680 ns, because a result waits both for the frame in
     progress and for its own frame's CRC word, a result frame is 19 words long, and registers
     separate the lanes from the dispatcher and the merge and the result FIFO from the framer.
 12. The result merge and the result FIFO into the tx domain take two words per core cycle. One word

@@ -46,12 +46,19 @@ module lane_result
   // keep up to three words ahead of the port
   logic [2:0][33:0] skid;
   logic [1:0]       skid_count;
-  logic             fetch;
+  logic             fetch, bypass, direct;
   logic [2:0]       words_left;
   logic             word_taken, head_taken;
   logic [127:0]     read_words;
 
   assign fetch      = result_stored != '0 && 3'(skid_count) + 3'(fetching) < 3'd3;
+
+  // A word written while the block RAM holds nothing skips it, which saves the RAM's write and read
+  // cycles. Nothing older can then be in the RAM or on its way out. A single word goes on into an
+  // empty port register, and any other word into the read-ahead. The port test uses res_valid
+  // only, so res_ready still reaches no counter.
+  assign direct = write && !write_read && result_stored == '0 && !fetching && skid_count == '0 && !res_valid;
+  assign bypass = write && !direct && result_stored == '0 && !fetching && (skid_count != 2'd3 || head_taken);
   assign read_words = {8'd0, read_mem[read_get]};
 
   always_ff @(posedge clk) begin
@@ -84,7 +91,7 @@ module lane_result
       res_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!res_valid || res_ready) begin
-      res_valid   <= spare_valid || word_taken;
+      res_valid   <= spare_valid || word_taken || direct;
       spare_valid <= 1'b0;
     end else if (word_taken) begin
       spare_valid <= 1'b1;
@@ -92,7 +99,8 @@ module lane_result
   end
 
   always_ff @(posedge clk) begin
-    if (!res_valid || res_ready) res_word <= spare_valid ? spare_word : next_word;
+    if (!res_valid || res_ready)
+      res_word <= spare_valid ? spare_word : direct ? '{last: 1'b1, data: 32'(write_result)} : next_word;
     if (word_taken) spare_word <= next_word;
   end
   assign head_taken = word_taken && (words_left == 3'd1 || (words_left == 3'd0 && !skid[0][33]));
@@ -108,10 +116,10 @@ module lane_result
       read_put      <= '0;
       read_get      <= '0;
     end else begin
-      if (write) result_put <= result_put + 1'b1;
+      if (write && !bypass && !direct) result_put <= result_put + 1'b1;
       if (write && write_read) read_put <= read_put + 1'b1;
       if (fetch) result_get <= result_get + 1'b1;
-      result_stored <= result_stored + 9'(write) - 9'(fetch);
+      result_stored <= result_stored + 9'(write && !bypass && !direct) - 9'(fetch);
       fetching <= fetch;
 
       if (word_taken) begin
@@ -133,6 +141,9 @@ module lane_result
         if (fetching) begin
           shifted[count] = result_fetched;
           count          = count + 2'd1;
+        end else if (bypass) begin
+          shifted[count] = {write_read, !write_read, 32'(write_result)};
+          count          = count + 2'd1;
         end
         skid       <= shifted;
         skid_count <= count;
@@ -152,7 +163,7 @@ module lane_result
       words_reserved <= '0;
       reads_reserved <= '0;
     end else begin
-      words_reserved <= words_reserved + 9'(reserve_words) - 9'(return_words) - 9'(word_taken);
+      words_reserved <= words_reserved + 9'(reserve_words) - 9'(return_words) - 9'(word_taken) - 9'(direct);
       reads_reserved <= reads_reserved + 5'(reserve_read) - 5'(return_reads)
                         - 5'(word_taken && words_left == 3'd1);
     end

@@ -33,13 +33,17 @@ module link_prefetch #(
 
   assign take  = pop && valid;
   assign fetch = available && !rst && pending <= 3'(DEPTH - 1);
-  assign valid = count != 0;
-  assign data  = entry[0];
 
+  // Offer a registered arriving word at once when nothing is kept. With LATENCY 1 it comes straight
+  // from the block RAM, so it is kept first.
   if (LATENCY == 1) begin : g_direct
     assign arriving = ram_data;
+    assign valid    = count != 0;
+    assign data     = entry[0];
   end else begin : g_registered
     always_ff @(posedge clk) arriving <= ram_data;
+    assign valid = count != 0 || in_flight[LATENCY-1];
+    assign data  = count != 0 ? entry[0] : arriving;
   end
 
   always_ff @(posedge clk) begin

@@ -147,12 +147,12 @@ module tx_link_framer
                                   : res_valid && (in_group ? !fill_full
                                                            : group_fits && (!res_group || room_five));
 
-  // A fill that the ring has no room for is sent as it is, so a full window holds whole frames.
-  assign fill_ready  = !fill_empty && (fill_full || (!in_group && !(can_add && room)));
-
-  // The sender decides on last cycle's fill_ready. Nothing moved in that cycle, so the fill it
-  // takes is exactly the one judged ready, and no word moves in the cycle it is taken.
+  // A fill is ready once it holds a word and no open group. The flag is formed for the fill as this
+  // cycle's move leaves it, so the sender takes exactly the fill judged ready, and no word moves
+  // in the cycle it is taken. Words that arrive while a frame is on the line go into the next one.
   logic fill_ready_q;
+
+  assign fill_ready = (!fill_empty || move_drop || move_result) && (move_result ? res_word.last : !in_group);
 
   always_ff @(posedge clk) fill_ready_q <= fill_ready && !rst && !take;
 
@@ -200,7 +200,7 @@ module tx_link_framer
   end
 
   // The write into the resend buffer is registered first. The sender reads a word no sooner than
-  // three cycles after it moved, so it always finds the word written.
+  // two cycles after it moved, a cycle after the write, so it always finds the word written.
   logic        store;
   logic [8:0]  store_address;
   logic [31:0] store_data;
@@ -345,7 +345,10 @@ module tx_link_framer
     end
   end
 
-  assign read_enable = state == SEND_PAYLOAD;
+  // Read each payload word a cycle ahead of its place in the frame, from the second header word on,
+  // so that the block RAM's output register lines up with the header words.
+  assign read_enable = (state == SEND_HEADER1 && frame_type != TXF_STATUS)
+                    || (state == SEND_PAYLOAD && frame_index != frame_last);
 
   always_ff @(posedge clk) begin
     if (read_enable) ram_data <= resend_buffer[read_word];
@@ -407,6 +410,7 @@ module tx_link_framer
         SEND_HEADER1: begin
           first_kind <= WORD_HEADER1;
           first_data <= {frame_seq, taken};
+          if (read_enable) read_word <= read_word + 1'b1;
           if (frame_type == TXF_STATUS) state <= SEND_CRC;
           else                          state <= SEND_PAYLOAD;
         end
@@ -414,7 +418,7 @@ module tx_link_framer
         SEND_PAYLOAD: begin
           first_kind  <= WORD_PAYLOAD;
           frame_index <= frame_index + 1'b1;
-          read_word   <= read_word + 1'b1;
+          if (read_enable) read_word <= read_word + 1'b1;
           if (frame_index == frame_last) state <= SEND_CRC;
         end
 
@@ -429,23 +433,19 @@ module tx_link_framer
   end
 
   // The block RAM output goes straight into a register because its clock-to-out alone is about
-  // 4.3 ns. The word is chosen a stage later and the CRC is formed in the stage after that.
-  word_kind_e  middle_kind;
-  logic [31:0] middle_data, middle_payload;
+  // 4.3 ns. That register holds a payload word in step with its place in first_kind, the word is
+  // chosen a stage later and the CRC is formed in the stage after that.
+  logic [31:0] middle_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      middle_kind <= WORD_IDLE;
-      middle_data <= TX_IDLE;
       second_kind <= WORD_IDLE;
       second_data <= TX_IDLE;
       line_word   <= TX_IDLE;
     end else begin
-      middle_kind    <= first_kind;
-      middle_data    <= first_data;
       middle_payload <= ram_data;
-      second_kind    <= middle_kind;
-      second_data    <= middle_kind == WORD_PAYLOAD ? middle_payload : middle_data;
+      second_kind    <= first_kind;
+      second_data    <= first_kind == WORD_PAYLOAD ? middle_payload : first_data;
 
       case (second_kind)
         WORD_HEADER0: crc <= crc32c_32(CRC_INIT, second_data);

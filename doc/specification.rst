@@ -1312,9 +1312,10 @@ that have reached the framer by then, so a word waits at most for the frame on t
 frame. The payload words are read from the resend buffer a cycle ahead of their place in the frame,
 so header and payload words pass the same two registers before the line.
 
-At the rated load the result line is busy about 95 % of the time (section Link rates and frame
-efficiency). A word can then also wait in the transmitter's FIFO while the next frame is already
-full, and this wait is not in the table. The run record Full-length rate runs measures it.
+At the rated load the result line is hardly ever idle, and its frames settle at 12 words (section
+Link rates and frame efficiency). A word can then also wait in the transmitter's FIFO while 16
+words already wait for the next frame. This wait is not in the table, and the run record
+Full-length rate runs measures it.
 
 A hit is an operation whose bucket is in the cache with no fill outstanding. An operation that
 parks behind a fill is a miss, even when the tag of its bucket is already in the cache. A miss adds
@@ -1330,6 +1331,92 @@ burst of 5), a bucket's own queue adds at most 4 x 22.2 ns = 89 ns, so a hit tak
 and a miss 4,996 ns. A frame of 16 descriptors for one bucket breaks the limit, and its last
 descriptor waits up to 15 x 22.2 ns = 333 ns longer, 1,240 ns in all for a hit. The full-length
 runs measure the whole latency.
+
+Proposed change to the lane's issue order
+-----------------------------------------
+
+This section is a draft for review. The lane still follows section Meter lanes, and no RTL
+implements the change.
+
+The run record Full-length rate runs traces lane 5 in ``full_hot_bucket`` (commit 8dce9e3), where
+a bucket takes 20 M/s and its four rivals in its cache set arrive together every 10 us. At the
+rated load a lane executes about 16 M operations/s, and this lane about 32 M/s, of which 20 M/s are
+on the hot bucket and 10 M/s on others. Each of the 250 or so misses of the hot bucket in 2.5 ms
+runs the same way:
+
+1. The rivals miss and hold all four ways of the set. The next hot operation finds no legal victim
+   and is rejected at FT again and again for 0.7 to 0.9 us. The lane takes nothing from its input
+   FIFO meanwhile, and the FIFO climbs to 25 to 32 entries.
+2. When a way becomes legal, the hot bucket misses and its arrivals park, up to 55 of them.
+3. After the fill the chain replays. The input FIFO still gets a cycle between two replays, but
+   when its head is on the hot bucket it waits a cycle behind the replay in TG, and the next
+   replay then waits a cycle behind it, although the new operation only parks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane 5's issue cycles while a chain replays
+     - Per 9 cycles (100 ns)
+     - M/s
+   * - Replays
+     - 2.76
+     - 30.7
+   * - New operations on the hot bucket, which park
+     - 1.80
+     - 20.0
+   * - Operations on other buckets
+     - 0.89
+     - 9.9
+   * - Fills
+     - 0.28
+     - 3.1
+   * - Lost to the spacing stall
+     - 3.04
+     - 33.8
+
+The chain therefore shrinks by only 30.7 - 20.0 = 10.7 M/s, 5.1 us for 55 operations, and the
+input FIFO is read at 30 M/s, as fast as it fills. The backlog of step 1 stays until the chain is
+gone, and the lane's own hits wait up to 1,291 ns from the pins to FT. The input FIFO was full in
+11 of the 25,000 steps of 100 ns, and the dispatcher waited for lane 5 in 9.9 % of the core cycles,
+which its 180 M words/s absorb. Hits in the other lanes take at most 381 to 414 ns from the pins to
+FT, as under uniform traffic, so a stalled dispatcher does not delay them, and a dispatcher that
+lets other lanes pass a full one would gain nothing here. Their excess lies in the result path
+(see below).
+
+The proposal changes two rules.
+
+1. The spacing stall of section Issue stalls applies only when both operations execute. A new
+   operation on the bucket of a replay in TG, with more operations parked behind that replay, will
+   park, so it does not wait for the replay, and the next replay does not wait for it. Replays of
+   one entry still issue two cycles apart, because a replay is not selected while another of its
+   entry is in IS, so the token loop keeps its two cycles. When the replay in TG is the last of its
+   chain, the new operation will execute and waits as now.
+2. A miss that finds no legal victim takes a miss-table entry in a new state, waiting for a way, and
+   parks on it. Later operations on its bucket park behind it under ordering rule 1, and the lane
+   goes on with other buckets. The entry takes the first way of its set that becomes legal,
+   together with a write-back slot when the way holds an entry, and then requests its fill.
+
+With rule 1 a chain replays at 45 M/s, and the input FIFO gets the other cycle, 45 M/s less the
+fills, against 30 M/s of arrivals. The chain of 55 shrinks at 45 - 20 = 25 M/s and is gone in
+2.2 us, and the input FIFO empties at about 12 M/s. With rule 2 the 0.7 to 0.9 us without intake
+disappears, and the FIFO never builds the backlog of step 1. A waiting entry holds its park slots
+through the rivals' fills as well as its own, about 20 M/s x 2 x 1.4 us = 56 slots at the rated
+fill time, which the 128 slots cover (section Miss table, park list and write-back buffer). Both rules change what the pipeline model
+checks, and rule 2 also adds a state to the message model, so both models must be extended and
+rerun before any RTL.
+
+The two rules do not meet 1 us for the other buckets on their own. The hot bucket's results are
+held back for the fill and then come out as a burst, and the result link carries only 105.3 M/s
+against the 100 M/s load (section Link rates and frame efficiency). A backlog of B results
+delays every later result by B x 19/16 x 8 ns = 9.5 ns per result and clears at 5.3 M/s. In the
+traced run the wait in the transmitter's FIFO reached 420 ns against 187 ns under uniform traffic,
+and hits of the other lanes took up to 805 to 838 ns from FT to their CRC word and 1,166 to
+1,196 ns in all. Even with both rules the hot bucket holds back 20 M/s x 1.0 to 1.4 us, 20 to 28
+results, for each fill, which adds 190 to 270 ns for the next 4 to 5 us. Uniform traffic already
+reaches 980 ns, so the margin allows about 2 results, less than a 20 M/s bucket collects during
+an unloaded fill (0.3 us). A bucket at 20 M/s that misses at full load therefore takes every other
+bucket beyond 1 us, whatever the lane's issue order, until the result link has more margin than
+its 5.3 %.
 
 Link recovery
 -------------
@@ -1938,9 +2025,10 @@ This build does not yet do the following, although the documents require it:
        estimates the core clock at 53.41 and 51.43 MHz after placement (run record "Second full
        place and route").
    * - Hit latency of 1 us at full load
-     - The full-length runs measure hits up to 1,070 ns under uniform traffic at 100 M/s and up to
-       2,078 ns with one bucket at the arrival limit of the interface (run record "Full-length rate
-       runs").
+     - Met under uniform traffic at 100 M/s, where hits reach 980 ns (commit 8dce9e3). With one
+       bucket at the arrival limit of the interface they reach 2,062 ns, and every other bucket
+       up to 1,253 ns (run record "Full-length rate runs"). Section Proposed change to the lane's
+       issue order derives why.
    * - A test for every counterexample of the models
      - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not
        yet a test. It needs a lane development bench scenario with an sdram reset between a

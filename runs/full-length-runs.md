@@ -62,7 +62,8 @@ sweep made no visits (tree id 1908257959a27d3c). Round 2 ran on the same commit 
 registers in, the table marked valid by the common start-up and the sweep running (tree id
 d062813dfd8402fe). Round 3 ran on commit 7517d38 with the reworked meter lane (tree ids
 ef2072a1e58fbc9a and 1d8e9d2a9d2b03f2). The tree id is the first 16 hex digits of the SHA-256 of
-the sorted list of source hashes. Every run used seed 1, 800 ps of pair skew, 200 ppm of clock
+the sorted list of source hashes. Round 4 ran on commit c9a4b64 with the probes of commit 737cb63
+(marked before) and on commit 8dce9e3. Every run used seed 1, 800 ps of pair skew, 200 ppm of clock
 drift and the 4,650 ps SDRAM round trip. The arguments are those of `tb/tests/full.txt`.
 
 | Round | Test | Simulated | Descriptors | Wall | Result |
@@ -80,6 +81,12 @@ drift and the 4,650 ps SDRAM round trip. The arguments are those of `tb/tests/fu
 | 3 | full_hot_bucket | 25.0 ms, 20 ms measured | 2,200,000 | 2,123 s | FAIL: hit latency |
 | 3 | full_hot_bucket, no rivals | 9.0 ms, 5 ms measured | 600,000 | 739 s | FAIL: hit latency |
 | 3 | full_bulk_init, 65,536 buckets | 2.8 ms | 64 | 246 s | PASS |
+| 4 | full_rate, before | 7.8 ms, 4 ms measured | 506,000 | 757 s | FAIL: hit latency |
+| 4 | full_hot_bucket with trace, before | 5.5 ms, 2 ms measured | 250,000 | 506 s | FAIL: hit latency |
+| 4 | full_rate | 24.8 ms, 20 ms measured | 2,206,000 | 2,269 s | PASS |
+| 4 | full_rate | 7.8 ms, 4 ms measured | 506,000 | 664 s | PASS |
+| 4 | full_latency | 25.0 ms, 20 ms measured | 2,200,000 | 2,296 s | FAIL: hit latency |
+| 4 | full_hot_bucket with trace | 5.5 ms, 2 ms measured | 250,000 | 474 s | FAIL: hit latency |
 
 The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
 hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
@@ -179,6 +186,105 @@ supports this. Its hits peaked at 1,061 to 1,076 ns per window over 5 ms, close 
 without a hot bucket (round 3, `+rival_period_ns=0 +settle_us=1000 +measure_us=5000`). Even so, the
 hot bucket's lane had 5,939 hits at 1 us or more against 206 to 299 in each other lane.
 
+## Result path, round 4
+
+Round 4 timed every hit's result by its tag at each stage from FT to its CRC word in the
+transmitter's line register, and traced lane 5 in the hot bucket runs (`+trace_us`). The runs
+marked before used the RTL of commit c9a4b64 with the probes of commit 737cb63, and the others
+commit 8dce9e3. The short runs settle for 1 ms and measure 4 ms, seven turnovers of the cache
+and 338,000 hits, in 11 to 13 minutes. Their tails already match the 20 ms runs (1,070 ns before in both lengths, 974
+and 980 ns after), and the same seed gives the same stream.
+
+The result frames were the main cost. The framer closed a frame only once it was full or no word
+could be added, so while results kept arriving the line sent idle words with a frame waiting, in
+4.87 % of the tx cycles. The result link carries 105.3 M/s against the 100 M/s load, so this loss
+left it nearly no margin. 94 % of the frames were full, and words waited in the transmitter's FIFO
+behind a full next frame. The lane's result FIFO also took four core cycles where the
+specification counted two, because every word went through its block RAM.
+
+Commit 8dce9e3 starts a frame as soon as the line is free and a word waits, with the words that
+have reached the framer. The frames now settle at 12 words, as the specification derives, and no
+idle word is sent while a word waits. A single result that finds its lane's result FIFO empty
+goes straight to the lane's output register, the tx read-ahead offers a word in the cycle it
+arrives from the block RAM, and the framer reads payload words a cycle ahead and drops one
+register. The link protocol and the frame format are unchanged.
+
+```
+latency hit: 1692109 results, mean 767 ns, p50 770, p90 830, p99 890, p99.9 920, p99.99 950, max 980 ns
+latency hit: pins to lane entry mean 334 max 410 ns, lane entry to result mean 432 max 657 ns, slowest result 323 + 657 ns
+[23622520 ns] full_rate: result line: 93.3 % of tx cycles in a frame, 0.00 % idle while a fill waited
+PASS full_rate (0 errors, 24755120 ns)
+```
+
+| full_rate hits | Before, 4 ms | After, 4 ms | After, 20 ms |
+|---|---|---|---|
+| Hits | 337,961 | 337,979 | 1,692,109 |
+| Mean, p50, p90 | 870, 870, 950 ns | 767, 770, 830 ns | 767, 770, 830 ns |
+| p99, p99.9, p99.99 | 980, 1,000, 1,030 ns | 890, 920, 940 ns | 890, 920, 950 ns |
+| Maximum | 1,070 ns | 974 ns | 980 ns |
+| Hits at 1 us or more | 173 | 0 | 0 |
+| Misses, mean and maximum | 1,448 and 3,589 ns | 1,343 and 3,213 ns | 1,338 and 3,581 ns |
+
+| Stage of a hit, mean and maximum in ns | Before, 4 ms | After, 20 ms |
+|---|---|---|
+| Pins to FT | 334, 410 | 334, 410 |
+| FT to the result FIFO write | 100, 100 | 100, 100 |
+| Result FIFO to the lane port | 44.5, 88.9 | 14.2, 66.7 |
+| Lane port to the merge output | 23.8, 77.8 | 24.3, 77.8 |
+| Merge output to the framer's fill | 93.9, 235.1 | 77.5, 186.7 |
+| Fill to the start of its frame | 83.4, 216.0 | 61.7, 144.0 |
+| Start of its frame to its CRC word | 167.1, 168.0 | 131.8, 160.0 |
+| FT to the CRC word in the line register | 513, 725 | 409, 634 |
+| FT to the CRC word at the DPU | 536, 748 | 432, 657 |
+| Tx cycles after a frame's first word, idle cycles with a word waiting | 90.1 %, 4.87 % | 93.3 %, 0.00 % |
+| Full frames of 16 words, words per frame | 94 %, 15.9 | 8 %, 12.0 |
+
+The maxima of the stages do not add up, because they belong to different hits. A frame of n words
+keeps the framer busy for n + 2 cycles after its first word, so 93.3 % with frames of 12 words
+means that the line never idles, and 90.1 % with frames of 16 words that it idled about 5 % of
+the time, nearly always with a word waiting. The step from the
+line register to the DPU takes 23 ns, within the 30 ns of the specification. With frames back to
+back at the receive pins the link now carries 105.60 M results/s against 105.20 before.
+
+The hot bucket runs improve less. In the 2 ms traced run hits reach 1,893 ns against 1,909, and
+13,169 of 156,218 hits (8.4 %) take 1 us or more against 31,537 (20.2 %). The full-length
+`full_latency` gave a maximum of 2,062 ns (p90 990, p99 1,350 ns) and 135,895 of 1,568,551 hits
+(8.7 %) at 1 us or more, against 2,078 ns and 24.6 % in round 3. Lane 5's own hits wait up to
+1,291 ns (1,368 ns in `full_latency`) from the pins to FT. In the other lanes they take at most
+381 to 414 ns to FT, as under uniform traffic, but up to 805 to 838 ns from FT to their CRC word,
+because the hot bucket's held-back results come out as a burst that the result link drains at only
+5.3 M/s above the load. The wait in the transmitter's FIFO reached 420 ns against 187 ns under
+uniform traffic.
+
+The trace confirms part of the cause named above and refutes the rest. These lines of lane 5 show
+one miss of the hot bucket (per 100 ns: issue cycles by source, spacing stalls, rejects, and the
+cycles in which the dispatcher waited):
+
+```
+[1921720 ns] input level peak 19, now 19, park peak 4, chain peak 1, fill 0 replay 0 sweep 0 input hot 5 other 0, spacing stalls 2, rejects 1, blocked 2 cycles, lane 5 for 2
+[1922120 ns] input level peak 32, now 32, park peak 3, chain peak 1, fill 0 replay 1 sweep 0 input hot 6 other 0, spacing stalls 1, rejects 2, blocked 1 cycles, lane 0 for 1
+[1922520 ns] input level peak 25, now 22, park peak 15, chain peak 13, fill 0 replay 0 sweep 0 input hot 3 other 3, spacing stalls 3, rejects 0, blocked 1 cycles, lane 5 for 1
+[1923020 ns] input level peak 12, now 11, park peak 35, chain peak 32, fill 1 replay 0 sweep 0 input hot 2 other 3, spacing stalls 3, rejects 0, blocked 1 cycles, lane 5 for 1
+```
+
+Before the fill, the rivals hold all four ways of the set, and the hot bucket's next operation
+finds no victim and is rejected for 0.7 to 0.9 us (253 such runs of rejects in 2.5 ms). The input
+FIFO fills meanwhile. During the replay, replays do not hold the intake. They take 2.76 of every 9
+cycles, new hot operations 1.80, other buckets 0.89, fills 0.28, and 3.04 cycles are lost to the
+spacing stall between a replay and a new operation on its bucket, which only parks. The input FIFO
+was full in 11 of 25,000 steps, and the dispatcher waited for lane 5 in 9.9 % of the core cycles,
+which did not delay the other lanes. The specification's draft section Proposed change to the
+lane's issue order derives what a change of the lane's rules can gain, and why it cannot meet
+1 us beside a 20 M/s bucket that misses.
+
+Not run or not checked in round 4. `full_hot_bucket`, `full_miss30` and `full_link_recovery` did
+not run at full length on commit 8dce9e3, and `make full` did not run end to end. The runs were
+started by calling the binary of `full-tb-build` with the arguments of `tb/tests/full.txt`. The
+stage probes were not seen to fail on a bad input, because they print figures and check nothing,
+and no check was added for the new frame rule. The meter lane was not placed and routed out of
+context after the change to its result FIFO. The transmitter alone reached 172.89 and 172.12 MHz
+on seeds 1 and 2 against 166 MHz (`make time-link`, tx part only, commit 8dce9e3 tree).
+
 ## Sweep
 
 Under full load the sweep entered the lanes 9,375 times in 20 ms against 9,375 due (one per
@@ -235,8 +341,8 @@ retrain after the storm and the count of initialisation writes were not seen to 
 
 ## Not run or not reached
 
-* The hit latency target is not met at full load, by 70 to 84 ns with uniform traffic and by up to
-  1.3 us beside a bucket at the one-bucket limit. The runs that show it are listed as misses in
+* The hit latency target is met with uniform traffic from round 4 on (980 ns), and missed by up to
+  1.1 us beside a bucket at the one-bucket limit. The runs that show it are listed as misses in
   `tb/tests/full.txt`.
 * A whole-table bulk initialisation was not run. The range of 65,536 buckets took 2.521 ms of
   simulated time and 220 s of wall time (26.0 M buckets/s), so the 8,388,608 buckets would take

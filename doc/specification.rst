@@ -1346,8 +1346,9 @@ runs the same way:
 
 1. The rivals miss and hold all four ways of the set. The next hot operation finds no legal victim
    and is rejected at FT again and again for 0.7 to 0.9 us. The lane takes nothing from its input
-   FIFO meanwhile, and the FIFO climbs to 25 to 32 entries.
-2. When a way becomes legal, the hot bucket misses and its arrivals park, up to 55 of them.
+   FIFO meanwhile, and the FIFO climbs to 22 entries at the median and to all 32 at worst.
+2. When a way becomes legal, the hot bucket misses and its arrivals park, 23 at the median and up
+   to 55.
 3. After the fill the chain replays. The input FIFO still gets a cycle between two replays, but
    when its head is on the hot bucket it waits a cycle behind the replay in TG, and the next
    replay then waits a cycle behind it, although the new operation only parks.

@@ -37,6 +37,8 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+limit_us=` | 3000 | simulated-time watchdog |
 | `+lose_writeback=` | 0 | undo the n-th write-back of channel B in the SDRAM model (test evict_refill_under_reset only), to show that the test sees a lost write |
 | `+window_us=` | 100 | progress window of the full-length tests (make full) |
+| `+trace_us=` | off | trace a lane of the full-length tests for that long, one line per step |
+| `+trace_from_us=`, `+trace_step_ns=`, `+trace_lane=` | 0, 100, 5 | start of the trace after the stream starts, its step, and the lane |
 | `+offer_early=` | 0 | count that many frames sent before the reset as offered during it (test rx_reset_refuses_frames only), to show that the test sees an accepted frame |
 | `+burst_releases=` | 9 | sdram resets in the burst of test sdram_reset_burst (0 shows that the test sees a burst that did not happen) |
 

@@ -203,8 +203,8 @@ behind a full next frame. The lane's result FIFO also took four core cycles wher
 specification counted two, because every word went through its block RAM.
 
 Commit 8dce9e3 starts a frame as soon as the line is free and a word waits, with the words that
-have reached the framer. The frames now settle at 12 words, as the specification derives, and no
-idle word is sent while a word waits. A single result that finds its lane's result FIFO empty
+have reached the framer. The frames now settle at 12 words, as the specification derives, and the
+framer no longer holds a word while the line sends idle words. A single result that finds its lane's result FIFO empty
 goes straight to the lane's output register, the tx read-ahead offers a word in the cycle it
 arrives from the block RAM, and the framer reads payload words a cycle ahead and drops one
 register. The link protocol and the frame format are unchanged.
@@ -281,9 +281,13 @@ Not run or not checked in round 4. `full_hot_bucket`, `full_miss30` and `full_li
 not run at full length on commit 8dce9e3, and `make full` did not run end to end. The runs were
 started by calling the binary of `full-tb-build` with the arguments of `tb/tests/full.txt`. The
 stage probes were not seen to fail on a bad input, because they print figures and check nothing,
-and no check was added for the new frame rule. The meter lane was not placed and routed out of
-context after the change to its result FIFO. The transmitter alone reached 172.89 and 172.12 MHz
-on seeds 1 and 2 against 166 MHz (`make time-link`, tx part only, commit 8dce9e3 tree).
+and no check was added for the new frame rule. On the tree of commit 8dce9e3 the transmitter
+alone reached 172.89 and 172.12 MHz on seeds 1 and 2 against 166 MHz (the tx half of
+`make time-link`), and the meter lane 102.73 MHz on seed 1 (`make lane-ctl-ooc`, seeds 2 to 4 not
+run). The lane grew from 5,562 to 5,676 LUT4, and the whole image packs into 79,837 of 83,640
+logic cells (95.5 %, `make synth pack-check`). Synthesized alone, the result FIFO takes 407 LUT4
+before and 561 after, of which the path into the read-ahead costs 142 and the path into the output
+register 37.
 
 ## Sweep
 

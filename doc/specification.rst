@@ -1379,10 +1379,11 @@ The chain therefore shrinks by only 30.7 - 20.0 = 10.7 M/s, 5.1 us for 55 operat
 input FIFO is read at 30 M/s, as fast as it fills. The backlog of step 1 stays until the chain is
 gone, and the lane's own hits wait up to 1,291 ns from the pins to FT. The input FIFO was full in
 11 of the 25,000 steps of 100 ns, and the dispatcher waited for lane 5 in 9.9 % of the core cycles,
-which its 180 M words/s absorb. Hits in the other lanes take at most 381 to 414 ns from the pins to
-FT, as under uniform traffic, so a stalled dispatcher does not delay them, and a dispatcher that
-lets other lanes pass a full one would gain nothing here. Their excess lies in the result path
-(see below).
+which its 180 M words/s absorb. In that run hits in the other lanes took at most 381 to 414 ns
+from the pins to FT, as under uniform traffic (410 ns). Over 20 ms they took up to 483 to 526 ns,
+so a full input FIFO in lane 5 does stall the dispatcher at times, by up to about 115 ns. A
+dispatcher that lets other lanes pass a full one would remove that share, but the larger excess
+lies in the result path (see below).
 
 The proposal changes two rules.
 
@@ -1412,7 +1413,8 @@ against the 100 M/s load (section Link rates and frame efficiency). A backlog of
 delays every later result by B x 19/16 x 8 ns = 9.5 ns per result and clears at 5.3 M/s. In the
 traced run the wait in the transmitter's FIFO reached 420 ns against 187 ns under uniform traffic,
 and hits of the other lanes took up to 805 to 838 ns from FT to their CRC word and 1,166 to
-1,196 ns in all. Even with both rules the hot bucket holds back 20 M/s x 1.0 to 1.4 us, 20 to 28
+1,196 ns in all. Over 20 ms the wait reached 494 ns and the other lanes 904 to 920 ns from FT and
+1,254 to 1,301 ns in all, against 634 ns and 980 ns under uniform traffic. Even with both rules the hot bucket holds back 20 M/s x 1.0 to 1.4 us, 20 to 28
 results, for each fill, which adds 190 to 270 ns for the next 4 to 5 us. Uniform traffic already
 reaches 980 ns, so the margin allows about 2 results, less than a 20 M/s bucket collects during
 an unloaded fill (0.3 us). A bucket at 20 M/s that misses at full load therefore takes every other
@@ -2026,9 +2028,8 @@ This build does not yet do the following, although the documents require it:
        estimates the core clock at 53.41 and 51.43 MHz after placement (run record "Second full
        place and route").
    * - Hit latency of 1 us at full load
-     - Met under uniform traffic at 100 M/s, where hits reach 980 ns (commit 8dce9e3). With one
-       bucket at the arrival limit of the interface they reach 2,062 ns, and every other bucket
-       up to 1,253 ns (run record "Full-length rate runs"). Section Proposed change to the lane's
+     - Met under uniform traffic at 100 M/s, where hits reach 980 ns (commit 8dce9e3). Beside a
+       bucket at 20 M/s that misses they reach 2,062 ns, and every other bucket up to 1,301 ns (run record "Full-length rate runs"). Section Proposed change to the lane's
        issue order derives why.
    * - A test for every counterexample of the models
      - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not

@@ -86,7 +86,10 @@ drift and the 4,650 ps SDRAM round trip. The arguments are those of `tb/tests/fu
 | 4 | full_rate | 24.8 ms, 20 ms measured | 2,206,000 | 2,269 s | PASS |
 | 4 | full_rate | 7.8 ms, 4 ms measured | 506,000 | 664 s | PASS |
 | 4 | full_latency | 25.0 ms, 20 ms measured | 2,200,000 | 2,296 s | FAIL: hit latency |
+| 4 | full_hot_bucket | 25.0 ms, 20 ms measured | 2,200,000 | 2,121 s | FAIL: hit latency |
 | 4 | full_hot_bucket with trace | 5.5 ms, 2 ms measured | 250,000 | 474 s | FAIL: hit latency |
+| 4 | full_miss30 | 5.9 ms, 2 ms measured | 181,856 | 497 s | PASS |
+| 4 | full_link_recovery | 7.9 ms | 504,064 | 675 s | PASS |
 
 The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
 hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
@@ -189,11 +192,11 @@ hot bucket's lane had 5,939 hits at 1 us or more against 206 to 299 in each othe
 ## Result path, round 4
 
 Round 4 timed every hit's result by its tag at each stage from FT to its CRC word in the
-transmitter's line register, and traced lane 5 in the hot bucket runs (`+trace_us`). The runs
-marked before used the RTL of commit c9a4b64 with the probes of commit 737cb63, and the others
-commit 8dce9e3. The short runs settle for 1 ms and measure 4 ms, seven turnovers of the cache
-and 338,000 hits, in 11 to 13 minutes. Their tails already match the 20 ms runs (1,070 ns before in both lengths, 974
-and 980 ns after), and the same seed gives the same stream.
+transmitter's line register, and traced lane 5 in the hot bucket runs (`+trace_us`). The runs marked
+before used the RTL of commit c9a4b64 with the probes of commit 737cb63, and the others commit
+8dce9e3. The short runs settle for 1 ms and measure 4 ms, seven turnovers of the cache and 338,000
+hits, in 11 to 13 minutes. Their tails already match the 20 ms runs (1,070 ns before in both
+lengths, 974 and 980 ns after), and the same seed gives the same stream.
 
 The result frames were the main cost. The framer closed a frame only once it was full or no word
 could be added, so while results kept arriving the line sent idle words with a frame waiting, in
@@ -202,11 +205,11 @@ left it nearly no margin. 94 % of the frames were full, and words waited in the 
 behind a full next frame. The lane's result FIFO also took four core cycles where the
 specification counted two, because every word went through its block RAM.
 
-Commit 8dce9e3 starts a frame as soon as the line is free and a word waits, with the words that
-have reached the framer. The frames now settle at 12 words, as the specification derives, and the
-framer no longer holds a word while the line sends idle words. A single result that finds its lane's result FIFO empty
-goes straight to the lane's output register, the tx read-ahead offers a word in the cycle it
-arrives from the block RAM, and the framer reads payload words a cycle ahead and drops one
+Commit 8dce9e3 starts a frame as soon as the line is free and a word waits, with the words that have
+reached the framer. The frames now settle at 12 words, as the specification derives, and the framer
+no longer holds a word while the line sends idle words. A single result that finds its lane's result
+FIFO empty goes straight to the lane's output register, the tx read-ahead offers a word in the cycle
+it arrives from the block RAM, and the framer reads payload words a cycle ahead and drops one
 register. The link protocol and the frame format are unchanged.
 
 ```
@@ -249,16 +252,19 @@ back at the receive pins the link now carries 105.60 M results/s against 105.20 
 The hot bucket runs improve less. In the 2 ms traced run hits reach 1,893 ns against 1,909, and
 13,169 of 156,218 hits (8.4 %) take 1 us or more against 31,537 (20.2 %). The full-length
 `full_latency` gave a maximum of 2,062 ns (p90 990, p99 1,350 ns) and 135,895 of 1,568,551 hits
-(8.7 %) at 1 us or more, against 2,078 ns and 24.6 % in round 3. Lane 5's own hits wait up to
-1,291 ns (1,368 ns in `full_latency`) from the pins to FT. In the other lanes they take at most
-381 to 414 ns to FT, as under uniform traffic, but up to 805 to 838 ns from FT to their CRC word,
-because the hot bucket's held-back results come out as a burst that the result link drains at only
-5.3 M/s above the load. The wait in the transmitter's FIFO reached 420 ns against 187 ns under
+(8.7 %) at 1 us or more, against 2,078 ns and 24.6 % in round 3. The full-length
+`full_hot_bucket` gave 2,062 ns against 2,158 ns, and 141,840 of 1,564,685 hits (9.1 %) at 1 us or
+more. Lane 5's own hits wait up to 1,444 ns from the pins to FT. In the other lanes they take at
+most 381 to 414 ns to FT in the 2 ms run, as under uniform traffic, and 483 to 526 ns over 20 ms.
+Their larger excess lies after FT, up to 904 to 920 ns to their CRC word against 634 ns, because
+the hot bucket's held-back results come out as a burst that the result link drains at only
+5.3 M/s above the load. The wait in the transmitter's FIFO reached 494 ns against 187 ns under
 uniform traffic.
 
-The trace confirms part of the cause named above and refutes the rest. These lines of lane 5 show
-one miss of the hot bucket (per 100 ns: issue cycles by source, spacing stalls, rejects, and the
-cycles in which the dispatcher waited):
+The trace confirms the lane's share of the cause named above, finds another step in it, and shows
+the blocked dispatcher to be the smaller part. These lines of lane 5 show one miss of the hot bucket
+(per 100 ns: issue cycles by source, spacing stalls, rejects, and the cycles in which the dispatcher
+waited):
 
 ```
 [1921720 ns] input level peak 19, now 19, park peak 4, chain peak 1, fill 0 replay 0 sweep 0 input hot 5 other 0, spacing stalls 2, rejects 1, blocked 2 cycles, lane 5 for 2
@@ -267,24 +273,27 @@ cycles in which the dispatcher waited):
 [1923020 ns] input level peak 12, now 11, park peak 35, chain peak 32, fill 1 replay 0 sweep 0 input hot 2 other 3, spacing stalls 3, rejects 0, blocked 1 cycles, lane 5 for 1
 ```
 
-Before the fill, the rivals hold all four ways of the set, and the hot bucket's next operation
-finds no victim and is rejected for 0.7 to 0.9 us (253 such runs of rejects in 2.5 ms). The input
-FIFO fills meanwhile. During the replay, replays do not hold the intake. They take 2.76 of every 9
+Before the fill, the rivals hold all four ways of the set, and the hot bucket's next operation finds
+no victim and is rejected for 0.7 to 0.9 us (253 such runs of rejects in 2.5 ms). The input FIFO
+fills meanwhile. During the replay, replays do not hold the intake. They take 2.76 of every 9
 cycles, new hot operations 1.80, other buckets 0.89, fills 0.28, and 3.04 cycles are lost to the
 spacing stall between a replay and a new operation on its bucket, which only parks. The input FIFO
-was full in 11 of 25,000 steps, and the dispatcher waited for lane 5 in 9.9 % of the core cycles,
-which did not delay the other lanes. The specification's draft section Proposed change to the
-lane's issue order derives what a change of the lane's rules can gain, and why it cannot meet
-1 us beside a 20 M/s bucket that misses.
+was full in 11 of 25,000 steps, and the dispatcher waited for lane 5 in 9.9 % of the core cycles.
+That delayed the other lanes by up to about 115 ns over 20 ms, less than the result path did. The
+specification's draft section Proposed change to the lane's issue order derives what a change of the
+lane's rules can gain, and why it cannot meet 1 us beside a 20 M/s bucket that misses.
 
-Not run or not checked in round 4. `full_hot_bucket`, `full_miss30` and `full_link_recovery` did
-not run at full length on commit 8dce9e3, and `make full` did not run end to end. The runs were
-started by calling the binary of `full-tb-build` with the arguments of `tb/tests/full.txt`. The
-stage probes were not seen to fail on a bad input, because they print figures and check nothing,
-and no check was added for the new frame rule. On the tree of commit 8dce9e3 the transmitter
-alone reached 172.89 and 172.12 MHz on seeds 1 and 2 against 166 MHz (the tx half of
-`make time-link`), and the meter lane 102.73 MHz on seed 1 (`make lane-ctl-ooc`, seeds 2 to 4 not
-run). The lane grew from 5,562 to 5,676 LUT4, and the whole image packs into 79,837 of 83,640
+On commit 8dce9e3 `full_miss30` accepted 71.76 M/s with all 512 credit words in use over 2 ms, and
+`full_link_recovery` was ready 110.8 us after the clock returned and 111.8 us after the storm
+began, with 26 frames reported dropped and 256 operations sent again.
+
+Not run or not checked in round 4. `full_miss30` ran 2 ms rather than 10 ms, and `make full` did not
+run end to end. The runs were started by calling the binary of `full-tb-build` with the arguments of
+`tb/tests/full.txt`. The stage probes were not seen to fail on a bad input, because they print
+figures and check nothing, and no check was added for the new frame rule. On the tree of commit
+8dce9e3 the transmitter alone reached 172.89 and 172.12 MHz on seeds 1 and 2 against 166 MHz (the tx
+half of `make time-link`), and the meter lane 102.73 MHz on seed 1 (`make lane-ctl-ooc`, seeds 2 to
+4 not run). The lane grew from 5,562 to 5,676 LUT4, and the whole image packs into 79,837 of 83,640
 logic cells (95.5 %, `make synth pack-check`). Synthesized alone, the result FIFO takes 407 LUT4
 before and 561 after, of which the path into the read-ahead costs 142 and the path into the output
 register 37.

@@ -8,7 +8,8 @@ second review of the revised plan. Rows R3-1 to R3-11 come from a review of the 
 reviewer who had only the requirements and that plan. Rows R4-1 to R4-4 come from a review of a later change to
 the write-back buffer and the table-write stall, worked from the requirements, the plan and the
 change alone, and row R4-5 from the model check of that change. Row R5-1 comes from the model
-check of the three-bit epoch and several sdram resets. Every fix is in the Policer specification,
+check of the three-bit epoch and several sdram resets. Rows R6-1 to R6-5 are cases that were
+worked through the host core reset and its drain while they were designed. Every fix is in the Policer specification,
 and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
@@ -108,7 +109,10 @@ section Known deviations.
      - critical
      - A host core reset drains and writes back first, the cycle counter and sweep index are
        cleared only at power-on, and the reset pin marks the table invalid.
-     - test ``core_reset_mid_traffic``, a listed miss because the host core reset is not built
+     - tests ``core_reset_mid_traffic`` (every touched entry in SDRAM when the core reset begins),
+       ``core_reset_emptied_buckets`` (emptied buckets answer red after the reset, and the cycle
+       counter keeps pace) and ``core_reset_sweep_coverage`` (the sweep index goes on and no bucket
+       waits beyond the half wrap)
    * - A11
      - SCLK runs only during a transfer, so a QSPI reset released on SCLK eats the first two edges,
        which carry the whole command byte in quad mode.
@@ -345,3 +349,42 @@ section Known deviations.
        leaves eight releases against the three that a stale request can survive.
      - ``make model-message-wrap`` and broken variant 16, test ``sdram_reset_burst``, the storm
        case of ``make sdram-smoke``
+   * - R6-1
+     - A core reset is taken while result words are still in the result merge. They are lost, and
+       the merge's count of open result groups no longer matches the lanes.
+     - major
+     - The core reset begins only when every lane has drained and the merge holds no word.
+     - test ``core_reset_mid_traffic`` (every accepted descriptor answered once), and a simulation
+       assertion in the core
+   * - R6-2
+     - Descriptors already in the dispatcher's pair register when intake closes are lost at the core
+       reset.
+     - major
+     - The lanes are asked to drain only after the dispatcher has been empty for four cycles with
+       no sweep offer waiting.
+     - test ``core_reset_mid_traffic``, and a simulation assertion that compares the inferred empty
+       state with the dispatcher's own count
+   * - R6-3
+     - A drain forced while an SDRAM channel is held in reset finds the write-back buffer full, so
+       every further miss is rejected and the parked operations never reach the write stage to be
+       answered as dropped.
+     - major
+     - A lane that is dropping gives up its waiting fills and takes no victim, so every operation
+       it holds reaches the write stage and is answered as dropped.
+     - test ``core_reset_forced_drain``, ``make lane-ctl-test`` scenario ``flush_drop``
+   * - R6-4
+     - A profile written by the host just before the core reset is lost if the profile table is
+       cleared with the core.
+     - minor
+     - The profile table is cleared only at power-on.
+     - none, planned
+   * - R6-5
+     - After a forced drain, a fill sent before the forcing completes once the channel leaves its
+       reset. If the lane has given that miss-table entry to another bucket, it installs the wrong
+       entry.
+     - major
+     - None yet. The lane could keep a mask of the entries in flight across the core reset, or the
+       core reset could wait until both channels are quiet. Listed in the specification's section
+       Known deviations.
+     - none, planned (``core_reset_forced_drain`` holds the sdram reset throughout and cannot meet
+       it)

@@ -225,10 +225,7 @@ module sdram_ctrl
         head[b]      <= queue_mem[rd_ptr[b]];
         head_slot[b] <= rd_ptr[b];
       end
-      if (take_bank[b]) begin
-        open_entry[b] <= head[b];
-        open_slot[b]  <= head_slot[b];
-      end
+      if (take_bank[b]) open_slot[b] <= head_slot[b];
     end
 
     // Occupancy counts a request from its push until its READ or WRITE is issued, so the
@@ -241,8 +238,10 @@ module sdram_ctrl
         occupancy[b]  <= '0;
         head_valid[b] <= 1'b0;
         open_valid[b] <= 1'b0;
+        open_entry[b] <= '0;
       end else begin
         if (push_bank[b]) wr_ptr[b] <= wr_ptr[b] + 1'b1;
+        if (take_bank[b]) open_entry[b] <= head[b];
         if (load)         rd_ptr[b] <= rd_ptr[b] + 1'b1;
         stored[b]    <= stored[b] + push_bank[b] - load;
         occupancy[b] <= occupancy[b] + push_bank[b] - done_bank[b];
@@ -711,7 +710,7 @@ module sdram_ctrl
     if (rst) begin
       for (int i = 0; i < PIPE; i++) pipe[i] <= '0;
     end else begin
-      pipe[0] <= issue_rw ? {1'b1, rw_write, front_entry.lane, front_entry.id} : '0;
+      pipe[0] <= {issue_rw, rw_write, front_entry.lane, front_entry.id};
       for (int i = 1; i < PIPE; i++) pipe[i] <= pipe[i - 1];
     end
   end

@@ -2,8 +2,8 @@
 
 The first round of runs was made on commit b5129dd, checked out into a separate worktree, with the
 release targets and benches (`mk/release.mk`, `tb/fourstate/`, `tb/netlist/`) added to it. The
-second round was made on this branch at commit c45f524 and the commit that adds this part of the
-record. The machine was shared with other long runs and every command was limited to three cores,
+second round was made on this branch at commit c45f524, and the SDRAM controller's final fix
+was checked again at the commit that records it. The machine was shared with other long runs and every command was limited to three cores,
 so the times below are wall-clock times under load. From the second netlist build onwards the
 commands were pinned to three processors (`taskset -c 12-14`), which other jobs also used.
 
@@ -70,7 +70,9 @@ run on the netlist.
 ### Second round
 
 `make netlist-synth` synthesized the RTL of c45f524 in 884 s. The kept signals add logic that the
-image drops, so these are not the image's figures.
+image drops, so these are not the image's figures. The SDRAM controller of that commit gates its
+completion tracker, which the final fix replaces with a reset of the open entries (see the
+four-state run), and the netlist test was not repeated on the final RTL.
 
 | Cell | Count |
 |---|---|
@@ -189,9 +191,20 @@ unchanged.
 
 `write_done` was unknown in both channels. The completion tracker took the write, lane and id
 fields of the front bank's open entry on every cycle, and that entry is unknown until the bank's
-first ACTIVE. Its valid bit was known, so no completion went wrong. The tracker is now loaded
-with zero on a cycle without READ or WRITE. Neither fix relies on the power-up state of the
-device.
+first ACTIVE. Its valid bit was known, so no completion went wrong. At c45f524 the tracker was
+loaded with zero on a cycle without READ or WRITE. That gate added loads to `issue_rw`, and seed 1
+of `make sdram-ooc` then missed the 166 MHz aim (table below), so the open entries are now cleared
+by the controller's reset with the rest of the bank state instead. Neither fix relies on the
+power-up state of the device.
+
+| Controller (`make sdram-ooc`, sdram_clk MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 | Result |
+|---|---|---|---|---|---|---|
+| c9a4b64, before the fix | 169.2 | 164.5 | 166.7 | 169.2 | 1,909 | PASS |
+| c45f524, tracker gated by `issue_rw` | 160.7 | 167.8 | 171.6 | 166.6 | 1,917 | FAIL |
+| open entries reset | 167.9 | 166.6 | 165.6 | 166.6 | 1,912 | PASS |
+
+The target needs seed 1 and one other seed at 166 MHz. core_clk stays above 155 MHz against its
+aim of 120 on every seed.
 
 The probe also showed why channel A's tracker had never been reported. The bench's reporting task
 was static, and every check that saw an unknown called it on the same sample edge, so the last
@@ -218,6 +231,7 @@ FAIL fourstate: 11 failures at 130.0 us
 | probe copy, to 8 us | c9a4b64 | static | 787 | 2 (as above) | 427 s | 28 s |
 | fixes only | c9a4b64 and the two RTL changes of c45f524 | static | 787 | 2 (`u_qspi.stat_rd_done_address`, lane 7 `miss_state`) | 355 s | 386 s |
 | fixes and bench | c45f524 | automatic | 787 | 11 | 353 s | 302 s |
+| final controller | open entries reset | automatic | 787 | 11, the same | 387 s | 268 s |
 
 The 11 unknowns come from two registers, both outside the files of this change:
 
@@ -316,16 +330,20 @@ The run took 1,921 s. The other four RTL rows were not run again.
 | `make sdram-smoke` | smoke and the reset storm pass | 73 s with `sdram-lint` |
 | `make sdram-smoke-bad` | all 12 broken settings and controller faults fail for their own reason | 26 min |
 | `make test-link` | tb_rx_link and tb_tx_link pass | 103 s |
+| `make time-link LINK_SEED=1` | both links meet their aims, rx_link at 190.73 MHz (rx_clk) and 138.95 MHz (core_clk) against 190.62 and 135.74 at c9a4b64 | 98 s |
+| `make sdram-ooc SDRAM_SEEDS="1 2 3 4"` | PASS with the final fix, see the table under the four-state run | 70 s |
 
-The five top-level tests of row F020 also passed on the changed RTL, as the clean tree of that run.
+The first four rows ran at c45f524 and were repeated with the final controller (results below).
+The five top-level tests of row F020 also passed on the RTL of c45f524, as the clean tree of that
+run.
 
 ## Not run or not checked
 
 * The four-state item is not met. Its 11 unknowns come from two registers outside this change.
-* The timing of the two RTL changes was not run (`sdram-ooc`, `time-link`, place and route). The
-  tracker gains a gate on its input bits, and `request_address` gains a load in reset.
+* The two RTL changes were not placed and routed in the whole image.
 * The full top-level test list was not run on the changed RTL, only the five tests of row F020
-  and the netlist smoke test. `mutants-link` was not run.
+  and the netlist smoke test, both at c45f524. Neither was repeated with the final controller.
+  `mutants-link` was not run, and `time-link` ran on seed 1 only.
 * The netlist run covers test smoke only, at zero delay. No equivalence check was run between the
   synthesized netlist and its inlined form. The DP16KD and MULT18X18D models in `tb/netlist/`
   have now run in a passing test but were not checked against the vendor's models.

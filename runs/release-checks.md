@@ -2,10 +2,11 @@
 
 The first round of runs was made on commit b5129dd, checked out into a separate worktree, with the
 release targets and benches (`mk/release.mk`, `tb/fourstate/`, `tb/netlist/`) added to it. The
-second round was made on this branch at commit c45f524, and the SDRAM controller's final fix
-was checked again at the commit that records it. The machine was shared with other long runs and every command was limited to three cores,
-so the times below are wall-clock times under load. From the second netlist build onwards the
-commands were pinned to three processors (`taskset -c 12-14`), which other jobs also used.
+second round was made on this branch at commit c45f524, and the SDRAM controller's final fix was
+checked again at commit 2a8e1ca. The machine was shared with other long runs and every command was
+limited to three cores, so the times below are wall-clock times under load. From the second
+netlist build onwards the commands were pinned to three processors (`taskset -c 12-14`), which
+other jobs also used.
 
 ## Line coverage
 
@@ -333,9 +334,10 @@ The run took 1,921 s. The other four RTL rows were not run again.
 | `make time-link LINK_SEED=1` | both links meet their aims, rx_link at 190.73 MHz (rx_clk) and 138.95 MHz (core_clk) against 190.62 and 135.74 at c9a4b64 | 98 s |
 | `make sdram-ooc SDRAM_SEEDS="1 2 3 4"` | PASS with the final fix, see the table under the four-state run | 70 s |
 
-The first four rows ran at c45f524 and were repeated with the final controller (results below).
-The five top-level tests of row F020 also passed on the RTL of c45f524, as the clean tree of that
-run.
+The first four rows ran at c45f524. With the final controller (2a8e1ca), `sdram-lint` and
+`lint-top` were clean, `sdram-smoke` passed, `sdram-smoke-bad` failed all 12 cases as it should
+(15 min), and `fourstate-mutant` was caught again with 46 unknowns. The five top-level tests of
+row F020 passed on the RTL of c45f524, as the clean tree of that run.
 
 ## Not run or not checked
 

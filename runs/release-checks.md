@@ -336,16 +336,19 @@ The run took 1,921 s. The other four RTL rows were not run again.
 
 The first four rows ran at c45f524. With the final controller (2a8e1ca), `sdram-lint` and
 `lint-top` were clean, `sdram-smoke` passed, `sdram-smoke-bad` failed all 12 cases as it should
-(15 min), and `fourstate-mutant` was caught again with 46 unknowns. The five top-level tests of
-row F020 passed on the RTL of c45f524, as the clean tree of that run.
+(15 min), and `fourstate-mutant` was caught again with 46 unknowns. Ten top-level tests that
+cover the link, the SDRAM channels and the resets passed on it in 15 min 45 s, build included
+(`make test-tb TEST=smoke,crc_errors,lost_forwarded_clock,sdram_reset_mid_traffic,first_cycle_after_reset,power_on_reset_mid_traffic,evict_refill_under_reset,rx_reset_refuses_frames,sdram_reset_port_closed,sdram_reset_burst`).
+The five top-level tests of row F020 passed on the RTL of c45f524, as the clean tree of that run.
 
 ## Not run or not checked
 
 * The four-state item is not met. Its 11 unknowns come from two registers outside this change.
 * The two RTL changes were not placed and routed in the whole image.
-* The full top-level test list was not run on the changed RTL, only the five tests of row F020
-  and the netlist smoke test, both at c45f524. Neither was repeated with the final controller.
-  `mutants-link` was not run, and `time-link` ran on seed 1 only.
+* The full top-level test list was not run on the changed RTL. The five tests of row F020 and the
+  netlist smoke test ran at c45f524, and ten tests ran with the final controller. The netlist
+  test was not repeated with the final controller. `mutants-link` was not run, and `time-link`
+  ran on seed 1 only.
 * The netlist run covers test smoke only, at zero delay. No equivalence check was run between the
   synthesized netlist and its inlined form. The DP16KD and MULT18X18D models in `tb/netlist/`
   have now run in a passing test but were not checked against the vendor's models.

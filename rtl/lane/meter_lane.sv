@@ -862,12 +862,15 @@ module meter_lane
   // drain walk hook
   // The walk reads while the lane holds nothing, so the other two read registers are cleared
   // then and RD's OR passes the walk's entry alone.
-  logic [SET_BITS+1:0] flush_address;
+  logic [SET_BITS+1:0] flush_address, data_address;
+  logic                data_clear;
+
+  assign data_address = flush_reading ? flush_address : {ft_q.set, ft_read_way};
+  assign data_clear   = !take_ram && !flush_reading;
 
   always_ff @(posedge clk) begin
-    if (flush_reading)  data_read <= data_mem[flush_address];
-    else if (!take_ram) data_read <= '0;
-    else                data_read <= data_mem[{ft_q.set, ft_read_way}];
+    if (data_clear) data_read <= '0;
+    else            data_read <= data_mem[data_address];
   end
 
   always_ff @(posedge clk) begin

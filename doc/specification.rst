@@ -123,11 +123,11 @@ needs one more for its result FIFO, the transmitter needs one more for the secon
 result FIFO, and the sweep uses none of its 16 multipliers. The totals are therefore 149 EBR and 70
 multipliers.
 
-The measured figures are in the run records First whole-design synthesis and packing and Second
-full place and route. Each lane takes more than twice its LUT estimate. As built it also uses 19
-EBR rather than 11, because more of its tables sit in block RAM (section Meter lanes). The image
-of commit bee8e3f uses 174 EBR and 78,705 of 83,640 logic cells with 16 EBR in each lane (see
-section Known deviations), and lanes of 19 EBR bring it to 198 EBR.
+The measured figures are in the run records First whole-design synthesis and packing and Third
+and fourth full place and route. Each lane takes more than twice its LUT estimate. As built it
+also uses 19 EBR rather than 11, because more of its tables sit in block RAM (section Meter
+lanes). The image of commit 6783f91 uses 198 EBR and 73,309 of 83,640 logic cells (see section
+Known deviations).
 
 
 Clocks
@@ -2113,13 +2113,12 @@ This build does not yet do the following, although the documents require it:
        core_reset_forced_drain keeps the channel in reset through the core reset, so it does not
        meet this case.
    * - LUT budget, routing and timing closure
-     - The whole design packs into 78,705 of the device's 83,640 logic cells (94.1 %, commit
-       bee8e3f), against the customer's figure of about 47,900 LUTs. Its first place and route
-       (88 %) routed two seeds of four, on which the core clock reaches 71.36 and 69.35 MHz against
-       90 and sdram_clk and tx_clk miss 125 MHz (run record "First full place and route"). At 94 %
-       the image does not place with the regions of section Floorplan, and without them nextpnr
-       estimates the core clock at 53.41 and 51.43 MHz after placement (run record "Second full
-       place and route").
+     - The whole design packs into 73,309 of the device's 83,640 logic cells (87.6 %, commit
+       6783f91), against the customer's figure of about 47,900 LUTs. The best routed core clock is
+       71.36 MHz against 90, from the first place and route at 88 % (run record "First full place
+       and route"). Since then the image places inside the regions of section Floorplan, but
+       nextpnr estimates the core clock at 45 to 57 MHz after placement whatever the fill (run
+       record "Third and fourth full place and route").
    * - Hit latency of 1 us at full load
      - Met under uniform traffic at 100 M/s, where hits reach 980 ns (commit 8dce9e3). Beside a
        bucket at 20 M/s that misses they reach 2,062 ns, and every other bucket up to 1,301 ns (run record "Full-length rate runs"). Section Proposed change to the lane's

@@ -94,6 +94,7 @@ pack-check: synth $(TOP_DIR)/pack.log
 # interrupted run starts over. The placement picture leaves out the empty sites, draws the used
 # ones solid and has 16 colours, because nextpnr's own drawing of a device nine-tenths full comes
 # to about 340 kB at this width. A missing picture fails the report, not the run.
+# A second picture, units_<seed>.png, colours each tile by the unit that has most cells in it.
 # The pre-place script puts each unit in its region and prints the sites against the cells of
 # every region, which is kept as regions_<seed>.txt.
 # A run without the regions (REGIONS=0) skips the pre-place script and the region check. The image
@@ -132,7 +133,9 @@ pnr: synth $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/placed_$(SEED).png
 	@status=0; python3 scripts/pnr_report.py $(TOP_DIR)/pnr_$(SEED).log $(TOP_DIR)/pnr_$(SEED).json \
 		--picture $(TOP_DIR)/placed_$(SEED).png || status=1; \
 	python3 scripts/placement_report.py $(TOP_DIR)/routed_$(SEED).json $(TOP_DIR)/placement_$(SEED).txt \
-		$(REGION_CHECK) || status=1; exit $$status
+		$(REGION_CHECK) || status=1; \
+	python3 scripts/placement_picture.py $(TOP_DIR)/routed_$(SEED).json $(TOP_DIR)/units_$(SEED).png || status=1; \
+	exit $$status
 
 # the committed seed and three others, PNR_JOBS at a time
 pnr-seeds: synth
@@ -145,6 +148,7 @@ pnr-seeds: synth
 			--picture $(TOP_DIR)/placed_$$seed.png || status=1; \
 		python3 scripts/placement_report.py $(TOP_DIR)/routed_$$seed.json $(TOP_DIR)/placement_$$seed.txt \
 			$(REGION_CHECK) || status=1; \
+		python3 scripts/placement_picture.py $(TOP_DIR)/routed_$$seed.json $(TOP_DIR)/units_$$seed.png || status=1; \
 	done; exit $$status
 
 # placement alone on one seed, with nextpnr's estimate and the region check

@@ -362,3 +362,22 @@ passes when the write-back split was withdrawn.
 Not run: routing of the whole image and its other seeds, seeds 3 and 4 for c816798, OOC timing
 of the rejected forms, the pipeline and message models (the rules they check did not change),
 and the bench scenarios beyond the seeds above.
+
+## With the drain walk and the direct result path
+
+The host core reset's drain added a walk of the cache (`lane_flush`) with a few multiplexers on
+the lane's RAM addresses and write-back push, and the result path's latency cut let a result skip
+the lane's result FIFO when it is empty. The first merge of the drain into the lane of this round
+gave the walk's address priority over the cleared read of the data RAM, and Yosys then built the
+data RAM from 2,251 DPR16X4. `make lane-ctl-synth` reported 26,720 cells and failed its size check.
+With the address and the clear formed apart (6783f91) the data RAM is block RAM again.
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | EBR | MULT18 | Fmax seed 1 / 2 / 3 / 4 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| 7018e72, area round | 4,935 | 297 | 202 | 5,423 | 6,887 | 19 | 8 | 100.37 / 103.18 / 102.93 / 104.33 |
+| merge, walk first in the read | 12,462 | 301 | 2,251 | 5,626 | 26,720 | 11 | 8 | - |
+| 6783f91, drain and direct result path | 5,186 | 301 | 203 | 5,498 | 7,156 | 19 | 8 | 105.63 / 100.19 / 102.48 / 102.99 |
+
+The lane bench (`make lane-ctl-test`, 48 runs with the three drain scenarios) passed on 6783f91,
+and so did CI's top-level tests. The whole image of 6783f91 packs to 73,309 cells (87.6 %). The
+drain costs about 185 cells per lane and the direct result path about 80.

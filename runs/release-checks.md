@@ -263,6 +263,26 @@ data word follows the control word, as it already leaves out a multi-bit `first`
 59,244 of the 59,444 TRELLIS_FF in the synthesized netlist carry `GSR("DISABLED")`, so a power-up
 value should not be assumed for them without checking.
 
+### With both resets and the drain
+
+Commit bac2a7c added both resets, `miss_state` with the lane's reset and the QSPI port's two
+read addresses with its `core_por`. `make fourstate` on 0cec4a5, which also holds the host core
+reset's drain, no longer reports either, but it reports a new input of the drain walk in every
+lane:
+
+```
+fourstate: X or Z on u_core.g_lane[7].u_lane.u_flush.tag_valid at 5.859 us
+  (and the same for lanes 6 to 0)
+FAIL fourstate: 8 failures at 130.0 us
+```
+
+`tag_valid` is the valid bits of the tag RAM's read register. The lane reads the tag RAM at
+`is_q.set` on every cycle, and both the RAM and that set register are unknown in simulation until
+the tag initialisation and the first issue, so the read is unknown just after reset. The walk
+samples it only in the cycle after its own read, when it is known. A reset on `is_q.set` alone
+would not clear it, because the RAM is unknown until the initialisation writes its first set. The
+item stays open. `make fourstate-mutant` on the same tree was caught as intended, with 43 unknowns.
+
 ## Bad input
 
 ### First round
@@ -343,7 +363,8 @@ The five top-level tests of row F020 passed on the RTL of c45f524, as the clean 
 
 ## Not run or not checked
 
-* The four-state item is not met. Its 11 unknowns come from two registers outside this change.
+* The four-state item is not met. On 0cec4a5 it fails on the drain walk's `tag_valid` in every
+  lane (section With both resets and the drain).
 * The two RTL changes were not placed and routed in the whole image.
 * The full top-level test list was not run on the changed RTL. The five tests of row F020 and the
   netlist smoke test ran at c45f524, and ten tests ran with the final controller. The netlist

@@ -233,8 +233,8 @@ section Known deviations.
        descriptors arrive at up to 20 M/s, and the interface states this condition and the burst
        case.
      - test ``smoke`` (hit and miss bounds), and the full-length run ``full_latency`` of
-       ``make full`` at the interface's one-bucket limit, which misses the 1 us bound (2,078 ns at
-       7517d38, run record Full-length rate runs) and is a listed miss
+       ``make full`` at the interface's one-bucket limit, which misses the 1 us bound (2,062 ns at
+       8dce9e3, run record Full-length rate runs) and is a listed miss
    * - R3-6
      - Results leave at 30 M/s, so each result frame carries one result and lasts 32 ns. An ack
        takes about 1.5 us to return, in which 45 frames go out, but the transmitter kept only 32.

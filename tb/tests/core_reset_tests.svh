@@ -73,7 +73,7 @@ for (genvar lane = 0; lane < 8; lane++) begin : g_sweep_probe
 end
 
 // ------------------------------------------------------------------
-// Helpers
+// shared steps
 
 // Compare every touched bucket in SDRAM with the model's entry, check bits included.
 function automatic int sdram_against_model(input string step);

@@ -60,16 +60,20 @@ Router1 ran on every seed, one core each, beside CI and simulation runs (load av
 |---|---|---|---|
 | third | 1 / 2 / 3 | stopped after 95 / 97 / 90 min | 276,278 / 290,494 / 254,568 of about 380,500 |
 | third | 4 | stopped after 68 min | 351,357 |
-| fourth | 1 / 2 (regions) | 67 / 64 min, running | 77,971 / 95,216 of about 345,800 |
-| fourth | 3 / 4 (no regions) | 70 / 63 min, running | 153,895 / 308,786 |
+| fourth | 1 / 2 (regions) | 99 / 96 min, running | 53,554 / 66,253 of about 345,800 |
+| fourth | 3 / 4 (no regions) | 100 / 98 min, running | 119,118 / 302,586 |
 
 ```
 Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
 Info:     585000 |   145676     436801 |  315   682 |     77971|       8.07    4019.35|   fourth, seed 1
+Info:     734000 |   204223     526846 |  463   537 |     53554|      39.78    5965.05|   fourth, seed 1
 Info:     467000 |   115296     351703 |  310   690 |    254568|      11.42    4730.46|   third, seed 3
 ```
 
-No seed of either run had finished routing when this record was written.
+No seed of either run had finished routing when this record was written. On the fourth run the
+regions helped the router: seeds 1 and 2 with regions had fewer arcs left than seeds 3 and 4
+without them at every point. Seed 1 was then clearing about 450 arcs a minute, so it needed about
+two more hours, longer than the session that ran it. Seed 4 stalled at about 303,000 arcs.
 
 ## Placement by unit
 

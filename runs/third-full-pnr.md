@@ -72,7 +72,7 @@ Info:     467000 |   115296     351703 |  310   690 |    254568|      11.42    4
 
 No seed of either run had finished routing when this record was written. On the fourth run the
 regions helped the router: seeds 1 and 2 with regions had fewer arcs left than seeds 3 and 4
-without them at every point. Seed 1 was then clearing about 450 arcs a minute, so it needed about
+without them from about 25 minutes into routing on. Seed 1 was then clearing about 450 arcs a minute, so it needed about
 two more hours, longer than the session that ran it. Seed 4 stalled at about 303,000 arcs.
 
 ## Placement by unit

@@ -2,9 +2,7 @@
 # Placement picture by unit
 
 import argparse
-import json
 import os
-import re
 import subprocess
 import sys
 import tempfile
@@ -12,7 +10,6 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import placement_report  # noqa: E402
 
-RE_BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 COLUMNS, ROWS = 127, 96
 SCALE = 6
 
@@ -61,13 +58,9 @@ def main():
     # read the placed cells
     say(f"reading {args.netlist}")
     try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-        modules = design["modules"]
-        top = next(iter(modules.values())) if len(modules) == 1 else modules["policer_top"]
-        cells = top["cells"]
-    except (OSError, ValueError, KeyError, StopIteration) as error:
-        fail(f"cannot read the netlist: {error}")
+        cells = placement_report.read_cells(args.netlist)
+    except ValueError as error:
+        fail(str(error))
 
     # count each unit's cells per tile, then colour each tile by its largest unit
     tiles = {}
@@ -76,10 +69,10 @@ def main():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if bel is None:
             continue
-        match = RE_BEL.match(bel)
-        if not match:
-            fail(f"unparsed location {bel!r} of cell {name}")
-        x, y = int(match.group(1)), int(match.group(2))
+        try:
+            x, y = placement_report.bel_place(name, bel)
+        except ValueError as error:
+            fail(str(error))
         if x >= COLUMNS or y >= ROWS:
             fail(f"cell {name} at X{x}/Y{y} lies outside the {COLUMNS} x {ROWS} grid")
         counts = tiles.setdefault((x, y), {})

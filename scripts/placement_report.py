@@ -51,6 +51,30 @@ def fail(message):
     sys.exit(f"placement_report: error: {message}")
 
 
+def read_cells(path):
+    """Return the cells of the one top module of a nextpnr netlist, or raise ValueError."""
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ValueError(f"cannot read {path}: {error}")
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        raise ValueError(f"expected one top module, found {len(modules)}")
+    cells = next(iter(modules.values())).get("cells", {})
+    if not cells:
+        raise ValueError("the netlist has no cells")
+    return cells
+
+
+def bel_place(name, bel):
+    """Return the tile column and row of a cell's bel, or raise ValueError."""
+    match = RE_BEL.match(bel)
+    if not match:
+        raise ValueError(f"cannot parse bel {bel} of {name}")
+    return int(match.group(1)), int(match.group(2))
+
+
 def unit_of(name):
     for unit, prefix in UNITS:
         if name.startswith(prefix):
@@ -75,16 +99,9 @@ def main():
     # read the placed cells
     say(f"reading {args.netlist}")
     try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
-    modules = design.get("modules", {})
-    if len(modules) != 1:
-        fail(f"expected one top module, found {len(modules)}")
-    cells = next(iter(modules.values())).get("cells", {})
-    if not cells:
-        fail("the netlist has no cells")
+        cells = read_cells(args.netlist)
+    except ValueError as error:
+        fail(str(error))
 
     # collect positions per unit
     places = {unit: [] for unit, _ in UNITS}
@@ -101,9 +118,10 @@ def main():
         if bel is None:
             unplaced += 1
             continue
-        match = RE_BEL.match(bel)
-        if not match:
-            fail(f"cannot parse bel {bel} of {name}")
+        try:
+            x, y = bel_place(name, bel)
+        except ValueError as error:
+            fail(str(error))
         if regions and cell.get("type") in preplace.CONSTRAINED:
             named = preplace.region_of(name, regions)
             region = cell.get("attributes", {}).get(preplace.REGION_ATTRIBUTE)
@@ -116,7 +134,6 @@ def main():
                 region_cells[region] = region_cells.get(region, 0) + 1
                 grouped += region != named
                 x0, y0, x1, y1 = rectangles[region]
-                x, y = int(match.group(1)), int(match.group(2))
                 distance = max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
                 if distance:
                     outside.setdefault(region, []).append((distance, f"{name} at {bel}"))
@@ -124,7 +141,6 @@ def main():
         if unit is None:
             unnamed += 1
             continue
-        x, y = int(match.group(1)), int(match.group(2))
         places[unit].append((x, y))
         if cell.get("type") in KINDS:
             kinds[unit][cell["type"]].append((x, y))

@@ -11,9 +11,9 @@ module dispatch
   input  rx_fifo_word_t      rd_word [2],
   output logic [1:0]         rd_pop,
 
-  // lane inputs
+  // lane inputs, where every valid operation is taken
   output logic [LANES-1:0]   lane_valid,
-  input  logic [LANES-1:0]   lane_ready,
+  input  logic [LANES-1:0]   lane_space,
   output lane_op_t           lane_op [LANES],
 
   // answers for commands with a reserved opcode
@@ -215,22 +215,30 @@ module dispatch
   logic       go0, go1;
   logic [3:0] target0, target1;
 
-  function automatic logic target_free(input logic [3:0] target, input logic [LANES-1:0] valid,
-                                       input logic [LANES-1:0] ready, input logic error_busy,
-                                       input logic error_ready);
-    if (target < 4'(LANES)) return !valid[target[2:0]] || ready[target[2:0]];
+  function automatic logic target_free(input logic [3:0] target, input logic [LANES-1:0] space,
+                                       input logic error_busy, input logic error_ready);
+    if (target < 4'(LANES)) return space[target[2:0]];
     if (target == TO_ERROR) return !error_busy || error_ready;
     return 1'b1;
   endfunction
+
+  // Issue reads a copy of each lane's space flag taken a cycle earlier, so that no path runs from
+  // one lane through the issue logic into another. The lane's flag allows for that cycle.
+  logic [LANES-1:0] space_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) space_seen <= '0;
+    else     space_seen <= lane_space;
+  end
 
   assign target0 = head.target0;
   assign target1 = head.target1;
   assign wait0   = head_valid && head.raw.valid[0] && !sent0;
   assign wait1   = head_valid && head.raw.valid[1];
 
-  assign go0 = wait0 && target_free(target0, lane_valid, lane_ready, err_valid, err_ready);
+  assign go0 = wait0 && target_free(target0, space_seen, err_valid, err_ready);
   assign go1 = wait1 && (!wait0 || (go0 && target1 != target0))
-               && target_free(target1, lane_valid, lane_ready, err_valid, err_ready);
+               && target_free(target1, space_seen, err_valid, err_ready);
 
   assign pair_done = head_valid && (!wait0 || go0) && (!wait1 || go1);
 
@@ -251,17 +259,14 @@ module dispatch
   end
 
   // load the lane output registers
+  // A lane takes its operation in the cycle that it is valid, so valid lasts one cycle and the
+  // operation register loads in every cycle.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (rst) begin
-        lane_valid[k] <= 1'b0;
-      end else if ((go0 && target0 == 4'(k)) || (go1 && target1 == 4'(k))) begin
-        lane_valid[k] <= 1'b1;
-      end else if (lane_ready[k]) begin
-        lane_valid[k] <= 1'b0;
-      end
+      if (rst) lane_valid[k] <= 1'b0;
+      else     lane_valid[k] <= (go0 && target0 == 4'(k)) || (go1 && target1 == 4'(k));
 
-      if (!lane_valid[k] || lane_ready[k]) lane_op[k] <= wait0 && target0 == 4'(k) ? op0 : op1;
+      lane_op[k] <= wait0 && target0 == 4'(k) ? op0 : op1;
     end
   end
 

@@ -7,6 +7,7 @@ module policer_core
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic [LANES-1:0]        lane_rst,
   input  logic                    por,
 
   // receive FIFO
@@ -154,7 +155,7 @@ module policer_core
 
   // dispatch
   logic [LANES-1:0] lane_valid;
-  logic [LANES-1:0] lane_ready;
+  logic [LANES-1:0] lane_space;
   lane_op_t         lane_op [LANES];
   logic             err_valid;
   logic             err_ready;
@@ -167,7 +168,7 @@ module policer_core
     .rd_word    (rd_word),
     .rd_pop     (dispatch_pop),
     .lane_valid (lane_valid),
-    .lane_ready (lane_ready),
+    .lane_space (lane_space),
     .lane_op    (lane_op),
     .err_valid  (err_valid),
     .err_ready  (err_ready),
@@ -211,7 +212,7 @@ module policer_core
   // profiles
   logic [PROFILE_BITS-1:0] prof_addr [LANES];
   profile_t                prof_data [LANES];
-  logic                    prof_hold;
+  logic [LANES-1:0]        prof_hold;
 
   // A profile commit just before a core reset still reaches the RAM, because the table survives it.
   profile_table #(.HOLD_LEAD(PROFILE_HOLD_LEAD)) u_profiles (
@@ -232,6 +233,17 @@ module policer_core
 
   logic [LANES-1:0] flush_done;
   logic             lanes_flush, lanes_drop;
+  logic             flush_next, drop_next;
+  logic [LANES-1:0] lane_flush, lane_drop;
+
+  // Each lane takes the drain's flags from flip-flops of its own, which synthesis must not merge,
+  // because one flag register would reach across the die into every lane.
+  for (genvar i = 0; i < LANES; i++) begin : g_flag
+    (* keep *)
+    always_ff @(posedge clk) lane_flush[i] <= flush_next;
+    (* keep *)
+    always_ff @(posedge clk) lane_drop[i] <= drop_next;
+  end
 
   // The testbench reads the trace ports through the hierarchy, so these outputs end here.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -242,17 +254,17 @@ module policer_core
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     meter_lane #(.CHANNEL_LANE(2'(i % (LANES / 2)))) u_lane (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (lane_rst[i]),
       .now            (now),
       .in_valid       (lane_valid[i]),
-      .in_ready       (lane_ready[i]),
+      .in_space       (lane_space[i]),
       .in_op          (lane_op[i]),
       .sweep_valid    (sweep_valid[i]),
       .sweep_ready    (sweep_ready[i]),
       .sweep_op       (sweep_op[i]),
       .prof_addr      (prof_addr[i]),
       .prof_data      (prof_data[i]),
-      .prof_hold      (prof_hold),
+      .prof_hold      (prof_hold[i]),
       .req_valid      (req_valid[i]),
       .req_ready      (req_ready[i]),
       .req            (req[i]),
@@ -271,8 +283,8 @@ module policer_core
       .stat_ecc_bad   (stat_pulses[i][4]),
       .park_level     (park_level[i]),
       .miss_level     (miss_level[i]),
-      .flush          (lanes_flush),
-      .flush_drop     (lanes_drop),
+      .flush          (lane_flush[i]),
+      .flush_drop     (lane_drop[i]),
       .flush_done     (flush_done[i])
     );
   end
@@ -360,20 +372,39 @@ module policer_core
   assign timed_out = drain_cycles == 17'(FORCE_CYCLES - 1) && !lanes_drop
                      && (drain_state == DRAIN_SETTLE || (drain_state == DRAIN_FLUSH && !drained));
 
+  // next drain flags, shared by the core's copy and the lanes' copies
+  always_comb begin
+    flush_next = lanes_flush;
+    drop_next  = lanes_drop;
+    if (core_por) begin
+      flush_next = 1'b0;
+      drop_next  = 1'b0;
+    end else begin
+      if (timed_out) begin
+        flush_next = 1'b1;
+        drop_next  = 1'b1;
+      end
+      if (drain_state == DRAIN_SETTLE && dispatch_empty && !(|sweep_valid)) flush_next = 1'b1;
+      if (drain_state == DRAIN_RESET && hold_count == '0) begin
+        flush_next = 1'b0;
+        drop_next  = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lanes_flush <= flush_next;
+    lanes_drop  <= drop_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_por) begin
       drain_state       <= DRAIN_IDLE;
-      lanes_flush       <= 1'b0;
-      lanes_drop        <= 1'b0;
       core_reset_hold   <= 1'b0;
       core_reset_forced <= 1'b0;
       hold_count        <= '0;
     end else begin
-      if (timed_out) begin
-        lanes_flush       <= 1'b1;
-        lanes_drop        <= 1'b1;
-        core_reset_forced <= 1'b1;
-      end
+      if (timed_out) core_reset_forced <= 1'b1;
 
       case (drain_state)
         DRAIN_IDLE: begin
@@ -383,10 +414,7 @@ module policer_core
           end
         end
         DRAIN_SETTLE: begin
-          if (dispatch_empty && !(|sweep_valid)) begin
-            drain_state <= DRAIN_FLUSH;
-            lanes_flush <= 1'b1;
-          end
+          if (dispatch_empty && !(|sweep_valid)) drain_state <= DRAIN_FLUSH;
         end
         DRAIN_FLUSH: begin
           if (drained) begin
@@ -400,8 +428,6 @@ module policer_core
           if (hold_count == '0) begin
             drain_state     <= DRAIN_RELEASE;
             core_reset_hold <= 1'b0;
-            lanes_flush     <= 1'b0;
-            lanes_drop      <= 1'b0;
           end
         end
         default: begin

@@ -8,7 +8,7 @@ module lane_input
 
   input  logic     open,
   input  logic     in_valid,
-  output logic     in_ready,
+  output logic     in_space,
   input  lane_op_t in_op,
 
   input  logic     take,
@@ -39,19 +39,26 @@ module lane_input
   logic [BITS:0] write_ptr, pop_ptr, take_ptr;
   logic          push, back;
 
-  // Keep in_ready in a register of its own, so that the dispatcher's valid and operation land only
-  // in the FIFO's write port and the head register. The flag assumes a push in every cycle that it
-  // was offered, and it sees pops a cycle late, so the FIFO can never overflow.
-  logic          ready_q;
+  // The space flag is a register, and every valid operation is pushed. The dispatcher sends an
+  // operation two cycles after it saw the flag, so the flag allows a push for each of the last
+  // three cycles in which it was set, and it sees pops a cycle late. The FIFO can never overflow.
+  logic          space_q, space_d1, space_d2;
   logic [BITS:0] stored;
 
-  assign in_ready = open && ready_q;
-  assign push     = in_valid && in_ready;
+  assign in_space = space_q;
+  assign push     = in_valid;
   assign stored   = write_ptr - pop_ptr;
 
   always_ff @(posedge clk) begin
-    if (rst) ready_q <= 1'b0;
-    else     ready_q <= open && 32'(stored) + 32'(ready_q) + 1 <= LANE_IN_DEPTH;
+    if (rst) begin
+      space_q  <= 1'b0;
+      space_d1 <= 1'b0;
+      space_d2 <= 1'b0;
+    end else begin
+      space_q  <= open && 32'(stored) + 32'(space_q) + 32'(space_d1) + 32'(space_d2) + 1 <= LANE_IN_DEPTH;
+      space_d1 <= space_q;
+      space_d2 <= space_d1;
+    end
   end
 
   assign incoming   = '{kind: in_op.kind, bucket: in_op.bucket, set: in_op.set, tag: in_op.tag};
@@ -114,6 +121,7 @@ module lane_input
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst && push && stored == (BITS+1)'(LANE_IN_DEPTH)) $error("input FIFO overflow");
+    if (!rst && push && !space_d2) $error("operation sent without space two cycles before");
     if (!rst && take && back) $error("input taken while rewinding");
     if (!rst && take && empty_hold) $error("empty head taken");
   end

@@ -11,7 +11,7 @@ module meter_lane
   input  logic [31:0]             now,
 
   input  logic                    in_valid,
-  output logic                    in_ready,
+  output logic                    in_space,
   input  lane_op_t                in_op,
 
   input  logic                    sweep_valid,
@@ -293,7 +293,7 @@ module meter_lane
     .rst        (rst),
     .open       (!rst && !init_busy),
     .in_valid   (in_valid),
-    .in_ready   (in_ready),
+    .in_space   (in_space),
     .in_op      (in_op),
     .take       (fifo_take),
     .pop        (pop_input),
@@ -312,7 +312,7 @@ module meter_lane
   fields_t input_fields_mem [LANE_IN_DEPTH];
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) input_fields_mem[input_write_slot] <= fields_of(in_op);
+    if (in_valid) input_fields_mem[input_write_slot] <= fields_of(in_op);
   end
 
   // The FIFO head is taken whenever the staging register is empty, so the FIFO's take comes from
@@ -1916,7 +1916,7 @@ module meter_lane
     if (rst) begin
       arrived.delete();
     end else begin
-      if (in_valid && in_ready) arrived.push_back(fields_of(in_op));
+      if (in_valid) arrived.push_back(fields_of(in_op));
       if (pop_input) begin
         if (arrived.size() == 0 || ft_fields != arrived[0])
           $error("fields of the input operation popped at FT differ from its arrival");

@@ -4,7 +4,9 @@
 module clock_reset #(
   // SDRAM pin clock lag behind sdram_clk in eighths of the 2 ns VCO period (11.25 degrees each),
   // 14 gives the 157.5 degrees that the SDRAM read capture assumes
-  parameter int SDRAM_CLOCK_STEPS = 14
+  parameter int SDRAM_CLOCK_STEPS = 14,
+  // copies of the core reset, one for each group of loads
+  parameter int CORE_RESETS = 1
 ) (
   input  logic osc_25m,
   input  logic rst_n,
@@ -25,6 +27,7 @@ module clock_reset #(
 
   output logic por,
   output logic core_rst,
+  output logic [CORE_RESETS-1:0] core_rst_copy,
   output logic sdram_rst,
   output logic tx_rst
 );
@@ -205,10 +208,30 @@ module clock_reset #(
   sync_bits u_sdram_request_sync (.clk(sdram_clk), .d(sdram_reset_request), .q(sdram_request_clocked));
 
   // domain resets
+  logic core_rst_request, core_rst_early;
+
+  assign core_rst_request = por | core_reset_hold;
+
   // The host's core reset comes from a core_clk register, so it asserts just after an edge like a
   // synchronous reset and is released by the synchroniser three edges after the hold drops.
-  reset_sync u_core_reset  (.clk(core_clk),  .rst_in(por | core_reset_hold),       .rst_out(core_rst));
+  reset_sync #(.STAGES(2)) u_core_reset (.clk(core_clk), .rst_in(core_rst_request), .rst_out(core_rst_early));
   reset_sync u_sdram_reset (.clk(sdram_clk), .rst_in(por | sdram_request_clocked), .rst_out(sdram_rst));
   reset_sync u_tx_reset    (.clk(tx_clk),    .rst_in(por | tx_reset_request),    .rst_out(tx_rst));
+
+  // last stage of the core reset, once for the testbench's view and once for each group of loads
+  // The copies release on the same edge, and synthesis must keep them apart so that each can be
+  // placed beside its own loads.
+  always_ff @(posedge core_clk or posedge core_rst_request) begin
+    if (core_rst_request) core_rst <= 1'b1;
+    else                  core_rst <= core_rst_early;
+  end
+
+  for (genvar i = 0; i < CORE_RESETS; i++) begin : g_core_rst
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst_request) begin
+      if (core_rst_request) core_rst_copy[i] <= 1'b1;
+      else                  core_rst_copy[i] <= core_rst_early;
+    end
+  end
 
 endmodule

@@ -54,11 +54,28 @@ module policer_top
 
   // clocks and resets
   logic core_clk, sdram_clk, sdram_clk_shifted, tx_eclk, tx_clk;
-  logic por, core_rst, sdram_rst, tx_rst;
+  logic por, sdram_rst, tx_rst;
   logic plls_locked;
+
+  // The testbench watches this copy of the core reset, and no unit takes it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic core_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // one core reset for each lane and for each other unit on core_clk
+  localparam int RST_RX      = LANES;
+  localparam int RST_CORE    = LANES + 1;
+  localparam int RST_SDRAM_A = LANES + 2;
+  localparam int RST_SDRAM_B = LANES + 3;
+  localparam int RST_STATS   = LANES + 4;
+  localparam int RST_FLASH   = LANES + 5;
+  localparam int RST_QSPI    = LANES + 6;
+  localparam int CORE_RESETS = LANES + 7;
+
+  logic [CORE_RESETS-1:0] core_rst_copy;
   logic sdram_reset_request, tx_reset_request, core_reset_hold;
 
-  clock_reset u_clock_reset (
+  clock_reset #(.CORE_RESETS(CORE_RESETS)) u_clock_reset (
     .osc_25m             (osc_25m),
     .rst_n               (rst_n),
     .sdram_reset_request (sdram_reset_request),
@@ -72,6 +89,7 @@ module policer_top
     .plls_locked         (plls_locked),
     .por                 (por),
     .core_rst            (core_rst),
+    .core_rst_copy       (core_rst_copy),
     .sdram_rst           (sdram_rst),
     .tx_rst              (tx_rst)
   );
@@ -107,7 +125,7 @@ module policer_top
     .rx_data_p          (rx_data_p),
     .por                (por),
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (core_rst_copy[RST_RX]),
     .rd_valid           (rd_valid),
     .rd_word            (rd_word),
     .rd_pop             (rd_pop),
@@ -192,7 +210,8 @@ module policer_top
 
   policer_core u_core (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst_copy[RST_CORE]),
+    .lane_rst     (core_rst_copy[LANES-1:0]),
     .por          (por),
     .rd_valid     (rd_valid),
     .rd_word      (rd_word),
@@ -238,7 +257,7 @@ module policer_top
 
   sdram_channel u_sdram_a (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (core_rst_copy[RST_SDRAM_A]),
     .req_valid         (req_valid[3:0]),
     .req_ready         (req_ready[3:0]),
     .req               (req[0:3]),
@@ -264,7 +283,7 @@ module policer_top
 
   sdram_channel u_sdram_b (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (core_rst_copy[RST_SDRAM_B]),
     .req_valid         (req_valid[7:4]),
     .req_ready         (req_ready[7:4]),
     .req               (req[4:7]),
@@ -295,7 +314,7 @@ module policer_top
 
   statistics u_statistics (
     .clk                 (core_clk),
-    .rst                 (core_rst),
+    .rst                 (core_rst_copy[RST_STATS]),
     .por                 (por),
     .lane_events         (stat_pulses),
     .park_level          (park_level),
@@ -341,7 +360,7 @@ module policer_top
 
   flash_window u_flash (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst_copy[RST_FLASH]),
     .write_en      (flash_write_en),
     .write_address (flash_write_address),
     .write_data    (flash_write_data),
@@ -378,7 +397,7 @@ module policer_top
     .qspi_cs_n            (qspi_cs_n),
     .qspi_io              (qspi_io),
     .clk                  (core_clk),
-    .rst                  (core_rst),
+    .rst                  (core_rst_copy[RST_QSPI]),
     .link_state           (link_state),
     .plls_locked          (plls_locked),
     .sdram_a_init_done    (sdram_a_init_done),

@@ -11,14 +11,14 @@ module dispatch_tb;
 
   logic [1:0]       rd_valid, rd_pop;
   rx_fifo_word_t    rd_word [2];
-  logic [LANES-1:0] lane_valid, lane_ready;
+  logic [LANES-1:0] lane_valid, lane_space, space_1, space_2;
   lane_op_t         lane_op [LANES];
   logic             err_valid, err_ready;
   result_word_t     err_word;
 
   dispatch u_dispatch (
     .clk(clk), .rst(rst), .rd_valid(rd_valid), .rd_word(rd_word), .rd_pop(rd_pop),
-    .lane_valid(lane_valid), .lane_ready(lane_ready), .lane_op(lane_op),
+    .lane_valid(lane_valid), .lane_space(lane_space), .lane_op(lane_op),
     .err_valid(err_valid), .err_ready(err_ready), .err_word(err_word)
   );
 
@@ -154,8 +154,11 @@ module dispatch_tb;
       if (rd_pop[1]) check(rd_valid[1], "pop of an empty second word");
 
       // take what the lanes and the error answer accept
+      // A lane takes every valid operation, and the dispatcher may send one only two cycles after
+      // the lane's space flag was set.
       for (int k = 0; k < LANES; k++) begin
-        if (lane_valid[k] && lane_ready[k]) begin
+        if (lane_valid[k]) check(space_2[k], $sformatf("lane %0d sent an operation without space", k));
+        if (lane_valid[k]) begin
           if (expect_lane[k].size() == 0) begin
             check(0, $sformatf("lane %0d got an operation it should not", k));
           end else begin
@@ -182,13 +185,15 @@ module dispatch_tb;
       if (rd_pop[0]) void'(fifo.pop_front());
       if (rd_pop[1]) void'(fifo.pop_front());
     end
+    space_1 <= lane_space;
+    space_2 <= space_1;
     if (stall_percent == 0) begin
       readable   <= 2;
-      lane_ready <= '1;
+      lane_space <= '1;
       err_ready  <= 1'b1;
     end else begin
       readable   <= ($urandom % 100 < 10) ? 0 : 2;
-      lane_ready <= {$urandom} % 100 < stall_percent ? '0 : LANES'($urandom) | LANES'($urandom);
+      lane_space <= {$urandom} % 100 < stall_percent ? '0 : LANES'($urandom) | LANES'($urandom);
       err_ready  <= ($urandom % 100) < 70;
     end
   end

@@ -12,7 +12,7 @@ module meter_lane
   input  logic [31:0]  now,
 
   input  logic         in_valid,
-  output logic         in_ready,
+  output logic         in_space,
   input  lane_op_t     in_op,
 
   input  logic         sweep_valid,
@@ -58,7 +58,7 @@ module meter_lane
   result_word_t out_queue [$];
   longint       cycle = 0;
 
-  assign in_ready    = !rst && out_queue.size() + 5 * waiting_tag.size() < 200;
+  assign in_space    = !rst && out_queue.size() + 5 * waiting_tag.size() < 200;
   assign sweep_ready = 1'b0;
   assign prof_addr   = '0;
   assign req_valid   = 1'b0;
@@ -74,7 +74,7 @@ module meter_lane
     trace_valid <= 1'b0;
 
     // lane entry
-    if (in_valid && in_ready) begin
+    if (in_valid) begin
       lane_op_t op;
       op = in_op;
       op.timestamp = now;

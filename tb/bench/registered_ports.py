@@ -11,6 +11,7 @@ UNITS = [
     ("dispatch", ["rtl/core/dispatch.sv"], ["lane_valid", "lane_op", "err_valid", "err_word"]),
     ("result_merge", ["rtl/core/result_merge.sv"], ["in_ready", "res_valid", "res_word"]),
     ("lane_result", ["rtl/lane/lane_result.sv"], ["res_valid", "res_word"]),
+    ("lane_input", ["rtl/lane/lane_input.sv"], ["in_space"]),
     ("sdram_core", ["rtl/common/async_fifo.sv", "rtl/common/reset_sync.sv", "rtl/common/sync_bits.sv",
                     "rtl/sdram/sdram_countdown.sv", "rtl/sdram/sdram_ctrl.sv", "rtl/sdram/sdram_core.sv"],
      ["req_ready", "cpl_valid", "cpl", "epoch"]),

@@ -351,6 +351,8 @@ int main(int argc, char** argv) {
 
   Op pending_input{}, pending_sweep{};
   bool has_input = false, has_sweep = false;
+  // the lane's space flag one and two cycles back, as the dispatcher sees it
+  bool space_seen[2] = {false, false};
   long limit_cycles = operations * 400 + 200000;
 
   while (true) {
@@ -375,7 +377,7 @@ int main(int argc, char** argv) {
     }
 
     lane.now = now;
-    lane.in_valid = has_input;
+    lane.in_valid = has_input && space_seen[1];
     if (has_input) put_op(lane.in_op, pending_input);
     lane.sweep_valid = has_sweep;
     if (has_sweep) put_op(lane.sweep_op, pending_sweep);
@@ -474,7 +476,9 @@ int main(int argc, char** argv) {
     lane.clk = 0;
     lane.eval();
 
-    bool input_taken = has_input && lane.in_ready;
+    bool input_taken = lane.in_valid;
+    space_seen[1] = space_seen[0];
+    space_seen[0] = lane.in_space;
     bool sweep_taken = has_sweep && lane.sweep_ready;
     if (input_taken) {
       outstanding[pending_input.tag] = pending_input.kind;

@@ -8,7 +8,7 @@ module meter_lane_synth
   input  logic [31:0]             now,
 
   input  logic                    in_valid,
-  output logic                    in_ready,
+  output logic                    in_space,
   input  lane_op_t                in_op,
 
   input  logic                    sweep_valid,
@@ -48,7 +48,7 @@ module meter_lane_synth
     .rst            (rst),
     .now            (now),
     .in_valid       (in_valid),
-    .in_ready       (in_ready),
+    .in_space       (in_space),
     .in_op          (in_op),
     .sweep_valid    (sweep_valid),
     .sweep_ready    (sweep_ready),

@@ -27,6 +27,7 @@ module link_io_top
     .plls_locked        (),
     .por                (por),
     .core_rst           (core_rst),
+    .core_rst_copy      (),
     .sdram_rst          (),
     .tx_rst             (tx_rst)
   );

@@ -751,7 +751,9 @@ against a half wrap of the timestamp of 2^31 cycles (23.9 s). Visits that fall d
 waits are counted, up to 16, and made up afterwards, so waits shorter than 16 intervals (34 us) do
 not lengthen the pass. A sweep visit refills the bucket and sets its last visit whatever the mode
 of its profile, and it produces no result. Sweep operations enter the lane ahead of the input FIFO
-and need no result slot, so a stopped result path cannot delay them. The sweep makes no visits while
+and need no result slot, so a stopped result path cannot delay them. A lane reports that it took
+an offer from a register one cycle after the offer passed FT, and it does not take the offer
+again in that cycle. The sweep makes no visits while
 the table is invalid or a bulk initialisation runs, and visits that fall due then are not made
 up. An initialisation therefore lengthens the pass in progress by its own duration, at most 0.4 s
 against the 6.0 s left by the sweep period. The sweep index, the pass
@@ -1088,7 +1090,9 @@ until the core reset ends. The drain runs in these steps:
    operations again after clearing their tags for 256 cycles.
 
 The reset is asserted from a core_clk register through the core reset synchroniser, so it starts
-just after a clock edge. It clears the dispatcher, the lanes, the result merge, the read side of
+just after a clock edge. The synchroniser's last stage is built once for each lane and once for
+each other unit on core_clk, and all copies release on the same edge. It clears the dispatcher,
+the lanes, the result merge, the read side of
 the receive FIFO (which fetches again from its taken pointer), the core side of both SDRAM
 channels and the flash window. The drain control, the cycle counter, the sweep engine's index,
 pass count and waiting offers, the profile table with a commit in flight, the statistics and the
@@ -1204,11 +1208,15 @@ pair is popped, hashed and issued in three consecutive cycles, so three pairs ar
 keep two words per cycle moving.
 
 An operation crosses from the dispatcher's output register straight into the write port of the
-lane input FIFO and its head register, and the FIFO's ready is a register. Ready is asserted in a
-cycle only if the entries held, one more if ready was asserted in the cycle before, and one for the
-new operation fit the 32 entries. Pops are seen a cycle late, and a stream of operations can still
-fill all 32 entries. The dispatcher's issue logic is the only logic behind the lanes' ready
-signals.
+lane input FIFO and its head register. The lane takes every operation that it is sent, so its
+output register holds an operation for one cycle only. Each lane offers a space flag from a
+register, and the dispatcher issues from a copy of each flag registered on its own side, so no
+path runs from one lane through the issue logic into another. An operation therefore reaches the
+lane two cycles after the flag that allowed it. The flag is set in a cycle only if the entries
+held, one for each of the last three cycles in which the flag was set, and one for the new
+operation fit the 32 entries. Pops are seen a cycle late, and a stream of operations can still
+fill all 32 entries. The lane checks in simulation that every operation arrives two cycles after
+its flag was set, and the dispatcher's bench fails an operation sent without that flag.
 
 The input FIFO absorbs bursts on one lane. A frame of 16 descriptors for one bucket arrives at one
 per cycle and is served at one per two cycles, which leaves 8 in the FIFO. Thirty-two entries hold
@@ -1805,6 +1813,16 @@ feed-ins) follow most of their neighbours. In the netlist of commit 431843f, 3,8
 placed cells go to another region than their name alone gives, the clock-domain prefixes
 included. The region of each cell is kept in the placed netlist as the attribute
 ``PLACEMENT_REGION``.
+
+Copies of shared registers
+--------------------------
+
+Synthesis merges flip-flops that have the same inputs, and after flattening the eight lanes hold
+many such copies, for example the drain's dropping flag and the tag initialisation. One merged
+flip-flop then feeds all eight lanes across the die. Every flip-flop that would be shared this way
+is written once for each lane with the ``keep`` attribute, one bit per ``always_ff`` because Yosys
+drops the attribute when it splits a wider register. These are the last stage of the core reset,
+the drain's flush and drop flags, the profile hold and each profile copy's write strobe.
 
 Region check
 ------------

@@ -373,12 +373,12 @@ module meter_lane
   // marked in its entry's state instead.
   logic [MISS_ENTRIES-1:0] is_replays, tg_replays, ft_replays;
   logic [MISS_ENTRIES-1:0] replay_in_is, replay_ahead;
-  logic                    sweep_taken;
+  logic                    sweep_taken, sweep_passes;
 
   assign replay_in_is = squash ? '0 : is_replays;
   assign replay_ahead = squash ? '0 : tg_replays | ft_replays;
   assign sweep_taken  = (is_live && is_q.source == SRC_SWEEP) || (tg_live && tg_q.source == SRC_SWEEP)
-                        || (ft_live && ft_q.source == SRC_SWEEP);
+                        || (ft_live && ft_q.source == SRC_SWEEP) || sweep_ready;
 
   // Pick fills, lowest entry first. A squash gives back every issued fill in the same cycle.
   logic [MISS_ENTRIES-1:0] fill_ready, fill_ready_first;
@@ -805,8 +805,15 @@ module meter_lane
   end
 
   // queues pop when their operation passes FT
-  assign pop_input   = ft_passes && ft_new && ft_q.source == SRC_INPUT;
-  assign sweep_ready = ft_passes && ft_new && ft_q.source == SRC_SWEEP;
+  assign pop_input    = ft_passes && ft_new && ft_q.source == SRC_INPUT;
+  assign sweep_passes = ft_passes && ft_new && ft_q.source == SRC_SWEEP;
+
+  // The sweep engine sees the take a cycle later from a register, so that its slot logic does not
+  // wait on FT. The slot then stays valid for one more cycle, and sweep_taken covers that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) sweep_ready <= 1'b0;
+    else     sweep_ready <= sweep_passes;
+  end
 
   // lane entry
   always_comb begin
@@ -1923,7 +1930,7 @@ module meter_lane
         if (arrived.size() != 0) arrived.pop_front();
       end
     end
-    if (!rst && sweep_ready && ft_fields != fields_of(sweep_op))
+    if (!rst && sweep_passes && ft_fields != fields_of(sweep_op))
       $error("fields of the sweep operation at FT differ from the sweep port");
     if (!rst && ft_pass_replay && park_read != park_mem[ft_q.park_slot])
       $error("parked fields of slot %0d differ from the RAM", ft_q.park_slot);

@@ -38,7 +38,7 @@ module link_ebr_fifo #(
     return value;
   endfunction
 
-  logic [1:0]       bank_full, bank_write;
+  logic [1:0]       bank_tight, bank_write;
   logic [WIDTH-1:0] bank_word [2];
   logic [BW-1:0]    write_bin [2], write_gray [2];
   logic [BW-1:0]    pop_bin [2], pop_gray [2];
@@ -51,8 +51,15 @@ module link_ebr_fifo #(
   logic [WIDTH-1:0] ram_data;
 
   // write side
-  assign wr_full = |bank_full;
-  assign accept  = wr_en[0] && !wr_full;
+  // The full flag is a register, so the writer's ready leaves a flip-flop. It is set while either
+  // bank has fewer than two free entries, which leaves room for the write of the cycle in which
+  // the flag is formed and for the write that the flag then allows.
+  always_ff @(posedge wr_clk or posedge por) begin
+    if (por) wr_full <= 1'b0;
+    else     wr_full <= |bank_tight;
+  end
+
+  assign accept = wr_en[0] && !wr_full;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -78,8 +85,7 @@ module link_ebr_fifo #(
       else     pop_bin_at_wr <= to_bin(pop_gray_at_wr);
     end
 
-    assign bank_full[b] = (write_bin[b][BW-1] != pop_bin_at_wr[BW-1])
-                       && (write_bin[b][BW-2:0] == pop_bin_at_wr[BW-2:0]);
+    assign bank_tight[b] = BW'(write_bin[b] - pop_bin_at_wr) >= BW'((1 << (BW - 1)) - 1);
 
     always_ff @(posedge wr_clk or posedge por) begin
       if (por) begin

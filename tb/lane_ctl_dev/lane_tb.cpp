@@ -351,6 +351,8 @@ int main(int argc, char** argv) {
 
   Op pending_input{}, pending_sweep{};
   bool has_input = false, has_sweep = false;
+  // The lane reports a sweep take a cycle after the operation enters, so the entry marks the tag.
+  bool sweep_entered = false;
   // the lane's space flag one and two cycles back, as the dispatcher sees it
   bool space_seen[2] = {false, false};
   long limit_cycles = operations * 400 + 200000;
@@ -487,7 +489,8 @@ int main(int argc, char** argv) {
       gap = scenario->gap_max ? int(rng() % uint64_t(scenario->gap_max + 1)) : 0;
     }
     if (sweep_taken) {
-      sweep_tags.insert(pending_sweep.tag);
+      if (!sweep_entered) sweep_tags.insert(pending_sweep.tag);
+      sweep_entered = false;
       if (pending_sweep.kind == OpKind::TableWrite) sweep_writes++;
       has_sweep = false;
     }
@@ -495,6 +498,10 @@ int main(int argc, char** argv) {
     if (lane.trace_valid) {
       Record record{};
       record.op = get_op(lane.trace_op);
+      if (has_sweep && !sweep_entered && record.op.tag == pending_sweep.tag) {
+        sweep_tags.insert(record.op.tag);
+        sweep_entered = true;
+      }
       if (watch == record.op.bucket)
         std::printf("lane_tb: cycle %llu entry kind %d tag %u hit %d miss %d park %d reject-free\n",
                     static_cast<unsigned long long>(cycle), int(record.op.kind), record.op.tag, lane.stat_hit,

@@ -15,6 +15,18 @@ FULL_TARGETS += planted-faults-rtl
 # CI_EXPECTED_FAIL are the known issues of the README, and none is listed now.
 CI_EXPECTED_FAIL :=
 
+# Steps side by side, and top-level tests side by side inside test-tb. Synthesis takes one core,
+# test-tb five and each of the other two steps one or two, so a run keeps to about eight cores.
+CI_JOBS         ?= 4
+CI_TB_TEST_JOBS ?= 5
+
+# the longest steps, started first
+CI_FIRST := synth test-tb lane-ctl-test tb-selftest sdram-smoke check-registered test-link flash-test
+
+# Lint and synthesis both make the black-box cell library, so it is made before any step starts.
+CI_SHARED = $(TOP_DIR)/ecp5_sim_cells_bb.v
+
 ci:
 	@LINT_TARGETS="$(LINT_TARGETS)" TEST_TARGETS="$(TEST_TARGETS)" CI_EXPECTED_FAIL="$(CI_EXPECTED_FAIL)" \
-		BUILD="$(BUILD)" scripts/run_ci.sh
+		CI_JOBS="$(CI_JOBS)" CI_TB_TEST_JOBS="$(CI_TB_TEST_JOBS)" CI_FIRST="$(CI_FIRST)" \
+		CI_SHARED="$(CI_SHARED)" BUILD="$(BUILD)" scripts/run_ci.sh

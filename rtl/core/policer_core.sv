@@ -176,7 +176,7 @@ module policer_core
   );
 
   // sweep
-  logic [LANES-1:0] sweep_valid;
+  logic [LANES-1:0] sweep_valid, sweep_offer;
   logic [LANES-1:0] sweep_ready;
   lane_op_t         sweep_op [LANES];
   logic             table_invalidate;
@@ -205,6 +205,7 @@ module policer_core
     .sweep_index      (sweep_index),
     .sweep_passes     (sweep_passes),
     .sweep_valid      (sweep_valid),
+    .sweep_offer      (sweep_offer),
     .sweep_ready      (sweep_ready),
     .sweep_op         (sweep_op)
   );
@@ -251,6 +252,8 @@ module policer_core
   lane_op_t         trace_op [LANES];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A lane takes the sweep offer before the core reset masks it, because its own copy of the reset
+  // releases on the same edge and a lane in reset takes nothing.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     meter_lane #(.CHANNEL_LANE(2'(i % (LANES / 2)))) u_lane (
       .clk            (clk),
@@ -259,7 +262,7 @@ module policer_core
       .in_valid       (lane_valid[i]),
       .in_space       (lane_space[i]),
       .in_op          (lane_op[i]),
-      .sweep_valid    (sweep_valid[i]),
+      .sweep_valid    (sweep_offer[i]),
       .sweep_ready    (sweep_ready[i]),
       .sweep_op       (sweep_op[i]),
       .prof_addr      (prof_addr[i]),

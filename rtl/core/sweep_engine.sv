@@ -29,8 +29,9 @@ module sweep_engine
   output logic [INDEX_BITS-1:0]   sweep_index,
   output logic [31:0]             sweep_passes,
 
-  // lane sweep ports
+  // lane sweep ports, and the same offers before the core reset masks them
   output logic [LANES-1:0]        sweep_valid,
+  output logic [LANES-1:0]        sweep_offer,
   input  logic [LANES-1:0]        sweep_ready,
   output lane_op_t                sweep_op [LANES]
 );
@@ -264,6 +265,7 @@ module sweep_engine
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       sweep_valid[k]              = slot_valid[k] && !rst;
+      sweep_offer[k]              = slot_valid[k];
       sweep_op[k]                 = '0;
       sweep_op[k].kind            = slot_write[k] ? OP_WRITE : OP_SWEEP;
       sweep_op[k].bucket          = slot_bucket[k];

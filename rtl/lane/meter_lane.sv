@@ -1719,7 +1719,7 @@ module meter_lane
 
   // The walk starts only once nothing is queued, parked or in the pipeline, so no operation can
   // change a cached entry after it has been read.
-  logic flush_idle;
+  logic flush_idle, flush_walk_done;
 
   assign flush_idle = !init_busy && !fifo_head_valid && !staged_valid && !squash && !is_valid
                       && !tg_q.valid && !ft_q.valid && !rd_q.valid && !ec_q.valid && !pf_q.valid
@@ -1744,8 +1744,14 @@ module meter_lane
     .load         (flush_load),
     .writes_open  (|wb_busy),
     .results_open (!results_empty),
-    .done         (flush_done)
+    .done         (flush_walk_done)
   );
+
+  // The core waits for all eight lanes, so each lane reports done from a register.
+  always_ff @(posedge clk) begin
+    if (rst) flush_done <= 1'b0;
+    else     flush_done <= flush_walk_done;
+  end
 
   // ------------------------------------------------------------------
   // Tag initialisation after reset

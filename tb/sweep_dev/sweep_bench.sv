@@ -25,7 +25,7 @@ module sweep_bench;
   logic                  init_busy, init_done, table_valid;
   logic [INDEX_BITS-1:0] sweep_index;
   logic [31:0]           sweep_passes;
-  logic [LANES-1:0]      sweep_valid, sweep_ready;
+  logic [LANES-1:0]      sweep_valid, sweep_offer, sweep_ready;
   lane_op_t              sweep_op [LANES];
 
   always #5 clk = ~clk;
@@ -179,6 +179,8 @@ module sweep_bench;
       // valid/ready protocol per lane
       for (int k = 0; k < LANES; k++) begin
         if (rst && sweep_valid[k]) fail($sformatf("lane %0d offered an operation during core reset", k));
+        if (!rst && sweep_offer[k] != sweep_valid[k])
+          fail($sformatf("lane %0d unmasked offer differs from its offer outside core reset", k));
         if (sweep_valid[k]) begin
           if (!outstanding[k]) begin
             new_offer(k, sweep_op[k]);

@@ -753,7 +753,8 @@ not lengthen the pass. A sweep visit refills the bucket and sets its last visit 
 of its profile, and it produces no result. Sweep operations enter the lane ahead of the input FIFO
 and need no result slot, so a stopped result path cannot delay them. A lane reports that it took
 an offer from a register one cycle after the offer passed FT, and it does not take the offer
-again in that cycle. The sweep makes no visits while
+again in that cycle. The lanes see the offers before the core reset masks them, since a lane in
+reset takes nothing and its own reset copy releases on the same edge. The sweep makes no visits while
 the table is invalid or a bulk initialisation runs, and visits that fall due then are not made
 up. An initialisation therefore lengthens the pass in progress by its own duration, at most 0.4 s
 against the 6.0 s left by the sweep period. The sweep index, the pass
@@ -1285,7 +1286,9 @@ The merge must move up to two words per core cycle into the transmitter's FIFO, 
 words of two lanes or two words of one group, which is 180 M words/s. One word per 90 MHz cycle
 falls short of the 100 M results/s of the rated load with the write-done and read words on top.
 The transmitter reads one word per tx cycle (125 M words/s), more than the 105.3 M results/s that
-the link carries.
+the link carries. The FIFO's full flag, which is the merge's ready, is a register. It is set while
+either bank has fewer than two free entries, which leaves room for the write of the cycle in which
+it is formed and for the write that it then allows.
 
 The transmitter keeps up to 128 numbered frames holding up to 512 payload words, which fit one
 EBR. The DPU must end the receive frame that acknowledges a result frame within 2 us of that
@@ -1818,12 +1821,15 @@ included. The region of each cell is kept in the placed netlist as the attribute
 Copies of shared registers
 --------------------------
 
-Synthesis merges flip-flops that have the same inputs, and after flattening the eight lanes hold
-many such copies, for example the drain's dropping flag and the tag initialisation. One merged
-flip-flop then feeds all eight lanes across the die. Every flip-flop that would be shared this way
-is written once for each lane with the ``keep`` attribute, one bit per ``always_ff`` because Yosys
-drops the attribute when it splits a wider register. These are the last stage of the core reset,
-the drain's flush and drop flags, the profile hold and each profile copy's write strobe.
+Synthesis merges flip-flops that have the same inputs. After flattening, the eight lanes hold many
+registers driven only by the core reset and the drain's flags (the drain walk's state and dropping
+flag, the tag initialisation), and a merged register then feeds all eight lanes across the die.
+These inputs therefore come from flip-flops written once for each lane with the ``keep``
+attribute, one bit per ``always_ff`` because Yosys drops the attribute when it splits a wider
+register, and the lanes' own registers then differ in their inputs. The kept copies are the last
+stage of the core reset (one per lane and one per other unit), the drain's flush and drop flags,
+the profile hold and each profile copy's write strobe. The reset synchroniser's own flip-flops are
+kept too, so that the synchronisers of the two SDRAM channels stay apart.
 
 Region check
 ------------

@@ -168,7 +168,11 @@ place: synth $(TOP_DIR)/place_$(SEED).log
 	@cat $(TOP_DIR)/place_regions_$(SEED).txt
 	@status=0; python3 scripts/pnr_report.py --placed $(TOP_DIR)/place_$(SEED).log || status=1; \
 	python3 scripts/placement_report.py $(TOP_DIR)/placed_$(SEED).json $(TOP_DIR)/place_placement_$(SEED).txt \
-		$(REGION_CHECK) || status=1; exit $$status
+		$(REGION_CHECK) || status=1; \
+	python3 scripts/placed_paths.py $(TOP_DIR)/placed_$(SEED).json $(TOP_DIR)/place_$(SEED).log \
+		$(TOP_DIR)/place_paths_$(SEED).txt || status=1; \
+	python3 scripts/placement_picture.py $(TOP_DIR)/placed_$(SEED).json $(TOP_DIR)/place_units_$(SEED).png \
+		|| status=1; exit $$status
 
 place-seeds: synth
 	@echo "place-seeds: seeds $(SEEDS), two at a time"

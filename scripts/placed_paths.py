@@ -22,6 +22,11 @@ CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "EC
 COMB_INPUTS = ("A", "B", "C", "D", "M", "F1", "FXA", "FXB", "FCI")
 RAMW_INPUTS = ("A0", "A1", "B0", "B1", "C0", "C1", "D0", "D1")
 
+# cells that start or end no path between registers of one clock: I/O pins, clock buffers and
+# dividers, PLLs and the configuration clock
+UNTIMED = {"TRELLIS_IO", "DCCA", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "EHXPLLL", "USRMCLK", "DELAYF",
+           "DELAYG", "OSCG", "GSR"}
+
 
 def say(message):
     print(f"placed_paths: {message}", flush=True)
@@ -178,7 +183,9 @@ def classify(cell, port, direction, delays):
         return ("ignore", 0)
     if kind in ("IOLOGIC", "SIOLOGIC"):
         return ("start", 500) if direction == "output" else ("end", 100)
-    return ("ignore", 0)
+    if kind in UNTIMED:
+        return ("ignore", 0)
+    fail(f"no timing model for cell type {kind} ({cell['name']})")
 
 
 def comb_delay(cell, source, sink, delays):

@@ -9,7 +9,9 @@ reviewer who had only the requirements and that plan. Rows R4-1 to R4-4 come fro
 the write-back buffer and the table-write stall, worked from the requirements, the plan and the
 change alone, and row R4-5 from the model check of that change. Row R5-1 comes from the model
 check of the three-bit epoch and several sdram resets. Rows R6-1 to R6-5 are cases that were
-worked through the host core reset and its drain while they were designed. Every fix is in the Policer specification,
+worked through the host core reset and its drain while they were designed. Rows R7-1 to R7-7 come
+from a review of the registered hand-offs between the lanes and the dispatcher, the sweep engine
+and the drain, worked from the requirements and the changed text alone. Every fix is in the Policer specification,
 and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
@@ -388,3 +390,61 @@ section Known deviations.
        Known deviations.
      - none, planned (``core_reset_forced_drain`` holds the sdram reset throughout and cannot meet
        it)
+   * - R7-1
+     - The lane's space flag counts the flags of the three cycles before the current one instead of
+       the current cycle and the two before it. With 31 entries held and no flag in flight, two
+       flags are granted in a row and the FIFO reaches 33 entries.
+     - major
+     - The text now names the current cycle and the two before it, as the RTL counts them. The
+       lane asserts in simulation that no push meets a full FIFO and that every operation arrives
+       two cycles after its flag.
+     - every top-level test and ``make lane-ctl-test`` (both assertions), ``make test-dispatch``
+       (an operation sent without the flag fails it, seen with the dispatcher reading the flag
+       without its register)
+   * - R7-2
+     - If the entries held were counted from the issue pointer, a reject that offers four
+       operations again would find their slots given to newer operations.
+     - major
+     - Entries are held from the write until the operation passes FT, which is the RTL's count
+       (write pointer less pop pointer). The text now says so.
+     - top-level tests with rejects (``set_thrash_parked``, ``hot_bucket_miss``), ``make
+       lane-ctl-test``
+   * - R7-3
+     - A sweep offer is taken again while the first take is still in TG or FT, because the text
+       forbade a second take only in the cycle of the report. Extra visits follow, and a stray
+       report can clear the next offer of the same lane, whose bucket then waits a whole pass.
+     - major
+     - A lane does not take an offer while its operation is in IS, TG or FT, nor in the cycle of
+       the registered report, and each take is reported once. The RTL already held the take from
+       IS to FT. The text now states it.
+     - ``make lane-ctl-test`` scenario ``sweep_write`` (lane assertion that the fields at FT equal
+       the offer), ``make sweep-test``, the pipeline model's sweep runs (runs/model-checking.md)
+   * - R7-4
+     - A lane could take a sweep offer on half-cleared tags during the 256 cycles after a reset.
+     - minor
+     - A lane takes no sweep offer and no input operation while it clears its tags. The RTL
+       already gated issue on the clearing. The text now states it.
+     - ``core_reset_first_cycle``, ``first_cycle_after_reset``
+   * - R7-5
+     - The space-flag rule, the drain's step 2 and the reset copies leave open whether an
+       operation in the dispatcher's output register can miss the drain request.
+     - minor
+     - None needed. The core waits four quiet cycles after the last pop and for the output
+       registers to be empty, and the lane sees the request a cycle later through its own copy,
+       when the operation is already in its FIFO.
+     - ``core_reset_mid_traffic``
+   * - R7-6
+     - A drain could end while write-backs wait in an SDRAM channel's queue, and the core reset
+       would clear them.
+     - none
+     - The walk ends only when every write-back slot has its write completion, which the channel
+       returns after the write burst has left the pins, so nothing waits in a queue (section Cache
+       write-back before a core reset). This rule did not change.
+     - ``core_reset_emptied_buckets``
+   * - R7-7
+     - The text claims that Yosys merges equal flip-flops and drops ``keep`` on a split register,
+       with no check that the copies survive.
+     - minor
+     - ``make pack-check`` now runs ``scripts/check_copies.py``, which fails when two lanes share
+       one of the copies. It fails on the netlist of bc116a4 and passes on the changed design.
+     - ``make pack-check`` inside ``.ci/run``

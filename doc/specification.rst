@@ -751,10 +751,14 @@ against a half wrap of the timestamp of 2^31 cycles (23.9 s). Visits that fall d
 waits are counted, up to 16, and made up afterwards, so waits shorter than 16 intervals (34 us) do
 not lengthen the pass. A sweep visit refills the bucket and sets its last visit whatever the mode
 of its profile, and it produces no result. Sweep operations enter the lane ahead of the input FIFO
-and need no result slot, so a stopped result path cannot delay them. A lane reports that it took
-an offer from a register one cycle after the offer passed FT, and it does not take the offer
-again in that cycle. The lanes see the offers before the core reset masks them, since a lane in
-reset takes nothing and its own reset copy releases on the same edge. The sweep makes no visits while
+and need no result slot, so a stopped result path cannot delay them. A lane that has taken an
+offer does not take it again while the operation is in IS, TG or FT, nor in the cycle after it
+passes FT, in which the lane reports the take from a register and the engine clears the offer. A
+reject that empties IS to FT gives the offer back, to be taken again later, and each take is
+reported once. During the 256 tag-clearing cycles after a reset a lane takes no sweep offer and no
+input operation. The engine masks its offers during a core reset. The lanes see them before that
+mask, because a lane in reset takes nothing and its own reset copy releases on the same edge as
+the engine's. The sweep makes no visits while
 the table is invalid or a bulk initialisation runs, and visits that fall due then are not made
 up. An initialisation therefore lengthens the pass in progress by its own duration, at most 0.4 s
 against the 6.0 s left by the sweep period. The sweep index, the pass
@@ -1214,10 +1218,11 @@ lane input FIFO and its head register. The lane takes every operation that it is
 output register holds an operation for one cycle only. Each lane offers a space flag from a
 register, and the dispatcher issues from a copy of each flag registered on its own side, so no
 path runs from one lane through the issue logic into another. An operation therefore reaches the
-lane two cycles after the flag that allowed it. The flag is set in a cycle only if the entries
-held, one for each of the last three cycles in which the flag was set, and one for the new
-operation fit the 32 entries. Pops are seen a cycle late, and a stream of operations can still
-fill all 32 entries. The lane checks in simulation that every operation arrives two cycles after
+lane two cycles after the flag that allowed it. The flag for the next cycle is set only if the
+entries held, one for each of the current cycle and the two before it in which the flag was set,
+and one for the new operation fit the 32 entries. An entry is held from its write until its
+operation passes FT, so the operations that a reject offers again never lose their slots. Pops are
+seen a cycle late, and a stream of operations can still fill all 32 entries. The lane checks in simulation that every operation arrives two cycles after
 its flag was set, and the dispatcher's bench fails an operation sent without that flag.
 
 The input FIFO absorbs bursts on one lane. A frame of 16 descriptors for one bucket arrives at one
@@ -1829,7 +1834,10 @@ attribute, one bit per ``always_ff`` because Yosys drops the attribute when it s
 register, and the lanes' own registers then differ in their inputs. The kept copies are the last
 stage of the core reset (one per lane and one per other unit), the drain's flush and drop flags,
 the profile hold and each profile copy's write strobe. The reset synchroniser's own flip-flops are
-kept too, so that the synchronisers of the two SDRAM channels stay apart.
+kept too, so that the synchronisers of the two SDRAM channels stay apart. ``make pack-check`` runs
+``scripts/check_copies.py``, which fails when the lanes' copies of these inputs, their drain walk
+state or the two channels' resets share a flip-flop in the synthesized netlist. On the netlist of
+bc116a4, before the copies, it finds six of its seven groups merged into one flip-flop each.
 
 Region check
 ------------

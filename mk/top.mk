@@ -86,7 +86,8 @@ $(TOP_DIR)/pack.log: $(TOP_DIR)/pack.stamp $(TOP_DIR)/policer_top.json
 	mv $@.part $@
 
 pack-check: synth $(TOP_DIR)/pack.log
-	python3 scripts/pnr_report.py --packed $(TOP_DIR)/pack.log
+	@status=0; python3 scripts/pnr_report.py --packed $(TOP_DIR)/pack.log || status=1; \
+	python3 scripts/check_copies.py $(TOP_DIR)/policer_top.json || status=1; exit $$status
 
 # place and route on one seed
 # A run that fails timing or stops with an error still keeps its log, so the report shows its

@@ -596,7 +596,13 @@ module meter_lane
   logic                flush_reading, flush_dropping;
   logic [SET_BITS-1:0] flush_set;
 
-  always_ff @(posedge clk) tag_read <= tag_mem[flush_reading ? flush_set : is_q.set];
+  // Read the walk's set whenever IS is empty. An empty IS still holds the fields of the input head,
+  // which are unknown until the lane's first operation arrives, and no stage uses that read.
+  logic [SET_BITS-1:0] tag_read_set;
+
+  assign tag_read_set = (flush_reading || !is_valid) ? flush_set : is_q.set;
+
+  always_ff @(posedge clk) tag_read <= tag_mem[tag_read_set];
 
   // take the write of the cycle before, which the RAM read missed
   assign tg_view = tag_forward ? tag_forward_data : tag_read;

@@ -604,6 +604,17 @@ module meter_lane
 
   always_ff @(posedge clk) tag_read <= tag_mem[tag_read_set];
 
+`ifndef SYNTHESIS
+  // check that TG always compares against the read of its own set
+  logic [SET_BITS-1:0] tag_read_from;
+
+  always_ff @(posedge clk) begin
+    tag_read_from <= tag_read_set;
+    if (!rst && tg_q.valid && tag_read_from != tg_q.set)
+      $error("tag RAM read at set %0d for an operation on set %0d in TG", tag_read_from, tg_q.set);
+  end
+`endif
+
   // take the write of the cycle before, which the RAM read missed
   assign tg_view = tag_forward ? tag_forward_data : tag_read;
 

@@ -3,8 +3,9 @@
 The first round of runs was made on commit b5129dd, checked out into a separate worktree, with the
 release targets and benches (`mk/release.mk`, `tb/fourstate/`, `tb/netlist/`) added to it. The
 second round was made on this branch at commit c45f524, and the SDRAM controller's final fix was
-checked again at commit 2a8e1ca. The machine was shared with other long runs and every command was
-limited to three cores, so the times below are wall-clock times under load. From the second
+checked again at commit 2a8e1ca. The tag RAM read of the last four-state section was fixed and
+checked at 31cb2a1. The machine was shared with other long runs and every command was limited to
+three cores (two for 31cb2a1), so the times below are wall-clock times under load. From the second
 netlist build onwards the commands were pinned to three processors (`taskset -c 12-14`), which
 other jobs also used.
 
@@ -283,6 +284,92 @@ samples it only in the cycle after its own read, when it is known. A reset on `i
 would not clear it, because the RAM is unknown until the initialisation writes its first set. The
 item stays open. `make fourstate-mutant` on the same tree was caught as intended, with 43 unknowns.
 
+### Tag RAM read address
+
+The cause was traced at bc116a4, whose RTL is that of 0cec4a5, with a probe module added to the
+bench that printed lane 0's registers every 100 ns from 4 us to 24 us. The probe is not kept. In
+its lines `ib` is `init_busy`, `iv` the valid bit of IS, `fr` and `fs` the walk's `reading` and
+set, `set` the set held in IS, and `valid` and `first` the fields of the tag RAM's read register.
+
+```
+probe 5.90 us ib=1 iv=0 fr=0 fs=00 set=xxxxxxxx valid=xxxx first=xxxxxx
+probe 10.00 us ib=0 iv=0 fr=0 fs=00 set=xxxxxxxx valid=xxxx first=xxxxxx
+probe 19.30 us ib=0 iv=0 fr=0 fs=00 set=xxxxxxxx valid=xxxx first=xxxxxx
+```
+
+The read stays unknown long after the tag initialisation has ended, so the RAM's contents are not
+the cause. The read address is. While IS is empty, the lane still loads it on every cycle with the
+fields of the input FIFO's head, so that the issue choice stays off the enables, and with no
+operation yet those fields are unknown. The tag RAM is read at that set, and its read register
+copies the unknown into the walk's input. Clearing the read register during reset and
+initialisation would not help, because the next read after the initialisation uses the same
+address, and neither would a reset of the set in IS, which is reloaded from the head on the first
+free cycle.
+
+The fix reads the tag RAM at the walk's set whenever IS is empty
+(`tag_read_set = (flush_reading || !is_valid) ? flush_set : is_q.set` in `meter_lane.sv`). No stage
+uses the read of an empty IS, because TG takes an operation only when IS advances a valid one, so
+the pipeline and the walk read exactly what they read before. The walk's set is cleared by the
+lane's reset, and set 0 is written by the tag initialisation while the reset is still asserted,
+because `init_busy` is set at the first reset edge with `init_set` at 0 and the RAM write is not
+gated by the reset. The core reset lasts at least three core clock edges, so the read register
+holds set 0's cleared tags before it ends. The fix relies only on these synchronous resets and on
+the initialisation write, which act alike on the device. It relies neither on the block RAM's
+initial contents nor on flip-flops starting at zero, since most flip-flops of the synthesized
+netlist have GSR disabled (see above).
+
+Each address bit gains one input (four instead of three), which still fits one LUT4. The tag RAM
+stays in block RAM, and `make lane-ctl-synth` gives the figures below. Both runs still fail the
+target's size check (6,000 cells and 5,000 LUT4), as listed in the README.
+
+| Lane (`make lane-ctl-synth`) | LUT4 | CCU2C | DPR16X4 | FF | TRELLIS_COMB | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|
+| bc116a4, as 6783f91 | 5,186 | 301 | 203 | 5,498 | 7,156 | 19 | 8 |
+| 31cb2a1, tag RAM read fix | 5,129 | 301 | 203 | 5,498 | 7,099 | 19 | 8 |
+
+The flattened synthesis counts 57 fewer LUT4, but the run that keeps the hierarchy counts 67 more
+in `meter_lane` itself (3,451 against 3,384). The difference was not traced further.
+
+| Four-state run | bc116a4 | 31cb2a1 |
+|---|---|---|
+| `make fourstate`, 841 signals | FAIL, `u_flush.tag_valid` in all eight lanes | PASS |
+| `make fourstate-mutant` | caught, 43 unknowns (at 0cec4a5) | caught, 35 unknowns, among them the transmit pins |
+| compile and simulate | 259 s and 238 s | 257 s and 234 s |
+
+```
+fourstate: core, sdram and tx resets released at 5.86 us
+fourstate: rx reset released at 6.17 us
+fourstate: register 0x0000 reads 0x504f4c43
+fourstate: receive link ready at 116.88 us
+PASS fourstate at 130.0 us
+```
+
+The mutant's 35 unknowns are the 43 of 0cec4a5 without the eight `tag_valid` names. The run at
+bc116a4 is the one where this check was seen to fail on the unfixed lane.
+
+A simulation assertion beside the read now checks that an operation in TG always meets the read of
+its own set. A copy of the lane whose address condition was inverted (`flush_reading || is_valid`)
+failed it at once in `lane_tb random 1 3000`:
+
+```
+%Error: meter_lane.sv:614: Assertion failed in TOP.meter_lane: tag RAM read at set 0 for an operation on set 75 in TG
+```
+
+| Run | Commit | Result | Time |
+|---|---|---|---|
+| `make lane-lint lane-ctl-lint lint-top` | 31cb2a1 and with the assertion | clean | |
+| `make lane-test` | 31cb2a1 | secded, refill_product and meter_step (seeds 1 and 7) pass | 35 s |
+| `make lane-ctl-test` | 31cb2a1 | 48 of 48 runs pass (12 scenarios, 4 seeds, 20,000 operations each) | 4 min 21 s |
+| six top-level reset tests, listed below | 31cb2a1 | 6 pass | 2 min 51 s after a 3 min 49 s build |
+| `make test-tb TB_JOBS=2` | 31cb2a1 | 48 of 52 pass, and the four runs with a deliberate fault fail as intended | 17 min 43 s |
+
+The six reset tests are `first_cycle_after_reset` and `core_reset_mid_traffic`,
+`core_reset_forced_drain`, `core_reset_emptied_buckets`, `core_reset_sweep_coverage` and
+`core_reset_first_cycle`. `make test-tb TEST=...` cannot select the five core reset runs, because
+their entries also set `+limit_us`. Given all six names, the runner's `--only` selected
+`first_cycle_after_reset` alone. The six runs were therefore made by `tb/run_tests.py` from a list
+of their six lines of `tb/tests/tests.txt`, with the same binary, time-out and two runs at a time.
+
 ## Bad input
 
 ### First round
@@ -363,8 +450,6 @@ The five top-level tests of row F020 passed on the RTL of c45f524, as the clean 
 
 ## Not run or not checked
 
-* The four-state item is not met. On 0cec4a5 it fails on the drain walk's `tag_valid` in every
-  lane (section With both resets and the drain).
 * The two RTL changes were not placed and routed in the whole image.
 * The full top-level test list was not run on the changed RTL. The five tests of row F020 and the
   netlist smoke test ran at c45f524, and ten tests ran with the final controller. The netlist

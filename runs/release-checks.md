@@ -286,7 +286,7 @@ item stays open. `make fourstate-mutant` on the same tree was caught as intended
 
 ### Tag RAM read address
 
-The cause was traced at bc116a4, whose RTL is that of 0cec4a5, with a probe module added to the
+The cause was traced at bc116a4, whose RTL is that of 6783f91, with a probe module added to the
 bench that printed lane 0's registers every 100 ns from 4 us to 24 us. The probe is not kept. In
 its lines `ib` is `init_busy`, `iv` the valid bit of IS, `fr` and `fs` the walk's `reading` and
 set, `set` the set held in IS, and `valid` and `first` the fields of the tag RAM's read register.
@@ -312,11 +312,11 @@ uses the read of an empty IS, because TG takes an operation only when IS advance
 the pipeline and the walk read exactly what they read before. The walk's set is cleared by the
 lane's reset, and set 0 is written by the tag initialisation while the reset is still asserted,
 because `init_busy` is set at the first reset edge with `init_set` at 0 and the RAM write is not
-gated by the reset. The core reset lasts at least three core clock edges, so the read register
-holds set 0's cleared tags before it ends. The fix relies only on these synchronous resets and on
-the initialisation write, which act alike on the device. It relies neither on the block RAM's
-initial contents nor on flip-flops starting at zero, since most flip-flops of the synthesized
-netlist have GSR disabled (see above).
+gated by the reset. The core reset is sampled on at least three core clock edges, so the read
+register holds set 0's cleared tags by its last edge. The fix relies only on these synchronous
+resets and on the initialisation write, which act alike on the device. It relies neither on the
+block RAM's initial contents nor on flip-flops starting at zero, since most flip-flops of the
+synthesized netlist have GSR disabled (see above).
 
 Each address bit gains one input (four instead of three), which still fits one LUT4. The tag RAM
 stays in block RAM, and `make lane-ctl-synth` gives the figures below. Both runs still fail the
@@ -357,11 +357,15 @@ failed it at once in `lane_tb random 1 3000`:
 
 | Run | Commit | Result | Time |
 |---|---|---|---|
-| `make lane-lint lane-ctl-lint lint-top` | 31cb2a1 and with the assertion | clean | |
+| `make lane-lint lane-ctl-lint lint-top` | 31cb2a1 | clean | |
+| `make lane-ctl-lint lint-top` | ee17a02, with the assertion | clean | |
 | `make lane-test` | 31cb2a1 | secded, refill_product and meter_step (seeds 1 and 7) pass | 35 s |
 | `make lane-ctl-test` | 31cb2a1 | 48 of 48 runs pass (12 scenarios, 4 seeds, 20,000 operations each) | 4 min 21 s |
 | six top-level reset tests, listed below | 31cb2a1 | 6 pass | 2 min 51 s after a 3 min 49 s build |
 | `make test-tb TB_JOBS=2` | 31cb2a1 | 48 of 52 pass, and the four runs with a deliberate fault fail as intended | 17 min 43 s |
+| `make lane-ctl-test` | ee17a02 | 48 of 48 runs pass, no assertion fired | 4 min 22 s |
+| six top-level reset tests | ee17a02 | 6 pass, no assertion fired | 2 min 55 s after a 6 min 53 s build at one job |
+| `make fourstate` | ee17a02 | PASS, 841 signals | 343 s and 307 s |
 
 The six reset tests are `first_cycle_after_reset` and `core_reset_mid_traffic`,
 `core_reset_forced_drain`, `core_reset_emptied_buckets`, `core_reset_sweep_coverage` and
@@ -454,10 +458,16 @@ The five top-level tests of row F020 passed on the RTL of c45f524, as the clean 
 * The full top-level test list was not run on the changed RTL. The five tests of row F020 and the
   netlist smoke test ran at c45f524, and ten tests ran with the final controller. The netlist
   test was not repeated with the final controller. `mutants-link` was not run, and `time-link`
-  ran on seed 1 only.
+  ran on seed 1 only. The full list ran later at 31cb2a1, which holds these changes (section Tag
+  RAM read address).
+* The tag RAM read fix was not synthesized, placed or routed in the whole image, and the netlist
+  smoke test and the line coverage were not repeated on it. `make test-tb` and
+  `make fourstate-mutant` ran at 31cb2a1 and not again at ee17a02, whose only RTL change is the
+  simulation assertion, which synthesis and the four-state elaboration leave out.
 * The netlist run covers test smoke only, at zero delay. No equivalence check was run between the
   synthesized netlist and its inlined form. The DP16KD and MULT18X18D models in `tb/netlist/`
   have now run in a passing test but were not checked against the vendor's models.
 * The four-state run checks only named control signals and the ports, samples every 5 ns, and
-  does not apply a domain reset after power-on.
+  does not apply a domain reset after power-on. It sends no descriptor and requests no core
+  reset, so neither an operation in IS nor the drain walk runs in it.
 * The coverage figure comes from b5129dd and was not measured again.

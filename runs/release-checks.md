@@ -330,6 +330,22 @@ target's size check (6,000 cells and 5,000 LUT4), as listed in the README.
 The flattened synthesis counts 57 fewer LUT4, but the run that keeps the hierarchy counts 67 more
 in `meter_lane` itself (3,451 against 3,384). The difference was not traced further.
 
+`make -j2 lane-ctl-ooc` placed and routed the lane alone on four seeds. The run of bc116a4 repeats
+the committed figures of 6783f91 on seeds 1 and 2. With the fix the lowest seed falls from 100.19
+to 98.78 MHz, so seeds 1 and 2 now miss the target's 100 MHz floor as well as its 120 MHz aim. The
+worst path of every seed ends at the IS register (seeds 1 to 3) or at the result FIFO's count
+(seed 4), and none passes through the tag RAM's address. A trial copy that kept the address a
+three-input mux (`is_valid ? is_q.set : flush_set`) reached 98.65 and 94.54 MHz on seeds 1 and 2.
+This suggests that the change moves the lane within the spread of placement rather than lengthening
+a path of its own, but only two seeds of the earlier commit were repeated. The trial copy was not
+kept.
+
+| Lane alone at 120 MHz (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| bc116a4, as 6783f91 | 105.63 | 100.19 | not run | not run |
+| ee17a02, tag RAM read fix | 99.39 | 98.78 | 106.15 | 102.63 |
+| trial, three-input address | 98.65 | 94.54 | not run | not run |
+
 | Four-state run | bc116a4 | 31cb2a1 |
 |---|---|---|
 | `make fourstate`, 841 signals | FAIL, `u_flush.tag_valid` in all eight lanes | PASS |

@@ -1833,7 +1833,8 @@ These inputs therefore come from flip-flops written once for each lane with the 
 attribute, one bit per ``always_ff`` because Yosys drops the attribute when it splits a wider
 register, and the lanes' own registers then differ in their inputs. The kept copies are the last
 stage of the core reset (one per lane and one per other unit), the drain's flush and drop flags,
-the profile hold and each profile copy's write strobe. The reset synchroniser's own flip-flops are
+the profile hold, each profile copy's write strobe and a second copy of each sweep offer's valid
+bit, which sits beside its lane while the engine's own copy stays with the engine. The reset synchroniser's own flip-flops are
 kept too, so that the synchronisers of the two SDRAM channels stay apart. ``make pack-check`` runs
 ``scripts/check_copies.py``, which fails when the lanes' copies of these inputs, their drain walk
 state or the two channels' resets share a flip-flop in the synthesized netlist. On the netlist of

@@ -141,6 +141,19 @@ module sweep_engine
       end
     end
 
+    // A second copy of the valid bit goes to the lane and is placed beside it, so that the
+    // engine's own copy stays with the logic that waits for every slot to empty.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (por_sync) begin
+        sweep_offer[k] <= 1'b0;
+      end else if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin
+        sweep_offer[k] <= 1'b1;
+      end else if (taken[k]) begin
+        sweep_offer[k] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin
         slot_write[k]  <= running;
@@ -265,7 +278,6 @@ module sweep_engine
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       sweep_valid[k]              = slot_valid[k] && !rst;
-      sweep_offer[k]              = slot_valid[k];
       sweep_op[k]                 = '0;
       sweep_op[k].kind            = slot_write[k] ? OP_WRITE : OP_SWEEP;
       sweep_op[k].bucket          = slot_bucket[k];

@@ -39,7 +39,8 @@ PIPELINE_BREAKS := \
   13:previous%timestamp \
   14:single%owner \
   15:one%write-back%copy%per%bucket \
-  16:all%operations%complete
+  16:all%operations%complete \
+  17:sweep%offer%taken%twice
 
 .PHONY: model-message model-message-5ops model-message-2way model-message-wrap \
         model-pipeline model-pipeline-2way model-message-breaks model-pipeline-breaks

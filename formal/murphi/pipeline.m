@@ -116,6 +116,8 @@ var
   generated    : 0..OPS;
   sweep_valid  : boolean;
   sweep_issued : boolean;
+  -- the take is reported from a register, so the offer stays valid for a cycle after it passed FT
+  sweep_ready  : boolean;
   sweep_bucket : bucket_t;
   sweeps       : 0..SWEEPS;
   -- the input is not offered in the cycle after a reject, while the squash empties the stages
@@ -237,7 +239,7 @@ end;
 
 function quiet() : boolean;
 begin
-  return generated = OPS & sweeps = SWEEPS & !sweep_valid & fifo_count = 0
+  return generated = OPS & sweeps = SWEEPS & !sweep_valid & !sweep_ready & fifo_count = 0
        & (forall s : stage_t do !pipe[s].valid endforall)
        & (forall e : entry_t do !miss[e].busy endforall)
        & (forall s : slot_t do !wb[s].busy endforall);
@@ -330,9 +332,11 @@ begin
     undefine fifo[fifo_count];
     in_issued := in_issued - 1;
   else
-    sweep_valid := false;
+    if !sweep_valid | sweep_ready then
+      error "sweep offer taken twice";
+    endif;
     sweep_issued := false;
-    undefine sweep_bucket;
+    sweep_ready := true;
   endif;
 end;
 
@@ -407,7 +411,8 @@ begin
     endif;
   endfor;
 
-  if !done & sweep_valid & !sweep_issued then
+  -- skip the offer in the cycle of its take report (the broken variant takes it again)
+  if !done & sweep_valid & !sweep_issued & (!sweep_ready | BREAK = 17) then
     op.valid := true;
     op.kind := SWEEP;
     op.source := FROM_SWEEP;
@@ -463,9 +468,11 @@ var found : boolean;
 var hold : boolean;
 var reject : boolean;
 var go : boolean;
+var report : boolean;
 begin
   cur := pipe;
   clear_op(next_is);
+  report := sweep_ready;
 
   -- lookup without the FT update, for the broken variant only
   if BREAK = 14 then
@@ -551,7 +558,8 @@ begin
   pipe[EX] := cur[RD];
   clear_op(pipe[RD]);
 
-  -- decide the fate at FT
+  -- decide the fate at FT, where a sweep operation that passes sets the take report
+  sweep_ready := false;
   hold := false;
   reject := false;
   op := cur[FT];
@@ -674,6 +682,13 @@ begin
       lookup(pipe[FT]);
     endif;
   endif;
+
+  -- clear the offer a cycle after its take, as the sweep engine does on the report
+  if report & sweep_valid then
+    sweep_valid := false;
+    sweep_issued := false;
+    undefine sweep_bucket;
+  endif;
 end;
 
 startstate
@@ -702,6 +717,7 @@ begin
   generated := 0;
   sweep_valid := false;
   sweep_issued := false;
+  sweep_ready := false;
   undefine sweep_bucket;
   sweeps := 0;
   rewinding := false;

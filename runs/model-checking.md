@@ -312,6 +312,53 @@ smoke bench. None of the three new counterexamples is a bench scenario or top-le
 This section replaces the first bullet under Decisions (a reset waits for the lane) and the
 single reset named in the first bullet under What the models leave out.
 
+## Sweep take reported from a register
+
+The lane now reports that it took a sweep offer from a register (`sweep_ready`) one cycle after
+the sweep operation passed FT, so the sweep engine clears the offer one cycle later than before.
+The offer is still valid in that cycle, and the lane must not select it again. In the lane RTL
+`sweep_taken` covers a sweep operation in IS, TG or FT and also the cycle of the report.
+
+The pipeline model follows this. A sweep operation that passes FT sets `sweep_ready` and leaves
+the offer valid. The next clock step clears the offer and the report, and IS does not select the
+offer while the report is set. An operation in IS to FT still holds its claim on the offer as
+before. The model may offer the next visit in any step after the clear, which includes the RTL's
+gap of a cycle between a clear and the next offer.
+
+No existing property noticed a second take. The sequential reference numbers lane entries, so a
+sweep visit that enters twice is one more operation on its bucket, and every token, order and
+ownership check still holds. A copy of the model with the broken rule and without a new check
+passed with 419,139 states in 35 s. The model now fails "sweep offer taken twice" when a sweep
+operation passes FT while no untaken offer waits. Variant 17 lets IS select the offer in the cycle
+of the report and fails that check after about 15,000 states (15,350 and 16,034 in two runs,
+because the count at an error depends on the threads). The sweep operation on bucket X misses at
+FT in step 4, IS takes the offer again in step 5, and the second copy parks behind X's miss in
+step 8 with no offer left. The trace is in `tests/cases/murphi/pipeline_sweep_taken_twice.txt`.
+
+The pipeline targets were run alone on 24dcd19 (`make model-pipeline`, `model-pipeline-2way`,
+`model-pipeline-breaks` and `model-pipeline-2way-sweep`, 12 min 17 s in total, load average about
+10 to 13 on 15 cores). The "before" column is the model of 79258a8, run just before on the same
+machine. Its figures differ from the "after" column of the section on fills from the write-back
+buffer, because the model has since stopped offering the input in the step after a reject, and
+that change had no entry here.
+
+| Model | Before (offer cleared when it passes FT) | After (take reported a cycle later) |
+|---|---|---|
+| 1 way, 3 operations and 1 sweep | 234,942 states, 511,578 rules, 21 s, pass | 247,412 states, 544,300 rules, 19 s, pass |
+| 2 ways, no sweep | 89,635 states, 151,487 rules, 6 s, pass | 89,635 states, 151,487 rules, 6 s, pass |
+| 2 ways, 1 sweep | 2,844,971 states, 5,753,969 rules, 243 s, pass | 2,979,031 states, 6,092,633 rules, 281 s, pass |
+| broken variants | 16, not run again | 17, each fails on its property, 385 s for all |
+
+The two-way run with a sweep now takes 281 of its 300 s and can fail on time on a busier
+machine. It stays outside `make model`, and a failure on time there is a failed check, not a pass.
+The two-way run without a sweep has no sweep operation, so its figures are unchanged.
+
+Not run for this change: the message targets (the message model has no sweep port and did not
+change) and the four-operation sizes. The model has no lane reset, so the reset that clears
+`sweep_ready` is not checked. In the core RTL the sweep pauses once a core reset is requested, and
+the drain flushes only when no offer is valid, so no take report should be pending when the lane's
+reset begins. That argument is read from the RTL and has not been checked.
+
 ## Decisions
 
 The models need these rules, which the plan leaves open:
@@ -369,6 +416,7 @@ new rule when the pinned write-back slot was removed.
 | pipeline 14 | TG looks up without the same-cycle FT update | single owner |
 | pipeline 15 | a fill returns before the write completion of its bucket | one write-back copy per bucket |
 | pipeline 16 | a table write holds IS from issue until it executes | all operations complete |
+| pipeline 17 | the take report is not counted as a take | sweep offer taken twice |
 
 The script was also seen to fail on a wrong expected message, on a run stopped by a signal (no
 state count), on the time limit, and with rumur missing from the path.
@@ -382,8 +430,8 @@ state count), on the time limit, and with rumur missing from the path.
   and leaves out poison, the profile-write stall, the result FIFO reservation and the lane input
   FIFO limit. It sends each request in one step, without the stage register, the request FIFO
   and the controller queue of the message model.
-- The two-way pipeline run in `make model` has no sweep. With one sweep it passes in about four
-  minutes (`make model-pipeline-2way-sweep`), too close to the limit to run every time. Four input
+- The two-way pipeline run in `make model` has no sweep. With one sweep it passes in 281 s
+  (`make model-pipeline-2way-sweep`), too close to the limit to run every time. Four input
   operations are not part of `make model`. They were run once for the changed model with
   `formal/murphi/check.sh` and size overrides, and passed with one way and a sweep (`OPS=4
   MAX_SEQ=5`, 2,303,437 states, 220 s) and with two ways and no sweep (`OPS=4 WAYS=2 SWEEPS=0`,

@@ -353,6 +353,12 @@ The two-way run with a sweep now takes 281 of its 300 s and can fail on time on 
 machine. It stays outside `make model`, and a failure on time there is a failed check, not a pass.
 The two-way run without a sweep has no sweep operation, so its figures are unchanged.
 
+The targets above give the model one sweep offer, so an offer that follows a take at once is not
+among them. A separate run of `formal/murphi/check.sh` with `SWEEPS=2` at one way covers it and
+passed with 2,167,193 states and 5,406,776 rules in 239 s (load average about 13). Variant 17 at
+the same size fails "sweep offer taken twice" after 15,553 states. Two offers with two ways were
+not run.
+
 Not run for this change: the message targets (the message model has no sweep port and did not
 change) and the four-operation sizes. The model has no lane reset, so the reset that clears
 `sweep_ready` is not checked. In the core RTL the sweep pauses once a core reset is requested, and

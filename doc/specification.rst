@@ -1876,7 +1876,8 @@ Rules checked
 
 The models check that each bucket's data has a single owner, that every token value and previous
 timestamp matches a sequential reference, that each bucket's operations execute in arrival order,
-that no fill is installed twice, and that every state can still reach the state in which every
+that no fill is installed twice, that each sweep offer enters the lane once, and that every state
+can still reach the state in which every
 operation has completed, which rules out deadlock and livelock. Token counts and timestamps are
 abstracted to counters, so the k-th operation on a bucket must find k - 1 and leave k. The rules
 under check are those of sections Fate at FT, Victim choice and write-back, Forwarding, Ordering
@@ -1884,7 +1885,7 @@ rules and Issue stalls, the issue priority of section Pipeline, and the epoch ru
 channels.
 
 Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 16 broken
-variants of the message model and 16 of the pipeline model and passes only if each fails on its
+variants of the message model and 17 of the pipeline model and passes only if each fails on its
 named property. The models also check that the write-back buffer never holds two copies of one
 bucket.
 
@@ -1984,8 +1985,10 @@ own to RD. The model copies the victim into the write-back slot at FT and does n
 for the slot to be loaded before its write is sent, nor the request register, the request FIFO and
 the controller queue. All its buckets share one set, so the set compare of the table-write stall
 always matches. The two-way run in ``make model`` has no sweep
-operation. With one it passes in about four minutes (``make model-pipeline-2way-sweep``), too close
-to the five-minute limit to run every time. Four input operations were not run. The model empties
+operation. With one it passes in 281 s (``make model-pipeline-2way-sweep``), too close to the
+five-minute limit to run every time. The model keeps a sweep offer valid for the step after its
+operation passes FT, as the lane reports the take from a register, and broken variant 17, which
+lets IS take the offer in that step, fails on a second entry of the offer. Four input operations were not run. The model empties
 IS to FT in the step of the reject and offers no input operation in the next step. This matches
 the RTL's registered squash, which empties the stages a cycle later but lets nothing in them act,
 and its input staging register. The table-write stall was not shown to

@@ -1953,6 +1953,8 @@ module meter_lane
         if (arrived.size() != 0) arrived.pop_front();
       end
     end
+    if (!rst && sweep_passes && (!sweep_valid || sweep_ready))
+      $error("sweep offer taken twice");
     if (!rst && sweep_passes && ft_fields != fields_of(sweep_op))
       $error("fields of the sweep operation at FT differ from the sweep port");
     if (!rst && ft_pass_replay && park_read != park_mem[ft_q.park_slot])

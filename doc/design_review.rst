@@ -417,8 +417,10 @@ section Known deviations.
      - A lane does not take an offer while its operation is in IS, TG or FT, nor in the cycle of
        the registered report, and each take is reported once. The RTL already held the take from
        IS to FT. The text now states it.
-     - ``make lane-ctl-test`` scenario ``sweep_write`` (lane assertion that the fields at FT equal
-       the offer), ``make sweep-test``, the pipeline model's sweep runs (runs/model-checking.md)
+     - ``make lane-ctl-test`` scenario ``sweep_write`` (lane assertions that an offer enters once,
+       seen to fail with IS free to take the offer in the cycle of the report, and that the fields
+       at FT equal the offer), ``make sweep-test``, the pipeline model's property and broken
+       variant 17 (runs/model-checking.md)
    * - R7-4
      - A lane could take a sweep offer on half-cleared tags during the 256 cycles after a reset.
      - minor

@@ -66,10 +66,9 @@ shorten it less than in proportion.
 
 The whole list then ran on the new structure at commit f86b253 (`make test-tb TB_JOBS=2`). Every
 run gave its listed result, 43 passes and 9 expected failures, in 24 minutes with two runs side
-by side (48 minutes of runs). The test runs are now the larger part of CI, so CI stays above 20 minutes while it runs
-two at a time. `TB_TEST_JOBS` (default 2) sets how many run side by side, and a higher value only
-helps on a machine whose load leaves that many cores free, which the shared machine (load average
-near 19 on 15 cores) did not.
+by side (48 minutes of runs). `TB_TEST_JOBS` (default 2) sets how many run side by side. CI
+runs them five at a time beside its other steps (`CI_TB_TEST_JOBS` in `mk/ci.mk`), and `make
+test-tb` took 622 s of the 11 min 25 s of CI's clean-clone run at dfe95a3.
 
 ## Models
 

@@ -1,0 +1,126 @@
+# Fifth full place and route, and the registers that crossed the die
+
+The fifth run placed and routed the image of commit bc116a4 (the RTL of 6783f91, 87.6 % full) on
+four seeds with the committed regions, to get the routed worst paths that the fourth run could not
+finish. While it routed, its placement was timed with a new estimate of the worst paths, which
+found the cause of the low core clock. Three rounds of fixes followed, each placed once with
+`make place`, and the image of 60c1328 was placed and routed on four seeds. All runs used
+nextpnr-ecp5 0.11.1 with the real constraint file, the static placer and the regions, and no
+allow-fail or allow-unconstrained option, one core per seed beside other work (load average 9 to
+15 on 15 cores).
+
+| Run | Commit | Logic cells | What changed |
+|---|---|---|---|
+| fifth | bc116a4 | 73,309 (87.6 %) | none since 6783f91 |
+| placement A | 02f6b5a | 73,453 (87.8 %) | per-lane copies of the core reset, drain flags and profile hold, registered space flags into the dispatcher |
+| placement B | fa7c532 | 73,530 (87.9 %) | A, plus the sweep take and the result FIFO's full flag registered |
+| sixth | 60c1328 | 73,636 (88.0 %) | B, plus the lanes' drain done registered and the sweep offers taken before the reset mask |
+
+## Worst paths after placement
+
+nextpnr prints its critical paths only when routing ends, which at this fill takes longer than a
+session. `scripts/placed_paths.py` times the placed netlist instead. It uses nextpnr's own
+estimate of an arc from the places of its two cells (76 ps per tile step at speed grade 8, as the
+placer uses) and the cell delays of the Trellis timing database, and it lists the worst path of
+each start register and the failing ends by unit. `make place` now runs it. On the fifth run's
+placement it gives core_clk 40.8 MHz against nextpnr's estimate of 46.03 MHz, so it is somewhat
+more pessimistic, and it ranks the same clocks in the same order.
+
+The ends of core_clk paths that miss 11.11 ns, by start register (seed 1 of each placement):
+
+| Start register | fifth (bc116a4) | A (02f6b5a) | B (fa7c532) | sixth (60c1328) |
+|---|---|---|---|---|
+| a lane's drain dropping flag, merged into one flip-flop for all lanes | 5,074 | 0 | 0 | 0 |
+| the core reset, one flip-flop for 12,922 loads | 2,165 | 0 | 0 | 0 |
+| the profile hold, merged | 305 | 0 | 0 | 0 |
+| lane-internal registers (ft_look, squash, wb_busy, ft_q, miss_busy and others) | 1,654 | 3,224 | 2,356 | 1,735 |
+| the sweep engine, the dispatcher and the drain control | 108 | 770 | 340 | 243 |
+| the result FIFO's write side into the merge and the lanes | 392 | 438 | 26 | 6 |
+| the receive FIFO's read side and the flash window | 473 | 252 | 1,036 | 69 |
+| all ends over 11.11 ns | 10,171 | 4,684 | 3,758 | 2,053 |
+| worst path | 24.54 ns | 24.59 ns | 21.47 ns | 15.41 ns |
+
+```
+     6.61  core_rst_TRELLIS_FF_Q.Q X97/Y62 -> u_core.g_lane[3].u_lane.u_input.ready_q_LUT4_C_D_LUT4_Z.D X36/Y75
+     2.96  ...u_input.ready_q_LUT4_C.F X36/Y75 -> u_core.g_lane[0].u_lane.in_valid_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z.D X36/Y44
+     4.56  ...in_valid_..._LUT4_Z.F X36/Y44 -> u_core.g_lane[6].u_lane.in_valid_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z.D X86/Y43
+     3.34  ...in_valid_..._LUT4_D.F X86/Y43 -> u_core.u_dispatch.pair_mem.0.45_DO_2_LUT4_Z.D X54/Y45
+     3.19  u_core.u_dispatch.pair_done_LUT4_Z_D_LUT4_Z.F X54/Y45 -> ...in_valid_LUT4_D_Z_LUT4_C_1_D_LUT4_Z.D X88/Y45
+  path 24.54 ns, 22.34 ns routing, 11 arcs                                  fifth run, seed 1
+```
+
+## What limited the core clock
+
+Yosys merges flip-flops with equal inputs, and after flattening the eight lanes hold many of them:
+the drain walk's state and dropping flag, the profile hold and the reset of every lane are driven
+by the same signals. Each became one flip-flop whose loads spread over all eight lane regions, and
+the pre-place script put it in the region of the lane whose name it kept. The core reset was one
+flip-flop with 12,922 loads. The worst path also ran from one lane's ready through the
+dispatcher's issue logic into another lane's input register, two crossings of half the die in one
+cycle. The lanes alone reach 100 MHz, and these paths explain why the estimate stayed at 45 to
+57 MHz for every fill in the third and fourth runs.
+
+The fixes are in the RTL and the specification (sections Dispatch and the lane input FIFO, Sweep,
+Host core reset, Floorplan, Copies of shared registers):
+
+- The core reset's last stage is built once per lane and once per other unit, all released on the
+  same edge. The drain's flush and drop flags, the profile hold and each profile copy's write
+  strobe are kept once per lane, so the lanes' own registers differ in their inputs and stay
+  apart. The reset synchronisers are kept, which separates the two SDRAM channels' resets too.
+- The dispatcher issues from a registered copy of each lane's space flag, and the lane takes every
+  operation sent. The flag allows for the three cycles in flight.
+- A lane reports a sweep take from a register a cycle after FT, its drain done from a register, and
+  sees the sweep offers before the core reset's mask. The result FIFO's full flag is a register.
+- `make pack-check` runs `scripts/check_copies.py`, which fails when two lanes share one of these
+  flip-flops. It fails on the netlist of bc116a4 (six of seven groups merged) and passes on 60c1328.
+
+nextpnr's estimate after placement (MHz), seeds 1 / 2 / 3 / 4 where four were placed:
+
+| Clock | Target | fifth (bc116a4) | A | B | sixth (60c1328) |
+|---|---|---|---|---|---|
+| core_clk | 90 | 46.03 / 45.26 / 47.48 / 46.16 | 46.02 | 51.61 | 71.70 / 69.26 / 65.70 / 69.43 |
+| sdram_clk | 125 | 97.22 / 106.12 / 108.99 / 94.93 | 130.09 | 131.15 | 123.72 / 128.65 / 125.05 / 125.64 |
+| rx_clk | 125 | 99.63 / 108.33 / 105.50 / 109.06 | 120.47 | 109.06 | 111.25 / 112.02 / 109.73 / 112.02 |
+| tx_clk | 125 | 115.25 / 123.05 / 150.63 / 131.15 | 133.42 | 113.68 | 99.69 / 102.22 / 84.54 / 83.23 |
+| qspi_sclk | 50 | 90.42 / 114.89 / 101.83 / 93.56 | 89.41 | 85.62 | 100.56 / 93.56 / 100.56 / 103.14 |
+
+The core clock's estimate rose by half. The SDRAM clock rose once the two channels' resets were
+apart, because their command registers had merged too. The first run routed 20 to 27 % above its
+estimate, which would put the sixth run near 85 MHz, but that is not a routed figure.
+
+## What is left
+
+After the fixes the worst core paths lie inside the lanes: FT's decision through the park and miss
+tables (ft_q and squash to the park counter, 15.4 ns), the write-back slots into FT's hit logic
+(wb_busy, 14.6 ns), and the tag lookup into the fate (ft_look, 14.6 ns). A lane of about 7,100
+cells spreads over its region of about 35 by 48 tiles at this fill, and these paths run 30 to 40
+tiles inside it, where the lane alone is placed tighter. The next fixes are a smaller lane, so
+that the image comes down towards 80 %, and the FT and tag registers of known issue 3, which need
+the specification, a review and the pipeline model first.
+
+Two smaller causes were found and not fixed. The sweep engine's wait for every slot to empty
+started from valid bits placed in the lane regions, because they are named after the lanes'
+ports (fixed in 5814f8e by a kept copy for the lanes, placed once and not routed). The receiver's
+drop-report read logic in the tx_clk domain lies more than three logic levels from its registers,
+so the pre-place script gives it the receiver's region by its name, and the sixth run's tx_clk
+paths cross from column 92 to 47 and back (11.05 ns against 8).
+
+## Routing
+
+Router1 ran on every seed, one core each.
+
+ROUTING_TABLE
+
+## Placement picture
+
+`fifth-full-pnr-placement.png` and `sixth-full-pnr-placement.png` show seed 1 of each run coloured
+by unit, drawn by `scripts/placement_picture.py` from the netlist that `make place` writes with the
+same seed and inputs. Each lane fills its rectangle, the SDRAM channels sit in the upper corners,
+and the dispatcher, merge, sweep engine and statistics share the middle.
+
+## Not run or not shown
+
+- Placements A and B and the commit 5814f8e were placed on seed 1 only and not routed.
+- The path estimate is not nextpnr's timing analysis. Its figures rank paths and are not sign-off
+  figures.
+- The image merged with the four-state fix of the tag RAM's read address (1fc709c) was not placed.

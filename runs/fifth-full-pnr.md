@@ -112,7 +112,7 @@ Router1 ran on every seed, one core each.
 | Run | Seeds | Placement | Routing when recorded | Arcs left of about 353,500 |
 |---|---|---|---|---|
 | fifth (bc116a4) | 1 / 2 / 3 / 4 | 27 / 28 / 29 / 25 min | 122 / 120 / 120 / 124 min, running | 130,516 / 68,685 / 76,509 / 61,749 |
-| sixth (60c1328) | 1 / 2 / 3 / 4 | 30 / 28 / 31 / 31 min | 14 / 17 / 14 / 14 min, running | 235,259 / 207,001 / 275,366 / 256,336 |
+| sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | 14 / 17 / 14 / 14 min, running | 235,259 / 207,001 / 275,366 / 256,336 |
 
 The fifth run's seeds cleared about 600 arcs a minute in their second hour, and seed 2 stalled
 near 88,000 for half an hour. The sixth run's seeds had cleared as many arcs after a quarter of

@@ -18,7 +18,11 @@ LANE_NETS = (
 )
 GROUPS = (
     ("SDRAM core-side resets", ("u_sdram_a.u_core.sd_rst", "u_sdram_b.u_core.sd_rst")),
-)
+    ("drain flush flag, core and lanes", ("u_core.lanes_flush",) + tuple(f"u_core.g_lane[{i}].u_lane.flush" for i in range(LANES))),
+    ("drain drop flag, core and lanes", ("u_core.lanes_drop",) + tuple(f"u_core.g_lane[{i}].u_lane.flush_drop" for i in range(LANES))),
+) + tuple(
+    (f"sweep offer {i}, engine and lane", (f"u_core.u_sweep.slot_valid#{i}", f"u_core.g_lane[{i}].u_lane.sweep_valid"))
+    for i in range(LANES))
 
 
 def say(message):
@@ -50,10 +54,13 @@ def main():
                         drivers[bit] = (name, cell["type"])
 
     def driver_of(net):
-        entry = module["netnames"].get(net)
+        name, _, index = net.partition("#")
+        entry = module["netnames"].get(name)
         if entry is None:
-            fail(f"no net {net} in the netlist")
-        bit = entry["bits"][0]
+            fail(f"no net {name} in the netlist")
+        if int(index or 0) >= len(entry["bits"]):
+            fail(f"net {name} has no bit {index}")
+        bit = entry["bits"][int(index or 0)]
         if not isinstance(bit, int) or bit not in drivers:
             fail(f"net {net} has no driving cell")
         return drivers[bit]

@@ -395,10 +395,11 @@ module policer_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    lanes_flush <= flush_next;
-    lanes_drop  <= drop_next;
-  end
+  // The core's own copies are kept as well, or synthesis would merge them into a lane's.
+  (* keep *)
+  always_ff @(posedge clk) lanes_flush <= flush_next;
+  (* keep *)
+  always_ff @(posedge clk) lanes_drop <= drop_next;
 
   always_ff @(posedge clk) begin
     if (core_por) begin

@@ -131,6 +131,7 @@ module sweep_engine
   assign place_write = open && writes_left;
 
   for (genvar k = 0; k < LANES; k++) begin : g_slot
+    (* keep *)
     always_ff @(posedge clk) begin
       if (por_sync) begin
         slot_valid[k] <= 1'b0;
@@ -142,7 +143,8 @@ module sweep_engine
     end
 
     // A second copy of the valid bit goes to the lane and is placed beside it, so that the
-    // engine's own copy stays with the logic that waits for every slot to empty.
+    // engine's own copy stays with the logic that waits for every slot to empty. Both are kept,
+    // or synthesis would merge them.
     (* keep *)
     always_ff @(posedge clk) begin
       if (por_sync) begin

@@ -221,6 +221,7 @@ module clock_reset #(
   // last stage of the core reset, once for the testbench's view and once for each group of loads
   // The copies release on the same edge, and synthesis must keep them apart so that each can be
   // placed beside its own loads.
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_rst_request) begin
     if (core_rst_request) core_rst <= 1'b1;
     else                  core_rst <= core_rst_early;

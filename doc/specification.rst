@@ -1834,11 +1834,15 @@ attribute, one bit per ``always_ff`` because Yosys drops the attribute when it s
 register, and the lanes' own registers then differ in their inputs. The kept copies are the last
 stage of the core reset (one per lane and one per other unit), the drain's flush and drop flags,
 the profile hold, each profile copy's write strobe and a second copy of each sweep offer's valid
-bit, which sits beside its lane while the engine's own copy stays with the engine. The reset synchroniser's own flip-flops are
+bit, which sits beside its lane while the engine's own copy stays with the engine. Where the core
+keeps a copy for its own logic (the drain flags, the sweep valid bits), that copy is kept too,
+because synthesis would otherwise merge it into one of the lanes' copies. The reset synchroniser's own flip-flops are
 kept too, so that the synchronisers of the two SDRAM channels stay apart. ``make pack-check`` runs
 ``scripts/check_copies.py``, which fails when the lanes' copies of these inputs, their drain walk
-state or the two channels' resets share a flip-flop in the synthesized netlist. On the netlist of
-bc116a4, before the copies, it finds six of its seven groups merged into one flip-flop each.
+state, the core's own drain flags and sweep valid bits or the two channels' resets share a
+flip-flop in the synthesized netlist. On the netlist of bc116a4, before the copies, it finds every
+group of lane copies merged into one flip-flop, and on that of 5814f8e the core's drain flags and
+the sweep valid bits merged into the lanes' copies.
 
 Region check
 ------------

@@ -15,6 +15,7 @@ allow-fail or allow-unconstrained option, one core per seed beside other work (l
 | placement A | 02f6b5a | 73,453 (87.8 %) | per-lane copies of the core reset, drain flags and profile hold, registered space flags into the dispatcher |
 | placement B | fa7c532 | 73,530 (87.9 %) | A, plus the sweep take and the result FIFO's full flag registered |
 | sixth | 60c1328 | 73,636 (88.0 %) | B, plus the lanes' drain done registered and the sweep offers taken before the reset mask |
+| placement C | 5814f8e | 73,483 (87.9 %) | the sixth, plus the four-state fix of the tag RAM's read address and a kept copy of each sweep offer for the lanes |
 
 ## Worst paths after placement
 
@@ -98,9 +99,15 @@ tiles inside it, where the lane alone is placed tighter. The next fixes are a sm
 that the image comes down towards 80 %, and the FT and tag registers of known issue 3, which need
 the specification, a review and the pipeline model first.
 
-Two smaller causes were found and not fixed. The sweep engine's wait for every slot to empty
-started from valid bits placed in the lane regions, because they are named after the lanes'
-ports (fixed in 5814f8e by a kept copy for the lanes, placed once and not routed). The receiver's
+Placement C (5814f8e) gave core_clk 70.19 MHz, sdram_clk 126.02, rx_clk 120.29 and tx_clk 130.12
+MHz estimated on seed 1, with 2,653 ends over 11.11 ns and a worst path of 15.76 ns. Its worst
+path still ran from the sweep engine into the drain control, because synthesis had merged each
+original that the core keeps for itself into one of the lanes' kept copies: the core's drain
+flags into lane 7's and each sweep valid bit into its lane's. The originals are kept as well in
+b9d55ea, and `scripts/check_copies.py` now checks them (ten of its seventeen groups fail on the
+netlist of 5814f8e).
+
+One smaller cause was found and not fixed. The receiver's
 drop-report read logic in the tx_clk domain lies more than three logic levels from its registers,
 so the pre-place script gives it the receiver's region by its name, and the sixth run's tx_clk
 paths cross from column 92 to 47 and back (11.05 ns against 8).
@@ -127,7 +134,6 @@ and the dispatcher, merge, sweep engine and statistics share the middle.
 
 ## Not run or not shown
 
-- Placements A and B and the commit 5814f8e were placed on seed 1 only and not routed.
+- Placements A, B and C were placed on seed 1 only and not routed.
 - The path estimate is not nextpnr's timing analysis. Its figures rank paths and are not sign-off
   figures.
-- The image merged with the four-state fix of the tag RAM's read address (1fc709c) was not placed.

@@ -73,7 +73,8 @@ Host core reset, Floorplan, Copies of shared registers):
 - A lane reports a sweep take from a register a cycle after FT, its drain done from a register, and
   sees the sweep offers before the core reset's mask. The result FIFO's full flag is a register.
 - `make pack-check` runs `scripts/check_copies.py`, which fails when two lanes share one of these
-  flip-flops. It fails on the netlist of bc116a4 (six of seven groups merged) and passes on 60c1328.
+  flip-flops. Its first seven groups fail on the netlist of bc116a4 (six merged) and pass on
+  60c1328. The groups added after placement C are described below.
 
 nextpnr's estimate after placement (MHz), seeds 1 / 2 / 3 / 4 where four were placed:
 

@@ -1223,7 +1223,10 @@ entries held, one for each of the current cycle and the two before it in which t
 and one for the new operation fit the 32 entries. An entry is held from its write until its
 operation passes FT, so the operations that a reject offers again never lose their slots. Pops are
 seen a cycle late, and a stream of operations can still fill all 32 entries. The lane checks in simulation that every operation arrives two cycles after
-its flag was set, and the dispatcher's bench fails an operation sent without that flag.
+its flag was set, and the dispatcher's bench fails an operation sent without that flag. The
+output registers are placed beside their lanes, so the drain's test that the dispatcher is empty
+reads a register of its own beside the issue logic, set exactly when an output register is loaded
+(a simulation assertion compares the two).
 
 The input FIFO absorbs bursts on one lane. A frame of 16 descriptors for one bucket arrives at one
 per cycle and is served at one per two cycles, which leaves 8 in the FIFO. Thirty-two entries hold

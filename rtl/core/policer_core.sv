@@ -155,6 +155,7 @@ module policer_core
 
   // dispatch
   logic [LANES-1:0] lane_valid;
+  logic             lanes_busy;
   logic [LANES-1:0] lane_space;
   lane_op_t         lane_op [LANES];
   logic             err_valid;
@@ -168,6 +169,7 @@ module policer_core
     .rd_word    (rd_word),
     .rd_pop     (dispatch_pop),
     .lane_valid (lane_valid),
+    .lanes_busy (lanes_busy),
     .lane_space (lane_space),
     .lane_op    (lane_op),
     .err_valid  (err_valid),
@@ -361,7 +363,7 @@ module policer_core
     else if (settle_count != 3'd4)                    settle_count <= settle_count + 1'b1;
   end
 
-  assign dispatch_empty = settle_count == 3'd4 && !(|lane_valid) && !err_valid;
+  assign dispatch_empty = settle_count == 3'd4 && !lanes_busy && !err_valid;
   assign drained        = &flush_done && merge_words == '0 && !answer_valid && !err_valid;
 
   // Force the drain when it has not finished 1 ms after the request. The lanes then answer what

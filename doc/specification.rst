@@ -1089,9 +1089,9 @@ until the core reset ends. The drain runs in these steps:
 2. When the dispatcher has handed its last operation to a lane and no sweep offer waits, every
    lane is asked to drain. It finishes and answers every operation that it holds, then writes back
    its cache (section Cache write-back before a core reset).
-3. When every lane reports done (from a register, a cycle after its walk ends), and the result
-   merge, the dispatcher's error answers and the invalid-table answers are empty, the core is
-   reset for 16 core cycles.
+3. When every lane reports done (from a register, a cycle after its walk ends, gathered by the
+   core in a register of its own a cycle later), and the result merge, the dispatcher's error
+   answers and the invalid-table answers are empty, the core is reset for 16 core cycles.
 4. STATUS bit 8 clears as the reset ends. Intake opens and the sweep resumes, and the lanes take
    operations again after clearing their tags for 256 cycles.
 

@@ -235,6 +235,7 @@ module policer_core
   result_word_t     merge_word [LANES+2];
 
   logic [LANES-1:0] flush_done;
+  logic             lanes_done;
   logic             lanes_flush, lanes_drop;
   logic             flush_next, drop_next;
   logic [LANES-1:0] lane_flush, lane_drop;
@@ -364,7 +365,15 @@ module policer_core
   end
 
   assign dispatch_empty = settle_count == 3'd4 && !lanes_busy && !err_valid;
-  assign drained        = &flush_done && merge_words == '0 && !answer_valid && !err_valid;
+  assign drained        = lanes_done && merge_words == '0 && !answer_valid && !err_valid;
+
+  // The lanes' done flags sit beside their lanes, so they are gathered into a register here
+  // before the drain control uses them. A lane stays done until the reset, so the cycle of delay
+  // only ends the drain a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) lanes_done <= 1'b0;
+    else     lanes_done <= &flush_done;
+  end
 
   // Force the drain when it has not finished 1 ms after the request. The lanes then answer what
   // they hold as dropped and give up the cached entries, so the table is marked invalid at the

@@ -17,6 +17,7 @@ allow-fail or allow-unconstrained option, one core per seed beside other work (l
 | sixth | 60c1328 | 73,636 (88.0 %) | B, plus the lanes' drain done registered and the sweep offers taken before the reset mask |
 | placement C | 5814f8e | 73,483 (87.9 %) | the sixth, plus the four-state fix of the tag RAM's read address and a kept copy of each sweep offer for the lanes |
 | placement D | b9d55ea | 73,501 (87.9 %) | C, with the core's own drain flags and sweep valid bits kept apart from the lanes' copies |
+| placement E | c1eb970 | 73,534 (87.9 %) | D, with the drain's dispatcher-empty test read from a busy register beside the issue logic |
 
 ## Worst paths after placement
 
@@ -79,13 +80,13 @@ Host core reset, Floorplan, Copies of shared registers):
 
 nextpnr's estimate after placement (MHz), seeds 1 / 2 / 3 / 4 where four were placed:
 
-| Clock | Target | fifth (bc116a4) | A | B | sixth (60c1328) | C | D |
-|---|---|---|---|---|---|---|---|
-| core_clk | 90 | 46.03 / 45.26 / 47.48 / 46.16 | 46.02 | 51.61 | 71.70 / 69.26 / 65.70 / 69.43 | 70.19 | 65.07 |
-| sdram_clk | 125 | 97.22 / 106.12 / 108.99 / 94.93 | 130.09 | 131.15 | 123.72 / 128.65 / 125.05 / 125.64 | 126.02 | 131.15 |
-| rx_clk | 125 | 99.63 / 108.33 / 105.50 / 109.06 | 120.47 | 109.06 | 111.25 / 112.02 / 109.73 / 112.02 | 120.29 | 106.89 |
-| tx_clk | 125 | 115.25 / 123.05 / 150.63 / 131.15 | 133.42 | 113.68 | 99.69 / 102.22 / 84.54 / 83.23 | 130.12 | 113.60 |
-| qspi_sclk | 50 | 90.42 / 114.89 / 101.83 / 93.56 | 89.41 | 85.62 | 100.56 / 93.56 / 100.56 / 103.14 | 85.62 | 120.02 |
+| Clock | Target | fifth (bc116a4) | A | B | sixth (60c1328) | C | D | E |
+|---|---|---|---|---|---|---|---|---|
+| core_clk | 90 | 46.03 / 45.26 / 47.48 / 46.16 | 46.02 | 51.61 | 71.70 / 69.26 / 65.70 / 69.43 | 70.19 | 65.07 | 58.27 |
+| sdram_clk | 125 | 97.22 / 106.12 / 108.99 / 94.93 | 130.09 | 131.15 | 123.72 / 128.65 / 125.05 / 125.64 | 126.02 | 131.15 | 130.09 |
+| rx_clk | 125 | 99.63 / 108.33 / 105.50 / 109.06 | 120.47 | 109.06 | 111.25 / 112.02 / 109.73 / 112.02 | 120.29 | 106.89 | 118.61 |
+| tx_clk | 125 | 115.25 / 123.05 / 150.63 / 131.15 | 133.42 | 113.68 | 99.69 / 102.22 / 84.54 / 83.23 | 130.12 | 113.60 | 158.00 |
+| qspi_sclk | 50 | 90.42 / 114.89 / 101.83 / 93.56 | 89.41 | 85.62 | 100.56 / 93.56 / 100.56 / 103.14 | 85.62 | 120.02 | 78.91 |
 
 The core clock's estimate rose by half. The SDRAM clock rose once the two channels' resets were
 apart, because their command registers had merged too. The first run routed 20 to 27 % above its
@@ -114,7 +115,15 @@ worst 17.31 ns), within the spread of the sixth run's four seeds. Its worst path
 dispatcher's output register for lane 0, which is placed beside that lane, through the drain's
 test that the dispatcher is empty into every lane's flush flag. From c1eb970 that test reads a
 busy register beside the issue logic, which a simulation assertion holds equal to the output
-registers. c1eb970 was placed once, PLACEMENT_E.
+registers.
+
+Placement E (c1eb970, 73,534 cells) gave core_clk 58.27 MHz on seed 1 (3,840 ends over 11.11 ns,
+worst 19.56 ns). Its worst path ran from the lanes' done registers, each beside its lane, through
+the AND of all eight and the drain control into every lane's flush flag. From 32cf86d the core
+registers that AND first. Each placement of this round thus showed one more path of the drain and
+sweep control that reads a register beside a lane and writes the lanes' copies in the same cycle.
+These controls change a few times per drain, so a register on each such path costs nothing but a
+cycle of the drain. PLACEMENT_F
 
 One smaller cause was found and not fixed. The receiver's
 drop-report read logic in the tx_clk domain lies more than three logic levels from its registers,

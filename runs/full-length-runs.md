@@ -298,6 +298,31 @@ logic cells (95.5 %, `make synth pack-check`). Synthesized alone, the result FIF
 before and 561 after, of which the path into the read-ahead costs 142 and the path into the output
 register 37.
 
+## Runs with the registered hand-offs
+
+The six runs of `tb/tests/full.txt` were made again at 36ded22 with `make full-runs` (three at a
+time, 10 to 32 minutes each), after the lane's space flag, the registered sweep take and the
+per-lane register copies of the run record Fifth full place and route. Every run gave its listed
+result: four passes and the two listed latency misses.
+
+| Run | 8dce9e3 | 36ded22 |
+|---|---|---|
+| full_rate | 100.001 M/s, hits at most 980 ns | 100.001 M/s at 15.31 % fills, hits at most 982 ns, none at 1 us |
+| full_hot_bucket | hits up to 2,062 ns | hot bucket 20.000 M/s, hits up to 2,142 ns (lane 5), 1,222 to 1,309 ns on the others |
+| full_latency | hits up to 2,062 ns | hits up to 2,229 ns (lane 5), 1,237 to 1,286 ns on the others |
+| full_miss30, full_link_recovery, full_bulk_init | pass | pass |
+
+```
+latency hit: by lane, max and count above 1 us: 0: 982 ns 0 1: 972 ns 0 2: 958 ns 0 3: 965 ns 0 ...
+full_rate: over 20000 us: 2000015 results, 100.001 M/s, result payload 3.2000 Gb/s, fills 15.31 %, ...
+ERROR full_hot_bucket at 23860920 ns: hit latency reached 2142 ns against 1,000
+```
+
+The hot bucket's lane waits longer by up to 170 ns. The cause was not traced; the space flag adds
+two cycles before a full input FIFO takes again, and the sweep take a cycle per visit. The
+dispatcher's busy register and the gathered done flags (c1eb970, 32cf86d) came later and act only
+in a drain, which these runs do not request.
+
 ## Sweep
 
 Under full load the sweep entered the lanes 9,375 times in 20 ms against 9,375 due (one per

@@ -318,8 +318,9 @@ full_rate: over 20000 us: 2000015 results, 100.001 M/s, result payload 3.2000 Gb
 ERROR full_hot_bucket at 23860920 ns: hit latency reached 2142 ns against 1,000
 ```
 
-The hot bucket's lane waits longer by up to 170 ns. The cause was not traced; the space flag adds
-two cycles before a full input FIFO takes again, and the sweep take a cycle per visit. The
+The hot bucket's lane waits longer by up to 170 ns. The cause was not traced. Candidates are the
+two cycles that the space flag adds before a full input FIFO takes again and the cycle that the
+registered sweep take adds to each visit. The
 dispatcher's busy register and the gathered done flags (c1eb970, 32cf86d) came later and act only
 in a drain, which these runs do not request.
 

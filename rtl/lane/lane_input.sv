@@ -40,8 +40,9 @@ module lane_input
   logic          push, back;
 
   // The space flag is a register, and every valid operation is pushed. The dispatcher sends an
-  // operation two cycles after it saw the flag, so the flag allows a push for each of the last
-  // three cycles in which it was set, and it sees pops a cycle late. The FIFO can never overflow.
+  // operation two cycles after it saw the flag, so the next flag counts a push for the current
+  // cycle and each of the two before it in which the flag was set, and it sees pops a cycle late.
+  // The FIFO can never overflow.
   logic          space_q, space_d1, space_d2;
   logic [BITS:0] stored;
 

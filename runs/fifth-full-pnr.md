@@ -18,6 +18,7 @@ allow-fail or allow-unconstrained option, one core per seed beside other work (l
 | placement C | 5814f8e | 73,483 (87.9 %) | the sixth, plus the four-state fix of the tag RAM's read address and a kept copy of each sweep offer for the lanes |
 | placement D | b9d55ea | 73,501 (87.9 %) | C, with the core's own drain flags and sweep valid bits kept apart from the lanes' copies |
 | placement E | c1eb970 | 73,534 (87.9 %) | D, with the drain's dispatcher-empty test read from a busy register beside the issue logic |
+| placement F | 32cf86d | 73,503 (87.9 %) | E, with the lanes' done flags gathered in a core register |
 
 ## Worst paths after placement
 
@@ -80,13 +81,13 @@ Host core reset, Floorplan, Copies of shared registers):
 
 nextpnr's estimate after placement (MHz), seeds 1 / 2 / 3 / 4 where four were placed:
 
-| Clock | Target | fifth (bc116a4) | A | B | sixth (60c1328) | C | D | E |
-|---|---|---|---|---|---|---|---|---|
-| core_clk | 90 | 46.03 / 45.26 / 47.48 / 46.16 | 46.02 | 51.61 | 71.70 / 69.26 / 65.70 / 69.43 | 70.19 | 65.07 | 58.27 |
-| sdram_clk | 125 | 97.22 / 106.12 / 108.99 / 94.93 | 130.09 | 131.15 | 123.72 / 128.65 / 125.05 / 125.64 | 126.02 | 131.15 | 130.09 |
-| rx_clk | 125 | 99.63 / 108.33 / 105.50 / 109.06 | 120.47 | 109.06 | 111.25 / 112.02 / 109.73 / 112.02 | 120.29 | 106.89 | 118.61 |
-| tx_clk | 125 | 115.25 / 123.05 / 150.63 / 131.15 | 133.42 | 113.68 | 99.69 / 102.22 / 84.54 / 83.23 | 130.12 | 113.60 | 158.00 |
-| qspi_sclk | 50 | 90.42 / 114.89 / 101.83 / 93.56 | 89.41 | 85.62 | 100.56 / 93.56 / 100.56 / 103.14 | 85.62 | 120.02 | 78.91 |
+| Clock | Target | fifth (bc116a4) | A | B | sixth (60c1328) | C | D | E | F |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 90 | 46.03 / 45.26 / 47.48 / 46.16 | 46.02 | 51.61 | 71.70 / 69.26 / 65.70 / 69.43 | 70.19 | 65.07 | 58.27 | 67.69 |
+| sdram_clk | 125 | 97.22 / 106.12 / 108.99 / 94.93 | 130.09 | 131.15 | 123.72 / 128.65 / 125.05 / 125.64 | 126.02 | 131.15 | 130.09 | 128.02 |
+| rx_clk | 125 | 99.63 / 108.33 / 105.50 / 109.06 | 120.47 | 109.06 | 111.25 / 112.02 / 109.73 / 112.02 | 120.29 | 106.89 | 118.61 | 112.02 |
+| tx_clk | 125 | 115.25 / 123.05 / 150.63 / 131.15 | 133.42 | 113.68 | 99.69 / 102.22 / 84.54 / 83.23 | 130.12 | 113.60 | 158.00 | 112.80 |
+| qspi_sclk | 50 | 90.42 / 114.89 / 101.83 / 93.56 | 89.41 | 85.62 | 100.56 / 93.56 / 100.56 / 103.14 | 85.62 | 120.02 | 78.91 | 95.79 |
 
 The core clock's estimate rose by half. The SDRAM clock rose once the two channels' resets were
 apart, because their command registers had merged too. The first run routed 20 to 27 % above its
@@ -123,7 +124,9 @@ the AND of all eight and the drain control into every lane's flush flag. From 32
 registers that AND first. Each placement of this round thus showed one more path of the drain and
 sweep control that reads a register beside a lane and writes the lanes' copies in the same cycle.
 These controls change a few times per drain, so a register on each such path costs nothing but a
-cycle of the drain. PLACEMENT_F
+cycle of the drain. Placement F (32cf86d, 73,503 cells) gave core_clk
+67.69 MHz on seed 1 (2,873 ends over 11.11 ns, worst 15.75 ns), and its worst path lies inside
+lane 0, from the tag lookup into FT's hit logic.
 
 One smaller cause was found and not fixed. The receiver's
 drop-report read logic in the tx_clk domain lies more than three logic levels from its registers,
@@ -134,14 +137,46 @@ paths cross from column 92 to 47 and back (11.05 ns against 8).
 
 Router1 ran on every seed, one core each.
 
-| Run | Seeds | Placement | Routing when recorded | Arcs left of about 353,500 |
+| Run | Seeds | Placement | Routing when recorded (18:10 UTC) | Arcs left of about 353,500 |
 |---|---|---|---|---|
-| fifth (bc116a4) | 1 / 2 / 3 / 4 | 27 / 28 / 29 / 25 min | 122 / 120 / 120 / 124 min, running | 130,516 / 68,685 / 76,509 / 61,749 |
-| sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | 14 / 17 / 14 / 14 min, running | 235,259 / 207,001 / 275,366 / 256,336 |
+| fifth (bc116a4) | 1 / 2 / 3 / 4 | 27 / 28 / 29 / 25 min | 289 min on seed 4, complete; about 290 min on 1 to 3, running | 48,435 / 767 / 23,053 / 0 (at 17:50 and 18:05) |
+| sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | about 183 min, running | 27,250 / 598 / 27,163 / 50,236 (at 17:50 and 18:08) |
 
-The fifth run's seeds cleared about 600 arcs a minute in their second hour, and seed 2 stalled
-near 88,000 for half an hour. The sixth run's seeds had cleared as many arcs after a quarter of
-an hour as the fifth's had at the same point.
+Seed 4 of the fifth run is the only routed netlist of this round. nextpnr reported no hold
+violation and these maxima:
+
+| Clock | Target | Estimate after placement | Routed |
+|---|---|---|---|
+| core_clk | 90 | 46.16 | 65.09 FAIL |
+| rx_clk | 125 | 109.06 | 145.73 |
+| sdram_clk | 125 | 94.93 | 149.16 |
+| tx_clk | 125 | 131.15 | 151.47 |
+| qspi_sclk | 50 | 93.56 | 111.58 |
+
+Its routed critical path on core_clk is the path that the estimate found first on seed 1 and that
+02f6b5a removed, from the core reset through lane 3's ready and the dispatcher's issue logic into
+lane 6's input register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_rst_TRELLIS_FF_Q.Q
+Info:    routing  3.36  3.76 Net core_rst (92,63) -> (35,79)
+Info:    routing  1.88  6.32 Net u_core.g_lane[3].u_lane.in_valid_TRELLIS_FF_Q_DI[0] (35,79) -> (35,45)
+Info:    routing  2.32  8.82 Net u_core.g_lane[0].u_lane.in_valid_LUT4_D_1_Z_LUT4_D_Z[3] (35,45) -> (90,45)
+Info:    routing  1.67  11.16 Net u_core.u_dispatch.pair_done_LUT4_Z_D_LUT4_D_1_Z[1] (90,45) -> (57,45)
+Info:    routing  1.37  13.21 Net u_core.u_dispatch.pair_done_LUT4_Z_D[1] (57,45) -> (82,44)
+Info:      setup  0.00  15.36 Source u_core.g_lane[6].u_lane.in_valid_TRELLIS_FF_Q.CE
+Info: 2.19 ns logic, 13.17 ns routing
+```
+
+The routed core clock came out 41 % above its estimate, more than the 20 to 27 % of the first run,
+because nextpnr's estimate charges long wires more than the routing fabric costs (3.36 ns for the
+57 columns of the first arc, against 6.6 ns estimated by the same rule in `placed_paths.py`). The
+sixth run's estimates of 65.7 to 71.7 MHz would give about 93 to 101 MHz at that ratio, and 79
+to 91 MHz at the first run's, but no seed of the sixth run had finished routing when this was
+written, so that is not a routed figure.
+
+The fifth run's seeds cleared about 600 arcs a minute in their second hour and slowed to a few
+hundred near the end. Its seed 2 stalled between 16,000 and 800 arcs for almost an hour.
 
 ## Placement picture
 
@@ -152,6 +187,9 @@ and the dispatcher, merge, sweep engine and statistics share the middle.
 
 ## Not run or not shown
 
-- Placements A to E were placed on seed 1 only and not routed.
+- Placements A to F were placed on seed 1 only and not routed.
+- Seeds 1 to 3 of the fifth run and all four seeds of the sixth were still routing at the stop, so
+  the flow's summary over four seeds (`make pnr-seeds`) was not produced for either run. Seed 4 of
+  the fifth run was reported with `scripts/pnr_report.py` alone.
 - The path estimate is not nextpnr's timing analysis. Its figures rank paths and are not sign-off
   figures.

@@ -137,7 +137,7 @@ paths cross from column 92 to 47 and back (11.05 ns against 8).
 
 Router1 ran on every seed, one core each.
 
-| Run | Seeds | Placement | Routing when recorded (18:10 UTC) | Arcs left of about 353,500 |
+| Run | Seeds | Placement | Routing when recorded (18:05 UTC) | Arcs left of about 353,500 |
 |---|---|---|---|---|
 | fifth (bc116a4) | 1 / 2 / 3 / 4 | 27 / 28 / 29 / 25 min | 289 min on seed 4, complete; about 290 min on 1 to 3, running | 48,435 / 767 / 23,053 / 0 (at 17:50 and 18:05) |
 | sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | about 183 min, running | 27,250 / 598 / 27,163 / 50,236 (at 17:50 and 18:08) |
@@ -169,8 +169,8 @@ Info: 2.19 ns logic, 13.17 ns routing
 ```
 
 The routed core clock came out 41 % above its estimate, more than the 20 to 27 % of the first run,
-because nextpnr's estimate charges long wires more than the routing fabric costs (3.36 ns for the
-57 columns of the first arc, against 6.6 ns estimated by the same rule in `placed_paths.py`). The
+because nextpnr's estimate charges long wires more than the routing fabric costs (3.36 ns routed
+for the first arc, 57 columns and 16 rows, against about 6.5 ns by the estimate's rule). The
 sixth run's estimates of 65.7 to 71.7 MHz would give about 93 to 101 MHz at that ratio, and 79
 to 91 MHz at the first run's, but no seed of the sixth run had finished routing when this was
 written, so that is not a routed figure.

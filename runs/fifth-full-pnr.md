@@ -140,18 +140,33 @@ Router1 ran on every seed, one core each.
 | Run | Seeds | Placement | Routing when recorded (18:05 UTC) | Arcs left of about 353,500 |
 |---|---|---|---|---|
 | fifth (bc116a4) | 1 / 2 / 3 / 4 | 27 / 28 / 29 / 25 min | 289 min on seed 4, complete; about 290 min on 1 to 3, running | 48,435 / 767 / 23,053 / 0 (at 17:50 and 18:05) |
-| sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | about 183 min, running | 27,250 / 598 / 27,163 / 50,236 (at 17:50 and 18:08) |
+| sixth (60c1328) | 1 / 2 / 3 / 4 | 32 / 29 / 32 / 32 min | 183 min on seed 2, complete; about 185 min on 1, 3 and 4, running | 27,250 / 0 / 27,163 / 50,236 (at 17:50) |
 
-Seed 4 of the fifth run is the only routed netlist of this round. nextpnr reported no hold
-violation and these maxima:
+Seed 4 of the fifth run and seed 2 of the sixth routed before the stop. nextpnr reported no hold
+violation on either, and these maxima (MHz):
 
-| Clock | Target | Estimate after placement | Routed |
-|---|---|---|---|
-| core_clk | 90 | 46.16 | 65.09 FAIL |
-| rx_clk | 125 | 109.06 | 145.73 |
-| sdram_clk | 125 | 94.93 | 149.16 |
-| tx_clk | 125 | 131.15 | 151.47 |
-| qspi_sclk | 50 | 93.56 | 111.58 |
+| Clock | Target | fifth, seed 4: estimate | fifth, seed 4: routed | sixth, seed 2: estimate | sixth, seed 2: routed |
+|---|---|---|---|---|---|
+| core_clk | 90 | 46.16 | 65.09 FAIL | 69.26 | 86.10 FAIL |
+| rx_clk | 125 | 109.06 | 145.73 | 112.02 | 157.01 |
+| sdram_clk | 125 | 94.93 | 149.16 | 128.65 | 150.35 |
+| tx_clk | 125 | 131.15 | 151.47 | 102.22 | 126.01 |
+| qspi_sclk | 50 | 93.56 | 111.58 | 93.56 | 106.45 |
+
+The sixth run's seed 2 reaches 86.10 MHz, 4.3 % short of 90 and the best routed core clock so far
+(71.36 MHz at ca63102). Its critical path lies inside lane 1, from the replays marked in FT through
+the replay pick and the miss table's LUT RAM into IS's held register, 11.61 ns of which 9.24 ns is
+routing. That is the issue choice into IS of known issue 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_lane[1].u_lane.ft_replays_TRELLIS_FF_Q.Q
+Info:    routing  1.87  2.26 Net u_core.g_lane[1].u_lane.ft_replays[0] (61,28) -> (51,17)
+Info:    routing  0.94  7.66 Net u_core.g_lane[1].u_lane.replay_pick_LUT4_Z_A[2] (55,17) -> (47,17)
+Info:    routing  1.17  9.01 Net u_core.g_lane[1].u_lane.pick_entry_LUT4_Z_2_C[2] (47,17) -> (53,12)
+Info:    routing  1.17  10.37 Net u_core.g_lane[1].u_lane.is_next[16] (53,12) -> (52,8)
+Info:      setup  0.00  11.61 Source u_core.g_lane[1].u_lane.is_held_TRELLIS_FF_Q_14.DI
+Info: 2.38 ns logic, 9.24 ns routing
+```
 
 Its routed critical path on core_clk is the path that the estimate found first on seed 1 and that
 02f6b5a removed, from the core reset through lane 3's ready and the dispatcher's issue logic into
@@ -168,12 +183,10 @@ Info:      setup  0.00  15.36 Source u_core.g_lane[6].u_lane.in_valid_TRELLIS_FF
 Info: 2.19 ns logic, 13.17 ns routing
 ```
 
-The routed core clock came out 41 % above its estimate, more than the 20 to 27 % of the first run,
+The fifth run's routed core clock came out 41 % above its estimate and the sixth's 24 %,
 because nextpnr's estimate charges long wires more than the routing fabric costs (3.36 ns routed
-for the first arc, 57 columns and 16 rows, against about 6.5 ns by the estimate's rule). The
-sixth run's estimates of 65.7 to 71.7 MHz would give about 93 to 101 MHz at that ratio, and 79
-to 91 MHz at the first run's, but no seed of the sixth run had finished routing when this was
-written, so that is not a routed figure.
+for the first arc, 57 columns and 16 rows, against about 6.5 ns by the estimate's rule), and the
+fifth run's worst path was made of such long arcs.
 
 The fifth run's seeds cleared about 600 arcs a minute in their second hour and slowed to a few
 hundred near the end. Its seed 2 stalled between 16,000 and 800 arcs for almost an hour.

@@ -2159,12 +2159,12 @@ This build does not yet do the following, although the documents require it:
    * - LUT budget, routing and timing closure
      - The whole design packs into about 73,500 of the device's 83,640 logic cells (88 %, commits
        60c1328 and 5814f8e), against the customer's figure of about 47,900 LUTs. The best routed
-       core clock is 71.36 MHz against 90, from the first place and route at 88 % (run record
-       "First full place and route"). The image places inside the regions of section Floorplan.
-       With the copies of section Copies of shared registers and the registered hand-offs, nextpnr
-       estimates the core clock at 65.7 to 71.7 MHz after placement, against 45 to 57 MHz before,
-       and the worst estimated paths lie inside the lanes (run record "Fifth full place and route,
-       and the registers that crossed the die").
+       core clock was 71.36 MHz against 90, from the first place and route at 88 % (run record
+       "First full place and route") before the copies of section Copies of shared registers and
+       the registered hand-offs, and 86.10 MHz with them (commit 60c1328, one seed of four routed),
+       with every other clock met. The critical path then lies inside a lane, from FT's replay
+       marks through the replay pick into IS (run record "Fifth full place and route, and the
+       registers that crossed the die").
    * - Hit latency of 1 us at full load
      - Met under uniform traffic at 100 M/s, where hits reach 980 ns (commit 8dce9e3). Beside a
        bucket at 20 M/s that misses they reach 2,062 ns, and every other bucket up to 1,301 ns (run record "Full-length rate runs"). Section Proposed change to the lane's

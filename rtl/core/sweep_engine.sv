@@ -131,30 +131,22 @@ module sweep_engine
   assign place_write = open && writes_left;
 
   for (genvar k = 0; k < LANES; k++) begin : g_slot
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (por_sync) begin
-        slot_valid[k] <= 1'b0;
-      end else if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin
-        slot_valid[k] <= 1'b1;
-      end else if (taken[k]) begin
-        slot_valid[k] <= 1'b0;
-      end
+    logic valid_next;
+
+    always_comb begin
+      valid_next = slot_valid[k];
+      if (por_sync)                                                         valid_next = 1'b0;
+      else if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) valid_next = 1'b1;
+      else if (taken[k])                                                    valid_next = 1'b0;
     end
 
     // A second copy of the valid bit goes to the lane and is placed beside it, so that the
     // engine's own copy stays with the logic that waits for every slot to empty. Both are kept,
     // or synthesis would merge them.
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (por_sync) begin
-        sweep_offer[k] <= 1'b0;
-      end else if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin
-        sweep_offer[k] <= 1'b1;
-      end else if (taken[k]) begin
-        sweep_offer[k] <= 1'b0;
-      end
-    end
+    always_ff @(posedge clk) slot_valid[k] <= valid_next;
+    (* keep *)
+    always_ff @(posedge clk) sweep_offer[k] <= valid_next;
 
     always_ff @(posedge clk) begin
       if ((place_sweep || place_write) && place.lane == LANE_BITS'(k)) begin

@@ -201,7 +201,7 @@ and the dispatcher, merge, sweep engine and statistics share the middle.
 ## Not run or not shown
 
 - Placements A to F were placed on seed 1 only and not routed.
-- Seeds 1 to 3 of the fifth run and all four seeds of the sixth were stopped unfinished at 18:24 UTC, so
+- Seeds 1 to 3 of the fifth run and seeds 1, 3 and 4 of the sixth were stopped unfinished at 18:24 UTC, so
   the flow's summary over four seeds (`make pnr-seeds`) was not produced for either run. Seed 4 of
   the fifth run was reported with `scripts/pnr_report.py` alone.
 - The path estimate is not nextpnr's timing analysis. Its figures rank paths and are not sign-off

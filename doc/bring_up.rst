@@ -152,7 +152,7 @@ in STATUS bits 1:0 and in every result-frame header.
      - STATUS = 0x0000_0039, RX_RETRAINS (0x010E) = 1, and the DPU may send frames
 
 The DPU finds the bit alignment of the result pairs on the idle word 0xCCCC_CCCC. The first status
-frame after power-on, before any numbered frame, is 0xA780_FFFF, 0xFFFF_0000, 0x21C6_112B. A DPU
+frame after power-on, before any numbered frame, is 0xA807_F800, 0xFFFF_0000, 0xD466_DFA9. A DPU
 that sees it has aligned the result link.
 
 .. list-table::

@@ -872,9 +872,9 @@ is ignored.
 
 A drain that completes answers every operation normally and leaves the table valid. A forced
 drain answers what the lanes hold with status dropped and clears STATUS bit 6, so you must
-initialise the table again (section Table valid and bulk initialisation). The results of a drain
-leave on the result link, and the core reset waits for them, so a stopped result link delays the
-end of the reset.
+initialise the table again (section Table valid and bulk initialisation). The core reset waits
+until the results of the drain have entered the transmitter's result FIFO, not until they are sent,
+so a stopped result link delays the end of the reset only while that FIFO is full.
 
 Flash access
 ~~~~~~~~~~~~

@@ -1468,9 +1468,10 @@ zero data words), as section Forced drain of the meter lanes describes. Operatio
 dropped count as dropped, not as hits, misses or parks. A request that a lane sent before the
 forcing and that completes after the core reset changes nothing (section Requests in flight). The
 core still waits until the dispatcher is
-empty, every lane holds nothing and every word has left the merge, and then applies the reset and
-clears STATUS bit 6. The results therefore need the result link. If the link is stopped, the reset
-waits until it runs again. STATUS bit 9 clears at the next request.
+empty, every lane holds nothing and every word has left the merge for the transmitter's result FIFO,
+and then applies the reset and clears STATUS bit 6. The results can still be unsent when the reset
+ends, and a stopped result link delays the reset only while that FIFO is full. STATUS bit 9 clears
+at the next request.
 
 
 Sizes and margins

@@ -380,7 +380,7 @@ section Known deviations.
      - A profile written by the host just before the core reset is lost if the profile table is
        cleared with the core.
      - minor
-     - The profile table is cleared only at power-on.
+     - No reset clears the profile table's RAM, and only power-on reset clears a commit in flight.
      - test ``profile_kept_across_core_reset`` (one profile written just before the request and one
        during the drain, both used after the reset), which fails when the second commit is left out
    * - R6-5

@@ -784,8 +784,9 @@ zero.
      - see section Counters
 
 The profile registers hold the window, not the table, and read back what was written to them.
-Every profile write takes effect for the operations that issue after it (Policer specification,
-section Profile writes).
+No reset clears the profile table, so its contents are undefined after power-on, and every profile
+must be written before an operation uses it. Every profile write takes effect for the operations
+that issue after it (Policer specification, section Profile writes).
 
 TIME is read as a low word followed by a high word, as the counters are (section Counters). The
 core cycle counter counts core_clk cycles from power-on

@@ -229,7 +229,8 @@ Every frame takes the next sequence number, ack-only frames included, starting f
 power-on. A table-command frame has an even count, and an ack-only frame has count 0. A header
 with a count above 16, an odd command count or a nonzero ack-only count is not taken as a header,
 and a frame of a reserved type is read up to its CRC word and dropped. Both count as framing
-errors, and neither takes a sequence number.
+errors, and neither takes a sequence number. A rejected header and the words after it up to the
+next header count as one framing error.
 
 The CRC word carries the CRC in bits 31:0 and its complement in bits 63:32, and the receiver
 compares all 64 bits. The CRC is CRC-32C

@@ -1019,14 +1019,16 @@ the two kinds share one capture.
      - resends started by the ack timeout
    * - 0x0140, 0x0141
      - HITS
-     - operations that hit and were answered normally, all lanes, counted as they pass FT
+     - operations that hit and were answered normally, all lanes, counted as they pass FT, sweep
+       visits included
    * - 0x0142, 0x0143
      - MISSES
      - operations that allocated a miss-table entry and were answered normally, counted when
-       their replay passes FT, up to one fill time after the miss
+       their replay passes FT, up to one fill time after the miss, sweep visits included
    * - 0x0144, 0x0145
      - PARKED
-     - operations parked and answered normally, counted when their replay passes FT
+     - operations parked and answered normally, counted when their replay passes FT, sweep visits
+       included
    * - 0x0146, 0x0147
      - ECC_CORRECTED
      - corrected reads

@@ -1013,7 +1013,7 @@ the two kinds share one capture.
      - ranges taken into drop reports
    * - 0x0126, 0x0127
      - TX_RESENT_FRAMES
-     - frames sent again
+     - frames sent again, a frame cut by a tx reset included
    * - 0x0128, 0x0129
      - TX_ACK_TIMEOUTS
      - resends started by the ack timeout

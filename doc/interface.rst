@@ -1094,12 +1094,12 @@ order of sequence numbers, then of words within a frame.
      - The descriptor is colored from the old entry, and the write then replaces the tokens it
        left.
    * - Table read and descriptor on one bucket
-     - Arrival order. A read returns the entry as left by every earlier operation on the bucket
-       and before any later one, and it changes nothing.
+     - Arrival order, and their results leave in arrival order. A read returns the entry as left
+       by every earlier operation on the bucket and before any later one, and it changes nothing.
    * - Two table writes on one bucket
-     - Arrival order. The later write wins.
+     - Arrival order, and their results leave in arrival order. The later write wins.
    * - Table write and table read on one bucket
-     - Arrival order.
+     - Arrival order, and their results leave in arrival order.
    * - Sweep visit and descriptor or command on one bucket
      - Order free for operations not yet in the lane, because the sweep enters ahead of the input
        FIFO. A visit in between never changes a color while the profile is unchanged, because the

@@ -1206,7 +1206,14 @@ controller keeps one direction, reads or writes, and switches when no bank head 
 8 ACTIVE commands while the other direction waits. It reserves room in the completion FIFO when it
 issues ACTIVE. Beat k of a burst carries bits 32k+31 to 32k of the entry.
 
-The controller refreshes every 937 cycles, and a refresh waits until every bank is idle. After
+The controller refreshes every 937 cycles, and a refresh waits until every bank is idle, at most 25
+cycles (200 ns) after it falls due. No ACTIVE issues once a refresh is due, so at worst four open
+rows remain behind a read issued 7 cycles earlier. Their bursts (write, read, write, write) then
+start 1, 5, 13 and 17 cycles after the due cycle, because a write follows a read by CL + BL + 1 = 8
+cycles and any other burst follows by BL = 4, and the last bank is idle BL - 1 + tWR + tRP = 8
+cycles after its write. Refreshes are therefore at most 962 cycles (7.70 us) apart, within the
+7.8125 us interval of the SDRAM interface timing document, section Refresh and reset. The timer
+reloads itself, so a late refresh does not delay the next one. After
 power-on it waits 200 us with CKE high, precharges all banks, gives eight auto refreshes and writes
 the mode register. After an sdram reset it starts 16 cycles after the release with a precharge
 all, which ends any burst the reset interrupted, and then runs the same sequence. The host's

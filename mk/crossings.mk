@@ -3,7 +3,7 @@
 CROSSING_LIST  := tests/cases/crossings.csv
 CROSSING_DIR   := $(BUILD)/crossings
 
-.PHONY: check-crossings crossing-delays
+.PHONY: check-crossings crossing-delays test-crossing-bounds
 
 # the synthesized netlist against the list, then faults planted in copies of both
 check-crossings: synth
@@ -11,6 +11,12 @@ check-crossings: synth
 	python3 scripts/check_crossings.py $(TOP_DIR)/policer_top.json --list $(CROSSING_LIST) \
 		--report $(CROSSING_DIR)/synth_crossings.txt
 	python3 scripts/test_check_crossings.py $(TOP_DIR)/policer_top.json --list $(CROSSING_LIST)
+
+# the Gray skew bound on made-up loads, which needs no routed netlist
+TEST_TARGETS += test-crossing-bounds
+
+test-crossing-bounds:
+	python3 scripts/test_crossing_delays.py --bounds-only --list $(CROSSING_LIST)
 
 # routed delays of the crossings, for a release and outside CI
 # nextpnr reads the routed netlist back with its global clock routes removed, routes those

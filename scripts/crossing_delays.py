@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_crossings import (  # noqa: E402
     KINDS, Model, Netlist, NetlistError, check, clock_domain, read_json, read_list)
 
-# destination periods in ns
+# clock periods in ns
 PERIODS = {"core": 1000 / 90, "rx": 8.0, "tx": 8.0, "sdram": 8.0, "qspi": 20.0, "osc": 40.0}
 
 TIMING_DB = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
@@ -158,8 +158,14 @@ def measure(row, found, arrivals, offset, model=None):
         figures["note"] = "no bound" if delays else "not timed by nextpnr"
         return figures, None
     measure_name, count, *clock = row["bound"].split()
-    clock = clock[0] if clock else row["to"]
-    figures["bound"] = int(count) * PERIODS[clock]
+    if clock:
+        period = PERIODS[clock[0]]
+    elif measure_name == "skew":
+        # A Gray code can step on every source edge, so its skew must stay below the source period too.
+        period = min(PERIODS[row["from"]], PERIODS[row["to"]])
+    else:
+        period = PERIODS[row["to"]]
+    figures["bound"] = int(count) * period
     figures["measure"] = measure_name
     if missing:
         return figures, f"row {row['id']}: no routed delay for {len(missing)} loads, first {missing[0]}"

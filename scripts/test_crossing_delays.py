@@ -10,7 +10,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_crossings import Model, Netlist, NetlistError, check, read_list  # noqa: E402
-from crossing_delays import PERIODS, TIMING_DB, evaluate, ram_offset, read_arrivals  # noqa: E402
+from crossing_delays import PERIODS, TIMING_DB, evaluate, measure, ram_offset, read_arrivals  # noqa: E402
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossing_delays.py")
 
@@ -27,16 +27,62 @@ def delayed(arrivals, loads, extra):
     return changed
 
 
+def skew_cases(rows):
+    """Plant a Gray skew between the two periods of each row with a faster source, then one below both.
+
+    The two loads are made up, so these cases need no routed netlist. Return the number missed.
+    """
+    missed = 0
+    faster = [row for row in rows if row["kind"] == "gray" and row["bound"].split()[0] == "skew"
+              and PERIODS[row["from"]] < PERIODS[row["to"]]]
+    if not faster:
+        say("MISSED: no Gray row with a faster source clock in the list")
+        return 1
+    for row in faster:
+        source, destination = PERIODS[row["from"]], PERIODS[row["to"]]
+        for skew, bad in (((source + destination) / 2, True), (source - 0.5, False)):
+            found = [{"cell": f"gray_{row['id']}_{bit}", "port": "DI"} for bit in range(2)]
+            arrivals = {(load["cell"], load["port"]): [(row["from"], row["to"], 1.0, 1.0 + late)]
+                        for load, late in zip(found, (0.0, skew))}
+            _, problem = measure(row, found, arrivals, 0.0)
+            name = f"row {row['id']} ({row['from']} to {row['to']}) with a skew of {skew:.2f} ns"
+            if bad and problem:
+                say(f"caught: {name} ({problem})")
+            elif not bad and not problem:
+                say(f"passes: {name}")
+            else:
+                say(f"MISSED: {name} {'passes' if not problem else 'fails: ' + problem}")
+                missed += 1
+    return missed
+
+
 def main():
     parser = argparse.ArgumentParser(description="plant late arrivals and missing figures in nextpnr's report, "
                                                  "and fail unless the crossing delay check catches each one")
-    parser.add_argument("routed")
-    parser.add_argument("report")
+    parser.add_argument("routed", nargs="?")
+    parser.add_argument("report", nargs="?")
     parser.add_argument("--list", default="tests/cases/crossings.csv")
+    parser.add_argument("--bounds-only", action="store_true",
+                        help="run only the Gray skew cases, which need no routed netlist")
     args = parser.parse_args()
+    if not args.bounds_only and not args.report:
+        parser.error("the routed netlist and its report are needed unless --bounds-only is given")
 
     try:
         rows = read_list(args.list)
+    except NetlistError as error:
+        sys.exit(f"test_crossing_delays: error: {error}")
+
+    # check the Gray skew bound on made-up loads
+    skew_missed = skew_cases(rows)
+    if args.bounds_only:
+        say("the planted faults in a routed report were not run (--bounds-only)")
+        if skew_missed:
+            sys.exit(f"test_crossing_delays: {skew_missed} skew cases missed")
+        say("every skew case gave its expected result")
+        return
+
+    try:
         say(f"reading {args.routed}")
         problems, hits = check(Model(Netlist(args.routed)), rows)
         arrivals = read_arrivals(args.report)
@@ -83,9 +129,9 @@ def main():
         say("MISSED: report without net timings")
         missed += 1
 
-    if missed:
-        sys.exit(f"test_crossing_delays: {missed} planted faults missed")
-    say(f"all {len(cases) + 1} planted faults caught")
+    if missed or skew_missed:
+        sys.exit(f"test_crossing_delays: {missed} planted faults and {skew_missed} skew cases missed")
+    say(f"all {len(cases) + 1} planted faults caught, and every skew case gave its expected result")
 
 
 if __name__ == "__main__":

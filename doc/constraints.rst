@@ -109,8 +109,9 @@ What nextpnr does not constrain
   ``make io-timing`` reads their routed terms from a run.
 - Paths between clocks. nextpnr reports the longest path between each pair of clocks and checks
   none of them, because the clocks are unrelated. Every such path is a crossing of the
-  clock-crossing list. The rule that the bits of one crossing arrive within one destination period
-  of each other is stated in the Policer specification, section Clock crossings.
+  clock-crossing list. The rule that the bits of one crossing arrive within the shorter of its
+  source and destination periods of each other is stated in the Policer specification, section
+  Clock crossings.
 - The release of asynchronous resets. por and the domain resets reach their registers as
   asynchronous sets and resets, and nextpnr reports the por paths (up to 8.64 ns on seed 2) as
   paths from osc_25m without checking them. The clock and reset plan lists the registers that

@@ -68,7 +68,7 @@ Kinds of crossing
      - ``sync_bits``, two stages
      - The code is a register and moves by at most one step per source cycle, so a sample taken
        while it changes is the old or the new value.
-     - skew between the bits below one destination period
+     - skew between the bits below the shorter of the source and destination periods
    * - fifo-data
      - none on the data, the pointer is a gray row
      - A LUT RAM word is written in the cycle that moves the write pointer, and the reader uses it
@@ -445,7 +445,9 @@ every register input, the arrival from the launching flip-flop's clock-to-out th
 logic, which is the delay that each bound needs. ``scripts/crossing_delays.py`` first runs the
 crossing check on the routed netlist, then takes each row's loads from the report and checks its
 bound. ``scripts/test_crossing_delays.py`` then plants three late or missing figures and a report
-without net timings, and the target fails unless each is caught.
+without net timings, and the target fails unless each is caught. It also gives made-up loads to
+each Gray row whose source clock is faster, with a skew between the two periods that must fail and
+one below both that must pass, and ``make test`` runs these cases alone, without a routed netlist.
 
 nextpnr reports a path between two clocks and never judges it. It sets a period only for paths whose
 launch and capture clocks are the same net, and it prints the worst delay of each other clock pair

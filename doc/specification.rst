@@ -350,8 +350,9 @@ the clock pins, are handled by the primitives and are not logic crossings. The r
 reach their domains through a reset synchroniser and as the asynchronous clear of the QSPI shift
 logic.
 
-In the routed design the bits of each Gray pointer or synchronised code must arrive within one
-period of the destination clock of each other (8 ns at 125 MHz, 11.1 ns at 90 MHz). The data of a
+In the routed design the bits of each Gray pointer or synchronised code must arrive within the
+shorter of its source and destination clock periods of each other, because the code can step on
+every source edge. Each of them has one end at 125 MHz, so the bound is 8 ns. The data of a
 mailbox, a holding register or a FIFO in LUT RAM must arrive within two destination periods of its
 launch, because the flag that releases it passes two synchroniser stages first. The register read
 data must reach the QSPI shift register within one core period, which is the margin that a

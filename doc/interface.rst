@@ -229,7 +229,8 @@ Every frame takes the next sequence number, ack-only frames included, starting f
 power-on. A table-command frame has an even count, and an ack-only frame has count 0. A header
 with a count above 16, an odd command count or a nonzero ack-only count is not taken as a header,
 and a frame of a reserved type is read up to its CRC word and dropped. Both count as framing
-errors, and neither takes a sequence number.
+errors, and neither takes a sequence number. A rejected header and the words after it up to the
+next header count as one framing error.
 
 The CRC word carries the CRC in bits 31:0 and its complement in bits 63:32, and the receiver
 compares all 64 bits. The CRC is CRC-32C
@@ -784,8 +785,9 @@ zero.
      - see section Counters
 
 The profile registers hold the window, not the table, and read back what was written to them.
-Every profile write takes effect for the operations that issue after it (Policer specification,
-section Profile writes).
+No reset clears the profile table, so its contents are undefined after power-on, and every profile
+must be written before an operation uses it. Every profile write takes effect for the operations
+that issue after it (Policer specification, section Profile writes).
 
 TIME is read as a low word followed by a high word, as the counters are (section Counters). The
 core cycle counter counts core_clk cycles from power-on
@@ -872,9 +874,9 @@ is ignored.
 
 A drain that completes answers every operation normally and leaves the table valid. A forced
 drain answers what the lanes hold with status dropped and clears STATUS bit 6, so you must
-initialise the table again (section Table valid and bulk initialisation). The results of a drain
-leave on the result link, and the core reset waits for them, so a stopped result link delays the
-end of the reset.
+initialise the table again (section Table valid and bulk initialisation). The core reset waits
+until the results of the drain have entered the transmitter's result FIFO, not until they are sent,
+so a stopped result link delays the end of the reset only while that FIFO is full.
 
 Flash access
 ~~~~~~~~~~~~
@@ -1011,20 +1013,22 @@ the two kinds share one capture.
      - ranges taken into drop reports
    * - 0x0126, 0x0127
      - TX_RESENT_FRAMES
-     - frames sent again
+     - frames sent again, a frame cut by a tx reset included
    * - 0x0128, 0x0129
      - TX_ACK_TIMEOUTS
      - resends started by the ack timeout
    * - 0x0140, 0x0141
      - HITS
-     - operations that hit and were answered normally, all lanes, counted as they pass FT
+     - operations that hit and were answered normally, all lanes, counted as they pass FT, sweep
+       visits included
    * - 0x0142, 0x0143
      - MISSES
      - operations that allocated a miss-table entry and were answered normally, counted when
-       their replay passes FT, up to one fill time after the miss
+       their replay passes FT, up to one fill time after the miss, sweep visits included
    * - 0x0144, 0x0145
      - PARKED
-     - operations parked and answered normally, counted when their replay passes FT
+     - operations parked and answered normally, counted when their replay passes FT, sweep visits
+       included
    * - 0x0146, 0x0147
      - ECC_CORRECTED
      - corrected reads
@@ -1090,12 +1094,12 @@ order of sequence numbers, then of words within a frame.
      - The descriptor is colored from the old entry, and the write then replaces the tokens it
        left.
    * - Table read and descriptor on one bucket
-     - Arrival order. A read returns the entry as left by every earlier operation on the bucket
-       and before any later one, and it changes nothing.
+     - Arrival order, and their results leave in arrival order. A read returns the entry as left
+       by every earlier operation on the bucket and before any later one, and it changes nothing.
    * - Two table writes on one bucket
-     - Arrival order. The later write wins.
+     - Arrival order, and their results leave in arrival order. The later write wins.
    * - Table write and table read on one bucket
-     - Arrival order.
+     - Arrival order, and their results leave in arrival order.
    * - Sweep visit and descriptor or command on one bucket
      - Order free for operations not yet in the lane, because the sweep enters ahead of the input
        FIFO. A visit in between never changes a color while the profile is unchanged, because the

@@ -350,8 +350,9 @@ the clock pins, are handled by the primitives and are not logic crossings. The r
 reach their domains through a reset synchroniser and as the asynchronous clear of the QSPI shift
 logic.
 
-In the routed design the bits of each Gray pointer or synchronised code must arrive within one
-period of the destination clock of each other (8 ns at 125 MHz, 11.1 ns at 90 MHz). The data of a
+In the routed design the bits of each Gray pointer or synchronised code must arrive within the
+shorter of its source and destination clock periods of each other, because the code can step on
+every source edge. Each of them has one end at 125 MHz, so the bound is 8 ns. The data of a
 mailbox, a holding register or a FIFO in LUT RAM must arrive within two destination periods of its
 launch, because the flag that releases it passes two synchroniser stages first. The register read
 data must reach the QSPI shift register within one core period, which is the margin that a
@@ -1206,7 +1207,14 @@ controller keeps one direction, reads or writes, and switches when no bank head 
 8 ACTIVE commands while the other direction waits. It reserves room in the completion FIFO when it
 issues ACTIVE. Beat k of a burst carries bits 32k+31 to 32k of the entry.
 
-The controller refreshes every 937 cycles, and a refresh waits until every bank is idle. After
+The controller refreshes every 937 cycles, and a refresh waits until every bank is idle, at most 25
+cycles (200 ns) after it falls due. No ACTIVE issues once a refresh is due, so at worst four open
+rows remain behind a read issued 7 cycles earlier. Their bursts (write, read, write, write) then
+start 1, 5, 13 and 17 cycles after the due cycle, because a write follows a read by CL + BL + 1 = 8
+cycles and any other burst follows by BL = 4, and the last bank is idle BL - 1 + tWR + tRP = 8
+cycles after its write. Refreshes are therefore at most 962 cycles (7.70 us) apart, within the
+7.8125 us interval of the SDRAM interface timing document, section Refresh and reset. The timer
+reloads itself, so a late refresh does not delay the next one. After
 power-on it waits 200 us with CKE high, precharges all banks, gives eight auto refreshes and writes
 the mode register. After an sdram reset it starts 16 cycles after the release with a precharge
 all, which ends any burst the reset interrupted, and then runs the same sequence. The host's
@@ -1468,9 +1476,10 @@ zero data words), as section Forced drain of the meter lanes describes. Operatio
 dropped count as dropped, not as hits, misses or parks. A request that a lane sent before the
 forcing and that completes after the core reset changes nothing (section Requests in flight). The
 core still waits until the dispatcher is
-empty, every lane holds nothing and every word has left the merge, and then applies the reset and
-clears STATUS bit 6. The results therefore need the result link. If the link is stopped, the reset
-waits until it runs again. STATUS bit 9 clears at the next request.
+empty, every lane holds nothing and every word has left the merge for the transmitter's result FIFO,
+and then applies the reset and clears STATUS bit 6. The results can still be unsent when the reset
+ends, and a stopped result link delays the reset only while that FIFO is full. STATUS bit 9 clears
+at the next request.
 
 
 Sizes and margins

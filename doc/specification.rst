@@ -1323,9 +1323,6 @@ not from the RAM word. A core reset clears only the tracking of result groups, s
 survive it. Because rx_clk stops when the forwarded clock is lost, the counts of the last few
 rx_clk cycles before the loss reach the registers only when the clock returns.
 
-In this build TX_FRAMES and TX_ACK_TIMEOUTS stay at zero, because the result framer does not yet
-give the unit its events for a first-time frame and for a resend started by the ack timeout.
-
 A peak register holds the highest occupancy since its last restart. A read returns it, and the
 unit starts a second maximum for that register from the occupancy at that moment. When the
 register port reports that the word has been sent in full, the peak is loaded from the second

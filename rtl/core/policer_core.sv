@@ -83,12 +83,12 @@ module policer_core
     else     intake_open <= !init_busy && !core_reset_busy;
   end
 
-  assign dispatch_valid = intake_open && !answering ? rd_valid : 2'b00;
+  assign dispatch_valid = intake_open && table_valid && !answering ? rd_valid : 2'b00;
   assign rd_pop         = answering ? answer_pop : dispatch_pop;
 
   // answer every operation while the table is invalid
-  // The dispatcher gets the receive FIFO back only once the last answer has left, so no word taken
-  // under an invalid table reaches a lane.
+  // The unit takes no word once the table is valid, and the dispatcher gets the receive FIFO back
+  // only once the last answer has left, so no word taken under an invalid table reaches a lane.
   localparam logic [31:0] ANSWER_DESCRIPTOR = {KIND_RESULT, ST_TABLE, RED, 24'd0};
   localparam logic [31:0] ANSWER_COMMAND    = {KIND_WRITE_DONE, ST_TABLE, RED, 24'd0};
   localparam logic [31:0] ANSWER_READ       = {KIND_READ_DATA, ST_TABLE, GREEN, 24'd0};
@@ -115,7 +115,7 @@ module policer_core
   always_comb begin
     answer_take = 1'b0;
     answer_pop  = 2'b00;
-    if (answering && intake_open && rd_valid[0] && !answer_valid) begin
+    if (answering && intake_open && !table_valid && rd_valid[0] && !answer_valid) begin
       if (answer_first.cmd_second) begin
         answer_pop = 2'b01;
       end else if (!answer_first.cmd_first) begin

@@ -36,6 +36,7 @@ module rx_link_train
     ALIGN_CHECK,
     FIND_PHASE,
     MEASURE_SPREAD,
+    CHECK_SPREAD,
     VERIFY,
     TRAINED
   } train_state_e;
@@ -123,6 +124,7 @@ module rx_link_train
   logic [1:0]        cycle_delay [16];
   logic signed [3:0] relative, spread_max, spread_min;
   logic [2:0]        phase_selected;
+  logic              selected_last, relative_last;
   logic [2:0]        fill_run;
   logic              seen_mark;
   logic [8:0]        good_words;
@@ -302,35 +304,41 @@ module rx_link_train
             if (is_mark[p]) phase[p] <= history_index;
           if (wait_over && !start_wait) begin
             state          <= MEASURE_SPREAD;
-            start_wait     <= 1'b1;
-            wait_length    <= 8'd17;
             pair           <= '0;
             phase_selected <= phase[0];
+            selected_last  <= 1'b0;
             relative       <= '0;
+            relative_last  <= 1'b0;
             spread_max     <= '0;
             spread_min     <= '0;
           end
         end
 
-        // the latest pair sets the delay of all others, which must fit in three cycles
+        // The latest pair sets the delay of all others, which must fit in three cycles. Each phase
+        // is selected and subtracted in registers, so a flag travels with pair 15 and the spread
+        // is checked once its phase has been compared.
         MEASURE_SPREAD: begin
           pair           <= pair + 1'b1;
           phase_selected <= phase[pair];
+          selected_last  <= pair == 4'd15;
           relative       <= 4'(signed'(phase_selected - phase[0]));
+          relative_last  <= selected_last;
           if (relative > spread_max) spread_max <= relative;
           if (relative < spread_min) spread_min <= relative;
-          if (wait_over && !start_wait) begin
-            state       <= VERIFY;
-            start_wait  <= 1'b1;
-            wait_length <= 8'd8;
-            checking    <= 1'b0;
-            if (spread_max - spread_min > 4'sd3) state <= LOAD_TAPS;
-            for (int p = 0; p < 16; p++)
-              cycle_delay[p] <= 2'(spread_max - 4'(signed'(phase[p] - phase[0])));
-            fill_run   <= '0;
-            seen_mark  <= 1'b0;
-            good_words <= '0;
-          end
+          if (relative_last) state <= CHECK_SPREAD;
+        end
+
+        CHECK_SPREAD: begin
+          state       <= VERIFY;
+          start_wait  <= 1'b1;
+          wait_length <= 8'd8;
+          checking    <= 1'b0;
+          if (spread_max - spread_min > 4'sd3) state <= LOAD_TAPS;
+          for (int p = 0; p < 16; p++)
+            cycle_delay[p] <= 2'(spread_max - 4'(signed'(phase[p] - phase[0])));
+          fill_run   <= '0;
+          seen_mark  <= 1'b0;
+          good_words <= '0;
         end
 
         // the words must follow the pattern for READY_WORDS in a row

@@ -63,8 +63,9 @@ the flash and raises DONE. Release rst_n after DONE has risen, then read the fir
      - bit 2 = 0
      - the primary image runs
 
-A transfer that is already running when power-on reset ends is ignored, so repeat a first read that
-returns zero before you conclude anything from it.
+A transfer that is already running when power-on reset ends is ignored and leaves IO released, so
+its read returns whatever the board's resistors hold on the lines. Repeat a first read that does not
+return the expected value before you conclude anything from it.
 
 If DONE does not rise, neither image loads. Read the flash back with the programmer and compare it
 with ``flash.bin``, and check the CRC and IDCODE errors that your programmer reports for the device.

@@ -204,7 +204,7 @@ module qspi_port
       shift_out <= '0;
       drive     <= 1'b0;
     end else if (command == CMD_READ_REG && edges >= 6'd10) begin
-      drive <= 1'b1;
+      drive <= !ignore;
       if (nibble == 3'd4) shift_out <= read_value;
       else                shift_out <= {shift_out[27:0], 4'h0};
     end

@@ -234,7 +234,8 @@ task automatic power_up();
   start_from_zero_table();
 endtask
 
-// Release the reset pin, then read registers from the first transfer on until the ID appears.
+// Release the reset pin, then read registers from the first transfer on until the ID appears. A
+// read ignored under power-on reset leaves IO released, so it reads all ones through the pull-ups.
 // The table is invalid from here until it is marked valid.
 task automatic release_reset_pin();
   logic [31:0] value;
@@ -248,7 +249,7 @@ task automatic release_reset_pin();
       progress($sformatf("ID register reads correctly at attempt %0d", attempt));
       break;
     end
-    if (value != 32'd0) check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
+    if (value != 32'hFFFF_FFFF) check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
   end
   check(value == 32'h504F_4C43, $sformatf("ID register still reads %08h", value));
 endtask

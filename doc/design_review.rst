@@ -364,10 +364,10 @@ section Known deviations.
      - Descriptors already in the dispatcher's pair register when intake closes are lost at the core
        reset.
      - major
-     - The lanes are asked to drain only after the dispatcher has been empty for four cycles with
-       no sweep offer waiting.
-     - test ``core_reset_mid_traffic``, and a simulation assertion that compares the inferred empty
-       state with the dispatcher's own count
+     - The lanes are asked to drain only when the dispatcher's own empty flag shows no pair held,
+       popped or in an output register, and no sweep offer waits.
+     - test ``core_reset_mid_traffic``, and simulation assertions that compare the empty flag with
+       the dispatcher's own count and output registers
    * - R6-3
      - A drain forced while an SDRAM channel is held in reset finds the write-back buffer full, so
        every further miss is rejected and the parked operations never reach the write stage to be
@@ -442,8 +442,8 @@ section Known deviations.
      - The space-flag rule, the drain's step 2 and the reset copies leave open whether an
        operation in the dispatcher's output register can miss the drain request.
      - minor
-     - None needed. The core waits four quiet cycles after the last pop and for the output
-       registers to be empty, and the lane sees the request a cycle later through its own copy,
+     - None needed. The core waits for the dispatcher's empty flag, which stays clear while an
+       output register is loaded, and the lane sees the request a cycle later through its own copy,
        when the operation is already in its FIFO.
      - ``core_reset_mid_traffic``
    * - R7-6

@@ -1621,8 +1621,9 @@ operation passes FT, so the operations that a reject offers again never lose the
 seen a cycle late, and a stream of operations can still fill all 32 entries. The lane checks in simulation that every operation arrives two cycles after
 its flag was set, and the dispatcher's bench fails an operation sent without that flag. The
 output registers are placed beside their lanes, so the drain's test that the dispatcher is empty
-reads a register of its own beside the issue logic, set exactly when an output register is loaded
-(a simulation assertion compares the two).
+reads a register of its own beside the issue logic. It is set when no pair is held or being popped,
+no output register is loaded and no error answer waits, and a pair that waits for a lane's space
+keeps it clear (a simulation assertion checks it against the pair count and the output registers).
 
 The input FIFO absorbs bursts on one lane. A frame of 16 descriptors for one bucket arrives at one
 per cycle and is served at one per two cycles, which leaves 8 in the FIFO. Thirty-two entries hold

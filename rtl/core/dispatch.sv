@@ -13,14 +13,16 @@ module dispatch
 
   // lane inputs, where every valid operation is taken
   output logic [LANES-1:0]   lane_valid,
-  output logic               lanes_busy,
   input  logic [LANES-1:0]   lane_space,
   output lane_op_t           lane_op [LANES],
 
   // answers for commands with a reserved opcode
   output logic               err_valid,
   input  logic               err_ready,
-  output result_word_t       err_word
+  output result_word_t       err_word,
+
+  // nothing held, for the drain before a core reset
+  output logic               empty
 );
 
   // targets beyond the lanes
@@ -271,13 +273,6 @@ module dispatch
     end
   end
 
-  // Tell the core that some output register is loaded, from a register beside the issue logic,
-  // because the output registers themselves sit beside their lanes.
-  always_ff @(posedge clk) begin
-    if (rst) lanes_busy <= 1'b0;
-    else     lanes_busy <= (go0 && target0 < 4'(LANES)) || (go1 && target1 < 4'(LANES));
-  end
-
   // Error answers wait in their own register, which the merge takes like a lane's result word.
   always_ff @(posedge clk) begin
     if (rst)                               err_valid <= 1'b0;
@@ -293,9 +288,18 @@ module dispatch
     end
   end
 
+  // Tell the core that nothing is held, popped or waiting for the error answer, from a register
+  // beside the issue logic, because the output registers themselves sit beside their lanes. An
+  // output register can be loaded only from a held pair.
+  always_ff @(posedge clk) begin
+    if (rst) empty <= 1'b1;
+    else     empty <= pairs_held == '0 && !pop && !(err_valid && !err_ready);
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (lanes_busy != |lane_valid) $error("dispatch busy flag differs from its output registers");
+    if (!rst && empty && (pairs_held != '0 || |lane_valid || err_valid))
+      $error("dispatch empty flag set while it holds work");
     if (!rst && pop && pairs_held == (PAIR_BITS+1)'(PAIRS)) $error("dispatch pair queue overflow");
     if (!rst && go1 && target1 == TO_ERROR) $error("second operation of a pair sent to the error answer");
     if (!rst && hashed.valid[0] && incoming.place0 != bucket_hash(hashed.first[22:0]))

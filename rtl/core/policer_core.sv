@@ -153,12 +153,12 @@ module policer_core
 
   // dispatch
   logic [LANES-1:0] lane_valid;
-  logic             lanes_busy;
   logic [LANES-1:0] lane_space;
   lane_op_t         lane_op [LANES];
   logic             err_valid;
   logic             err_ready;
   result_word_t     err_word;
+  logic             dispatcher_empty;
 
   dispatch u_dispatch (
     .clk        (clk),
@@ -167,12 +167,12 @@ module policer_core
     .rd_word    (rd_word),
     .rd_pop     (dispatch_pop),
     .lane_valid (lane_valid),
-    .lanes_busy (lanes_busy),
     .lane_space (lane_space),
     .lane_op    (lane_op),
     .err_valid  (err_valid),
     .err_ready  (err_ready),
-    .err_word   (err_word)
+    .err_word   (err_word),
+    .empty      (dispatcher_empty)
   );
 
   // sweep
@@ -356,28 +356,22 @@ module policer_core
   } drain_e;
 
   drain_e           drain_state;
-  logic [2:0]       settle_count;
   logic [3:0]       hold_count;
   logic [16:0]      drain_cycles;
   logic             dispatch_empty, drained, timed_out;
 
-  // Intake is closed while the drain runs, so the dispatcher only empties. Four cycles after its
-  // last pop every operation it took has reached its output registers, and it is empty once those
-  // are.
-  always_ff @(posedge clk) begin
-    if (drain_state != DRAIN_SETTLE || |dispatch_pop) settle_count <= '0;
-    else if (settle_count != 3'd4)                    settle_count <= settle_count + 1'b1;
-  end
-
-  assign dispatch_empty = settle_count == 3'd4 && !lanes_busy && !err_valid;
+  // Intake closes a cycle after the request, so the dispatcher's own empty flag is taken only once
+  // no pop can follow it.
+  assign dispatch_empty = dispatcher_empty && !intake_open;
   assign drained        = lanes_done && merge_words == '0 && !answer_valid && !err_valid;
 
   // The lanes' done flags sit beside their lanes, so they are gathered into a register here
-  // before the drain control uses them. A lane stays done until the reset, so the cycle of delay
-  // only ends the drain a cycle later.
+  // before the drain control uses them. The register stays clear until the drain reaches FLUSH,
+  // because a dropping lane reports done whenever it is idle, and the operation that the
+  // dispatcher handed over last reaches the flags only a cycle after the dispatcher is empty.
   always_ff @(posedge clk) begin
-    if (rst) lanes_done <= 1'b0;
-    else     lanes_done <= &flush_done;
+    if (rst || drain_state != DRAIN_FLUSH) lanes_done <= 1'b0;
+    else                                   lanes_done <= &flush_done;
   end
 
   // Force the drain when it has not finished 1 ms after the request. The lanes then answer what

@@ -12,14 +12,14 @@ module dispatch_tb;
   logic [1:0]       rd_valid, rd_pop;
   rx_fifo_word_t    rd_word [2];
   logic [LANES-1:0] lane_valid, lane_space, space_1, space_2;
-  logic             lanes_busy;
+  logic             empty;
   lane_op_t         lane_op [LANES];
   logic             err_valid, err_ready;
   result_word_t     err_word;
 
   dispatch u_dispatch (
     .clk(clk), .rst(rst), .rd_valid(rd_valid), .rd_word(rd_word), .rd_pop(rd_pop),
-    .lane_valid(lane_valid), .lanes_busy(lanes_busy), .lane_space(lane_space), .lane_op(lane_op),
+    .lane_valid(lane_valid), .empty(empty), .lane_space(lane_space), .lane_op(lane_op),
     .err_valid(err_valid), .err_ready(err_ready), .err_word(err_word)
   );
 

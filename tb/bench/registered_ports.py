@@ -8,7 +8,7 @@ import sys
 
 # unit, sources after the package, outputs that must come straight from a flip-flop
 UNITS = [
-    ("dispatch", ["rtl/core/dispatch.sv"], ["lane_valid", "lane_op", "err_valid", "err_word"]),
+    ("dispatch", ["rtl/core/dispatch.sv"], ["lane_valid", "lane_op", "err_valid", "err_word", "empty"]),
     ("result_merge", ["rtl/core/result_merge.sv"], ["in_ready", "res_valid", "res_word"]),
     ("lane_result", ["rtl/lane/lane_result.sv"], ["res_valid", "res_word"]),
     ("lane_input", ["rtl/lane/lane_input.sv"], ["in_space"]),

@@ -46,7 +46,7 @@ PIPELINE_BREAKS := \
   17:sweep%offer%taken%twice:SWEEPS=1 \
   18:token%value \
   19:replays%three%cycles%apart \
-  20:waiting%entry%holds%no%way \
+  20:current%copy \
   21:all%operations%complete:OPS=4 \
   22:current%copy \
   23:previous%timestamp \
@@ -57,7 +57,8 @@ PIPELINE_BREAKS := \
   28:all%operations%complete \
   29:replays%three%cycles%apart \
   30:claim%starved:RIVALS=1 \
-  31:waiting%entry%overtaken
+  31:waiting%entry%overtaken \
+  32:replay%starved
 
 .PHONY: model-message model-message-5ops model-message-2way model-message-wrap model-message-core \
         model-pipeline model-pipeline-4op model-pipeline-4bucket model-pipeline-2way \

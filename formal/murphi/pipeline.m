@@ -13,6 +13,8 @@ const
   -- failed claims of one entry allowed between two ways taken on its set, while a way of the set
   -- holds no entry
   CLAIM_FAILS  : 2;
+  -- claims allowed to pass FT between two replays while an installed entry has parked operations
+  REPLAY_WAIT  : 1;
   -- The RTL makes a held entry due 10 cycles after its failed claim. The model merges the four
   -- stages EC, PF, M1 and M2 into EX, so the same distance to WR is 6 cycles.
   HOLD_DELAY   : 6;
@@ -106,6 +108,8 @@ type
     filled : boolean;
     due    : boolean;
     fails  : 0..CLAIM_FAILS + 1;
+    -- installed, and no replay has passed FT since
+    fresh  : boolean;
     -- entries of the set that were already waiting when this one began to wait
     rank   : 0..MISS_ENTRIES - 1;
     data   : data_t;
@@ -159,6 +163,9 @@ var
   held         : boolean;
   held_entry   : entry_t;
   hold_wait    : 0..HOLD_DELAY;
+  -- a claim has passed FT since the last replay, so the replays go first
+  replay_turn  : boolean;
+  passed_over  : 0..REPLAY_WAIT;
   mem          : array [bucket_t] of data_t;
 
   -- sequential reference
@@ -478,10 +485,34 @@ begin
   endif;
 end;
 
--- Pick a fill, replay or claim into PK from the registers of the cycle
-procedure pick(var op : op_t; held : op_t; issuing : op_t);
-var done : boolean;
+-- A replay of the entry may be picked while IS holds none of it and the entry has more parked
+-- operations than replays in TG and FT. Replays of one entry then enter IS three cycles apart. The
+-- broken variant picks beside a replay in IS, two cycles apart.
+function replay_ready(e : entry_t; issuing : op_t) : boolean;
+begin
+  return miss[e].busy & miss[e].state = INSTALLED
+         & !(BREAK != 29 & issuing.valid & issuing.source = FROM_REPLAY & issuing.entry = e)
+         & miss[e].count > replays(e, IS);
+end;
+
+procedure pick_replay(var op : op_t; e : entry_t);
 var index : 0..4;
+begin
+  index := replays(e, IS);
+  op.valid := true;
+  op.kind := miss[e].chain[index].kind;
+  op.source := FROM_REPLAY;
+  op.bucket := miss[e].bucket;
+  op.seq := miss[e].chain[index].seq;
+  op.entry := e;
+  op.way := miss[e].way;
+  op.carry := false;
+end;
+
+-- Pick a fill, claim or replay into PK from the registers of the cycle
+procedure pick(var op : op_t; issuing : op_t);
+var done : boolean;
+var waits : boolean;
 begin
   clear_op(op);
   done := false;
@@ -500,32 +531,14 @@ begin
     endif;
   endfor;
 
-  -- A replay only while neither PK nor IS holds one of its entry and the entry has more parked
-  -- operations than replays in TG and FT. Replays of one entry then enter IS three cycles apart.
-  -- The broken variant picks beside a replay in IS, two cycles apart.
-  for e : entry_t do
-    if !done & miss[e].busy & miss[e].state = INSTALLED
-       & !(BREAK != 19 & held.valid & held.source = FROM_REPLAY & held.entry = e)
-       & !(BREAK != 29 & issuing.valid & issuing.source = FROM_REPLAY & issuing.entry = e)
-       & miss[e].count > replays(e, IS) then
-      index := replays(e, IS);
-      op.valid := true;
-      op.kind := miss[e].chain[index].kind;
-      op.source := FROM_REPLAY;
-      op.bucket := miss[e].bucket;
-      op.seq := miss[e].chain[index].seq;
-      op.entry := e;
-      op.way := miss[e].way;
-      op.carry := false;
-      done := true;
-    endif;
-  endfor;
-
-  -- A claim only for the entry that has waited longest. The broken variant claims only when
-  -- neither the sweep nor the input offers anything, and variant 31 takes the lowest due entry.
+  -- A claim only for the entry that has waited longest, and not while it is the replays' turn. The
+  -- broken variants claim only when neither the sweep nor the input offers anything (21), take the
+  -- lowest due entry (31), or ignore the replays' turn (32).
+  waits := exists e : entry_t do replay_ready(e, issuing) endexists;
   for e : entry_t do
     if !done & miss[e].busy & miss[e].state = NO_WAY & miss[e].due
        & (miss[e].rank = 0 | BREAK = 31)
+       & !(replay_turn & waits & BREAK != 32)
        & (BREAK != 21 | (!sweep_valid & fifo_count = 0)) then
       op.valid := true;
       op.kind := CLAIM;
@@ -534,6 +547,20 @@ begin
       op.entry := e;
       op.carry := false;
       miss[e].due := false;
+      done := true;
+    endif;
+  endfor;
+
+  -- the first replay after a fill first, then the lowest entry
+  for e : entry_t do
+    if !done & replay_ready(e, issuing) & miss[e].fresh then
+      pick_replay(op, e);
+      done := true;
+    endif;
+  endfor;
+  for e : entry_t do
+    if !done & replay_ready(e, issuing) then
+      pick_replay(op, e);
       done := true;
     endif;
   endfor;
@@ -691,6 +718,7 @@ var squashing : boolean;
 var start_found : boolean;
 var search : boolean;
 var waited : boolean;
+var loaded : boolean;
 begin
   cur := pipe;
   squashing := squash;
@@ -741,11 +769,14 @@ begin
     endif;
   endif;
 
-  -- load PK from the registers of this cycle when it is empty or taken
+  -- Load PK from the registers of this cycle when it is empty or IS takes a fill from it. PK stays
+  -- empty for a cycle after IS takes a replay or claim (the broken variant loads it then as well).
+  loaded := false;
   if squashing then
-  elsif from_pk | !cur[PK].valid then
-    pick(next_pk, cur[PK], cur[IS]);
-  else
+  elsif !cur[PK].valid | (from_pk & (cur[PK].source = FROM_FILL | BREAK = 19)) then
+    pick(next_pk, cur[IS]);
+    loaded := true;
+  elsif !from_pk then
     next_pk := cur[PK];
   endif;
 
@@ -842,6 +873,7 @@ begin
       assert !miss[e].filled "duplicate fill install";
       miss[e].filled := true;
       miss[e].state := INSTALLED;
+      miss[e].fresh := true;
       pipe[RD] := op;
     elsif op.source = FROM_REPLAY then
       e := op.entry;
@@ -849,6 +881,9 @@ begin
         error "replay without its miss-table entry";
       endif;
       pop_chain(e);
+      miss[e].fresh := false;
+      replay_turn := false;
+      passed_over := 0;
       if miss[e].count = 0 | (BREAK = 11 & miss[e].count = replays(e, PK) - 1) then
         free_entry(e);
       endif;
@@ -859,6 +894,15 @@ begin
       if !miss[e].busy | miss[e].bucket != b | miss[e].state != NO_WAY then
         error "claim for an entry that has a way";
       endif;
+
+      -- count the claims that pass while replays wait
+      if exists f : entry_t do miss[f].busy & miss[f].state = INSTALLED endexists then
+        if passed_over = REPLAY_WAIT then
+          error "replay starved";
+        endif;
+        passed_over := passed_over + 1;
+      endif;
+      replay_turn := true;
       if held & held_entry = e then
         held := false;
         undefine held_entry;
@@ -914,6 +958,7 @@ begin
       miss[e].chain[0].kind := op.kind;
       miss[e].chain[0].seq := arrived[b];
       miss[e].count := 1;
+      miss[e].fresh := false;
 
       -- take the victim now, or wait for a way, also behind an entry that already waits on the set
       if op.legal[victim] & (!op.view[victim].used | free_slot()) & !waited then
@@ -998,7 +1043,7 @@ begin
       if !from_pk then unclaim(next_is); endif;
 
       -- undo the pick that PK does not take
-      if (from_pk | !cur[PK].valid) & next_pk.valid then
+      if loaded & next_pk.valid then
         if next_pk.source = FROM_FILL then
           miss[next_pk.entry].state := READY;
         elsif next_pk.source = FROM_CLAIM then
@@ -1014,6 +1059,13 @@ begin
     lookup(pipe[FT], write);
   elsif squashing then
     give_back();
+
+    -- a squashed claim is due again at once
+    for s : PK..FT do
+      if cur[s].valid & cur[s].source = FROM_CLAIM then
+        miss[cur[s].entry].due := true;
+      endif;
+    endfor;
     clear_op(pipe[FT]);
     clear_op(pipe[TG]);
     clear_op(pipe[IS]);
@@ -1112,6 +1164,8 @@ begin
   undefine held_entry;
   hold_wait := 0;
   rivals := 0;
+  replay_turn := false;
+  passed_over := 0;
   for b : bucket_t do
     mem[b].value := 0;
     mem[b].last := 0;
@@ -1175,7 +1229,8 @@ ruleset b : bucket_t do
 endruleset;
 
 -- The lane counter marks waiting entries due once in 16 cycles, far longer than a claim's trip
--- to FT, so the model marks an entry at any step while no claim of it is in PK to FT.
+-- to FT, so the model marks an entry at any step while no claim of it is in PK to FT. The marks
+-- at any step also stand for the claims of waiting entries on other sets, which the model lacks.
 ruleset e : entry_t do
   rule "claim due"
     miss[e].busy & miss[e].state = NO_WAY & !miss[e].due & !claim_issued(e)

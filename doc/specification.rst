@@ -680,12 +680,24 @@ PK adds a cycle to a fill and to the first replay behind it, but not to an input
 * A way claim is picked when its entry is waiting for a way, due and the first of its set to
   have begun waiting (section Way claims).
 
-PK takes a fill first, then a claim, then a replay. Among the replays the first one after a fill
-goes first, and otherwise the lowest entry. A claim goes ahead of the replays because the chains of
-the other entries keep growing while new operations park on them. Behind them a due claim waited
-up to 150 cycles after a way of its set had come free (lane bench scenario claim_starve, seed 1, on
-d53e075). The first replay after a fill answers the oldest operation of its chain, and behind the
-chains of lower entries it waited up to 175 cycles (the same run with the claims moved ahead).
+PK takes a fill first, then a claim, then a replay. After a claim has passed FT, however, it is the
+replays' turn: a replay that can be picked goes ahead of the claims until a replay has passed FT.
+Among the replays the first one after a fill goes first, and otherwise the lowest entry. A claim
+goes ahead of the replays because the chains of the other entries keep growing while new operations
+park on them. Behind them a due claim waited up to 150 cycles after a way of its set had come free
+(lane bench scenario claim_starve, seed 1, on d53e075). The first replay after a fill answers the
+oldest operation of its chain, and behind the chains of lower entries it waited up to 175 cycles
+(the same run with the claims moved ahead).
+
+The replays' turn keeps the lane moving while new operations are rejected. After a reject only the
+first pick of PK is sure to pass FT before the next new operation can be rejected again, and a claim
+that a reject squashes is due again at once (section Way claims). While new operations were rejected
+for want of a miss-table entry or a park slot, and every way of the waiting entries' sets was held
+by installed entries, the failing claims of waiting entries on several sets took that place after
+every reject, so no replay passed FT and no entry was freed (pipeline model variant 32, lane bench
+scenario replay_starve). With the turn, claims and replays take that place in alternate rounds, so
+the chains replay and free their entries. A claim waits for at most one replay, and at most one
+claim passes FT between two replays while an installed entry has parked operations.
 
 PK is loaded when it is empty, or when IS takes a fill from it. After IS takes a replay or a claim,
 PK stays empty for a cycle, so the pick never has to look at PK itself. A replay picked while the
@@ -782,13 +794,13 @@ Way claims
 
 An entry that waits for a way claims one through the pipeline. A lane counter marks every entry that
 is waiting for a way as due once in every 16 core cycles. PK picks a due entry that began to wait
-first on its set, the lowest such entry first, when no fill is ready. The claim clears the due mark.
-A claim looks up its set in TG as a miss would, and at FT it takes the legal victim way that goes
-first, together with a write-back slot when that way holds an entry. The tag changes to the entry's
-bucket, the victim goes to the write-back buffer through RD as a miss's victim does, and the entry
-starts waiting for its fill. When no way is legal, or the way holds an entry and every slot is
-taken, the claim does nothing and the entry waits. A claim takes no result word, has no timestamp
-and is not reported on the trace port.
+first on its set, the lowest such entry first, when no fill is ready and it is not the replays' turn
+(section Pick register). The claim clears the due mark. A claim looks up its set in TG as a miss
+would, and at FT it takes the legal victim way that goes first, together with a write-back slot when
+that way holds an entry. The tag changes to the entry's bucket, the victim goes to the write-back
+buffer through RD as a miss's victim does, and the entry starts waiting for its fill. When no way is
+legal, or the way holds an entry and every slot is taken, the claim does nothing and the entry
+waits. A claim takes no result word, has no timestamp and is not reported on the trace port.
 
 Hits on the other buckets of the set can keep every free way pinned, because a hit pins its way for
 the 9 stages RD to WR and rivals at 12 M/s each hit once in 7.5 cycles. A claim that fails because
@@ -2283,8 +2295,8 @@ under check are those of sections Fate at FT, Victim choice and write-back, Forw
 rules and Issue stalls, the issue priority of section Pipeline, and the epoch rule of section SDRAM
 channels.
 
-Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 16 broken
-variants of the message model and 17 of the pipeline model and passes only if each fails on its
+Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 20 broken
+variants of the message model and 31 of the pipeline model and passes only if each fails on its
 named property. The models also check that the write-back buffer never holds two copies of one
 bucket.
 
@@ -2314,6 +2326,11 @@ above, with these added or sharpened:
   complete), with four buckets on one set of one or two ways so that every way can be reserved.
   Rivals that keep arriving and hitting must not starve a claim, which reachability alone does not
   show, so the model bounds the number of failed claims of one entry while the set is held.
+* Claims that fail again and again must not keep the replays of installed entries out of FT, which
+  reachability alone does not show either, because the model may mark an entry due at any step
+  and so can always choose a path on which the replays pass. The model therefore fails "replay
+  starved" when a second claim passes FT after the last replay while an installed entry has
+  parked operations.
 * A replay never meets a freed entry, and an entry is freed only by its last parked operation
   (replay without its miss-table entry).
 
@@ -2514,6 +2531,16 @@ lane picked the lowest due entry.
 
 The reissued fill ahead of the write-backs is not yet a test (section Known deviations).
 
+Claims ahead of every replay. With the lane's pick order, a claim ahead of every replay, and a
+squashed claim due again at once, the pipeline model fails "replay starved" (pipeline variant 32).
+Bucket X takes the only way, Y waits for a way, and X's fill is installed. A new operation on X
+finds the park list full and is rejected, and the reject squashes X's first replay behind it. Y's
+claim, due again, is picked ahead of that replay after every reject, fails, and the operation on X
+is rejected once more. The replays' turn of section Pick register removes the loop. The lane
+development bench scenario replay_starve recreates the case on the lane RTL with a full miss table
+on three crowded sets. The trace is not kept under ``tests/cases/murphi``, and
+``make model-pipeline-breaks`` writes it again for variant 32.
+
 
 Differences from the architecture
 =================================
@@ -2639,10 +2666,11 @@ This build does not yet do the following, although the documents require it:
        set, as the pipeline model does. The pipeline model has one cache set, so the lane's count of
        the entries waiting ahead on each set, and the vector of waiting entries carried from IS to
        FT, are checked only by the lane's simulation assertions. The message model keeps no order
-       among waiting entries. The pipeline model still picks a replay ahead of a claim and takes
-       the lowest entry among replays, so the lane's order of section Pick register (a claim
-       ahead of the replays, and the first replay after a fill ahead of the others) has not been
-       model-checked. The lane bench scenarios and the lane's simulation assertions pass with it.
+       among waiting entries. The pipeline model follows the pick order of section Pick register
+       (run record "Model checking", section Replays behind failing claims). With one set it stands
+       for the claims of waiting entries on other sets only through due marks at any step, so
+       claims of several sets in turn are covered by that abstraction and by lane bench scenario
+       replay_starve, not by the model itself.
    * - A test for every counterexample of the models
      - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not
        yet a test. It needs a lane development bench scenario with an sdram reset between a

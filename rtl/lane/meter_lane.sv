@@ -410,7 +410,10 @@ module meter_lane
   // leaves it, so replays of one entry enter IS three cycles apart. At most one is then in TG or
   // FT, and the several flag tells whether the entry has another parked operation for this one.
   // A due claim goes ahead of the replays, because chains that keep growing on the other entries
-  // would otherwise hold it back for as long as they last.
+  // would otherwise hold it back for as long as they last. After a claim has passed FT the replays
+  // go first until one of them has passed, because a claim that fails can be due again at every
+  // reject and would otherwise keep every replay out of FT.
+  logic                    replay_turn;
   logic [MISS_ENTRIES-1:0] fill_ready, replay_ready, claim_ready;
   logic [MISS_ENTRIES-1:0] pk_fill_first, replay_first, claim_first, pk_next_onehot;
   logic                    pk_next_valid, pk_next_fill, pk_next_claim;
@@ -431,7 +434,7 @@ module meter_lane
     replay_first   = |replay_fresh ? first_of(replay_fresh) : first_of(replay_ready);
     claim_first    = first_of(claim_ready);
     pk_next_fill   = |fill_ready;
-    pk_next_claim  = !pk_next_fill && |claim_ready;
+    pk_next_claim  = !pk_next_fill && |claim_ready && !(replay_turn && |replay_ready);
     pk_next_valid  = |fill_ready || |replay_ready || |claim_ready;
     pk_next_onehot = pk_next_fill ? pk_fill_first : pk_next_claim ? claim_first : replay_first;
   end
@@ -473,6 +476,13 @@ module meter_lane
   logic        ft_is_replay;
 
   assign ft_is_replay = ft_live && !ft_q.fill && ft_q.source == SRC_REPLAY;
+
+  // give the replays the turn after a claim
+  always_ff @(posedge clk) begin
+    if (rst)                          replay_turn <= 1'b0;
+    else if (ft_is_replay)            replay_turn <= 1'b0;
+    else if (ft_live && ft_q.claim)   replay_turn <= 1'b1;
+  end
 
   // A set held after a failed claim takes no new operation, so that the pins of its hits lapse. The
   // hold filters the choice rather than stalling IS, because the claim itself must pass IS.

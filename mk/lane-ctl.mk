@@ -33,7 +33,7 @@ $(LANE_CTL_BENCH): $(LANE_CTL_SRC) $(LANE_CTL_DEV)/lane_tb.cpp model/policer_mod
 LANE_CTL_SCENARIOS := random reissue forward no_victim claim_order claim_overtaken pinned sweep_write \
                       refill_pending refill_reset write_stall flush flush_reset flush_drop sweep_reject \
                       sweep_reject_entries chain_end chain_stall claim_pinned retag_window dw_forward \
-                      drop_busy claim_starve reject_pick drop_late_fill drop_no_entry
+                      drop_busy claim_starve reject_pick drop_late_fill drop_no_entry replay_starve
 
 # Scenarios of rules that the lane does not follow yet. Each must fail on seed 1 until it does, and
 # a pass stops the run so that the scenario moves to the list above.

@@ -134,6 +134,8 @@ struct Scenario {
   int miss_bound;      // cycles from a miss's entry to its result, 0 for no bound
   bool drop_no_entry;  // the miss table must never grow while the lane drops
   bool overtake;       // scripted: a miss waits for a way, and a later miss on its set takes a lower entry
+  int replay_bound;    // most cycles without a result while an operation that was open on a bucket when its
+                       // fill returned is still open, 0 for no bound
 };
 
 // The counterexample traces of the lane models are in tests/cases/murphi. Most scenarios below
@@ -204,6 +206,12 @@ static const Scenario kScenarios[] = {
   // first way that frees must go to the bucket that waited first.
   {"claim_overtaken", 2, 6, 0, 30, 60, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, false, false, false, false, 0, false, 0, false,
    false, 0, false, true},
+  // pipeline variant 32: a full miss table on three crowded sets, with entries waiting for ways that
+  // installed entries hold, while the request port refuses for long stretches. Operations that miss
+  // are rejected again and again and the waiting entries' claims fail each time, yet results must
+  // keep coming while operations parked behind a returned fill are open.
+  {"replay_starve", 3, 6, 0, 20, 80, 0, 5, 4, 4, 1, 0, 0, 0, 1, 2000, 4000, false, false, false, false, 0, false, 0,
+   false, false, 0, false, false, 450},
 };
 
 // A result is due within the 5 us miss budget (450 core cycles), which covers sending the fill,
@@ -352,6 +360,10 @@ int main(int argc, char** argv) {
   long refusals = 0, refused_cycles = 0;
 
   std::unordered_map<uint32_t, uint64_t> miss_entered;  // tag -> cycle in which a miss entered
+  std::unordered_map<uint32_t, std::deque<uint32_t>> open_on_bucket;  // bucket -> entered tags, oldest first
+  std::set<uint32_t> fill_watch;  // tags open on a bucket when its fill completed
+  uint64_t watch_since = 0, replay_gap_max = 0;
+  bool gap_failed = false;
   uint64_t miss_wait_max = 0;
   long issued = 0, results = 0, failures = 0, corrected = 0, poisoned_fills = 0;
   long stat_hits = 0, stat_misses = 0, stat_parks = 0, fixed_pulses = 0, bad_pulses = 0, resets = 0;
@@ -601,6 +613,14 @@ int main(int argc, char** argv) {
                           static_cast<unsigned long long>(cycle));
           }
         }
+        // watch the operations open on the filled bucket
+        if (scenario->replay_bound && !done.write) {
+          auto open = open_on_bucket.find(by_place[{(done.index >> 12) & 0xFF, done.index & 0xFFF}]);
+          if (open != open_on_bucket.end()) {
+            if (fill_watch.empty()) watch_since = cycle;
+            fill_watch.insert(open->second.begin(), open->second.end());
+          }
+        }
         if (watch_index == done.index)
           std::printf("lane_tb: cycle %llu completion write %d id %d data %016llx%016llx\n",
                       static_cast<unsigned long long>(cycle), done.write, done.id,
@@ -644,6 +664,8 @@ int main(int argc, char** argv) {
       record.op = get_op(lane.trace_op);
       if (scenario->miss_bound && fate_of(lane, 0) == 1 && record.op.kind != OpKind::Sweep)
         miss_entered[record.op.tag] = cycle;
+      if (scenario->replay_bound && record.op.kind != OpKind::Sweep && outstanding.count(record.op.tag))
+        open_on_bucket[record.op.bucket].push_back(record.op.tag);
       if (has_sweep && !sweep_entered && record.op.tag == pending_sweep.tag) {
         sweep_tags.insert(record.op.tag);
         sweep_entered = true;
@@ -762,6 +784,11 @@ int main(int argc, char** argv) {
           miss_wait_max = std::max(miss_wait_max, wait);
           if (wait > uint64_t(scenario->miss_bound)) fail("miss answered later than its bound", tag);
           miss_entered.erase(miss);
+        }
+        fill_watch.erase(tag);
+        if (scenario->replay_bound && bucket_of.count(tag)) {
+          std::deque<uint32_t>& open = open_on_bucket[bucket_of[tag]];
+          open.erase(std::remove(open.begin(), open.end(), tag), open.end());
         }
         if (scenario->overtake && tag == script[0].tag) other_answered = cycle;
         results++;
@@ -924,6 +951,15 @@ int main(int argc, char** argv) {
     }
     if (final_reads && final_index >= pool.size() && idle) break;
 
+    // results must keep coming while operations behind a returned fill are open
+    if (!fill_watch.empty()) {
+      uint64_t gap = cycle - std::max(last_progress, watch_since);
+      replay_gap_max = std::max(replay_gap_max, gap);
+      if (gap > uint64_t(scenario->replay_bound) && !gap_failed)
+        fail("no result while operations behind a returned fill are open", *fill_watch.begin());
+      gap_failed = gap > uint64_t(scenario->replay_bound);
+    }
+
     // A reset discards the work in flight, so the wait for a result restarts when it ends.
     if (outstanding.empty() && !has_input) last_idle = cycle;
     uint64_t wait = cycle - std::max({last_progress, last_idle, reset_until});
@@ -953,6 +989,9 @@ int main(int argc, char** argv) {
   if (scenario->miss_bound)
     std::printf("lane_tb: longest wait of a miss for its result %llu of %d cycles\n",
                 static_cast<unsigned long long>(miss_wait_max), scenario->miss_bound);
+  if (scenario->replay_bound)
+    std::printf("lane_tb: longest time without a result while operations behind a returned fill were open %llu "
+                "of %d cycles\n", static_cast<unsigned long long>(replay_gap_max), scenario->replay_bound);
   std::printf("lane_tb: longest wait for a result %llu of %ld cycles\n",
               static_cast<unsigned long long>(longest_wait), progress_window);
   std::printf("lane_tb: requests queued behind a write to their index: %ld fills, %ld write-backs\n",

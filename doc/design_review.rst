@@ -13,7 +13,8 @@ worked through the host core reset and its drain while they were designed. Rows 
 from a review of the registered hand-offs between the lanes and the dispatcher, the sweep engine
 and the drain, worked from the requirements and the changed text alone. Rows R8-1 to R8-11 come
 from a review of the revised lane rules and result framing, worked from the requirements and the
-changed text alone. Every fix is in the Policer specification,
+changed text alone. Row R9-1 comes from the model check of the lane's pick order. Every fix is in
+the Policer specification,
 and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
@@ -605,3 +606,15 @@ section Known deviations.
        the loss (interface, section Result frames).
      - test ``result_header_corruption`` (two headers changed at 107 M/s, every descriptor
        answered after the boundary is found again)
+   * - R9-1
+     - The miss table is full, every way of a set is held by installed entries, and an entry of
+       that set waits for a way. A new operation that misses is rejected, and after each reject
+       only the first pick of PK reaches FT before it is rejected again. A due claim goes ahead of
+       every replay and a squashed claim is due again at once, so the failing claims take that
+       place every time, no replay passes FT, no entry is freed and the lane stops taking input.
+     - critical
+     - After a claim has passed FT, a replay that can be picked goes ahead of the claims until a
+       replay has passed FT (specification, section Pick register).
+     - ``make model-pipeline-breaks`` variant 32 (replay starved), ``make lane-ctl-test`` scenario
+       ``replay_starve`` (fails with the lane of 096cebe, up to 11,377 cycles without a result),
+       run record Model checking of the lane protocols, section Replays behind failing claims

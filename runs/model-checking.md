@@ -674,6 +674,94 @@ fails for want of a write-back slot neither holds the set nor counts. The messag
 keep no order among waiting entries. The replay rate of one in three cycles is checked as a
 spacing invariant, not as a rate on the result link.
 
+## Replays behind failing claims
+
+The lane RTL picks a claim ahead of every replay, the first replay after a fill ahead of the other
+replays, and leaves PK empty for a cycle after IS takes a replay or a claim from it. A claim that a
+reject squashes is due again at once. The pipeline model did none of this: it picked replays
+first, loaded PK in the cycle in which IS took from it, and let a squashed claim wait for its next
+mark. It now follows the RTL in all four points. With one set in the model, the due marks that may
+fire at any step also stand for the claims of waiting entries on other sets.
+
+"All operations complete" is rumur's liveness property, which asks that every state can still
+reach the finished state. It cannot catch claims that keep the replays out of FT, because the due
+marks are a free rule, and from every state the checker can choose a path on which no mark fires
+and the replays pass. A copy of the model with the lane's rule and without the new check passed
+with 58,647 states. The model therefore counts, as a bounded progress check, the claims that pass
+FT after the last replay while an installed entry has parked operations, and fails "replay
+starved" when the count would pass `REPLAY_WAIT` (1).
+
+With the lane's rule (variant 32) the model at the size of `make model-pipeline` fails after
+28,749 states:
+
+```
+X misses and takes the only way (entry 0), Y misses and waits for a way (entry 1)
+X's fill returns and is installed; a second operation on X arrives
+Y's claim passes FT and fails (count 1), X's first replay is picked behind it
+the operation on X finds both park slots taken and is rejected, the squash removes X's replay
+Y is marked due, PK picks Y's claim ahead of X's replay, and it passes FT again: replay starved
+```
+
+Each reject leaves room for only the first pick of PK to reach FT before the retried operation is
+rejected again, and with claims ahead of every replay a failing claim takes that place every time.
+The fix gives the replays the turn: once a claim has passed FT, a replay that can be picked goes
+ahead of the claims until a replay has passed FT. Claims and replays then take the first place in
+alternate rounds, the replays free their slots and entries, and the rejects end.
+
+The targets were run on the working tree that was committed as 99b5d1a (`make -j2 model-pipeline
+model-pipeline-4op model-pipeline-4bucket model-pipeline-2way model-pipeline-rivals`, `make
+model-pipeline-breaks`, then `make model-pipeline-rivals2 model-pipeline-sweep`), at a load average
+of about 10 to 17 on 15 cores. The "before" column is the committed model of 096cebe, run just
+before on the same machine. The message model did not change and was not run.
+
+| Target | Before (replays ahead of claims) | After (the lane's order with the replays' turn) |
+|---|---|---|
+| `model-pipeline` | 45,641 states, 77,540 rules, 3 s, pass | 60,091 states, 103,588 rules, 4 s, pass |
+| `model-pipeline-4op` | 790,670 states, 1,595,550 rules, 68 s, pass | 1,042,790 states, 2,145,866 rules, 117 s, pass |
+| `model-pipeline-4bucket` | 891,310 states, 1,876,243 rules, 121 s, pass | 1,178,706 states, 2,524,547 rules, 171 s, pass |
+| `model-pipeline-2way` | 206,345 states, 330,331 rules, 16 s, pass | 220,328 states, 363,052 rules, 19 s, pass |
+| `model-pipeline-rivals` | 295,554 states, 566,657 rules, 21 s, pass | 347,259 states, 676,628 rules, 32 s, pass |
+| `model-pipeline-rivals2` (outside `make model`) | 1,414,315 states, 153 s (section Revised lane rules) | 1,526,926 states, 3,252,035 rules, 149 s, pass |
+| `model-pipeline-sweep` (outside `make model`) | 1,649,999 states, 176 s (section Revised lane rules) | 2,155,382 states, 4,428,913 rules, 224 s, pass |
+| pipeline variants | 30 (not run again) | 31, each fails on its property |
+
+`model-pipeline-4bucket` now takes 171 of its 300 s and `model-pipeline-sweep` 224 s, so both
+can fail on time on a busier machine. Two variants changed. Variant 19 picked a replay while PK
+held one of its entry, which cannot happen once PK is loaded only when empty or after a fill, so it
+now loads PK in the cycle in which IS takes a replay from it. It fails "replays three cycles apart"
+(9,317 states). Variant 20 (a claim ignores the pins) now reaches "current copy" before "waiting
+entry holds no way" on one thread (25,137 states), and `mk/model.mk` names that property.
+
+### The lane RTL after the change
+
+The lane keeps one flag, set when a claim passes FT and cleared when a replay passes, and PK skips
+the claims while the flag is set and a replay can be picked (0258161). The lane development bench
+scenario replay_starve (194f89d) recreates the case with three crowded sets, a full miss table and
+a request port that refuses for 2,000 to 4,000 cycles at a time. After a fill has returned, results
+must keep coming within 450 cycles while any operation that was open on its bucket is open.
+
+| Run | Lane of 096cebe | Lane of 0258161 |
+|---|---|---|
+| replay_starve, seeds 1 to 4, longest time without a result | 6,096, 8,463, 6,559 and 11,377 cycles, fail | 100, 139, 114 and 121 cycles, pass |
+| `make lane-ctl-synth`, packed TRELLIS_COMB | 8,039 | 8,057 |
+| `make lane-ctl-synth`, LUT4 and TRELLIS_FF | 6,081 and 6,175 | 6,099 and 6,176 |
+| `make lane-ctl-ooc`, seeds 1 and 2 | 106.18 and 108.35 MHz (61a1607) | 106.10 and 109.18 MHz |
+
+On the old rule the lane bench did not stop for good, because prof_hold and the random result port
+shift the rounds against the 16-cycle due marks, but results came at a crawl. All 27 scenarios of
+`make lane-ctl-test` passed on four seeds with the change. They were run three at a time from the
+target's bench binary, and replay_starve again after a change to its report. `make lane-ctl-synth`
+fails its own limits of 6,000 cells and 5,000 LUT4 before and after, as recorded in the
+specification's Known deviations, and `make lane-ctl-ooc` fails its 120 MHz target on both seeds
+before and after. Seeds 3 and 4 were not placed and routed.
+
+### Not checked
+
+The model has one set, so three waiting entries on three sets whose claims keep the first place
+between them are covered only through due marks at any step. The RTL's 16-cycle due counter is
+not modelled, so the bound of one claim between two replays is shown for marks at any step, which
+covers it. The message model has no claims order and did not change.
+
 ## Decisions
 
 The models need these rules, which the plan leaves open:
@@ -696,14 +784,17 @@ The models need these rules, which the plan leaves open:
   on as usual and PK is loaded, and in the squash cycle FT decides nothing. No new operation is
   taken from the sweep port or the input FIFO in the cycle after the squash, so PK is loaded first
   and its fill or replay goes ahead of the retried operation.
-- PK is loaded whenever it is empty or IS takes it, also while IS stalls, and it keeps what it
-  holds until IS takes it or a squash empties it. The pick of a replay looks at PK and IS as they
-  stand at the start of the cycle, so IS never holds a replay of the entry whose replay is in PK.
+- PK is loaded whenever it is empty or IS takes a fill from it, also while IS stalls, and it keeps
+  what it holds until IS takes it or a squash empties it. After IS takes a replay or a claim, PK
+  stays empty for a cycle, so IS never holds a replay of the entry whose replay is in PK.
+- PK picks a fill first, then a claim, then a replay, the first replay after a fill ahead of the
+  others. After a claim has passed FT, a replay that can be picked goes ahead of the claims until
+  a replay has passed FT (section Replays behind failing claims).
 - The spacing stall holds an operation in IS for exactly one cycle, also when another stall holds
   IS in that cycle. An entry found by the operation ahead counts when it exists at the start of
   the cycle and after FT's update in it.
 - A waiting entry is marked due at any step while no claim of it is in PK to FT, and a squashed
-  claim waits for the next mark. The entry that holds the set is marked due no earlier than 6
+  claim is due again at once. The entry that holds the set is marked due no earlier than 6
   cycles after its failed claim, the RTL's 10 less the four stages merged into EX.
 - Only a claim that fails because no way is legal while some way of the set holds no entry holds
   the set and counts towards "claim starved". A claim of another entry that fails while the set is
@@ -762,8 +853,8 @@ new rule when the pinned write-back slot was removed.
 | pipeline 16 | a table write holds IS from issue until it executes | all operations complete |
 | pipeline 17 | the take report is not counted as a take | sweep offer taken twice |
 | pipeline 18 | no spacing stall behind a replay that may be the last of its chain | token value |
-| pipeline 19 | a replay picked while PK holds one of its entry | replays three cycles apart (replay without its miss-table entry before the revised rules) |
-| pipeline 20 | a claim ignores the pins | waiting entry holds no way |
+| pipeline 19 | PK loaded in the cycle in which IS takes a replay from it (a replay picked while PK holds one of its entry before the pick order of the lane) | replays three cycles apart (replay without its miss-table entry before the revised rules) |
+| pipeline 20 | a claim ignores the pins | current copy (waiting entry holds no way before the pick order of the lane) |
 | pipeline 21 | claims only while the sweep port and the input FIFO are empty | all operations complete |
 | pipeline 22 | TG's view without the write in the tag write register | current copy |
 | pipeline 23 | RD without DW's code word | previous timestamp |
@@ -775,6 +866,7 @@ new rule when the pinned write-back slot was removed.
 | pipeline 29 | a replay picked while IS holds one of its entry | replays three cycles apart |
 | pipeline 30 | no hold of the set after a failed claim | claim starved |
 | pipeline 31 | claims picked by the lowest due entry number | waiting entry overtaken |
+| pipeline 32 | claims ahead of every replay, without the replays' turn | replay starved |
 | message 17 | no in-flight flags | unexpected fill completion |
 | message 18 | a claim may take a reserved way | single owner |
 | message 19 | the in-flight flags never expire | all operations complete |
@@ -804,7 +896,10 @@ state count), on the time limit, and with rumur missing from the path.
 - The replay rate of one in three cycles is checked as a spacing invariant. Its effect on the
   result link is not modelled.
 - A waiting entry is marked due at any step, and liveness asks only that some path completes, so
-  a claim that always misses the lane counter's due cycle would not be found.
+  a claim that always misses the lane counter's due cycle would not be found. Replays held back by
+  claims are caught by the bounded count of section Replays behind failing claims instead.
+- The pipeline model has one set, so the claims of waiting entries on several sets are stood for
+  by due marks at any step.
 - The table-write stall was not shown to be needed, on the set or on the bucket. Without it the
   model passes as long as RD takes the profile of an in-flight table write (pipeline variant 10
   removes both). The model has one set, so the set compare is not distinguished from a stall on

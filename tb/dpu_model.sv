@@ -21,6 +21,7 @@ module dpu_model #(
   real drift_swing_ppm  = 0.0;
   real drift_period_ps  = 20.0e6;
   int  skew_ps [16];
+  int  delay_bits [16]  = '{default: 0};
   int  launch_offset_ps = 0;
   int  sample_delay_ps  = 0;
   bit  clock_running    = 1'b1;
@@ -63,6 +64,10 @@ module dpu_model #(
   bit          header_seen     = 1'b0;
   int          results_to_corrupt = 0;
   realtime     rx_stall_until  = 0;
+
+  // CRC words sent so far, and when the last one left
+  int          frame_ends = 0;
+  realtime     frame_end_time = 0;
 
   // latency from the descriptor word at the pins to the CRC word of its result frame, by tag
   realtime     send_time [bit [23:0]];
@@ -383,15 +388,17 @@ module dpu_model #(
     end
   end
 
-  // per-pair launch with its own skew
+  // per-pair launch with its own skew, and a lag of whole bits where the test sets one
   for (genvar p = 0; p < 16; p++) begin : g_pair
-    logic pair_out = 1'b0;
+    logic        pair_out = 1'b0;
+    logic [31:0] pair_history = '0;
     assign rx_data_p[p] = pair_out;
 
     always begin
       logic value;
       @(launch);
-      value = launch_bits[p];
+      pair_history = {pair_history[30:0], launch_bits[p]};
+      value = pair_history[delay_bits[p]];
       #(launch_offset_ps + skew_ps[p]);
       pair_out = value;
     end
@@ -433,6 +440,10 @@ module dpu_model #(
     int tag;
     tag = frame_out_tag.pop_front();
     if (tag >= 0) send_time[tag[23:0]] = $realtime;
+    if (tag == -2) begin
+      frame_ends++;
+      frame_end_time = $realtime;
+    end
     line_words_sent++;
     return frame_out.pop_front();
   endfunction
@@ -551,7 +562,7 @@ module dpu_model #(
       frame_out_tag.push_back(payload_tag[i]);
     end
     frame_out.push_back(crc_word);
-    frame_out_tag.push_back(-1);
+    frame_out_tag.push_back(-2);
 
     // send the same frame again, which the receiver must discard as a duplicate
     if (frames_to_repeat > 0) begin

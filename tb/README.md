@@ -85,8 +85,8 @@ the forwarded clock's edges, finds the word alignment on idle words, checks ever
 numbered frames only in unbroken order, and sets the gap flag for a missing or corrupted frame or a
 status frame that names a frame it has not seen. Descriptors in reported drop ranges are counted
 as dropped and sent again under new tags. A test can inject CRC errors, lose frames, corrupt
-received result frames, send a frame twice or with broken framing, stop the forwarded clock, stall
-either direction and limit the frame size.
+received result frames, send a frame twice or with broken framing, stop the forwarded clock, delay
+any pair by whole bits, stall either direction and limit the frame size.
 
 The SDRAM model (`sdram_model.sv`) is a full-size 512 Mbit x32 device with sparse storage. It
 fails the test on any of these:

@@ -248,7 +248,9 @@ task automatic release_reset_pin();
       progress($sformatf("ID register reads correctly at attempt %0d", attempt));
       break;
     end
-    if (value != 32'd0) check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
+    // an ignored read leaves IO to the pull-ups or reads zero
+    if (value != 32'd0 && value != 32'hFFFF_FFFF)
+      check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
   end
   check(value == 32'h504F_4C43, $sformatf("ID register still reads %08h", value));
 endtask

@@ -1,0 +1,265 @@
+// Link recovery and reset tests
+
+// rx reset edges beside acceptances
+// The receive link's statistics outputs show each accepted frame in its decision cycle and the rx
+// reset. A hit is an rx reset that rises on the edge that ends the decision cycle of a frame of
+// eight payload words, the edge on which its commit record is pushed.
+int      rx_accept_count = 0;
+realtime rx_accept_edge = 0;
+realtime rx_reset_edge = 0;
+int      rx_reset_hits = 0;
+
+`ifndef TB_NETLIST
+realtime rx_edge_before = 0;
+bit      rx_reset_before = 1'b1;
+
+always @(posedge dut.u_rx_link.stat_clk) begin
+  if (dut.u_rx_link.stat_training && !rx_reset_before) begin
+    rx_reset_edge = rx_edge_before;
+    if (rx_reset_edge == rx_accept_edge) rx_reset_hits++;
+  end
+  if (dut.u_rx_link.stat_accepted && dut.u_rx_link.stat_count == 5'd8) begin
+    rx_accept_count++;
+    rx_accept_edge = $realtime;
+  end
+  rx_reset_before = dut.u_rx_link.stat_training;
+  rx_edge_before = $realtime;
+end
+`endif
+
+// ------------------------------------------------------------------
+// Probe frames
+
+// Queue one frame of eight descriptors on an idle DPU model and return its sequence number, its
+// tags and the count of CRC words sent once its own has left.
+task automatic queue_probe_frame(input int buckets [$], output logic [15:0] seq, output int tags [$],
+                                 output int crc_target);
+  int queued;
+
+  tags.delete();
+  for (int i = 0; i < 8; i++) u_dpu.push_descriptor(buckets[i % buckets.size()], random_length(), random_precolor());
+  wait (u_dpu.pending.size() == 0);
+  seq = u_dpu.frame_seq - 16'd1;
+  for (int i = u_dpu.sent_log.size() - 8; i < u_dpu.sent_log.size(); i++) tags.push_back(int'(u_dpu.sent_log[i].tag));
+
+  // count the CRC words up to the frame's own, the last one queued
+  queued = 0;
+  foreach (u_dpu.frame_out_tag[i]) if (u_dpu.frame_out_tag[i] == -2) queued++;
+  crc_target = u_dpu.frame_ends + queued;
+endtask
+
+// Send a frame of eight descriptors and return when its CRC word leaves.
+task automatic send_probe_frame(input int buckets [$], output logic [15:0] seq, output int tags [$],
+                                output realtime crc_time);
+  int crc_target;
+  queue_probe_frame(buckets, seq, tags, crc_target);
+  wait (u_dpu.frame_ends >= crc_target);
+  crc_time = u_dpu.frame_end_time;
+endtask
+
+// Wait for the rx reset to rise after the given time, for at most 5 us.
+task automatic wait_rx_reset_after(input realtime moment);
+  while (rx_reset_edge <= moment && $realtime - moment < 5us) #(10ns);
+endtask
+
+function automatic int closed_count(input int tags [$]);
+  int count;
+  count = 0;
+  foreach (tags[i]) if (!tbc_is_open(tags[i])) count++;
+  return count;
+endfunction
+
+function automatic bit frame_reported_dropped(input logic [15:0] seq);
+  return u_dpu.frame_dropped.exists(seq) && u_dpu.frame_dropped[seq];
+endfunction
+
+task automatic wait_settled_quietly(input realtime limit);
+  bit ok;
+  u_dpu.wait_settled(limit, ok);
+endtask
+
+// Once the link is ready again, the probe frame must be answered in full or reported dropped,
+// taken must catch up with the words sent, and a next frame must be answered on its own.
+task automatic check_probe_frame(input string step, input int buckets [$], input logic [15:0] seq,
+                                 input int tags [$], output bit good);
+  realtime     start;
+  logic [15:0] next_seq;
+  int          next_tags [$];
+  realtime     next_crc;
+  int          errors_before;
+
+  errors_before = failures;
+
+  // wait for the probe frame's answers or its drop report
+  start = $realtime;
+  while (closed_count(tags) < 8 && !frame_reported_dropped(seq) && $realtime - start < 20us) #(100ns);
+  progress($sformatf("%s: frame %0d has %0d of 8 operations closed%s", step, seq, closed_count(tags),
+                     frame_reported_dropped(seq) ? ", reported dropped" : ""));
+  check(closed_count(tags) == 8 || frame_reported_dropped(seq),
+        $sformatf("%s: frame %0d has %0d of 8 operations answered and was not reported dropped 20 us after the link was ready",
+                  step, seq, closed_count(tags)));
+
+  // check that taken catches up
+  wait_settled_quietly(20us);
+  check(u_dpu.outstanding_words() == 0,
+        $sformatf("%s: taken is %0d words behind the words sent once the link is idle", step,
+                  u_dpu.outstanding_words()));
+
+  // send a next frame with none behind it
+  send_probe_frame(buckets, next_seq, next_tags, next_crc);
+  start = $realtime;
+  while (closed_count(next_tags) < 8 && $realtime - start < 10us) #(100ns);
+  check(closed_count(next_tags) == 8,
+        $sformatf("%s: %0d of the 8 operations of the next frame %0d were answered within 10 us with no frame behind it",
+                  step, closed_count(next_tags), next_seq));
+  wait_settled_quietly(20us);
+  good = failures == errors_before;
+endtask
+
+// ------------------------------------------------------------------
+// Forwarded clock stopped beside an acceptance
+
+// A frame of eight descriptors, then the forwarded clock stops for 2 us at a moment swept from
+// 30 to 62 ns after its CRC word left, in steps of one forwarded clock edge. The sweep ends at the
+// first run that fails, because the lag of a lost commit carries into every later run.
+task automatic test_rx_reset_after_commit();
+  int          buckets [$];
+  logic [15:0] seq;
+  int          tags [$];
+  realtime     crc_time, returned;
+  int          hits_before;
+  bit          good;
+
+  spread_buckets(buckets, 2, 33000);
+  foreach (buckets[i]) u_dpu.push_descriptor(buckets[i], 64, 0);
+  wait_drained("warm-up");
+
+  for (int offset_ns = 30; offset_ns <= 62; offset_ns += 2) begin
+    string step;
+    step = $sformatf("clock stopped %0d ns after the CRC word", offset_ns);
+    hits_before = rx_reset_hits;
+    send_probe_frame(buckets, seq, tags, crc_time);
+    #(crc_time + offset_ns * 1ns - $realtime);
+    u_dpu.stop_clock(2us);
+    returned = $realtime;
+    wait_retrained(step);
+    progress($sformatf("%s: ready %0.1f us after the clock returned%s", step, ($realtime - returned) / 1.0e6,
+                       (rx_reset_hits > hits_before) ? ", the rx reset rose on the edge after the acceptance" : ""));
+    check_probe_frame(step, buckets, seq, tags, good);
+    if (!good) break;
+  end
+  progress($sformatf("the rx reset rose on the edge after an acceptance in %0d runs", rx_reset_hits));
+endtask
+
+// ------------------------------------------------------------------
+// Retrain request and error storm beside an acceptance
+
+// A host retrain request lands on the edge after an acceptance when the frame is sent the right
+// time after the write. Both delays are measured once and then corrected from each run, one cycle
+// earlier for a frame that came too late, and the runs go on until two of them have hit that
+// edge. Error storms right behind a frame follow.
+task automatic test_retrain_after_commit();
+  int          buckets [$], others [$];
+  logic [15:0] seq;
+  int          tags [$];
+  realtime     crc_time, written, pushed, rise_delay, decide_delay, lead;
+  int          hits, runs, accepted_before, crc_target;
+  int          dither_ns [5] = '{0, 4, -4, 8, -8};
+  bit          good;
+
+  spread_buckets(buckets, 2, 34000);
+  spread_buckets(others, 2, 35000);
+  foreach (buckets[i]) u_dpu.push_descriptor(buckets[i], 64, 0);
+  wait_drained("warm-up");
+
+  // measure the delay from sending a frame to its acceptance
+  accepted_before = rx_accept_count;
+  pushed = $realtime;
+  send_probe_frame(buckets, seq, tags, crc_time);
+  #(1us);
+  check(rx_accept_count > accepted_before, "a frame of 8 descriptors was not seen accepted");
+  decide_delay = rx_accept_edge - pushed;
+  wait_drained("first frame");
+
+  // measure the delay from the start of the write to the rx reset
+  written = $realtime;
+  write_control(CONTROL_RETRAIN);
+  wait_rx_reset_after(written);
+  check(rx_reset_edge > written, "no rx reset within 5 us of the retrain request");
+  rise_delay = rx_reset_edge - written;
+  progress($sformatf("acceptance %0.0f ns after a frame is queued, rx reset %0.0f ns after a retrain write starts",
+                     decide_delay / 1000.0, rise_delay / 1000.0));
+  wait_retrained("first retrain");
+  wait_drained("first retrain");
+
+  // run retrains until two land on the edge
+  hits = 0;
+  runs = 0;
+  good = 1'b1;
+  while (hits < 2 && runs < 16 && good) begin
+    string step;
+    int    hits_before;
+
+    step = $sformatf("retrain run %0d", runs);
+    hits_before = rx_reset_hits;
+    accepted_before = rx_accept_count;
+    lead = rise_delay - decide_delay + dither_ns[runs % 5] * 1ns;
+    if (lead < 0) lead = 0;
+    written = $realtime;
+    fork
+      write_control(CONTROL_RETRAIN);
+      begin
+        #(lead);
+        pushed = $realtime;
+        send_probe_frame(buckets, seq, tags, crc_time);
+      end
+    join
+    wait_rx_reset_after(written);
+
+    // correct both delays from this run
+    if (rx_reset_edge > written) rise_delay = rx_reset_edge - written;
+    if (rx_accept_count > accepted_before) decide_delay = rx_accept_edge - pushed;
+    else decide_delay += 8ns;
+    if (rx_reset_hits > hits_before) hits++;
+    progress($sformatf("%s: frame %0d %s, rx reset %0.0f ns after the write%s", step, seq,
+                       (rx_accept_count > accepted_before) ?
+                         $sformatf("accepted %0.0f ns before the rx reset", (rx_reset_edge - rx_accept_edge) / 1000.0) :
+                         "not accepted before the rx reset",
+                       rise_delay / 1000.0, (rx_reset_hits > hits_before) ? ", on the edge after the acceptance" : ""));
+    wait_retrained(step);
+    check_probe_frame(step, buckets, seq, tags, good);
+    runs++;
+  end
+  progress($sformatf("%0d of %0d retrain runs landed on the edge after an acceptance", hits, runs));
+  check(hits > 0 || !good,
+        $sformatf("no retrain request landed on the edge after an acceptance in %0d runs, so the case was not reached",
+                  runs));
+
+  // An error storm lands on a bad frame's decision. Sixteen bad frames go first, then the frame
+  // of eight, then bad frames of one descriptor right behind it, the first of which starts the
+  // storm a few cycles after the acceptance.
+  for (int run = 0; run < 3 && good; run++) begin
+    string step;
+
+    step = $sformatf("storm run %0d", run);
+    u_dpu.max_payload_words = 1;
+    u_dpu.crc_errors_to_send = 16;
+    send_random(16, others);
+    wait (u_dpu.crc_errors_to_send == 0);
+    u_dpu.max_payload_words = 16;
+    accepted_before = rx_accept_count;
+    queue_probe_frame(buckets, seq, tags, crc_target);
+    u_dpu.max_payload_words = 1;
+    u_dpu.crc_errors_to_send = 4;
+    send_random(4, others);
+    wait (u_dpu.pending.size() == 0);
+    u_dpu.max_payload_words = 16;
+    #(1us);
+    progress($sformatf("%s: frame %0d %s", step, seq, (rx_accept_count > accepted_before) ?
+                       $sformatf("accepted %0.0f ns before the rx reset", (rx_reset_edge - rx_accept_edge) / 1000.0) :
+                       "not accepted"));
+    wait_retrained(step);
+    check_probe_frame(step, buckets, seq, tags, good);
+  end
+endtask
+

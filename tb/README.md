@@ -226,6 +226,8 @@ again goes through the same steps.
 | claim_beside_rival_hits | a missing bucket at 20 M/s beside four cached rivals hitting at 12 M/s each, its first result within 2 us of its entry |
 | reject_beside_fills | forty buckets of one lane miss at once in six rounds, so misses are rejected while fills return |
 | profile_write_beside_traffic | twenty writes of an unused profile beside traffic at the full rate on other profiles |
+| rx_reset_after_commit | the forwarded clock stopped for 2 us at each edge from 30 to 62 ns after the CRC word of a frame of eight descriptors, which must be answered or reported dropped, with taken caught up and the next frame answered on its own |
+| retrain_after_commit | the same checks for retrain requests timed to land on the edge after a frame's acceptance, until two have, and for error storms right behind a frame |
 
 ## Reset coverage
 
@@ -327,6 +329,9 @@ pessimistic than an RTL simulation.
   watch `core_rst`, `rd_valid` and `rd_pop` at the top of the design instead. The netlist run keeps
   none of them, so it builds with `TB_NETLIST` defined, leaves those probes out, and the core reset
   tests fail there.
+* Tests rx_reset_after_commit and retrain_after_commit find the edge on which the rx reset rises,
+  and the acceptances of frames, from the receive link's statistics outputs through the hierarchy.
+  The netlist build leaves these probes out, so retrain_after_commit fails there.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the
   host port's window and the flash pins only.
 * irq_n is read through a pull-up, so a pin driven high would look the same as a released one.

@@ -407,6 +407,9 @@ module tb_top;
   `TB_TEST(profile_write_beside_traffic)
   `TB_TEST(rx_reset_after_commit)
   `TB_TEST(retrain_after_commit)
+  `TB_TEST(train_late_pair)
+  `TB_TEST(train_later_pair)
+  `TB_TEST(train_two_late_pairs)
 
 `undef TB_TEST
 

@@ -263,3 +263,73 @@ task automatic test_retrain_after_commit();
   end
 endtask
 
+// ------------------------------------------------------------------
+// Training with pairs late by whole bits
+
+// Stop the forwarded clock for 2 us, give the pairs their lags while it is stopped, and check that
+// the link is ready within 1 ms of the clock's return and carries traffic.
+task automatic train_with_lags(input string step, input int lags [16], input int late_phase_ps);
+  int      buckets [$];
+  realtime returned;
+  bit      ok;
+
+  progress($sformatf("%s: the forwarded clock stops while the lags change", step));
+  fork
+    u_dpu.stop_clock(2us);
+    begin
+      #(1us);
+      foreach (lags[p]) begin
+        u_dpu.delay_bits[p] = lags[p];
+        if (lags[p] != 0) u_dpu.skew_ps[p] = late_phase_ps;
+      end
+    end
+  join
+  returned = $realtime;
+  while (u_dpu.link_state == 2'd1 && $realtime - returned < 5us) #(100ns);
+  check(u_dpu.link_state != 2'd1, $sformatf("%s: the link stayed ready after the clock stop", step));
+  u_dpu.wait_ready(1ms - ($realtime - returned), ok);
+  if (ok) progress($sformatf("%s: link ready %0.1f us after the clock returned", step, ($realtime - returned) / 1.0e6));
+  check(ok, $sformatf("%s: the link was not ready within 1 ms of the clock's return", step));
+  if (!ok) return;
+
+  spread_buckets(buckets, 4, 36000);
+  send_random(200, buckets);
+  wait_drained(step);
+endtask
+
+// Put every pair back on time and retrain, so that the end of the test runs on a trained link.
+task automatic train_without_lags();
+  int lags [16] = '{default: 0};
+  train_with_lags("no lag", lags, 0);
+endtask
+
+// pair 15 one word late at three data phases
+task automatic test_train_late_pair();
+  int lags [16] = '{default: 0};
+  int phases_ps [3] = '{100, 600, 1100};
+  lags[15] = 4;
+  foreach (phases_ps[i])
+    train_with_lags($sformatf("pair 15 4 bits late at %0d ps", phases_ps[i]), lags, phases_ps[i]);
+  train_without_lags();
+endtask
+
+// pair 15 8, 9, 11 and 12 bits late
+task automatic test_train_later_pair();
+  int lags [16] = '{default: 0};
+  int steps [4] = '{8, 9, 11, 12};
+  foreach (steps[i]) begin
+    lags[15] = steps[i];
+    train_with_lags($sformatf("pair 15 %0d bits late", steps[i]), lags, 400);
+  end
+  train_without_lags();
+endtask
+
+// pair 14 one word late and pair 15 two words late
+task automatic test_train_two_late_pairs();
+  int lags [16] = '{default: 0};
+  lags[14] = 4;
+  lags[15] = 8;
+  train_with_lags("pair 14 4 bits and pair 15 8 bits late", lags, 400);
+  train_without_lags();
+endtask
+

@@ -228,6 +228,9 @@ again goes through the same steps.
 | profile_write_beside_traffic | twenty writes of an unused profile beside traffic at the full rate on other profiles |
 | rx_reset_after_commit | the forwarded clock stopped for 2 us at each edge from 30 to 62 ns after the CRC word of a frame of eight descriptors, which must be answered or reported dropped, with taken caught up and the next frame answered on its own |
 | retrain_after_commit | the same checks for retrain requests timed to land on the edge after a frame's acceptance, until two have, and for error storms right behind a frame |
+| train_late_pair | training with pair 15 four bits late at three data phases, ready within 1 ms of the clock's return |
+| train_later_pair | training with pair 15 8, 9, 11 and 12 bits late |
+| train_two_late_pairs | training with pair 14 four bits and pair 15 eight bits late |
 
 ## Reset coverage
 

@@ -410,6 +410,7 @@ module tb_top;
   `TB_TEST(train_late_pair)
   `TB_TEST(train_later_pair)
   `TB_TEST(train_two_late_pairs)
+  `TB_TEST(por_with_clock_stopped)
 
 `undef TB_TEST
 

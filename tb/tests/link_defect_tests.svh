@@ -333,3 +333,58 @@ task automatic test_train_two_late_pairs();
   train_without_lags();
 endtask
 
+// ------------------------------------------------------------------
+// Power-on reset with the forwarded clock stopped
+
+// The forwarded clock stops, the reset pin is pulsed 3 us later, and the clock returns 30 us after
+// the pin is released. RX_RETRAINS must then count the one training since the reset pin, and no
+// operation from before the reset may come out of the receive FIFO. The first round stops the
+// clock on an idle link, the others stop it just after the acceptance of a frame of eight
+// descriptors, while its commit record has not yet been pushed.
+task automatic test_por_with_clock_stopped();
+  int          buckets [$];
+  int          offsets_ns [3] = '{0, 56, 60};
+  logic [15:0] seq;
+  int          tags [$];
+  realtime     crc_time;
+  longint      retrains;
+
+  spread_buckets(buckets, 4, 37000);
+  foreach (offsets_ns[round]) begin
+    string step;
+
+    step = (offsets_ns[round] == 0) ? "idle link" :
+                                      $sformatf("clock stopped %0d ns after the CRC word", offsets_ns[round]);
+    send_random(200, buckets);
+    wait_drained(step);
+
+    // stop the clock on an idle link or just after a frame's acceptance
+    if (offsets_ns[round] != 0) begin
+      send_probe_frame(buckets, seq, tags, crc_time);
+      #(crc_time + offsets_ns[round] * 1ns - $realtime);
+    end
+    u_dpu.clock_running = 1'b0;
+    progress($sformatf("%s: forwarded clock stopped", step));
+    #(3us);
+
+    // pulse the reset pin, then start the clock 30 us after its release
+    pin_reset();
+    fork
+      begin
+        #(30us);
+        u_dpu.clock_running = 1'b1;
+        progress($sformatf("%s: forwarded clock runs again", step));
+      end
+    join_none
+    release_reset_pin();
+    start_from_zero_table();
+
+    read_counter(RX_RETRAINS, retrains);
+    progress($sformatf("%s: RX_RETRAINS reads %0d", step, retrains));
+    check(retrains == 1, $sformatf("%s: RX_RETRAINS reads %0d after the one training since the reset pin",
+                                   step, retrains));
+    send_random(200, buckets);
+    wait_drained(step);
+  end
+endtask
+

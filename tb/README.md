@@ -231,6 +231,7 @@ again goes through the same steps.
 | train_late_pair | training with pair 15 four bits late at three data phases, ready within 1 ms of the clock's return |
 | train_later_pair | training with pair 15 8, 9, 11 and 12 bits late |
 | train_two_late_pairs | training with pair 14 four bits and pair 15 eight bits late |
+| por_with_clock_stopped | the reset pin pulsed while the forwarded clock is stopped, on an idle link and just after an acceptance, then RX_RETRAINS at 1 and nothing from before the reset released |
 
 ## Reset coverage
 

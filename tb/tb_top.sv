@@ -411,6 +411,7 @@ module tb_top;
   `TB_TEST(train_later_pair)
   `TB_TEST(train_two_late_pairs)
   `TB_TEST(por_with_clock_stopped)
+  `TB_TEST(qspi_read_under_por)
 
 `undef TB_TEST
 

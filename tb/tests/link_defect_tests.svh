@@ -388,3 +388,37 @@ task automatic test_por_with_clock_stopped();
   end
 endtask
 
+// ------------------------------------------------------------------
+// Register read ignored under power-on reset
+
+// The VERSION read lets the port capture STATUS as well. A STATUS read with the reset pin held low
+// is ignored, so IO must stay released (all ones through the pull-ups) or read zero.
+task automatic test_qspi_read_under_por();
+  logic [31:0] live, value;
+
+  u_host.read(REG_STATUS, live);
+  progress($sformatf("STATUS %08h before the reset", live));
+  u_host.read(REG_VERSION, value);
+  check(value == 32'h0001_0000, $sformatf("VERSION reads %08h", value));
+
+  u_sdram_a.allow_power_cycle = 1'b1;
+  u_sdram_b.allow_power_cycle = 1'b1;
+  allow_refresh_pause();
+  rst_n = 1'b0;
+  progress("reset pin held low");
+  #(200ns);
+  u_host.read(REG_STATUS, value);
+  progress($sformatf("STATUS read under reset gives %08h", value));
+  check(value == 32'hFFFF_FFFF || value == 32'h0,
+        $sformatf("a STATUS read with the reset pin low gave %08h%s, not released IO or zero", value,
+                  (value == live) ? ", the STATUS from before the reset" : ""));
+
+  // release the reset pin, start up as usual and send traffic
+  pin_reset();
+  power_up();
+  begin
+    int buckets [$];
+    spread_buckets(buckets, 4, 38000);
+    send_random(100, buckets);
+  end
+endtask

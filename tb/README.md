@@ -232,6 +232,7 @@ again goes through the same steps.
 | train_later_pair | training with pair 15 8, 9, 11 and 12 bits late |
 | train_two_late_pairs | training with pair 14 four bits and pair 15 eight bits late |
 | por_with_clock_stopped | the reset pin pulsed while the forwarded clock is stopped, on an idle link and just after an acceptance, then RX_RETRAINS at 1 and nothing from before the reset released |
+| qspi_read_under_por | a STATUS read with the reset pin held low, after a VERSION read, leaves IO released or reads zero |
 
 ## Reset coverage
 

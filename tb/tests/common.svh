@@ -249,6 +249,7 @@ task automatic release_reset_pin();
       progress($sformatf("ID register reads correctly at attempt %0d", attempt));
       break;
     end
+    // an ignored read leaves IO to the pull-ups
     if (value != 32'hFFFF_FFFF) check(1'b0, $sformatf("ID register reads %08h while coming out of reset", value));
   end
   check(value == 32'h504F_4C43, $sformatf("ID register still reads %08h", value));

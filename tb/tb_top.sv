@@ -246,6 +246,7 @@ module tb_top;
   `include "statistics_tests.svh"
   `include "epoch_tests.svh"
   `include "lane_rule_tests.svh"
+  `include "core_defect_tests.svh"
 
   // Seven buckets of lane 6 set 45 take turns, so with four ways nearly every visit evicts one
   // bucket and refills another. Background traffic keeps both channels busy, and an sdram reset
@@ -404,6 +405,7 @@ module tb_top;
   `TB_TEST(entries_free_after_core_reset)
   `TB_TEST(reject_beside_fills)
   `TB_TEST(profile_write_beside_traffic)
+  `TB_TEST(livelock_after_sdram_reset)
 
 `undef TB_TEST
 

@@ -1,0 +1,160 @@
+// Core progress tests
+
+// ------------------------------------------------------------------
+// Paced traffic
+
+// Every microsecond the pacer queues pace_rate operations, descriptors first and then table
+// writes and reads, so that each kind leaves in frames of its own. Half of the operations pick a
+// bucket of pace_crowded when that list is not empty. Nothing is queued while the DPU already holds
+// more than pace_queue_limit operations.
+bit  pacing = 1'b0;
+int  pace_generation = 0;
+int  pace_queue_limit = 256;
+int  pace_rate = 30;
+int  pace_writes = 0;
+int  pace_reads = 0;
+int  pace_spread [$];
+int  pace_crowded [$];
+longint pace_sent = 0;
+
+function automatic int pace_bucket();
+  if (pace_crowded.size() != 0 && $urandom_range(1, 0) == 1)
+    return pace_crowded[$urandom_range(pace_crowded.size() - 1, 0)];
+  return pace_spread[$urandom_range(pace_spread.size() - 1, 0)];
+endfunction
+
+function automatic void pace_step();
+  int descriptors;
+  descriptors = pace_rate - pace_writes - pace_reads;
+  repeat (descriptors) u_dpu.push_descriptor(pace_bucket(), random_length(), random_precolor());
+  repeat (pace_writes)
+    u_dpu.push_write(pace_bucket(), $urandom_range(20000, 0), $urandom_range(40000, 0), $urandom_range(2, 0));
+  repeat (pace_reads) u_dpu.push_read(pace_bucket());
+  pace_sent += pace_rate;
+endfunction
+
+task automatic start_pacing();
+  pacing = 1'b1;
+  pace_generation++;
+  progress($sformatf("paced traffic of %0d operations per us starts (%0d writes, %0d reads)", pace_rate,
+                     pace_writes, pace_reads));
+  fork
+    begin
+      realtime next;
+      int      generation;
+      next = $realtime;
+      generation = pace_generation;
+      while (pacing && generation == pace_generation) begin
+        if (u_dpu.pending.size() <= pace_queue_limit) pace_step();
+        next += 1us;
+        #(next - $realtime);
+      end
+    end
+  join_none
+endtask
+
+function automatic void stop_pacing();
+  pacing = 1'b0;
+  progress($sformatf("paced traffic stops, %0d operations queued in all", pace_sent));
+endfunction
+
+// Report and end the run at once, because the drain and read-back at the end of the test could
+// only time out on a lane that no longer moves.
+task automatic stop_with_failure(input string reason);
+  failures += tbc_report();
+  $display("FAIL %s (%0d errors, %0t ns, %s)", test_name, failures, $realtime / 1000.0, reason);
+  $finish;
+
+  // Hold the test here, because $finish ends the run only once this process waits.
+  forever #(1us);
+endtask
+
+// ------------------------------------------------------------------
+// Progress after an sdram reset
+
+// Descriptors, table writes and reads on 20 spread buckets and on five crowded sets, three of
+// lane 7 and two of lane 6, with six buckets each, two more than the ways of a set. The DPU queues
+// all it is given, so the operations of the SDRAM initialisation leave in one burst once credit
+// returns. +reset_case= picks what the SDRAM goes through: pulses (two sdram resets with the
+// traffic stopped and sent again at once), single (one sdram reset in the traffic) or init (an
+// sdram reset with the traffic stopped and then a range initialisation of 4096 buckets, seven of
+// them crowded, while SDRAM initialises, with the traffic sent again at once). Every operation
+// must be answered within 200 us of the end of the traffic, which ends 20 us after SDRAM is
+// initialised again.
+task automatic test_livelock_after_sdram_reset();
+  int          spread [$], crowded [$];
+  int          crowded_sets [5] = '{20, 60, 100, 140, 180};
+  string       reset_case;
+  logic [31:0] status, defaults [$];
+  realtime     start;
+  bit          ok;
+
+  reset_case = "single";
+  void'($value$plusargs("reset_case=%s", reset_case));
+  for (int i = 0; i < 20; i++) lane_buckets(spread, i % 8, 1, 52000 + 1000 * i);
+  foreach (crowded_sets[s]) set_buckets(crowded, 7 - s % 2, crowded_sets[s], 6, 60000);
+  progress($sformatf("case %s, buckets %p crowd five sets of lanes 6 and 7", reset_case, crowded));
+  allow_refresh_pause();
+
+  pace_queue_limit = 1 << 30;
+  pace_rate = 30;
+  pace_writes = 4;
+  pace_reads = 3;
+  pace_spread = spread;
+  pace_crowded = crowded;
+  start_pacing();
+  #(20us);
+
+  // take SDRAM through its reset
+  case (reset_case)
+    "pulses": begin
+      stop_pacing();
+      wait_drained("before the sdram resets");
+      write_control(CONTROL_SDRAM_RESET);
+      #(1.4us);
+      write_control(32'h0);
+      #(1.3us);
+      write_control(CONTROL_SDRAM_RESET);
+      #(1.4us);
+      write_control(32'h0);
+      start_pacing();
+    end
+    "init": begin
+      stop_pacing();
+      wait_drained("before the sdram reset");
+      write_control(CONTROL_SDRAM_RESET);
+      #(2.7us);
+      write_control(32'h0);
+      defaults = '{32'd1000, 32'd3000, 32'd2, 32'h1_0000, 32'd4096};
+      u_host.write_words(REG_INIT_COMMITTED, defaults);
+      write_control(CONTROL_INIT_START);
+      start_pacing();
+    end
+    default: begin
+      write_control(CONTROL_SDRAM_RESET);
+      #(2.7us);
+      write_control(32'h0);
+    end
+  endcase
+  wait_sdram_ready(400us);
+  progress($sformatf("miss levels %p, park levels %p, %0d operations queued at the DPU", dut.u_core.miss_level,
+                     dut.u_core.park_level, u_dpu.pending.size()));
+  if (reset_case == "init") begin
+    start = $realtime;
+    do u_host.read(REG_STATUS, status);
+    while (status[7] && $realtime - start < 400us);
+    check(!status[7], $sformatf("STATUS %08h, the initialisation still runs 400 us after SDRAM is up", status));
+    if (status[7]) stop_with_failure("the initialisation did not end");
+    progress($sformatf("initialisation over after %0.1f us", ($realtime - start) / 1.0e6));
+  end
+
+  // every operation answered and every word taken
+  #(20us);
+  stop_pacing();
+  u_dpu.wait_settled(200us, ok);
+  progress($sformatf("%0d operations open, %0d words not taken, miss levels %p", tbc_open(),
+                     u_dpu.outstanding_words(), dut.u_core.miss_level));
+  check(ok, $sformatf("%0d operations unanswered and %0d words not taken 200 us after the traffic stopped",
+                      tbc_open(), u_dpu.outstanding_words()));
+  if (!ok) stop_with_failure("the lanes stopped after the sdram reset");
+endtask

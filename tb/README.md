@@ -48,6 +48,7 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+plant_double_error=` | 0 | flip two bits of one entry in SDRAM behind the model in test reject_beside_fills, to show that the test sees a wrong fill |
 | `+profile_writes=` | 20 | profile writes beside the traffic of test profile_write_beside_traffic (0 runs the traffic alone) |
 | `+probe_misses=` | 16 | misses that lane 1 must hold 400 us after the core reset in test entries_free_after_core_reset |
+| `+reset_case=` | single | what SDRAM goes through in test livelock_after_sdram_reset: pulses, single or init |
 
 ## Build time
 
@@ -226,6 +227,7 @@ again goes through the same steps.
 | claim_beside_rival_hits | a missing bucket at 20 M/s beside four cached rivals hitting at 12 M/s each, its first result within 2 us of its entry |
 | reject_beside_fills | forty buckets of one lane miss at once in six rounds, so misses are rejected while fills return |
 | profile_write_beside_traffic | twenty writes of an unused profile beside traffic at the full rate on other profiles |
+| livelock_after_sdram_reset | traffic at 30 M/s on spread buckets and on five crowded sets of lanes 6 and 7 across two short sdram resets, one sdram reset, or an sdram reset followed by a range initialisation, and every operation answered within 200 us of the end of the traffic |
 
 ## Reset coverage
 

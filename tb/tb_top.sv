@@ -406,6 +406,7 @@ module tb_top;
   `TB_TEST(reject_beside_fills)
   `TB_TEST(profile_write_beside_traffic)
   `TB_TEST(livelock_after_sdram_reset)
+  `TB_TEST(table_valid_under_traffic)
 
 `undef TB_TEST
 

@@ -1,4 +1,4 @@
-// Core progress tests
+// Core progress and table valid tests
 
 // ------------------------------------------------------------------
 // Paced traffic
@@ -157,4 +157,125 @@ task automatic test_livelock_after_sdram_reset();
   check(ok, $sformatf("%0d operations unanswered and %0d words not taken 200 us after the traffic stopped",
                       tbc_open(), u_dpu.outstanding_words()));
   if (!ok) stop_with_failure("the lanes stopped after the sdram reset");
+endtask
+
+// ------------------------------------------------------------------
+// Table marked valid under traffic
+
+// lane entries by tag, from the trace ports
+bit metered [int];
+bit metering = 1'b0;
+
+for (genvar lane = 0; lane < 8; lane++) begin : g_metered_probe
+  always @(posedge dut.u_core.g_lane[lane].u_lane.clk) begin
+    if (metering && dut.u_core.g_lane[lane].u_lane.trace_valid &&
+        dut.u_core.g_lane[lane].u_lane.trace_op.kind != policer_pkg::OP_SWEEP &&
+        dut.u_core.g_lane[lane].u_lane.trace_op.result_tag != 24'd0)
+      metered[int'(dut.u_core.g_lane[lane].u_lane.trace_op.result_tag)] = 1'b1;
+  end
+end
+
+// The table is invalid after the reset pin, and descriptors and table writes arrive at 100 M/s
+// when CONTROL bit 5 is written. A register write acts within 10 core cycles of its last edge, so
+// every operation that leaves the pins after that moment must go to its lane. An operation sent
+// earlier can still wait in the receive FIFO, so the last 530 words sent before it (the FIFO's
+// 512, which the credit also bounds, and one frame of 18) may go either way. Everything before
+// them must be answered with table error, and in sending order no table error may follow a
+// metered operation.
+task automatic test_table_valid_under_traffic();
+  int          pool [$];
+  logic [31:0] status;
+  realtime     acted;
+  int          last_before, window_first, words, first_tag, last_tag;
+  int          late_errors, early_metered, out_of_order, in_window_metered;
+  bit          ok, seen_metered;
+
+  // power up again and leave the table invalid
+  u_sdram_a.allow_power_cycle = 1'b1;
+  u_sdram_b.allow_power_cycle = 1'b1;
+  allow_refresh_pause();
+  rst_n = 1'b0;
+  #(2us);
+  u_dpu.restart_after_power_on();
+  release_reset_pin();
+  u_dpu.wait_ready(500us, ok);
+  check(ok, "receive link never reported ready");
+  wait_sdram_ready(400us);
+  u_host.set_profile(0, 32'h0000_4000, 32'h0001_0000, 2000, 6000, 0);
+  u_host.set_profile(1, 32'h0002_0000, 32'h0004_0000, 10000, 20000, 0);
+  u_host.set_profile(2, 32'h0000_0100, 32'h0000_1000, 1500, 3000, 0);
+  u_host.read(REG_STATUS, status);
+  progress($sformatf("STATUS %08h with the table invalid", status));
+
+  // random buckets at 100 M words/s
+  for (int i = 0; i < 256; i++) pool.push_back($urandom_range(23'h7F_FFFF, 0));
+  pace_queue_limit = 256;
+  pace_rate = 90;
+  pace_writes = 10;
+  pace_reads = 0;
+  pace_spread = pool;
+  pace_crowded.delete();
+  first_tag = int'(u_dpu.next_tag);
+  metering = 1'b1;
+  start_pacing();
+  #(10us);
+
+  // Lane entries are legal from the write on, and answers of operations taken before it keep
+  // coming, so the checker takes both from here.
+  tbc_table_invalid(0);
+  tbc_forced_drain(1);
+  write_control(CONTROL_MARK_VALID);
+  #(10 * 11.112ns);
+  acted = $realtime;
+  last_before = int'(u_dpu.next_tag) - 1;
+  u_host.read(REG_STATUS, status);
+  progress($sformatf("STATUS %08h after the write, tag %0d was the last sent before it acted at %0.0f ns", status,
+                     last_before, acted / 1000.0));
+  check(status[6], $sformatf("STATUS %08h, the table is not valid after CONTROL bit 5", status));
+  #(20us);
+  stop_pacing();
+  wait_drained("traffic across the switch", 400us);
+  tbc_forced_drain(0);
+  metering = 1'b0;
+  last_tag = int'(u_dpu.next_tag) - 1;
+  check(u_dpu.frames_reported_dropped == 0, $sformatf("%0d frames reported dropped", u_dpu.frames_reported_dropped));
+  check(tbc_dropped_by_status(-1) == 0, $sformatf("%0d results with status dropped", tbc_dropped_by_status(-1)));
+
+  // the tolerance window in sending order
+  window_first = last_before + 1;
+  words = 0;
+  for (int i = u_dpu.sent_log.size() - 1; i >= 0 && words < 530; i--) begin
+    if (int'(u_dpu.sent_log[i].tag) > last_before) continue;
+    words += u_dpu.op_words(u_dpu.sent_log[i]);
+    window_first = int'(u_dpu.sent_log[i].tag);
+  end
+
+  // sort every answer by its outcome
+  late_errors = 0;
+  early_metered = 0;
+  out_of_order = 0;
+  in_window_metered = 0;
+  seen_metered = 1'b0;
+  for (int tag = first_tag; tag <= last_tag; tag++) begin
+    if (metered.exists(tag)) begin
+      seen_metered = 1'b1;
+      if (tag < window_first) early_metered++;
+      else if (tag <= last_before) in_window_metered++;
+    end else begin
+      if (seen_metered) out_of_order++;
+      if (tag > last_before) begin
+        late_errors++;
+        if (late_errors <= 3)
+          check(1'b0, $sformatf("tag %0d, sent after CONTROL bit 5 acted, was answered with table error", tag));
+      end
+    end
+  end
+  progress($sformatf("tags %0d to %0d sent, %0d to %0d in the window, %0d of these metered, %0d metered in all",
+                     first_tag, last_tag, window_first, last_before, in_window_metered, metered.size()));
+  check(late_errors == 0,
+        $sformatf("%0d of %0d operations sent after CONTROL bit 5 acted were answered with table error",
+                  late_errors, last_tag - last_before));
+  check(early_metered == 0, $sformatf("%0d operations sent before the window went to a lane", early_metered));
+  check(out_of_order == 0, $sformatf("%0d table errors follow a metered operation in sending order", out_of_order));
+  check(last_tag - last_before >= 1000, $sformatf("only %0d operations sent after the switch", last_tag - last_before));
 endtask

@@ -228,6 +228,7 @@ again goes through the same steps.
 | reject_beside_fills | forty buckets of one lane miss at once in six rounds, so misses are rejected while fills return |
 | profile_write_beside_traffic | twenty writes of an unused profile beside traffic at the full rate on other profiles |
 | livelock_after_sdram_reset | traffic at 30 M/s on spread buckets and on five crowded sets of lanes 6 and 7 across two short sdram resets, one sdram reset, or an sdram reset followed by a range initialisation, and every operation answered within 200 us of the end of the traffic |
+| table_valid_under_traffic | CONTROL bit 5 written after the reset pin with descriptors and table writes arriving at 100 M/s, every operation sent after the write acted metered, and table errors only before it |
 
 ## Reset coverage
 

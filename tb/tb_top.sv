@@ -407,6 +407,7 @@ module tb_top;
   `TB_TEST(profile_write_beside_traffic)
   `TB_TEST(livelock_after_sdram_reset)
   `TB_TEST(table_valid_under_traffic)
+  `TB_TEST(drain_waits_for_dispatch)
 
 `undef TB_TEST
 

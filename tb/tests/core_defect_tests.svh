@@ -1,4 +1,4 @@
-// Core progress and table valid tests
+// Core progress, table valid and drain tests
 
 // ------------------------------------------------------------------
 // Paced traffic
@@ -278,4 +278,83 @@ task automatic test_table_valid_under_traffic();
   check(early_metered == 0, $sformatf("%0d operations sent before the window went to a lane", early_metered));
   check(out_of_order == 0, $sformatf("%0d table errors follow a metered operation in sending order", out_of_order));
   check(last_tag - last_before >= 1000, $sformatf("only %0d operations sent after the switch", last_tag - last_before));
+endtask
+
+// ------------------------------------------------------------------
+// Drain against the dispatcher
+
+// The drain asks the lanes to drain in the cycle in which flush_next rises without drop_next.
+// The check samples on the falling edge before it, so that it reports ahead of any assertion of
+// the design on the same edge.
+int drain_asks = 0;
+int drain_asks_held = 0;
+
+`ifndef TB_NETLIST
+always @(negedge dut.u_core.clk) begin
+  if (!dut.u_core.rst && dut.u_core.flush_next && !dut.u_core.lanes_flush && !dut.u_core.drop_next) begin
+    drain_asks++;
+    if (dut.u_core.u_dispatch.pairs_held != 0 || dut.u_core.lanes_busy) begin
+      drain_asks_held++;
+      check(1'b0, $sformatf("the lanes are asked to drain while the dispatcher holds %0d pairs (output busy %0d)",
+                            dut.u_core.u_dispatch.pairs_held, dut.u_core.lanes_busy));
+    end
+  end
+end
+`endif
+
+// Descriptors at 40 M/s, half of them on fresh buckets of lane 2, so that the lane's input FIFO
+// fills while the drain begins. +drain_case= picks repeats (a core reset request and six more
+// while the drain runs, 0.3 to 3 us apart) or resets (one request shortly after a tx reset and a
+// short sdram reset).
+task automatic test_drain_waits_for_dispatch();
+  int          spread [$], fresh [$];
+  string       drain_case;
+  logic [31:0] status;
+  int          resets;
+  bit          ok;
+
+  drain_case = "repeats";
+  void'($value$plusargs("drain_case=%s", drain_case));
+  spread_buckets(spread, 4, 70000);
+  lane_buckets(fresh, 2, 600, 71000);
+  allow_refresh_pause();
+  pace_queue_limit = 256;
+  pace_rate = 40;
+  pace_writes = 0;
+  pace_reads = 0;
+  pace_spread = spread;
+  pace_crowded = fresh;
+  start_pacing();
+  #(10us);
+  resets = core_resets;
+
+  if (drain_case == "resets") begin
+    write_control(CONTROL_TX_RESET);
+    #(1us);
+    write_control(32'h0);
+    #(2us);
+    write_control(CONTROL_SDRAM_RESET);
+    #(0.5us);
+    write_control(32'h0);
+    #(0.5us);
+    write_control(CONTROL_CORE_RESET);
+  end else begin
+    write_control(CONTROL_CORE_RESET);
+    repeat (6) begin
+      #($urandom_range(3000, 300) * 1ns);
+      write_control(CONTROL_CORE_RESET);
+    end
+  end
+
+  // wait for the last reset to end
+  wait_sdram_ready(400us);
+  wait_core_reset_end(1100us, ok, status);
+  if (!ok) stop_after_failed_reset();
+  check(!status[9], $sformatf("STATUS %08h, the drain was forced", status));
+  progress($sformatf("%0d core resets, the lanes asked to drain %0d times, %0d of them with pairs held",
+                     core_resets - resets, drain_asks, drain_asks_held));
+  check(drain_asks >= core_resets - resets && drain_asks > 0,
+        $sformatf("%0d asks to drain seen for %0d core resets", drain_asks, core_resets - resets));
+  #(10us);
+  stop_pacing();
 endtask

@@ -49,6 +49,7 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+profile_writes=` | 20 | profile writes beside the traffic of test profile_write_beside_traffic (0 runs the traffic alone) |
 | `+probe_misses=` | 16 | misses that lane 1 must hold 400 us after the core reset in test entries_free_after_core_reset |
 | `+reset_case=` | single | what SDRAM goes through in test livelock_after_sdram_reset: pulses, single or init |
+| `+drain_case=` | repeats | what precedes the drain in test drain_waits_for_dispatch: repeats or resets |
 
 ## Build time
 
@@ -229,6 +230,7 @@ again goes through the same steps.
 | profile_write_beside_traffic | twenty writes of an unused profile beside traffic at the full rate on other profiles |
 | livelock_after_sdram_reset | traffic at 30 M/s on spread buckets and on five crowded sets of lanes 6 and 7 across two short sdram resets, one sdram reset, or an sdram reset followed by a range initialisation, and every operation answered within 200 us of the end of the traffic |
 | table_valid_under_traffic | CONTROL bit 5 written after the reset pin with descriptors and table writes arriving at 100 M/s, every operation sent after the write acted metered, and table errors only before it |
+| drain_waits_for_dispatch | core reset requests at 40 M/s with a lane's input full, repeated while the drain runs or right after a tx and an sdram reset, and the lanes asked to drain only with the dispatcher empty |
 
 ## Reset coverage
 
@@ -330,6 +332,8 @@ pessimistic than an RTL simulation.
   watch `core_rst`, `rd_valid` and `rd_pop` at the top of the design instead. The netlist run keeps
   none of them, so it builds with `TB_NETLIST` defined, leaves those probes out, and the core reset
   tests fail there.
+* Test drain_waits_for_dispatch reads the drain's flags and the dispatcher's count of held pairs
+  through the hierarchy. The netlist build leaves them out, so the test fails there.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the
   host port's window and the flash pins only.
 * irq_n is read through a pull-up, so a pin driven high would look the same as a released one.

@@ -408,6 +408,7 @@ module tb_top;
   `TB_TEST(livelock_after_sdram_reset)
   `TB_TEST(table_valid_under_traffic)
   `TB_TEST(drain_waits_for_dispatch)
+  `TB_TEST(por_release_on_clock_edges)
 
 `undef TB_TEST
 

@@ -1,4 +1,4 @@
-// Core progress, table valid and drain tests
+// Core progress, table valid, drain and power-on release tests
 
 // ------------------------------------------------------------------
 // Paced traffic
@@ -357,4 +357,135 @@ task automatic test_drain_waits_for_dispatch();
         $sformatf("%0d asks to drain seen for %0d core resets", drain_asks, core_resets - resets));
   #(10us);
   stop_pacing();
+endtask
+
+// ------------------------------------------------------------------
+// Power-on reset release
+
+// Every group of registers that takes power-on reset on its asynchronous input in the core,
+// sdram, tx or rx domain is watched at that input. Its release must come within 1 ns of a rising
+// edge of the group's own clock, as it does from a synchroniser on that clock, and never between
+// two edges. A clock without an edge in the last 50 ns counts as stopped, and its release is not
+// checked. The QSPI port is left out because SCLK runs only during a transfer.
+localparam int POR_PROBES = 36;
+
+string   por_label [POR_PROBES];
+realtime por_edge [POR_PROBES];
+int      por_checked [POR_PROBES];
+int      por_between [POR_PROBES];
+int      por_stopped [POR_PROBES];
+bit      por_watching = 1'b0;
+
+function automatic void por_released(input int index);
+  realtime after;
+  if (!por_watching) return;
+  after = $realtime - por_edge[index];
+  if (por_edge[index] == 0 || after > 50ns) begin
+    por_stopped[index]++;
+    return;
+  end
+  por_checked[index]++;
+  if (after > 1ns) begin
+    por_between[index]++;
+    if (por_between[index] <= 2)
+      check(1'b0, $sformatf("power-on reset of %s released %0.2f ns after its clock edge", por_label[index],
+                            after / 1000.0));
+  end
+endfunction
+
+`define POR_PROBE(index, clock, reset) \
+  initial por_label[index] = `"reset on clock`"; \
+  always @(posedge clock) por_edge[index] = $realtime; \
+  always @(negedge reset) por_released(index);
+
+`ifndef TB_NETLIST
+  // receive link
+  `POR_PROBE(0, dut.u_rx_link.rx_clk, dut.u_rx_link.por)
+  `POR_PROBE(1, dut.u_rx_link.core_clk, dut.u_rx_link.por)
+  `POR_PROBE(2, dut.u_rx_link.tx_clk, dut.u_rx_link.por)
+  `POR_PROBE(3, dut.u_rx_link.u_start.clk, dut.u_rx_link.u_start.por)
+  `POR_PROBE(4, dut.u_rx_link.u_framer.clk, dut.u_rx_link.u_framer.por)
+  `POR_PROBE(5, dut.u_rx_link.u_fifo.core_clk, dut.u_rx_link.u_fifo.por)
+  `POR_PROBE(6, dut.u_rx_link.u_fifo.u_commit.wr_clk, dut.u_rx_link.u_fifo.u_commit.por)
+  `POR_PROBE(7, dut.u_rx_link.u_fifo.u_commit.rd_clk, dut.u_rx_link.u_fifo.u_commit.por)
+  `POR_PROBE(8, dut.u_rx_link.u_drop.wr_clk, dut.u_rx_link.u_drop.por)
+  `POR_PROBE(9, dut.u_rx_link.u_drop.rd_clk, dut.u_rx_link.u_drop.por)
+  `POR_PROBE(10, dut.u_rx_link.u_header_mailbox.src_clk, dut.u_rx_link.u_header_mailbox.por)
+  `POR_PROBE(11, dut.u_rx_link.u_header_mailbox.dst_clk, dut.u_rx_link.u_header_mailbox.por)
+  `POR_PROBE(12, dut.u_rx_link.u_status_mailbox.src_clk, dut.u_rx_link.u_status_mailbox.por)
+  `POR_PROBE(13, dut.u_rx_link.u_status_mailbox.dst_clk, dut.u_rx_link.u_status_mailbox.por)
+
+  // result link
+  `POR_PROBE(14, dut.u_tx_link.tx_clk, dut.u_tx_link.por)
+  `POR_PROBE(15, dut.u_tx_link.u_start.clk, dut.u_tx_link.u_start.por)
+  `POR_PROBE(16, dut.u_tx_link.u_framer.clk, dut.u_tx_link.u_framer.por)
+  `POR_PROBE(17, dut.u_tx_link.u_results.wr_clk, dut.u_tx_link.u_results.por)
+  `POR_PROBE(18, dut.u_tx_link.u_results.rd_clk, dut.u_tx_link.u_results.por)
+
+  // SDRAM channels
+  `POR_PROBE(19, dut.u_sdram_a.u_core.u_req_fifo.wr_clk, dut.u_sdram_a.u_core.u_req_fifo.por)
+  `POR_PROBE(20, dut.u_sdram_a.u_core.u_req_fifo.rd_clk, dut.u_sdram_a.u_core.u_req_fifo.por)
+  `POR_PROBE(21, dut.u_sdram_a.u_core.u_cpl_fifo.wr_clk, dut.u_sdram_a.u_core.u_cpl_fifo.por)
+  `POR_PROBE(22, dut.u_sdram_a.u_core.u_cpl_fifo.rd_clk, dut.u_sdram_a.u_core.u_cpl_fifo.por)
+  `POR_PROBE(23, dut.u_sdram_a.u_core.u_ctrl.clk, dut.u_sdram_a.u_core.u_ctrl.por)
+  `POR_PROBE(24, dut.u_sdram_b.u_core.u_req_fifo.wr_clk, dut.u_sdram_b.u_core.u_req_fifo.por)
+  `POR_PROBE(25, dut.u_sdram_b.u_core.u_req_fifo.rd_clk, dut.u_sdram_b.u_core.u_req_fifo.por)
+  `POR_PROBE(26, dut.u_sdram_b.u_core.u_cpl_fifo.wr_clk, dut.u_sdram_b.u_core.u_cpl_fifo.por)
+  `POR_PROBE(27, dut.u_sdram_b.u_core.u_cpl_fifo.rd_clk, dut.u_sdram_b.u_core.u_cpl_fifo.por)
+  `POR_PROBE(28, dut.u_sdram_b.u_core.u_ctrl.clk, dut.u_sdram_b.u_core.u_ctrl.por)
+
+  // statistics and the lanes
+  `POR_PROBE(29, dut.u_statistics.rx_clk, dut.u_statistics.por)
+  `POR_PROBE(30, dut.u_statistics.tx_clk, dut.u_statistics.por)
+  `POR_PROBE(31, dut.u_statistics.u_rx_mailbox.src_clk, dut.u_statistics.u_rx_mailbox.por)
+  `POR_PROBE(32, dut.u_statistics.u_rx_mailbox.dst_clk, dut.u_statistics.u_rx_mailbox.por)
+  `POR_PROBE(33, dut.u_statistics.u_tx_mailbox.src_clk, dut.u_statistics.u_tx_mailbox.por)
+  `POR_PROBE(34, dut.u_statistics.u_tx_mailbox.dst_clk, dut.u_statistics.u_tx_mailbox.por)
+  `POR_PROBE(35, dut.u_core.g_lane[0].u_lane.clk, dut.u_core.g_lane[0].u_lane.por)
+`endif
+
+`undef POR_PROBE
+
+// The reset pin is released at ten phases 47 ns apart, so power-on reset ends on oscillator edges
+// that meet the core clock at each of its five phases and the other clocks at theirs. Each probe
+// must have checked a release while its clock ran, every release included.
+task automatic test_por_release_on_clock_edges();
+  int      missing, between;
+  realtime base;
+
+  u_sdram_a.allow_power_cycle = 1'b1;
+  u_sdram_b.allow_power_cycle = 1'b1;
+  allow_refresh_pause();
+  por_watching = 1'b1;
+  base = $realtime;
+  base = (base - (base % 1.0e6)) + 1us;
+  for (int phase = 0; phase < 10; phase++) begin
+    #(base + phase * 5us - $realtime);
+    rst_n = 1'b0;
+    #(1us + phase * 47ns);
+    rst_n = 1'b1;
+    progress($sformatf("reset pin released at phase %0d", phase));
+  end
+  #(4us);
+
+  // report every probe
+  missing = 0;
+  between = 0;
+  for (int i = 0; i < POR_PROBES; i++) begin
+    progress($sformatf("%s: %0d releases checked, %0d between edges, %0d with the clock stopped", por_label[i],
+                       por_checked[i], por_between[i], por_stopped[i]));
+    if (por_checked[i] < 10) missing++;
+    between += por_between[i];
+  end
+  check(missing == 0, $sformatf("%0d register groups had fewer than 10 releases checked with their clock running",
+                                missing));
+  check(between == 0, $sformatf("%0d releases of power-on reset fell between edges of the register's clock",
+                                between));
+
+  // power up for the end of the test
+  por_watching = 1'b0;
+  rst_n = 1'b0;
+  #(1us);
+  u_dpu.restart_after_power_on();
+  power_up();
 endtask

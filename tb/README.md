@@ -231,6 +231,7 @@ again goes through the same steps.
 | livelock_after_sdram_reset | traffic at 30 M/s on spread buckets and on five crowded sets of lanes 6 and 7 across two short sdram resets, one sdram reset, or an sdram reset followed by a range initialisation, and every operation answered within 200 us of the end of the traffic |
 | table_valid_under_traffic | CONTROL bit 5 written after the reset pin with descriptors and table writes arriving at 100 M/s, every operation sent after the write acted metered, and table errors only before it |
 | drain_waits_for_dispatch | core reset requests at 40 M/s with a lane's input full, repeated while the drain runs or right after a tx and an sdram reset, and the lanes asked to drain only with the dispatcher empty |
+| por_release_on_clock_edges | the reset pin released at ten phases, and power-on reset released within 1 ns after an edge of each register group's own clock |
 
 ## Reset coverage
 
@@ -333,7 +334,12 @@ pessimistic than an RTL simulation.
   none of them, so it builds with `TB_NETLIST` defined, leaves those probes out, and the core reset
   tests fail there.
 * Test drain_waits_for_dispatch reads the drain's flags and the dispatcher's count of held pairs
-  through the hierarchy. The netlist build leaves them out, so the test fails there.
+  through the hierarchy, and test por_release_on_clock_edges reads the power-on reset input and
+  the clock of each register group that takes it asynchronously. The netlist build leaves both
+  out, so these tests fail there. The list of register groups is written by hand, so a new group
+  must be added to it.
+* Test por_release_on_clock_edges runs with zero delays, so it checks on which clock each release
+  happens and not the routed delay of the reset nets.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the
   host port's window and the flash pins only.
 * irq_n is read through a pull-up, so a pin driven high would look the same as a released one.

@@ -247,6 +247,7 @@ module tb_top;
   `include "epoch_tests.svh"
   `include "lane_rule_tests.svh"
   `include "link_defect_tests.svh"
+  `include "core_defect_tests.svh"
 
   // Seven buckets of lane 6 set 45 take turns, so with four ways nearly every visit evicts one
   // bucket and refills another. Background traffic keeps both channels busy, and an sdram reset
@@ -412,6 +413,10 @@ module tb_top;
   `TB_TEST(train_two_late_pairs)
   `TB_TEST(por_with_clock_stopped)
   `TB_TEST(qspi_read_under_por)
+  `TB_TEST(livelock_after_sdram_reset)
+  `TB_TEST(table_valid_under_traffic)
+  `TB_TEST(drain_waits_for_dispatch)
+  `TB_TEST(por_release_on_clock_edges)
 
 `undef TB_TEST
 

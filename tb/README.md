@@ -48,6 +48,8 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+plant_double_error=` | 0 | flip two bits of one entry in SDRAM behind the model in test reject_beside_fills, to show that the test sees a wrong fill |
 | `+profile_writes=` | 20 | profile writes beside the traffic of test profile_write_beside_traffic (0 runs the traffic alone) |
 | `+probe_misses=` | 16 | misses that lane 1 must hold 400 us after the core reset in test entries_free_after_core_reset |
+| `+reset_case=` | single | what SDRAM goes through in test livelock_after_sdram_reset: pulses, single or init |
+| `+drain_case=` | repeats | what precedes the drain in test drain_waits_for_dispatch: repeats or resets |
 
 ## Build time
 
@@ -233,6 +235,10 @@ again goes through the same steps.
 | train_two_late_pairs | training with pair 14 four bits and pair 15 eight bits late |
 | por_with_clock_stopped | the reset pin pulsed while the forwarded clock is stopped, on an idle link and just after an acceptance, then RX_RETRAINS at 1 and nothing from before the reset released |
 | qspi_read_under_por | a STATUS read with the reset pin held low, after a VERSION read, leaves IO released or reads zero |
+| livelock_after_sdram_reset | traffic at 30 M/s on spread buckets and on five crowded sets of lanes 6 and 7 across two short sdram resets, one sdram reset, or an sdram reset followed by a range initialisation, and every operation answered within 200 us of the end of the traffic |
+| table_valid_under_traffic | CONTROL bit 5 written after the reset pin with descriptors and table writes arriving at 100 M/s, every operation sent after the write acted metered, and table errors only before it |
+| drain_waits_for_dispatch | core reset requests at 40 M/s with a lane's input full, repeated while the drain runs or right after a tx and an sdram reset, and the lanes asked to drain only with the dispatcher empty |
+| por_release_on_clock_edges | the reset pin released at ten phases, and power-on reset released within 1 ns after an edge of each register group's own clock |
 
 ## Reset coverage
 
@@ -337,6 +343,13 @@ pessimistic than an RTL simulation.
 * Tests rx_reset_after_commit and retrain_after_commit find the edge on which the rx reset rises,
   and the acceptances of frames, from the receive link's statistics outputs through the hierarchy.
   The netlist build leaves these probes out, so retrain_after_commit fails there.
+* Test drain_waits_for_dispatch reads the drain's flags and the dispatcher's count of held pairs
+  through the hierarchy, and test por_release_on_clock_edges reads the power-on reset input and
+  the clock of each register group that takes it asynchronously. The netlist build leaves both
+  out, so these tests fail there. The list of register groups is written by hand, so a new group
+  must be added to it.
+* Test por_release_on_clock_edges runs with zero delays, so it checks on which clock each release
+  happens and not the routed delay of the reset nets.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the
   host port's window and the flash pins only.
 * irq_n is read through a pull-up, so a pin driven high would look the same as a released one.

@@ -1,20 +1,21 @@
 // Dual-clock FIFO
 
-// The pointers are cleared only by por (both sides together). A domain reset of either side must
-// leave the FIFO alone; the side in reset simply stops reading or writing.
+// The pointers are cleared only by power-on reset, each side by the copy synchronised to its own
+// clock. A domain reset of either side must leave the FIFO alone; the side in reset simply stops
+// reading or writing.
 module async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4
 ) (
-  input  logic             por,
-
   input  logic             wr_clk,
+  input  logic             wr_por,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic [DEPTH_LOG2:0] wr_level,
 
   input  logic             rd_clk,
+  input  logic             rd_por,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
@@ -41,8 +42,8 @@ module async_fifo #(
   endfunction
 
   // write side
-  always_ff @(posedge wr_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge wr_clk or posedge wr_por) begin
+    if (wr_por) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_en && !wr_full) begin
@@ -63,8 +64,8 @@ module async_fifo #(
   assign wr_full      = wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
 
   // read side, first-word fall-through
-  always_ff @(posedge rd_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge rd_clk or posedge rd_por) begin
+    if (rd_por) begin
       rd_bin  <= '0;
       rd_gray <= '0;
     end else if (rd_en && !rd_empty) begin

@@ -75,15 +75,22 @@ module statistics
 
   localparam int COUNTERS = int'(DROPPED) + 1;
 
+  // power-on reset for each clock
+  // The rx copy asserts at once and stays asserted while rx_clk is stopped.
+  logic core_por, rx_por, tx_por;
+
+  reset_sync u_core_por (.clk(clk), .rst_in(por), .rst_out(core_por));
+  reset_sync #(.STAGES(2)) u_rx_por (.clk(rx_clk), .rst_in(por), .rst_out(rx_por));
+  reset_sync #(.STAGES(2)) u_tx_por (.clk(tx_clk), .rst_in(por), .rst_out(tx_por));
+
   // count receive events
-  // Clear these at once on por, because rx_clk may be stopped while it is asserted.
   logic        training_q, training_prev, accepted_q;
   logic [2:0]  accepted_type_q;
   logic [4:0]  accepted_count_q;
   logic [15:0] rx_frames, rx_descriptors, rx_commands, rx_retrains;
 
-  always_ff @(posedge rx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge rx_clk or posedge rx_por) begin
+    if (rx_por) begin
       training_q       <= 1'b1;
       training_prev    <= 1'b1;
       accepted_q       <= 1'b0;
@@ -113,11 +120,12 @@ module statistics
   logic [63:0] rx_counts;
 
   link_mailbox #(.WIDTH(64)) u_rx_mailbox (
-    .por       (por),
     .src_clk   (rx_clk),
+    .src_por   (rx_por),
     .src_send  (1'b1),
     .src_data  ({rx_frames, rx_descriptors, rx_commands, rx_retrains}),
     .dst_clk   (clk),
+    .dst_por   (core_por),
     .dst_data  (rx_counts),
     .dst_update()
   );
@@ -126,8 +134,8 @@ module statistics
   logic        drop_q, sent_q, timeout_q;
   logic [15:0] tx_frames, tx_drop_ranges, tx_ack_timeouts;
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por) begin
       drop_q          <= 1'b0;
       sent_q          <= 1'b0;
       timeout_q       <= 1'b0;
@@ -147,20 +155,17 @@ module statistics
   logic [63:0] tx_counts;
 
   link_mailbox #(.WIDTH(64)) u_tx_mailbox (
-    .por       (por),
     .src_clk   (tx_clk),
+    .src_por   (tx_por),
     .src_send  (1'b1),
     .src_data  ({tx_frames, tx_drop_ranges, tx_resent_frames, tx_ack_timeouts}),
     .dst_clk   (clk),
+    .dst_por   (core_por),
     .dst_data  (tx_counts),
     .dst_update()
   );
 
   // register the core inputs
-  logic core_por;
-
-  reset_sync u_core_por (.clk(clk), .rst_in(por), .rst_out(core_por));
-
   logic [4:0]   events_q [LANES];
   logic [7:0]   park_q [LANES];
   logic [4:0]   miss_q [LANES];

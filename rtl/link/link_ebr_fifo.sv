@@ -2,22 +2,23 @@
 
 // The writer may put up to two words in per cycle. Consecutive words go to alternate banks, so
 // each bank takes at most one word per write cycle and its Gray pointer steps by one. The read side
-// keeps one pointer over both banks. The pointers and the bank select are cleared only by por, so
-// a reset of either side leaves the contents alone. rd_rst empties only the read-ahead registers,
-// and the words they held are read again from the RAM.
+// keeps one pointer over both banks. The pointers and the bank select are cleared only by power-on
+// reset, each side by its own synchronised copy, so a reset of either side leaves the contents
+// alone. rd_rst empties only the read-ahead registers, and the words they held are read again from
+// the RAM.
 module link_ebr_fifo #(
   parameter int WIDTH      = 34,
   parameter int DEPTH_LOG2 = 9
 ) (
-  input  logic             por,
-
   // word 0 is the older, and wr_en 2'b10 is not allowed
   input  logic             wr_clk,
+  input  logic             wr_por,
   input  logic [1:0]       wr_en,
   input  logic [WIDTH-1:0] wr_data [2],
   output logic             wr_full,
 
   input  logic             rd_clk,
+  input  logic             rd_por,
   input  logic             rd_rst,
   input  logic             rd_pop,
   output logic             rd_valid,
@@ -55,8 +56,8 @@ module link_ebr_fifo #(
   // The full flag is a register, so the writer's ready leaves a flip-flop. It is set while either
   // bank has fewer than two free entries, which leaves room for the write of the cycle in which
   // the flag is formed and for the write that the flag then allows.
-  always_ff @(posedge wr_clk or posedge por) begin
-    if (por) wr_full <= 1'b0;
+  always_ff @(posedge wr_clk or posedge wr_por) begin
+    if (wr_por) wr_full <= 1'b0;
     else     wr_full <= |bank_tight;
   end
 
@@ -69,8 +70,8 @@ module link_ebr_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or posedge por) begin
-    if (por)         write_bank <= 1'b0;
+  always_ff @(posedge wr_clk or posedge wr_por) begin
+    if (wr_por)      write_bank <= 1'b0;
     else if (accept) write_bank <= write_bank ^ wr_en[0] ^ wr_en[1];
   end
 
@@ -81,15 +82,15 @@ module link_ebr_fifo #(
 
     sync_bits #(.WIDTH(BW)) u_pop_sync (.clk(wr_clk), .d(pop_gray[b]), .q(pop_gray_at_wr));
 
-    always_ff @(posedge wr_clk or posedge por) begin
-      if (por) pop_bin_at_wr <= '0;
+    always_ff @(posedge wr_clk or posedge wr_por) begin
+      if (wr_por) pop_bin_at_wr <= '0;
       else     pop_bin_at_wr <= to_bin(pop_gray_at_wr);
     end
 
     assign bank_tight[b] = BW'(write_bin[b] - pop_bin_at_wr) >= BW'((1 << (BW - 1)) - 1);
 
-    always_ff @(posedge wr_clk or posedge por) begin
-      if (por) begin
+    always_ff @(posedge wr_clk or posedge wr_por) begin
+      if (wr_por) begin
         write_bin[b]  <= '0;
         write_gray[b] <= '0;
       end else if (bank_write[b]) begin
@@ -107,8 +108,8 @@ module link_ebr_fifo #(
 
     assign write_gray_seen[b] = write_gray_at_rd;
 
-    always_ff @(posedge rd_clk or posedge por) begin
-      if (por) write_bin_at_rd[b] <= '0;
+    always_ff @(posedge rd_clk or posedge rd_por) begin
+      if (rd_por) write_bin_at_rd[b] <= '0;
       else     write_bin_at_rd[b] <= to_bin(write_gray_at_rd);
     end
 
@@ -116,8 +117,8 @@ module link_ebr_fifo #(
       if (fetch) data <= memory[fetch_bin[PW-2:1]];
     end
 
-    always_ff @(posedge rd_clk or posedge por) begin
-      if (por) begin
+    always_ff @(posedge rd_clk or posedge rd_por) begin
+      if (rd_por) begin
         pop_bin[b]  <= '0;
         pop_gray[b] <= '0;
       end else if (do_pop && read_bin[0] == 1'(b)) begin
@@ -170,8 +171,8 @@ module link_ebr_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or posedge por) begin
-    if (por)         read_bin <= '0;
+  always_ff @(posedge rd_clk or posedge rd_por) begin
+    if (rd_por)      read_bin <= '0;
     else if (do_pop) read_bin <= read_bin + 1'b1;
   end
 

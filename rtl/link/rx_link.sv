@@ -68,6 +68,16 @@ module rx_link
     .raw_word     (raw_word)
   );
 
+  // power-on reset for each clock of the link
+  // Each copy asserts with power-on reset and releases on its own clock, so that no register is
+  // released between two edges of a running clock. The rx copy stays asserted while rx_clk is
+  // stopped.
+  logic core_por, tx_por, rx_por;
+
+  reset_sync #(.STAGES(2)) u_core_por (.clk(core_clk), .rst_in(por), .rst_out(core_por));
+  reset_sync #(.STAGES(2)) u_tx_por   (.clk(tx_clk),   .rst_in(por), .rst_out(tx_por));
+  reset_sync #(.STAGES(2)) u_rx_por   (.clk(rx_clk),   .rst_in(por), .rst_out(rx_por));
+
   // rx_clk activity, seen from the core as a slow toggle
   logic [2:0] activity_divider;
   logic       activity_at_core, activity_seen;
@@ -75,8 +85,8 @@ module rx_link
   logic [3:0] edges_seen;
   logic       clock_lost;
 
-  always_ff @(posedge rx_clk or posedge por) begin
-    if (por) activity_divider <= '0;
+  always_ff @(posedge rx_clk or posedge rx_por) begin
+    if (rx_por) activity_divider <= '0;
     else     activity_divider <= activity_divider + 1'b1;
   end
 
@@ -85,8 +95,8 @@ module rx_link
   );
 
   // lost after 1 us without a toggle, back after eight toggles in a row
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por) begin
       activity_seen <= 1'b0;
       quiet_cycles  <= '0;
       edges_seen    <= '0;
@@ -110,7 +120,7 @@ module rx_link
 
   link_clock_start u_start (
     .clk          (core_clk),
-    .por          (por),
+    .por          (core_por),
     .hold         (clock_lost),
     .eclk_stop    (eclk_stop),
     .divider_reset(divider_reset),
@@ -120,25 +130,33 @@ module rx_link
   // retrain request held long enough to be seen by rx_clk
   logic [3:0] retrain_hold;
   logic       retrain_at_rx, rx_rst_clocked, storm;
-  logic       clock_down;
+  logic       clock_down, rx_rst_request;
 
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por)          retrain_hold <= '0;
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por)     retrain_hold <= '0;
     else if (retrain) retrain_hold <= '1;
     else if (retrain_hold != 0) retrain_hold <= retrain_hold - 1'b1;
   end
 
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por) clock_down <= 1'b1;
-    else     clock_down <= clock_lost || !clock_started;
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por) clock_down <= 1'b1;
+    else          clock_down <= clock_lost || !clock_started;
   end
 
   // the clock is already stopped when a loss asserts this reset, so it cannot cut a cycle short
-  reset_sync u_rx_reset (.clk(rx_clk), .rst_in(por || clock_down), .rst_out(rx_rst_clocked));
+  assign rx_rst_request = por || clock_down;
+
+  reset_sync u_rx_reset (.clk(rx_clk), .rst_in(rx_rst_request), .rst_out(rx_rst_clocked));
 
   sync_bits #(.WIDTH(1)) u_retrain_sync (.clk(rx_clk), .d(retrain_hold != 0), .q(retrain_at_rx));
 
-  always_ff @(posedge rx_clk) rx_rst <= rx_rst_clocked || retrain_at_rx || storm;
+  // set rx_rst at once on power-on reset or a lost clock
+  // rx_clk is stopped then, so a register that waited for its edge would run the first edge after
+  // the clock returns with the value from before the loss.
+  always_ff @(posedge rx_clk or posedge rx_rst_request) begin
+    if (rx_rst_request) rx_rst <= 1'b1;
+    else                rx_rst <= rx_rst_clocked || retrain_at_rx || storm;
+  end
 
   // training
   logic [63:0] word;
@@ -164,8 +182,8 @@ module rx_link
     .clk(rx_clk), .d({even_taken_gray, odd_taken_gray}), .q({even_at_rx, odd_at_rx})
   );
 
-  always_ff @(posedge rx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge rx_clk or posedge rx_por) begin
+    if (rx_por) begin
       even_rx_count <= '0;
       odd_rx_count  <= '0;
       taken_at_rx   <= '0;
@@ -193,7 +211,7 @@ module rx_link
   rx_link_framer u_framer (
     .clk             (rx_clk),
     .rst             (rx_rst),
-    .por             (por),
+    .por             (rx_por),
     .line_word       (word),
     .line_ready      (ready),
     .taken_count     (taken_at_rx),
@@ -225,15 +243,16 @@ module rx_link
   assign stat_training = rx_rst;
 
   rx_link_fifo u_fifo (
-    .por            (por),
     .rx_clk         (rx_clk),
+    .rx_por         (rx_por),
     .write_enable   (write_enable),
     .write_address  (write_address),
     .write_data     (write_data),
-    .commit_valid   (commit_valid && !rx_rst),
+    .commit_valid   (commit_valid),
     .commit_count   (commit_count),
     .commit_level   (commit_level),
     .core_clk       (core_clk),
+    .core_por       (core_por),
     .core_rst       (core_rst),
     .rd_valid       (rd_valid),
     .rd_word        (rd_word),
@@ -249,13 +268,14 @@ module rx_link
   logic drop_take;
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) u_drop (
-    .por     (por),
     .wr_clk  (rx_clk),
-    .wr_en   (drop_push && !rx_rst),
+    .wr_por  (rx_por),
+    .wr_en   (drop_push),
     .wr_data (drop_range),
     .wr_full (),
     .wr_level(drop_level),
     .rd_clk  (tx_clk),
+    .rd_por  (tx_por),
     .rd_en   (drop_take),
     .rd_data (drop_head),
     .rd_empty(drop_empty),
@@ -265,8 +285,8 @@ module rx_link
   // a register at the output, so the transmitter sees a registered valid
   assign drop_take = !drop_empty && (!tx_drop_valid || tx_drop_ready);
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por) begin
       tx_drop_valid <= 1'b0;
     end else if (drop_take) begin
       tx_drop_valid <= 1'b1;
@@ -279,11 +299,12 @@ module rx_link
 
   // header fields to the transmitter
   link_mailbox #(.WIDTH(33), .INIT({16'hFFFF, 16'hFFFF, 1'b0})) u_header_mailbox (
-    .por       (por),
     .src_clk   (rx_clk),
+    .src_por   (rx_por),
     .src_send  (header_update),
     .src_data  ({accepted_seq, result_ack, result_gap}),
     .dst_clk   (tx_clk),
+    .dst_por   (tx_por),
     .dst_data  ({tx_rx_accepted_seq, tx_result_ack, tx_result_gap}),
     .dst_update(tx_ack_update)
   );
@@ -295,8 +316,8 @@ module rx_link
     .clk(tx_clk), .d({even_taken_gray, odd_taken_gray}), .q({even_at_tx, odd_at_tx})
   );
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por) begin
       even_tx_count <= '0;
       odd_tx_count  <= '0;
       tx_taken      <= '0;
@@ -314,8 +335,8 @@ module rx_link
     .clk(tx_clk), .d({ready, clock_down}), .q({ready_at_tx, lost_at_tx})
   );
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por)              tx_link_state <= LINK_DOWN;
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por)           tx_link_state <= LINK_DOWN;
     else if (lost_at_tx)  tx_link_state <= LINK_DOWN;
     else if (ready_at_tx) tx_link_state <= LINK_READY;
     else                  tx_link_state <= LINK_TRAINING;
@@ -323,8 +344,8 @@ module rx_link
 
   sync_bits #(.WIDTH(1)) u_state_core_sync (.clk(core_clk), .d(ready), .q(ready_at_core));
 
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por)                link_state <= LINK_DOWN;
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por)           link_state <= LINK_DOWN;
     else if (clock_down)    link_state <= LINK_DOWN;
     else if (ready_at_core) link_state <= LINK_READY;
     else                    link_state <= LINK_TRAINING;
@@ -333,18 +354,19 @@ module rx_link
   // statistics to the core
   logic status_tick;
 
-  always_ff @(posedge rx_clk or posedge por) begin
-    if (por) status_tick <= 1'b0;
-    else     status_tick <= ~status_tick;
+  always_ff @(posedge rx_clk or posedge rx_por) begin
+    if (rx_por) status_tick <= 1'b0;
+    else        status_tick <= ~status_tick;
   end
 
   link_mailbox #(.WIDTH(80)) u_status_mailbox (
-    .por       (por),
     .src_clk   (rx_clk),
+    .src_por   (rx_por),
     .src_send  (status_tick),
     .src_data  ({rx_crc_errors, rx_framing_errors, rx_dropped_frames, rx_duplicate_frames,
                  rx_error_storms}),
     .dst_clk   (core_clk),
+    .dst_por   (core_por),
     .dst_data  ({crc_errors, framing_errors, dropped_frames, duplicate_frames, error_storms}),
     .dst_update()
   );

@@ -2,15 +2,15 @@
 
 // Words sit in two banks by address parity so the core can take two a cycle. The framer writes a
 // frame's payload ahead of its acceptance and then pushes one commit record, so a frame reaches the
-// core whole or not at all. Every pointer here is cleared only by por.
+// core whole or not at all. Every pointer here is cleared only by power-on reset, through the copy
+// synchronised to its own clock.
 module rx_link_fifo
   import policer_pkg::*;
   import link_pkg::*;
 (
-  input  logic          por,
-
   // receive side
   input  logic          rx_clk,
+  input  logic          rx_por,
   input  logic          write_enable,
   input  logic [8:0]    write_address,
   input  rx_fifo_word_t write_data,
@@ -20,6 +20,7 @@ module rx_link_fifo
 
   // core side
   input  logic          core_clk,
+  input  logic          core_por,
   input  logic          core_rst,
   output logic [1:0]    rd_valid,
   output rx_fifo_word_t rd_word [2],
@@ -50,21 +51,22 @@ module rx_link_fifo
   logic [8:0] even_committed, odd_committed;
 
   async_fifo #(.WIDTH(5), .DEPTH_LOG2(4)) u_commit (
-    .por     (por),
     .wr_clk  (rx_clk),
+    .wr_por  (rx_por),
     .wr_en   (commit_valid),
     .wr_data (commit_count),
     .wr_full (),
     .wr_level(commit_level),
     .rd_clk  (core_clk),
+    .rd_por  (core_por),
     .rd_en   (!commit_empty),
     .rd_data (commit_head),
     .rd_empty(commit_empty),
     .rd_level()
   );
 
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por) begin
       core_committed <= '0;
       even_committed <= '0;
       odd_committed  <= '0;
@@ -82,8 +84,8 @@ module rx_link_fifo
 
   assign head_bank = even_taken[0] ^ odd_taken[0];
 
-  always_ff @(posedge core_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge core_clk or posedge core_por) begin
+    if (core_por) begin
       even_taken      <= '0;
       odd_taken       <= '0;
       even_taken_gray <= '0;

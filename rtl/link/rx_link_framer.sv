@@ -226,10 +226,20 @@ module rx_link_framer
   assign accepted_count = decide_count;
 
   // pushes leave a cycle after the decision, the next decision is at least two cycles later
+  // A push records an acceptance that already stands, so an rx reset never cancels it. Only
+  // power-on reset, which also clears both crossings, clears a push still waiting for its edge.
+  always_ff @(posedge clk or posedge por) begin
+    if (por) begin
+      commit_valid <= 1'b0;
+      drop_valid   <= 1'b0;
+    end else begin
+      commit_valid <= accept && decide_count != 0 && !rst;
+      drop_valid   <= accept && seq_ahead && !rst;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    commit_valid <= accept && decide_count != 0 && !rst;
     commit_count <= decide_count;
-    drop_valid   <= accept && seq_ahead && !rst;
     drop_range   <= {expected_seq, decide_seq_prev};
   end
 

@@ -38,12 +38,20 @@ module tx_link
 );
 
   logic        eclk_stop, divider_reset, clock_started;
-  logic        clock_reset, tx_rst_at_tx, rst;
+  logic        clock_request, clock_reset, tx_rst_at_tx, rst;
   logic [31:0] line_word;
+
+  // power-on reset for each clock of the link
+  // The start sequence below must see power-on reset end on one core_clk edge in all its
+  // registers. A release between edges could start the divider reset with the edge clock running.
+  logic core_por, tx_por;
+
+  reset_sync #(.STAGES(2)) u_core_por (.clk(core_clk), .rst_in(por), .rst_out(core_por));
+  reset_sync #(.STAGES(2)) u_tx_por   (.clk(tx_clk),   .rst_in(por), .rst_out(tx_por));
 
   link_clock_start u_start (
     .clk          (core_clk),
-    .por          (por),
+    .por          (core_por),
     .hold         (1'b0),
     .eclk_stop    (eclk_stop),
     .divider_reset(divider_reset),
@@ -62,12 +70,18 @@ module tx_link
   );
 
   // The host reset comes through a synchroniser, so it starts on a clock edge and never cuts the
-  // update of a pointer that outlives it. The gearboxes see only por, so the clock keeps running.
-  reset_sync u_reset (.clk(tx_clk), .rst_in(por || !clock_started), .rst_out(clock_reset));
+  // update of a pointer that outlives it. The gearboxes see only the start reset, so the clock
+  // keeps running through a host reset.
+  assign clock_request = por || !clock_started;
+
+  reset_sync u_reset (.clk(tx_clk), .rst_in(clock_request), .rst_out(clock_reset));
 
   sync_bits #(.WIDTH(1)) u_tx_rst_sync (.clk(tx_clk), .d(tx_rst), .q(tx_rst_at_tx));
 
-  always_ff @(posedge tx_clk) rst <= clock_reset || tx_rst_at_tx;
+  always_ff @(posedge tx_clk or posedge clock_request) begin
+    if (clock_request) rst <= 1'b1;
+    else               rst <= clock_reset || tx_rst_at_tx;
+  end
 
   // results cross to tx_clk
   // each word carries a flag for the start of a five-word group, decoded before the crossing
@@ -84,12 +98,13 @@ module tx_link
   logic [1:0][5:0] fifo_words;
 
   link_ebr_fifo #(.WIDTH($bits(result_word_t) + 1), .DEPTH_LOG2(9)) u_results (
-    .por     (por),
     .wr_clk  (core_clk),
+    .wr_por  (core_por),
     .wr_en   (res_valid),
     .wr_data (marked),
     .wr_full (result_full),
     .rd_clk  (tx_clk),
+    .rd_por  (tx_por),
     .rd_rst  (rst),
     .rd_pop  (fifo_pop),
     .rd_valid(fifo_valid),
@@ -100,8 +115,9 @@ module tx_link
   assign res_ready = !result_full;
 
   // The framer takes words from a two-word skid buffer, so its pop loads only these registers and
-  // never reaches the read-ahead of the FIFO. The buffer is cleared only by por, because the words
-  // in it have left the FIFO and a tx reset must not lose them. It takes nothing during a tx reset.
+  // never reaches the read-ahead of the FIFO. The buffer is cleared only by power-on reset, because
+  // the words in it have left the FIFO and a tx reset must not lose them. It takes nothing during a
+  // tx reset.
   logic [1:0]   skid_valid;
   logic [33:0]  skid_word [2];
   logic         skid_room;
@@ -111,8 +127,8 @@ module tx_link
   assign result_head       = skid_word[0][32:0];
   assign result_group_five = skid_word[0][33];
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por) begin
       skid_valid <= '0;
       skid_room  <= 1'b0;
     end else begin
@@ -151,8 +167,8 @@ module tx_link
   logic        result_gap_q, ack_update_q;
   logic [1:0]  link_state_q;
 
-  always_ff @(posedge tx_clk or posedge por) begin
-    if (por) begin
+  always_ff @(posedge tx_clk or posedge tx_por) begin
+    if (tx_por) begin
       taken_q        <= '0;
       accepted_seq_q <= 16'hFFFF;
       result_ack_q   <= 16'hFFFF;
@@ -172,7 +188,7 @@ module tx_link
   tx_link_framer u_framer (
     .clk          (tx_clk),
     .rst          (rst),
-    .por          (por),
+    .por          (tx_por),
     .res_valid    (result_valid),
     .res_word     (result_head),
     .res_group    (result_group_five),

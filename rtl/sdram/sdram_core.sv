@@ -70,13 +70,15 @@ module sdram_core
   // never fills under a write.
   assign req_room = 32'(req_level) + 32'(req_staged) + 32'(|req_ready) + 1 <= (1 << DEPTH_LOG2);
 
+  // A request taken in the first cycle of a core reset was granted before it, and its lane counts
+  // it as sent, so it is staged whatever the reset.
   always_ff @(posedge clk) begin
+    req_staged <= req_take;
+
     if (rst) begin
       grant      <= '0;
       req_ready  <= '0;
-      req_staged <= 1'b0;
     end else begin
-      req_staged <= req_take;
       req_ready  <= '0;
       if (!req_valid[grant] || req_take) begin
         grant <= grant_next;
@@ -108,16 +110,23 @@ module sdram_core
   logic              cpl_pop;
   logic [CPL_BITS-1:0] cpl_head;
 
-  // The FIFO pointers are cleared only by por. Each side stops using its port while its own
-  // domain is in reset, so a reset of either domain alone leaves the queued entries in place.
+  // power-on reset for each clock of the channel
+  logic core_por, sd_por;
+
+  reset_sync #(.STAGES(2)) u_core_por  (.clk(clk),       .rst_in(por), .rst_out(core_por));
+  reset_sync #(.STAGES(2)) u_sdram_por (.clk(sdram_clk), .rst_in(por), .rst_out(sd_por));
+
+  // The FIFO pointers are cleared only by power-on reset. Each side stops using its port while its
+  // own domain is in reset, so a reset of either domain alone leaves the queued entries in place.
   async_fifo #(.WIDTH(REQ_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_req_fifo (
-    .por      (por),
     .wr_clk   (clk),
+    .wr_por   (core_por),
     .wr_en    (req_staged),
     .wr_data  (req_chosen),
     .wr_full  (req_full),
     .wr_level (req_level),
     .rd_clk   (sdram_clk),
+    .rd_por   (sd_por),
     .rd_en    (req_pop),
     .rd_data  (req_head),
     .rd_empty (req_empty),
@@ -125,13 +134,14 @@ module sdram_core
   );
 
   async_fifo #(.WIDTH(CPL_BITS), .DEPTH_LOG2(DEPTH_LOG2)) u_cpl_fifo (
-    .por      (por),
     .wr_clk   (sdram_clk),
+    .wr_por   (sd_por),
     .wr_en    (cpl_push),
     .wr_data  (cpl_write_data),
     .wr_full  (),
     .wr_level (cpl_level),
     .rd_clk   (clk),
+    .rd_por   (core_por),
     .rd_en    (cpl_pop),
     .rd_data  (cpl_head),
     .rd_empty (cpl_empty),
@@ -172,10 +182,10 @@ module sdram_core
 
   reset_sync u_reset (.clk(sdram_clk), .rst_in(sdram_rst || por), .rst_out(sd_rst));
 
-  // The epoch counts sdram reset releases and is cleared only by por. A Gray copy crosses to
-  // the core, which is safe because it moves by one step per release.
-  always_ff @(posedge sdram_clk or posedge por) begin
-    if (por) begin
+  // The epoch counts sdram reset releases and is cleared only by power-on reset. A Gray copy
+  // crosses to the core, which is safe because it moves by one step per release.
+  always_ff @(posedge sdram_clk or posedge sd_por) begin
+    if (sd_por) begin
       sd_epoch      <= '0;
       sd_epoch_gray <= '0;
       sd_rst_seen   <= 1'b1;
@@ -218,7 +228,7 @@ module sdram_core
   ) u_ctrl (
     .clk       (sdram_clk),
     .rst       (sd_rst),
-    .por       (por),
+    .por       (sd_por),
     .epoch     (sd_epoch),
     .init_done (sd_init_done),
     .req_empty (req_empty),

@@ -23,6 +23,9 @@ CLOCKS = {
 LOCK = "lock"
 PIN = "pin"
 
+# domains whose clock runs when power-on reset ends, which must take it through a synchroniser
+RUNNING = ("core", "sdram", "tx", "rx")
+
 KINDS = {
     # a synchroniser's first stage must follow the source flip-flop directly
     "gray": "sync",
@@ -393,6 +396,9 @@ def read_list(path):
             raise NetlistError(f"{path} row {row['id']}: a {row['kind']} row must name its sources")
         if not row["source"] and KINDS[row["kind"]] == "sync" and row["logic"] != "no":
             raise NetlistError(f"{path} row {row['id']}: a row with logic must name its sources")
+        if row["kind"] == "por" and row["to"] in RUNNING:
+            raise NetlistError(f"{path} row {row['id']}: power-on reset must reach the running {row['to']} "
+                               "domain through a synchroniser, not directly")
         try:
             row["source_re"] = re.compile(row["source"]) if row["source"] else None
             row["destination_re"] = re.compile(row["destination"])

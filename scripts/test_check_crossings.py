@@ -196,6 +196,50 @@ def mix_foreign(design, prefix, other):
     return with_cells(design, cells)
 
 
+def raw_por_reset(design, copy_net):
+    """Reset a flip-flop straight from power-on reset instead of from the synchronised copy copy_net.
+
+    The victim is the first flip-flop whose asynchronous reset is the copy, and it takes the reset
+    net and mode of the copy's last stage.
+    """
+    _, top = top_of(design)
+    cells = dict(top["cells"])
+    net = top["netnames"].get(copy_net)
+    if net is None:
+        raise PlantError(f"no net {copy_net} in the netlist")
+    copy_bit = net["bits"][0]
+    stage = cells[driver_of(cells, copy_bit)]
+    if stage["type"] != "TRELLIS_FF":
+        raise PlantError(f"{copy_net} is not driven by a flip-flop")
+    victims = [name for name, cell in sorted(cells.items())
+               if cell["type"] == "TRELLIS_FF" and cell["connections"].get("LSR") == [copy_bit]]
+    if not victims:
+        raise PlantError(f"no flip-flop is reset by {copy_net}")
+    victim = copy.deepcopy(cells[victims[0]])
+    victim["connections"]["LSR"] = list(stage["connections"]["LSR"])
+    for parameter in ("SRMODE", "LSRMUX"):
+        if parameter in stage["parameters"]:
+            victim["parameters"][parameter] = stage["parameters"][parameter]
+    cells[victims[0]] = victim
+    return with_cells(design, cells)
+
+
+def run_list(path, line):
+    """Read the list with one more line, which read_list must refuse."""
+    with open(path) as handle:
+        text = handle.read()
+    with tempfile.NamedTemporaryFile("w", suffix=".csv", delete=False) as handle:
+        handle.write(text.rstrip("\n") + "\n" + line + "\n")
+        changed = handle.name
+    try:
+        read_list(changed)
+        return []
+    except NetlistError as error:
+        return [f"error: {error}"]
+    finally:
+        os.unlink(changed)
+
+
 def run(design, rows, model=None):
     try:
         problems, _ = check(model or Model(Netlist(None, design)), rows)
@@ -256,6 +300,12 @@ def main():
         ("an epoch bit mixed into the initialisation-done decode",
          lambda: run(mix_foreign(design, "u_sdram_b.u_core.u_init_sync.", "u_sdram_b.u_core.u_epoch_sync."),
                      rows)),
+        ("a core_clk flip-flop of the receive link reset straight from power-on reset",
+         lambda: run(raw_por_reset(design, "u_rx_link.core_por"), rows)),
+        ("an sdram_clk flip-flop of channel A reset straight from power-on reset",
+         lambda: run(raw_por_reset(design, "u_sdram_a.u_core.sd_por"), rows)),
+        ("list that lets power-on reset reach core_clk flip-flops directly",
+         lambda: run_list(args.list, r"99,por,osc,core,u_clock_reset\.released,.,yes,,power-on reset on core_clk")),
         ("list without the epoch row", lambda: run(design, missing_row, clean)),
         ("list with a row that the netlist lacks", lambda: run(design, extra_row, clean)),
     ]

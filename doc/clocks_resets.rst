@@ -109,13 +109,15 @@ Resets
      - por, the forwarded clock lost, 15 core cycles of a host retrain (CONTROL bit 2), an error
        storm
      - por and clock loss through a three-stage synchroniser on rx_clk, retrain through two
-       stages, then one register with the storm flag
+       stages, then one register with the storm flag. por and clock loss also set that register
+       at once, so the reset holds while rx_clk is stopped.
      - deserialisers, delay taps, aligner, framer, CRC
      - committed write pointer, expected sequence number, counters and crossings
    * - tx
      - por, the edge clock not yet started, host CONTROL bit 1
      - por and the clock start through three stages on tx_clk. The host request passes three
-       stages in clock_reset and two more in the link. Then one register.
+       stages in clock_reset and two more in the link. Then one register, which por and the clock
+       start also set at once.
      - framer, CRC, serialisers
      - resend buffer, frame numbering, ack, a partly filled frame
    * - sdram
@@ -139,14 +141,18 @@ Resets
      - holding registers
 
 The host requests and the drain's hold come from core_clk registers, so each of those resets asserts
-just after a clock edge. por asserts at any moment. It is also the asynchronous reset of 42 register
-blocks of the RTL in the rx, tx, sdram and core domains. They include the crossing FIFO pointers,
-the mailboxes, the sequence numbers and epoch, and others such as the activity divider of the
-receive clock, the link state, the framers' counts and CKE. For these registers its release is not
-synchronised to their clock, so one register can leave reset an edge later than its neighbour. The
-design intends the FIFO pointers to stay still until logic behind a synchronised domain reset moves
-them two or three edges later. Neither that nor the other blocks has been checked for this case, and
-nextpnr does not check it (Timing constraints, section What nextpnr does not constrain).
+just after a clock edge. por asserts at any moment.
+
+Registers that only por may clear, such as the crossing FIFO pointers, the mailboxes, the sequence
+numbers, the epoch, the framers' counts and CKE, take a copy of por made for their own clock. Each
+unit with such registers (receive link, transmit link, each SDRAM channel, statistics, policer core,
+sweep engine and QSPI port) has a reset synchroniser on each of its clocks for this copy, placed
+with its loads. The copy is asserted with por and released on a clock edge, so every register of a
+unit leaves reset on the same edge. The copies in the links, the SDRAM channels and the statistics
+unit have two stages, so they are released no later than the domain resets of their clocks, which have
+three stages or more. The rx copy stays asserted until rx_clk runs. The three SCLK event toggles of
+the QSPI port are the only registers that take por directly, because SCLK does not run when por
+is released (clock-crossing list, section Power-on reset taken directly).
 
 Power-on order
 --------------

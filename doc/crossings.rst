@@ -101,9 +101,9 @@ Kinds of crossing
      - none
    * - por, sampled
      - none
-     - Power-on reset lasts at least 16 oscillator cycles after both PLLs lock, and the logic that
-       feeds these flip-flops is held by its domain's synchronised reset when power-on reset
-       ends (see Power-on reset below).
+     - Only for SCLK, which does not run when power-on reset ends. Every flip-flop of this kind
+       has its next state equal to its reset value at any SCLK edge that power-on reset can meet
+       (section Power-on reset taken directly).
      - none
    * - primitive
      - none
@@ -169,7 +169,8 @@ in the netlist by ``make check-crossings`` and in routed timing by ``make crossi
    * - 8
      - core, rx
      - clock-lost reset
-     - ``u_rx_link.u_rx_reset``, asserted by ``clock_down`` or power-on reset
+     - ``u_rx_link.u_rx_reset`` and the register ``rx_rst`` after it, both asserted by
+       ``clock_down`` or power-on reset
      - lost_forwarded_clock, rx_reset_refuses_frames, first_cycle_after_reset
    * - 9a, 9b, 9c
      - rx, tx
@@ -310,42 +311,74 @@ input and clears them one per destination clock edge. The table gives every inst
      - sdram
      - power-on reset or the synchronised CONTROL bit 0
      - sdram_reset_mid_traffic
+   * - ``u_sdram_[ab].u_core.u_core_por`` and ``u_sdram_por``, ``u_rx_link.u_core_por``,
+       ``u_tx_link.u_core_por`` (2 stages each)
+     - core and sdram
+     - power-on reset
+     - power_on_reset_mid_traffic
    * - ``u_clock_reset.u_tx_reset``
      - tx
      - power-on reset or CONTROL bit 1
      - tx_reset_mid_traffic
-   * - ``u_tx_link.u_reset``
+   * - ``u_tx_link.u_reset``, and the register ``rst`` after it
      - tx
      - power-on reset or the edge clock not yet started
      - every top-level test
-   * - ``u_rx_link.u_rx_reset``
+   * - ``u_rx_link.u_tx_por``, ``u_tx_link.u_tx_por``, ``u_statistics.u_tx_por`` (2 stages each)
+     - tx
+     - power-on reset
+     - power_on_reset_mid_traffic
+   * - ``u_rx_link.u_rx_reset``, and the register ``rx_rst`` after it
      - rx
      - power-on reset or the clock lost (``clock_down``)
      - lost_forwarded_clock
+   * - ``u_rx_link.u_rx_por``, ``u_statistics.u_rx_por`` (2 stages each)
+     - rx
+     - power-on reset
+     - power_on_reset_mid_traffic
 
 Power-on reset taken directly
 -----------------------------
 
-About 1,460 flip-flops take power-on reset on their asynchronous reset input without a synchroniser.
-The netlist of this branch has 458 of them on ``core_clk``, 55 on ``sdram_clk``, 499 on ``tx_clk``,
-450 on ``rx_clk`` and 3 on SCLK (rows 23f to 23j). They hold the state that a domain reset must not
-clear, such as FIFO pointers, mailboxes, sequence numbers, the resend buffer's numbering and the
-epoch. Their release is safe only where the flip-flop's next state equals its reset value in the
-first cycles after power-on reset ends. For the FIFO pointers this holds because the domain's
-synchronised reset, released two or three cycles later, keeps every write and read enable low. The
-status and statistics mailboxes send at once after the release, and their request toggle can change
-in the cycle that the release reaches it. Their data is still the reset value then, so a toggle
-taken a cycle early or late carries the same value. The free-running counters among them
-(``activity_divider`` and ``quiet_cycles`` in the receive link) can start a cycle apart in their
-bits, which only shifts the first loss detection by a cycle. The other flip-flops of this group have
-not been checked one by one.
+Every flip-flop on ``core_clk``, ``sdram_clk``, ``tx_clk`` and ``rx_clk`` that power-on reset
+clears takes the copy of its own unit and clock from the table above, which is released on a clock
+edge. Among them are the crossing FIFO pointers, the mailboxes, the sequence numbers, the resend
+buffer's numbering and the epoch. Each side of a crossing is released by its own clock, and the
+copies in the links, the SDRAM channels and the statistics unit have two stages, so they are
+released no later than the domain reset of the same clock. Every write and read enable of a
+crossing is held low by that domain reset, so no pointer can move while it is still held by power-on
+reset. The check refuses a list that lets power-on reset reach one of these four domains directly.
 
-Power-on reset is also read as data in two places (rows 23k and 23m). The QSPI shift logic
-samples it to ignore a transfer that meets it, and the enable of the drop report register
-``tx_drop_first`` and ``tx_drop_last`` contains it. Neither has a synchroniser. The first is
-described in Policer interface, section Protocol. The second loads a value only with a drop report
-taken from the FIFO, which is empty at power-on, so a metastable enable changes nothing that is
-used.
+Three flip-flops take power-on reset directly on SCLK (row 23j). SCLK runs only inside a
+transfer, so in most cases no edge is near the release. A transfer can run while power-on reset
+ends, and each toggle then keeps its next state equal to its reset value (0) at every edge that
+the release can meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Register
+     - Toggles on
+     - At an edge near the release
+   * - ``write_toggle``
+     - ``write_done``, the last nibble of a write word, from the seventh SCLK edge of a transfer
+     - At the first edge of a transfer it cannot toggle. At a later edge of a transfer in which
+       an earlier edge saw power-on reset, ``ignore`` is set and holds ``write_done`` low.
+   * - ``read_toggle``
+     - ``read_start`` at the sixth edge, ``read_next`` from the eleventh edge
+     - The same, with ``reading`` held low by ``ignore``.
+   * - ``done_toggle``
+     - ``word_read`` from the eleventh edge
+     - The same, with ``reading`` held low by ``ignore``.
+
+``ignore`` is cleared only while CS# is high, so a transfer that met power-on reset at any edge
+posts nothing. A transfer whose first edge falls after the release runs normally, because its
+toggles are already out of reset and its command is still to come.
+
+Power-on reset is also read as data by the QSPI shift logic (row 23k), which samples it into
+``ignore`` to ignore a transfer that meets it. This is described in Policer interface, section
+Protocol.
 
 Read answer margin
 ------------------
@@ -399,17 +432,17 @@ The check fails on:
 * a block RAM written and read on different clocks that no ram row names,
 * a row that the netlist does not contain,
 * a netlist or list that it cannot read, a row with logic or of a capture, reset, por or
-  primitive kind that names no source, or a cell type that it does not model.
+  primitive kind that names no source, a por row into ``core``, ``sdram``, ``tx`` or ``rx``, or a
+  cell type that it does not model.
 
 Yosys gives both stages of ``sync_bits`` the name of its array ``stage``, so only the structure
 tells the first stage from the second. A removed first stage therefore shows as a destination that
 is not a first stage. Data inputs from pins are left to the interface timing and are not checked.
-Rows are matched in list order, so the broad rows 23f to 23j come after the reset rows of the same
-domains.
+Rows are matched in list order.
 
 ``scripts/test_check_crossings.py`` first gives the six registers behind channel B's epoch and
 initialisation-done synchronisers, and the nets on their outputs, unrelated names, and fails unless
-the check still passes. It then plants nine faults in copies of the netlist and the list, and
+the check still passes. It then plants twelve faults in copies of the netlist and the list, and
 ``make check-crossings`` fails unless each one is caught:
 
 * the link ready synchroniser without its first stage,
@@ -419,13 +452,20 @@ the check still passes. It then plants nine faults in copies of the netlist and 
   a LUT,
 * the same bit taken by a plainly named flip-flop,
 * an epoch bit fed into a free input of channel B's initialisation-done decode,
+* a core_clk flip-flop of the receive link reset straight from power-on reset instead of from the
+  link's core copy,
+* an sdram_clk flip-flop of channel A reset straight from power-on reset instead of from the
+  channel's sdram copy,
+* the list with a por row into the core domain,
 * the list without the epoch row,
 * the list with a row for a synchroniser that does not exist,
 * a netlist cut short.
 
-Fifteen rows name a register by its RTL line, in ``rx_link.sv``, ``rx_link_fifo.sv``,
-``link_mailbox.sv``, ``link_clock_start.sv``, ``reset_sync.sv``, ``sdram_core.sv``,
-``sdram_ctrl.sv`` and ``qspi_port.sv``. An edit that moves such a line makes the check fail until
+Twenty rows name a register by its RTL line, in ``rx_link.sv``, ``rx_link_fifo.sv``,
+``link_mailbox.sv``, ``link_clock_start.sv``, ``reset_sync.sv``, ``clock_reset.sv``,
+``sdram_core.sv``, ``sdram_ctrl.sv`` and ``qspi_port.sv``. Rows 23a to 23d take every stage of
+``reset_sync`` and the kept last stages of the core reset by their line, because synthesis names
+some of those flip-flops after nets of other units. An edit that moves such a line makes the check fail until
 the row is updated.
 
 When you add or change a crossing in the RTL, add its row to the list from your reading of the
@@ -621,10 +661,6 @@ has been fixed here, because each needs a change to RTL or to the floorplan that
      - The mean time between failures of this synchroniser is far lower than that of the others,
        whose first stages keep 5.3 ns or more. Nothing keeps a synchroniser's stages together in
        the floorplan.
-   * - 23
-     - About 1,460 flip-flops take power-on reset directly (section Power-on reset taken
-       directly).
-     - Their release is checked only for the pointers and handshakes.
    * - 25
      - Loss of PLL lock has no test, and both lock outputs are combined in a LUT before each
        synchroniser.

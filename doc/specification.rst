@@ -183,7 +183,8 @@ Every crossing is one of these kinds: a dual-clock FIFO with Gray-coded pointers
 register held stable while a handshake tells the other side to take it), a holding register with a
 toggle, a synchroniser on a single bit or on a Gray code that moves by at most one step per
 source cycle, or a reset synchroniser that asserts at once and releases on its own clock. The
-pointers of every crossing FIFO are cleared only at power-on, from both sides together. A domain
+pointers of every crossing FIFO are cleared only at power-on. Power-on reset asserts on both sides
+together and is released on each side by that side's clock. A domain
 reset stops its side of a crossing and never clears it.
 
 .. list-table::
@@ -312,10 +313,10 @@ reset stops its side of a crossing and never clears it.
    * - 23
      - power-on (osc_25m)
      - every domain
-     - asserted at once everywhere. Released through a reset synchroniser in each domain and in
-       the core's policer core, sweep engine, statistics and QSPI port. Flip-flops that hold
-       crossing state take it directly, and the QSPI shift logic and the drop report register
-       also read it as data
+     - asserted at once everywhere. Released on each clock through a reset synchroniser in each
+       unit that has registers on that clock (receive link, transmit link, each SDRAM channel,
+       statistics, policer core, sweep engine and QSPI port), beside its loads. The QSPI port's
+       three SCLK event toggles take it directly, and its shift logic reads it as data
      - power-on reset
    * - 24
      - rx_clk, tx_clk
@@ -1360,11 +1361,13 @@ and a transfer offered in that first cycle must be taken.
    * - rx
      - Clears the deserialisers, delay taps, aligner, framer and CRC. It is applied at power-on,
        while the forwarded clock is lost, for 15 core cycles on a host retrain request and after
-       an error storm. Training follows.
+       an error storm. Power-on reset and a lost clock assert it at once, also while rx_clk is
+       stopped, and it is released on rx_clk. Training follows.
      - The frame being received becomes part of a gap, and so does every frame sent until the link
        is ready. The first good frame after training produces a drop report for them. Accepted
        words stay in the receive FIFO, because the committed pointer, the expected sequence
-       number, the counters and the crossings survive.
+       number, the counters and the crossings survive. A frame accepted in the cycle before the
+       reset still sends its commit record or drop report.
      - The core keeps reading the receive FIFO. The transmitter reports state down while the clock
        is lost and training until ready, and acks stop advancing.
      - Receive link, until the state is ready.
@@ -1405,7 +1408,9 @@ and a transfer offered in that first cycle must be taken.
      - None. The first transfer after CS# rises is accepted.
    * - power-on
      - The reset pin or a PLL not yet locked clears every domain, all crossing pointers, every
-       sequence number and the epoch, and marks the table invalid.
+       sequence number and the epoch, and marks the table invalid. It is asserted at once in every
+       domain and released on each domain's own clock. The rx domain stays in reset until rx_clk
+       runs.
      - Everything not yet answered. Nothing reports it.
      - The link restarts in state down, then training, with sequence numbers from 0.
      - Every port until its domain is ready.

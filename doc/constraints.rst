@@ -112,9 +112,10 @@ What nextpnr does not constrain
   clock-crossing list. The rule that the bits of one crossing arrive within one destination period
   of each other is stated in the Policer specification, section Clock crossings.
 - The release of asynchronous resets. por and the domain resets reach their registers as
-  asynchronous sets and resets, and nextpnr reports the por paths (up to 8.64 ns on seed 2) as
-  paths from osc_25m without checking them. The clock and reset plan lists the registers that
-  take por directly, whose release is not synchronised to their clock.
+  asynchronous sets and resets, and nextpnr reports the por paths as paths from osc_25m without
+  checking them. por itself reaches only reset synchronisers and the three SCLK toggles of the
+  QSPI port, and every other register takes a copy released on its own clock (clock and reset
+  plan, section Resets).
 - The clock networks. nextpnr gives the global and edge clock networks no delay, so clock skew
   inside the device and the insertion delay of a clock from its pin are not in any figure it
   reports.

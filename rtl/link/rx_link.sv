@@ -87,7 +87,7 @@ module rx_link
 
   always_ff @(posedge rx_clk or posedge rx_por) begin
     if (rx_por) activity_divider <= '0;
-    else     activity_divider <= activity_divider + 1'b1;
+    else        activity_divider <= activity_divider + 1'b1;
   end
 
   sync_bits #(.WIDTH(1), .STAGES(3)) u_activity_sync (

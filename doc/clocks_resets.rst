@@ -148,9 +148,8 @@ numbers, the epoch, the framers' counts and CKE, take a copy of por made for the
 unit with such registers (receive link, transmit link, each SDRAM channel, statistics, policer core,
 sweep engine and QSPI port) has a reset synchroniser on each of its clocks for this copy, placed
 with its loads. The copy is asserted with por and released on a clock edge, so every register of a
-unit leaves reset on the same edge. The copies in the links, the SDRAM channels and the statistics
-unit have two stages, so they are released no later than the domain resets of their clocks, which have
-three stages or more. The rx copy stays asserted until rx_clk runs. The three SCLK event toggles of
+unit leaves reset on the same edge. The copies that clear crossing registers have two stages, so
+they are released no later than the domain resets of their clocks, which have three stages or more. The rx copy stays asserted until rx_clk runs. The three SCLK event toggles of
 the QSPI port are the only registers that take por directly, because SCLK does not run when por
 is released (clock-crossing list, section Power-on reset taken directly).
 

@@ -312,7 +312,7 @@ input and clears them one per destination clock edge. The table gives every inst
      - power-on reset or the synchronised CONTROL bit 0
      - sdram_reset_mid_traffic
    * - ``u_sdram_[ab].u_core.u_core_por`` and ``u_sdram_por``, ``u_rx_link.u_core_por``,
-       ``u_tx_link.u_core_por`` (2 stages each)
+       ``u_tx_link.u_core_por``, ``u_statistics.u_mailbox_por`` (2 stages each)
      - core and sdram
      - power-on reset
      - power_on_reset_mid_traffic
@@ -344,8 +344,8 @@ Every flip-flop on ``core_clk``, ``sdram_clk``, ``tx_clk`` and ``rx_clk`` that p
 clears takes the copy of its own unit and clock from the table above, which is released on a clock
 edge. Among them are the crossing FIFO pointers, the mailboxes, the sequence numbers, the resend
 buffer's numbering and the epoch. Each side of a crossing is released by its own clock, and the
-copies in the links, the SDRAM channels and the statistics unit have two stages, so they are
-released no later than the domain reset of the same clock. Every write and read enable of a
+copies that clear crossing registers have two stages, so they are released no later than the domain
+reset of the same clock. Every write and read enable of a
 crossing is held low by that domain reset, so no pointer can move while it is still held by power-on
 reset. The check refuses a list that lets power-on reset reach one of these four domains directly.
 

@@ -18,13 +18,14 @@ LANE_NETS = (
 )
 GROUPS = (
     ("SDRAM core-side resets", ("u_sdram_a.u_core.sd_rst", "u_sdram_b.u_core.sd_rst")),
-    ("power-on reset copies on core_clk, one per unit",
+    ("power-on reset copies on core_clk",
      ("u_rx_link.core_por", "u_tx_link.core_por", "u_sdram_a.u_core.core_por", "u_sdram_b.u_core.core_por",
-      "u_statistics.core_por", "u_core.core_por", "u_core.u_sweep.por_sync", "u_qspi.core_por")),
-    ("power-on reset copies on sdram_clk, one per channel", ("u_sdram_a.u_core.sd_por", "u_sdram_b.u_core.sd_por")),
-    ("power-on reset copies on tx_clk, one per unit",
+      "u_statistics.core_por", "u_statistics.mailbox_por", "u_core.core_por", "u_core.u_sweep.por_sync",
+      "u_qspi.core_por")),
+    ("power-on reset copies on sdram_clk", ("u_sdram_a.u_core.sd_por", "u_sdram_b.u_core.sd_por")),
+    ("power-on reset copies on tx_clk",
      ("u_rx_link.tx_por", "u_tx_link.tx_por", "u_statistics.tx_por")),
-    ("power-on reset copies on rx_clk, one per unit", ("u_rx_link.rx_por", "u_statistics.rx_por")),
+    ("power-on reset copies on rx_clk", ("u_rx_link.rx_por", "u_statistics.rx_por")),
     ("drain flush flag, core and lanes", ("u_core.lanes_flush",) + tuple(f"u_core.g_lane[{i}].u_lane.flush" for i in range(LANES))),
     ("drain drop flag, core and lanes", ("u_core.lanes_drop",) + tuple(f"u_core.g_lane[{i}].u_lane.flush_drop" for i in range(LANES))),
 ) + tuple(

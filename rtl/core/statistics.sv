@@ -76,12 +76,15 @@ module statistics
   localparam int COUNTERS = int'(DROPPED) + 1;
 
   // power-on reset for each clock
-  // The rx copy asserts at once and stays asserted while rx_clk is stopped.
-  logic core_por, rx_por, tx_por;
+  // The rx copy asserts at once and stays asserted while rx_clk is stopped. The mailboxes take a
+  // core copy of their own, because they clear their registers asynchronously and the counters
+  // below clear theirs on the clock.
+  logic core_por, mailbox_por, rx_por, tx_por;
 
   reset_sync u_core_por (.clk(clk), .rst_in(por), .rst_out(core_por));
-  reset_sync #(.STAGES(2)) u_rx_por (.clk(rx_clk), .rst_in(por), .rst_out(rx_por));
-  reset_sync #(.STAGES(2)) u_tx_por (.clk(tx_clk), .rst_in(por), .rst_out(tx_por));
+  reset_sync #(.STAGES(2)) u_mailbox_por (.clk(clk),    .rst_in(por), .rst_out(mailbox_por));
+  reset_sync #(.STAGES(2)) u_rx_por      (.clk(rx_clk), .rst_in(por), .rst_out(rx_por));
+  reset_sync #(.STAGES(2)) u_tx_por      (.clk(tx_clk), .rst_in(por), .rst_out(tx_por));
 
   // count receive events
   logic        training_q, training_prev, accepted_q;
@@ -125,7 +128,7 @@ module statistics
     .src_send  (1'b1),
     .src_data  ({rx_frames, rx_descriptors, rx_commands, rx_retrains}),
     .dst_clk   (clk),
-    .dst_por   (core_por),
+    .dst_por   (mailbox_por),
     .dst_data  (rx_counts),
     .dst_update()
   );
@@ -160,7 +163,7 @@ module statistics
     .src_send  (1'b1),
     .src_data  ({tx_frames, tx_drop_ranges, tx_resent_frames, tx_ack_timeouts}),
     .dst_clk   (clk),
-    .dst_por   (core_por),
+    .dst_por   (mailbox_por),
     .dst_data  (tx_counts),
     .dst_update()
   );

@@ -146,12 +146,13 @@ just after a clock edge. por asserts at any moment.
 Registers that only por may clear, such as the crossing FIFO pointers, the mailboxes, the sequence
 numbers, the epoch, the framers' counts and CKE, take a copy of por made for their own clock. Each
 unit with such registers (receive link, transmit link, each SDRAM channel, statistics, policer core,
-sweep engine and QSPI port) has a reset synchroniser on each of its clocks for this copy, placed
-with its loads. The copy is asserted with por and released on a clock edge, so every register of a
-unit leaves reset on the same edge. The copies that clear crossing registers have two stages, so
-they are released no later than the domain resets of their clocks, which have three stages or more. The rx copy stays asserted until rx_clk runs. The three SCLK event toggles of
-the QSPI port are the only registers that take por directly, because SCLK does not run when por
-is released (clock-crossing list, section Power-on reset taken directly).
+sweep engine and QSPI port) makes its copies with reset synchronisers of its own, at least one on
+each of its clocks, placed with its loads. A copy is asserted with por and released on a clock
+edge, so every register that takes it leaves reset on the same edge. The copies that clear crossing
+registers have two stages, so they are released no later than the domain resets of their clocks,
+which have three stages or more. The rx copies stay asserted until rx_clk runs. The three SCLK event
+toggles of the QSPI port are the only registers that take por directly, because SCLK does not run
+when por is released (clock-crossing list, section Power-on reset taken directly).
 
 Power-on order
 --------------

@@ -293,10 +293,10 @@ int drain_asks_held = 0;
 always @(negedge dut.u_core.clk) begin
   if (!dut.u_core.rst && dut.u_core.flush_next && !dut.u_core.lanes_flush && !dut.u_core.drop_next) begin
     drain_asks++;
-    if (dut.u_core.u_dispatch.pairs_held != 0 || dut.u_core.lanes_busy) begin
+    if (dut.u_core.u_dispatch.pairs_held != 0 || dut.u_core.lane_valid != '0) begin
       drain_asks_held++;
       check(1'b0, $sformatf("the lanes are asked to drain while the dispatcher holds %0d pairs (output busy %0d)",
-                            dut.u_core.u_dispatch.pairs_held, dut.u_core.lanes_busy));
+                            dut.u_core.u_dispatch.pairs_held, dut.u_core.lane_valid != '0));
     end
   end
 end

@@ -362,12 +362,20 @@ endtask
 // ------------------------------------------------------------------
 // Power-on reset release
 
-// Every group of registers that takes power-on reset on its asynchronous input in the core,
-// sdram, tx or rx domain is watched at that input. Its release must come within 1 ns of a rising
-// edge of the group's own clock, as it does from a synchroniser on that clock, and never between
-// two edges. A clock without an edge in the last 50 ns counts as stopped, and its release is not
-// checked. The QSPI port is left out because SCLK runs only during a transfer.
-localparam int POR_PROBES = 36;
+// Every group of registers whose asynchronous reset input is asserted by power-on reset in the
+// core, sdram, tx or rx domain is watched at that input. This covers the copies of por that each
+// unit makes for its own clocks and the sdram domain reset, which the controllers take
+// asynchronously. A release must come within 1 ns of a rising edge of the group's own clock, as it
+// does from a synchroniser on that clock, and never between two edges. A clock without an edge in
+// the last 50 ns counts as stopped, and its release is not checked.
+//
+// These registers take por, or a request that contains it, directly and are not watched:
+// * the por logic itself on osc_25m
+// * the reset synchronisers
+// * the last register of the core, rx and tx domain resets, whose input is still asserted by the
+//   synchroniser beside it when the request falls, so its output changes only on a clock edge
+// * the QSPI port's SCLK toggles, because SCLK runs only during a transfer
+localparam int POR_PROBES = 75;
 
 string   por_label [POR_PROBES];
 realtime por_edge [POR_PROBES];
@@ -393,57 +401,77 @@ function automatic void por_released(input int index);
   end
 endfunction
 
-`define POR_PROBE(index, clock, reset) \
-  initial por_label[index] = `"reset on clock`"; \
+`define POR_PROBE(index, label, clock, reset) \
+  initial por_label[index] = label; \
   always @(posedge clock) por_edge[index] = $realtime; \
   always @(negedge reset) por_released(index);
 
+// probe one SDRAM channel
+`define POR_SDRAM_PROBES(base, ch) \
+  `POR_PROBE(base + 0, `"sdram ch epoch`", dut.u_sdram_``ch.u_core.sdram_clk, dut.u_sdram_``ch.u_core.sd_por) \
+  `POR_PROBE(base + 1, `"sdram ch request write`", dut.u_sdram_``ch.u_core.u_req_fifo.wr_clk, dut.u_sdram_``ch.u_core.u_req_fifo.wr_por) \
+  `POR_PROBE(base + 2, `"sdram ch request read`", dut.u_sdram_``ch.u_core.u_req_fifo.rd_clk, dut.u_sdram_``ch.u_core.u_req_fifo.rd_por) \
+  `POR_PROBE(base + 3, `"sdram ch completion write`", dut.u_sdram_``ch.u_core.u_cpl_fifo.wr_clk, dut.u_sdram_``ch.u_core.u_cpl_fifo.wr_por) \
+  `POR_PROBE(base + 4, `"sdram ch completion read`", dut.u_sdram_``ch.u_core.u_cpl_fifo.rd_clk, dut.u_sdram_``ch.u_core.u_cpl_fifo.rd_por) \
+  `POR_PROBE(base + 5, `"sdram ch warm and CKE`", dut.u_sdram_``ch.u_core.u_ctrl.clk, dut.u_sdram_``ch.u_core.u_ctrl.por) \
+  `POR_PROBE(base + 6, `"sdram ch controller`", dut.u_sdram_``ch.u_core.u_ctrl.clk, dut.u_sdram_``ch.u_core.u_ctrl.rst) \
+  `POR_PROBE(base + 7, `"sdram ch bank 0 tRC`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_rc.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_rc.rst) \
+  `POR_PROBE(base + 8, `"sdram ch bank 0 precharge`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_pre.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_pre.rst) \
+  `POR_PROBE(base + 9, `"sdram ch bank 0 tRCD`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_rcd.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[0].u_rcd.rst) \
+  `POR_PROBE(base + 10, `"sdram ch bank 1 tRC`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_rc.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_rc.rst) \
+  `POR_PROBE(base + 11, `"sdram ch bank 1 precharge`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_pre.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_pre.rst) \
+  `POR_PROBE(base + 12, `"sdram ch bank 1 tRCD`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_rcd.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[1].u_rcd.rst) \
+  `POR_PROBE(base + 13, `"sdram ch bank 2 tRC`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_rc.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_rc.rst) \
+  `POR_PROBE(base + 14, `"sdram ch bank 2 precharge`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_pre.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_pre.rst) \
+  `POR_PROBE(base + 15, `"sdram ch bank 2 tRCD`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_rcd.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[2].u_rcd.rst) \
+  `POR_PROBE(base + 16, `"sdram ch bank 3 tRC`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_rc.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_rc.rst) \
+  `POR_PROBE(base + 17, `"sdram ch bank 3 precharge`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_pre.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_pre.rst) \
+  `POR_PROBE(base + 18, `"sdram ch bank 3 tRCD`", dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_rcd.clk, dut.u_sdram_``ch.u_core.u_ctrl.g_timer[3].u_rcd.rst) \
+  `POR_PROBE(base + 19, `"sdram ch read spacing`", dut.u_sdram_``ch.u_core.u_ctrl.u_read.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_read.rst) \
+  `POR_PROBE(base + 20, `"sdram ch write spacing`", dut.u_sdram_``ch.u_core.u_ctrl.u_write.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_write.rst) \
+  `POR_PROBE(base + 21, `"sdram ch tRRD`", dut.u_sdram_``ch.u_core.u_ctrl.u_rrd.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_rrd.rst) \
+  `POR_PROBE(base + 22, `"sdram ch tRFC`", dut.u_sdram_``ch.u_core.u_ctrl.u_rfc.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_rfc.rst) \
+  `POR_PROBE(base + 23, `"sdram ch init wait`", dut.u_sdram_``ch.u_core.u_ctrl.u_init.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_init.rst) \
+  `POR_PROBE(base + 24, `"sdram ch refresh interval`", dut.u_sdram_``ch.u_core.u_ctrl.u_refresh.clk, dut.u_sdram_``ch.u_core.u_ctrl.u_refresh.rst)
+
 `ifndef TB_NETLIST
   // receive link
-  `POR_PROBE(0, dut.u_rx_link.rx_clk, dut.u_rx_link.por)
-  `POR_PROBE(1, dut.u_rx_link.core_clk, dut.u_rx_link.por)
-  `POR_PROBE(2, dut.u_rx_link.tx_clk, dut.u_rx_link.por)
-  `POR_PROBE(3, dut.u_rx_link.u_start.clk, dut.u_rx_link.u_start.por)
-  `POR_PROBE(4, dut.u_rx_link.u_framer.clk, dut.u_rx_link.u_framer.por)
-  `POR_PROBE(5, dut.u_rx_link.u_fifo.core_clk, dut.u_rx_link.u_fifo.por)
-  `POR_PROBE(6, dut.u_rx_link.u_fifo.u_commit.wr_clk, dut.u_rx_link.u_fifo.u_commit.por)
-  `POR_PROBE(7, dut.u_rx_link.u_fifo.u_commit.rd_clk, dut.u_rx_link.u_fifo.u_commit.por)
-  `POR_PROBE(8, dut.u_rx_link.u_drop.wr_clk, dut.u_rx_link.u_drop.por)
-  `POR_PROBE(9, dut.u_rx_link.u_drop.rd_clk, dut.u_rx_link.u_drop.por)
-  `POR_PROBE(10, dut.u_rx_link.u_header_mailbox.src_clk, dut.u_rx_link.u_header_mailbox.por)
-  `POR_PROBE(11, dut.u_rx_link.u_header_mailbox.dst_clk, dut.u_rx_link.u_header_mailbox.por)
-  `POR_PROBE(12, dut.u_rx_link.u_status_mailbox.src_clk, dut.u_rx_link.u_status_mailbox.por)
-  `POR_PROBE(13, dut.u_rx_link.u_status_mailbox.dst_clk, dut.u_rx_link.u_status_mailbox.por)
+  `POR_PROBE(0, "rx link rx_clk", dut.u_rx_link.rx_clk, dut.u_rx_link.rx_por)
+  `POR_PROBE(1, "rx link core_clk", dut.u_rx_link.core_clk, dut.u_rx_link.core_por)
+  `POR_PROBE(2, "rx link tx_clk", dut.u_rx_link.tx_clk, dut.u_rx_link.tx_por)
+  `POR_PROBE(3, "rx clock start", dut.u_rx_link.u_start.clk, dut.u_rx_link.u_start.por)
+  `POR_PROBE(4, "rx framer", dut.u_rx_link.u_framer.clk, dut.u_rx_link.u_framer.por)
+  `POR_PROBE(5, "rx FIFO core side", dut.u_rx_link.u_fifo.core_clk, dut.u_rx_link.u_fifo.core_por)
+  `POR_PROBE(6, "rx commit write", dut.u_rx_link.u_fifo.u_commit.wr_clk, dut.u_rx_link.u_fifo.u_commit.wr_por)
+  `POR_PROBE(7, "rx commit read", dut.u_rx_link.u_fifo.u_commit.rd_clk, dut.u_rx_link.u_fifo.u_commit.rd_por)
+  `POR_PROBE(8, "rx drop write", dut.u_rx_link.u_drop.wr_clk, dut.u_rx_link.u_drop.wr_por)
+  `POR_PROBE(9, "rx drop read", dut.u_rx_link.u_drop.rd_clk, dut.u_rx_link.u_drop.rd_por)
+  `POR_PROBE(10, "rx header mailbox source", dut.u_rx_link.u_header_mailbox.src_clk, dut.u_rx_link.u_header_mailbox.src_por)
+  `POR_PROBE(11, "rx header mailbox destination", dut.u_rx_link.u_header_mailbox.dst_clk, dut.u_rx_link.u_header_mailbox.dst_por)
+  `POR_PROBE(12, "rx status mailbox source", dut.u_rx_link.u_status_mailbox.src_clk, dut.u_rx_link.u_status_mailbox.src_por)
+  `POR_PROBE(13, "rx status mailbox destination", dut.u_rx_link.u_status_mailbox.dst_clk, dut.u_rx_link.u_status_mailbox.dst_por)
 
   // result link
-  `POR_PROBE(14, dut.u_tx_link.tx_clk, dut.u_tx_link.por)
-  `POR_PROBE(15, dut.u_tx_link.u_start.clk, dut.u_tx_link.u_start.por)
-  `POR_PROBE(16, dut.u_tx_link.u_framer.clk, dut.u_tx_link.u_framer.por)
-  `POR_PROBE(17, dut.u_tx_link.u_results.wr_clk, dut.u_tx_link.u_results.por)
-  `POR_PROBE(18, dut.u_tx_link.u_results.rd_clk, dut.u_tx_link.u_results.por)
+  `POR_PROBE(14, "tx link tx_clk", dut.u_tx_link.tx_clk, dut.u_tx_link.tx_por)
+  `POR_PROBE(15, "tx clock start", dut.u_tx_link.u_start.clk, dut.u_tx_link.u_start.por)
+  `POR_PROBE(16, "tx results write", dut.u_tx_link.u_results.wr_clk, dut.u_tx_link.u_results.wr_por)
+  `POR_PROBE(17, "tx results read", dut.u_tx_link.u_results.rd_clk, dut.u_tx_link.u_results.rd_por)
+  `POR_PROBE(18, "tx framer", dut.u_tx_link.u_framer.clk, dut.u_tx_link.u_framer.por)
 
   // SDRAM channels
-  `POR_PROBE(19, dut.u_sdram_a.u_core.u_req_fifo.wr_clk, dut.u_sdram_a.u_core.u_req_fifo.por)
-  `POR_PROBE(20, dut.u_sdram_a.u_core.u_req_fifo.rd_clk, dut.u_sdram_a.u_core.u_req_fifo.por)
-  `POR_PROBE(21, dut.u_sdram_a.u_core.u_cpl_fifo.wr_clk, dut.u_sdram_a.u_core.u_cpl_fifo.por)
-  `POR_PROBE(22, dut.u_sdram_a.u_core.u_cpl_fifo.rd_clk, dut.u_sdram_a.u_core.u_cpl_fifo.por)
-  `POR_PROBE(23, dut.u_sdram_a.u_core.u_ctrl.clk, dut.u_sdram_a.u_core.u_ctrl.por)
-  `POR_PROBE(24, dut.u_sdram_b.u_core.u_req_fifo.wr_clk, dut.u_sdram_b.u_core.u_req_fifo.por)
-  `POR_PROBE(25, dut.u_sdram_b.u_core.u_req_fifo.rd_clk, dut.u_sdram_b.u_core.u_req_fifo.por)
-  `POR_PROBE(26, dut.u_sdram_b.u_core.u_cpl_fifo.wr_clk, dut.u_sdram_b.u_core.u_cpl_fifo.por)
-  `POR_PROBE(27, dut.u_sdram_b.u_core.u_cpl_fifo.rd_clk, dut.u_sdram_b.u_core.u_cpl_fifo.por)
-  `POR_PROBE(28, dut.u_sdram_b.u_core.u_ctrl.clk, dut.u_sdram_b.u_core.u_ctrl.por)
+  `POR_SDRAM_PROBES(19, a)
+  `POR_SDRAM_PROBES(44, b)
 
-  // statistics and the lanes
-  `POR_PROBE(29, dut.u_statistics.rx_clk, dut.u_statistics.por)
-  `POR_PROBE(30, dut.u_statistics.tx_clk, dut.u_statistics.por)
-  `POR_PROBE(31, dut.u_statistics.u_rx_mailbox.src_clk, dut.u_statistics.u_rx_mailbox.por)
-  `POR_PROBE(32, dut.u_statistics.u_rx_mailbox.dst_clk, dut.u_statistics.u_rx_mailbox.por)
-  `POR_PROBE(33, dut.u_statistics.u_tx_mailbox.src_clk, dut.u_statistics.u_tx_mailbox.por)
-  `POR_PROBE(34, dut.u_statistics.u_tx_mailbox.dst_clk, dut.u_statistics.u_tx_mailbox.por)
-  `POR_PROBE(35, dut.u_core.g_lane[0].u_lane.clk, dut.u_core.g_lane[0].u_lane.por)
+  // statistics
+  `POR_PROBE(69, "statistics rx_clk", dut.u_statistics.rx_clk, dut.u_statistics.rx_por)
+  `POR_PROBE(70, "statistics tx_clk", dut.u_statistics.tx_clk, dut.u_statistics.tx_por)
+  `POR_PROBE(71, "statistics rx mailbox source", dut.u_statistics.u_rx_mailbox.src_clk, dut.u_statistics.u_rx_mailbox.src_por)
+  `POR_PROBE(72, "statistics rx mailbox destination", dut.u_statistics.u_rx_mailbox.dst_clk, dut.u_statistics.u_rx_mailbox.dst_por)
+  `POR_PROBE(73, "statistics tx mailbox source", dut.u_statistics.u_tx_mailbox.src_clk, dut.u_statistics.u_tx_mailbox.src_por)
+  `POR_PROBE(74, "statistics tx mailbox destination", dut.u_statistics.u_tx_mailbox.dst_clk, dut.u_statistics.u_tx_mailbox.dst_por)
 `endif
 
+`undef POR_SDRAM_PROBES
 `undef POR_PROBE
 
 // The reset pin is released at ten phases 47 ns apart, so power-on reset ends on oscillator edges

@@ -344,10 +344,12 @@ pessimistic than an RTL simulation.
   and the acceptances of frames, from the receive link's statistics outputs through the hierarchy.
   The netlist build leaves these probes out, so retrain_after_commit fails there.
 * Test drain_waits_for_dispatch reads the drain's flags and the dispatcher's count of held pairs
-  through the hierarchy, and test por_release_on_clock_edges reads the power-on reset input and
-  the clock of each register group that takes it asynchronously. The netlist build leaves both
-  out, so these tests fail there. The list of register groups is written by hand, so a new group
-  must be added to it.
+  through the hierarchy, and test por_release_on_clock_edges reads the asynchronous reset input
+  and the clock of each register group whose reset power-on reset asserts. The netlist build
+  leaves both out, so these tests fail there. The list of register groups is written by hand, so a
+  new group must be added to it. The reset synchronisers, the last register of the core, rx and tx
+  domain resets, the por logic on osc_25m and the QSPI port's SCLK toggles take por directly by
+  design and are not watched.
 * Test por_release_on_clock_edges runs with zero delays, so it checks on which clock each release
   happens and not the routed delay of the reset nets.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the

@@ -1907,8 +1907,7 @@ module meter_lane
   end
 
   // Mark every entry waiting for a way as due once in 16 cycles, except the one whose failed
-  // claim holds its set, which is due 10 cycles after the failure. A claim that a reject squashes
-  // waits for the next mark.
+  // claim holds its set, which is due 10 cycles after the failure.
   logic [3:0] due_count, hold_count;
   logic [3:0] hold_entry;
 
@@ -2269,6 +2268,26 @@ module meter_lane
           $error("entry %0d waits for a way %0d cycles after one of set %0d came free", e, CLAIM_LIMIT,
                  miss_set[e]);
       end
+    end
+  end
+
+  // Check that at most REPLAY_CLAIMS claims pass FT between two replays while an installed entry
+  // has parked operations. The turn is seen only a cycle after a claim passes FT, so the claims
+  // picked up to then can pass as well.
+  localparam int REPLAY_CLAIMS = 3;
+  int unsigned claims_since_replay;
+  logic        replays_open;
+
+  assign replays_open = |(miss_busy & state_is(miss_state, FILL_INSTALLED));
+
+  always_ff @(posedge clk) begin
+    if (rst || !replays_open || ft_is_replay) begin
+      claims_since_replay <= 0;
+    end else if (ft_live && ft_q.claim) begin
+      claims_since_replay <= claims_since_replay + 1;
+      if (claims_since_replay == REPLAY_CLAIMS)
+        $error("claim %0d passes FT since the last replay while an installed entry has parked operations",
+               REPLAY_CLAIMS + 1);
     end
   end
 

@@ -13,9 +13,9 @@ worked through the host core reset and its drain while they were designed. Rows 
 from a review of the registered hand-offs between the lanes and the dispatcher, the sweep engine
 and the drain, worked from the requirements and the changed text alone. Rows R8-1 to R8-11 come
 from a review of the revised lane rules and result framing, worked from the requirements and the
-changed text alone. Row R9-1 comes from the model check of the lane's pick order. Every fix is in
-the Policer specification,
-and its section Differences from the architecture lists the fixes of the second review and those of
+changed text alone. Row R9-1 comes from the model check of the lane's pick order, and rows R9-2 to
+R9-8 from a review of the changed pick order and core reset drain, worked from the requirements
+and the changed text alone. Every fix is in the Policer specification, and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
 does not exist yet, and a row whose fix is not yet built is also listed in the specification's
@@ -618,3 +618,72 @@ section Known deviations.
      - ``make model-pipeline-breaks`` variant 32 (replay starved), ``make lane-ctl-test`` scenario
        ``replay_starve`` (fails with the lane of 096cebe, up to 11,377 cycles without a result),
        run record Model checking of the lane protocols, section Replays behind failing claims
+   * - R9-2
+     - Entries A and B of two sets come due at one mark while installed entry X has parked
+       operations and it is not the replays' turn. A's claim is picked, then B's claim two cycles
+       later while A is still in IS, then a third set's claim in the cycle in which A passes FT,
+       because the turn is seen only a cycle later. Three claims pass FT before X's replay, where
+       the text allowed one, and the one-set pipeline model never holds two claims in PK to FT.
+     - major
+     - The bound that the turn gives is stated: at most three claims between two replays, those
+       picked before the first of them has passed FT. Known deviations says that the case of
+       several sets is checked by the lane, not by the model. Claims are not serialised, because
+       with the lowest entry first that could starve the claims of higher entries.
+     - lane simulation assertion of at most three claims between two replays, ``make
+       lane-ctl-test`` (fails with a bound of two in 11 of 27 scenarios and without the turn in
+       replay_starve), run record Model checking of the lane protocols, section Replays behind
+       failing claims
+   * - R9-3
+     - Claim U passes FT and gives the replays the turn, and W comes due. PK picks X's replay, then
+       Y's while X's is in IS, then X's next replay because X's first passes FT only at the end of
+       that cycle. W waits for three replays, where the text allowed one.
+     - minor
+     - The text states three replays, those picked before the first of them has passed FT, and the
+       way claim arithmetic adds about 6 cycles for each claim, 62 cycles in all, inside the
+       100-cycle check.
+     - lane simulation assertion of a way taken within 100 cycles, ``make lane-ctl-test``
+       scenarios claim_starve and claim_pinned, test ``claim_beside_rival_hits``
+   * - R9-4
+     - The park list is full and a bucket at 20 M/s is installed with a chain. Each 8-cycle round
+       replays one operation, which frees a slot, parks the next hot operation in it and rejects
+       the one after, which squashes the second replay. The chain keeps its length, the bucket is
+       answered at about 11 M/s and the lane's input FIFO stays full. The text said the chains
+       replay and free their entries.
+     - major
+     - No design change. The text states what holds: a replay passes FT at least in every other
+       round, so every operation is answered, and a fed chain need not shrink under rejects.
+       Known deviations lists the rate beside the park list overflow at the fill budget that
+       leads to it.
+     - planned: a lane bench scenario with the park list full and a bucket at 20 M/s, ``make
+       lane-ctl-test`` scenario replay_starve for progress under rejects
+   * - R9-5
+     - In a round that is the replays' turn, PK loads a replay first after the squash, and a claim
+       that a reject squashed is picked second and can be squashed again. The text said that PK
+       takes the claim back at its next load.
+     - minor
+     - The text says that PK takes the claim back at its first load at which neither a fill nor
+       a replay goes ahead of it.
+     - ``make lane-ctl-test`` scenarios reject_pick and replay_starve
+   * - R9-6
+     - The text counts 31 broken pipeline variants and cites variant 32.
+     - minor
+     - The text states that the variants are numbered 1 to 32 and that number 9 is not used.
+     - ``make model-pipeline-breaks`` (the list in ``mk/model.mk``)
+   * - R9-7
+     - A 16-cycle mark lands while an entry's claim is in IS to FT, and PK claims the entry again
+       two cycles later. The text did not say whether the second claim could take a second way and
+       leave a stale tag of the bucket.
+     - minor
+     - None in the design. FT lets a claim take a way only if its entry still waits for one as the
+       claim leaves TG and no claim of the entry takes a way in FT in that cycle, and Way claims
+       now states this.
+     - ``make lane-ctl-test`` (second claims dropped at FT in 23 of 27 scenarios, and a copy
+       without the guard fails 70 of 108 runs), run record Model checking of the lane protocols,
+       section Replays behind failing claims
+   * - R9-8
+     - After the drain is forced, a lane that drops reports done whenever it is idle, and the core
+       holds its gathered done register clear until the lanes have been asked to drain. Host core
+       reset still said that a lane reports done a cycle after its walk ends.
+     - minor
+     - Host core reset states both rules.
+     - tests ``core_reset_forced_drain``, ``forced_drain_counts`` and ``drain_waits_for_dispatch``

@@ -697,9 +697,21 @@ that a reject squashes is due again at once (section Way claims). While new oper
 for want of a miss-table entry or a park slot, and every way of the waiting entries' sets was held
 by installed entries, the failing claims of waiting entries on several sets took that place after
 every reject, so no replay passed FT and no entry was freed (pipeline model variant 32, lane bench
-scenario replay_starve). With the turn, claims and replays take that place in alternate rounds, so
-the chains replay and free their entries. A claim waits for at most one replay, and at most one
-claim passes FT between two replays while an installed entry has parked operations.
+scenario replay_starve). With the turn, a replay takes that place at least in every other round
+that no fill takes, and in every such round in which no claim is due, so every parked operation is
+replayed and answered. An entry is freed only when its chain ends, however, and a chain that new
+operations keep feeding need not shrink while they are rejected (section A bucket at 20 M/s beside
+a miss).
+
+The turn takes effect in the cycle after the claim passes FT. A claim reaches FT at least four
+cycles after its pick and picks are at least two cycles apart, so up to two more claims, for
+example those of due entries on other sets, can be picked before the turn takes effect. While an
+installed entry has parked operations, at most three claims therefore pass FT between two replays,
+those picked before the first of them has passed FT. A claim picked in the turn because no replay
+can be picked is behind a replay in IS to FT, which passes FT ahead of it or is squashed with it.
+In the same way, while nothing is rejected, a due claim waits for at most three replays, those
+picked before the first of them has passed FT. A simulation assertion of the lane checks the bound
+of three claims.
 
 PK is loaded when it is empty, or when IS takes a fill from it. After IS takes a replay or a claim,
 PK stays empty for a cycle, so the pick never has to look at PK itself. A replay picked while the
@@ -797,7 +809,10 @@ Way claims
 An entry that waits for a way claims one through the pipeline. A lane counter marks every entry that
 is waiting for a way as due once in every 16 core cycles. PK picks a due entry that began to wait
 first on its set, the lowest such entry first, when no fill is ready and it is not the replays' turn
-(section Pick register). The claim clears the due mark. A claim looks up its set in TG as a miss
+(section Pick register). The claim clears the due mark. A due mark can land again while the claim
+is in IS to FT, and the second claim of the entry that follows takes a way only if the entry still
+waits for one as that claim leaves TG and no claim of the entry takes a way in FT in that cycle, so
+behind a claim that took the way it does nothing. A claim looks up its set in TG as a miss
 would, and at FT it takes the legal victim way that goes first, together with a write-back slot when
 that way holds an entry. The tag changes to the entry's bucket, the victim goes to the write-back
 buffer through RD as a miss's victim does, and the entry starts waiting for its fill. When no way is
@@ -816,22 +831,26 @@ and waited there behind a stall can still pin the way once, and the claim then h
 The hold ends when the claim passes FT. One set is held at a time, and a claim that fails while
 another set is held waits for its next due mark.
 
-A claim that a reject squashes is due again in the squash cycle, so PK takes it back when it is
-loaded again, ahead of the new operations offered again. A claim that waited for the next mark
-instead could land behind a new operation that was rejected in turn, and while the park list stayed
-full the rejects came every 8 cycles, in step with the 16-cycle marks.
+A claim that a reject squashes is due again in the squash cycle, so PK takes it back at its first
+load at which neither a fill nor a replay goes ahead of it, and ahead of the new operations offered
+again. In the replays' turn PK loads a replay first, and the claim, picked second, can be squashed
+again by the next reject. A claim that waited for the next mark instead could land behind a new
+operation that was rejected in turn, and while the park list stayed full the rejects came every 8
+cycles, in step with the 16-cycle marks.
 
 Only the first waiting entry of a set claims, and it takes at most one issue cycle in 16, so one set
 with waiting entries costs the input about 6 % of the lane's cycles. A way freed by the last replay
 of a rival is pinned for the 9 cycles that the replay spends in RD to WR. A claim that comes due
 then fails, holds the set and takes the way about 15 cycles later, or 30 when one operation waited
-in IS, so a way is taken at most about 16 + 4 + 30 = 50 cycles (0.56 us) after it has freed, when
-write-back slots are free. Fills picked ahead of the claim and table writes that hold it in IS add
-to that. The lane checks in simulation that the first waiting entry of a set takes a way within 100
-cycles of a way of its set coming free of entries, while a write-back slot is free, no other set is
-held and nothing is rejected. Claims take few issue cycles, so the replays of the rivals still
-progress, and the ways that they reserve free in turn. A waiting entry reserves no way, and a new
-miss on its set waits behind it, so waiting entries cannot hold each other up.
+in IS. The replays' turn can put up to three replays, picked two cycles apart, ahead of each of
+the two claims, which adds about 6 cycles to each. A way is therefore taken at most about
+16 + 4 + 30 + 12 = 62 cycles (0.69 us) after it has freed, when write-back slots are free. Fills
+picked ahead of the claim and table writes that hold it in IS add to that. The lane checks in
+simulation that the first waiting entry of a set takes a way within 100 cycles of a way of its set
+coming free of entries, while a write-back slot is free, no other set is held and nothing is
+rejected. Claims take few issue cycles, so the replays of the rivals still progress, and the ways
+that they reserve free in turn. A waiting entry reserves no way, and a new miss on its set waits
+behind it, so waiting entries cannot hold each other up.
 
 The time until a way frees is not bounded by these rules. A rival's chain ends only when its replays
 catch up with the operations that park on it (section A bucket at 20 M/s beside a miss), so a miss
@@ -1042,6 +1061,20 @@ still waits at most about its own fill time. An operation that parks at time t a
 replayed at F + 2t/3 and has waited F - t/3. A miss that waits for a way adds that wait to F. The
 input keeps the other two cycles in three, 60 M/s less about 3 M/s of fills, against 30 M/s of
 arrivals, so a backlog in the input FIFO drains at about 27 M/s and 32 entries clear in 1.2 us.
+
+These rates hold while the park list has room. When it is full (section Known deviations, miss
+behind a fully reserved set), a new operation that would park is rejected, and the lane runs in
+rounds of 8 cycles from one reject to the next. In each round PK loads a replay of the hot bucket
+after the squash, the replay frees a park slot at FT, the next hot operation parks in it, and the
+one after that finds no slot and is rejected, which squashes the second replay picked behind it.
+Each such round replays one operation and parks one, so the chain does not shrink while hot
+operations follow each other in the input FIFO. The bucket is then answered at about
+90 / 8 = 11 M/s against its 20 M/s, and the lane's input FIFO stays full, which holds up the
+dispatcher for every lane. The lane returns to a replay every three cycles only when a round ends
+without a reject, that is, when operations that need no park slot come between the hot ones or
+the bucket's arrivals pause. The replays' turn does not change this, and every parked operation is
+still answered (section Pick register). These figures are derived from the pick
+timing and were not measured in a run.
 
 Forced drain
 ------------
@@ -1465,9 +1498,14 @@ until the core reset ends. The drain runs in these steps:
 2. When the dispatcher has handed its last operation to a lane and no sweep offer waits, every
    lane is asked to drain. It finishes and answers every operation that it holds, then writes back
    its cache (section Cache write-back before a core reset).
-3. When every lane reports done (from a register, a cycle after its walk ends, gathered by the
-   core in a register of its own a cycle later), and the result merge, the dispatcher's error
-   answers and the invalid-table answers are empty, the core is reset for 16 core cycles.
+3. When every lane reports done, and the result merge, the dispatcher's error answers and the
+   invalid-table answers are empty, the core is reset for 16 core cycles. A lane reports done from
+   a register, a cycle after its walk has ended and its write-backs and results have left. A lane
+   that drops (a forced drain, below) reports done whenever it is idle and holds no result, so its
+   flag clears again when an operation reaches it. The core gathers the flags in a register of its
+   own a cycle later and holds that register clear until the lanes have been asked to drain
+   (step 2), because the operation that the dispatcher handed over last reaches its lane's flag
+   only a cycle after the dispatcher reports empty.
 4. STATUS bit 8 clears as the reset ends. Intake opens and the sweep resumes, and the lanes take
    operations again after clearing their tags for 256 cycles.
 
@@ -2309,8 +2347,9 @@ channels.
 
 Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 20 broken
 variants of the message model and 31 of the pipeline model and passes only if each fails on its
-named property. The models also check that the write-back buffer never holds two copies of one
-bucket.
+named property. The pipeline variants are numbered 1 to 32, and number 9 is not used (run record
+"Model checking", section Changed lane rules). The models also check that the write-back buffer
+never holds two copies of one bucket.
 
 Checks for the changed lane rules
 ---------------------------------
@@ -2342,7 +2381,8 @@ above, with these added or sharpened:
   reachability alone does not show either, because the model may mark an entry due at any step
   and so can always choose a path on which the replays pass. The model therefore fails "replay
   starved" when a second claim passes FT after the last replay while an installed entry has
-  parked operations.
+  parked operations. With one set the model never holds two claims in PK to FT together, so this
+  bound is tighter than the lane's bound of three for several sets (section Pick register).
 * A replay never meets a freed entry, and an entry is freed only by its last parked operation
   (replay without its miss-table entry).
 
@@ -2671,7 +2711,9 @@ This build does not yet do the following, although the documents require it:
      - A bucket at 20 M/s whose set has all four ways reserved by rivals waits through a rival's fill
        and then its own. At the 4 us fill budget it needs 160 park slots, against 128, and its first
        operation exceeds the 5 us miss budget (section Miss table, park list and write-back
-       buffer). At the rated fill time of about 1.4 us it needs 56.
+       buffer). At the rated fill time of about 1.4 us it needs 56. Once the park list is full, the
+       bucket is answered at about 11 M/s for as long as it keeps arriving at 20 M/s, and the
+       lane's input FIFO stays full (section A bucket at 20 M/s beside a miss).
    * - Model check of the meter lane rules of this document
      - Both protocol models follow the revised rules (run record "Model checking", section Revised
        lane rules), and the lane picks a claim only for the entry that began to wait first on its
@@ -2680,9 +2722,11 @@ This build does not yet do the following, although the documents require it:
        FT, are checked only by the lane's simulation assertions. The message model keeps no order
        among waiting entries. The pipeline model follows the pick order of section Pick register
        (run record "Model checking", section Replays behind failing claims). With one set it stands
-       for the claims of waiting entries on other sets only through due marks at any step, so
-       claims of several sets in turn are covered by that abstraction and by lane bench scenario
-       replay_starve, not by the model itself.
+       for the claims of waiting entries on other sets only through due marks at any step, and it
+       never holds claims of several sets in PK to FT together. The bound of three claims between
+       two replays that such claims reach (section Pick register) is checked by the lane's
+       simulation assertion and the lane bench scenarios, replay_starve among them, not by the
+       model.
    * - A test for every counterexample of the models
      - The reissued fill ahead of the write-backs (trace ``message_reissued_fill_first``) is not
        yet a test. It needs a lane development bench scenario with an sdram reset between a

@@ -706,7 +706,8 @@ Each reject leaves room for only the first pick of PK to reach FT before the ret
 rejected again, and with claims ahead of every replay a failing claim takes that place every time.
 The fix gives the replays the turn: once a claim has passed FT, a replay that can be picked goes
 ahead of the claims until a replay has passed FT. Claims and replays then take the first place in
-alternate rounds, the replays free their slots and entries, and the rejects end.
+alternate rounds, and in the case above the replays free their slots and entries and the rejects
+end.
 
 The targets were run on the working tree that was committed as 99b5d1a (`make -j2 model-pipeline
 model-pipeline-4op model-pipeline-4bucket model-pipeline-2way model-pipeline-rivals`, `make
@@ -723,7 +724,7 @@ before on the same machine. The message model did not change and was not run.
 | `model-pipeline-rivals` | 295,554 states, 566,657 rules, 21 s, pass | 347,259 states, 676,628 rules, 32 s, pass |
 | `model-pipeline-rivals2` (outside `make model`) | 1,414,315 states, 153 s (section Revised lane rules) | 1,526,926 states, 3,252,035 rules, 149 s, pass |
 | `model-pipeline-sweep` (outside `make model`) | 1,649,999 states, 176 s (section Revised lane rules) | 2,155,382 states, 4,428,913 rules, 224 s, pass |
-| pipeline variants | 30 (not run again) | 31, each fails on its property |
+| pipeline variants | 30 (not run again) | 31 (numbers 1 to 32, 9 not used), each fails on its property |
 
 `model-pipeline-4bucket` now takes 171 of its 300 s and `model-pipeline-sweep` 224 s, so both
 can fail on time on a busier machine. Two variants changed. Variant 19 picked a replay while PK
@@ -755,12 +756,59 @@ fails its own limits of 6,000 cells and 5,000 LUT4 before and after, as recorded
 specification's Known deviations, and `make lane-ctl-ooc` fails its 120 MHz target on both seeds
 before and after. Seeds 3 and 4 were not placed and routed.
 
+### Claims between two replays
+
+The text first said that at most one claim passes FT between two replays and that a claim waits
+for at most one replay. Both hold in the model, which has one set and marks an entry due only
+while no claim of it is in PK to FT, so it never holds two claims in PK to FT. They do not hold in
+the lane. The turn flag is a register set as a claim passes FT, so the pick sees it a cycle later.
+A claim reaches FT at least four cycles after its pick and picks are at least two cycles apart,
+because PK stays empty for a cycle after IS takes a claim. With entries of three sets due at one
+mark, the claims picked at k, k+2 and k+4 all pass FT before the pick at k+6 sees the turn. A
+stall in IS holds the next claim in PK, so it delays the later picks as much as the first claim's
+FT, and the count stays at three. A claim picked in the turn because no replay can be picked is
+behind a replay in IS to FT. The same timing lets three replays pass FT ahead of a due claim.
+
+The lane now checks the bound with a simulation assertion (1e884d5), which counts the claims that
+pass FT since the last replay while an installed entry has parked operations and fails on the
+fourth. The bench was built by the target's rule and its 27 scenarios were run on seeds 1 to 4,
+eight at a time, with the arguments of `make lane-ctl-test`.
+
+| Lane | Runs | Result |
+|---|---|---|
+| 1e884d5 | 27 scenarios, seeds 1 to 4 | 108 pass |
+| copy allowing two claims | 27 scenarios, seed 1 | 11 fail (random, sweep_write, refill_pending, refill_reset, flush, flush_reset, flush_drop, drop_busy, drop_late_fill, drop_no_entry, replay_starve) |
+| copy without the turn, three claims allowed | replay_starve, seeds 1 and 2 | both fail |
+
+```
+[0] %Error: meter_lane.sv:2289: Assertion failed in TOP.meter_lane: claim 3 passes FT since the last replay while an installed entry has parked operations
+[0] %Error: meter_lane.sv:2289: Assertion failed in TOP.meter_lane: claim 4 passes FT since the last replay while an installed entry has parked operations
+```
+
+The first line is the copy allowing two (scenario random), the second the copy without the turn.
+
+A due mark can land while an entry's claim is in IS to FT, so a second claim of the entry can
+follow the first. FT registers, as a claim leaves TG, whether its entry still waits for a way,
+cleared when a claim of the same entry takes a way in FT in that cycle, and a claim takes a way
+only with that flag. A copy that printed each claim reaching FT without the flag, run like the
+table above, showed 2,498 such claims in 23 of the 27 scenarios, and all 108 runs passed. A copy
+with the flag forced on failed 70 of the 108 runs, first on "registered reserved ways differ from
+direct" in 19 of them, and also on a second write-back copy of a bucket, on a way that no longer
+holds the bucket of the operation in WR, on the counts of waiting entries and on no progress.
+
+The turn does not make a chain shrink while new operations are rejected. With the park list full
+and a bucket at 20 M/s on a chain, each 8-cycle round replays one operation, parks the next hot
+operation in the freed slot and rejects the one after, which squashes the second replay. That
+gives about 11 M/s for the bucket while its input FIFO stays full. This is arithmetic from the
+pick timing, and no run reproduced it.
+
 ### Not checked
 
-The model has one set, so three waiting entries on three sets whose claims keep the first place
-between them are covered only through due marks at any step. The RTL's 16-cycle due counter is
-not modelled, so the bound of one claim between two replays is shown for marks at any step, which
-covers it. The message model has no claims order and did not change.
+The model has one set, so waiting entries on several sets are covered only through due marks at
+any step, and the model never holds the claims of several sets in PK to FT together. The bound of
+three claims between two replays is checked only by the lane assertion and the lane bench. The
+RTL's 16-cycle due counter is not modelled. The message model has no claims order and did not
+change.
 
 ## Decisions
 

@@ -787,6 +787,12 @@ eight at a time, with the arguments of `make lane-ctl-test`.
 
 The first line is the copy allowing two (scenario random), the second the copy without the turn.
 
+On f5c161f, which adds the reset release test's new probes, `make lane-ctl-lint` was clean, `make
+lane-ctl-test` passed all 108 runs in 1 min 42 s, and after `make tb-build TB_JOBS=4` the
+top-level tests claim_beside_rival_hits, wait_for_way_keeps_intake, replay_chain_spacing,
+set_thrash_parked and hot_bucket_miss passed without the assertion firing. The rest of the
+top-level list was not run.
+
 A due mark can land while an entry's claim is in IS to FT, so a second claim of the entry can
 follow the first. FT registers, as a claim leaves TG, whether its entry still waits for a way,
 cleared when a claim of the same entry takes a way in FT in that cycle, and a claim takes a way

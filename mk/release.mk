@@ -14,7 +14,7 @@ FULL_TARGETS += netlist-smoke fourstate fourstate-mutant
 
 # Signals that the testbench reads through the hierarchy. They keep their names through
 # synthesis, so the trace logic behind them stays in this netlist although the image drops it.
-NETLIST_TAPS := trace_valid trace_op clk stat_hit stat_miss stat_park park_level miss_level wb_busy wb_pending
+NETLIST_TAPS := trace_valid trace_op trace_fate clk stat_hit stat_miss stat_park park_level miss_level wb_busy wb_pending
 NETLIST_KEEP := $(foreach tap,$(NETLIST_TAPS),w:u_core.g_lane*.u_lane.$(tap)) \
 	w:u_sdram_a.u_core.sd_epoch w:u_sdram_b.u_core.sd_epoch w:res_valid w:res_ready
 

@@ -171,6 +171,8 @@ module dpu_model #(
                    tbc_power_on(), requeued));
     frame_out.delete();
     frame_out_tag.delete();
+    crc_hot_count.delete();
+    crc_due_ps.delete();
     sent_log.delete();
     frame_known.delete();
     frame_dropped.delete();
@@ -309,6 +311,138 @@ module dpu_model #(
     stream_frames++;
   endfunction
 
+  // ------------------------------------------------------------------
+  // Hot bucket shaped at the pins
+
+  // With hot_shaped set, the stream's tick only makes a frame due. The frame is composed when its
+  // header goes out, so that the time of its CRC word, at which its descriptors arrive, is known
+  // exactly. A token bucket of hot_depth descriptors, filled at one per hot_token_ps, then sets how
+  // many of the hot bucket's descriptors lead the frame: every whole token (hot_take of 0) or
+  // bursts of exactly hot_take. With hot_take of 0 and hot_refill_frames set, the hot bucket
+  // sends nothing after that many frames until the bucket is full again, so that full bursts recur.
+  bit      hot_shaped        = 1'b0;
+  int      hot_depth         = 7;
+  longint  hot_token_ps      = 50000;
+  int      hot_take          = 0;
+  int      hot_refill_frames = 0;
+  int      frames_due        = 0;
+  realtime shaped_next_rival;
+  longint  hot_level_ps, hot_level_at_ps;
+  bit      hot_level_set     = 1'b0;
+  bit      hot_refilling     = 1'b0;
+  int      hot_frames_since_full;
+  longint  hot_deferred;
+  longint  hot_frames_by_count [17];
+
+  // tokens, in ps of fill, that the bucket holds at time at_ps
+  function automatic longint hot_level_at(input longint at_ps);
+    longint level;
+    if (!hot_level_set) return hot_depth * hot_token_ps;
+    level = hot_level_ps + (at_ps - hot_level_at_ps);
+    return (level > hot_depth * hot_token_ps) ? hot_depth * hot_token_ps : level;
+  endfunction
+
+  // hot descriptors that may lead a frame whose CRC word leaves at crc_ps
+  function automatic int hot_offer(input longint crc_ps);
+    longint level;
+    int     whole;
+    level = hot_level_at(crc_ps);
+    whole = int'(level / hot_token_ps);
+    if (hot_take > 0) return (whole >= hot_take) ? hot_take : 0;
+    if (hot_refilling) begin
+      if (whole < hot_depth) return 0;
+      hot_refilling = 1'b0;
+      hot_frames_since_full = 0;
+    end
+    hot_frames_since_full++;
+    if (hot_refill_frames > 0 && hot_frames_since_full >= hot_refill_frames) hot_refilling = 1'b1;
+    return whole;
+  endfunction
+
+  // take the tokens of the hot descriptors in a frame, and give the bucket of any beyond them to
+  // another stream bucket
+  function automatic void hot_spend(inout link_op_t ops [$], input longint crc_ps);
+    longint level;
+    int     count, allowed;
+    count = 0;
+    foreach (ops[i]) if (ops[i].kind == OP_DESC && int'(ops[i].bucket) == hot_bucket) count++;
+    if (count == 0) return;
+    level = hot_level_at(crc_ps);
+    allowed = int'(level / hot_token_ps);
+    for (int i = ops.size() - 1; i >= 0 && count > allowed; i--) begin
+      if (ops[i].kind == OP_DESC && int'(ops[i].bucket) == hot_bucket) begin
+        ops[i].bucket = 23'(stream_buckets[$urandom_range(stream_buckets.size() - 1, 0)]);
+        count--;
+        hot_deferred++;
+        stream_hot--;
+      end
+    end
+    hot_level_ps = level - count * hot_token_ps;
+    hot_level_at_ps = crc_ps;
+    hot_level_set = 1'b1;
+    hot_frames_by_count[count > 16 ? 16 : count]++;
+  endfunction
+
+  // one due frame of the stream, hot descriptors first and a run of rivals last when due
+  function automatic void compose_stream_frame();
+    int buckets [$];
+    int take, rivals;
+    bit rival_due;
+
+    frames_due--;
+    take = (hot_bucket >= 0) ? hot_offer(crc_time_ps(stream_per_frame)) : 0;
+    repeat (take) buckets.push_back(hot_bucket);
+    stream_hot += take;
+    rival_due = rival_period_ns > 0.0 && shaped_next_rival <= $realtime;
+    rivals = rival_due ? hot_rivals.size() : 0;
+    while (buckets.size() < stream_per_frame - rivals && stream_buckets.size() != 0)
+      buckets.push_back(stream_buckets[$urandom_range(stream_buckets.size() - 1, 0)]);
+    if (rival_due) begin
+      foreach (hot_rivals[i]) buckets.push_back(hot_rivals[i]);
+      stream_rival_runs++;
+      shaped_next_rival += rival_period_ns * 1000.0;
+    end
+
+    foreach (buckets[i]) push_descriptor(buckets[i], stream_length(), stream_precolor());
+    stream_descriptors += buckets.size();
+    stream_frames++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Arrival limit at the pins
+
+  // Every descriptor of a frame arrives when the frame's CRC word leaves. For each arrival of the
+  // hot bucket, limit_excess_ps holds the largest count over any interval that ends there, less
+  // the interval's length at limit_token_ps per descriptor, in ps of fill. The interface's limit
+  // (limit_burst + T / limit_token_ps descriptors in any interval T) is broken exactly when it
+  // passes limit_burst descriptors.
+  int      limit_burst     = 7;
+  longint  limit_token_ps  = 50000;
+  longint  limit_excess_ps = 0;
+  longint  limit_last_ps   = 0;
+  longint  limit_peak_ps   = 0;
+  longint  limit_arrivals  = 0;
+  longint  limit_breaks    = 0;
+  longint  crc_time_misses = 0;
+  int      crc_hot_count [$];
+  longint  crc_due_ps [$];
+
+  function automatic void limit_arrival(input int count);
+    longint now_ps, gap;
+    now_ps = longint'($realtime);
+    gap = now_ps - limit_last_ps;
+    limit_excess_ps = ((limit_excess_ps > gap) ? limit_excess_ps - gap : 0) + count * limit_token_ps;
+    limit_last_ps = now_ps;
+    limit_arrivals += count;
+    if (limit_excess_ps > limit_peak_ps) limit_peak_ps = limit_excess_ps;
+    if (limit_excess_ps > limit_burst * limit_token_ps) begin
+      limit_breaks++;
+      if (limit_breaks <= 10)
+        note($sformatf("bucket %0d: %0.3f descriptors above the rate in an interval ending here, limit %0d",
+                       hot_bucket, real'(limit_excess_ps) / limit_token_ps, limit_burst));
+    end
+  endfunction
+
   initial begin
     realtime next_frame, next_hot, next_rival;
     forever begin
@@ -318,13 +452,16 @@ module dpu_model #(
       next_rival = $realtime + rival_period_ns * 1000.0;
       note($sformatf("stream of %0d descriptors per frame at %0.3f frames/us (%0.1f M/s) starts",
                      stream_per_frame, stream_frames_per_us, stream_per_frame * stream_frames_per_us));
+      shaped_next_rival = next_rival;
       while (stream_on) begin
         // hold back while the DPU's own queue is full
-        if (pending.size() > stream_queue_limit) stream_held++;
+        if (pending.size() > stream_queue_limit || frames_due > 2) stream_held++;
+        else if (hot_shaped) frames_due++;
         else queue_stream_frame(next_hot, next_rival);
         next_frame += 1.0e6 / stream_frames_per_us;
         #(next_frame - $realtime);
       end
+      frames_due = 0;
       note($sformatf("stream stops after %0d frames, %0d descriptors, %0d held back",
                      stream_frames, stream_descriptors, stream_held));
     end
@@ -347,6 +484,17 @@ module dpu_model #(
 
   initial verbose = $test$plusargs("dpu_verbose");
 
+  // time of the edge being taken, in ps
+  real clock_edge_ps = 0.0;
+
+  // time at which the CRC word of a frame of `words` payload words starting on this edge leaves
+  function automatic longint crc_time_ps(input int words);
+    real at_ps;
+    at_ps = clock_edge_ps;
+    repeat (4 * (words + 1)) at_ps = at_ps + half_period_ps(at_ps);
+    return longint'(at_ps);
+  endfunction
+
   initial begin
     real         next_edge;
     int          slot;
@@ -365,6 +513,8 @@ module dpu_model #(
           note("frame in flight cut by the clock stop");
           frame_out.delete();
           frame_out_tag.delete();
+          crc_hot_count.delete();
+          crc_due_ps.delete();
         end
         wait (clock_running);
         next_edge = $realtime;
@@ -373,6 +523,7 @@ module dpu_model #(
 
       next_edge = next_edge + half_period_ps(next_edge);
       #(next_edge - $realtime);
+      clock_edge_ps = next_edge;
       rx_clk_p = ~rx_clk_p;
 
       // take a new word every fourth edge
@@ -419,7 +570,10 @@ module dpu_model #(
     end
     training_index = 0;
 
-    if (idle_words >= frame_gap_words) build_frame();
+    if (idle_words >= frame_gap_words) begin
+      if (frames_due > 0 && pending.size() == 0) compose_stream_frame();
+      build_frame();
+    end
     if (frame_out.size() != 0) begin
       idle_words = 0;
       return launch_word();
@@ -433,6 +587,13 @@ module dpu_model #(
     int tag;
     tag = frame_out_tag.pop_front();
     if (tag >= 0) send_time[tag[23:0]] = $realtime;
+
+    // a CRC word brings its frame's descriptors
+    if (tag == -2) begin
+      if (longint'($realtime) != crc_due_ps.pop_front()) crc_time_misses++;
+      if (crc_hot_count[0] > 0) limit_arrival(crc_hot_count[0]);
+      void'(crc_hot_count.pop_front());
+    end
     line_words_sent++;
     return frame_out.pop_front();
   endfunction
@@ -470,6 +631,9 @@ module dpu_model #(
         words += op_words(op);
       end
     end
+
+    // keep the hot bucket within its tokens
+    if (hot_shaped && hot_bucket >= 0 && words != 0) hot_spend(ops, crc_time_ps(words));
 
     // send an ack-only frame when idle or when the ack moved
     if (words == 0) begin
@@ -551,7 +715,11 @@ module dpu_model #(
       frame_out_tag.push_back(payload_tag[i]);
     end
     frame_out.push_back(crc_word);
-    frame_out_tag.push_back(-1);
+    frame_out_tag.push_back(-2);
+    crc_due_ps.push_back(crc_time_ps(words));
+    crc_hot_count.push_back(0);
+    foreach (ops[i])
+      if (ops[i].kind == OP_DESC && int'(ops[i].bucket) == hot_bucket && hot_bucket >= 0) crc_hot_count[$]++;
 
     // send the same frame again, which the receiver must discard as a duplicate
     if (frames_to_repeat > 0) begin

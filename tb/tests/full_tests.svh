@@ -618,7 +618,7 @@ typedef struct {
   realtime time_ps;
   real     wall;
   longint  offered, sent, results, payload_words, line_words, result_line_words;
-  longint  hits, misses, parks, sweeps, hot_answers, held, dropped_frames;
+  longint  hits, misses, parks, sweeps, hot_answers, hot_arrivals, held, dropped_frames;
   longint  reads_a, writes_a, cycles_a, reads_b, writes_b, cycles_b;
 } full_count_t;
 
@@ -637,6 +637,7 @@ function automatic full_count_t full_snapshot();
   count.parks = tbc_fate_count(FATE_PARK);
   count.sweeps = tbc_sweeps();
   count.hot_answers = tbc_watched_answers();
+  count.hot_arrivals = u_dpu.limit_arrivals;
   count.held = u_dpu.stream_held;
   count.dropped_frames = u_dpu.frames_reported_dropped;
   count.reads_a = u_sdram_a.reads;
@@ -858,6 +859,30 @@ function automatic void full_check_rated(input full_count_t first, input full_co
         $sformatf("%0d receive frames dropped", last.dropped_frames - first.dropped_frames));
 endfunction
 
+// hot bucket's arrivals against the limit, and the frames that its descriptors led
+function automatic void full_limit_report();
+  string counts;
+  counts = "";
+  for (int n = 1; n <= 16; n++)
+    if (u_dpu.hot_frames_by_count[n] != 0) counts = {counts, $sformatf(" %0d:%0d", n, u_dpu.hot_frames_by_count[n])};
+  progress($sformatf("arrival limit: %0d descriptors of bucket %0d at the pins, largest excess over 20 M/s in any interval %0.3f against %0d, %0d frames beyond it, %0d descriptors deferred by the shaper, %0d CRC words off their predicted time",
+                     u_dpu.limit_arrivals, u_dpu.hot_bucket, real'(u_dpu.limit_peak_ps) / u_dpu.limit_token_ps,
+                     u_dpu.limit_burst, u_dpu.limit_breaks, u_dpu.hot_deferred, u_dpu.crc_time_misses));
+  if (counts != "") progress($sformatf("arrival limit: frames by hot descriptors%s", counts));
+endfunction
+
+// the hot bucket's arrivals kept to the limit, and reached it when `reach` is set
+function automatic void full_check_limit(input bit reach);
+  check(u_dpu.limit_breaks == 0,
+        $sformatf("arrival limit exceeded: bucket %0d had %0.3f descriptors above 20 M/s in one interval against a burst of %0d",
+                  u_dpu.hot_bucket, real'(u_dpu.limit_peak_ps) / u_dpu.limit_token_ps, u_dpu.limit_burst));
+  check(!reach || u_dpu.limit_peak_ps == u_dpu.limit_burst * u_dpu.limit_token_ps,
+        $sformatf("the hot bucket's arrivals peaked at %0.3f descriptors above 20 M/s, not the limit's burst of %0d",
+                  real'(u_dpu.limit_peak_ps) / u_dpu.limit_token_ps, u_dpu.limit_burst));
+  check(u_dpu.crc_time_misses == 0,
+        $sformatf("%0d CRC words left at another time than the shaper predicted", u_dpu.crc_time_misses));
+endfunction
+
 task automatic full_stop_stream();
   u_dpu.stream_on = 1'b0;
   #(1us);
@@ -927,6 +952,7 @@ task automatic test_full_hot_bucket();
   progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
                      u_dpu.hot_bucket, hot_rate, tbc_watched_fate_count(FATE_HIT), tbc_watched_fate_count(FATE_MISS),
                      tbc_watched_fate_count(FATE_PARK)));
+  full_limit_report();
   check(hot_rate >= 0.999 * 20.0, $sformatf("the hot bucket was answered at %0.3f M/s against 20", hot_rate));
   full_check_rated(first, last, 100.0, 15.0);
   full_check_latency();
@@ -965,27 +991,45 @@ task automatic test_full_miss30();
   full_stop_stream();
 endtask
 
-// The one-bucket limit of the interface, a burst of +hot_burst at 20 M/s, with the bucket's rivals
-// every 10 us so that it misses and parks. Each burst leads its frame, where its last descriptor
-// waits longest.
+// The one-bucket limit of the interface at the rated load, with the bucket's rivals every 10 us so
+// that it misses and parks. The DPU model shapes the hot bucket's descriptors at the pins with a
+// token bucket of the limit's burst filled at 20 M/s, and each frame's share of them leads it,
+// where its last descriptor waits longest. By default a burst of 7 leads a frame of 16, each later
+// frame takes the 3 or 4 that the limit allows, and every +hot_refill_frames the bucket pauses
+// until a whole burst is due again. +hot_take=7 sends bursts of 7 only, as often as the limit
+// allows, and +per_frame sets the descriptors of each frame. +hot_burst=N gives the bursts of N of
+// a bucket N deep, spaced by whole frames.
 task automatic test_full_latency();
   full_count_t first, last;
   realtime     window;
-  real         frame_ns;
+  int          per_frame;
 
   window = full_window();
+  per_frame = 16;
+  void'($value$plusargs("per_frame=%d", per_frame));
+  u_dpu.stream_per_frame = per_frame;
+  u_dpu.stream_frames_per_us = 100.0 / per_frame;
   full_prepare(HOT_SET_MISS_RATIO, 1'b1);
-  u_dpu.hot_burst = LIMIT_BURST;
-  void'($value$plusargs("hot_burst=%d", u_dpu.hot_burst));
 
-  // Space the bursts by whole frames, so that no interval holds more than the limit allows.
-  // Only a burst of 16 keeps exactly 20 M/s.
-  frame_ns = 1000.0 / u_dpu.stream_frames_per_us;
-  u_dpu.hot_period_ns = frame_ns * $ceil(50.0 * u_dpu.hot_burst / frame_ns);
+  // hot bucket shaping, and the limit that its arrivals are held to
+  u_dpu.hot_shaped = 1'b1;
+  u_dpu.hot_depth = LIMIT_BURST;
+  u_dpu.hot_take = 0;
+  u_dpu.hot_refill_frames = 25;
+  if ($value$plusargs("hot_burst=%d", u_dpu.hot_depth)) u_dpu.hot_take = u_dpu.hot_depth;
+  void'($value$plusargs("hot_depth=%d", u_dpu.hot_depth));
+  void'($value$plusargs("hot_take=%d", u_dpu.hot_take));
+  void'($value$plusargs("hot_refill_frames=%d", u_dpu.hot_refill_frames));
+  u_dpu.limit_burst = LIMIT_BURST;
+  void'($value$plusargs("limit_burst=%d", u_dpu.limit_burst));
   u_dpu.rival_period_ns = 10000.0;
   void'($value$plusargs("rival_period_ns=%f", u_dpu.rival_period_ns));
-  progress($sformatf("hot bucket %0d gets %0d descriptors at once every %0.0f ns, %0.2f M/s", u_dpu.hot_bucket,
-                     u_dpu.hot_burst, u_dpu.hot_period_ns, 1000.0 * u_dpu.hot_burst / u_dpu.hot_period_ns));
+  progress($sformatf("hot bucket %0d: token bucket of %0d at 20 M/s, %0s, frames of %0d at %0.3f frames/us, held to %0d + T x 20 M/s",
+                     u_dpu.hot_bucket, u_dpu.hot_depth,
+                     u_dpu.hot_take > 0 ? $sformatf("bursts of %0d only", u_dpu.hot_take)
+                       : $sformatf("every whole token, refilled after %0d frames", u_dpu.hot_refill_frames),
+                     per_frame, u_dpu.stream_frames_per_us, u_dpu.limit_burst));
+
   full_sampling = 1'b1;
   u_dpu.stream_on = 1'b1;
   full_windows("settling", int'(full_plusarg_us("settle_us", 300.0) / window), window, first, last);
@@ -993,11 +1037,14 @@ task automatic test_full_latency();
   full_path_clear();
   bank_clear();
   full_windows("measuring", int'(full_plusarg_us("measure_us", 1000.0) / window), window, first, last);
-  progress($sformatf("hot bucket %0d: %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
-                     u_dpu.hot_bucket, full_rate(last.hot_answers - first.hot_answers, first, last),
+  progress($sformatf("hot bucket %0d: %0.3f M/s at the pins, %0.3f M results/s, %0d hits, %0d misses, %0d parked over the whole run",
+                     u_dpu.hot_bucket, full_rate(last.hot_arrivals - first.hot_arrivals, first, last),
+                     full_rate(last.hot_answers - first.hot_answers, first, last),
                      tbc_watched_fate_count(FATE_HIT), tbc_watched_fate_count(FATE_MISS),
                      tbc_watched_fate_count(FATE_PARK)));
+  full_limit_report();
   full_check_rated(first, last, 100.0, 15.0);
+  full_check_limit(1'b1);
   full_check_latency();
   full_latency_summary();
   full_stop_stream();

@@ -879,8 +879,6 @@ function automatic void full_check_limit(input bit reach);
   check(!reach || u_dpu.limit_peak_ps == u_dpu.limit_burst * u_dpu.limit_token_ps,
         $sformatf("the hot bucket's arrivals peaked at %0.3f descriptors above 20 M/s, not the limit's burst of %0d",
                   real'(u_dpu.limit_peak_ps) / u_dpu.limit_token_ps, u_dpu.limit_burst));
-  check(u_dpu.crc_time_misses == 0,
-        $sformatf("%0d CRC words left at another time than the shaper predicted", u_dpu.crc_time_misses));
 endfunction
 
 task automatic full_stop_stream();

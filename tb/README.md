@@ -39,6 +39,10 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+window_us=` | 100 | progress window of the full-length tests (make full) |
 | `+trace_us=` | off | trace a lane of the full-length tests for that long, one line per step |
 | `+trace_from_us=`, `+trace_step_ns=`, `+trace_lane=` | 0, 100, 5 | start of the trace after the stream starts, its step, and the lane |
+| `+per_frame=` | 16 | descriptors in each frame of test full_latency's stream, which keeps 100 M/s |
+| `+hot_depth=`, `+hot_take=`, `+hot_refill_frames=` | 7, 0, 25 | token bucket of the hot bucket in test full_latency: its depth at 20 M/s, bursts of exactly that many (0 sends every whole token), and the frames after which it pauses until it is full |
+| `+hot_burst=` | off | bursts of N from a bucket N deep in test full_latency, which with frames of 16 come every ceil(N / 3.2) frames |
+| `+limit_burst=` | 7 | burst of the arrival limit that test full_latency holds the hot bucket's arrivals at the pins to |
 | `+offer_early=` | 0 | count that many frames sent before the reset as offered during it (test rx_reset_refuses_frames only), to show that the test sees an accepted frame |
 | `+burst_releases=` | 9 | sdram resets in the burst of test sdram_reset_burst (0 shows that the test sees a burst that did not happen) |
 | `+first_frame_early=` | 0 | check the frame that many before the first one sent after the retrain in test first_cycle_after_reset, to show that the test sees a refused frame |

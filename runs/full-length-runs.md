@@ -67,9 +67,10 @@ ef2072a1e58fbc9a and 1d8e9d2a9d2b03f2). The tree id is the first 16 hex digits o
 the sorted list of source hashes. Round 4 ran on commit c9a4b64 with the probes of commit 737cb63
 (marked before) and on commit 8dce9e3. Round 5 ran on commits 4169831 (marked before, stopped
 after 2 ms of measurement), 6ccaeff and d619135. Round 6 ran on the merged lane of commit 4afba97,
-with the testbench of the commits named in its section. Every run used seed 1, 800 ps of pair skew,
-200 ppm of clock drift and the 4,650 ps SDRAM round trip. The arguments are those of
-`tb/tests/full.txt`.
+with the testbench of the commits named in its section. Round 7 ran the testbench of 70854da on
+096cebe's RTL and on a copy of it with one line of the lane changed, as its section describes.
+Every run used seed 1, 800 ps of pair skew, 200 ppm of clock drift and the 4,650 ps SDRAM round
+trip. The arguments are those of `tb/tests/full.txt`.
 
 | Round | Test | Simulated | Descriptors | Wall | Result |
 |---|---|---|---|---|---|
@@ -112,6 +113,10 @@ with the testbench of the commits named in its section. Every run used seed 1, 8
 | 6 | full_miss30, cfbcf2d | 14.0 ms, 10 ms measured | 889,516 | 1,003 s | PASS |
 | 6 | full_latency, cfbcf2d | 24.5 ms, 20 ms measured | 2,220,174 | 1,648 s | FAIL: hit latency |
 | 6 | full_hot_bucket, 657f9fa | 24.5 ms, 20 ms measured | 2,220,174 | 1,637 s | FAIL: hit latency |
+| 7 | full_rate and full_latency, 096cebe with its own testbench and with 70854da's | 5.6 to 7.9 ms | none after the warm-up | about 400 s each | FAIL: the table writes of the warm-up never finish |
+| 7 | full_latency, burst of 7 leading a frame of 16, then 3 or 4 a frame, no rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,174 | 1,368 s | PASS |
+| 7 | full_latency, bursts of 7 every 360 ns in frames of 12, no rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,182 | 1,392 s | PASS |
+| 7 | full_latency, burst of 7 leading a frame of 16, rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,174 | 1,356 s | FAIL: hit latency |
 
 The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
 hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
@@ -634,6 +639,104 @@ all four banks. The testbench of this commit still has that working set. The hit
 a link recovery come from the burst of resent descriptors, which the runs do not check against the
 hit bound.
 
+## Round 7, the arrival limit at the pins
+
+Policer interface, section Latency, limits one bucket to 7 + T x 20 M/s descriptors in any
+interval T, each arriving with its frame's CRC word. Up to round 6, `full_latency` spaced its
+bursts of 7 by whole frames, one every third frame of 160 ns, so the bucket took 14.58 M/s and no
+run held a bucket at 20 M/s in bursts of 7.
+
+From commit 81009d4 the DPU model composes each frame of `full_latency` when its header leaves,
+because only then is the time of its CRC word known exactly. A token bucket 7 deep, filled at one
+descriptor per 50 ns, sets how many of the hot bucket's descriptors lead the frame. The model also
+keeps, for every arrival of the hot bucket, the largest count over any interval ending there less
+20 M/s times its length, and the test fails when that passes 7 or never reaches it (commit
+70854da). Two shapes came out of this:
+
+| Shape | Arguments | Hot bucket at the pins | Frames by hot descriptors, 20 ms run |
+|---|---|---|---|
+| A: a burst of 7 leads a frame of 16, each later frame takes the 3 or 4 the limit allows, and every 25 frames the bucket waits until a whole burst is due | default | 19.952 M/s | 7: 5,289, 4: 21,154, 3: 105,769 |
+| B: bursts of 7 only, in frames of 12 every 120 ns, so a burst comes every 360 ns | `+hot_take=7,+per_frame=12` | 19.444 M/s | 7: 61,112 |
+
+Each run met the limit exactly, with a largest excess of 7.000 descriptors, no frame beyond it,
+no descriptor deferred by the shaper and every CRC word at its predicted time. Frames of 16 cannot
+carry bursts of 7 faster than every 480 ns, and frames of 12 bring them within 10 ns of the 350 ns
+that the limit allows.
+
+### Main's RTL hangs in the warm-up
+
+On 096cebe every run stops before its stream starts. The table writes of the warm-up never
+finish, a miss table stays full, and the credit stays used up. Main's own testbench gives the same
+in `full_rate` (338 operations open) and `full_latency` (308), so no full-length run can pass on
+this RTL.
+
+```
+ERROR full_latency at 5218320 ns: table writes: traffic did not settle (308 operations open, 8575 queued)
+[5318320 ns] full_latency: window 1: offered 0.00, sent 0.00, results 0.00 M/s, ... park peak 16, miss table peak 16, write-back peak 0, credit peak 512
+```
+
+This fits the meter lane's pick order of commit 2625c50, in which a due way claim goes ahead of
+every replay, so that a lane whose miss table is full of installed entries and entries waiting
+for a way can stop for good. To see where the shapes stand, they were run on a copy of the tree
+outside the repository with one line changed in `meter_lane.sv`, so that no claim is picked while
+every miss-table entry is busy and a replay is ready:
+
+```
+pk_next_claim  = !pk_next_fill && |claim_ready && !(&miss_busy && |replay_ready);
+```
+
+With that line the warm-up ended in 1,332 us. Every figure below comes from that copy with the
+testbench of 70854da, seed 1 and the default skew, drift and board delay, and none of them is a
+figure of main's RTL. They must be taken again on the lane that mends the hang.
+
+### Results
+
+| Run | Length | Hits: mean, p99.99, max | Hits at 1 us or more | Misses: mean, p99.99, max | Result |
+|---|---|---|---|---|---|
+| A, bucket cached | 20 ms | 706, 890, 964 ns | 0 of 1,693,270 | 1,268, 2,520, 2,917 ns | PASS |
+| B, bucket cached | 20 ms | 681, 910, 949 ns | 0 of 1,691,265 | 1,242, 2,390, 2,701 ns | PASS |
+| A, rivals every 10 us | 20 ms | 711, 940, 1,053 ns | 17 of 1,587,503, all in lane 5 | 1,331, 3,330, 3,573 ns | FAIL: hit latency |
+| B, rivals every 10 us | 2 ms, unsettled | 687, 950, 996 ns | 0 of 155,804 | 1,329, 3,020, 3,142 ns | PASS |
+| Bursts of 8 every 480 ns, held to a burst of 8, bucket cached | 2 ms, unsettled | 718, 940, 982 ns | 0 of 167,805 | 1,296, 2,400, 2,445 ns | PASS |
+| Bursts of 8 every 480 ns in frames of 12, held to 8 | 300 us | 683, -, 958 ns | 0 of 25,208 | 1,263, -, 2,238 ns | PASS |
+| A with a bucket 8 deep | 300 us | 706, -, 902 ns | 0 of 25,254 | 1,272, -, 2,349 ns | FAIL as intended: arrival limit |
+
+Each 20 ms run answered 100.000 to 100.001 M/s with fills of 15.27 to 15.65 %, every sweep visit
+due and no frame held back, and the checker found no error in the 2,220,174 to 2,220,182 operations of each. While the
+bucket stays cached, both shapes keep every hit within 1 us, with the slowest in the bucket's own
+lane (964 and 949 ns). With its rivals, the bucket missed 1,406 times and parked 107,837
+operations, and lane 5 passed 1 us 17 times, up to 1,053 ns, while the other lanes stayed within
+958 ns. The slowest hit spent 642 ns before FT and 411 ns after it. Each of the 7 hits that
+reached FT more than 700 ns after the pins came while the lane's input head lay on the set held
+for a way claim, in 45 to 59 of the last 90 cycles, as in round 6.
+
+```
+latency hit: by lane, max and count above 1 us: 0: 934 ns 0 1: 956 ns 0 2: 940 ns 0 3: 949 ns 0 4: 958 ns 0 5: 1053 ns 17 6: 934 ns 0 7: 940 ns 0
+slow front: lane 5 tag 1eeabf at FT 715 ns after the pins, other bucket; last 90 cycles: input head on the held set 58, issued fill 8 replay 8 claim 7 input 23, spacing stalls 1, rejects 0, input level 13, parked 14
+```
+
+| Hot bucket, cached | Round 6, bursts of 7 every 480 ns (9c1166a) | Round 7, A (probe copy) | Round 7, B (probe copy) |
+|---|---|---|---|
+| Rate at the pins | 14.58 M/s | 19.952 M/s | 19.444 M/s |
+| Hits: p99.99, max | 910, 998 ns | 890, 964 ns | 910, 949 ns |
+
+The two columns run different RTL, so the table shows that the shaped streams cost no more than
+the old one on a lane without the hang, not that the limit holds on main.
+
+A bucket 8 deep broke the arrival check at once, and `make full-runs`' runner took the failure as
+the listed one when given that line of `tb/tests/full.txt` alone:
+
+```
+[1550457 ns] dpu: bucket 8318428: 8.000 descriptors above the rate in an interval ending here, limit 7
+ERROR full_latency at 1950320 ns: arrival limit exceeded: bucket 8318428 had 8.000 descriptors above 20 M/s in one interval against a burst of 7
+FAIL top +test=full_latency,+hot_depth=8,... 172.1 s  failed as intended (arrival limit exceeded)
+```
+
+Bursts of 8 did not pass 1 us on the probe copy, in frames of 16 or of 12, although a burst of 8
+reached 1,014 ns in round 6. The hit bound therefore does not show the burst of 7 to be the
+largest that meets 1 us, and `tb/tests/full.txt` now checks one descriptor above the limit with
+the arrival check rather than with the hit bound.
+
 ## Sweep
 
 Under full load the sweep entered the lanes 9,375 times in 20 ms against 9,375 due (one per
@@ -684,6 +787,8 @@ on the round 3 tree, or in the runs above.
 | Sweep visits | round 1, table valid not driven | `0 sweep visits, 9375 due` |
 | One bucket's rate | `+hot_period_ns=60` (16.7 M/s) | `the hot bucket was answered at 16.670 M/s against 20` |
 | Back-pressure at 30 % misses | `+miss_percent=15` | `credit in use peaked at 80 words, so the device never held the DPU back` |
+| One bucket's arrivals within the limit (round 7) | `+hot_depth=8` | `arrival limit exceeded: bucket 8318428 had 8.000 descriptors above 20 M/s in one interval against a burst of 7` |
+| One bucket's arrivals reaching the limit (round 7) | the same | `the hot bucket's arrivals peaked at 8.000 descriptors above 20 M/s, not the limit's burst of 7` |
 
 The checks on frames held back, receive frames dropped, a missing fate, the link recovery, the
 retrain after the storm and the count of initialisation writes were not seen to fail. In round 6
@@ -717,10 +822,11 @@ seen to fail on a planted fault, the first five through `make mutants-link`
   bucket every lane passes 1 us (up to 1,044 ns), because the result link carries the chain's
   replayed results as well. The runs that show it
   are listed as misses in `tb/tests/full.txt`, and the fix needed lies in the lane.
-* The arrival limit's burst is 7, not the 16 of a whole frame, and its margin is 2 ns over 20 ms.
-  The runs of the limit send a burst of 7 every third frame (14.58 M/s), because bursts spaced by
-  whole frames can keep 20 M/s only at 16. The 20 M/s case is covered by `full_hot_bucket`, whose
-  bucket gets 3 or 4 descriptors per frame, but a shaped stream of bursts of 7 at 20 M/s was not run.
+* The hot bucket held to the arrival limit at the pins (19.95 M/s with a burst of 7 leading a
+  frame of 16, and bursts of 7 every 360 ns) ran only on a copy of 096cebe's RTL with the lane's
+  pick order changed (round 7), because every full-length run on 096cebe itself stops in the
+  warm-up. Its figures must be taken again on the lane that mends the hang. The check that the
+  arrivals reach the limit was seen to fail only above it, never below.
 * The slow misses of round 5 came from the working set's bank skew (section Misses above 5 us).
   The SDRAM controller's intake still stops a channel behind one full bank queue, which was not
   changed.

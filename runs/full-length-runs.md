@@ -117,6 +117,8 @@ trip. The arguments are those of `tb/tests/full.txt`.
 | 7 | full_latency, burst of 7 leading a frame of 16, then 3 or 4 a frame, no rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,174 | 1,368 s | PASS |
 | 7 | full_latency, bursts of 7 every 360 ns in frames of 12, no rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,182 | 1,392 s | PASS |
 | 7 | full_latency, burst of 7 leading a frame of 16, rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,174 | 1,356 s | FAIL: hit latency |
+| 7 | full_latency, bursts of 7 every 360 ns in frames of 12, rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,182 | 1,349 s | FAIL: hit latency |
+| 7 | full_latency, bursts of 8 every 480 ns held to 8, no rivals, probe copy | 24.7 ms, 20 ms measured | 2,220,174 | 1,322 s | FAIL: hit latency, as listed |
 
 The hot bucket runs of round 1 picked the rest of the stream for 15 % misses, so the hot bucket's
 hits brought the whole down to 12.43 %. From round 2 on the rest misses 18.75 % of the time, and the
@@ -696,19 +698,24 @@ figure of main's RTL. They must be taken again on the lane that mends the hang.
 | A, bucket cached | 20 ms | 706, 890, 964 ns | 0 of 1,693,270 | 1,268, 2,520, 2,917 ns | PASS |
 | B, bucket cached | 20 ms | 681, 910, 949 ns | 0 of 1,691,265 | 1,242, 2,390, 2,701 ns | PASS |
 | A, rivals every 10 us | 20 ms | 711, 940, 1,053 ns | 17 of 1,587,503, all in lane 5 | 1,331, 3,330, 3,573 ns | FAIL: hit latency |
+| B, rivals every 10 us | 20 ms | 687, 940, 1,022 ns | 2 of 1,560,619, both in lane 5 | 1,323, 3,110, 3,573 ns | FAIL: hit latency |
 | B, rivals every 10 us | 2 ms, unsettled | 687, 950, 996 ns | 0 of 155,804 | 1,329, 3,020, 3,142 ns | PASS |
-| Bursts of 8 every 480 ns, held to a burst of 8, bucket cached | 2 ms, unsettled | 718, 940, 982 ns | 0 of 167,805 | 1,296, 2,400, 2,445 ns | PASS |
+| Bursts of 8 every 480 ns, held to a burst of 8, bucket cached | 20 ms | 718, 950, 1,037 ns | 5 of 1,681,860, all in lane 5 | 1,294, 2,590, 2,997 ns | FAIL: hit latency |
+| The same | 2 ms, unsettled | 718, 940, 982 ns | 0 of 167,805 | 1,296, 2,400, 2,445 ns | PASS |
 | Bursts of 8 every 480 ns in frames of 12, held to 8 | 300 us | 683, -, 958 ns | 0 of 25,208 | 1,263, -, 2,238 ns | PASS |
 | A with a bucket 8 deep | 300 us | 706, -, 902 ns | 0 of 25,254 | 1,272, -, 2,349 ns | FAIL as intended: arrival limit |
 
-Each 20 ms run answered 100.000 to 100.001 M/s with fills of 15.27 to 15.65 %, every sweep visit
-due and no frame held back, and the checker found no error in the 2,220,174 to 2,220,182 operations of each. While the
+Each 20 ms run answered 100.000 to 100.001 M/s with fills of 15.27 to 15.83 %, every sweep visit
+due and no frame held back, and the checker found no error in the 2,220,174 to 2,220,182
+operations of each. While the
 bucket stays cached, both shapes keep every hit within 1 us, with the slowest in the bucket's own
 lane (964 and 949 ns). With its rivals, the bucket missed 1,406 times and parked 107,837
 operations, and lane 5 passed 1 us 17 times, up to 1,053 ns, while the other lanes stayed within
 958 ns. The slowest hit spent 642 ns before FT and 411 ns after it. Each of the 7 hits that
 reached FT more than 700 ns after the pins came while the lane's input head lay on the set held
-for a way claim, in 45 to 59 of the last 90 cycles, as in round 6.
+for a way claim, in 45 to 59 of the last 90 cycles, as in round 6. Bursts of 7 every 360 ns with
+the rivals gave the same picture, 2 hits above 1 us in lane 5 (1,022 ns, 586 ns before FT), none
+in the 2 ms run of the same stream.
 
 ```
 latency hit: by lane, max and count above 1 us: 0: 934 ns 0 1: 956 ns 0 2: 940 ns 0 3: 949 ns 0 4: 958 ns 0 5: 1053 ns 17 6: 934 ns 0 7: 940 ns 0
@@ -732,10 +739,13 @@ ERROR full_latency at 1950320 ns: arrival limit exceeded: bucket 8318428 had 8.0
 FAIL top +test=full_latency,+hot_depth=8,... 172.1 s  failed as intended (arrival limit exceeded)
 ```
 
-Bursts of 8 did not pass 1 us on the probe copy, in frames of 16 or of 12, although a burst of 8
-reached 1,014 ns in round 6. The hit bound therefore does not show the burst of 7 to be the
-largest that meets 1 us, and `tb/tests/full.txt` now checks one descriptor above the limit with
-the arrival check rather than with the hit bound.
+Bursts of 8 every 480 ns, held to a limit of 8, kept hits within 982 ns in 2 ms from the stream's
+start, and passed 1 us from the seventh measured window of the 20 ms run on, 5 times in lane 5,
+up to 1,037 ns. So the
+hit bound still finds one descriptor above the burst, but only in a long run, and
+`tb/tests/full.txt` checks it in both ways: a bucket 8 deep must fail the arrival check, and
+bursts of 8 held to 8 must fail the hit bound over 20 ms. The margins are thin on both sides.
+Bursts of 7 every 360 ns left 51 ns on the cached bucket, and bursts of 8 passed by 37 ns.
 
 ## Sweep
 
@@ -826,7 +836,8 @@ seen to fail on a planted fault, the first five through `make mutants-link`
   frame of 16, and bursts of 7 every 360 ns) ran only on a copy of 096cebe's RTL with the lane's
   pick order changed (round 7), because every full-length run on 096cebe itself stops in the
   warm-up. Its figures must be taken again on the lane that mends the hang. The check that the
-  arrivals reach the limit was seen to fail only above it, never below.
+  arrivals reach the limit was seen to fail only above it, never below. `make full` was not run
+  end to end in round 7, and no shape ran on another seed.
 * The slow misses of round 5 came from the working set's bank skew (section Misses above 5 us).
   The SDRAM controller's intake still stops a channel behind one full bank queue, which was not
   changed.

@@ -349,10 +349,10 @@ reset of the same clock. Every write and read enable of a
 crossing is held low by that domain reset, so no pointer can move while it is still held by power-on
 reset. The check refuses a list that lets power-on reset reach one of these four domains directly.
 
-The three event toggles and the read drive take power-on reset directly on SCLK (row 23j). SCLK
-runs only inside a transfer, so in most cases no edge is near the release. A transfer can run while
-power-on reset ends, and each of them then keeps its next state equal to its reset value (0) at
-every edge that the release can meet, or is not seen at the pins:
+Three flip-flops take power-on reset directly on SCLK (row 23j). SCLK runs only inside a
+transfer, so in most cases no edge is near the release. A transfer can run while power-on reset
+ends, and each toggle then keeps its next state equal to its reset value (0) at every edge that
+the release can meet:
 
 .. list-table::
    :header-rows: 1
@@ -371,11 +371,6 @@ every edge that the release can meet, or is not seen at the pins:
    * - ``done_toggle``
      - ``word_read`` from the eleventh edge
      - The same, with ``reading`` held low by ``ignore``.
-   * - ``drive`` and ``shift_out`` (falling edge, also cleared while CS# is high)
-     - a register read from the tenth edge
-     - Before the tenth edge ``drive`` holds 0. Later, an earlier rising edge saw power-on reset,
-       so ``ignore`` is set and ``drive`` loads 0. ``shift_out`` can load a word then, but it
-       reaches IO only through ``drive``.
 
 ``ignore`` is cleared only while CS# is high, so a transfer that met power-on reset at any edge
 posts nothing. A transfer whose first edge falls after the release runs normally, because its

@@ -195,17 +195,12 @@ module qspi_port
   end
 
   // drive read data on the falling edge
-  // Power-on reset releases IO at once, because a read that it meets is ignored and the word
-  // already loaded was captured before the reset.
   logic [31:0] read_value;
   logic [31:0] shift_out;
   logic        drive;
-  logic        io_release;
 
-  assign io_release = qspi_cs_n || por;
-
-  always_ff @(negedge qspi_sclk or posedge io_release) begin
-    if (io_release) begin
+  always_ff @(negedge qspi_sclk or posedge qspi_cs_n) begin
+    if (qspi_cs_n) begin
       shift_out <= '0;
       drive     <= 1'b0;
     end else if (command == CMD_READ_REG && edges >= 6'd10) begin

@@ -661,7 +661,9 @@ read as zero.
 
 The port ignores a transfer in which power-on reset is asserted at any rising SCLK edge, and it
 takes every transfer whose rising edges all come after power-on reset. A transfer that is already
-running when power-on reset ends is therefore ignored, and the next one is taken.
+running when power-on reset ends is therefore ignored, and the next one is taken. An ignored
+transfer leaves IO released. A read that power-on reset meets partway releases IO at the first
+falling SCLK edge after a rising edge that sees the reset.
 
 Register map
 ------------

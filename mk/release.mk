@@ -22,8 +22,13 @@ NETLIST_SCRIPT = read_slang -v $(RELEASE_CELLS)/cells_bb.v -v $(BUILD)/top/ecp5_
 	setattr -set keep 1 $(NETLIST_KEEP); script flow/synth.ys; rename policer_top policer_netlist; \
 	write_verilog -noattr $@.tmp
 
-# synthesized netlist
-$(NETLIST_DIR)/policer_netlist.v: $(RELEASE_SRCS) flow/synth.ys | $(BUILD)/top/ecp5_sim_cells_bb.v
+# synthesized netlist, rerun when a source, the script or the kept signals change
+$(NETLIST_DIR)/netlist.stamp: top-inputs
+	@mkdir -p $(@D)
+	@$(CONTENT_STAMP) $@ --text='$(value NETLIST_SCRIPT) $(NETLIST_KEEP)' --command "yosys -V" \
+		$(RELEASE_SRCS) flow/synth.ys
+
+$(NETLIST_DIR)/policer_netlist.v: $(NETLIST_DIR)/netlist.stamp | $(BUILD)/top/ecp5_sim_cells_bb.v
 	@mkdir -p $(@D)
 	@echo "netlist-synth: yosys on $(words $(RELEASE_SRCS)) files, log in $(NETLIST_DIR)/synth.log"
 	@start=$$(date +%s); yosys -q -l $(NETLIST_DIR)/synth.log -p "$(NETLIST_SCRIPT)" > /dev/null; \

@@ -180,9 +180,11 @@ module sdram_smoke_tb;
     end
     was_running = dut.u_core.u_ctrl.running;
 
+    // check the pins in an sdram reset, from the sixth edge after power-on reset, because the
+    // channel's own copy of power-on reset is released two edges later and CKE takes three more
     reset_age = dut.sd_rst ? reset_age + 1 : 0;
     por_age   = por ? 0 : por_age + 1;
-    if (por_age > 4 && reset_age > 2) begin
+    if (por_age > 6 && reset_age > 2) begin
       if (pin_cs_n !== 1'b1 || pin_dqm !== 4'hf || fpga_drive !== 1'b0)
         fail("pins not in the safe state during an sdram reset");
       if (pin_cke !== 1'b1) fail("CKE dropped during an sdram reset");

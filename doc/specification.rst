@@ -693,11 +693,11 @@ oldest operation of its chain, and behind the chains of lower entries it waited 
 
 The replays' turn keeps the lane moving while new operations are rejected. After a reject only the
 first pick of PK is sure to pass FT before the next new operation can be rejected again, and a claim
-that a reject squashes is due again at once (section Way claims). While new operations were rejected
-for want of a miss-table entry or a park slot, and every way of the waiting entries' sets was held
-by installed entries, the failing claims of waiting entries on several sets took that place after
-every reject, so no replay passed FT and no entry was freed (pipeline model variant 32, lane bench
-scenario replay_starve). With the turn, a replay takes that place at least in every other round
+that a reject squashes is due again at once (section Way claims). Without the turn, while new
+operations are rejected for want of a miss-table entry or a park slot and every way of the waiting
+entries' sets is held by installed entries, the failing claims of waiting entries can take that
+place after every reject, so that no replay passes FT and no entry is freed (pipeline model variant
+32, lane bench scenario replay_starve). With the turn, a replay takes that place at least in every other round
 that no fill takes, and in every such round in which no claim is due, so every parked operation is
 replayed and answered. An entry is freed only when its chain ends, however, and a chain that new
 operations keep feeding need not shrink while they are rejected (section A bucket at 20 M/s beside

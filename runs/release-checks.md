@@ -878,6 +878,55 @@ PASS smoke (0 errors, 261520 ns)
 The netlist target was not seen to fail on a planted netlist fault at c654947. Its failure on a
 complemented LUT4 was shown at c45f524 (section Netlist smoke test, second round).
 
+## Release targets on main at 143511c
+
+Commit 143511c holds the revised lane with the replays' turn, the synchronised power-on reset
+copies and the mends of the defects found at the pins after release 1.0. Its image does not place
+(run record Eighth placement), so the checks below ran on the RTL and the synthesized netlist only.
+The machine was shared with the full-length runs and continuous integration (load average 10 to 13
+on 15 processors).
+
+| Check | c654947 | 143511c |
+|---|---|---|
+| `make formal-counter-read` | PASS | PASS (burst 20 s, single 42 s) |
+| `make formal-counter-read-broken` | all four tasks fail as intended | all four tasks fail as intended |
+| `make tb-coverage` | 99.3 %, lowest file 93.4 % | 99.4 % (3,194 of 3,214), lowest file rx_link_train.sv at 95.0 % |
+| port bits that rose and fell | 151 of 154 over 54 runs | 151 of 154 over 82 runs |
+| `make fourstate` | PASS, 838 signals | PASS, 927 signals (862 main, 65 rx) |
+| `make fourstate-mutant` | caught, 34 unknowns | caught, 34 unknowns |
+| `make netlist-smoke` | PASS with the model of 43738b2 | PASS, 356 operations answered, 0 errors |
+| `make planted-faults-rtl` | 5 of 5 caught | not run |
+
+```
+total                                           3194 /   3214   99.4 %
+line_coverage: lowest file rtl/link/rx_link_train.sv at 95.0 % (target 90.0 % in every file)
+line_coverage: port toggles 151 of 154 bits rose and fell (98.1 %) over 82 runs
+PASS fourstate at 130.0 us
+fourstate-mutant: caught as intended
+checker: smoke sent 356, entered 356, answered 356, dropped 0 (0 by status), sweeps 20
+PASS smoke (0 errors, 261520 ns)
+```
+
+The coverage run's 82 runs gave 73 passes and the 9 deliberate faults failed as intended. The
+netlist build took 441 s of synthesis, 107 s of inlining (867,455 lines) and 913 s of Verilator
+and C++.
+
+The netlist smoke test failed twice before it ran. The netlist wrapper reads the lanes'
+`trace_fate`, which the netlist synthesis did not keep, so the wrapper stopped with "lost in
+synthesis". Commit 668ff9e adds the signal to the kept list, and the netlist stage now reruns when
+its script or kept list changes, not only when a source is newer. The first rerun still used the
+old netlist for that reason.
+
+The counter read proof failed once on an intermediate commit, 1ead8bb, which cleared the register
+port's read drive asynchronously with power-on reset through a gate. The broken tasks found their
+counterexamples, but SymbiYosys reported ERROR because the traces violated the assumptions when
+simulated again, and the same tasks with the port of the commit before gave FAIL as intended. The
+change was reverted (2945d97), and the interface states instead when a read that power-on reset
+meets partway releases IO.
+
+Not run on main: the planted RTL faults, the whole-table initialisation, the routed crossing delays,
+the I/O timing figures and the bitstreams, which all need a routed image or were left for it.
+
 ## Not run or not checked
 
 * The two RTL changes were not placed and routed in the whole image.

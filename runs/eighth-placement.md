@@ -9,7 +9,7 @@ figure, no placement picture and no routed netlist for the crossing delays or th
 |---|---|---|---|
 | 096cebe | `make place-seeds SEEDS="1 2" PLACER=heap REGIONS=0` | 80,727 of 83,640 | both seeds stop in the HeAP legaliser after about 4 minutes |
 | 096cebe | `make place SEED=1 PLACER=static REGIONS=0` | 80,727 of 83,640 | spreading stalls at 12 % logic overlap, strict legalisation of 96,835 cells unfinished after 50 minutes, stopped |
-| b8b17c5 | `make place SEED=1 PLACER=heap REGIONS=0` | 80,620 of 83,640 | stops in the HeAP legaliser after about 4 minutes |
+| 1eda981 | `make place SEED=1 PLACER=heap REGIONS=0` | 80,620 of 83,640 | stops in the HeAP legaliser after about 4 minutes |
 
 ```
 Info:         TRELLIS_FF:   60262/  83640    72%
@@ -33,6 +33,6 @@ the legaliser finds no slice whose control signals fit the last flip-flops of th
 release image, with the earlier lane (88.6 %), placed inside its regions on all four seeds.
 
 The cause is the size of the revised lane, about 8,050 cells against the 7,200 of the release
-lane, so the fix is a smaller lane. The same result for b8b17c5 shows that the mends of that
+lane, so the fix is a smaller lane. The same result for 1eda981 shows that the mends of that
 commit, which change the image by about 100 cells, neither cause nor fix it. No other placer setting
 was tried, and the HeAP cell placement timeout was left at its default.

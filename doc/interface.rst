@@ -601,14 +601,15 @@ cycles (22.2 ns, 45 M/s), while the frame brings them one word (8 ns) apart, so 
 a burst that leads its frame takes 14.2 ns longer from its own word at the pins to FT than the one
 before it. A burst of 7 adds 6 x 14.2 ns = 85 ns to the 875 ns hit path of Policer
 specification, section Latency. Because 20 M/s is below the 45 M/s at which the lane serves one
-bucket, the queue of a burst drains before the limit allows another. The limit was set from the
-full-length runs (run record Full-length rate runs, round 6), in which a burst of 7 kept every hit
-within 1 us and a burst of 8 did not. A frame of 16 descriptors for one bucket breaks the limit,
-and its last descriptor can take a hit to about 1.16 us.
+bucket, the queue of a burst drains before the limit allows another. A frame of 16 descriptors
+for one bucket breaks the limit, and its last descriptor can take a hit to about 1.16 us.
 
-Note that the runs meet the hit limit beside such a bucket only while it stays in the cache. When
-it misses every 10 us, because four rivals in its cache set take the ways, hits in its lane take
-up to 1.25 us and hits in other lanes up to 1.05 us, which is a known miss of the design.
+The hit limit is met at this arrival limit only while the bucket stays in its lane's cache. The
+full-length runs (run record Full-length rate runs, round 8) held a bucket to the limit at the pins,
+at 19.95 M/s with a burst of 7 leading a frame and at 19.44 M/s in bursts of 7 every 360 ns, and
+kept every hit within 954 ns, while bursts of 8 every 480 ns reached 1.02 us. When the bucket misses
+every 10 us, because four rivals in its cache set take the ways, hits in its lane take up to 1.18 us
+and hits in the other lanes stay within 1 us, which is a known miss of the design.
 
 The results of operations parked behind a fill leave in the order in which their lane executes
 them, among the results of every other bucket. The result link carries 111.1 M results/s in frames

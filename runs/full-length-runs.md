@@ -69,6 +69,7 @@ the sorted list of source hashes. Round 4 ran on commit c9a4b64 with the probes 
 after 2 ms of measurement), 6ccaeff and d619135. Round 6 ran on the merged lane of commit 4afba97,
 with the testbench of the commits named in its section. Round 7 ran the testbench of 70854da on
 096cebe's RTL and on a copy of it with one line of the lane changed, as its section describes.
+Round 8 ran every row of `tb/tests/full.txt` on commit 7d37505.
 Every run used seed 1, 800 ps of pair skew, 200 ppm of clock drift and the 4,650 ps SDRAM round
 trip. The arguments are those of `tb/tests/full.txt`.
 
@@ -747,6 +748,99 @@ hit bound still finds one descriptor above the burst, but only in a long run, an
 bursts of 8 held to 8 must fail the hit bound over 20 ms. The margins are thin on both sides.
 Bursts of 7 every 360 ns left 51 ns on the cached bucket, and bursts of 8 passed by 37 ns.
 
+## Round 8, the replays' turn
+
+Round 8 ran every row of `tb/tests/full.txt` on commit 7d37505, whose meter lane gives the
+replays the turn after a claim passes FT (Policer specification, section Meter lanes). Its RTL and
+testbench are those of the commit, unchanged. The binary came from `make full-tb-build`, and
+`tb/run_tests.py` ran the list four at a time at `nice -n 10` with a time-out of 7,200 s, on a
+machine shared with other jobs (16.7 to 17.9 us per wall second). The runner ended with `6 passed,
+5 failed (5 of the failures expected, 0 unexpected results)`.
+
+The warm-up no longer hangs. Every run wrote its table in 1,172 to 1,545 us and answered all of
+its operations, and the checker reported no error in any run.
+
+| Row | Hits: max, p99.99 | Hits at 1 us or more | Misses: max, p99.99 | Rates | Result |
+|---|---|---|---|---|---|
+| full_rate, 20 ms | 906, 850 ns | 0 of 1,692,131 | 3,056, 2,410 ns | 100.001 M/s, fills 15.31 % | PASS |
+| full_hot_bucket, 20 M/s with rivals, 20 ms | 1,089, 930 ns | 6, all in lane 5 | 3,210, 3,020 ns | 100.000 M/s, 15.60 %, hot 20.000 M/s | FAIL: hit latency, listed miss |
+| full_latency A, rivals, 20 ms | 1,178, 940 ns | 14, all in lane 5 | 3,530, 3,130 ns | 100.000 M/s, 15.65 %, hot 19.952 M/s | FAIL: hit latency, listed miss |
+| full_latency B, rivals, 20 ms | 1,024, 940 ns | 6, all in lane 5 | 3,546, 3,180 ns | 100.000 M/s, 15.76 %, hot 19.444 M/s | FAIL: hit latency, listed miss |
+| full_latency A, bucket cached, 20 ms | 946, 890 ns | 0 of 1,693,303 | 3,034, 2,490 ns | 100.000 M/s, 15.27 %, hot 19.952 M/s | PASS |
+| full_latency B, bucket cached, 20 ms | 954, 900 ns | 0 of 1,691,333 | 3,129, 2,520 ns | 100.000 M/s, 15.37 %, hot 19.444 M/s | PASS |
+| A with a bucket 8 deep, 300 us | 897, 880 ns | 0 of 25,289 | 2,296 ns | 100.017 M/s, 15.65 %, hot 19.447 M/s | FAIL as intended: arrival limit exceeded |
+| bursts of 8 every 480 ns held to 8, cached, 20 ms | 1,024, 940 ns | 1, in lane 5 | 2,842, 2,500 ns | 100.000 M/s, 15.83 %, hot 16.667 M/s | FAIL as intended: hit latency reached |
+| full_miss30, 10 ms | 14,680, 13,810 ns | held at the credit | 79,026, 79,026 ns | 78.37 M/s accepted of 78.38 offered, fills 30.25 %, credit 512 of 512 | PASS |
+| full_link_recovery | 1,031, 980 ns | 5, in the windows after the outages | 2,712, 2,460 ns | 100.00 M/s, 104 M/s in the window after each outage | PASS |
+| full_bulk_init, 65,536 buckets | - | - | - | 2.532 ms simulated, 25.88 M buckets/s | PASS |
+
+A is a burst of 7 leading a frame of 16 with 3 or 4 in each later frame, and B bursts of 7 every
+360 ns in frames of 12, both held to 7 + T x 20 M/s at the pins (round 7). Every shaped run of a
+bucket 7 deep met the limit exactly, with a largest excess of 7.000 descriptors, no frame beyond it and every CRC word
+at its predicted time. `full_hot_bucket`'s stream peaked at 4.037. With the rivals the hot bucket
+missed 1,334 (full_hot_bucket), 1,427 (A) and 1,969 (B) times and parked 102,802, 108,719 and
+134,545 operations. Every 20 ms run made 9,375 sweep visits of 9,375 due and held back no frame.
+The link recovery run resent 288 operations from 27 dropped frames, and `full_miss30` held the
+DPU back with the whole credit while the SDRAM intakes stopped behind a full bank queue for
+23,000 to 38,000 cycles a window. The latency of these two runs is not a target.
+
+| Hits, maximum | Round 7, probe copy of 096cebe | Round 8, 7d37505 |
+|---|---|---|
+| full_hot_bucket | 1,222 ns (round 6, 657f9fa) | 1,089 ns |
+| A, rivals | 1,053 ns | 1,178 ns |
+| B, rivals | 1,022 ns | 1,024 ns |
+| A, cached | 964 ns | 946 ns |
+| B, cached | 949 ns | 954 ns |
+| Bursts of 8 held to 8 | 1,037 ns | 1,024 ns |
+
+### Hits above 1 us
+
+In the rate and arrival-limit runs every hit above 1 us lay in lane 5, the hot bucket's lane, and
+every other lane kept its hits within 993 ns. Two waits lead there.
+
+In `full_hot_bucket` and in A with rivals, the slowest hits wait in front of FT, on the set held
+for the hot bucket's way claims, as in rounds 6 and 7. The slowest of A took 841 ns to FT and 337
+ns after it, and that of `full_hot_bucket` 791 and 298 ns. In each run 7 hits reached FT more
+than 700 ns after the pins, each while the input head lay on the held set in 29 to 49 of the last
+90 cycles. The other hits above 1 us reached FT sooner.
+
+```
+latency hit: by lane, max and count above 1 us: 0: 953 ns 0 1: 961 ns 0 2: 938 ns 0 3: 993 ns 0 4: 945 ns 0 5: 1178 ns 14 6: 946 ns 0 7: 954 ns 0
+slow front: lane 5 tag 1eea9c at FT 859 ns after the pins, other bucket; last 90 cycles: input head on the held set 49, issued fill 6 replay 5 claim 8 input 21, spacing stalls 1, rejects 0, input level 19, parked 10
+```
+
+A trace of lane 5 around the slowest hit, at 21.63 ms (`+trace_us`, with the copy of the testbench
+described below), shows the lane taking 7 operations from its input in 600 ns, with the rest of its
+issue cycles given to fills, replays and way claims or left idle, while its input FIFO filled from 5
+to 20. Six hits above 1 us (1,002 to 1,178 ns) then reached FT within 400 ns, 693 to 859 ns after
+the pins.
+
+In B with rivals no hit reached FT 700 ns after the pins (lane 5 at most 649 ns). A rerun of the
+first 10 ms measured, on a copy of the testbench outside the repository that prints every hit above
+990 ns, gave the same windows and four such hits, all in lane 5, 423 to 437 ns to FT (the other
+lanes at most 379 ns) and 567 to 600 ns from FT to the CRC word (at most 613 ns in the 20 ms run). A
+trace of lane 5 (`+trace_us`) over the window of the 1,016 ns hit shows it replaying the hot
+bucket's chain after a fill, which drained from 28 to 15 operations in the 1.6 us before the hit
+reached FT, with a replay in 3 or 4 of every 9 issue cycles and at most 6 operations in the input
+FIFO:
+
+```
+diag slow hit: tag 07be4f bucket 3231514 lane 5 latency 1016 front 423 back 593
+trace lane 5: input level peak 6 of 32, now 4, park peak 17, chain peak 15, issue 9 cycles: fill 2 replay 3 sweep 0 input hot 4 other 0, spacing stalls 0, rejects 0, dispatcher blocked 1 cycles, lane 5 for 1
+```
+
+The longer way to FT fits the issue cycles that the replays take. Where the results then wait
+was not split for these hits. In the run's slowest result path the wait lay between the merge
+output and the framer, where the results of every lane meet (186 of 613 ns). The one hit above
+1 us of the bursts of 8 took 463 ns to FT and 561 ns after it, and was not traced.
+
+### Not run in round 8
+
+Every row of `tb/tests/full.txt` ran. Nothing ran on another seed, skew, drift or board delay, `make
+full` was not run end to end (the runner was called as its `full-runs` target does, but with four
+jobs), and no whole-table initialisation ran in this testbench. The two traces and the printed hits come
+from reruns of A and B with rivals on the copy of the testbench, which is not committed.
+
 ## Sweep
 
 Under full load the sweep entered the lanes 9,375 times in 20 ms against 9,375 due (one per
@@ -825,19 +919,15 @@ seen to fail on a planted fault, the first five through `make mutants-link`
 
 ## Not run or not reached
 
-* The hit latency target is met with uniform traffic from round 4 on (980 ns, and 893 ns in round
-  6), and beside a bucket at the arrival limit that stays cached (998 ns, round 6). It is missed
-  beside a bucket at 20 M/s that misses every 10 us, in that bucket's own lane only from round 6 on
-  (1,222 ns with the banks in turn), because the input waits behind a set held for a way claim. With bursts of 7 on that
-  bucket every lane passes 1 us (up to 1,044 ns), because the result link carries the chain's
-  replayed results as well. The runs that show it
-  are listed as misses in `tb/tests/full.txt`, and the fix needed lies in the lane.
-* The hot bucket held to the arrival limit at the pins (19.95 M/s with a burst of 7 leading a
-  frame of 16, and bursts of 7 every 360 ns) ran only on a copy of 096cebe's RTL with the lane's
-  pick order changed (round 7), because every full-length run on 096cebe itself stops in the
-  warm-up. Its figures must be taken again on the lane that mends the hang. The check that the
-  arrivals reach the limit was seen to fail only above it, never below. `make full` was not run
-  end to end in round 7, and no shape ran on another seed.
+* The hit latency target is met with uniform traffic (906 ns in round 8) and beside a bucket held
+  to the arrival limit at the pins while it stays cached (946 and 954 ns for the two shapes, round
+  8). It is missed beside such a bucket that misses every 10 us, in that bucket's own lane only
+  (1,178 ns at the limit and 1,089 ns in `full_hot_bucket`, round 8), because the input waits
+  behind the set held for its way claims, and with bursts of 7 every 360 ns while the lane
+  replays the bucket's chain (1,024 ns, section Round 8, the replays' turn). The runs that show it are listed as misses in
+  `tb/tests/full.txt`, and the fix needed lies in the lane.
+* The check that the hot bucket's arrivals reach the limit was seen to fail only above it, never
+  below.
 * The slow misses of round 5 came from the working set's bank skew (section Misses above 5 us).
   The SDRAM controller's intake still stops a channel behind one full bank queue, which was not
   changed.

@@ -35,4 +35,6 @@ release image, with the earlier lane (88.6 %), placed inside its regions on all 
 The cause is the size of the revised lane, about 8,050 cells against the 7,200 of the release
 lane, so the fix is a smaller lane. The same result for 1eda981 shows that the mends of that
 commit, which change the image by about 100 cells, neither cause nor fix it. No other placer setting
-was tried, and the HeAP cell placement timeout was left at its default.
+was tried. A fourth placement of d779566 (80,485 cells) with `--placer-heap-cell-placement-timeout
+200000` stopped the same way, with the limit still printed as 10,000 attempts, because the option
+divides the square of the cell count and cannot lower the floor of 10,000.

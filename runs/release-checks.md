@@ -895,7 +895,7 @@ on 15 processors).
 | `make fourstate` | PASS, 838 signals | PASS, 927 signals (862 main, 65 rx) |
 | `make fourstate-mutant` | caught, 34 unknowns | caught, 34 unknowns |
 | `make netlist-smoke` | PASS with the model of 43738b2 | PASS, 356 operations answered, 0 errors |
-| `make planted-faults-rtl` | 5 of 5 caught | not run |
+| `make planted-faults-rtl` | 5 of 5 caught | 5 of 5 caught, 726 s at two rows at a time |
 
 ```
 total                                           3194 /   3214   99.4 %
@@ -924,7 +924,7 @@ simulated again, and the same tasks with the port of the commit before gave FAIL
 change was reverted (2945d97), and the interface states instead when a read that power-on reset
 meets partway releases IO.
 
-Not run on main: the planted RTL faults, the whole-table initialisation, the routed crossing delays,
+Not run on main: the whole-table initialisation, the routed crossing delays,
 the I/O timing figures and the bitstreams, which all need a routed image or were left for it.
 
 ## Not run or not checked

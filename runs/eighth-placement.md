@@ -36,5 +36,5 @@ The cause is the size of the revised lane, about 8,050 cells against the 7,200 o
 lane, so the fix is a smaller lane. The same result for 1eda981 shows that the mends of that
 commit, which change the image by about 100 cells, neither cause nor fix it. No other placer setting
 was tried. A fourth placement of d779566 (80,485 cells) with `--placer-heap-cell-placement-timeout
-200000` stopped the same way, with the limit still printed as 10,000 attempts, because the option
-divides the square of the cell count and cannot lower the floor of 10,000.
+200000` stopped the same way, and its log still printed a limit of 10,000 attempts per cell. Why
+the option did not raise the limit was not looked into.

@@ -129,8 +129,8 @@ module rx_link
 
   // retrain request held long enough to be seen by rx_clk
   logic [3:0] retrain_hold;
-  logic       retrain_at_rx, rx_rst_clocked, storm;
-  logic       clock_down, rx_rst_request;
+  logic       retrain_at_rx, down_at_rx, storm;
+  logic       clock_down;
 
   always_ff @(posedge core_clk or posedge core_por) begin
     if (core_por)     retrain_hold <= '0;
@@ -143,19 +143,16 @@ module rx_link
     else          clock_down <= clock_lost || !clock_started;
   end
 
-  // the clock is already stopped when a loss asserts this reset, so it cannot cut a cycle short
-  assign rx_rst_request = por || clock_down;
-
-  reset_sync u_rx_reset (.clk(rx_clk), .rst_in(rx_rst_request), .rst_out(rx_rst_clocked));
-
   sync_bits #(.WIDTH(1)) u_retrain_sync (.clk(rx_clk), .d(retrain_hold != 0), .q(retrain_at_rx));
+  sync_bits #(.WIDTH(1)) u_down_sync    (.clk(rx_clk), .d(clock_down),        .q(down_at_rx));
 
-  // set rx_rst at once on power-on reset or a lost clock
-  // rx_clk is stopped then, so a register that waited for its edge would run the first edge after
-  // the clock returns with the value from before the loss.
-  always_ff @(posedge rx_clk or posedge rx_rst_request) begin
-    if (rx_rst_request) rx_rst <= 1'b1;
-    else                rx_rst <= rx_rst_clocked || retrain_at_rx || storm;
+  // set rx_rst at once on power-on reset only, and take a lost clock on rx_clk
+  // The loss can be flagged after rx_clk has started again, and a set between its edges would
+  // change the framer outputs inside the setup window of the registers that outlive this reset.
+  // rx_por keeps rx_rst set until u_down_sync has flushed a value from before power-on reset.
+  always_ff @(posedge rx_clk or posedge por) begin
+    if (por) rx_rst <= 1'b1;
+    else     rx_rst <= rx_por || down_at_rx || retrain_at_rx || storm;
   end
 
   // training

@@ -108,28 +108,29 @@ Resets
    * - rx
      - por, the forwarded clock lost, 15 core cycles of a host retrain (CONTROL bit 2), an error
        storm
-     - por and clock loss through a three-stage synchroniser on rx_clk, retrain through two
-       stages, then one register with the storm flag. por and clock loss also set that register
-       at once, so the reset holds while rx_clk is stopped.
+     - one register on rx_clk, which por sets at once. At each edge it loads the rx copy of por
+       (two stages), the clock-lost flag and the retrain through two stages each, and the storm
+       flag. It holds while rx_clk is stopped, and it is released on the third edge after por or
+       the clock-lost flag ends.
      - deserialisers, delay taps, aligner, framer, CRC
      - committed write pointer, expected sequence number, counters and crossings
    * - tx
      - por, the edge clock not yet started, host CONTROL bit 1
      - por and the clock start through three stages on tx_clk. The host request passes three
-       stages in clock_reset and two more in the link. Then one register, which por and the clock
-       start also set at once.
+       stages in clock_reset and two more in the link. Then one register, which por sets at once
+       and the edge clock not yet started keeps set. That flag rises only with por.
      - framer, CRC, serialisers
      - resend buffer, frame numbering, ack, a partly filled frame
    * - sdram
      - por, host CONTROL bit 0
      - the request through two stages on sdram_clk, then a three-stage synchroniser in
-       clock_reset and another in each channel
+       clock_reset and another in each channel, so por is released on the sixth edge
      - both controllers and their pin registers. Initialisation reruns.
      - the epoch counter and the crossing pointers
    * - core
      - por, the end of a host-requested drain (CONTROL bit 3)
      - two stages on core_clk, then a last stage built once for each lane and once for each
-       other unit, all released on the same edge
+       other unit, all released on the third edge
      - dispatcher, lanes, result merge, read side of the receive FIFO, core side of both SDRAM
        channels, flash window
      - drain control, cycle counter, sweep index, profile table, statistics, host registers
@@ -148,11 +149,19 @@ numbers, the epoch, the framers' counts and CKE, take a copy of por made for the
 unit with such registers (receive link, transmit link, each SDRAM channel, statistics, policer core,
 sweep engine and QSPI port) makes its copies with reset synchronisers of its own, at least one on
 each of its clocks, placed with its loads. A copy is asserted with por and released on a clock
-edge, so every register that takes it leaves reset on the same edge. The copies that clear crossing
-registers have two stages, so they are released no later than the domain resets of their clocks,
-which have three stages or more. The rx copies stay asserted until rx_clk runs. The three SCLK event
-toggles of the QSPI port are the only registers that take por directly, because SCLK does not run
-when por is released (clock-crossing list, section Power-on reset taken directly).
+edge, so every register that takes it leaves reset on the same edge. The copies of the policer
+core, the sweep engine, the QSPI port and the statistics unit's core logic have three stages, and
+all others two. Each copy is therefore released no later than the domain reset of its clock, which
+takes three edges on core_clk and rx_clk, four on tx_clk and six on sdram_clk. The rx copies stay
+asserted until rx_clk runs.
+
+Apart from the reset synchronisers and the core reset's last stages, por reaches only the following
+registers directly. It sets the receive link's rx_rst and the transmit link's rst at once. If por
+ends between two edges of their running clock, each stays set, because its D input still comes
+from a synchroniser that the same por set. The three SCLK event toggles of the QSPI port take por
+as their reset, and at every SCLK edge that its release can meet their next state equals their
+reset value. The QSPI shift logic samples por as data into its ignore flag. The clock-crossing list,
+section Power-on reset taken directly, gives the edge-by-edge argument for each.
 
 Power-on order
 --------------

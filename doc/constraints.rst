@@ -114,9 +114,10 @@ What nextpnr does not constrain
   Clock crossings.
 - The release of asynchronous resets. por and the domain resets reach their registers as
   asynchronous sets and resets, and nextpnr reports the por paths as paths from osc_25m without
-  checking them. por itself reaches only reset synchronisers and the three SCLK toggles of the
-  QSPI port, and every other register takes a copy released on its own clock (clock and reset
-  plan, section Resets).
+  checking them. por itself reaches the reset synchronisers, the set of the two link resets
+  (rx_rst and the transmit link's rst, whose D input is still 1 from their synchroniser when por
+  ends), the three SCLK toggles of the QSPI port and, as data, its ignore flag. Every other
+  register takes a copy released on its own clock (clock and reset plan, section Resets).
 - The clock networks. nextpnr gives the global and edge clock networks no delay, so clock skew
   inside the device and the insertion delay of a clock from its pin are not in any figure it
   reports.

@@ -96,14 +96,19 @@ Kinds of crossing
      - A single register bit, or a level held for longer than two destination periods.
      - none
    * - reset
-     - ``reset_sync``, two or three stages
+     - ``reset_sync``, two or three stages, and the register after it in each link
      - Asserted at once, released on the destination clock.
      - none
-   * - por, sampled
+   * - por
      - none
-     - Only for SCLK, which does not run when power-on reset ends. Every flip-flop of this kind
-       has its next state equal to its reset value at any SCLK edge that power-on reset can meet
-       (section Power-on reset taken directly).
+     - Only for the three SCLK event toggles. Each has its next state equal to its reset value at
+       every SCLK edge that the release of power-on reset can meet (section Power-on reset taken
+       directly).
+     - none
+   * - sampled
+     - none
+     - Only for ``ignore`` on SCLK, which takes power-on reset as data and stays set until CS#
+       rises, so a transfer that sees the reset at any edge posts nothing.
      - none
    * - primitive
      - none
@@ -168,10 +173,10 @@ in the netlist by ``make check-crossings`` and in routed timing by ``make crossi
      - rx_reset_refuses_frames (retrain in traffic). Logic precedes the first stage (see Findings)
    * - 8
      - core, rx
-     - clock-lost reset
-     - ``u_rx_link.u_rx_reset`` and the register ``rx_rst`` after it, both asserted by
-       ``clock_down`` or power-on reset
-     - lost_forwarded_clock, rx_reset_refuses_frames, first_cycle_after_reset
+     - clock lost
+     - ``u_rx_link.u_down_sync`` on ``clock_down``, which the register ``rx_rst`` takes on rx_clk
+     - lost_forwarded_clock, rx_reset_refuses_frames, first_cycle_after_reset, the netlist check
+       (only power-on reset sets ``rx_rst`` asynchronously)
    * - 9a, 9b, 9c
      - rx, tx
      - last accepted sequence, result ack and gap flag
@@ -283,8 +288,10 @@ rows 21 and 22, and its pins are timed from the flash clock that it makes from a
 Resets
 ------
 
-Each domain's reset is made by ``reset_sync``, which sets its stages at once from the asynchronous
-input and clears them one per destination clock edge. The table gives every instance.
+Each reset is made by ``reset_sync``, which sets its stages at once from the asynchronous input
+and clears them one per destination clock edge. The rx and tx link resets end in one more
+register, and the core reset in its kept last stages. The table gives every instance with the
+number of edges that its release takes.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +305,18 @@ input and clears them one per destination clock edge. The table gives every inst
      - osc
      - reset pin
      - power_on_reset_mid_traffic
-   * - ``u_clock_reset.u_core_reset`` (2 stages) and the kept last stages ``core_rst_copy``
+   * - ``u_clock_reset.u_core_reset`` (2 stages) and the kept last stages ``core_rst`` and
+       ``core_rst_copy``, 3 edges in all
      - core
      - power-on reset or the drain's core reset hold
      - core_reset_mid_traffic, core_reset_first_cycle
    * - ``u_core.u_por_sync``, ``u_core.u_sweep.u_por_sync``, ``u_statistics.u_core_por``,
-       ``u_qspi.u_por_sync``
+       ``u_qspi.u_por_sync`` (3 stages each)
      - core
      - power-on reset
      - power_on_reset_mid_traffic, register_map
-   * - ``u_clock_reset.u_sdram_reset``, then ``u_sdram_[ab].u_core.u_reset``
+   * - ``u_clock_reset.u_sdram_reset`` (3 stages), then ``u_sdram_[ab].u_core.u_reset`` (3
+       stages), 6 edges in all
      - sdram
      - power-on reset or the synchronised CONTROL bit 0
      - sdram_reset_mid_traffic
@@ -316,22 +325,25 @@ input and clears them one per destination clock edge. The table gives every inst
      - core and sdram
      - power-on reset
      - power_on_reset_mid_traffic
-   * - ``u_clock_reset.u_tx_reset``
+   * - ``u_clock_reset.u_tx_reset`` (3 stages), then ``u_tx_link.u_tx_rst_sync`` (2 stages)
+       into the register ``u_tx_link.rst``
      - tx
      - power-on reset or CONTROL bit 1
      - tx_reset_mid_traffic
-   * - ``u_tx_link.u_reset``, and the register ``rst`` after it
+   * - ``u_tx_link.u_reset`` (3 stages), and the register ``rst`` after it, 4 edges in all
      - tx
-     - power-on reset or the edge clock not yet started
+     - power-on reset or the edge clock not yet started, which also set ``rst`` at once
      - every top-level test
    * - ``u_rx_link.u_tx_por``, ``u_tx_link.u_tx_por``, ``u_statistics.u_tx_por`` (2 stages each)
      - tx
      - power-on reset
      - power_on_reset_mid_traffic
-   * - ``u_rx_link.u_rx_reset``, and the register ``rx_rst`` after it
+   * - the register ``u_rx_link.rx_rst``, which takes ``u_rx_link.u_rx_por`` on rx_clk, 3 edges
+       in all
      - rx
-     - power-on reset or the clock lost (``clock_down``)
-     - lost_forwarded_clock
+     - power-on reset at once, and on rx_clk the clock lost (row 8), a retrain (row 7) or an
+       error storm
+     - lost_forwarded_clock, por_with_clock_stopped, por_release_on_clock_edges
    * - ``u_rx_link.u_rx_por``, ``u_statistics.u_rx_por`` (2 stages each)
      - rx
      - power-on reset
@@ -343,11 +355,29 @@ Power-on reset taken directly
 Every flip-flop on ``core_clk``, ``sdram_clk``, ``tx_clk`` and ``rx_clk`` that power-on reset
 clears takes the copy of its own unit and clock from the table above, which is released on a clock
 edge. Among them are the crossing FIFO pointers, the mailboxes, the sequence numbers, the resend
-buffer's numbering and the epoch. Each side of a crossing is released by its own clock, and the
-copies that clear crossing registers have two stages, so they are released no later than the domain
-reset of the same clock. Every write and read enable of a
-crossing is held low by that domain reset, so no pointer can move while it is still held by power-on
-reset. The check refuses a list that lets power-on reset reach one of these four domains directly.
+buffer's numbering and the epoch. Each side of a crossing is released by its own clock. A copy is
+released no later than the domain reset of its clock: on core_clk after 2 or 3 edges against the
+core reset's 3, on sdram_clk after 2 against 6, on tx_clk after 2 against 4 and on rx_clk after 2
+against 3. Every write and read enable of a crossing comes from a register that the same copy or
+that domain reset clears, so no enable is high at an edge at which its pointer is still held, and
+no pointer moves while power-on reset holds its side. An enable can be high during a domain reset
+alone, for example the push of a commit record for a frame accepted just before an rx reset, or
+the write of a request that an SDRAM channel took in the first cycle of a core reset. The pointer
+that it moves is then one that the domain reset does not clear.
+
+Power-on reset itself reaches the reset synchronisers, the kept last stages of the core reset,
+the register ``u_rx_link.rx_rst``, the register ``u_tx_link.rst``, the three SCLK toggles below,
+and ``ignore``, which samples it as data. The check fails if it reaches any other flip-flop of
+the four domains above. ``rx_rst`` and the transmit link's ``rst`` are set by it at
+once and can see it end within their recovery time while their clock runs. Each stays set anyway,
+because its D input is still 1 for at least two more edges. For ``rx_rst`` that input is
+``u_rx_link.u_rx_por``, which the same power-on reset set, and it also holds ``rx_rst`` until the
+clock-lost synchroniser has passed a value taken after the reset. For the transmit ``rst`` the set
+input stays asserted after power-on reset until the edge clock has started, and its D input is
+then the last stage of ``u_tx_link.u_reset``, which the same request set. The last stages of the
+core reset load ``u_core_reset`` in the same way. Neither link register is set asynchronously by
+anything else while its clock runs. The clock-not-started flag of the transmit link rises only with
+power-on reset, and a lost forwarded clock reaches ``rx_rst`` only through row 8.
 
 Three flip-flops take power-on reset directly on SCLK (row 23j). SCLK runs only inside a
 transfer, so in most cases no edge is near the release. A transfer can run while power-on reset
@@ -378,7 +408,9 @@ toggles are already out of reset and its command is still to come.
 
 Power-on reset is also read as data by the QSPI shift logic (row 23k), which samples it into
 ``ignore`` to ignore a transfer that meets it. This is described in Policer interface, section
-Protocol.
+Protocol. ``ignore`` does not keep its reset value. Once set it loads ``ignore`` OR power-on reset,
+which is 1 whatever the reset does, so the release matters only at the first edge of a transfer.
+Whichever value it settles to there, the transfer either posts nothing or runs normally.
 
 Read answer margin
 ------------------
@@ -461,7 +493,7 @@ the check still passes. It then plants twelve faults in copies of the netlist an
 * the list with a row for a synchroniser that does not exist,
 * a netlist cut short.
 
-Twenty rows name a register by its RTL line, in ``rx_link.sv``, ``rx_link_fifo.sv``,
+Nineteen rows name a register by its RTL line, in ``rx_link.sv``, ``rx_link_fifo.sv``,
 ``link_mailbox.sv``, ``link_clock_start.sv``, ``reset_sync.sv``, ``clock_reset.sv``,
 ``sdram_core.sv``, ``sdram_ctrl.sv`` and ``qspi_port.sv``. Rows 23a to 23d take every stage of
 ``reset_sync`` and the kept last stages of the core reset by their line, because synthesis names

@@ -236,7 +236,7 @@ reset stops its side of a crossing and never clears it.
    * - 8
      - core_clk
      - rx_clk
-     - asserted asynchronously, released through the rx reset synchroniser
+     - two-stage synchroniser into the rx reset register
      - clock-lost flag
    * - 9
      - rx_clk
@@ -315,8 +315,10 @@ reset stops its side of a crossing and never clears it.
      - every domain
      - asserted at once everywhere. Released on each clock through a reset synchroniser in each
        unit that has registers on that clock (receive link, transmit link, each SDRAM channel,
-       statistics, policer core, sweep engine and QSPI port), beside its loads. The QSPI port's
-       three SCLK event toggles take it directly, and its shift logic reads it as data
+       statistics, policer core, sweep engine and QSPI port), beside its loads. It also sets the
+       rx reset register and the transmit link's reset register directly, whose D input a
+       synchroniser still holds at 1 when it ends. The QSPI port's three SCLK event toggles take
+       it directly, and its shift logic reads it as data
      - power-on reset
    * - 24
      - rx_clk, tx_clk
@@ -1411,8 +1413,11 @@ and a transfer offered in that first cycle must be taken.
    * - rx
      - Clears the deserialisers, delay taps, aligner, framer and CRC. It is applied at power-on,
        while the forwarded clock is lost, for 15 core cycles on a host retrain request and after
-       an error storm. Power-on reset and a lost clock assert it at once, also while rx_clk is
-       stopped, and it is released on rx_clk. Training follows.
+       an error storm. Power-on reset asserts it at once, also while rx_clk is stopped. A lost
+       clock, a retrain and a storm assert it on an rx_clk edge, the lost clock on the third edge
+       after rx_clk runs again. The receive logic runs those edges from its state before the
+       loss, so a frame cut by the loss can be counted there as a CRC or framing error. The reset
+       is released on rx_clk, and training follows.
      - The frame being received becomes part of a gap, and so does every frame sent until the link
        is ready. The first good frame after training produces a drop report for them. Accepted
        words stay in the receive FIFO, because the committed pointer, the expected sequence

@@ -931,6 +931,9 @@ been given to another bucket, so the completion changes nothing.
 
 The core reset also clears the lane's request register and the core side of both channels, so a
 request or a completion that was there at the reset never arrives, and its flag would stay set.
+A request that a channel takes at the first edge of the core reset is the exception. It is held
+in the channel's staging register and written into the request FIFO at the next edge (section
+Host core reset), so it is executed and its completion clears its flag.
 Every flag therefore clears 2^15 core cycles (364 us) after the core reset ends. A request that
 was sent before the reset is by then either discarded, because the epoch changed, or executed: a
 channel that runs executes its queue within a few microseconds, and one that left its reset just
@@ -1515,15 +1518,18 @@ until the core reset ends. The drain runs in these steps:
    operations again after clearing their tags for 256 cycles.
 
 The reset is asserted from a core_clk register through the core reset synchroniser, so it starts
-just after a clock edge. The synchroniser's last stage is built once for each lane and once for
-each other unit on core_clk, and all copies release on the same edge. It clears the dispatcher,
-the lanes, the result merge, the read side of
-the receive FIFO (which fetches again from its taken pointer), the core side of both SDRAM
-channels and the flash window. The drain control, the cycle counter, the sweep engine's index,
-pass count and waiting offers, the profile table with a commit in flight, the statistics and the
-host registers are cleared only at power-on, so they survive it. The pause lengthens the sweep
-pass by the drain's duration less 16 visit intervals, at most 1 ms against the 6.0 s margin of
-section Sweep period.
+just after a clock edge. The synchroniser's last stage is built once for each lane and once for each
+other unit on core_clk, and all copies release on the same edge. It clears the dispatcher, the
+lanes, the result merge, the read side of the receive FIFO (which fetches again from its taken
+pointer), the core side of both SDRAM channels and the flash window. A lane's request and a
+channel's ready are registers, so a channel can still take a request at the first core edge at which
+the reset is asserted. The channel holds that request in its staging register, which the core reset
+does not clear, and writes it into its request FIFO at the next edge, while the reset is still
+asserted. The FIFO's write side is cleared only at power-on, so the request is executed. The drain
+control, the cycle counter, the sweep engine's index, pass count and waiting offers, the profile
+table with a commit in flight, the statistics and the host registers are cleared only at power-on,
+so they survive it. The pause lengthens the sweep pass by the drain's duration less 16 visit
+intervals, at most 1 ms against the 6.0 s margin of section Sweep period.
 
 If the lanes have not all reported done 90,000 core cycles (1 ms) after the request, the drain is
 forced. STATUS bit 9 is set, which sets IRQ_STATUS bit 2. Every lane then stops sending requests to

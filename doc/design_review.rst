@@ -15,7 +15,8 @@ and the drain, worked from the requirements and the changed text alone. Rows R8-
 from a review of the revised lane rules and result framing, worked from the requirements and the
 changed text alone. Row R9-1 comes from the model check of the lane's pick order, and rows R9-2 to
 R9-8 from a review of the changed pick order and core reset drain, worked from the requirements
-and the changed text alone. Every fix is in the Policer specification, and its section Differences from the architecture lists the fixes of the second review and those of
+and the changed text alone. Rows R10-1 to R10-4 come from a review of the power-on reset copies,
+worked from the requirements and the changed text alone. Every fix is in the Policer specification, and its section Differences from the architecture lists the fixes of the second review and those of
 the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
 does not exist yet, and a row whose fix is not yet built is also listed in the specification's
@@ -687,3 +688,53 @@ section Known deviations.
      - minor
      - Host core reset states both rules.
      - tests ``core_reset_forced_drain``, ``forced_drain_counts`` and ``drain_waits_for_dispatch``
+   * - R10-1
+     - The forwarded clock returns 40 ns before the core has counted 90 quiet cycles, so the
+       clock-lost flag rises while rx_clk runs. It set the rx reset between two rx edges, and the
+       registers that survive that reset (expected sequence number, commit record and its pointer,
+       drop FIFO, counters, header mailbox) could take framer outputs that changed inside their
+       setup window. A commit record with a wrong count moves the core's committed pointer off the
+       frame boundaries.
+     - major
+     - Only power-on reset sets the rx reset register at once. The clock-lost flag reaches it
+       through a two-stage synchroniser on rx_clk, and the rx copy of power-on reset holds it
+       until that synchroniser has passed a value taken after the reset. The transmit link's reset
+       is set at once only with power-on reset and needs no change.
+     - test ``rx_reset_on_edges``, ``make check-crossings`` (row 8 is a bit row into
+       ``u_down_sync``, and any other asynchronous source of ``rx_rst`` than power-on reset matches
+       no row), tests lost_forwarded_clock and por_with_clock_stopped
+   * - R10-2
+     - A frame accepted in the cycle before a retrain or storm pushes its commit record or drop
+       report while the rx reset is asserted, and the statistics and status mailboxes keep sending
+       through a tx or rx reset. The clock-crossing list said that every write and read enable of a
+       crossing is held low by its domain reset, and it gave no stage counts for four of the power-on
+       reset copies.
+     - minor
+     - The list states the reason that holds: each enable comes from a register that the same copy
+       or the domain reset clears, and that reset is released no earlier. It gives the stage count
+       of every copy and every domain reset.
+     - ``make check-crossings``, tests power_on_reset_mid_traffic, rx_reset_after_commit and
+       retrain_after_commit
+   * - R10-3
+     - Power-on reset ends 0.1 ns before an rx edge while rx_clk runs, inside the recovery time of
+       the rx reset register's set. The documents said that power-on reset reaches only reset
+       synchronisers and the SCLK toggles, left out that register, the transmit link's reset
+       register and ``ignore``, gave no reason why the two registers stay set, and said that SCLK
+       does not run when power-on reset ends while a transfer can run across it.
+     - minor
+     - The clock-crossing list, the clock and reset plan, the constraints document and the
+       specification name every register that power-on reset reaches. They state that the D input
+       of each link reset register is still 1 from a synchroniser that the same reset set, and give
+       the edge argument for the SCLK toggles.
+     - ``make check-crossings`` (rows 23c, 23d, 23j and 23k), tests por_release_on_clock_edges,
+       por_with_clock_stopped and qspi_read_under_por, ``make fourstate``
+   * - R10-4
+     - A channel takes a lane's request at the first core edge of a core reset. The text said that
+       the core reset clears the core side of both channels and did not say whether that request
+       is kept, on which edge it is taken or when it enters the request FIFO.
+     - minor
+     - Host core reset and Requests in flight state that the channel takes it at the first edge at
+       which the reset is asserted, holds it in its staging register, which the reset does not
+       clear, and writes it into the request FIFO at the next edge. Only power-on reset clears that
+       FIFO's write side, so the request is executed.
+     - planned: a core_reset_first_cycle case with a request taken on the asserting edge

@@ -248,6 +248,7 @@ module tb_top;
   `include "lane_rule_tests.svh"
   `include "link_defect_tests.svh"
   `include "core_defect_tests.svh"
+  `include "rx_reset_edge_tests.svh"
 
   // Seven buckets of lane 6 set 45 take turns, so with four ways nearly every visit evicts one
   // bucket and refills another. Background traffic keeps both channels busy, and an sdram reset
@@ -417,6 +418,7 @@ module tb_top;
   `TB_TEST(table_valid_under_traffic)
   `TB_TEST(drain_waits_for_dispatch)
   `TB_TEST(por_release_on_clock_edges)
+  `TB_TEST(rx_reset_on_edges)
 
 `undef TB_TEST
 

@@ -243,6 +243,7 @@ again goes through the same steps.
 | table_valid_under_traffic | CONTROL bit 5 written after the reset pin with descriptors and table writes arriving at 100 M/s, every operation sent after the write acted metered, and table errors only before it |
 | drain_waits_for_dispatch | core reset requests at 40 M/s with a lane's input full, repeated while the drain runs or right after a tx and an sdram reset, and the lanes asked to drain only with the dispatcher empty |
 | por_release_on_clock_edges | the reset pin released at ten phases, and power-on reset released within 1 ns after an edge of each register group's own clock |
+| rx_reset_on_edges | the forwarded clock stopped right after a frame's acceptance and back every 5 ns from 110 ns before the detected loss to 20 ns after it, with rx_rst rising within 1 ns after an rx_clk edge whenever rx_clk has had an edge in the last 50 ns, each frame answered or reported dropped and the link ready again |
 
 ## Reset coverage
 
@@ -354,6 +355,10 @@ pessimistic than an RTL simulation.
   new group must be added to it. The reset synchronisers, the last register of the core, rx and tx
   domain resets, the por logic on osc_25m and the QSPI port's SCLK toggles take por directly by
   design and are not watched.
+* Test rx_reset_on_edges reads rx_clk, rx_rst, the acceptance outputs and the link state inside
+  the receive link through the hierarchy. The netlist build leaves these probes out, so the test
+  fails there. It runs with zero delays and checks on which edge rx_rst rises, not the routed delay
+  of the reset net.
 * Test por_release_on_clock_edges runs with zero delays, so it checks on which clock each release
   happens and not the routed delay of the reset nets.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the

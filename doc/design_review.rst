@@ -16,8 +16,9 @@ from a review of the revised lane rules and result framing, worked from the requ
 changed text alone. Row R9-1 comes from the model check of the lane's pick order, and rows R9-2 to
 R9-8 from a review of the changed pick order and core reset drain, worked from the requirements
 and the changed text alone. Rows R10-1 to R10-4 come from a review of the power-on reset copies,
-worked from the requirements and the changed text alone. Every fix is in the Policer specification, and its section Differences from the architecture lists the fixes of the second review and those of
-the third that change the architecture. The last column names the top-level testbench tests, the
+worked from the requirements and the changed text alone. Every fix is in the Policer
+specification, and its section Differences from the architecture lists the fixes of the second
+review and those of the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
 does not exist yet, and a row whose fix is not yet built is also listed in the specification's
 section Known deviations.

@@ -32,6 +32,18 @@ livelock cases fail on 096cebe on about half the seeds, and the three listed see
 failing ones. With assertions off, the repeated-request case of drain_waits_for_dispatch showed no
 request with pairs held, so that case rests on the design's assertion.
 
+A review of the power-on reset copies, worked from the requirements and the documents alone (rows
+R10-1 to R10-4 of the review table), found that the first form of the mend for the rx domain set
+`rx_rst` at once from the core's clock-lost flag as well as from power-on reset. When the forwarded
+clock returns shortly before the loss is detected, that flag rises while rx_clk runs, and the rx
+reset then asserted between two rx edges. Test rx_reset_on_edges brings the clock back every 5 ns
+across the last 110 ns before the detection, and on the RTL of 143511c it failed
+("rx_rst rose 1.26 ns after an rx_clk edge, between two edges of the running rx_clk", 10 of 12 such
+rises between edges, 130 s). Only power-on reset now sets `rx_rst` at once, and the clock-lost flag
+reaches it through a two-stage synchroniser on rx_clk (bbc3a34). The receive logic then runs the
+first three rx edges after the clock returns on its state from before the loss, so a frame cut by
+the loss can count as a CRC or framing error.
+
 On main (d779566) the whole list of `tb/tests/tests.txt`, these tests included, gave 73 passes and
 the nine deliberate faults failed as intended, inside `.ci/run` on a clean clone.
 

@@ -927,6 +927,23 @@ meets partway releases IO.
 Not run on main: the whole-table initialisation, the routed crossing delays,
 the I/O timing figures and the bitstreams, which all need a routed image or were left for it.
 
+## Release targets on main at cdc622f
+
+Commit cdc622f changes the rx reset after a review of the power-on reset copies (only power-on
+reset sets `rx_rst` at once, and a lost clock reaches it through a synchroniser on rx_clk). The
+checks that the change can touch ran again on its RTL.
+
+| Check | 143511c | cdc622f |
+|---|---|---|
+| `make tb-coverage` | 99.4 %, lowest file 95.0 %, 82 runs | 99.4 % (3,194 of 3,214), lowest file rx_link_train.sv at 95.0 %, 83 runs, 74 passed and 9 deliberate faults failed as intended |
+| port bits that rose and fell | 151 of 154 | 151 of 154 |
+| `make fourstate` | PASS, 927 signals | PASS, 923 signals (862 main, 61 rx), rx reset released at 6.19 us, link ready at 116.36 us |
+| `make fourstate-mutant` | caught | caught, 34 unknowns |
+| `make netlist-smoke` | PASS | PASS, 356 operations answered, 0 errors (synthesis 337 s, inlining 94 s, build 858 s) |
+
+The counter read proof and the planted RTL faults were not run again, because the statistics unit,
+the register port and the rows' lines are unchanged or outside the receive link's reset.
+
 ## Not run or not checked
 
 * The two RTL changes were not placed and routed in the whole image.

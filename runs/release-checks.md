@@ -942,7 +942,7 @@ checks that the change can touch ran again on its RTL.
 | `make netlist-smoke` | PASS | PASS, 356 operations answered, 0 errors (synthesis 337 s, inlining 94 s, build 858 s) |
 
 The counter read proof and the planted RTL faults were not run again, because the statistics unit,
-the register port and the rows' lines are unchanged or outside the receive link's reset.
+the register port and the files of the RTL rows are unchanged since 143511c.
 
 ## Not run or not checked
 

@@ -957,3 +957,17 @@ seen to fail on a planted fault, the first five through `make mutants-link`
   `full_link_recovery` and the run without rivals.
 * The DPU model fills the idle words between frames with ack-only frames, so the receive pins
   carry 124.9 M words/s even at 100 M/s.
+
+## Round 8 again on cdc622f
+
+Commit cdc622f changes the rx reset's response to a lost clock and reverts the register port's
+asynchronous IO release, so full_rate and full_link_recovery ran again on its RTL (`make
+full-tb-build`, then `tb/run_tests.py` on the two rows of `tb/tests/full.txt`, two at a time). Both
+passed with the same figures as on 7d37505, and the checker found no error.
+
+| Row | Hits max, p99.99 | Misses max, p99.99 | Rates | Wall |
+|---|---|---|---|---|
+| full_rate | 906, 850 ns | 3,056, 2,410 ns | 100.001 M/s, 15.31 % fills, 9,375 of 9,375 sweep visits | 1,362 s |
+| full_link_recovery | | no answer above 5 us | 288 operations resent, none lost or answered twice | 414 s |
+
+The other rows were not run again on cdc622f.

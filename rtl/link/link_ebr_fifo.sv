@@ -58,7 +58,7 @@ module link_ebr_fifo #(
   // the flag is formed and for the write that the flag then allows.
   always_ff @(posedge wr_clk or posedge wr_por) begin
     if (wr_por) wr_full <= 1'b0;
-    else     wr_full <= |bank_tight;
+    else        wr_full <= |bank_tight;
   end
 
   assign accept = wr_en[0] && !wr_full;
@@ -84,7 +84,7 @@ module link_ebr_fifo #(
 
     always_ff @(posedge wr_clk or posedge wr_por) begin
       if (wr_por) pop_bin_at_wr <= '0;
-      else     pop_bin_at_wr <= to_bin(pop_gray_at_wr);
+      else        pop_bin_at_wr <= to_bin(pop_gray_at_wr);
     end
 
     assign bank_tight[b] = BW'(write_bin[b] - pop_bin_at_wr) >= BW'((1 << (BW - 1)) - 1);
@@ -110,7 +110,7 @@ module link_ebr_fifo #(
 
     always_ff @(posedge rd_clk or posedge rd_por) begin
       if (rd_por) write_bin_at_rd[b] <= '0;
-      else     write_bin_at_rd[b] <= to_bin(write_gray_at_rd);
+      else        write_bin_at_rd[b] <= to_bin(write_gray_at_rd);
     end
 
     always_ff @(posedge rd_clk) begin

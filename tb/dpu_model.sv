@@ -291,6 +291,13 @@ module dpu_model #(
     return (draw < 70) ? 0 : (draw < 88) ? 1 : (draw < 98) ? 2 : 3;
   endfunction
 
+  // queue one stream frame's descriptors and count them
+  function automatic void send_stream_frame(input int buckets [$]);
+    foreach (buckets[i]) push_descriptor(buckets[i], stream_length(), stream_precolor());
+    stream_descriptors += buckets.size();
+    stream_frames++;
+  endfunction
+
   function automatic void queue_stream_frame(inout realtime next_hot, inout realtime next_rival);
     int buckets [$];
     int others;
@@ -311,9 +318,7 @@ module dpu_model #(
       next_rival += rival_period_ns * 1000.0;
     end
 
-    foreach (buckets[i]) push_descriptor(buckets[i], stream_length(), stream_precolor());
-    stream_descriptors += buckets.size();
-    stream_frames++;
+    send_stream_frame(buckets);
   endfunction
 
   // ------------------------------------------------------------------
@@ -408,9 +413,7 @@ module dpu_model #(
       shaped_next_rival += rival_period_ns * 1000.0;
     end
 
-    foreach (buckets[i]) push_descriptor(buckets[i], stream_length(), stream_precolor());
-    stream_descriptors += buckets.size();
-    stream_frames++;
+    send_stream_frame(buckets);
   endfunction
 
   // ------------------------------------------------------------------

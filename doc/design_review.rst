@@ -516,9 +516,9 @@ section Known deviations.
        and the entry's in-flight flag stays set. Every such loss removes one miss-table entry for
        good, and after 16 the lane can take no miss.
      - major
-     - Every flag clears 2^15 core cycles (364 us) after the core reset ends, by which time every
-       request sent before it has been discarded or executed (specification, section Requests in
-       flight).
+     - The flag of every free entry and slot clears 2^15 core cycles (364 us) after the core reset
+       ends, by which time every request sent before it has been discarded or executed
+       (specification, section Requests in flight).
      - test ``entries_free_after_core_reset`` (lanes of channel A hold requests in their registers
        at the reset, and lane 1 takes 16 misses again 400 us later, on b646b65; it fails with a
        level of 17), message model variant 19 with trace ``message_flag_leak`` (fails on "all operations

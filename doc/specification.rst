@@ -934,11 +934,13 @@ request or a completion that was there at the reset never arrives, and its flag 
 A request that a channel takes at the first edge of the core reset is the exception. It is held
 in the channel's staging register and written into the request FIFO at the next edge (section
 Host core reset), so it is executed and its completion clears its flag.
-Every flag therefore clears 2^15 core cycles (364 us) after the core reset ends. A request that
-was sent before the reset is by then either discarded, because the epoch changed, or executed: a
-channel that runs executes its queue within a few microseconds, and one that left its reset just
-before the forcing holds a request of the new epoch at most for its initialisation of about
-200 us.
+The flag of every free entry and slot therefore clears 2^15 core cycles (364 us) after the core
+reset ends. A request that was sent before the reset is by then either discarded, because the
+epoch changed, or executed: a channel that runs executes its queue within a few microseconds, and
+one that left its reset just before the forcing holds a request of the new epoch at most for its
+initialisation of about 200 us. The flags of busy entries and slots are kept until their
+completions. The reset freed every entry and slot, and a flagged one is never allocated, so such a
+flag belongs to a request sent after the reset.
 
 Cache write-back before a core reset
 ------------------------------------
@@ -2356,7 +2358,7 @@ under check are those of sections Fate at FT, Victim choice and write-back, Forw
 rules and Issue stalls, the issue priority of section Pipeline, and the epoch rule of section SDRAM
 channels.
 
-Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 20 broken
+Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 21 broken
 variants of the message model and 31 of the pipeline model and passes only if each fails on its
 named property. The pipeline variants are numbered 1 to 32, and number 9 is not used (run record
 "Model checking", section Changed lane rules). The models also check that the write-back buffer
@@ -2409,11 +2411,12 @@ The message model gains the state waiting for a way and a host core reset with a
 reset clears the lane's tables and keeps the in-flight flags and their epoch, and a completion of a
 request sent before the reset may arrive at any later time, or never, as for a request in the
 lane's register or in the channel's core side at the reset. The flags' expiry after 364 us is
-modelled as a step that may clear them only once no request sent before the reset is left in the
-channel. Its properties gain that a completion never installs or frees anything for an entry or
+modelled as a step that may clear the flags of free entries and slots only once no request sent
+before the reset is left in the channel. Its properties gain that a completion never installs or frees anything for an entry or
 slot that a new bucket holds (unexpected fill completion, single owner), and that an entry or slot
 is not held forever by a lost request (all operations complete). A broken variant without the
-flags and one without the expiry must fail them. Neither model covers the statistics.
+flags, one without the expiry and one whose expiry also clears the flags of busy entries and slots
+must fail them. Neither model covers the statistics.
 
 Message model
 -------------

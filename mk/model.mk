@@ -25,7 +25,8 @@ MESSAGE_BREAKS := \
   17:unexpected%fill%completion:CORE_RESETS=1,RESETS=0 \
   18:single%owner \
   19:all%operations%complete:CORE_RESETS=1,RESETS=0 \
-  20:unexpected%fill%completion:CORE_RESETS=1,RESETS=0
+  20:unexpected%fill%completion:CORE_RESETS=1,RESETS=0 \
+  21:unexpected%fill%completion:CORE_RESETS=1,RESETS=0
 
 PIPELINE_BREAKS := \
   1:replays%three%cycles%apart \

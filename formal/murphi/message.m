@@ -103,8 +103,6 @@ var
   core_resets  : 0..CORE_RESETS;
   -- the flags expire once a fixed time after a core reset
   expiry_due   : boolean;
-  -- the expiry may also clear the flag of a request sent after the reset
-  expired      : boolean;
   -- after a forced drain the cache contents are lost, so token values are no longer checked
   forced      : boolean;
   arrived     : array [bucket_t] of count_t;
@@ -346,7 +344,6 @@ begin
   endfor;
   core_resets := 0;
   expiry_due := false;
-  expired := false;
   forced := false;
   for b : bucket_t do
     arrived[b] := 0;
@@ -583,7 +580,7 @@ ruleset i : 0..CPL_DEPTH-1 do
       -- stale, the request has been sent again
     elsif c.kind = FILL then
       e := c.id;
-      if BREAK != 17 & !fill_flight[e] & !expired then
+      if BREAK != 17 & !fill_flight[e] then
         error "unexpected fill completion";
       endif;
       fill_flight[e] := false;
@@ -601,7 +598,7 @@ ruleset i : 0..CPL_DEPTH-1 do
       endif;
     else
       s := c.id;
-      if BREAK != 17 & !write_flight[s] & !expired then
+      if BREAK != 17 & !write_flight[s] then
         error "unexpected write completion";
       endif;
       write_flight[s] := false;
@@ -834,19 +831,24 @@ ruleset i : 0..CPL_DEPTH-1 do
   end;
 endruleset;
 
--- Every flag clears a fixed time after the core reset, by which the channel holds no request of
--- before it (the broken variants never expire the flags, or expire them at once).
+-- The flags of free entries and slots clear a fixed time after the core reset, by which the
+-- channel holds no request of before it. A busy entry or slot was taken after the reset, so its
+-- flag belongs to a request sent since. The broken variants never expire the flags, expire them
+-- at once, or expire the flags of busy entries and slots too.
 rule "flag expiry"
   expiry_due & BREAK != 19 & (!old_in_channel() | BREAK = 20)
 ==>
 begin
   expiry_due := false;
-  expired := true;
   for e : entry_t do
-    fill_flight[e] := false;
+    if !miss[e].busy | BREAK = 21 then
+      fill_flight[e] := false;
+    endif;
   endfor;
   for s : slot_t do
-    write_flight[s] := false;
+    if !wb[s].busy | BREAK = 21 then
+      write_flight[s] := false;
+    endif;
   endfor;
 end;
 

@@ -1773,8 +1773,10 @@ module meter_lane
   assign cpl_fill     = cpl_current && !cpl_in.write && !flush_dropping;
   assign cpl_write    = cpl_current && cpl_in.write;
 
-  // In-flight flags, cleared only at power-on, by a completion in their epoch, by a new epoch and
-  // 2^15 cycles after a core reset, by which time no request sent before it can still complete.
+  // In-flight flags, cleared only at power-on, by a completion in their epoch and by a new epoch.
+  // 2^15 cycles after a core reset, by which time no request sent before it can still complete,
+  // the flags of free entries and slots clear too. The reset freed every entry and slot and a
+  // flagged one is never allocated, so a busy one's flag belongs to a request sent after the reset.
   logic [EPOCH_BITS-1:0] flight_epoch;
   logic [14:0]           expiry_count;
   logic                  expiry_run;
@@ -1797,11 +1799,15 @@ module meter_lane
       flight_fill  <= '0;
       flight_slot  <= '0;
       flight_epoch <= '0;
-    end else if (epoch_in != flight_epoch || (expiry_run && expiry_count == '1)) begin
+    end else if (epoch_in != flight_epoch) begin
       flight_fill  <= '0;
       flight_slot  <= '0;
       flight_epoch <= epoch_in;
     end else begin
+      if (expiry_run && expiry_count == '1) begin
+        flight_fill <= flight_fill & miss_busy;
+        flight_slot <= flight_slot & wb_busy;
+      end
       if (cpl_in_valid && cpl_in.epoch == flight_epoch && !cpl_in.write)
         flight_fill[cpl_in.id] <= 1'b0;
       if (cpl_in_valid && cpl_in.epoch == flight_epoch && cpl_in.write)

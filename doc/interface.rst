@@ -387,7 +387,8 @@ ready when all pairs agree for 256 consecutive words, and framing starts with th
 
 The receiver retrains after power-on, after the forwarded clock returns, on a host retrain request
 and after more than 16 CRC or framing errors in any window of 4,096 words. The clock counts as lost
-after 1 us without activity, and the rx domain is then held in reset until it returns.
+after 1 us without activity, and the rx domain is reset from the third rx_clk edge after it
+returns, so a frame cut by the loss can count as a CRC or framing error.
 
 
 Result link

@@ -609,8 +609,9 @@ The hit limit is met at this arrival limit only while the bucket stays in its la
 full-length runs (run record Full-length rate runs, round 8) held a bucket to the limit at the pins,
 at 19.95 M/s with a burst of 7 leading a frame and at 19.44 M/s in bursts of 7 every 360 ns, and
 kept every hit within 954 ns, while bursts of 8 every 480 ns reached 1.02 us. When the bucket misses
-every 10 us, because four rivals in its cache set take the ways, hits in its lane take up to 1.18 us
-and hits in the other lanes stay within 1 us, which is a known miss of the design.
+every 10 us, because four rivals in its cache set take the ways, hits in its lane can take more
+than 1 us, which is a known miss of the design. Policer specification, section Known deviations,
+row Hit latency of 1 us at full load, gives the measured figures.
 
 The results of operations parked behind a fill leave in the order in which their lane executes
 them, among the results of every other bucket. The result link carries 111.1 M results/s in frames

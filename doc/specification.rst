@@ -2709,18 +2709,15 @@ This build does not yet do the following, although the documents require it:
        marks through the replay pick into IS (run record "Fifth full place and route, and the
        registers that crossed the die").
    * - Hit latency of 1 us at full load
-     - Met under uniform traffic at 100 M/s, where hits reach 892 ns (commit d619135). Beside a
-       bucket at 20 M/s that misses they reach 1,958 ns in its own lane and 1,046 to 1,062 ns in
-       the others, whose hits wait up to 681 ns before FT behind the hot lane's full input FIFO
-       (run record "Full-length rate runs"). Sections A bucket at 20 M/s beside a
-       miss and Latency give the arithmetic. With the lane rules of the first, ``full_hot_bucket`` (commit
-       b646b65) gave hits of at most 1,245 ns in the hot bucket's lane, 62 of 1,572,946 above
-       1 us, and 942 to 966 ns in the others.
-   * - Miss latency of 5 us beside a bucket at 20 M/s
-     - In one 500 us window of the full-length run with a hot bucket (commit d619135) three misses
-       in lanes 2 and 3 took 5,204 to 6,724 ns, with the miss table at 12 and the write-back buffer
-       at 10 entries. The time was spent before the result path, and its cause was not traced.
-       The run of commit b646b65 (row above) had no miss above 4,596 ns.
+     - Met under uniform traffic at 100 M/s, and beside a bucket held to the arrival limit of the
+       interface while it stays cached. Missed in the lane of such a bucket when it misses every
+       10 us, because four rivals in its cache set take the ways. Hits then reach 1,178 ns in its
+       lane with a burst of 7 leading a frame of 16 and 3 or 4 in each later frame, and 1,024 ns
+       with bursts of 7 every 360 ns, while the other lanes keep them within 993 ns. A bucket at 20 M/s with the same rivals
+       (``full_hot_bucket``) gives 1,089 ns in its lane. Misses in these runs take at most
+       3,546 ns. The figures come from the full-length runs of commit 7d37505 (run record
+       "Full-length rate runs", section Round 8), and section A bucket at 20 M/s beside a miss
+       gives the arithmetic.
    * - Miss behind a fully reserved set at the fill budget
      - A bucket at 20 M/s whose set has all four ways reserved by rivals waits through a rival's fill
        and then its own. At the 4 us fill budget it needs 160 park slots, against 128, and its first

@@ -393,8 +393,8 @@ section Known deviations.
      - major
      - Each miss-table entry and write-back slot keeps an in-flight flag that survives the core
        reset and is cleared by its completion or an epoch change, and a flagged entry or slot is
-       never allocated. The flags expire 364 us after the core reset, for requests and
-       completions that the reset cut off. A lane that is dropping allocates nothing
+       never allocated. The flags of free entries and slots expire 364 us after the last core
+       reset, for requests and completions that the reset cut off. A lane that is dropping allocates nothing
        (specification, section Requests in flight).
      - test ``stale_fill_after_forced_drain``, in which fills sent in a new epoch just before the
        forcing complete after the core reset while new buckets hold lane 1's entries. It passes on

@@ -919,7 +919,7 @@ Requests in flight
 
 Each miss-table entry and each write-back slot has an in-flight flag, set when its request is
 loaded into the lane's request register and cleared by a completion of its id in the epoch that
-the flags were set in. The flags and that epoch are cleared only at power-on, so they survive a
+the flags were set in. Only power-on reset clears the flags and that epoch, so they survive a
 core reset. When the lane's epoch input changes, every flag clears, because the controller
 discards the requests of the old epoch and the lane discards their completions. An entry or slot
 whose flag is set is never allocated. A fill completion whose entry is not waiting for it, and a
@@ -934,13 +934,20 @@ request or a completion that was there at the reset never arrives, and its flag 
 A request that a channel takes at the first edge of the core reset is the exception. It is held
 in the channel's staging register and written into the request FIFO at the next edge (section
 Host core reset), so it is executed and its completion clears its flag.
-The flag of every free entry and slot therefore clears 2^15 core cycles (364 us) after the core
-reset ends. A request that was sent before the reset is by then either discarded, because the
-epoch changed, or executed: a channel that runs executes its queue within a few microseconds, and
-one that left its reset just before the forcing holds a request of the new epoch at most for its
-initialisation of about 200 us. The flags of busy entries and slots are kept until their
-completions. The reset freed every entry and slot, and a flagged one is never allocated, so such a
-flag belongs to a request sent after the reset.
+The flag of every free entry and slot therefore clears 2^15 core cycles (364 us) after the last
+core reset ends, and a later core reset starts the count again. A request that was sent before
+the reset is by then discarded, executed or held in a channel that is in its sdram reset. A
+channel that runs executes its queue within a few microseconds, and one that left its reset just
+before the forcing holds a request of the new epoch at most for its initialisation of about
+200 us. A channel still in reset discards the request at its release, because the epoch advances.
+The flags of busy entries and slots are kept until their completions or a new epoch. The reset
+freed every entry and slot, and a flagged one is never allocated, so such a flag belongs to a
+request sent after the reset.
+
+Only a forced drain frees an entry whose flag is set, and none falls inside the count. The host
+can request a core reset only after the previous one has ended, and the drain is forced 1 ms
+(90,000 core cycles) after the request, later than the 2^15 cycles. A lane assertion checks that
+no lane drops while its count runs.
 
 Cache write-back before a core reset
 ------------------------------------
@@ -1097,8 +1104,9 @@ In every cycle in which the lane is dropping, an entry that waits for its fill o
 installed, so that its parked operations replay and are answered. The rule is a level, not a
 single sweep at the start, because a miss or a claim that passed FT in the cycle before the lane
 started dropping still leaves an entry waiting for its fill. A fill that has returned (ready) is
-installed as usual, and its replays are then dropped. The lane sends no request, and it uses no
-completion other than to clear the in-flight flags of section Requests in flight.
+installed as usual, and its replays are then dropped. The lane sends no request. A fill
+completion only clears its in-flight flag (section Requests in flight), and a write completion
+frees its write-back slot as usual.
 
 
 Sweep
@@ -2693,8 +2701,8 @@ This build does not yet do the following, although the documents require it:
        stale_fill_after_forced_drain and lane bench scenario drop_late_fill), and every entry is
        free again 400 us after a core reset that cut requests off (test
        entries_free_after_core_reset). The 364 us expiry rests on the bound derived in section
-       Requests in flight. The message model clears the flags only once no request sent before the
-       reset is left, and no test keeps such a request in a channel for longer than an
+       Requests in flight. The message model clears the flags of free entries and slots only once no
+       request sent before the reset is left, and no test keeps such a request in a channel for longer than an
        initialisation.
    * - LUT budget, routing and timing closure
      - With the revised meter lane (about 8,000 cells each) the whole design packs into 80,727 of

@@ -62,10 +62,11 @@ PIPELINE_BREAKS := \
   32:replay%starved
 
 .PHONY: model-message model-message-5ops model-message-2way model-message-wrap model-message-core \
+        model-message-core2 \
         model-pipeline model-pipeline-4op model-pipeline-4bucket model-pipeline-2way \
         model-pipeline-rivals model-message-breaks model-pipeline-breaks
 MODEL_TARGETS += model-message model-message-5ops model-message-2way model-message-wrap \
-                 model-message-core model-pipeline model-pipeline-4op model-pipeline-4bucket \
+                 model-message-core model-message-core2 model-pipeline model-pipeline-4op model-pipeline-4bucket \
                  model-pipeline-2way model-pipeline-rivals model-message-breaks \
                  model-pipeline-breaks
 
@@ -87,6 +88,10 @@ model-message-wrap:
 # Force a drain and reset the core once, with one sdram reset around it.
 model-message-core:
 	TAG=core $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" CORE_RESETS=1 RESETS=1
+
+# Reset the core twice, so that a second reset starts the flags' expiry count again.
+model-message-core2:
+	TAG=core2 $(MODEL_CHECK) $(MODEL_DIR)/message.m $(MODEL_OUT)/message 0 "" CORE_RESETS=2 RESETS=1
 
 model-pipeline:
 	$(MODEL_CHECK) $(MODEL_DIR)/pipeline.m $(MODEL_OUT)/pipeline

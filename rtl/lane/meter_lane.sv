@@ -2129,6 +2129,8 @@ module meter_lane
       $error("entry allocated while its fill is in flight");
     if (!rst && slot_taken && |(free_slots & flight_slot))
       $error("write-back slot taken while its write is in flight");
+    if (!rst && flush_dropping && expiry_run)
+      $error("drain forced while the in-flight flags of the last core reset have not expired");
     if (!rst && rd_q.valid && !rd_carrier && same_way(rd_q, ec_q))
       $error("two operations on a bucket one stage apart");
     if (!rst && rd_q.valid && rd_q.fill && rd_older)

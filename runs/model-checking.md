@@ -816,6 +816,40 @@ three claims between two replays is checked only by the lane assertion and the l
 RTL's 16-cycle due counter is not modelled. The message model has no claims order and did not
 change.
 
+## Flag expiry of free entries only
+
+A top-level run with traffic across a core reset stopped 2^15 core cycles after the reset, at the
+lanes' flag expiry, on the lane's check "completion of fill N, which is not in flight". The lane
+cleared every in-flight flag at the expiry, also those of fills sent after the reset. The message
+model had the same rule and hid the fault, because it excused every completion after the expiry
+from finding its flag (section Revised lane rules). Commit 2da0c45 changes the lane and the model
+together: the expiry clears only the flags of free entries and slots, and the excuse is gone. The
+core reset frees every entry and slot and a flagged one is never allocated, so a busy entry's flag
+belongs to a request sent after the reset.
+
+Variant 21 keeps the old expiry and fails at once. Every message target and variant was run on
+2da0c45 with `make model-message model-message-5ops model-message-2way model-message-wrap
+model-message-core model-message-breaks` (9 min 25 s, beside other jobs), and the new
+`make model-message-core2`, with two core resets, afterwards.
+
+| Target | Before (section Revised lane rules) | 2da0c45 |
+|---|---|---|
+| `model-message` | 1,624,871 states, 85 s, pass | 1,624,871 states, 5,736,819 rules, 64 s, pass |
+| `model-message-5ops` | 1,386,628 states, 77 s, pass | 1,386,628 states, 4,911,520 rules, 70 s, pass |
+| `model-message-2way` | 444,358 states, 26 s, pass | 444,358 states, 1,448,875 rules, 18 s, pass |
+| `model-message-wrap` | 2,009,539 states, 105 s, pass | 2,009,539 states, 7,548,746 rules, 77 s, pass |
+| `model-message-core` | 1,581,827 states, 73 s, pass | 1,140,500 states, 4,865,173 rules, 48 s, pass |
+| `model-message-core2`, two core resets, one sdram reset | not present | 2,243,904 states, 10,644,113 rules, 92 s, pass |
+| message variants 1 to 20 | each fails on its property | each fails on its property |
+| message variant 21, the expiry clears every flag | not present | fails on "unexpected fill completion" after 769 states |
+
+The core run reaches fewer states, probably because the variable that recorded the expiry is
+gone; this was not examined further. The model's expiry still comes only once no request
+of before the reset is left in the channel, so it never meets a request held there by an sdram
+reset past the expiry. The specification states that case (section Requests in flight): the
+channel discards the request at its release, because the epoch advances. The pipeline model has no
+flags and was not run.
+
 ## Decisions
 
 The models need these rules, which the plan leaves open:
@@ -863,9 +897,9 @@ The models need these rules, which the plan leaves open:
 - The message model's forced drain and core reset are one step. The core reset does not change
   the epoch that the lane sees, and the in-flight flags clear when the lane sees a new one.
 - A request or completion that was on its way at the core reset may be lost at any later time.
-  The flags expire in one step, which may come only once no request or completion of before the
-  reset is left in the channel. After the expiry a completion whose flag is clear is accepted
-  when its entry or slot waits for it.
+  The flags of free entries and slots expire in one step, which may come only once no request or
+  completion of before the reset is left in the channel (section Flag expiry of free entries
+  only).
 
 ## Checks seen to fail
 
@@ -925,6 +959,7 @@ new rule when the pinned write-back slot was removed.
 | message 18 | a claim may take a reserved way | single owner |
 | message 19 | the in-flight flags never expire | all operations complete |
 | message 20 | the flags expire while requests of before the reset are in the channel | unexpected fill completion |
+| message 21 | the expiry clears the flags of busy entries and slots too | unexpected fill completion |
 
 The script was also seen to fail on a wrong expected message, on a run stopped by a signal (no
 state count), on the time limit, and with rumur missing from the path.

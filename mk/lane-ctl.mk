@@ -18,7 +18,7 @@ LINT_TARGETS += lane-ctl-lint
 TEST_TARGETS += lane-ctl-test
 FULL_TARGETS += lane-ctl-ooc
 
-.PHONY: lane-ctl-lint lane-ctl-test lane-ctl-synth lane-ctl-blocks lane-ctl-ooc
+.PHONY: lane-ctl-lint lane-ctl-test lane-ctl-premise lane-ctl-synth lane-ctl-blocks lane-ctl-ooc
 
 lane-ctl-lint:
 	verilator --lint-only -Wall $(LANE_CTL_VLT) $(LANE_CTL_SRC) $(LANE_CTL_WRAP) --top-module meter_lane_synth
@@ -33,7 +33,8 @@ $(LANE_CTL_BENCH): $(LANE_CTL_SRC) $(LANE_CTL_DEV)/lane_tb.cpp model/policer_mod
 LANE_CTL_SCENARIOS := random reissue forward no_victim claim_order claim_overtaken pinned sweep_write \
                       refill_pending refill_reset write_stall flush flush_reset flush_drop sweep_reject \
                       sweep_reject_entries chain_end chain_stall claim_pinned retag_window dw_forward \
-                      drop_busy claim_starve reject_pick drop_late_fill drop_no_entry replay_starve
+                      drop_busy claim_starve reject_pick drop_late_fill drop_no_entry replay_starve \
+                      flag_expiry expiry_held_epoch
 
 # Scenarios of rules that the lane does not follow yet. Each must fail on seed 1 until it does, and
 # a pass stops the run so that the scenario moves to the list above.
@@ -51,6 +52,17 @@ lane-ctl-test: $(LANE_CTL_BENCH)
 	  fi; \
 	  echo "lane_tb: scenario $$scenario failed as a known miss, log in $(LANE_CTL_BUILD)/$$scenario.log"; \
 	done
+
+# A drain forced inside the in-flight flags' count after a core reset is an input that the core never
+# gives, so the lane's assertion must stop the run. Not part of CI.
+lane-ctl-premise: $(LANE_CTL_BENCH)
+	@echo "lane_tb: running drop_in_count, which the lane must stop"
+	@if $(LANE_CTL_BENCH) drop_in_count 1 $(LANE_CTL_OPS) > $(LANE_CTL_BUILD)/drop_in_count.log 2>&1; then \
+	  echo "lane_tb: drop_in_count passed, log in $(LANE_CTL_BUILD)/drop_in_count.log"; exit 1; \
+	fi
+	@grep "Assertion failed.*drain forced while the in-flight flags" $(LANE_CTL_BUILD)/drop_in_count.log || \
+	  { echo "lane_tb: drop_in_count failed without the lane's assertion, log in" \
+	    "$(LANE_CTL_BUILD)/drop_in_count.log"; exit 1; }
 
 # The lane is synthesized inside a wrapper that leaves the trace port open, as the core does, so
 # the logic that only feeds the trace is pruned. A second run keeps the hierarchy for a per-module

@@ -14,6 +14,7 @@
 #include <vector>
 
 #include "Vmeter_lane.h"
+#include "Vmeter_lane___024root.h"
 #include "policer_model.h"
 #include "verilated.h"
 
@@ -136,6 +137,9 @@ struct Scenario {
   bool overtake;       // scripted: a miss waits for a way, and a later miss on its set takes a lower entry
   int replay_bound;    // most cycles without a result while an operation that was open on a bucket when its
                        // fill returned is still open, 0 for no bound
+  bool expiry;         // after the drain and core reset, traffic across the in-flight flags' expiry
+  bool held_epoch;     // the stopped SDRAM is a channel in its sdram reset, released after the flags' expiry
+  bool force_in_count; // force a drain inside the flags' count after a core reset, which the lane forbids
 };
 
 // The counterexample traces of the lane models are in tests/cases/murphi. Most scenarios below
@@ -212,6 +216,18 @@ static const Scenario kScenarios[] = {
   // keep coming while operations parked behind a returned fill are open.
   {"replay_starve", 3, 6, 0, 20, 80, 0, 5, 4, 4, 1, 0, 0, 0, 1, 2000, 4000, false, false, false, false, 0, false, 0,
    false, false, 0, false, false, 450},
+  // message variant 21: fills and write-backs sent after a core reset are in flight across the expiry
+  // of the flags 2^15 cycles later, with a send and a completion in the expiry cycle itself
+  {"flag_expiry", 3, 8, 10, 20, 200, 3000, 2, 4, 4, 2, 0, 0, 0, 0, 0, 0, false, false, true, false, 0, false, 0,
+   false, false, 0, false, false, 0, true},
+  // a fill sent before a forced drain stays in a channel held in its sdram reset past the flags' expiry,
+  // its entry goes to a fresh bucket, and the release discards the old epoch
+  {"expiry_held_epoch", 24, 5, 30, 20, 300, 3000, 3, 4, 4, 0, 0, 0, 0, 0, 0, 0, false, false, true, true, 0, false,
+   0, false, false, 0, false, false, 0, false, true},
+  // Not a passing scenario: a drain forced 4,500 cycles after a core reset, which the lane's assertion
+  // must stop. The host cannot do this, because the forcing comes 90,000 cycles after its request.
+  {"drop_in_count", 3, 8, 10, 20, 200, 0, 2, 4, 4, 2, 0, 0, 0, 0, 0, 0, false, false, true, false, 0, false, 0,
+   false, false, 0, false, false, 0, false, false, true},
 };
 
 // A result is due within the 5 us miss budget (450 core cycles), which covers sending the fill,
@@ -223,6 +239,22 @@ static const Scenario kScenarios[] = {
 constexpr int kMissBudgetCycles = 450;
 constexpr int kOpenAfterRefusal = 64;
 
+// The lane clears the in-flight flags of its free entries and slots at the 2^15th edge after a core
+// reset ends. Offsets below are in cycles from that edge. Requests taken from 300 to 150 cycles
+// before it complete after it, with the fills due two cycles ahead so that one of them reaches the
+// flags at the edge. The request port then stays closed while requests pile up in the lane, and it
+// takes one two cycles ahead, so that the empty register is loaded again at the edge. The staged
+// write-back goes ahead of a fill, so the request loaded at the edge is mostly a write-back. Later
+// the write completions and then all completions are held, so that every entry and slot must be
+// taken again.
+constexpr uint64_t kExpiryEdges = uint64_t(1) << 15;
+constexpr size_t kMissEntries = 16, kWriteBackSlots = 16;
+constexpr int64_t kShapeFrom = -300, kClosedFrom = -150, kClosedTo = -3;
+constexpr int64_t kHoldWritesFrom = 600, kHoldWritesTo = 2600, kHoldAllFrom = 3000, kHoldAllTo = 3800;
+constexpr int64_t kExpiryTail = 5000, kCloseWindow = 400, kReleaseAfter = 4000;
+// drop_in_count: the drain is requested this many cycles after the core reset and forced 500 later
+constexpr uint64_t kInCountRequest = 4000;
+
 // ---------------------------------------------------------------------------
 
 struct Record {
@@ -233,6 +265,7 @@ struct Record {
 
 struct Pending {
   uint64_t serial;
+  uint64_t sent;
   uint64_t due;
   int epoch;
   bool write;
@@ -258,8 +291,10 @@ int main(int argc, char** argv) {
 
   // Break the SDRAM model on request to show that the checks catch it. "order" lets a request that
   // is due overtake an older one to its own index, and "drop" loses the completion of the 100th fill.
+  // "quiet" offers nothing after the core reset of flag_expiry, and "stale" completes a fill held
+  // in expiry_held_epoch in the current epoch once its entry has gone to another bucket.
   std::string fault = std::getenv("LANE_TB_FAULT") ? std::getenv("LANE_TB_FAULT") : "";
-  if (!fault.empty() && fault != "order" && fault != "drop") {
+  if (!fault.empty() && fault != "order" && fault != "drop" && fault != "quiet" && fault != "stale") {
     std::printf("lane_tb: unknown LANE_TB_FAULT %s\n", fault.c_str());
     return 2;
   }
@@ -319,6 +354,7 @@ int main(int argc, char** argv) {
   auto tick = [&]() {
     lane.clk = 0;
     lane.eval();
+    lane.contextp()->time(cycle + 1);
     lane.clk = 1;
     lane.eval();
     cycle++;
@@ -399,10 +435,59 @@ int main(int argc, char** argv) {
   uint64_t late_start = 0;
   std::deque<Op> late_ops;
 
+  // the last core reset and the in-flight flags' expiry after it, 0 before the first
+  uint64_t reset_end = 0, expiry_edge = 0;
+  std::vector<uint64_t> lane_expiries;  // edges at which the lane's own count ended
+  bool req_loaded_before = false;
+  long expiry_sends = 0, expiry_completions = 0, fills_across = 0, writes_across = 0, fills_close = 0;
+  const char* expiry_send_kind = "none";
+  const char* expiry_completion_kind = "none";
+  std::set<int> fills_after_expiry, slots_after_expiry;
+  std::unordered_map<int, uint32_t> latest_fill;  // id -> index of the last fill sent under it
+  // fills held in the channel across the core reset (id -> index) and when each entry was taken again
+  std::map<int, uint32_t> held_fills;
+  std::map<int, uint64_t> held_taken;
+  bool released = false, stale_sent = false;
+
   auto fail = [&](const char* what, uint32_t tag) {
     failures++;
     if (failures <= 20) std::printf("lane_tb: FAIL %s (tag %u, cycle %llu)\n", what, tag,
                                     static_cast<unsigned long long>(cycle));
+  };
+
+  // A fill completion must carry the bucket of the last fill sent under its id, or it would install
+  // that bucket's entry for another one.
+  auto check_fill_owner = [&](int id, uint32_t index) {
+    auto latest = latest_fill.find(id);
+    if (latest != latest_fill.end() && latest->second != index) {
+      fail("fill completion for an entry that a later fill has taken", 0);
+      std::printf("lane_tb:   id %d, index %06x completed, index %06x sent last\n", id, index, latest->second);
+    }
+  };
+
+  // Count the completions that reach the flags at the expiry edge or span it. A completion driven
+  // in cycle c is registered at the next edge and clears its flag at the one after.
+  auto note_completion = [&](const Pending& done) {
+    int64_t offset = int64_t(cycle) - int64_t(expiry_edge);
+    if (offset == -2) {
+      expiry_completions++;
+      expiry_completion_kind = done.write ? "write-back" : "fill";
+    }
+    if (done.sent < expiry_edge && offset >= -1) {
+      (done.write ? writes_across : fills_across)++;
+      if (!done.write && done.sent + kCloseWindow >= expiry_edge && offset <= kCloseWindow) fills_close++;
+    }
+  };
+
+  // Only a forced drain frees an entry whose flag is set, so it must not fall inside the count.
+  auto check_premise = [&]() {
+    if (!reset_end) {
+      std::printf("lane_tb: no core reset before the forcing\n");
+      return;
+    }
+    std::printf("lane_tb: drain forced %llu cycles after the last core reset ended\n",
+                static_cast<unsigned long long>(cycle - reset_end));
+    if (cycle < expiry_edge) fail("drain forced inside the in-flight flags' count after a core reset", 0);
   };
 
   // apply every record up to the one with the tag
@@ -482,11 +567,19 @@ int main(int argc, char** argv) {
   long limit_cycles = operations * 400 + 200000;
 
   while (true) {
+    // traffic after the core reset runs on past the expiry, or up to the drain of drop_in_count
+    int64_t to_expiry = int64_t(cycle) - int64_t(expiry_edge);
+    bool shaping = scenario->expiry && expiry_edge;
+    bool after_reset = flush_phase == 3 && fault != "quiet"
+                       && ((scenario->expiry && to_expiry < kExpiryTail)
+                           || (scenario->force_in_count && cycle < reset_end + kInCountRequest));
+    bool offering = (issued < operations && flush_phase == 0) || after_reset;
+
     // offer operations
     if (!has_input && gap == 0) {
       // the later miss waits until the first bucket's entry is free again
       bool script_ready = !scenario->overtake || issued != 6 || (other_answered && cycle >= other_answered + 20);
-      if (!final_reads && issued < operations && flush_phase == 0 && script_ready) {
+      if (!final_reads && offering && script_ready) {
         pending_input = scenario->overtake ? script[size_t(issued)] : make_op(pick_bucket(), true);
         has_input = true;
         issued++;
@@ -503,7 +596,7 @@ int main(int argc, char** argv) {
       gap--;
     }
     bool table_full = lane.park_level >= 128 || lane.miss_level >= 16;
-    if (!has_sweep && issued < operations && flush_phase == 0 && (!scenario->sweep_when_full || table_full)
+    if (!has_sweep && offering && (!scenario->sweep_when_full || table_full)
         && chance(scenario->sweep_percent)) {
       pending_sweep = make_op(pick_bucket(), false);
       pending_sweep.kind = chance(scenario->sweep_write_percent) ? OpKind::TableWrite : OpKind::Sweep;
@@ -529,6 +622,8 @@ int main(int argc, char** argv) {
       refusals++;
     }
     lane.req_ready = cycle >= reset_until && refusal_left == 0 && (open_left > 0 || chance(70));
+    if (shaping && to_expiry >= kClosedFrom && to_expiry <= kClosedTo) lane.req_ready = 0;
+    if (shaping && to_expiry == kClosedTo + 1) lane.req_ready = 1;
     lane.epoch = epoch_delay.front();
 
     // The held fill completes once the lane has sent a fill with its entry number, or 3,000 cycles
@@ -542,6 +637,7 @@ int main(int argc, char** argv) {
                   "the reset, its entry number %s\n",
                   late_item.id, static_cast<unsigned long long>(cycle), size_t(cycle - late_start),
                   late_reused ? "sent again meanwhile" : "not used since");
+      check_fill_owner(late_item.id, late_item.index);
       lane.cpl_valid = 1;
       set_field(lane.cpl, 0, 64, data[0]);
       set_field(lane.cpl, 64, 64, data[1]);
@@ -553,14 +649,49 @@ int main(int argc, char** argv) {
       late_delivered = true;
     }
 
+    // Complete a held fill in the current epoch 20 cycles after its entry has gone to another bucket.
+    bool stale_now = fault == "stale" && !stale_sent && !released && !held_taken.empty()
+                     && cycle >= held_taken.begin()->second + 20;
+    if (stale_now) {
+      int id = held_taken.begin()->first;
+      uint32_t index = held_fills[id];
+      Code data = memory.count(index) ? memory[index] : Code{0, 0};
+      std::printf("lane_tb: fill with id %d held in the channel completes at cycle %llu in the current epoch\n", id,
+                  static_cast<unsigned long long>(cycle));
+      check_fill_owner(id, index);
+      lane.cpl_valid = 1;
+      set_field(lane.cpl, 0, 64, data[0]);
+      set_field(lane.cpl, 64, 64, data[1]);
+      set_field(lane.cpl, 128, 4, uint64_t(id));
+      set_field(lane.cpl, 132, 2, 0);
+      set_field(lane.cpl, 134, 1, 0);
+      set_field(lane.cpl, 135, 3, uint64_t(sdram_epoch));
+      stale_sent = true;
+    }
+
+    // Two cycles ahead of the expiry, complete a due fill ahead of any write. Afterwards hold the
+    // write completions, then every completion.
+    bool hold_all = shaping && to_expiry >= kHoldAllFrom && to_expiry < kHoldAllTo;
+    bool hold_writes = shaping && to_expiry >= kHoldWritesFrom && to_expiry < kHoldWritesTo;
+    bool fill_due = false;
+    if (shaping && to_expiry == -2) {
+      for (size_t i = 0; i < sdram.size() && !fill_due; i++) {
+        bool blocked = false;
+        for (size_t j = 0; j < i; j++)
+          if (sdram[j].index == sdram[i].index) blocked = true;
+        fill_due = !sdram[i].write && !blocked && sdram[i].due <= cycle;
+      }
+    }
+
     // execute one request per cycle and complete it at once, in arrival order per index
-    if (cycle >= reset_until && !stuck && !late_now) {
+    if (cycle >= reset_until && !stuck && !late_now && !stale_now && !hold_all) {
       for (size_t i = 0; i < sdram.size(); i++) {
         Pending& item = sdram[i];
         bool blocked = false;
         for (size_t j = 0; j < i; j++)
           if (sdram[j].index == item.index) blocked = true;
         if ((blocked && !break_order) || item.due > cycle) continue;
+        if ((hold_writes || fill_due) && item.write) continue;
         Pending done = item;
         sdram.erase(sdram.begin() + long(i));
 
@@ -584,6 +715,7 @@ int main(int argc, char** argv) {
         if (done.write) {
           memory[done.index] = done.data;
         } else {
+          check_fill_owner(done.id, done.index);
           auto found = memory.find(done.index);
           if (found != memory.end()) data = found->second;
           // Corrupt some fills, two bits only where the model can take the mark in order. A lane
@@ -632,6 +764,7 @@ int main(int argc, char** argv) {
         set_field(lane.cpl, 132, 2, 0);
         set_field(lane.cpl, 134, 1, done.write);
         set_field(lane.cpl, 135, 3, uint64_t(sdram_epoch));
+        if (shaping) note_completion(done);
         break;
       }
     }
@@ -639,6 +772,17 @@ int main(int argc, char** argv) {
     // sample the lane before the edge
     lane.clk = 0;
     lane.eval();
+
+    // a request loaded into the lane's register at the expiry edge
+    if (shaping && to_expiry == 0 && lane.req_valid && !req_loaded_before) {
+      expiry_sends++;
+      expiry_send_kind = get_field(lane.req, 156, 1) ? "write-back" : "fill";
+    }
+    req_loaded_before = lane.req_valid;
+
+    // Read the lane's own count, to confirm that the bench places the expiry where the lane does.
+    if (!lane.rst && lane.rootp->meter_lane__DOT__expiry_run && lane.rootp->meter_lane__DOT__expiry_count == 0x7FFF)
+      lane_expiries.push_back(cycle + 1);
 
     bool input_taken = lane.in_valid;
     space_seen[1] = space_seen[0];
@@ -714,7 +858,22 @@ int main(int argc, char** argv) {
       else
         item.due = cycle + uint64_t(between(scenario->latency_min, scenario->latency_max));
       item.serial = next_serial++;
+      item.sent = cycle;
       item.epoch = int(get_field(lane.req, 157, 3));
+      if (shaping && to_expiry >= kShapeFrom && to_expiry < kClosedFrom)
+        item.due = std::max(item.due, expiry_edge - 2 + (item.write ? uint64_t(between(1, 40)) : 0));
+      if (shaping && to_expiry >= 0) (item.write ? slots_after_expiry : fills_after_expiry).insert(item.id);
+
+      // an entry of a fill held across the core reset, taken by a fresh bucket
+      auto held = held_fills.find(item.id);
+      if (!item.write && held != held_fills.end() && held->second != item.index && !held_taken.count(item.id)) {
+        held_taken[item.id] = cycle;
+        std::printf("lane_tb: entry %d of a held fill sent for another bucket at cycle %llu, %lld cycles from the "
+                    "expiry\n", item.id, static_cast<unsigned long long>(cycle),
+                    static_cast<long long>(to_expiry));
+        if (cycle < expiry_edge) fail("entry of a held fill taken before the flags expired", 0);
+      }
+      if (!item.write) latest_fill[item.id] = item.index;
       item.data = {get_field(lane.req, 0, 64), get_field(lane.req, 64, 64)};
       for (const Pending& queued : sdram)
         if (queued.index == item.index && queued.write) {
@@ -799,6 +958,7 @@ int main(int argc, char** argv) {
 
     // profile read, one cycle after the address
     const Profile& profile = profiles[lane.prof_addr];
+    lane.contextp()->time(cycle + 1);
     lane.clk = 1;
     lane.eval();
     cycle++;
@@ -813,7 +973,10 @@ int main(int argc, char** argv) {
     // sdram reset, only after the lane has seen the previous epoch
     epoch_delay.push_back(sdram_epoch);
     epoch_delay.pop_front();
-    if (scenario->reset_every && cycle >= reset_until && !final_reads
+    // The scenarios of the expiry reset SDRAM only before their drain, so the epoch that the flags
+    // were set in holds across the expiry.
+    bool resets_open = !(scenario->expiry || scenario->held_epoch) || (flush_phase == 0 && !stuck);
+    if (scenario->reset_every && resets_open && cycle >= reset_until && !final_reads
         && rng() % uint64_t(scenario->reset_every) == 0 && epoch_delay.front() == sdram_epoch) {
       sdram.clear();
       arrivals.clear();
@@ -870,6 +1033,7 @@ int main(int argc, char** argv) {
         fail(scenario->drop_delay ? "drain done before it was forced" : "drain done while SDRAM executes nothing", 0);
       std::printf("lane_tb: drain forced at cycle %llu with %zu operations open, miss level %d, park level %d\n",
                   static_cast<unsigned long long>(cycle), outstanding.size(), lane.miss_level, lane.park_level);
+      check_premise();
       lane.flush_drop = 1;
     } else if (scenario->drop && flush_phase == 1 && lane.flush_drop && lane.flush_done && outstanding.empty()
                && group.empty() && !has_input) {
@@ -885,15 +1049,29 @@ int main(int argc, char** argv) {
     } else if (scenario->drop && flush_phase == 2 && --reset_left == 0) {
       lane.rst = 0;
       flush_phase = 3;
-      if (!scenario->late_fill) break;
+      reset_end = cycle;
+      expiry_edge = cycle + kExpiryEdges;
+      if (!scenario->late_fill && !scenario->held_epoch) break;
 
       // Fresh buckets of lane 0 outside the pool's sets, each read and then metered twice. Their
       // entries are zero in SDRAM and in the model, so an entry installed from the held fill shows.
       apply_until(~0u);
       expected.clear();
-      sdram.clear();
-      arrivals.clear();
-      stuck = false;
+      if (scenario->held_epoch) {
+        // the channel stays in its sdram reset, and its fills of the current epoch are held
+        std::string ids;
+        for (const Pending& item : sdram)
+          if (!item.write && item.epoch == sdram_epoch) {
+            held_fills[item.id] = item.index;
+            ids += " " + std::to_string(item.id);
+          }
+        std::printf("lane_tb: %zu requests held in the channel across the core reset, fills with ids%s\n",
+                    sdram.size(), ids.c_str());
+      } else {
+        sdram.clear();
+        arrivals.clear();
+        stuck = false;
+      }
       std::set<uint32_t> pool_sets;
       for (uint32_t bucket : pool) pool_sets.insert(policer::place(bucket).set);
       for (uint32_t bucket = 100000; late_ops.size() < 72; bucket++) {
@@ -909,6 +1087,9 @@ int main(int argc, char** argv) {
       flush_phase = 4;
       std::printf("lane_tb: lane reset at cycle %llu, offering %zu operations on 24 fresh buckets\n",
                   static_cast<unsigned long long>(cycle), late_ops.size());
+      if (scenario->held_epoch)
+        std::printf("lane_tb: the in-flight flags expire at the edge to cycle %llu\n",
+                    static_cast<unsigned long long>(expiry_edge));
     } else if (flush_phase == 4 && late_ops.empty() && !has_input && !has_late && idle) {
       break;
     }
@@ -941,10 +1122,48 @@ int main(int argc, char** argv) {
     } else if (!scenario->drop && flush_phase == 2 && --reset_left == 0) {
       lane.rst = 0;
       flush_phase = 3;
+      reset_end = cycle;
+      expiry_edge = cycle + kExpiryEdges;
+      if (scenario->expiry || scenario->force_in_count)
+        std::printf("lane_tb: core reset ends at cycle %llu, the in-flight flags expire at the edge to cycle %llu\n",
+                    static_cast<unsigned long long>(reset_end), static_cast<unsigned long long>(expiry_edge));
     }
     bool drained = !scenario->flush || flush_phase == 3;
 
-    if (issued >= operations && !final_reads && idle && drained) {
+    // Release the channel once every held fill's entry has gone to a fresh bucket, or some time after
+    // the expiry. The epoch advances, and every request of the old one is discarded.
+    if (scenario->held_epoch && flush_phase == 4 && !released
+        && ((!held_fills.empty() && held_taken.size() == held_fills.size())
+            || cycle >= expiry_edge + uint64_t(kReleaseAfter))) {
+      std::printf("lane_tb: channel released at cycle %llu, %lld cycles from the expiry, %zu requests of epoch %d "
+                  "discarded\n", static_cast<unsigned long long>(cycle), static_cast<long long>(to_expiry),
+                  sdram.size(), sdram_epoch);
+      sdram.clear();
+      arrivals.clear();
+      reset_until = cycle + 60;
+      sdram_epoch = (sdram_epoch + 1) & 7;
+      resets++;
+      stuck = false;
+      released = true;
+    }
+
+    // request a drain inside the flags' count and force it 500 cycles later
+    if (scenario->force_in_count && flush_phase == 3) {
+      if (cycle == reset_end + kInCountRequest) {
+        std::printf("lane_tb: drain requested at cycle %llu, %llu cycles after the core reset\n",
+                    static_cast<unsigned long long>(cycle), static_cast<unsigned long long>(kInCountRequest));
+        lane.flush = 1;
+      } else if (cycle == reset_end + kInCountRequest + 500) {
+        check_premise();
+        lane.flush_drop = 1;
+      } else if (cycle == reset_end + kInCountRequest + 1000) {
+        fail("the lane dropped inside the flags' count and did not stop", 0);
+        break;
+      }
+    }
+
+    bool post_reset_done = !scenario->expiry || (expiry_edge && cycle >= expiry_edge + uint64_t(kExpiryTail));
+    if (issued >= operations && !final_reads && idle && drained && post_reset_done && !scenario->force_in_count) {
       std::printf("lane_tb: %ld operations done at cycle %llu, reading back %zu buckets\n", issued,
                   static_cast<unsigned long long>(cycle), pool.size());
       final_reads = true;
@@ -1035,6 +1254,44 @@ int main(int argc, char** argv) {
   if (scenario->sweep_write_percent && sweep_writes == 0) fail("no table write offered on the sweep port", 0);
   if (sweep_writes) std::printf("lane_tb: %ld table writes taken from the sweep port\n", sweep_writes);
   if (scenario->flush && flush_phase < 3) fail("drain never finished", 0);
+
+  // the lane's count must end 2^15 edges after the core reset, where the bench worked to
+  for (uint64_t edge : lane_expiries) {
+    std::printf("lane_tb: the lane's in-flight flags expired at the edge to cycle %llu\n",
+                static_cast<unsigned long long>(edge));
+    if (edge != expiry_edge) fail("the lane's flags expired elsewhere than 2^15 cycles after the core reset", 0);
+  }
+  if ((scenario->expiry || scenario->held_epoch) && lane_expiries.empty())
+    fail("the lane's flags never expired after the core reset", 0);
+
+  if (scenario->expiry) {
+    std::printf("lane_tb: at the expiry edge %ld request loaded (%s), %ld completion reaching the flags (%s)\n",
+                expiry_sends, expiry_send_kind, expiry_completions, expiry_completion_kind);
+    std::printf("lane_tb: in flight across the expiry %ld fills and %ld write-backs, %ld fills sent and completed "
+                "within %lld cycles of it\n", fills_across, writes_across, fills_close,
+                static_cast<long long>(kCloseWindow));
+    std::printf("lane_tb: taken again after the expiry %zu of %d entries and %zu of %d write-back slots\n",
+                fills_after_expiry.size(), int(kMissEntries), slots_after_expiry.size(),
+                int(kWriteBackSlots));
+    if (!expiry_sends || !expiry_completions || !fills_across || !writes_across || !fills_close)
+      fail("expiry not exercised", 0);
+    for (size_t id = 0; id < kMissEntries; id++)
+      if (!fills_after_expiry.count(int(id))) {
+        fail("entry not taken again after the expiry", 0);
+        if (failures <= 20) std::printf("lane_tb:   entry %zu\n", id);
+      }
+    for (size_t id = 0; id < kWriteBackSlots; id++)
+      if (!slots_after_expiry.count(int(id))) {
+        fail("write-back slot not taken again after the expiry", 0);
+        if (failures <= 20) std::printf("lane_tb:   slot %zu\n", id);
+      }
+  }
+  if (scenario->held_epoch) {
+    if (held_fills.empty()) fail("no fill held in the channel across the core reset", 0);
+    for (const auto& held : held_fills)
+      if (!held_taken.count(held.first)) fail("entry of a held fill not taken after the expiry", 0);
+    if (!released) fail("channel never released", 0);
+  }
   if (scenario->late_fill && !late_delivered) fail("the held fill never completed", 0);
   if (scenario->flush && !scenario->drop && flush_writes == 0) fail("drain wrote nothing back", 0);
   if (scenario->drop && dropped == 0) fail("forced drain dropped nothing", 0);

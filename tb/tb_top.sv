@@ -249,6 +249,7 @@ module tb_top;
   `include "link_defect_tests.svh"
   `include "core_defect_tests.svh"
   `include "rx_reset_edge_tests.svh"
+  `include "flag_expiry_tests.svh"
 
   // Seven buckets of lane 6 set 45 take turns, so with four ways nearly every visit evicts one
   // bucket and refills another. Background traffic keeps both channels busy, and an sdram reset
@@ -419,6 +420,7 @@ module tb_top;
   `TB_TEST(drain_waits_for_dispatch)
   `TB_TEST(por_release_on_clock_edges)
   `TB_TEST(rx_reset_on_edges)
+  `TB_TEST(requests_across_flag_expiry)
 
 `undef TB_TEST
 

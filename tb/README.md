@@ -54,6 +54,8 @@ build/tb/top/tb_top +test=crc_storm +seed=3 +skew_ps=1000 +drift_ppm=200 +board_
 | `+probe_misses=` | 16 | misses that lane 1 must hold 400 us after the core reset in test entries_free_after_core_reset |
 | `+reset_case=` | single | what SDRAM goes through in test livelock_after_sdram_reset: pulses, single or init |
 | `+drain_case=` | repeats | what precedes the drain in test drain_waits_for_dispatch: repeats or resets |
+| `+expiry_case=` | single | what precedes the in-flight flags' expiry in test requests_across_flag_expiry: single (one core reset) or mix (two core resets, an sdram reset and a retrain in an order drawn from the seed) |
+| `+expiry_window_ns=` | 5000 | time after a lane's flag expiry within which a completion counts as crossing it in test requests_across_flag_expiry (0 shows that the test sees no crossing) |
 
 ## Build time
 
@@ -244,6 +246,7 @@ again goes through the same steps.
 | drain_waits_for_dispatch | core reset requests at 40 M/s with a lane's input full, repeated while the drain runs or right after a tx and an sdram reset, and the lanes asked to drain only with the dispatcher empty |
 | por_release_on_clock_edges | the reset pin released at ten phases, and power-on reset released within 1 ns after an edge of each register group's own clock |
 | rx_reset_on_edges | the forwarded clock stopped right after a frame's acceptance and back every 5 ns from 110 ns before the detected loss to 20 ns after it, with rx_rst rising within 1 ns after an rx_clk edge whenever rx_clk has had an edge in the last 50 ns, each frame answered or reported dropped and the link ready again |
+| requests_across_flag_expiry | descriptors, table writes and reads at 25 M/s, about nine in ten missing, across one core reset or across two core resets, an sdram reset and a retrain, then for 400 us, with fills and write-backs in flight when the lanes' in-flight flags expire 364 us after the last core reset and each of them completing normally |
 
 ## Reset coverage
 
@@ -359,6 +362,9 @@ pessimistic than an RTL simulation.
   the receive link through the hierarchy. The netlist build leaves these probes out, so the test
   fails there. It runs with zero delays and checks on which edge rx_rst rises, not the routed delay
   of the reset net.
+* Test requests_across_flag_expiry counts the completions that cross each lane's flag expiry from
+  the lane's expiry counter, in-flight flags and completion port through the hierarchy. The
+  netlist build leaves this probe out, so the test fails there.
 * Test por_release_on_clock_edges runs with zero delays, so it checks on which clock each release
   happens and not the routed delay of the reset nets.
 * The golden image's boot and the fallback to it are not modelled. The flash tests check the

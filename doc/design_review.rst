@@ -393,8 +393,8 @@ section Known deviations.
      - major
      - Each miss-table entry and write-back slot keeps an in-flight flag that survives the core
        reset and is cleared by its completion or an epoch change, and a flagged entry or slot is
-       never allocated. The flags expire 364 us after the core reset, for requests and
-       completions that the reset cut off. A lane that is dropping allocates nothing
+       never allocated. The flags of free entries and slots expire 364 us after the last core
+       reset, for requests and completions that the reset cut off. A lane that is dropping allocates nothing
        (specification, section Requests in flight).
      - test ``stale_fill_after_forced_drain``, in which fills sent in a new epoch just before the
        forcing complete after the core reset while new buckets hold lane 1's entries. It passes on
@@ -516,9 +516,9 @@ section Known deviations.
        and the entry's in-flight flag stays set. Every such loss removes one miss-table entry for
        good, and after 16 the lane can take no miss.
      - major
-     - Every flag clears 2^15 core cycles (364 us) after the core reset ends, by which time every
-       request sent before it has been discarded or executed (specification, section Requests in
-       flight).
+     - The flag of every free entry and slot clears 2^15 core cycles (364 us) after the core reset
+       ends, by which time every request sent before it has been discarded or executed
+       (specification, section Requests in flight).
      - test ``entries_free_after_core_reset`` (lanes of channel A hold requests in their registers
        at the reset, and lane 1 takes 16 misses again 400 us later, on b646b65; it fails with a
        level of 17), message model variant 19 with trace ``message_flag_leak`` (fails on "all operations

@@ -919,7 +919,7 @@ Requests in flight
 
 Each miss-table entry and each write-back slot has an in-flight flag, set when its request is
 loaded into the lane's request register and cleared by a completion of its id in the epoch that
-the flags were set in. The flags and that epoch are cleared only at power-on, so they survive a
+the flags were set in. Only power-on reset clears the flags and that epoch, so they survive a
 core reset. When the lane's epoch input changes, every flag clears, because the controller
 discards the requests of the old epoch and the lane discards their completions. An entry or slot
 whose flag is set is never allocated. A fill completion whose entry is not waiting for it, and a
@@ -934,11 +934,20 @@ request or a completion that was there at the reset never arrives, and its flag 
 A request that a channel takes at the first edge of the core reset is the exception. It is held
 in the channel's staging register and written into the request FIFO at the next edge (section
 Host core reset), so it is executed and its completion clears its flag.
-Every flag therefore clears 2^15 core cycles (364 us) after the core reset ends. A request that
-was sent before the reset is by then either discarded, because the epoch changed, or executed: a
+The flag of every free entry and slot therefore clears 2^15 core cycles (364 us) after the last
+core reset ends, and a later core reset starts the count again. A request that was sent before
+the reset is by then discarded, executed or held in a channel that is in its sdram reset. A
 channel that runs executes its queue within a few microseconds, and one that left its reset just
 before the forcing holds a request of the new epoch at most for its initialisation of about
-200 us.
+200 us. A channel still in reset discards the request at its release, because the epoch advances.
+The flags of busy entries and slots are kept until their completions or a new epoch. The reset
+freed every entry and slot, and a flagged one is never allocated, so such a flag belongs to a
+request sent after the reset.
+
+Only a forced drain frees an entry whose flag is set, and none falls inside the count. The host
+can request a core reset only after the previous one has ended, and the drain is forced 1 ms
+(90,000 core cycles) after the request, later than the 2^15 cycles. A lane assertion checks that
+no lane drops while its count runs.
 
 Cache write-back before a core reset
 ------------------------------------
@@ -1095,8 +1104,9 @@ In every cycle in which the lane is dropping, an entry that waits for its fill o
 installed, so that its parked operations replay and are answered. The rule is a level, not a
 single sweep at the start, because a miss or a claim that passed FT in the cycle before the lane
 started dropping still leaves an entry waiting for its fill. A fill that has returned (ready) is
-installed as usual, and its replays are then dropped. The lane sends no request, and it uses no
-completion other than to clear the in-flight flags of section Requests in flight.
+installed as usual, and its replays are then dropped. The lane sends no request. A fill
+completion only clears its in-flight flag (section Requests in flight), and a write completion
+frees its write-back slot as usual.
 
 
 Sweep
@@ -2356,7 +2366,7 @@ under check are those of sections Fate at FT, Victim choice and write-back, Forw
 rules and Issue stalls, the issue priority of section Pipeline, and the epoch rule of section SDRAM
 channels.
 
-Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 20 broken
+Every property was also seen to fail on a deliberately broken rule. ``make model`` builds 21 broken
 variants of the message model and 31 of the pipeline model and passes only if each fails on its
 named property. The pipeline variants are numbered 1 to 32, and number 9 is not used (run record
 "Model checking", section Changed lane rules). The models also check that the write-back buffer
@@ -2409,11 +2419,12 @@ The message model gains the state waiting for a way and a host core reset with a
 reset clears the lane's tables and keeps the in-flight flags and their epoch, and a completion of a
 request sent before the reset may arrive at any later time, or never, as for a request in the
 lane's register or in the channel's core side at the reset. The flags' expiry after 364 us is
-modelled as a step that may clear them only once no request sent before the reset is left in the
-channel. Its properties gain that a completion never installs or frees anything for an entry or
+modelled as a step that may clear the flags of free entries and slots only once no request sent
+before the reset is left in the channel. Its properties gain that a completion never installs or frees anything for an entry or
 slot that a new bucket holds (unexpected fill completion, single owner), and that an entry or slot
 is not held forever by a lost request (all operations complete). A broken variant without the
-flags and one without the expiry must fail them. Neither model covers the statistics.
+flags, one without the expiry and one whose expiry also clears the flags of busy entries and slots
+must fail them. Neither model covers the statistics.
 
 Message model
 -------------
@@ -2690,8 +2701,8 @@ This build does not yet do the following, although the documents require it:
        stale_fill_after_forced_drain and lane bench scenario drop_late_fill), and every entry is
        free again 400 us after a core reset that cut requests off (test
        entries_free_after_core_reset). The 364 us expiry rests on the bound derived in section
-       Requests in flight. The message model clears the flags only once no request sent before the
-       reset is left, and no test keeps such a request in a channel for longer than an
+       Requests in flight. The message model clears the flags of free entries and slots only once no
+       request sent before the reset is left, and no test keeps such a request in a channel for longer than an
        initialisation.
    * - LUT budget, routing and timing closure
      - With the revised meter lane (about 8,000 cells each) the whole design packs into 80,727 of
@@ -2706,18 +2717,15 @@ This build does not yet do the following, although the documents require it:
        marks through the replay pick into IS (run record "Fifth full place and route, and the
        registers that crossed the die").
    * - Hit latency of 1 us at full load
-     - Met under uniform traffic at 100 M/s, where hits reach 892 ns (commit d619135). Beside a
-       bucket at 20 M/s that misses they reach 1,958 ns in its own lane and 1,046 to 1,062 ns in
-       the others, whose hits wait up to 681 ns before FT behind the hot lane's full input FIFO
-       (run record "Full-length rate runs"). Sections A bucket at 20 M/s beside a
-       miss and Latency give the arithmetic. With the lane rules of the first, ``full_hot_bucket`` (commit
-       b646b65) gave hits of at most 1,245 ns in the hot bucket's lane, 62 of 1,572,946 above
-       1 us, and 942 to 966 ns in the others.
-   * - Miss latency of 5 us beside a bucket at 20 M/s
-     - In one 500 us window of the full-length run with a hot bucket (commit d619135) three misses
-       in lanes 2 and 3 took 5,204 to 6,724 ns, with the miss table at 12 and the write-back buffer
-       at 10 entries. The time was spent before the result path, and its cause was not traced.
-       The run of commit b646b65 (row above) had no miss above 4,596 ns.
+     - Met under uniform traffic at 100 M/s, and beside a bucket held to the arrival limit of the
+       interface while it stays cached. Missed in the lane of such a bucket when it misses every
+       10 us, because four rivals in its cache set take the ways. Hits then reach 1,178 ns in its
+       lane with a burst of 7 leading a frame of 16 and 3 or 4 in each later frame, and 1,024 ns
+       with bursts of 7 every 360 ns, while the other lanes keep them within 993 ns. A bucket at 20 M/s with the same rivals
+       (``full_hot_bucket``) gives 1,089 ns in its lane. Misses in these runs take at most
+       3,546 ns. The figures come from the full-length runs of commit 7d37505 (run record
+       "Full-length rate runs", section Round 8), and section A bucket at 20 M/s beside a miss
+       gives the arithmetic.
    * - Miss behind a fully reserved set at the fill budget
      - A bucket at 20 M/s whose set has all four ways reserved by rivals waits through a rival's fill
        and then its own. At the 4 us fill budget it needs 160 park slots, against 128, and its first

@@ -16,7 +16,9 @@ from a review of the revised lane rules and result framing, worked from the requ
 changed text alone. Row R9-1 comes from the model check of the lane's pick order, and rows R9-2 to
 R9-8 from a review of the changed pick order and core reset drain, worked from the requirements
 and the changed text alone. Rows R10-1 to R10-4 come from a review of the power-on reset copies,
-worked from the requirements and the changed text alone. Every fix is in the Policer
+worked from the requirements and the changed text alone. Row R11-1 comes from a top-level
+simulation of traffic across the expiry of the in-flight flags, and rows R11-2 to R11-6 from a
+review of the changed expiry rule, worked from the requirements and the changed text alone. Every fix is in the Policer
 specification, and its section Differences from the architecture lists the fixes of the second
 review and those of the third that change the architecture. The last column names the top-level testbench tests, the
 make targets and the run records that cover each row as the design stands. A test marked planned
@@ -739,3 +741,67 @@ section Known deviations.
        clear, and writes it into the request FIFO at the next edge. Only power-on reset clears that
        FIFO's write side, so the request is executed.
      - planned: a core_reset_first_cycle case with a request taken on the asserting edge
+   * - R11-1
+     - Fills and write-backs are sent in the 364 us after a core reset. At the expiry 2^15 core
+       cycles after the reset every in-flight flag cleared, those of the new requests too, so a
+       fill that completed after the expiry found its flag clear and the lane's check stopped the
+       simulation. A request loaded in the expiry cycle also lost its flag. The entries and slots
+       stayed busy until their completions, so no result was wrong.
+     - major
+     - The expiry clears only the flags of free entries and slots. The core reset frees every entry
+       and slot and a flagged one is never allocated, so a busy one's flag belongs to a request
+       sent after the reset (specification, section Requests in flight).
+     - test ``requests_across_flag_expiry`` (one core reset, and two with an sdram reset and a
+       retrain, fails on 7784a36 with "completion of fill 10, which is not in flight"), ``make
+       lane-ctl-test`` scenario flag_expiry (fails on 7784a36 on every seed), ``make
+       model-message-breaks`` variant 21 (fails on "unexpected fill completion"), run records
+       Requests across the in-flight flag expiry and In-flight flag expiry on the lane bench
+   * - R11-2
+     - A forced drain's core reset cuts off a request of lane 1, and a second core reset ends
+       100 us later. The text said that the flags expire 364 us after the core reset, while the
+       lane counts from the second reset.
+     - minor
+     - The text says that the count runs from the last core reset and that each core reset starts
+       it again.
+     - ``make model-message-core2`` (two core resets and an sdram reset), test
+       ``requests_across_flag_expiry`` with ``+expiry_case=mix`` (two core resets, no request cut
+       off)
+   * - R11-3
+     - A channel is held in its sdram reset from before the forcing until 500 us after the core
+       reset. At the expiry a fill of the old epoch is neither discarded nor executed, its entry
+       is freed and taken by another bucket, and both fills wait in the channel. The text's
+       argument did not cover this. At the release both are discarded because the epoch advances,
+       so the outcome is safe.
+     - minor
+     - The text names the request held in a channel in reset and says that the release discards
+       it. The message model's expiry still waits until no old request is in the channel.
+     - ``make lane-ctl-test`` scenario expiry_held_epoch (15 or 16 fills held across the core reset
+       and the expiry, their entries sent for new buckets, 43 to 47 requests discarded at the
+       release)
+   * - R11-4
+     - The rule holds only if no forced drain falls inside the count, because a drop frees entries
+       whose flags are set. The text did not say so.
+     - minor
+     - The text gives the arithmetic: a core reset can be requested only after the previous one has
+       ended, and the drain is forced 90,000 cycles after the request, later than the 2^15 cycles.
+       A lane assertion stops a simulation that drops while the count runs.
+     - the lane assertion, ``make lane-ctl-premise`` (a drain forced 4,500 cycles after a core
+       reset stops on it), and the lane bench's check of the forcing distance in every scenario
+   * - R11-5
+     - Requests in flight said that the flags are cleared only at power-on and that busy flags are
+       kept until their completions, which leaves out the other ways they clear. Row R6-5, the
+       known deviations and the model's trace of the flag leak still stated the old expiry.
+     - minor
+     - The text says that only power-on reset clears the flags and their epoch, and that busy flags
+       also clear with a new epoch. The other places state the new expiry.
+     - ``make model-message-breaks`` variants 17, 19, 20 and 21, which each remove or change one of
+       these rules
+   * - R11-6
+     - While a lane drops, a write-back sent before the forcing completes and frees its slot. The
+       text of section Forced drain said that the lane uses no completion other than to clear the
+       flags.
+     - minor
+     - The text says that a fill completion only clears its flag and that a write completion frees
+       its slot as usual.
+     - ``make lane-ctl-test`` scenarios flush_drop and drop_late_fill, which drop while the bench's
+       SDRAM side still answers. No scenario counts the write completions during the drop

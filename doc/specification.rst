@@ -2700,7 +2700,9 @@ This build does not yet do the following, although the documents require it:
      - Completions that cross a forced drain change nothing in this build (test
        stale_fill_after_forced_drain and lane bench scenario drop_late_fill), and every entry is
        free again 400 us after a core reset that cut requests off (test
-       entries_free_after_core_reset). The 364 us expiry rests on the bound derived in section
+       entries_free_after_core_reset). Requests sent after a core reset keep their flags across the
+       expiry (test requests_across_flag_expiry, lane bench scenarios flag_expiry and
+       expiry_held_epoch). The 364 us expiry rests on the bound derived in section
        Requests in flight. The message model clears the flags of free entries and slots only once no
        request sent before the reset is left, and no test keeps such a request in a channel for longer than an
        initialisation.

@@ -944,6 +944,26 @@ checks that the change can touch ran again on its RTL.
 The counter read proof and the planted RTL faults were not run again, because the statistics unit,
 the register port and the files of the RTL rows are unchanged since 143511c.
 
+## Release targets on main at 8e9c321
+
+Commit 2da0c45 makes a lane clear only the in-flight flags of free entries and slots when they
+expire after a core reset, and 8e9c321 adds a simulation assertion beside it. The checks that the
+change can touch ran again on the RTL of 8e9c321, the coverage with the test list of f7aef6e,
+which adds requests_across_flag_expiry.
+
+| Check | cdc622f | 8e9c321 |
+|---|---|---|
+| `make tb-coverage` | 99.4 % (3,194 of 3,214), lowest file 95.0 %, 83 runs | 99.4 % (3,198 of 3,218), lowest file rx_link_train.sv at 95.0 %, meter_lane.sv at 99.9 %, 86 runs, 76 passed and 10 deliberate faults failed as intended, 34 min 34 s |
+| port bits that rose and fell | 151 of 154 | 151 of 154 |
+| `make fourstate` | PASS, 923 signals | PASS, 923 signals (862 main, 61 rx), rx reset released at 6.19 us, link ready at 116.36 us |
+| `make fourstate-mutant` | caught, 34 unknowns | caught, 34 failures at 15 us |
+| `make netlist-smoke` | PASS, 356 operations answered | PASS, 356 sent, 356 answered, 0 dropped, 0 errors (synthesis 404 s, inlining 107 s, build 1,037 s, run 59 s) |
+| `make planted-faults-rtl` | 5 of 5 on 143511c | 5 of 5 caught in 718 s (F016 and F017 by smoke, F019 by evict_refill_under_reset, F020 by set_thrash_parked, F021 by stalls) |
+
+The netlist smoke test also ran on 2da0c45, whose synthesized logic is the same (PASS, 0 errors).
+The counter read proof was not run again, because the statistics unit and the register port are
+unchanged since 143511c.
+
 ## Not run or not checked
 
 * The two RTL changes were not placed and routed in the whole image.

@@ -128,6 +128,10 @@ task automatic wait_core_reset_end(input realtime limit, output bit ok, output l
   start = $realtime;
   do u_host.read(REG_STATUS, status);
   while (status[8] && $realtime - start < limit);
+
+  // Read STATUS once more. A read that lands in the 16-cycle reset returns the word that the port
+  // captured last, which after a STATUS read is CONTROL's zero and looks like the reset's end.
+  if (!status[8]) u_host.read(REG_STATUS, status);
   ok = !status[8];
   if (ok) progress($sformatf("core reset over, STATUS %08h, %0d core cycles in reset", status, core_reset_cycles));
   check(ok, $sformatf("STATUS %08h, bit 8 still set %0.0f us after the core reset request", status,

@@ -65,15 +65,13 @@ end
 // ------------------------------------------------------------------
 // shared steps
 
-// Wait for the end of the core reset, then read STATUS once more. A read that lands in the reset
-// returns the word that the port captured last, which after a STATUS read is CONTROL's zero.
+// Wait for the end of the core reset, and check that the drain completed unforced.
 task automatic wait_drain_completed(input string step);
   logic [31:0] status;
   bit          ok;
 
   wait_core_reset_end(1100us, ok, status);
   if (!ok) stop_after_failed_reset();
-  u_host.read(REG_STATUS, status);
   check(!status[8] && !status[9] && status[6],
         $sformatf("%s: STATUS %08h after it, the drain did not complete unforced with the table valid", step, status));
 endtask

@@ -96,4 +96,8 @@ of 512 words.
 The STATUS read that ends the wait for the core reset read 0x0000_0000 in three runs on each
 commit (seeds 2 and 4 of the single case, the first reset of mix seed 3). The read landed in the
 reset and returned the word that the port had captured last, which after a STATUS read is
-CONTROL. The test therefore reads STATUS once more before it checks bits 8, 9 and 6.
+CONTROL. The test first read STATUS once more itself before it checked bits 8, 9 and 6. The
+shared wait for the end of a core reset (`wait_core_reset_end`) now makes that second read, so
+every core reset test checks a STATUS word read after the reset. The whole test list passed with
+it (76 passed and the 10 deliberate faults failed as intended, `tb/run_tests.py` with ten jobs,
+6 min 28 s).

@@ -673,24 +673,21 @@ int main(int argc, char** argv) {
     // write completions, then every completion.
     bool hold_all = shaping && to_expiry >= kHoldAllFrom && to_expiry < kHoldAllTo;
     bool hold_writes = shaping && to_expiry >= kHoldWritesFrom && to_expiry < kHoldWritesTo;
+    auto blocked_at = [&](size_t i) {
+      for (size_t j = 0; j < i; j++)
+        if (sdram[j].index == sdram[i].index) return true;
+      return false;
+    };
     bool fill_due = false;
-    if (shaping && to_expiry == -2) {
-      for (size_t i = 0; i < sdram.size() && !fill_due; i++) {
-        bool blocked = false;
-        for (size_t j = 0; j < i; j++)
-          if (sdram[j].index == sdram[i].index) blocked = true;
-        fill_due = !sdram[i].write && !blocked && sdram[i].due <= cycle;
-      }
-    }
+    if (shaping && to_expiry == -2)
+      for (size_t i = 0; i < sdram.size() && !fill_due; i++)
+        fill_due = !sdram[i].write && !blocked_at(i) && sdram[i].due <= cycle;
 
     // execute one request per cycle and complete it at once, in arrival order per index
     if (cycle >= reset_until && !stuck && !late_now && !stale_now && !hold_all) {
       for (size_t i = 0; i < sdram.size(); i++) {
         Pending& item = sdram[i];
-        bool blocked = false;
-        for (size_t j = 0; j < i; j++)
-          if (sdram[j].index == item.index) blocked = true;
-        if ((blocked && !break_order) || item.due > cycle) continue;
+        if ((blocked_at(i) && !break_order) || item.due > cycle) continue;
         if ((hold_writes || fill_due) && item.write) continue;
         Pending done = item;
         sdram.erase(sdram.begin() + long(i));
